@@ -1,0 +1,2 @@
+include = "signoff/candidate_scorer.limits.toml"
+design = "designs/candidate_scorer.json"

@@ -1,0 +1,2 @@
+include = "signoff/motion_estimator.limits.toml"
+design = "design.json"
