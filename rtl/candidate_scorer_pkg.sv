@@ -11,7 +11,7 @@ package candidate_scorer_pkg;
     localparam int CANDIDATES = 4 * SLOTS;
 
     // Cycles from blk_start to score_valid, both at the partition's pins
-    localparam int SCORE_LATENCY = 60;
+    localparam int SCORE_LATENCY = 62;
 
     localparam int COST_BITS = 19;
 
