@@ -347,7 +347,7 @@ module candidate_scorer
     );
 
     // Both results must land in the same cycle
-    assert property (@(posedge clk) cost_valid == fit_valid)
+    assert property (@(posedge clk) disable iff (!reset_n) cost_valid == fit_valid)
         else $error("cost and gain results out of step");
 
     // Block best

@@ -119,7 +119,7 @@ module window_port (
     end
 
     // A write in a read cycle would be dropped, so the block schedule must never allow one
-    assert property (@(posedge clk) !(write_valid && read_valid))
+    assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && read_valid))
         else $error("window write in a scheduled read cycle");
 
 endmodule
