@@ -1,0 +1,43 @@
+# Tool commands and options, included by the Makefile
+
+SYNTH_THREADS := 4
+LAYOUT_THREADS := 8
+
+# Synthesis
+SYNTHESIZE := gatesyn tools/synth.tcl
+SYNTH_REFERENCE := gatesyn ref
+export SYNTH_THREADS
+
+# Layout, timing reports and the early sign-off DEF
+LAYOUT := laypnr -threads $(LAYOUT_THREADS) -exit
+
+# Equivalence of a netlist with the RTL
+# equivalence_check FOLDER,TOP,RTL,LIBS,NETLIST,STAGES,REMOVED_OUTPUT,CLOCKS,INPUTS_HELD_LOW
+# The checker refuses paths through links and inputs in its own folder, so
+# FOLDER must be a real path and the inputs go one level below it.
+define equivalence_check
+	rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top $(2) $(foreach lib,$(4),--lib $(lib)) --remove-port $(7) \
+	    -o $(1)/in/reference.v $(3) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+	cp $(5) $(1)/in/netlist.v
+	cp -r $(6) $(1)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(4)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(strip $(8)))]"; \
+	  echo "constants: {$(subst :,: ,$(subst $(space),$(comma) ,$(foreach input,$(9),$(input):0)))}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "threads: $(SYNTH_THREADS)"; } > $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > check.log 2>&1 || { tail -30 check.log; exit 1; }
+endef
+comma := ,
+space := $(empty) $(empty)
+
+TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --version
