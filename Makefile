@@ -1,0 +1,146 @@
+# Motion estimator implementation
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all scorer synth floorplan place scan report picture early ci-flow equivalence clean-scorer FORCE
+
+PYTHON ?= python3
+
+# Kit views, as the open flow's platform holds them, because sign-off reads
+# its layouts with that technology LEF and its via rule names
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+BANK := RM_IHPSG13_1P_256x64_c2_bm_bist
+export TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+export CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS := $(PLATFORM)/lef/$(BANK).lef
+export SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(PLATFORM)/lib/$(BANK)_slow_1p08V_125C.lib
+export PLATFORM_RC := $(PLATFORM)/setRC.tcl
+KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(PLATFORM_RC)
+
+# Cells left out: clock gates other than the instantiated ones, hold and
+# fill cells, the two-drive reset flop and, in synthesis, the scan flops,
+# which the floorplan swaps in
+export DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+    sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+SYNTH_DONT_USE := $(DONT_USE) sg13g2_sdf* sg13g2_dlygate*
+
+# Partition
+SCORER := build/scorer
+SCORER_TOP := candidate_scorer
+SCORER_RTL := rtl/candidate_scorer_pkg.sv rtl/candidate_scorer.sv \
+    rtl/window_port.sv rtl/window_aligner.sv rtl/reference_buffer.sv \
+    rtl/current_block_store.sv rtl/candidate_store.sv rtl/scorer_schedule.sv \
+    rtl/pass1_accumulator.sv rtl/pass2_cost.sv rtl/gain_divider.sv rtl/local_best.sv \
+    rtl/march_bist.sv rtl/sram_256x64.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/bit_sync.sv
+SCORER_SDC := constraints/candidate_scorer.sdc
+SCORER_SETTINGS := flow/candidate_scorer.tcl
+LAYOUT_COMMON := flow/read_design.tcl flow/checks.tcl flow/parasitics.tcl $(SCORER_SETTINGS) \
+    $(SCORER_SDC) tools/tools.mk
+STAMP = $(PYTHON) scripts/stamp.py
+
+layout_env = BUILD_DIR=$(SCORER) FLOW_SDC=$(SCORER_SDC)
+
+all: scorer
+scorer: report picture
+
+# Synthesis
+$(SCORER)/synth.stamp: FORCE
+	@$(STAMP) $@ $(SCORER_RTL) $(SCORER_SDC) tools/synth.tcl tools/tools.mk \
+	    --text "$(KIT_VIEWS) $(SYNTH_DONT_USE)"
+
+$(SCORER)/synth.v: $(SCORER)/synth.stamp
+	rm -rf $(SCORER)/stages
+	SYNTH_TOP=$(SCORER_TOP) SYNTH_NETLIST=$@.part SYNTH_RTL="$(SCORER_RTL)" \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(SCORER_SDC) SYNTH_STAGES=$(SCORER)/stages \
+	    $(SYNTHESIZE) > $(SCORER)/synth.log 2>&1 || { tail -20 $(SCORER)/synth.log; exit 1; }
+	mv $@.part $@
+
+synth: $(SCORER)/synth.v
+
+# Floorplan: outline, banks, pins, rows, scan flops, grid
+$(SCORER)/floorplan.stamp: $(SCORER)/synth.v FORCE
+	@$(STAMP) $@ $(SCORER)/synth.v scripts/floorplan.py scripts/flow_settings.py \
+	    flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_COMMON) --text "$(KIT_VIEWS)"
+
+$(SCORER)/floorplan.odb: $(SCORER)/floorplan.stamp
+	$(PYTHON) scripts/floorplan.py --settings $(SCORER_SETTINGS) --netlist $(SCORER)/synth.v \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --out $(SCORER)/floorplan_plan.tcl
+	$(layout_env) $(LAYOUT) flow/floorplan.tcl > $(SCORER)/floorplan.log 2>&1 \
+	    || { tail -20 $(SCORER)/floorplan.log; exit 1; }
+
+floorplan: $(SCORER)/floorplan.odb
+
+# Global placement and repair
+$(SCORER)/place.stamp: $(SCORER)/floorplan.odb FORCE
+	@$(STAMP) $@ $(SCORER)/floorplan.odb flow/place.tcl $(LAYOUT_COMMON) --text "$(KIT_VIEWS) $(DONT_USE)"
+
+$(SCORER)/place.odb: $(SCORER)/place.stamp
+	$(layout_env) $(LAYOUT) flow/place.tcl > $(SCORER)/place.log 2>&1 \
+	    || { tail -20 $(SCORER)/place.log; exit 1; }
+
+place: $(SCORER)/place.odb
+
+# Scan stitching by location
+$(SCORER)/scan.stamp: $(SCORER)/place.odb FORCE
+	@$(STAMP) $@ $(SCORER)/place.odb flow/scan.tcl $(LAYOUT_COMMON) --text "$(KIT_VIEWS) $(DONT_USE)"
+
+$(SCORER)/scan.odb: $(SCORER)/scan.stamp
+	$(layout_env) $(LAYOUT) flow/scan.tcl > $(SCORER)/scan.log 2>&1 \
+	    || { tail -20 $(SCORER)/scan.log; exit 1; }
+
+scan: $(SCORER)/scan.odb
+
+# Placed timing, netlist and DEF
+$(SCORER)/report.stamp: $(SCORER)/scan.odb FORCE
+	@$(STAMP) $@ $(SCORER)/scan.odb flow/report.tcl scripts/check_floorplan.py $(LAYOUT_COMMON) \
+	    --text "$(KIT_VIEWS)"
+
+$(SCORER)/placed.def: $(SCORER)/report.stamp
+	$(layout_env) $(LAYOUT) flow/report.tcl > $(SCORER)/report.log 2>&1 \
+	    || { tail -20 $(SCORER)/report.log; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --settings $(SCORER_SETTINGS) --def $@ \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+	cat $(SCORER)/reports/summary.txt
+
+report: $(SCORER)/placed.def
+
+# Picture of the placed partition
+$(SCORER)/picture.stamp: $(SCORER)/placed.def FORCE
+	@$(STAMP) $@ $(SCORER)/placed.def flow/picture.tcl --text "$(KIT_VIEWS)"
+
+$(SCORER)/placed.png: $(SCORER)/picture.stamp
+	QT_QPA_PLATFORM=offscreen DEF=$(SCORER)/placed.def IMAGE=$@ openroad -no_init -exit flow/picture.tcl \
+	    > $(SCORER)/picture.log 2>&1 || { tail -20 $(SCORER)/picture.log; exit 1; }
+
+picture: $(SCORER)/placed.png
+
+# Early sign-off on the placed DEF
+early: $(SCORER)/placed.def
+	signoff run signoff/candidate_scorer.toml --early $<
+
+# Equivalence of the placed netlist with the RTL in functional mode, with
+# scan_en and test_mode held low and the scan outputs left out. The reset
+# bypass mux is built of gates, so with test_mode free the checker reports
+# a possible pulse on the resets.
+$(SCORER)/equivalence.stamp: $(SCORER)/placed.def FORCE
+	@$(STAMP) $@ $(SCORER)/placed_without_scan_out.v $(SCORER_RTL) tools/tools.mk --text "$(SLOW_LIBS)"
+
+$(SCORER)/equivalence.pass: $(SCORER)/equivalence.stamp
+	$(call equivalence_check,$(realpath $(SCORER))/equivalence,$(SCORER_TOP),$(SCORER_RTL),$(SLOW_LIBS),$(SCORER)/placed_without_scan_out.v,$(SCORER)/stages,scan_out,clk,scan_en test_mode)
+	touch $@
+
+equivalence: $(SCORER)/equivalence.pass
+
+# Continuous integration: through global placement and scan, then equivalence
+ci-flow: $(SCORER)/placed.def $(SCORER)/equivalence.pass
+
+clean-scorer:
+	rm -rf $(SCORER)
+
+FORCE:
+include flow/top.mk

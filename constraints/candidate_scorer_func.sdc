@@ -1,0 +1,7 @@
+# Candidate scorer, functional and memory BIST modes
+source constraints/candidate_scorer.sdc
+
+# Scan is off in functional use and during memory BIST
+set_case_analysis 0 [get_ports scan_en]
+# Reset synchronizers are in use outside scan
+set_case_analysis 0 [get_ports test_mode]

@@ -1,0 +1,8 @@
+# Candidate scorer, scan shift mode
+set clock_period 40.0
+source constraints/candidate_scorer.sdc
+
+# Flops shift through their scan inputs
+set_case_analysis 1 [get_ports scan_en]
+# Resets come straight from rst_n, bypassing the synchronizers
+set_case_analysis 1 [get_ports test_mode]
