@@ -1,0 +1,8 @@
+# Motion estimator top level, functional and memory BIST modes
+set test_share 0.60
+source constraints/motion_estimator.sdc
+
+# Scan is off in functional use and during memory BIST
+set_case_analysis 0 [get_ports scan_en]
+# Reset synchronizers are in use outside scan
+set_case_analysis 0 [get_ports test_mode]

@@ -1,0 +1,10 @@
+# Motion estimator top level, scan shift mode
+set clock_period 40.0
+set ring_period 40.0
+set test_share 0.60
+source constraints/motion_estimator.sdc
+
+# Flops shift through their scan inputs
+set_case_analysis 1 [get_ports scan_en]
+# Resets come straight from rst_n and ring_rst_n, bypassing the synchronizers
+set_case_analysis 1 [get_ports test_mode]

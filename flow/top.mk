@@ -1,0 +1,154 @@
+# Top level and the partition's views for it, included by the Makefile
+
+.PHONY: scorer-views top top-synth top-floorplan top-place top-scan top-report top-picture top-early \
+    top-modes top-congestion
+
+TOP := build/top
+TOP_DESIGN := motion_estimator
+VIEWS := build/scorer_views
+
+# Thread count of the top's layout sessions, pinned
+TOP_THREADS ?= 8
+TOP_LAYOUT = $(subst -threads $(LAYOUT_THREADS),-threads $(TOP_THREADS),$(LAYOUT))
+
+# Views by corner
+# The field-row SRAM is not among the platform's macros, so it comes from the kit
+FIELD := RM_IHPSG13_1P_256x32_c2_bm_bist
+FIELD_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+cell_corner_slow := slow_1p08V_125C
+cell_corner_typ := typ_1p20V_25C
+cell_corner_fast := fast_1p32V_m40C
+sram_corner_slow := slow_1p08V_125C
+sram_corner_typ := typ_1p20V_25C
+sram_corner_fast := fast_1p32V_m55C
+corner_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(cell_corner_$(1)).lib \
+    $(PLATFORM)/lib/$(BANK)_$(sram_corner_$(1)).lib
+
+# Partition views
+# Written from the placed and stitched partition, one corner a session
+$(VIEWS)/views.stamp: $(SCORER)/scan.odb FORCE
+	@$(STAMP) $@ $(SCORER)/scan.odb flow/top_views.tcl flow/candidate_scorer.tcl flow/checks.tcl \
+	    flow/parasitics.tcl $(SCORER_SDC) tools/tools.mk --text "$(call corner_libs,slow)"
+
+$(VIEWS)/candidate_scorer_views.sdc: $(SCORER_SDC)
+	@mkdir -p $(VIEWS)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS)/candidate_scorer_%.lib: $(VIEWS)/views.stamp $(VIEWS)/candidate_scorer_views.sdc
+	BUILD_DIR=$(SCORER) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* VIEWS_SDC=$(VIEWS)/candidate_scorer_views.sdc \
+	CORNER_LIBS="$(call corner_libs,$*)" \
+	    $(TOP_LAYOUT) flow/top_views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+
+$(VIEWS)/candidate_scorer.lef: $(VIEWS)/candidate_scorer_slow.lib
+	test -s $@
+
+scorer-views: $(VIEWS)/candidate_scorer.lef $(VIEWS)/candidate_scorer_typ.lib $(VIEWS)/candidate_scorer_fast.lib
+
+# Top synthesis
+# The partitions are black boxes, linked by the slow view and the abstract
+TOP_RTL := rtl/candidate_scorer_pkg.sv rtl/motion_estimator.sv rtl/block_sequencer.sv \
+    rtl/broadcast_stage.sv rtl/candidate_generator.sv rtl/core_registers.sv \
+    rtl/current_block_buffer.sv rtl/field_rows.sv rtl/response_buffer.sv rtl/ring_slave.sv \
+    rtl/top_bist.sv rtl/march_bist.sv rtl/vector_output.sv rtl/window_loader.sv \
+    rtl/winner_select.sv rtl/sram_256x64.sv rtl/sram_256x32.sv rtl/clock_gate.sv \
+    rtl/reset_sync.sv rtl/bit_sync.sv
+TOP_SDC := constraints/motion_estimator.sdc
+TOP_SLOW_LIBS := $(call corner_libs,slow) $(FIELD_VIEWS)/lib/$(FIELD)_$(sram_corner_slow).lib \
+    $(VIEWS)/candidate_scorer_slow.lib
+TOP_MACRO_LEFS := $(MACRO_LEFS) $(FIELD_VIEWS)/lef/$(FIELD).lef $(VIEWS)/candidate_scorer.lef
+
+$(TOP)/synth.stamp: $(VIEWS)/candidate_scorer_slow.lib $(VIEWS)/candidate_scorer.lef FORCE
+	@$(STAMP) $@ $(TOP_RTL) $(TOP_SDC) $(VIEWS)/candidate_scorer_slow.lib $(VIEWS)/candidate_scorer.lef \
+	    tools/synth.tcl tools/tools.mk --text "$(TOP_SLOW_LIBS) $(SYNTH_DONT_USE)"
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	rm -rf $(TOP)/stages
+	SYNTH_TOP=$(TOP_DESIGN) SYNTH_NETLIST=$@.part SYNTH_RTL="$(TOP_RTL)" \
+	SYNTH_LIBS="$(TOP_SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(TOP_SDC) SYNTH_STAGES=$(TOP)/stages \
+	    $(SYNTHESIZE) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
+	mv $@.part $@
+
+top-synth: $(TOP)/synth.v
+
+# Top floorplan: outline, partitions, SRAMs, pins, rows, scan flops, grid
+TOP_SETTINGS := flow/top_settings.tcl
+TOP_LAYOUT_COMMON := flow/top_read_design.tcl flow/checks.tcl flow/parasitics.tcl $(TOP_SETTINGS) \
+    $(TOP_SDC) tools/tools.mk
+top_env = BUILD_DIR=$(TOP) FLOW_SDC=$(TOP_SDC) TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
+    TOP_MACRO_LEFS="$(TOP_MACRO_LEFS)"
+
+$(TOP)/floorplan.stamp: $(TOP)/synth.v FORCE
+	@$(STAMP) $@ $(TOP)/synth.v $(VIEWS)/candidate_scorer.lef scripts/top_floorplan.py \
+	    scripts/flow_settings.py flow/top_floorplan.tcl flow/top_pdn.tcl $(TOP_LAYOUT_COMMON)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(PYTHON) scripts/top_floorplan.py --settings $(TOP_SETTINGS) --netlist $(TOP)/synth.v \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) --out $(TOP)/floorplan_plan.tcl
+	$(top_env) $(TOP_LAYOUT) flow/top_floorplan.tcl > $(TOP)/floorplan.log 2>&1 \
+	    || { tail -20 $(TOP)/floorplan.log; exit 1; }
+
+top-floorplan: $(TOP)/floorplan.odb
+
+# Top global placement and repair
+$(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
+	@$(STAMP) $@ $(TOP)/floorplan.odb flow/top_place.tcl $(TOP_LAYOUT_COMMON) --text "$(DONT_USE)"
+
+$(TOP)/place.odb: $(TOP)/place.stamp
+	$(top_env) $(TOP_LAYOUT) flow/top_place.tcl > $(TOP)/place.log 2>&1 \
+	    || { tail -20 $(TOP)/place.log; exit 1; }
+
+top-place: $(TOP)/place.odb
+
+# Top scan stitching by location
+$(TOP)/scan.stamp: $(TOP)/place.odb FORCE
+	@$(STAMP) $@ $(TOP)/place.odb flow/top_scan.tcl $(TOP_LAYOUT_COMMON) --text "$(DONT_USE)"
+
+$(TOP)/scan.odb: $(TOP)/scan.stamp
+	$(top_env) $(TOP_LAYOUT) flow/top_scan.tcl > $(TOP)/scan.log 2>&1 \
+	    || { tail -20 $(TOP)/scan.log; exit 1; }
+
+top-scan: $(TOP)/scan.odb
+
+# Placed timing, netlist and DEF of the top
+$(TOP)/report.stamp: $(TOP)/scan.odb FORCE
+	@$(STAMP) $@ $(TOP)/scan.odb flow/top_report.tcl $(TOP_LAYOUT_COMMON)
+
+$(TOP)/placed.def: $(TOP)/report.stamp scripts/top_check_floorplan.py
+	$(top_env) $(TOP_LAYOUT) flow/top_report.tcl > $(TOP)/report.log 2>&1 \
+	    || { tail -20 $(TOP)/report.log; exit 1; }
+	$(PYTHON) scripts/top_check_floorplan.py --settings $(TOP_SETTINGS) --def $@ \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS)
+	cat $(TOP)/reports/summary.txt
+
+top-report: $(TOP)/placed.def
+
+# Picture of the placed top
+$(TOP)/placed.png: $(TOP)/placed.def flow/top_picture.tcl
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(TOP_MACRO_LEFS)" DEF=$< IMAGE=$@ openroad -no_init -exit \
+	    flow/top_picture.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
+
+top-picture: $(TOP)/placed.png
+
+top: scorer-views top-report top-picture
+
+# Early sign-off of the top on its placed DEF
+top-early: $(TOP)/placed.def
+	signoff run signoff/motion_estimator.toml --early $< --out build/top_early
+
+# Timing of the placed top in the sign-off modes
+$(TOP)/reports/summary_%.txt: $(TOP)/placed.def flow/top_mode_timing.tcl constraints/motion_estimator_%.sdc
+	$(top_env) TIMING_MODE=$* $(TOP_LAYOUT) flow/top_mode_timing.tcl > $(TOP)/timing_$*.log 2>&1 \
+	    || { tail -20 $(TOP)/timing_$*.log; exit 1; }
+	cat $@
+
+top-modes: $(TOP)/reports/summary_func.txt $(TOP)/reports/summary_scan_shift.txt
+
+# Global-route congestion of the placed top, which must leave the arms without overflow
+$(TOP)/reports/congestion.rpt: $(TOP)/placed.def flow/top_congestion.tcl
+	$(top_env) $(TOP_LAYOUT) flow/top_congestion.tcl > $(TOP)/congestion.log 2>&1 \
+	    || { tail -20 $(TOP)/congestion.log; exit 1; }
+
+top-congestion: $(TOP)/reports/congestion.rpt scripts/top_congestion.py
+	$(PYTHON) scripts/top_congestion.py --settings $(TOP_SETTINGS) --def $(TOP)/placed.def \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) --report $<

@@ -1,0 +1,10 @@
+# Global route of the placed top, for the congestion in the arms
+
+source flow/top_read_design.tcl
+read_db $build/scan.odb
+read_constraints $::env(FLOW_SDC)
+source flow/parasitics.tcl
+
+set reports $build/reports
+file mkdir $reports
+global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt

@@ -1,0 +1,56 @@
+# Motion estimator top layout settings, read by the layout scripts and by scripts/top_*.py
+
+# Floorplan
+set design motion_estimator
+set partition_master candidate_scorer
+set partition_order {u_scorer_0 u_scorer_1 u_scorer_2 u_scorer_3}
+set partition_orientations {R0 MY MX R180}
+set arm_width 150.0
+set channel_width 30.0
+set strip_height 400.0
+set edge_margin 20.0
+set core_margin 7.56
+set macro_halo 10.0
+set block_sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set block_srams {u_current_block_buffer.g_block_sram[0].* u_current_block_buffer.g_block_sram[1].*}
+set field_sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set field_srams {u_field_rows.u_field_previous.* u_field_rows.u_field_current.*}
+set sram_orientation MX
+set sram_gap 20.16
+set side_pin_layer Metal3
+set edge_pin_layer Metal4
+set pin_pitch_tracks 2
+
+# Routing
+set signal_layers Metal2-TopMetal2
+set max_signal_layer TopMetal2
+set supply_layers {Metal5 TopMetal1 TopMetal2}
+set max_fanout 8
+
+# Power grid
+set rail_width 0.44
+set strap_width_metal5 1.8
+set strap_pitch_metal5 75.6
+set strap_offset_metal5 20.79
+set strap_width_topmetal1 2.2
+set strap_pitch_topmetal1 75.6
+set strap_width_topmetal2 10.0
+set strap_pitch_topmetal2 80.0
+set sram_strap_width 2.2
+set sram_strap_pitch 10.08
+set taps_per_edge 3
+
+# Placement and repair
+set place_density 0.45
+set fetch_ports ref_*
+set fetch_region_width 80.0
+set fetch_region_margin 20.0
+set setup_margin 0.0
+set hold_margin 0.0
+
+# Scan
+set scan_chain_ports {16 17 18 19}
+set scan_chain_clocks {clk clk clk ring_clk}
+set scan_cell sg13g2_sdfrbpq_1
+set scan_row_height 40.0
+set synchronizer_first_stage {*.stage1$*}
