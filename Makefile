@@ -5,7 +5,8 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all scorer synth floorplan place scan report picture early ci-flow equivalence clean-scorer FORCE
+.PHONY: all scorer synth floorplan place scan report picture early ci-flow equivalence clean-scorer FORCE \
+    ci ci-model ci-function ci-early
 
 PYTHON ?= python3
 
@@ -138,6 +139,24 @@ equivalence: $(SCORER)/equivalence.pass
 
 # Continuous integration: through global placement and scan, then equivalence
 ci-flow: $(SCORER)/placed.def $(SCORER)/equivalence.pass
+
+# Continuous integration: the model's own test, the bench and mutants at both
+# levels, the partition through placement with its proof, and the early
+# sign-off of both levels' constraints
+CI := build/ci
+
+ci-model:
+	$(PYTHON) model/test_motion_model.py
+
+ci-function:
+	signoff run signoff/motion_estimator.toml --only lock,design,bench,mutants --out $(CI)/motion_estimator
+	signoff run signoff/candidate_scorer.toml --only lock,design,bench --out $(CI)/candidate_scorer
+
+ci-early: $(SCORER)/placed.def $(TOP)/synth.v
+	signoff run signoff/candidate_scorer.toml --early $(SCORER)/placed.def --out $(CI)/candidate_scorer.early
+	signoff run signoff/motion_estimator.toml --early $(TOP)/synth.v --out $(CI)/motion_estimator.early
+
+ci: ci-model ci-function ci-flow ci-early
 
 clean-scorer:
 	rm -rf $(SCORER)

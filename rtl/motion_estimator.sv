@@ -136,8 +136,11 @@ module motion_estimator
     logic [3:0]  sad_weight;
     logic [3:0]  census_weight;
     logic        clear_busy;
+    logic        bist_finished;
 
-    assign core_busy = bist_running || clear_busy;
+    // The field-row clear begins the cycle after BIST finishes, so the finish
+    // pulse holds the core busy across the gap
+    assign core_busy = bist_running || bist_finished || clear_busy;
     assign core_idle = !frame_busy && !core_busy;
 
     core_registers u_core_registers (
@@ -169,7 +172,6 @@ module motion_estimator
     );
 
     // BIST
-    logic             bist_finished;
     logic             partition_bist_start;
     logic [3:0]       partition_bist_done;
     logic [3:0]       partition_bist_fail;

@@ -19,7 +19,13 @@ module reset_sync (
         end
     end
 
-    // Scan drives the reset straight from the pin
-    assign rst_out_n = test_mode ? rst_in_n : stage2;
+    // Scan drives the reset straight from the pin. The bypass is a kit mux, so
+    // that synthesis cannot build it from gates that could pulse the reset.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (stage2),
+        .A1 (rst_in_n),
+        .S  (test_mode),
+        .X  (rst_out_n)
+    );
 
 endmodule
