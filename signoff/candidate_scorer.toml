@@ -35,6 +35,10 @@ load_ff = 10
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Field-row SRAMs of the top, built around the partition by its bench
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
