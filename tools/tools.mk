@@ -41,3 +41,6 @@ comma := ,
 space := $(empty) $(empty)
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --version
+
+# Four-state simulation of one testbench run
+SIMULATE := poppy sim --top motion_estimator_tb --threads 1
