@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all scorer synth floorplan place scan report picture early ci-flow equivalence clean-scorer FORCE \
-    ci ci-model ci-function ci-early
+    ci ci-model ci-function ci-early sim
 
 PYTHON ?= python3
 
@@ -136,6 +136,17 @@ $(SCORER)/equivalence.pass: $(SCORER)/equivalence.stamp
 	touch $@
 
 equivalence: $(SCORER)/equivalence.pass
+
+# Four-state simulation of one bench run: make sim TEST=workload SEED=1
+TEST ?= workload
+SEED ?= 1
+
+sim:
+	mkdir -p build/sim
+	$(PYTHON) scripts/sim_files.py design.json > build/sim/files.f
+	$(SIMULATE) -f build/sim/files.f --seed $(SEED) +test=$(TEST) +period_ns=7.272 \
+	    > build/sim/$(TEST).log 2>&1 || { tail -20 build/sim/$(TEST).log; exit 1; }
+	tail -3 build/sim/$(TEST).log
 
 # Continuous integration: through global placement and scan, then equivalence
 ci-flow: $(SCORER)/placed.def $(SCORER)/equivalence.pass

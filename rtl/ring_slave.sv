@@ -201,9 +201,11 @@ module ring_slave (
     assign set_write = write_now && (address >= ADDRESS_FRAME_SIZE)
                        && (address <= ADDRESS_COST_WEIGHTS);
 
+    // The gate also opens in reset, so that the reset value is applied on a
+    // clock edge too and not only on the reset's own falling edge
     clock_gate u_set_gate (
         .clk         (ring_clk),
-        .enable      (set_write),
+        .enable      (set_write || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (set_clk)
     );
@@ -242,7 +244,7 @@ module ring_slave (
 
     clock_gate u_held_gate (
         .clk         (ring_clk),
-        .enable      (held_load),
+        .enable      (held_load || !power_on_rst_n),
         .test_enable (scan_en),
         .gated_clk   (held_clk)
     );
