@@ -67,10 +67,10 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
 # Scan
 # Chains 0 to 18 shift on clk and chain 19 on ring_clk, so each chain's
-# ports take the delay of its own clock. The sign-off modes give the scan
-# ports 60% of the period outside. The layout times them at the functional
-# period, where that share would leave 2.9 ns for a 3.9 mm route that only
-# ever carries data at 40 ns, so it keeps 10% outside instead.
+# ports take the delay of its own clock. In scan shift the scan ports have
+# 60% of the 40 ns period outside. At the functional period they carry no
+# data, and they keep 10% outside, since 60% would leave 2.9 ns for a 3.9 mm
+# route.
 if {![info exists test_share]} {
     set test_share 0.10
 }

@@ -1,5 +1,4 @@
 # Motion estimator top level, functional and memory BIST modes
-set test_share 0.60
 source constraints/motion_estimator.sdc
 
 # Scan is off in functional use and during memory BIST

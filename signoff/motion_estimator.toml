@@ -22,16 +22,31 @@ name = "bist"
 sdc = ["constraints/motion_estimator_func.sdc"]
 
 # Port budgets beside the specification's
-# Scan ports carry 60% of their clock's period from the tester, like the
-# partition's ports.
+# In scan shift the scan ports carry 60% of their clock's period from the
+# tester, like the partition's ports.
 [[timing.port]]
 name = "scan_*"
+modes = ["scan_shift"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 
 [[timing.port]]
 name = "test_mode"
+modes = ["scan_shift"]
 input_pct = [0.0, 60.0]
+
+# In functional use and BIST the scan ports carry no data. They keep 10% of
+# the period outside, the budget that the layout times them to.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "bist"]
+input_pct = [0.0, 10.0]
 
 # In scan shift the functional ports keep their functional delays, which are
 # all at least the pixel input's 3.27 ns and carry no shift data.
