@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed once, before any design work, by reviewers who had no
+part in it and who had only the requirements and the plan.  Each worked
+concrete cases through it and reported only faults that it could show.  The
+table keeps each finding, its fix and the test or run that covers it.
+Testbench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With 16 requests outstanding the fetch port delivers 16/L words a
+       cycle; at a 48-cycle round trip a block takes 72 cycles, below 1080p60.
+     - serious
+     - 24-word response buffer, requests outstanding plus words buffered never
+       above 24, full rate stated up to a 40-cycle round trip; each row starts
+       with the whole window loaded, so a missed write slot costs lookahead
+     - ``workload`` and ``slow_fetch`` (40-cycle round trip), both printing
+       the block interval
+   * - R2
+     - Untagged responses held longer than a core reset are taken as answers
+       to new requests, shifting every later window word.
+     - serious
+     - outstanding count cleared only by the power-on reset; responses that
+       arrive during or after a core reset count it down and are dropped, and
+       no request leaves until it is zero
+     - ``reset_core`` (reset with responses in flight longer than the reset,
+       then a frame checked against the model)
+   * - R3
+     - Base addresses change in separate ring writes, and a frame start
+       between them runs on a mixed set; a ring reset would hand the next
+       frame the defaults.
+     - serious
+     - commit bit and a held copy; the core takes the whole set at the first
+       frame start after a commit; a ring reset clears a pending commit and the
+       core keeps its set
+     - ``ring`` (writes straddling a frame start) and ``reset_ring`` (ring
+       reset alone in mid-frame)
+   * - R4
+     - Near-flat blocks, fades from black and flashes give gains of -1, 5 or
+       30, a gain of 2.0 that wraps to 0, and offsets outside 9 bits.
+     - serious
+     - a denominator under 4,096 is flat (gain 1.0); otherwise the gain is
+       clamped to 0 to 255/128, and the offset is taken from the clamped gain
+       and saturated to 9 bits
+     - ``clamps`` (one block for each rule) and ``workload`` (fade from black
+       and a flash)
+   * - R5
+     - A pixel beat accepted during BIST is written to SRAMs that ignore it,
+       and an access next to the BIST enable change breaks the datasheet's
+       rule.
+     - serious
+     - core busy from BIST start until one cycle after the BIST enable falls,
+       and BIST ends with the field-row clear of a core reset
+     - ``bist`` (pixel traffic offered during BIST and in the first cycle
+       after it, then a frame checked)
+   * - R6
+     - 100 + 1,640 + 30 + 1,640 + 100 um exceeds the planned width, and a
+       100 um arm has about 250 tracks for over 300 signals.
+     - serious
+     - arms of at least 150 um, outline about 3,650 x 1,750 um derived from the
+       measured partition, candidate and score buses may be sent over several
+       cycles
+     - the top's floorplan check and its global-route congestion report
+   * - R7
+     - The partition owns no TopMetal2, so a density check at the partition
+       always fails TM2.c.
+     - serious
+     - density is judged only on the top's filled GDS; the partitions are
+       filled on every layer they own
+     - the top's full sign-off with density, and a project check of the
+       partition's fill (first full layout pass)
+   * - R8
+     - The ``cells`` limits are twice the planned sizes, so a partition three
+       times the estimate would pass.
+     - serious
+     - none: they are ceilings, since synthesis settings alone move a count by
+       half; the sizing record holds the planned size
+     - the cell counts recorded in runs/ at each synthesis
+   * - R9
+     - Pass 2 of the last candidate was planned before its sums existed.
+     - minor
+     - pass 2 starts once the sums are ready and overlaps the next
+       candidate's pass 1
+     - every run's comparison of vector words with the model
+   * - R10
+     - A pixel write and a scheduled read can meet on one current-block SRAM.
+     - minor
+     - the scheduled read wins, and ``pix_ready`` is low, from a register, in
+       those cycles
+     - ``pixel_burst`` (bursts that fill the buffer while blocks are scored)
+   * - R11
+     - Sixteen one-bit divider steps and operand forming exceed the 16-cycle
+       slot.
+     - minor
+     - operands in their own stage and eight quotient bits, with the clamps
+       decided alongside
+     - the latency assertion in the block sequencer (every run) and the
+       ``workload`` block interval
+   * - R12
+     - After a mid-frame reset, a source holding a beat without
+       ``pix_start`` waits forever if ``pix_ready`` is low.
+     - minor
+     - after reset ``pix_ready`` is high and beats are dropped until one with
+       ``pix_start``
+     - ``reset_core`` (beats without ``pix_start`` offered after the reset)
+   * - R13
+     - Two blocks are in flight when ``vec_ready`` falls.
+     - minor
+     - two result entries, and a block starts only with room for its result
+     - ``backpressure`` (random ``vec_ready``, no lost or repeated word)
+   * - R14
+     - A throughput floor of 2.14 blocks/us admits 64.25 cycles a block.
+     - minor
+     - floor of 2.148 blocks/us
+     - the ``workload`` run's ``FIGURE cycles_per_block`` against the goal

@@ -1,0 +1,370 @@
+Motion estimator plan
+=====================
+
+The motion estimator finds one motion vector, a gain and an offset for every
+8x8 luma block of a 1080p frame, for the interpolator of a frame-rate
+converter.  It runs recursive block matching: for each block the top proposes
+twelve candidate vectors from the winners around it and from the previous
+frame, four identical partitions score three candidates each against their own
+copy of the search window, and the top keeps the cheapest.  The cost is robust
+to fades and flashes because both the SAD and the census are taken after the
+block means are removed.  The design is in IHP SG13G2 and runs at 137.5 MHz
+(7.272 ns) at the slow corner (1.08 V, 125 C).
+
+The ports, registers and arithmetic are specified in the interface document
+(Motion estimator interfaces).  This page is the plan behind them: units,
+schedule, memories, clocks, floorplan and the budgets that set them.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+   * - top
+     - ``motion_estimator``
+     - one
+   * - partition
+     - ``candidate_scorer``
+     - ``u_scorer_0`` to ``u_scorer_3``, one layout placed four times
+
+Top units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - block sequencer
+     - frame, row and block progress; starts a block when its inputs are in
+       place; knows which cycles leave the window banks free
+   * - candidate generator
+     - twelve candidates a block from the winners, both field rows and an LFSR,
+       limited to the search range and the frame
+   * - window loader
+     - fetch requests, the 24-word response buffer, the outstanding count,
+       window writes broadcast to the partitions, the previous field row
+   * - current-block buffer
+     - pixel beats into two 256x64 SRAMs, one block per SRAM in turn; each
+       block sent to the partitions in 8 beats
+   * - field rows
+     - two 256x32 SRAMs, the previous frame's and this frame's vector words of
+       one block row, cleared after a reset and after BIST
+   * - winner select and vector output
+     - the cheapest of four partition results, two output entries
+   * - register-ring slave
+     - ring protocol on ``ring_clk``, registers, commit handshake into the core
+   * - memory BIST
+     - March C- of the four top SRAMs, and the partitions' own controllers
+
+Partition units: pin registers, window write port, aligner, pass-1
+multiply-accumulate, reference buffer, pass-2 SAD and census, divider, cost and
+local best, schedule controller and a March C- controller for the two window
+banks.
+
+Rate
+----
+
+A partition handles ``COLUMNS`` pixels a cycle.  It is set in the partition's
+package (``candidate_scorer_pkg``) and never overridden by an instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``COLUMNS``
+     - pass
+     - candidate slot
+     - candidates per partition
+     - block slot
+     - blocks per second
+   * - 8
+     - 8
+     - 16
+     - 3
+     - 48
+     - 2.86 M
+   * - 4
+     - 16
+     - 32
+     - 2
+     - 64
+     - 2.15 M
+
+1080p60 needs 240 x 135 = 32,400 blocks a frame, 1.944 M blocks/s, and a frame
+lasts 137.5 MHz / 60 = 2,291,667 cycles.  At 48 cycles a block the blocks take
+1,555,200 of them, which leaves 5,455 cycles for each of the 135 block rows.
+A row's overhead is its drain (the last block's latency, under 80 cycles), the
+previous field row (120 words) and the first 16 window columns (384 words).
+At 24 credits and a 40-cycle round trip the port delivers 0.6 words a cycle,
+so the 504 words take about 840 cycles.  The overhead is therefore under a
+fifth of the spare time.  At 4 columns the spare time is 1,612 cycles a row,
+still above the overhead.
+
+Inside a row the window needs one new word column (24 words) per block.  At 8
+columns the banks are free for 24 cycles of each 48-cycle slot, exactly the
+need, so the loader has no slack there.  It starts each row with the whole
+128-pixel window loaded, ten word columns ahead of the first block's need, so
+a write slot that it misses costs lookahead and not a block slot.  The fetch
+needs 24.5 words a block, 0.51 a cycle, and 24 credits carry 0.6 a cycle at a
+40-cycle round trip.
+
+Block schedule
+--------------
+
+All four partitions run the same block slot in the same cycle.  Every route
+from a top unit to a partition pin has three register stages (the unit's own
+output register, one stage in the routing arm, and the partition's pin
+register), so a partition pin sees a top signal two cycles after the unit
+drives it, for all four copies alike.  The score route back has two stages,
+and the winner register is the third.
+
+The table counts cycles from ``blk_start`` at the partition pins (``B``), at 8
+columns.  Candidate slot ``k`` reads block row ``r`` in pin cycle ``B + 16k +
+r``; the pin register and the bank input register put the access two cycles
+later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - B + 16k + r
+     - read of slot ``k``, row ``r`` at the pins
+   * - + 2
+     - bank access (both banks)
+   * - + 4
+     - capture registers at the macro pins, current row read
+   * - + 5
+     - aligned row, reference buffer write
+   * - + 6 to + 8
+     - products, half sums, accumulators
+   * - S = B + 16k + 15
+     - sums of slot ``k`` ready (15, 31, 47)
+   * - S + 1 to S + 8
+     - pass 2, one row a cycle
+   * - S + 2 to S + 9
+     - divider, eight quotient bits
+   * - S + 13
+     - cost, gain and offset
+   * - B + 61
+     - block best
+   * - B + 62
+     - ``score_valid`` at the pins (``SCORE_LATENCY``)
+   * - B + 65
+     - winner registered at the top
+
+So a block's winner is registered 65 cycles after its first window read,
+15 cycles inside the 80-cycle limit.  Pass 2 of slot ``k`` overlaps pass 1 of
+slot ``k + 1`` and reads each reference-buffer row six cycles before the next
+candidate rewrites it, so one buffer suffices.  An assertion in the block
+sequencer checks the latency of every block.
+
+The block sequencer starts a block when all of these hold:
+
+* its eight current rows and its candidates have been sent;
+* the window holds its row and the word columns up to ``bx + 2`` (the whole
+  first 16 columns for ``bx = 0``);
+* blocks in flight plus results held in the vector output are fewer than two;
+* at least 48 cycles have passed since the previous start, and neither BIST
+  nor a field-row clear runs.
+
+The current rows and the candidates of block ``n`` are sent after block ``n -
+1`` has started.  Candidates are formed once the winner of block ``bx - 2`` is
+registered, which at 65 cycles of latency is 17 cycles into block ``bx - 1``'s
+slot.  Window writes go out only in cycles whose offset from the latest block
+start is not a read cycle (offset under 40 with ``offset mod 16 < 8``).  Word
+column ``c`` of a row, for ``c`` of 16 or more, is loaded only after block ``c
+- 13`` has started, because its slot then holds column ``c - 16``, which no
+block from ``c - 13`` on reads.  A row's previous field and its first 16
+columns are fetched only after the previous row's last winner is registered.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Level
+     - Contents
+   * - window bank 0 and 1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - each partition
+     - 24 lines x 16 words, word ``w`` of line ``l`` in bank ``(w + l) mod 2``
+       at ``8l + w div 2``
+   * - current block 0 and 1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - top
+     - even and odd blocks, 32 blocks each
+   * - field row previous and current
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - top
+     - one vector word per block of a block row (240 used)
+
+Because the banks interleave by line and word, a candidate's row read touches
+each bank once, and a block's 24 new window words fall 12 into each bank.
+Write masks are tied on and ``A_DLY`` is tied high.  Every SRAM output goes
+straight into a register placed at the macro's pins.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 7.272 ns (137.5 MHz)
+     - core, both levels
+   * - ``ring_clk``
+     - 50 ns (20 MHz)
+     - register ring, asynchronous to ``clk``
+   * - both, ``scan_shift`` mode
+     - 40 ns (25 MHz)
+     - driven by the tester
+
+Modes are ``func``, ``scan_shift`` and ``bist``.  In ``bist`` the March
+controllers run at the core clock through the SRAMs' BIST ports.  Scan uses
+mux-D flops (sg13g2_sdfrbpq_1); clock gates (sg13g2_slgcp_1) take ``scan_en``
+at their test enable, and ``test_mode`` bypasses the reset synchronizers.
+
+Every crossing between ``ring_clk`` and ``clk`` is a four-phase request and
+acknowledge through two-stage synchronizers, with the data held still by the
+sender and taken under an enable that follows from the synchronized request.
+The commit carries the register set this way, BIST start goes the same way,
+and status and results come back under a synchronized done.
+
+Timing budgets
+--------------
+
+SRAM read.  Of the 7.272 ns period the macro takes 5.2 to 5.5 ns from clock to
+data at the slow corner, the 5% derate about 0.27 ns and the setup uncertainty
+0.22 ns.  About 1.28 ns is left for the wire and the capture register's setup,
+so every capture register must sit within about 50 um of its macro pins.  The
+aligner has a stage of its own and the multipliers another.
+
+Reference fetch port.  Input and output delays are each 4.73 ns from the clock
+pin (65% of the period, because the frame-buffer arbiter sits across the die).
+That leaves 7.272 - 4.73 - 0.22 = 2.32 ns inside the block for the port
+registers' clock arrival, their clock-to-output and the wire to the west edge.
+The fetch registers therefore sit at the west pins on an early branch of the
+clock tree, about 1.2 ns of insertion at most at the slow corner.  They are
+listed as registers clocked apart for pin timing, with that reason.
+
+Pixel input (3.27 ns), vector output (3.64 ns) and ring (20 ns) count from the
+mean clock arrival.
+
+Broadcast.  From the window loader at the west end to the far partition's pins
+is about 4.7 mm.  The route has the same register stages to all four copies,
+at most three in the top, so that one schedule serves all of them.
+
+Latency.  From a block's first window read to its winner registered at the
+top takes at most 80 cycles (96 at 4 columns), so that a block's winner is
+ready as the spatial predictor of the block after next.
+
+Floorplan
+---------
+
+Partition.  Both window banks lie side by side along the north long edge (R0,
+pins facing south into the logic).  Two banks are 2 x 784.48 = 1,569 um wide.
+The outline follows from 54% utilization, counted as cells (without filler
+and decap), taps and macros over the core, with 10% of cell growth allowed
+for repair, the clock tree and hold buffers.  The first synthesis gave
+334,857 um2 of cells (scan flops included) and 186,361 um2 of banks, so the
+core is 1,748 x 658 um and the die 1,763 x 673 um, larger than the first
+estimate of 1,640 x 625 um.  Placement reached 52.5% (run P2).  The pins are on the west short edge, in the half next to the logic,
+with the clock pin among them.  Signals route on Metal1 to Metal5, and the
+grid is on Metal5 and TopMetal1, where the top joins it.
+
+Top.  The four partitions form a 2x2 array with 30 um channels:
+``u_scorer_0`` R0 at the lower left, ``u_scorer_1`` MY at the lower right,
+``u_scorer_2`` MX at the upper left and ``u_scorer_3`` R180 at the upper
+right.  So every partition's pins face an outer edge, and the two rows' SRAM
+strips face each other across the middle channel.  A strip of top logic about
+400 um high runs along the south edge with the four top SRAMs on the die's
+south edge, pins up.  Routing arms of at least 150 um run up the west and east
+sides to the partitions' pins and hold the broadcast pipeline registers.  From
+the measured partition the width is 170 + 1,763 + 30 + 1,763 + 170 = 3,896 um
+and the height 400 + 673 + 30 + 673 plus a 23 um north margin, 1,799 um, so the
+outline is 2.17:1 (run T6).  The plan's first figure, 3,650 x 1,750 um, came
+from the estimated partition.  Data flows from west to east: pixel input, fetch
+port, loader and current-block buffer at the west end, candidate generator and
+field rows in the middle, winner select and vector output at the east end.
+Ring pins are on the north edge at the west corner, the test pins on the
+south edge.
+
+Power
+-----
+
+Each rail has six taps on TopMetal2 from the chip grid, three on the north
+edge and three on the south.  The top's grid is TopMetal2 straps that reach
+the partitions' TopMetal1 pins by vias, TopMetal1 straps in the strip, arms and
+channels, and Metal5 and below in the top's own rows.  The static drop limit
+of 2% holds at 1.25 times the fade-and-pan power.  Drop scales with current,
+so at the workload's own power the two levels share 2% / 1.25 = 1.6%: 1.0% at
+the top (taps to partition pins and top cells) and 0.6% in each partition (its
+TopMetal1 pins to its cells).  The first estimate is 150 mW for the whole
+estimator, 125 mA a rail at 1.2 V, about 26 mA a tap at 1.25 times that power.
+The workload's measured power replaces it once the layout runs.
+
+Test
+----
+
+Full scan uses mux-D flops.  The floorplan step swaps every flop for its scan
+twin, and the chains are stitched by location after a first placement: four
+in each partition on ``scan_in[3:0]`` and ``scan_out[3:0]``, and four of the
+top's own, three on ``clk`` and one on ``ring_clk``, on ports 16 to 19.
+Partition ``p``'s chains use the top's ports ``4p`` to ``4p + 3``.  No chain
+mixes clocks or ends on a synchronizer's first stage.  The scan ports stand in
+the RTL with their outputs held low, so that the partition's LEF and RTL
+agree.  In scan shift both clocks run at 40 ns.
+
+Memory BIST is started by a ring register while the core is idle.  The top's
+two March controllers test the current-block and field-row SRAMs at the core
+clock through their BIST ports, and each partition's controller tests its two
+banks.  A March C- run is 2,560 accesses, and the field-row clear of 256
+cycles follows.
+
+Verification
+------------
+
+The reference model (``model/motion_model.py``) computes every candidate,
+winner and vector word from the interface document, and
+``model/make_cases.py`` writes the test cases under tests/cases.  The
+testbench (``tb/motion_estimator_tb.sv``) drives the top's ports, answers
+fetches from the case's memory image with a programmable round trip, runs the
+ring, and compares every vector word with the model.
+
+The partition is tested where it stands, by the top's testbench, for three
+reasons.  Its ports follow the top's block schedule, which a bench of its own
+would have to model again.  Its power must be that of the fade-and-pan
+workload, which only the top's bench produces.  And every copy is exercised,
+since all four score each block.  The partition's own sign-off configuration
+names the copy ``dut.u_scorer_0`` of the top's bench.
+
+Sizing record
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plan
+     - First synthesis (runs S1, S2, T5)
+   * - partition at ``COLUMNS = 8``
+     - 17,000 cells
+     - 18,134 cells (17,367 without buffers and ties), then 18,207
+   * - top's own logic
+     - 13,000 cells
+     - 12,815 cells (12,270 without buffers and ties), 4,918 flops
+
+At 8 columns the partition comes within 7% of the plan.  At 4 columns its
+multipliers, adder trees and row registers halve, which would leave it well
+below 17,000, so ``COLUMNS`` is 8.  The partition's datapath is written for 8
+columns only; the top and the package follow ``COLUMNS`` for both values.
