@@ -163,7 +163,7 @@ ci-function:
 	signoff run signoff/motion_estimator.toml --only lock,design,bench,mutants --out $(CI)/motion_estimator
 	signoff run signoff/candidate_scorer.toml --only lock,design,bench --out $(CI)/candidate_scorer
 
-ci-early: $(SCORER)/placed.def build/top/synth.v
+ci-early: $(SCORER)/placed.def build/top/synth.v scorer-views
 	signoff run signoff/candidate_scorer.toml --early $(SCORER)/placed.def --out $(CI)/candidate_scorer.early
 	signoff run signoff/motion_estimator.toml --early build/top/synth.v --out $(CI)/motion_estimator.early
 
