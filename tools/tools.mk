@@ -44,3 +44,11 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --
 
 # Four-state simulation of one testbench run
 SIMULATE := poppy sim --top motion_estimator_tb --threads 1
+
+# Four-state simulation of a check's own bench, on RTL or on a netlist with
+# the kit's cell models (paths and timing checks off)
+CHECK_SIMULATE := poppy sim --threads 2
+NETLIST_SIMULATE := poppy sim --threads 2 -nospecify
+
+# Flat timing sessions of the sign-off checks, one thread each
+FLAT_TIMING := laypnr -threads 1 -exit
