@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all scorer synth floorplan place scan report picture early ci-flow equivalence clean-scorer FORCE \
+.PHONY: all scorer synth floorplan place scan cts global-route route scorer-final scorer-handoff report picture early ci-flow equivalence clean-scorer FORCE \
     ci ci-model ci-function ci-early sim
 
 PYTHON ?= python3
@@ -17,10 +17,18 @@ BANK := RM_IHPSG13_1P_256x64_c2_bm_bist
 export TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 export CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 export MACRO_LEFS := $(PLATFORM)/lef/$(BANK).lef
-export SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(PLATFORM)/lib/$(BANK)_slow_1p08V_125C.lib
+# The banks' Liberty gives their read data a capacitance limit of 6.4e-14
+# against a pF unit, which no cell meets, so repair would buffer every read
+# bit. The flow reads run-time copies that hold 0.064 pF there, the top of the
+# pins' own delay tables, as the SDC does for sign-off.
+KIT_COPY := build/kit
+BANK_LIB = $(KIT_COPY)/$(BANK)_$(1).lib
+export SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call BANK_LIB,slow_1p08V_125C)
+export FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call BANK_LIB,fast_1p32V_m55C)
 export PLATFORM_RC := $(PLATFORM)/setRC.tcl
+export EXTRACTION_RULES := $(PLATFORM)/rcx_patterns.rules
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(PLATFORM_RC)
+ROUTE_VIEWS := $(KIT_VIEWS) $(FAST_LIBS) $(EXTRACTION_RULES)
 
 # Cells left out: clock gates other than the instantiated ones, hold and
 # fill cells, the two-drive reset flop and, in synthesis, the scan flops,
@@ -48,8 +56,13 @@ layout_env = BUILD_DIR=$(SCORER) FLOW_SDC=$(SCORER_SDC)
 all: scorer
 scorer: report picture
 
+$(KIT_COPY)/$(BANK)_%.lib: $(PLATFORM)/lib/$(BANK)_%.lib
+	@mkdir -p $(KIT_COPY)
+	grep -q 'max_capacitance  : "6.4e-14"' $<
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
+
 # Synthesis
-$(SCORER)/synth.stamp: FORCE
+$(SCORER)/synth.stamp: $(SLOW_LIBS) $(FAST_LIBS) FORCE
 	@$(STAMP) $@ $(SCORER_RTL) $(SCORER_SDC) tools/synth.tcl tools/tools.mk \
 	    --text "$(KIT_VIEWS) $(SYNTH_DONT_USE)"
 
@@ -96,6 +109,99 @@ $(SCORER)/scan.odb: $(SCORER)/scan.stamp
 
 scan: $(SCORER)/scan.odb
 
+# Clock tree and repair at both corners
+$(SCORER)/cts.stamp: $(SCORER)/scan.odb FORCE
+	@$(STAMP) $@ $(SCORER)/scan.odb flow/cts.tcl flow/read_corners.tcl flow/summary.tcl flow/bank_hold.tcl \
+	    $(LAYOUT_COMMON) \
+	    --text "$(ROUTE_VIEWS) $(DONT_USE)"
+
+$(SCORER)/cts.odb: $(SCORER)/cts.stamp
+	$(layout_env) $(LAYOUT) flow/cts.tcl > $(SCORER)/cts.log 2>&1 \
+	    || { tail -20 $(SCORER)/cts.log; exit 1; }
+
+cts: $(SCORER)/cts.odb
+
+# Port diodes, spare cells, decap, global route, repair and antennas
+$(SCORER)/global_route.stamp: $(SCORER)/cts.odb FORCE
+	@$(STAMP) $@ $(SCORER)/cts.odb flow/global_route.tcl flow/read_corners.tcl flow/summary.tcl \
+	    flow/bank_hold.tcl $(LAYOUT_COMMON) --text "$(ROUTE_VIEWS) $(DONT_USE)"
+
+$(SCORER)/global_route.odb: $(SCORER)/global_route.stamp
+	$(layout_env) $(LAYOUT) flow/global_route.tcl > $(SCORER)/global_route.log 2>&1 \
+	    || { tail -20 $(SCORER)/global_route.log; exit 1; }
+
+global-route: $(SCORER)/global_route.odb
+
+# Fillers, detailed route, routed timing; the final database, DEF, netlist and SPEF
+$(SCORER)/route.stamp: $(SCORER)/global_route.odb FORCE
+	@$(STAMP) $@ $(SCORER)/global_route.odb flow/route.tcl flow/read_corners.tcl flow/summary.tcl \
+	    $(LAYOUT_COMMON) --text "$(ROUTE_VIEWS) $(DONT_USE)"
+
+$(SCORER)/final.odb: $(SCORER)/route.stamp
+	$(layout_env) $(LAYOUT) flow/route.tcl > $(SCORER)/route.log 2>&1 \
+	    || { tail -20 $(SCORER)/route.log; exit 1; }
+	cat $(SCORER)/reports/route.txt
+
+route: $(SCORER)/final.odb
+	$(PYTHON) scripts/check_floorplan.py --settings $(SCORER_SETTINGS) --def $(SCORER)/final.def \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+# GDS with the kit's cell and bank layouts, then fill on every layer the partition owns
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/$(BANK).gds
+KIT_DRC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+
+$(SCORER)/gds.stamp: $(SCORER)/final.odb FORCE
+	@$(STAMP) $@ $(SCORER)/final.def scripts/merge_gds.py scripts/fill_gds.py \
+	    --text "$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(KIT_GDS) $(KIT_DRC_RULES)"
+
+$(SCORER)/final.gds: $(SCORER)/gds.stamp
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(SCORER)/final.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	    --gds $(KIT_GDS) --map $(PLATFORM)/sg13g2.map --top $(SCORER_TOP) --out $(SCORER)/merged.gds \
+	    2> $(SCORER)/merge_gds.log
+	$(KLAYOUT_PYTHON) scripts/fill_gds.py --gds $(SCORER)/merged.gds --def $(SCORER)/final.def \
+	    --shapes $(PLATFORM)/fill.json --rules $(KIT_DRC_RULES) --workers $(LAYOUT_THREADS) --out $(SCORER)/filled.gds \
+	    | tee $(SCORER)/fill_gds.log
+	mv $(SCORER)/filled.gds $@
+
+$(SCORER)/final.png: $(SCORER)/gds.stamp flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(SCORER)/final.def IMAGE=$@ openroad -no_init -exit flow/picture.tcl \
+	    > $(SCORER)/final_picture.log 2>&1 || { tail -20 $(SCORER)/final_picture.log; exit 1; }
+
+scorer-final: $(SCORER)/final.gds $(SCORER)/final.png
+
+# Hand-off views of the routed partition for the top: abstract, Liberty of
+# each corner (each in a session of its own), netlist, parasitics and SDC
+HANDOFF := $(SCORER)/handoff
+view_libs_slow := $(SLOW_LIBS)
+view_libs_typ := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call BANK_LIB,typ_1p20V_25C)
+view_libs_fast := $(FAST_LIBS)
+
+$(HANDOFF)/handoff.stamp: $(SCORER)/final.odb FORCE
+	@$(STAMP) $@ $(SCORER)/final.def $(SCORER)/final.spef flow/handoff.tcl $(LAYOUT_COMMON) \
+	    --text "$(view_libs_slow) $(view_libs_typ) $(view_libs_fast)"
+
+$(HANDOFF)/$(SCORER_TOP)_views.sdc: $(SCORER_SDC)
+	@mkdir -p $(HANDOFF)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(HANDOFF)/$(SCORER_TOP)_%.lib: $(HANDOFF)/handoff.stamp $(HANDOFF)/$(SCORER_TOP)_views.sdc $(call BANK_LIB,typ_1p20V_25C)
+	$(layout_env) HANDOFF_DIR=$(HANDOFF) VIEW_CORNER=$* VIEWS_SDC=$(HANDOFF)/$(SCORER_TOP)_views.sdc \
+	CORNER_LIBS="$(view_libs_$*)" $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/$*.log; exit 1; }
+
+$(HANDOFF)/$(SCORER_TOP).lef: $(HANDOFF)/$(SCORER_TOP)_slow.lib
+	test -s $@
+
+$(HANDOFF)/$(SCORER_TOP).v: $(HANDOFF)/handoff.stamp
+	cp $(SCORER)/final.v $@
+
+$(HANDOFF)/$(SCORER_TOP).spef: $(HANDOFF)/handoff.stamp
+	cp $(SCORER)/final.spef $@
+
+scorer-handoff: $(HANDOFF)/$(SCORER_TOP).lef $(HANDOFF)/$(SCORER_TOP)_typ.lib $(HANDOFF)/$(SCORER_TOP)_fast.lib \
+    $(HANDOFF)/$(SCORER_TOP).v $(HANDOFF)/$(SCORER_TOP).spef
+
 # Placed timing, netlist and DEF
 $(SCORER)/report.stamp: $(SCORER)/scan.odb FORCE
 	@$(STAMP) $@ $(SCORER)/scan.odb flow/report.tcl scripts/check_floorplan.py $(LAYOUT_COMMON) \
@@ -132,7 +238,7 @@ $(SCORER)/equivalence.stamp: $(SCORER)/placed.def FORCE
 	@$(STAMP) $@ $(SCORER)/placed_without_scan_out.v $(SCORER_RTL) tools/tools.mk --text "$(SLOW_LIBS)"
 
 $(SCORER)/equivalence.pass: $(SCORER)/equivalence.stamp
-	$(call equivalence_check,$(realpath $(SCORER))/equivalence,$(SCORER_TOP),$(SCORER_RTL),$(SLOW_LIBS),$(SCORER)/placed_without_scan_out.v,$(SCORER)/stages,scan_out,clk,scan_en test_mode)
+	$(call equivalence_check,$(realpath $(SCORER))/equivalence,$(SCORER_TOP),$(SCORER_RTL),$(realpath $(SLOW_LIBS)),$(SCORER)/placed_without_scan_out.v,$(SCORER)/stages,scan_out,clk,scan_en test_mode)
 	touch $@
 
 equivalence: $(SCORER)/equivalence.pass
@@ -174,3 +280,5 @@ clean-scorer:
 
 FORCE:
 include flow/top.mk
+include flow/verify.mk
+include flow/signoff.mk

@@ -23,6 +23,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Bank read data
+# The banks' Liberty gives their read data a capacitance limit of 6.4e-14,
+# a value in farads against its pF unit, which no cell meets. The limit here
+# is 64 fF instead, the top of the load range of their own delay tables.
+set_max_capacitance 0.064 [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direction == output"]
+
 # Budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -54,6 +60,16 @@ set_input_delay {*}$outside -max $port_delay $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
 set_output_delay {*}$outside -max $port_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+# The layout gates each scan_out with scan_en, so that the port stays low
+# outside shift. scan_en is static in every mode (0 in functional use and
+# BIST, 1 through shift), so the path from one port to the other never
+# carries a captured transition. The sign-off modes hold scan_en by case
+# analysis, which removes the path there; the layout leaves scan_en free, so
+# it drops the path here.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    # scan_en to scan_out through the scan-out gates: static enable, see above
+    set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+}
 
 # Core reset
 # rst_n is asserted asynchronously by the top and released through the

@@ -624,7 +624,8 @@ below are counted at the partition's pins.
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 4, 4
-     - scan, outputs held low in the RTL
+     - scan, outputs held low in the RTL, and in the layout while ``scan_en``
+       is low
 
 The window of a block row is 24 lines by 16 words.  Line ``l`` is frame line
 ``8by - 8 + l``.  Word column ``w`` holds frame word ``x`` with ``x mod 16 =

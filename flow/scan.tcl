@@ -115,6 +115,12 @@ proc flop_output {block inst} {
     return $net
 }
 
+proc centre_of_port {port} {
+    set box [[lindex [[lindex [$port getBPins] 0] getBoxes] 0] getBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set scan_enable [$block findNet scan_en]
 set index 0
 foreach chain $orders {
     lassign $chain name order
@@ -142,10 +148,25 @@ foreach chain $orders {
             odb::dbNet_destroy $tied
         }
     }
-    $port connect $previous
+    # The port stays low outside shift, as the RTL holds it: the last flop
+    # reaches it through an AND with scan_en
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm X] connect $gated
+    lassign [centre_of_port $port] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    $port connect $gated
     puts "scan: chain $index ($name) has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
     incr index
 }
+
+global_connect
+
+# A buffer at every port, so that no port meets logic straight away
+buffer_ports -inputs -outputs
 
 # Repair the scan nets and legalize
 estimate_parasitics -placement

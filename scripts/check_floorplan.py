@@ -99,7 +99,8 @@ def read_def(path):
     nets = {}
     for item in statements(text, "NETS"):
         name = item.split()[1]
-        nets[name] = re.findall(r"\( (\S+) (\S+) \)", item)
+        # Connections come before the first option; a routed net's wires follow
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", re.split(r"\s\+ ", item, maxsplit=1)[0])
     design["nets"] = nets
     design["routing_layers"] = set(re.findall(r"(?:ROUTED|NEW) (\S+)", text.split("\nNETS ")[-1]))
 
@@ -227,7 +228,9 @@ def main():
                 found.append((instance, pin))
                 continue
             master = components[instance]["master"]
-            if any(fnmatch.fnmatch(master, pattern) for pattern in PASS_THROUGH):
+            # A chain reaches its port through the scan-out gate's data input
+            scan_out_gate = instance.startswith("scan_out_gate_") and pin == "A"
+            if scan_out_gate or any(fnmatch.fnmatch(master, pattern) for pattern in PASS_THROUGH):
                 output = [p for (m, p), d in directions.items() if m == master and d == "OUTPUT"]
                 found.extend(follow(net_of.get((instance, output[0])), wanted) if output else [])
             elif pin == wanted:

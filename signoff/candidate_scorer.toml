@@ -6,6 +6,11 @@ synth = "build/scorer/synth.v"
 def = "build/scorer/final.def"
 gds = "build/scorer/final.gds"
 
+# The extra rules of the kit's deck run on one core and are left out, as at
+# a release of a block over 10,000 cells.
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"
@@ -35,9 +40,23 @@ load_ff = 10
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The banks' read data carries a capacitance limit of 6.4e-14 pF in their
+# Liberty, which no load meets. The SDC holds these pins to 64 fF, the top of
+# the load range of the banks' own delay tables.
+[[timing.macro_pin]]
+name = ["u_bank_*.u_macro/A_DOUT*"]
+reason = "the bank Liberty's read-data capacitance limit is given in farads against a pF unit, so no cell meets it; the SDC sets 64 fF, the range of the bank's delay tables"
+
 # Field-row SRAMs of the top, built around the partition by its bench
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The block position's upper bits come in on the shared broadcast bus, but
+# inside the window only its word column (blk_x[3:0]) selects anything.
+[[allow]]
+what = "unread_input"
+names = ["blk_x[4]", "blk_x[5]", "blk_x[6]", "blk_x[7]"]
+reason = "the window is addressed by the block's word column alone, blk_x[3:0]; the upper bits are part of the shared block-position bus"
 
 # Scan
 [[inserted]]
@@ -58,3 +77,14 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["scan_shift"]
 reason = "test_mode bypasses the reset synchronizer, so the tester drives the flops' resets straight from rst_n"
+
+# Coverage: branches that no input reaches
+[[coverage.exclude]]
+module = "gain_divider"
+text = ["offset_full > 10'sd255"]
+reason = "offset_full is an 8-bit mean less a product that is never negative, so it cannot exceed 255"
+
+[[coverage.exclude]]
+module = "march_bist"
+text = ["read_data[m] != {DATA_BITS{check_ones}}"]
+reason = "a read differs from the March C- data only in a faulty memory, and the SRAM models keep every write"
