@@ -77,6 +77,7 @@
       "+test=edges",
       "+test=clamps",
       "+test=reset_core",
+      "+test=reset_pass2",
       "+test=reset_ring",
       "+test=ring",
       "+test=bist"

@@ -59,7 +59,8 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_scorer_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bist"
     ]
   },
   "spec": "doc/interface.rst",

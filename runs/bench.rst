@@ -28,13 +28,29 @@ Three survive:
    * - Mutant
      - Why it survives
    * - ``march_bist.sv:78``, field BIST address bit 0 inverted
-     - the March test passes in any address order, and the field rows are
-       cleared after BIST, so nothing reaches the pins
+     - Inverting bit 0 swaps neighbouring words, so each up element still
+       runs in one order and each down element in exactly its reverse, which
+       is again a March C-.  The SRAM models have no faults, so every read
+       matches and ``BIST_RESULT`` and ``STATUS`` come out the same.  The rows
+       end at zero and are cleared after the run, and the SRAMs ignore their
+       BIST address while BIST is off.  No test at the pins can catch it.
    * - ``pass2_cost.sv:39``, ``reading`` never reset in ``u_scorer_2``
-     - a second core reset at another phase did not expose it
+     - A core reset during pass 2 of the last slot leaves ``reading`` set, so
+       the copy raises a spurious ``score_valid`` about 20 cycles after the
+       release.  The top takes the winner on partition 0's ``score_valid``
+       alone, and the next block's result overwrites the copy's score
+       registers before they are read, so the pins do not change.  Only the
+       top's lockstep assertion sees it, and the mutated design has no
+       assertions.  Run V8 aimed a reset at that pass and confirmed this.
    * - ``candidate_scorer.sv:83``, ``write_valid`` never reset in
        ``u_scorer_2``
-     - likely masked, because the window is reloaded at each block row
+     - The top's pin stage in front of it is cleared by the same core reset,
+       and the partition's synchronizer holds its logic in reset for two more
+       clock edges, in which ``write_valid`` takes that 0.  Only with
+       ``test_mode`` high and no clock edge during the reset could an
+       interrupted window write complete afterwards, with the same word and
+       address, which the loader rewrites before any block reads it.  No test
+       at the pins in functional use can catch it.
 
 An earlier draw, before the long ``vec_ready`` stalls and the high fetch
 addresses went into the bench, had two more survivors (bit 15 of the second

@@ -875,6 +875,33 @@ module motion_estimator_tb;
     final_checks(1);
   endtask
 
+  // A core reset in pass 2 of a block's last candidate slot. With blocks back to
+  // back and vec_ready high, that pass runs 30 to 37 cycles after a vector word is
+  // taken (measured on the RTL), so the reset falls 33 cycles after one.
+  localparam int LAST_PASS2_DELAY = 33;
+
+  task automatic test_reset_pass2();
+    fetch_latency = 20;
+    load_case("reset");
+    power_on();
+    run_frames(0, 0);
+
+    skip_commit[1] = 1'b1;
+    last_frame = 1;
+    frame_configured[1] = 1'b1;
+    fork
+      send_frame(1);
+    join_none
+    wait (expected_frame == 1 && expected_word >= 10);
+    @(posedge clk iff (vec_valid === 1'b1 && vec_ready === 1'b1));
+    repeat (LAST_PASS2_DELAY) @(posedge clk);
+    core_reset_in_frame(1, 0, 0, 0.3);
+
+    send_frame(1);
+    wait_frames_done(1);
+    final_checks(1);
+  endtask
+
   // A ring reset cuts a ring write in mid-frame while a commit is pending.
   task automatic test_reset_ring();
     logic [7:0] sent [8];
@@ -1056,6 +1083,36 @@ module motion_estimator_tb;
     end
   endtask
 
+  // Two BIST_START writes one idle ring cycle apart. The second arrives a few ring
+  // cycles after the first has started BIST, so it must be refused.
+  task automatic bist_start_twice();
+    logic [7:0] sent [8];
+    logic [7:0] expected;
+    frame_bytes(8'h21, ADDR_CONTROL, 32'h2, sent);
+    ring_lock();
+    ring_returned.delete();
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int i = 0; i < 6; i++) begin
+        @(posedge ring_clk);
+        ring_in_frame <= #(DRIVE_DELAY) 1'b1;
+        ring_in_data <= #(DRIVE_DELAY) sent[i];
+      end
+      @(posedge ring_clk);
+      ring_in_frame <= #(DRIVE_DELAY) 1'b0;
+      ring_in_data <= #(DRIVE_DELAY) 8'h00;
+    end
+    repeat (2) @(posedge ring_clk);
+    ring_unlock();
+
+    if (ring_returned.size() != 12)
+      report_error($sformatf("two BIST_START frames came back with %0d bytes", ring_returned.size()));
+    for (int i = 0; i < 12 && i < ring_returned.size(); i++) begin
+      expected = (i % 6 == 0) ? 8'hA1 : sent[i % 6];
+      if (ring_returned[i] !== expected)
+        report_error($sformatf("BIST_START pair: byte %0d came back %02h, expected %02h", i, ring_returned[i], expected));
+    end
+  endtask
+
   // BIST runs while idle with frame 1 already offered, and is refused when started
   // during BIST or during frame 2.
   task automatic test_bist();
@@ -1119,6 +1176,15 @@ module motion_estimator_tb;
     join
     ring_write(ADDR_STATUS, 32'h100);
     ring_expect(ADDR_STATUS, 32'h0, 32'h104);
+
+    // one run from a pair of starts
+    bist_start_twice();
+    ring_expect(ADDR_STATUS, 32'h104, 32'h104);
+    wait_bist_done(status);
+    if (status[4] !== 1'b0)
+      report_error($sformatf("BIST from a pair of starts failed, STATUS %08h", status));
+    ring_write(ADDR_STATUS, 32'h100);
+    ring_expect(ADDR_STATUS, 32'h8, 32'h11F);
     final_checks(3);
   endtask
 
@@ -1133,6 +1199,7 @@ module motion_estimator_tb;
       "edges": test_edges();
       "clamps": test_clamps();
       "reset_core": test_reset_core();
+      "reset_pass2": test_reset_pass2();
       "reset_ring": test_reset_ring();
       "ring": test_ring();
       "bist": test_bist();

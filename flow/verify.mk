@@ -1,0 +1,30 @@
+# Scan shift and reset checks: make scan-check, make x-check
+# The netlists can be given on the command line, such as
+# PARTITION_NETLIST=build/scorer/final.v once the partition is routed.
+VERIFY := build/verify
+PARTITION_NETLIST ?= build/scorer/placed.v
+TOP_NETLIST ?= build/top/placed.v
+
+.PHONY: scan-check x-check
+
+scan-check:
+	$(PYTHON) scripts/scan_shift.py $(PARTITION_NETLIST) --out $(VERIFY)/scan_partition \
+	    --simulate "$(NETLIST_SIMULATE)"
+	$(PYTHON) scripts/scan_shift.py $(TOP_NETLIST) --out $(VERIFY)/scan_top \
+	    --simulate "$(NETLIST_SIMULATE)"
+
+# The top's netlist holds the partitions as black boxes, so it runs with the
+# partition's netlist in their place. Each seed gives other random inputs.
+X_SEEDS ?= 1 2 3
+
+x-check:
+	for seed in $(X_SEEDS); do \
+	    $(PYTHON) scripts/reset_x_check.py --level top --seed $$seed --out $(VERIFY)/x_top_rtl_$$seed \
+	        --simulate "$(CHECK_SIMULATE)"; \
+	    $(PYTHON) scripts/reset_x_check.py --level partition --seed $$seed --out $(VERIFY)/x_partition_rtl_$$seed \
+	        --simulate "$(CHECK_SIMULATE)"; \
+	    $(PYTHON) scripts/reset_x_check.py --level partition --seed $$seed --netlist $(PARTITION_NETLIST) \
+	        --out $(VERIFY)/x_partition_netlist_$$seed --simulate "$(NETLIST_SIMULATE)"; \
+	    $(PYTHON) scripts/reset_x_check.py --level top --seed $$seed --netlist $(TOP_NETLIST) $(PARTITION_NETLIST) \
+	        --out $(VERIFY)/x_top_netlist_$$seed --simulate "$(NETLIST_SIMULATE)"; \
+	done
