@@ -1,0 +1,168 @@
+# Whole sign-off of both levels and the project's own checks, included by the Makefile
+
+.PHONY: signoff signoff-scorer signoff-top checks check-flat-timing check-current-density check-decap-spares \
+    check-partition-fill check-floorplans check-cases handoff
+
+# Targets of the layout and verification flows that sign-off builds on
+SCORER_FINAL_TARGET ?= scorer-final
+SCORER_HANDOFF_TARGET ?= scorer-handoff
+TOP_FINAL_TARGET ?= top-final
+TOP_HANDOFF_TARGET ?= top-handoff
+SCAN_CHECK_TARGET ?= scan-check
+X_CHECK_TARGET ?= x-check
+
+CHECKS := build/checks
+SCORER_SIGNOFF ?= build/signoff_scorer
+TOP_SIGNOFF ?= build/signoff_top
+SCORER_FINAL_DEF ?= $(SCORER)/final.def
+SCORER_FINAL_GDS ?= $(SCORER)/final.gds
+TOP_FINAL_DEF ?= $(TOP)/final.def
+TOP_FINAL_GDS ?= $(TOP)/final.gds
+FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FLAT_JOBS ?= 2
+
+# Whole sign-off runs
+# A run empties its folder first, so its log is kept beside it. Only SIGNOFF
+# PASS passes here, because OPEN still has misses on the pending list.
+signoff-scorer:
+	signoff run signoff/candidate_scorer.toml --out $(SCORER_SIGNOFF) 2>&1 | tee $(SCORER_SIGNOFF).log
+	tail -1 $(SCORER_SIGNOFF).log | grep -q '^SIGNOFF PASS'
+
+signoff-top:
+	signoff run signoff/motion_estimator.toml --out $(TOP_SIGNOFF) 2>&1 | tee $(TOP_SIGNOFF).log
+	tail -1 $(TOP_SIGNOFF).log | grep -q '^SIGNOFF PASS'
+
+# Flat timing of the top with the four partition copies, and the partition port budgets
+flat_libs = $(call corner_libs,$(1)) $(FIELD_VIEWS)/lib/$(FIELD)_$(sram_corner_$(1)).lib
+
+check-flat-timing:
+	$(PYTHON) scripts/check_flat_timing.py --tool "$(FLAT_TIMING)" --jobs $(FLAT_JOBS) \
+	    --top-netlist $(TOP_SIGNOFF)/layout/final.v --partition-netlist $(SCORER_SIGNOFF)/layout/final.v \
+	    --top-parasitics $(TOP_SIGNOFF)/parasitics --partition-parasitics $(SCORER_SIGNOFF)/parasitics \
+	    --corner slow $(cell_corner_slow) "$(call flat_libs,slow)" \
+	    --corner fast $(cell_corner_fast) "$(call flat_libs,fast)" \
+	    $(FLAT_TIMING_MODES) --out $(CHECKS)/flat_timing
+
+# Each of these checks both levels, and fails after the second if either missed
+check-current-density:
+	status=0; \
+	$(PYTHON) scripts/check_current_density.py --level partition --run $(SCORER_SIGNOFF) \
+	    --def $(SCORER_SIGNOFF)/layout/final.def --tech-lef $(TECH_LEF) --lef $(CELL_LEF) $(MACRO_LEFS) || status=1; \
+	$(PYTHON) scripts/check_current_density.py --level top --run $(TOP_SIGNOFF) \
+	    --def $(TOP_SIGNOFF)/layout/final.def --tech-lef $(TECH_LEF) --lef $(CELL_LEF) $(TOP_MACRO_LEFS) || status=1; \
+	exit $$status
+
+check-decap-spares:
+	status=0; \
+	$(PYTHON) scripts/check_decap_spares.py --level partition --def $(SCORER_FINAL_DEF) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) || status=1; \
+	$(PYTHON) scripts/check_decap_spares.py --level top --def $(TOP_FINAL_DEF) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) || status=1; \
+	exit $$status
+
+check-partition-fill:
+	$(FILL_PYTHON) scripts/check_partition_fill.py --gds $(SCORER_FINAL_GDS) --top $(SCORER_TOP)
+
+# Utilization, outline, channels, pins and chains, on the routed layouts
+check-floorplans:
+	status=0; \
+	$(PYTHON) scripts/check_floorplan.py --settings $(SCORER_SETTINGS) --def $(SCORER_FINAL_DEF) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) || status=1; \
+	$(PYTHON) scripts/top_check_floorplan.py --settings $(TOP_SETTINGS) --def $(TOP_FINAL_DEF) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) || status=1; \
+	exit $$status
+
+PROJECT_CHECKS := check-flat-timing check-current-density check-decap-spares check-partition-fill check-floorplans
+
+# run_step NAME COMMAND...: the command's output goes to NAME.log, and a line to the summary
+define step_shell
+failed=0; \
+run_step() { \
+    local name=$$1; shift; local started=$$(date +%s); \
+    if "$$@" > $(CHECKS)/$$name.log 2>&1; then result=PASS; else result=FAIL; failed=1; fi; \
+    printf '%-22s %s  %4d s  %s\n' $$name $$result $$(( $$(date +%s) - started )) $(CHECKS)/$$name.log \
+        | tee -a $(1); \
+}
+endef
+
+# The project's checks on the final layouts and both sign-off runs, with the
+# scan-shift and reset checks on the signed-off netlists. Every check runs
+# even after a failure, so that the summary is complete.
+checks:
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/checks_summary.txt
+	@$(call step_shell,$(CHECKS)/checks_summary.txt); \
+	for check in $(PROJECT_CHECKS); do run_step $$check $(MAKE) $$check; done; \
+	run_step scan-check $(MAKE) $(SCAN_CHECK_TARGET) PARTITION_NETLIST=$(SCORER_SIGNOFF)/layout/final.v \
+	    TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v; \
+	run_step x-check $(MAKE) $(X_CHECK_TARGET) PARTITION_NETLIST=$(SCORER_SIGNOFF)/layout/final.v \
+	    TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v; \
+	{ grep -h '^FAIL' $(CHECKS)/check-*.log 2>/dev/null || true; } | tee -a $(CHECKS)/checks_summary.txt; \
+	exit $$failed
+
+# From a clean checkout: both levels to GDS and their hand-off views, their
+# whole sign-off, then the checks. The target fails at the end if any step failed.
+signoff:
+	rm -rf $(CHECKS)
+	mkdir -p $(CHECKS)
+	@$(call step_shell,$(CHECKS)/summary.txt); \
+	run_step partition-layout $(MAKE) $(SCORER_FINAL_TARGET) $(SCORER_HANDOFF_TARGET); \
+	run_step partition-signoff $(MAKE) signoff-scorer; \
+	run_step top-layout $(MAKE) $(TOP_FINAL_TARGET) $(TOP_HANDOFF_TARGET); \
+	run_step top-signoff $(MAKE) signoff-top; \
+	{ grep -h '^SIGNOFF' $(SCORER_SIGNOFF).log $(TOP_SIGNOFF).log 2>/dev/null || true; } \
+	    | tee -a $(CHECKS)/summary.txt; \
+	$(MAKE) checks || failed=1; \
+	cat $(CHECKS)/checks_summary.txt >> $(CHECKS)/summary.txt; \
+	exit $$failed
+
+# Each check on its own cases: it must pass the good ones and fail the bad ones,
+# for the reason the case was made for. The current and flat-timing cases need
+# the sign-off runs (or other inputs named on the command line) and fail
+# without them.
+CASES := $(CHECKS)/cases
+CASE_PLACED_DEF ?= $(SCORER)/placed.def
+CASE_RUN ?= $(SCORER_SIGNOFF)
+CASE_RUN_DEF ?= $(CASE_RUN)/layout/final.def
+
+check-cases:
+	rm -rf $(CASES)
+	mkdir -p $(CASES)
+	$(FILL_PYTHON) tests/cases/checks/make_inputs.py --out $(CASES) --gds --placed-def $(CASE_PLACED_DEF) \
+	    --ir $(CASE_RUN)/ir
+	$(FILL_PYTHON) scripts/check_partition_fill.py --gds $(CASES)/fill_pass.gds > $(CASES)/fill_pass.log
+	! $(FILL_PYTHON) scripts/check_partition_fill.py --gds $(CASES)/fill_sparse.gds > $(CASES)/fill_sparse.log
+	grep -q '^FAIL M1.j' $(CASES)/fill_sparse.log
+	$(PYTHON) scripts/check_decap_spares.py --level partition --def $(CASES)/spares_pass.def \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) > $(CASES)/spares_pass.log
+	! $(PYTHON) scripts/check_decap_spares.py --level partition --def $(CASES)/spares_far.def \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) > $(CASES)/spares_far.log
+	grep -q 'from the nearest spare group' $(CASES)/spares_far.log
+	! $(PYTHON) scripts/check_decap_spares.py --level partition --def $(CASE_PLACED_DEF) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) > $(CASES)/spares_none.log
+	grep -q 'no spare cells' $(CASES)/spares_none.log
+	$(PYTHON) scripts/check_current_density.py --level partition --run $(CASE_RUN) --def $(CASE_RUN_DEF) \
+	    --tech-lef $(TECH_LEF) --lef $(CELL_LEF) $(MACRO_LEFS) > $(CASES)/current.log
+	! $(PYTHON) scripts/check_current_density.py --level partition --run $(CASES)/current_high --def $(CASE_RUN_DEF) \
+	    --tech-lef $(TECH_LEF) --lef $(CELL_LEF) $(MACRO_LEFS) > $(CASES)/current_high.log
+	grep -q 'times 70% of its limit' $(CASES)/current_high.log
+	! $(MAKE) check-flat-timing CHECKS=$(CASES) \
+	    FLAT_TIMING_MODES="--mode func=tests/cases/checks/flat_tight_func.sdc" > $(CASES)/flat_tight.log 2>&1
+	grep -q '^FAIL func slow: setup slack -' $(CASES)/flat_tight.log
+	tail -n 2 $(CASES)/*.log
+
+# Hand-off views of both levels
+SIGNOFF_HANDOFF := build/handoff
+SCORER_HANDOFF_DIR ?= $(HANDOFF)
+TOP_HANDOFF_DIR ?= $(TOP)/handoff
+
+handoff:
+	$(MAKE) $(SCORER_HANDOFF_TARGET) $(TOP_HANDOFF_TARGET) $(SCORER_FINAL_TARGET) $(TOP_FINAL_TARGET)
+	rm -rf $(SIGNOFF_HANDOFF)
+	mkdir -p $(SIGNOFF_HANDOFF)/$(SCORER_TOP) $(SIGNOFF_HANDOFF)/$(TOP_DESIGN)
+	cp $(SCORER_FINAL_GDS) $(SCORER_HANDOFF_DIR)/$(SCORER_TOP).lef $(SCORER_HANDOFF_DIR)/$(SCORER_TOP)_*.lib \
+	    $(SCORER_HANDOFF_DIR)/$(SCORER_TOP).v $(SCORER_HANDOFF_DIR)/$(SCORER_TOP).spef constraints/$(SCORER_TOP)*.sdc $(SIGNOFF_HANDOFF)/$(SCORER_TOP)/
+	cp $(TOP_FINAL_GDS) $(TOP_HANDOFF_DIR)/$(TOP_DESIGN).lef $(TOP_HANDOFF_DIR)/$(TOP_DESIGN)_*.lib \
+	    $(TOP_HANDOFF_DIR)/$(TOP_DESIGN).v $(TOP_HANDOFF_DIR)/$(TOP_DESIGN).spef constraints/$(TOP_DESIGN)*.sdc \
+	    $(SIGNOFF_HANDOFF)/$(TOP_DESIGN)/
+	ls -l $(SIGNOFF_HANDOFF)/*

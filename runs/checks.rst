@@ -1,0 +1,492 @@
+Project sign-off checks (C1 to C6)
+==================================
+
+The sign-off command judges each level of the motion estimator on its own:
+timing in every mode and corner, port budgets and skew at the top's port
+registers, IR drop, DRC, LVS and the rest.  It leaves some of the
+specification's targets to the project.  These are measured by the scripts
+below, which ``make signoff`` runs after both levels' whole sign-off runs.
+Each prints its figures and exits non-zero on a miss, or when an input is
+missing or cannot be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Script (make target)
+     - Reads
+   * - flat timing, both levels
+     - setup and hold slack of at least 0 in every mode, at the slow and fast corners
+     - ``scripts/check_flat_timing.py`` with ``flow/flat_timing.tcl`` (``check-flat-timing``)
+     - each run's ``layout/final.v`` and ``parasitics/CORNER.spef``
+   * - partition port budgets
+     - top side at most 60% of the period, partition side at most 40%
+     - the same
+     - the same
+   * - current density
+     - 70% of the technology LEF's DCCURRENTDENSITY
+     - ``scripts/check_current_density.py`` (``check-current-density``)
+     - each run's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``, the final DEF
+   * - decap
+     - 3% of the standard-cell area at each level
+     - ``scripts/check_decap_spares.py`` (``check-decap-spares``)
+     - the final DEF and the LEFs
+   * - spare cells
+     - groups of 2% of the instances, every flop within 150 um of a group
+     - the same
+     - the same
+   * - partition fill
+     - the kit's density rules on Activ, GatPoly, Metal1 to Metal5 and TopMetal1
+     - ``scripts/check_partition_fill.py`` (``check-partition-fill``)
+     - the partition's final GDS
+   * - outline, channels, utilization, pins, chains
+     - as the floorplan
+     - ``scripts/check_floorplan.py`` and ``scripts/top_check_floorplan.py`` (``check-floorplans``)
+     - the final DEFs
+
+Clock skew at the top's port registers is judged by the command itself
+(``port_skew_ns``), and each level's run reports the insertion delay of its
+own registers (``clock_latency_ns``), so no script of ours repeats them.
+What the command cannot see is how the partitions' registers line up with
+the top's once the levels are joined.  The flat timing check therefore prints
+the mean clock arrival at the top's registers and at each copy's registers.
+
+How the checks measure
+----------------------
+
+Flat timing reads the top's final netlist with the partition's linked in,
+the top's SPEF and the partition's SPEF once for each copy (``read_spef -path
+u_scorer_N``), and then the mode's SDC with the clocks propagated.  Each mode
+and corner is a session of its own, two at a time.  The modes are those of the
+top's sign-off configuration, so ``bist`` is timed with the functional SDC as
+it is there.  Note that the top's SDC takes its mean clock arrival over every
+register of the flat design, partitions included, so its port delays move a
+little against the top's own run.  For that reason the slack that is judged
+is that of the paths that start or end in a copy, and the top's own paths are
+printed beside it and left to the top's run.  A session fails if a driver
+that has a load, other than a tie cell, is left without parasitics.
+
+For the port budgets we take each partition pin's worst setup path at the
+slow corner, in every mode.  The delay on the top's side of an input pin is
+its arrival at the first cell pin inside the copy, less the copy's mean
+register clock arrival.  The partition's side is what is left of the period
+after that and the slack.  Outputs are the mirror image.  The net that
+crosses the boundary counts to the top in both directions.  The clock and
+reset pins are not budgeted (the reset is bounded by one period without clock
+latency at both levels), and pins with no path in any mode (constant inputs,
+outputs that the top leaves unread) are listed and not judged.
+
+Current density takes each piece of the grid from the run's current files,
+and the layout from the DEF that the run exported (``layout/final.def``).
+A wire piece's width is that of the widest DEF wire, macro supply pin or
+cell supply pin along it.  A via is found as the DEF via of the right cut
+layer nearest the piece, since the solver joins it to the nearest nodes of
+its two layers, and its current, summed over its pieces, divides among its
+cuts.  A piece that matches no wire or via of the DEF fails the check.  The
+table gives the worst piece on each layer as a ratio to 70% of its limit, at
+the workload's power and at 1.25 times it.  Only the first is judged, since
+the limit is stated for the supply current itself.
+
+Decap is counted by master (``sg13g2_decap_*``) against the area of every
+standard cell but the fillers, decap included, which is the stricter
+reading.  Spare groups are found by the names that the layout steps give
+them (``spare_N_cell_M`` and ``spare_N_tie_M`` in the partition, ``spare_N_M``
+and ``spare_N_tie`` at the top), and each flop's distance is taken to its
+nearest group's centre.  The 2% is counted against every instance that is
+not a filler, decap or spare.
+
+Partition fill reads the rule values from the kit's density rule table and
+the layer numbers from its layer definitions, composes each layer as the
+kit's deck does (drawn and filler shapes, less slits), and measures the
+whole partition and 800 um windows at a 400 um step clipped to the
+boundary.  The windows start at the lower-left corner, and a last row and
+column end on the far edges, as the deck lays them out.
+
+Results
+-------
+
+C1 ran the checks on the placed databases (``build/scorer/placed.def`` from
+run P2's flow, ``build/top/placed.def`` from the T6 flow), before anything
+was routed.  C2 ran them on the first routed partition (``final.def`` and
+``final.odb`` of 18:21, ``final.gds`` of 18:28) and the first routed top
+(``final.def`` of 18:34).  No whole sign-off run had finished during C1 or
+C2, so current density could not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Partition
+     - Top
+   * - decap
+     - 0.00% (C1), 3.07% of 460,584 um2 (C2), passes
+     - 0.00% (C1), 3.07% of 507,827 um2 (C2), passes
+   * - spares
+     - none (C1), 480 cells in 24 groups, 1.98% of 24,184 instances, fails
+       (C2); farthest flop 127.5 um, passes
+     - none (C1), 465 cells in 93 groups, 2.12% of 21,903 instances, and
+       farthest flop 124.9 um (C2), passes
+   * - partition fill
+     - fails (C2), see below
+     -
+   * - utilization, outline, channels
+     - 52.5% placed (C1), passes; 55.1% routed (C2), printed before the check
+       stops
+     - 3,896.16 x 1,799.28 um (2.17:1), channels 29.82 um at most (C1),
+       passes; 4,036.32 x 1,855.98 um (2.17:1), channels 29.82 um at most
+       (C2), printed before the check stops
+   * - current density
+     - not run
+     - not run
+   * - flat timing, port budgets
+     - see C3 and C4 below
+     - see C3 and C4 below
+
+The spare groups were sized at global route as 2% of the 23,743 instances
+then present.  Repair and routing added about 440 more, so the 480 spare
+cells came to 1.98% of the final count.  The tie cells of the groups are not
+counted as spares.  Sizing the groups with some margin for later repair
+would cover it.
+
+The routed partition's GDS is under the kit's density minimums on every metal
+and on Activ, although the fill step added shapes to each layer.  The table
+compares the merged GDS before fill (18:26) with the filled one (18:28):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Rule
+     - Before fill
+     - After fill
+     - Limit
+   * - Activ
+     - AFil.g
+     - 33.64%
+     - 33.89%
+     - 35%
+   * - Metal1
+     - M1.j
+     - 26.99%
+     - 28.28%
+     - 35%
+   * - Metal2
+     - M2.j
+     - 11.33%
+     - 22.38%
+     - 35%
+   * - Metal3
+     - M3.j
+     - 14.21%
+     - 23.85%
+     - 35%
+   * - Metal4
+     - M4.j
+     - 11.68%
+     - 26.69%
+     - 35%
+   * - Metal5
+     - M5.j
+     - 16.47%
+     - 27.04%
+     - 35%
+   * - Metal2 to Metal5, worst 800 um window
+     - MnFil.h
+     - 11.26% (Metal2)
+     - 18.98% (Metal2)
+     - 25%
+   * - TopMetal1
+     - TM1.c
+     - 5.62%
+     - 23.85%
+     - 25%
+
+GatPoly (23.64% against 15%) and every maximum pass.  Lines from the check:
+
+::
+
+    M2.j       Metal2     whole partition                22.38% >= 35.0%  FAIL
+    M2Fil.h    Metal2     window at (800, 0)             18.98% >= 25.0%  FAIL
+    TM1.c      TopMetal1  whole partition                23.85% >= 25.0%  FAIL
+
+``scripts/check_floorplan.py`` stops on the routed partition DEF with a
+``KeyError`` (a routing point such as ``229920``), because it takes every
+``( A B )`` pair of a net statement as a connection, routing points included.
+``scripts/top_check_floorplan.py`` reads the DEF the same way and stops on the
+routed top.  Each prints its first figures before it stops: 55.1%
+utilization for the partition, inside the 54% target's 3 points, and for the
+top the outline, 240 um arms, 29.82 um channels and a 459.90 um strip.  The
+verdicts come only at the end, so none is given.  Reading only the part of
+each net statement ahead of its first ``+`` would fix it.  Until then the
+check counts as failed on routed layouts.
+
+The partition's power check could not run, first in an ``--only power,ir``
+run of ours (build/checks/ir_scorer) and then in the partition's first whole
+sign-off run (build/signoff_scorer, verdict FAIL), because the workload failed
+on the routed netlist (``BENCH FAIL ... scan_out not held low``).  So neither
+run wrote a current file in C2.  The second whole run did (C6).  It also
+gives the figures that our scripts do not repeat: 2.043 ns of clock insertion
+(``clock_latency_ns``), 0.186 ns of skew and 0.062 ns at the port registers,
+and 55.27% utilization.
+
+As a trial of the scripts, flat timing was run on the placed netlists with
+placement-estimated SPEF and no clock tree.  It ran (13 s a session) and
+failed as it should on such data (func, slow: setup -187.249 ns, hold
+-530.028 ns, and 4,468 top drivers without parasitics in the estimated
+SPEF).  Current density was run on currents that the router's own grid
+analysis wrote for the placed partition without the workload's power.  Every
+one of 19,150 VDD and 20,671 VSS pieces was found in the DEF, the routed one
+too, and the worst ratio was 0.227 (Via1 to Via4).  Neither figure describes
+the design.
+
+Flat timing on the routed levels (C3, C4)
+-----------------------------------------
+
+Both runs read the partition's whole sign-off run (``build/signoff_scorer``:
+``layout/final.v`` and the SPEF of both corners).  For the top, C3 had the
+final netlist of 18:34 with a SPEF of our own, extracted with the kit's
+nominal rules and given to both corners, because the top had no sign-off run
+yet.  C4 had the top's ``--only slack,electrical,clocks`` run of 18:48
+(``build/signoff_top_quick``), whose netlist and SPEF are the command's own.
+
+C3 judged every path of the flat design and failed on hold at two top input
+ports.  Those paths lie wholly in the top, and their input delays count from
+a mean clock arrival that the flat run takes over the copies' registers too.
+So the check now judges the paths that start or end in a copy, and prints
+the top's own paths beside them.  Those are judged by the top's run, which
+gives +0.005 ns of hold in C4's run.  C3 also failed on 2,388 drivers without
+parasitics, which were all tie-cell and spare-cell outputs that the
+extraction leaves out.  The check now counts only drivers with a load that
+are not tie cells, and found none in C3 or C4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, copies' paths
+     - Hold, copies' paths
+     - Setup, top's own
+     - Hold, top's own
+   * - func and bist, slow
+     - +0.496
+     - +0.135
+     - +0.073
+     - -0.028
+   * - func and bist, fast
+     - +4.416
+     - +0.018
+     - +1.570
+     - -0.070
+   * - scan_shift, slow
+     - +11.713
+     - +0.135
+     - +9.269
+     - -0.028
+   * - scan_shift, fast
+     - +14.229
+     - +0.018
+     - +14.229
+     - -0.070
+
+These are C4's slacks in ns.  The worst setup path of the copies is the
+partition's own (``u_pass1.sum_reference[8]`` to ``u_divider.cross_high[19]``,
+the same +0.496 ns as its own run), and the worst hold is a scan input of
+``u_scorer_0`` fed from the top's ``scan_in[0]`` (+0.018 ns at the fast
+corner).  The top's own hold misses are at its inputs:
+
+::
+
+    scan_in[18] -> u_window_loader.u_response_buffer.g_entry[16].word[23]   -0.028 (slow), -0.070 (fast)
+    vec_ready   -> u_vector_output.frame_done                                -0.047 (fast)
+
+The worst boundary paths in func at the slow corner are top to partition
++2.261 ns setup and +0.237 ns hold, partition to top +1.491 ns setup
+(``u_scorer_2/score_cost[4]`` to the score arm) and +1.681 ns hold.
+
+The partitions' registers are clocked ahead of the top's.  The mean arrival
+at the top's registers is 3.531 ns at the slow corner, and the copies' means
+are -0.002, -0.224, -0.197 and -0.457 ns from it (``u_scorer_0`` to
+``u_scorer_3``).
+
+The port budgets fail in two places.  In func and bist,
+``u_scorer_2/score_cost[4]`` takes 63.3% of the period (4.603 ns) on the
+top's side, against 60%.  Its slack is still +1.491 ns, because the
+partition's side takes only 21% of the period and its registers are clocked
+early.  In scan shift every copy's scan pins take 61.0% to 68.0% on the top's
+side.  These pins are joined straight to the top's own scan ports, which give
+the tester 60% of the 40 ns period, so the top's side holds the tester's
+share as well and the two budgets cannot both be kept.  The budgets for the
+scan pins need a decision.  Elsewhere the top's side takes 59.3% at most and
+the partition's 22.6%.
+
+Of the partition pins, 27 have no timed path in any mode and are not judged:
+``scan_en`` and ``test_mode`` (held by case analysis in every mode),
+``blk_x[7:4]`` (constant) and ``score_valid`` of ``u_scorer_1`` to
+``u_scorer_3`` (unread by the top).
+
+All checks together (C5)
+------------------------
+
+C5 is ``make checks`` with the top's ``--only`` run in place of its whole run
+(``TOP_SIGNOFF=build/signoff_top_quick``), on the layouts of 18:50 (partition
+DEF), 18:52 (top DEF) and 18:57 (partition GDS, checked again on its own
+after the make run had read an earlier one).  It took 3 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - flat timing and port budgets
+     - fails
+     - as C4
+   * - current density
+     - fails
+     - no ``ir/`` current files in either run
+   * - decap and spares
+     - fails
+     - partition 3.20% decap, 2.17% spares, 126.8 um; top 3.07% decap, 460
+       spare cells in 92 groups, 1.97% of 23,348 instances, 118.8 um
+   * - partition fill
+     - fails
+     - Metal2 32.02% and Metal3 33.12% (M2.j, M3.j 35%); Activ 35.01%,
+       Metal1 40.12%, Metal4 39.03%, Metal5 37.48%, TopMetal1 29.28% and the
+       windows (27.21% at least) pass
+   * - floorplans
+     - fails
+     - both scripts stop on the routed DEFs as in C2 (partition
+       utilization 55.3%, top channels 29.82 um)
+   * - scan shift
+     - passes
+     - on the partition's signed-off netlist and the top's ``--only`` one
+   * - reset X
+     - passes
+     - the same
+
+Latest figures (C6)
+-------------------
+
+C6 ran the checks on the partition's second whole sign-off run
+(``build/signoff_scorer``, 19:15, SIGNOFF PASS), the top's ``--only`` run of
+19:11 (``build/signoff_top_quick``, setup -0.147 ns there), the partition DEF
+of 19:17 and the top DEF of 19:07.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - flat timing
+     - passes on the copies' paths
+     - setup +0.742 ns (slow), hold +0.048 ns (fast); the top's own paths
+       -0.148 ns setup and -0.089 ns hold
+   * - port budgets
+     - fails
+     - ``u_scorer_2/score_offset[6]`` 61.8% on the top's side in func and
+       bist; scan pins 62.0% to 66.7% in scan shift
+   * - current density, partition
+     - passes
+     - worst Metal1 at 0.206 of 70% of its limit (0.258 at 1.25 times)
+   * - current density, top
+     - not run
+     - the top has no whole sign-off run yet
+   * - decap and spares
+     - passes
+     - partition 3.20% decap, 2.17% spares, 126.8 um; top 3.07% decap,
+       2.13% spares (480 cells in 96 groups), 122.8 um
+   * - partition fill
+     - fails
+     - as C5 (GDS of 18:57)
+
+The flat run gives the top's own paths the same slack as the top's run
+(-0.148 against -0.147 ns, ``u_window_loader.draining`` to a response-buffer
+clock gate), which shows that the partitions' netlists and SPEF join the
+top's as they should.  Likewise the copies' worst setup path is the
+partition's own, with the +0.742 ns of its run.  The copies' registers are
+clocked ahead of the top's
+(mean 3.767 ns at the slow corner), by 0.043, 0.296, 0.252 and 0.543 ns for
+``u_scorer_0`` to ``u_scorer_3``.
+
+Current density in the partition, from 153,111 VDD and 154,085 VSS pieces,
+all found in the run's DEF:
+
+::
+
+    layer           limit  70% of it      worst   ratio at 1.25x  where
+    Metal1          1.000      0.700     0.1442   0.206    0.258  VDD (128.65, 253.26) mA/um
+    Via1            0.400      0.280     0.0093   0.033    0.042  VDD (64.38, 238.14) mA/cut
+    Metal4          2.000      1.400     0.0064   0.005    0.006  VSS (860.08, 601.93) mA/um
+    Metal5          2.000      1.400     0.0054   0.004    0.005  VDD (593.58, 566.65) mA/um
+    TopVia1         1.400      0.980     0.0233   0.024    0.030  VDD (64.38, 238.14) mA/cut
+    TopMetal1      15.000     10.500     0.0000   0.000    0.000  VDD (1576.38, 652.34) mA/um
+
+Via2 to Via4 read as Via1.  TopMetal1 carries no current here because every
+TopMetal1 strap is a pin that the run feeds.  The current through the TopVia1
+cuts adds up to 20.2 mA, which matches the run's 24.2 mW at 1.2 V.  The
+solver's file also holds pieces inside the cells' own supply pins, some of
+them diagonal, so the check reads the cells' pin shapes from the cell LEF as
+well.  Such a piece gets the narrowest shape at its two ends.
+
+Seen to fail
+------------
+
+``make check-cases`` writes the bad inputs with
+``tests/cases/checks/make_inputs.py`` and expects each check to fail on them
+and to pass on the good ones.  It needs the partition's sign-off run, or
+stand-ins named on the command line (``CASE_RUN``, ``CASE_RUN_DEF``,
+``SCORER_SIGNOFF``, ``TOP_SIGNOFF``).  In C1 it was run with the stand-ins
+above, and again in C6 on the partition's sign-off run and the top's
+``--only`` run, where every case failed for the reason it was made for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - partition fill
+     - a partition-sized GDS with 20% stripes on every owned layer
+     - fails AFil.g, AFil.g2, M1.j to M5.j, M1Fil.h to M5Fil.h and TM1.c (20%
+       against 35% and 25%); the same file at 45% passes
+   * - decap and spares
+     - the placed partition DEF, which has neither
+     - fails (0.00% decap, no spare cells)
+   * - decap and spares
+     - that DEF with decap and 26 spare groups on a 200 um grid, less the group
+       nearest the first flop
+     - fails (flop 193.3 um from a group); with every group, 3.11% decap, 2.15%
+       spares and 126.8 um at most, it passes
+   * - current density
+     - the partition's sign-off currents (C6) multiplied by 40
+     - fails (Via1 to Via4 at 1.33 times 70% of their limit, Metal1 higher);
+       the currents as they are pass
+   * - flat timing
+     - the functional SDC at 4 ns (``tests/cases/checks/flat_tight_func.sdc``)
+     - fails with -2.776 ns of setup slack on the C4 data, where 7.272 ns
+       gives +0.496 ns
+
+The checks were also seen to fail on missing inputs: current density on a
+sign-off run without ``ir/`` files, decap and spares on the top before its
+final DEF existed, and flat timing before the top's sign-off files existed.
+
+Still to run
+------------
+
+Current density has not run at the top, and flat timing and the port
+budgets have run on the top's ``--only`` outputs, not yet on its whole run.
+The top's GDS was not checked here, since its density is judged by the
+command.  Each open
+figure stands in signoff/pending.  ``make signoff`` runs every check once
+both levels are routed, filled and signed off.  The top's hand-off target is
+named in ``flow/signoff.mk`` as ``top-handoff``, which the top's flow does not
+define yet, so ``make handoff`` and the top's layout step of ``make signoff``
+fail until it does.
+
+Run times: decap and spares under 2 s a level, current density about a
+minute on the partition's 307,000 pieces, ``check-cases`` 3 minutes, partition fill
+1.5 minutes on the routed partition's GDS, the floorplan checks 2 s each,
+and flat timing about 22 s a session on the routed levels (six sessions, two
+at a time, 70 s in all).
