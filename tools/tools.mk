@@ -10,6 +10,8 @@ export SYNTH_THREADS
 
 # Layout, timing reports and the early sign-off DEF
 LAYOUT := laypnr -threads $(LAYOUT_THREADS) -exit
+# The layout tool's own commands behind the names of the top's scripts
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Equivalence of a netlist with the RTL
 # equivalence_check FOLDER,TOP,RTL,LIBS,NETLIST,STAGES,REMOVED_OUTPUT,CLOCKS,INPUTS_HELD_LOW
