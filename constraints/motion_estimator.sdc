@@ -31,6 +31,13 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Current-block SRAM read data
+# The platform's Liberty of this SRAM gives the read data's capacitance limit
+# in farads against a pF unit, so no load meets it. The pins are held to
+# 64 fF instead, the limit in the kit's own Liberty of the same macro.
+set_max_capacitance 0.064 [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"] \
+    -filter "direction == output"]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
@@ -93,11 +100,13 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[19]}]
 # rst_n and ring_rst_n are asserted asynchronously and released through a
 # synchronizer in their own domain. Each delay only names the launching
 # clock; the one-period bound without clock latency is the real limit, and
-# no hold check applies.
-set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
+# no hold check applies. The delays count from the clock's ideal edge,
+# because a reference pin would add the tree's mean latency to a bound that
+# leaves latency out.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay $clock_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 

@@ -288,16 +288,51 @@ Top.  The four partitions form a 2x2 array with 30 um channels:
 right.  So every partition's pins face an outer edge, and the two rows' SRAM
 strips face each other across the middle channel.  A strip of top logic about
 400 um high runs along the south edge with the four top SRAMs on the die's
-south edge, pins up.  Routing arms of at least 150 um run up the west and east
-sides to the partitions' pins and hold the broadcast pipeline registers.  From
-the measured partition the width is 170 + 1,763 + 30 + 1,763 + 170 = 3,896 um
-and the height 400 + 673 + 30 + 673 plus a 23 um north margin, 1,799 um, so the
-outline is 2.17:1 (run T6).  The plan's first figure, 3,650 x 1,750 um, came
-from the estimated partition.  Data flows from west to east: pixel input, fetch
+south edge, pins up.  Routing arms run up the west and east sides to the
+partitions' pins and hold the broadcast pipeline registers.  Arms of 170 um
+and a strip of 400 um overflowed at global route (run T6), so the arms are
+260 um from the die edge (240 um of arm and a 20 um margin) and the strip is
+480 um high.  From the measured partition the width is 260 + 1,763 + 30 +
+1,763 + 260 = 4,076 um and the height 480 + 673 + 30 + 673 plus a 20 um north
+margin, 1,879 um after rounding to rows, so the outline is 2.17:1 (run T7).  The plan's first figure,
+3,650 x 1,750 um, came from the estimated partition.  Data flows from west to east: pixel input, fetch
 port, loader and current-block buffer at the west end, candidate generator and
 field rows in the middle, winner select and vector output at the east end.
 Ring pins are on the north edge at the west corner, the test pins on the
 south edge.
+
+Partition clock tree, decap and spares
+--------------------------------------
+
+The kit's Liberty limits every pin to a fanout of 8, clock pins included, so
+the partition's tree is built with leaf clusters of at most 8 registers, and
+repair holds ``scan_en``'s buffer tree (about 4,000 scan flops and clock
+gates) to the same fanout.  Once the tree stands, the SDC is read again so
+that the port budgets count from the tree's mean arrival, and timing is
+repaired at the slow and fast corners together.  Hold into the window banks
+is repaired to 0.1 ns beyond the 50 ps hold uncertainty, because the banks'
+pins have the shortest hold margin at the fast corner and the router's
+wires can take some of it.
+
+Decap must be at least 3% of the standard-cell area, counted on the final
+design with the decap itself.  The cells go in after the tree, before global
+routing, where the kit's Metal1 spacing rule stays clean, and the fillers
+that follow are plain fill cells.  With about 446,000 um2 of cells at that
+point, 3% is 13,400 um2, some 1,840 cells of ``sg13g2_decap_8`` (7.26 um2
+each).  The flow asks for 10% more, because repair after global routing adds
+cells to the area that the share is counted on.  Run P6 placed 14,864 um2,
+3.20% of the final cell area.
+
+Spare cells must total 2% of the instances, with none farther than 150 um
+from any flop.  The groups stand on a grid over the flops with a pitch of at
+most 200 um, so that no flop is farther than 200 / sqrt(2) = 141 um from a
+group's centre.  Each group holds a mix of NAND, NOR, inverter, buffer, mux,
+AOI, OAI and XOR cells with their inputs tied low, a tie cell to every eight
+inputs so that the fanout limit holds.  The count is also taken 10% above
+the share.  Run P6 has 528 cells in 24 groups, 2.17% of the instances, and
+its farthest flop is 126.8 um from a group.  No spare flop is placed,
+because a flop added after the tree would need a clock tap that an ECO
+can't give without touching the tree.
 
 Power
 -----
@@ -323,7 +358,8 @@ top's own, three on ``clk`` and one on ``ring_clk``, on ports 16 to 19.
 Partition ``p``'s chains use the top's ports ``4p`` to ``4p + 3``.  No chain
 mixes clocks or ends on a synchronizer's first stage.  The scan ports stand in
 the RTL with their outputs held low, so that the partition's LEF and RTL
-agree.  In scan shift both clocks run at 40 ns.
+agree.  In the partition's layout each chain reaches its ``scan_out`` through
+an AND with ``scan_en``, so the port stays low outside shift, as in the RTL.  In scan shift both clocks run at 40 ns.
 
 Memory BIST is started by a ring register while the core is idle.  The top's
 two March controllers test the current-block and field-row SRAMs at the core

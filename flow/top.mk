@@ -1,11 +1,14 @@
-# Top level and the partition's views for it, included by the Makefile
+# Top level of the motion estimator, included by the Makefile
 
 .PHONY: scorer-views top top-synth top-floorplan top-place top-scan top-report top-picture top-early \
-    top-modes top-congestion
+    top-modes top-congestion top-cts top-route top-route-congestion top-final top-quick
 
 TOP := build/top
 TOP_DESIGN := motion_estimator
-VIEWS := build/scorer_views
+# The partition's hand-off views, from its routed database
+VIEWS := $(HANDOFF)
+
+scorer-views: scorer-handoff
 
 # Thread count of the top's layout sessions, pinned
 TOP_THREADS ?= 8
@@ -16,33 +19,11 @@ TOP_LAYOUT = $(subst -threads $(LAYOUT_THREADS),-threads $(TOP_THREADS),$(LAYOUT
 FIELD := RM_IHPSG13_1P_256x32_c2_bm_bist
 FIELD_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 cell_corner_slow := slow_1p08V_125C
-cell_corner_typ := typ_1p20V_25C
 cell_corner_fast := fast_1p32V_m40C
 sram_corner_slow := slow_1p08V_125C
-sram_corner_typ := typ_1p20V_25C
 sram_corner_fast := fast_1p32V_m55C
 corner_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(cell_corner_$(1)).lib \
     $(PLATFORM)/lib/$(BANK)_$(sram_corner_$(1)).lib
-
-# Partition views
-# Written from the placed and stitched partition, one corner a session
-$(VIEWS)/views.stamp: $(SCORER)/scan.odb FORCE
-	@$(STAMP) $@ $(SCORER)/scan.odb flow/top_views.tcl flow/candidate_scorer.tcl flow/checks.tcl \
-	    flow/parasitics.tcl $(SCORER_SDC) tools/tools.mk --text "$(call corner_libs,slow)"
-
-$(VIEWS)/candidate_scorer_views.sdc: $(SCORER_SDC)
-	@mkdir -p $(VIEWS)
-	sed '/^set_driving_cell/d' $< > $@
-
-$(VIEWS)/candidate_scorer_%.lib: $(VIEWS)/views.stamp $(VIEWS)/candidate_scorer_views.sdc
-	BUILD_DIR=$(SCORER) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* VIEWS_SDC=$(VIEWS)/candidate_scorer_views.sdc \
-	CORNER_LIBS="$(call corner_libs,$*)" \
-	    $(TOP_LAYOUT) flow/top_views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
-
-$(VIEWS)/candidate_scorer.lef: $(VIEWS)/candidate_scorer_slow.lib
-	test -s $@
-
-scorer-views: $(VIEWS)/candidate_scorer.lef $(VIEWS)/candidate_scorer_typ.lib $(VIEWS)/candidate_scorer_fast.lib
 
 # Top synthesis
 # The partitions are black boxes, linked by the slow view and the abstract
@@ -57,7 +38,8 @@ TOP_SLOW_LIBS := $(call corner_libs,slow) $(FIELD_VIEWS)/lib/$(FIELD)_$(sram_cor
     $(VIEWS)/candidate_scorer_slow.lib
 TOP_MACRO_LEFS := $(MACRO_LEFS) $(FIELD_VIEWS)/lef/$(FIELD).lef $(VIEWS)/candidate_scorer.lef
 
-$(TOP)/synth.stamp: $(VIEWS)/candidate_scorer_slow.lib $(VIEWS)/candidate_scorer.lef FORCE
+# The views are hashed, not made here: make scorer-handoff builds them
+$(TOP)/synth.stamp: FORCE
 	@$(STAMP) $@ $(TOP_RTL) $(TOP_SDC) $(VIEWS)/candidate_scorer_slow.lib $(VIEWS)/candidate_scorer.lef \
 	    tools/synth.tcl tools/tools.mk --text "$(TOP_SLOW_LIBS) $(SYNTH_DONT_USE)"
 
@@ -74,9 +56,13 @@ top-synth: $(TOP)/synth.v
 # Top floorplan: outline, partitions, SRAMs, pins, rows, scan flops, grid
 TOP_SETTINGS := flow/top_settings.tcl
 TOP_LAYOUT_COMMON := flow/top_read_design.tcl flow/checks.tcl flow/parasitics.tcl $(TOP_SETTINGS) \
-    $(TOP_SDC) tools/tools.mk
-top_env = BUILD_DIR=$(TOP) FLOW_SDC=$(TOP_SDC) TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
-    TOP_MACRO_LEFS="$(TOP_MACRO_LEFS)"
+    $(TOP_SDC) tools/tools.mk tools/layout_hooks.tcl
+TOP_FAST_LIBS := $(call corner_libs,fast) $(FIELD_VIEWS)/lib/$(FIELD)_$(sram_corner_fast).lib \
+    $(VIEWS)/candidate_scorer_fast.lib
+top_env = BUILD_DIR=$(TOP) FLOW_SDC=$(TOP_SDC) TOP_SETTINGS=$(TOP_SETTINGS) TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
+    TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+    SCORER_SLOW_LIB=$(VIEWS)/candidate_scorer_slow.lib SCORER_FAST_LIB=$(VIEWS)/candidate_scorer_fast.lib \
+    EXTRACTION_RULES=$(PLATFORM)/rcx_patterns.rules
 
 $(TOP)/floorplan.stamp: $(TOP)/synth.v FORCE
 	@$(STAMP) $@ $(TOP)/synth.v $(VIEWS)/candidate_scorer.lef scripts/top_floorplan.py \
@@ -152,3 +138,71 @@ $(TOP)/reports/congestion.rpt: $(TOP)/placed.def flow/top_congestion.tcl
 top-congestion: $(TOP)/reports/congestion.rpt scripts/top_congestion.py
 	$(PYTHON) scripts/top_congestion.py --settings $(TOP_SETTINGS) --def $(TOP)/placed.def \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) --report $<
+
+# Clock trees with the partitions' and fetch port's branches, repair at both corners
+TOP_CORNER_COMMON := flow/top_read_corners.tcl $(TOP_LAYOUT_COMMON) $(VIEWS)/candidate_scorer_fast.lib
+
+$(TOP)/cts.stamp: $(TOP)/scan.odb FORCE
+	@$(STAMP) $@ $(TOP)/scan.odb flow/top_cts.tcl $(TOP_CORNER_COMMON) --text "$(TOP_FAST_LIBS) $(DONT_USE)"
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(top_env) $(TOP_LAYOUT) flow/top_cts.tcl > $(TOP)/cts.log 2>&1 \
+	    || { tail -20 $(TOP)/cts.log; exit 1; }
+	cat $(TOP)/reports/clock_tree.txt
+
+top-cts: $(TOP)/cts.odb
+
+# Partition antennas, spares, global and detailed route, decap and fillers
+$(TOP)/route.stamp: $(TOP)/cts.odb FORCE
+	@$(STAMP) $@ $(TOP)/cts.odb flow/top_route.tcl $(TOP_CORNER_COMMON) --text "$(TOP_FAST_LIBS) $(DONT_USE)"
+
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(top_env) $(TOP_LAYOUT) flow/top_route.tcl > $(TOP)/route.log 2>&1 \
+	    || { tail -20 $(TOP)/route.log; exit 1; }
+	cat $(TOP)/reports/route.txt
+
+top-route: $(TOP)/route.odb
+
+# The arms' overflow at the route stage's own global route, after the clock
+# tree, the partitions' diodes and repair
+top-route-congestion: $(TOP)/route.odb scripts/top_congestion.py
+	$(PYTHON) scripts/top_congestion.py --settings $(TOP_SETTINGS) --def $(TOP)/placed.def \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) --report $(TOP)/reports/route_congestion.rpt
+
+# Final database, DEF, netlist and routed timing
+$(TOP)/final.stamp: $(TOP)/route.odb FORCE
+	@$(STAMP) $@ $(TOP)/route.odb flow/top_final.tcl $(TOP_CORNER_COMMON) --text "$(TOP_FAST_LIBS)"
+
+$(TOP)/final.def: $(TOP)/final.stamp
+	$(top_env) $(TOP_LAYOUT) flow/top_final.tcl > $(TOP)/final.log 2>&1 \
+	    || { tail -20 $(TOP)/final.log; exit 1; }
+	cat $(TOP)/reports/final.txt
+
+# GDS with the kit's cells, the SRAMs and the partition's own filled GDS, then
+# the top's fill
+SCORER_GDS := $(SCORER)/final.gds
+TOP_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/$(BANK).gds \
+    $(FIELD_VIEWS)/gds/$(FIELD).gds $(SCORER_GDS)
+
+$(TOP)/gds.stamp: $(TOP)/final.def FORCE
+	@$(STAMP) $@ $(TOP)/final.def $(SCORER_GDS) scripts/merge_gds.py scripts/top_fill.py \
+	    --text "$(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) $(TOP_GDS)"
+
+$(TOP)/final.gds: $(TOP)/gds.stamp
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(TOP)/final.def --lef $(TECH_LEF) $(CELL_LEF) $(abspath $(TOP_MACRO_LEFS)) \
+	    --gds $(abspath $(TOP_GDS)) --map $(PLATFORM)/sg13g2.map --top $(TOP_DESIGN) --out $(TOP)/merged.gds \
+	    2> $(TOP)/merge_gds.log
+	$(KLAYOUT_PYTHON) scripts/top_fill.py --gds $(TOP)/merged.gds --rules $(PLATFORM)/fill.json --out $(TOP)/filled.gds \
+	    | tee $(TOP)/fill_gds.log
+	mv $(TOP)/filled.gds $@
+
+# Picture of the routed top
+$(TOP)/final.png: $(TOP)/final.def flow/top_final_picture.tcl
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(TOP_MACRO_LEFS)" DEF=$< IMAGE=$@ openroad -no_init -exit \
+	    flow/top_final_picture.tcl > $(TOP)/final_picture.log 2>&1 || { tail -20 $(TOP)/final_picture.log; exit 1; }
+
+top-final: $(TOP)/final.gds $(TOP)/final.png
+
+# Quick sign-off between layouts
+top-quick: $(TOP)/final.def
+	signoff run signoff/motion_estimator.toml --only slack,electrical,clocks --out build/signoff_top_quick

@@ -14,24 +14,40 @@ set_opt_config -close_reachable 1 -keep_port_buffers 1
 # Fetch port registers
 # The fetch port's budget leaves about 2.3 ns inside the block for the clock
 # arrival, clock to output and the wire, so its registers are held in a
-# region beside its pins on the west edge.
+# region beside its pins on the west edge. They are the registers that the
+# inputs reach and those that drive the outputs, through logic too (the
+# request handshake takes ref_req_ready into three state registers).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set fetch_low {}
 set fetch_high {}
-set fetch_flops {}
 foreach bterm [$block getBTerms] {
-    if {![string match $fetch_ports [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-        continue
+    if {[string match $fetch_ports [$bterm getName]]} {
+        set box [$bterm getBBox]
+        lappend fetch_low [$box yMin]
+        lappend fetch_high [$box yMax]
     }
-    set box [$bterm getBBox]
-    lappend fetch_low [$box yMin]
-    lappend fetch_high [$box yMax]
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isSequential]} {
-            lappend fetch_flops [$iterm getInst]
-        }
+}
+set fetch_names {}
+foreach pin [all_fanout -from [get_ports -filter "direction == input" $fetch_ports] -endpoints_only] {
+    if {![get_property $pin is_port]} {
+        lappend fetch_names [get_full_name [get_cells -of_objects $pin]]
+    }
+}
+foreach pin [all_fanin -to [get_ports -filter "direction == output" $fetch_ports] -startpoints_only] {
+    if {![get_property $pin is_port]} {
+        lappend fetch_names [get_full_name [get_cells -of_objects $pin]]
+    }
+}
+set fetch_flops {}
+foreach name [lsort -unique $fetch_names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "place: no instance $name in the database"
+    }
+    if {[[$inst getMaster] isSequential]} {
+        lappend fetch_flops $inst
     }
 }
 if {[llength $fetch_flops] == 0} {
@@ -51,6 +67,10 @@ puts "place: [llength [lsort -unique $fetch_flops]] fetch port registers held be
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max
+
+# Port buffers
+# Every port that switches gets a buffer of its own, which repair keeps.
+buffer_ports
 
 # Repair
 repair_design

@@ -5,9 +5,9 @@ set design motion_estimator
 set partition_master candidate_scorer
 set partition_order {u_scorer_0 u_scorer_1 u_scorer_2 u_scorer_3}
 set partition_orientations {R0 MY MX R180}
-set arm_width 150.0
+set arm_width 240.0
 set channel_width 30.0
-set strip_height 400.0
+set strip_height 480.0
 set edge_margin 20.0
 set core_margin 7.56
 set macro_halo 10.0
@@ -47,6 +47,32 @@ set fetch_region_width 80.0
 set fetch_region_margin 20.0
 set setup_margin 0.0
 set hold_margin 0.0
+
+# Clock tree
+set cts_max_skew 0.15
+set branch_buffer sg13g2_buf_16
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4}
+set branch_spacing 1000.0
+set branch_layers TopMetal1-TopMetal2
+set fetch_arrival 1.4
+set fetch_hold_cells 8
+set branch_arm_inset 40.0
+set branch_tolerance 0.06
+set cts_hold_margin 0.05
+
+# Routing and sign-off cells
+set route_setup_margin 0.05
+set route_hold_margin 0.05
+set antenna_margin 20
+set spare_share 0.02
+set spare_reach 120.0
+set spare_limit 150.0
+set spare_tie sg13g2_tielo
+set spare_tie_pin L_LO
+set spare_cells {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_and2_1}
+set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
+set decap_share 0.032
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Scan
 set scan_chain_ports {16 17 18 19}

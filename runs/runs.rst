@@ -3,9 +3,12 @@ Runs
 
 One row per run that decided something.  Timing is at the slow corner (1.08 V,
 125 C) with 5% derates and 0.22 ns setup uncertainty, from placement-based
-parasitics and ideal clocks, since nothing is routed yet.  "Layout" timing
-uses the flow's own SDC, "func" the sign-off mode's.  Overflow is global-route
-overflow in tracks.  Area is the standard-cell area with macros where noted.
+parasitics and ideal clocks up to the routed runs.  Routed runs (P3 on) are
+timed with the tree built on extracted wires, by sign-off where it ran and by
+the flow's own extraction where marked, with hold at the fast corner.
+"Layout" timing uses the flow's own SDC, "func" the sign-off mode's.  Overflow
+is global-route overflow in tracks.  Area is the standard-cell area with
+macros where noted.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +140,192 @@ overflow in tracks.  Area is the standard-cell area with macros where noted.
      -
      -
      - 27 of 30 general, 20 of 20 control
+   * - C1
+     - both
+     - project checks on the placed layouts
+     -
+     -
+     -
+     -
+     -
+     - no decap or spare cells yet (0.00% against 3%)
+   * - C2
+     - both
+     - project checks on the routed layouts
+     -
+     -
+     -
+     -
+     -
+     - decap 3.07% at both levels, partition spares 1.98% against 2%,
+       partition fill under the kit's minimum density
+   * - C3
+     - both
+     - flat timing, the top with a nominal SPEF of our own
+     - +0.097 func (slow)
+     -
+     - -0.059 (fast), at a top input
+     -
+     -
+     - scan pins over the top's 60% budget in scan shift
+   * - C4
+     - both
+     - flat timing on both levels' sign-off extraction
+     - +0.496 on the copies' paths, +0.073 top's own (slow)
+     -
+     - +0.018 copies' paths, -0.070 top's own (fast)
+     -
+     -
+     - ``u_scorer_2/score_cost[4]`` 63.3% on the top's side against 60%,
+       scan pins over it in scan shift
+   * - C5
+     - both
+     - every project check
+     -
+     -
+     -
+     -
+     -
+     - top spares 1.97% against 2%, partition Metal2 and Metal3 density
+       32.02% and 33.12% against 35%
+   * - C6
+     - both
+     - every project check but the top's current density
+     - +0.742 on the copies' paths (slow)
+     -
+     - +0.048 on the copies' paths (fast)
+     -
+     -
+     - partition current density 0.206 of 70% of the limit, port budgets
+       missed at ``u_scorer_2/score_offset[6]`` and the scan pins
+   * - V1
+     - top
+     - coverage on RTL
+     -
+     -
+     -
+     -
+     -
+     - 98.97% lines, 98.41% branches
+   * - V2
+     - partition
+     - coverage on RTL
+     -
+     -
+     -
+     -
+     -
+     - 85.08% branches, failed (no BIST run)
+   * - V3
+     - both
+     - coverage on RTL
+     -
+     -
+     -
+     -
+     -
+     - top 99.84% lines, 99.39% branches; partition 100%, 100%
+   * - V4
+     - top
+     - mutants on RTL
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30 general, 20 of 20 control, same three survivors
+   * - V5
+     - both
+     - scan shift on placed and routed netlists
+     -
+     -
+     -
+     -
+     -
+     - 12 chains on three netlists, 15,560 bits compared, no mismatch
+   * - V6
+     - both
+     - reset X check on RTL, placed and routed netlists
+     -
+     -
+     -
+     -
+     -
+     - no unknown control output in 6 runs
+   * - V7
+     - top
+     - reset X check on a broken RTL copy
+     -
+     -
+     -
+     -
+     -
+     - failed as intended (``vec_valid`` unknown)
+   * - V8
+     - top
+     - bench on RTL copies without one reset
+     -
+     -
+     -
+     -
+     -
+     - caught in ``u_scorer_0``, pins unchanged in ``u_scorer_2``
+   * - P3
+     - partition
+     - detailed route, kit bank Liberty
+     - +0.800 flow
+     - 0
+     - +0.050 (fast)
+     - 4 gcell edges over the adjusted capacity, with free tracks
+     - 0 router markers
+     - 128 bank read pins over their Liberty capacitance limit
+   * - P4
+     - partition
+     - detailed route, fill, whole sign-off
+     - +0.497
+     - 0
+     - +0.034 (fast)
+     - not kept
+     - 54 (MnFil.c), 4 LVS shorts
+     - 55.1% utilization, SIGNOFF FAIL on seven checks
+   * - P5
+     - partition
+     - detailed route, scan-out gates
+     - -2.262 flow
+     - -9.041 flow
+     - +0.028 (fast)
+     - not kept
+     - 0 router markers
+     - scan_en to scan_out timed port to port
+   * - P6
+     - partition
+     - routed and filled GDS, views, whole sign-off
+     - +0.743
+     - 0
+     - +0.048 (fast)
+     - 4 gcell edges over the adjusted capacity, with free tracks
+     - 0
+     - 55.3% utilization, 448,997 um2 of cells, SIGNOFF PASS
+   * - T7
+     - top
+     - routed, filled GDS, whole sign-off
+     - -0.147 func (slow)
+     - -0.971
+     - +0.020 (fast)
+     - 0 in the arms, 4 in the strip (placed)
+     - 0 router, 53 TM2.bR and density under 35% on six layers (KLayout)
+     - 4,076 x 1,879 um die, 19,658 top cells and 480 spares
+   * - T8
+     - top
+     - routed, filled GDS, sign-off of slack, electrical and clocks
+     - +0.199 func (slow)
+     - 0
+     - +0.022 (fast)
+     - 0 in the arms, 4 in the strip (placed), 9 and 67 at the route stage
+     - 0 router, KLayout not run
+     - the floorplan of T7, setup repaired again after hold repair
 
-Records: partition_placement.rst (S1, P1, S2, P2), top_placement.rst (T1 to
-T6), top_congestion.rst (T5, T6), bench.rst (B1, B2, M1).
+Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
+P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
+top_route.rst (T7, T8), bench.rst (B1, B2, M1), checks.rst (C1 to C6),
+verification.rst (V1 to V8).

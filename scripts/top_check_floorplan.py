@@ -13,7 +13,7 @@ from flow_settings import read_settings
 # DEF names of the orientations
 ORIENTATIONS = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 PASS_THROUGH = ("sg13g2_buf_*", "sg13g2_dlygate*")
-CLOCK_PASS = ("sg13g2_buf_*", "sg13g2_slgcp_*")
+CLOCK_PASS = ("sg13g2_buf_*", "sg13g2_dlygate*", "sg13g2_slgcp_*")
 RATIO_RANGE = (1.9, 2.3)
 WEST_PINS = ("pix_*", "ref_*", "clk", "rst_n")
 EAST_PINS = ("vec_*",)

@@ -59,10 +59,12 @@ def main():
 
     regions = {name: [0, 0] for name in ("west arm", "east arm", "strip", "channels", "over partitions",
                                           "north margin")}
-    for capacity, usage, _congestion, x1, y1, x2, y2 in markers:
+    # The router's own overflow of the gcell, which counts the layer adjustments
+    # that the raw capacity leaves out
+    for _capacity, _usage, congestion, x1, y1, x2, y2 in markers:
         name = region((float(x1) + float(x2)) / 2, (float(y1) + float(y2)) / 2)
         regions[name][0] += 1
-        regions[name][1] += max(0, int(usage) - int(capacity))
+        regions[name][1] += int(congestion)
 
     print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, arms west of {west:.2f} and east of "
           f"{east:.2f} um above {strip:.2f} um")

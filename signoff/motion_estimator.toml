@@ -6,6 +6,12 @@ synth = "build/top/synth.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
+# The extra rules of the kit's deck run on one core and are left out, as at
+# a release of a block over 10,000 cells. On this die they ran for over 40
+# minutes in the whole run of T7.
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"
@@ -48,8 +54,18 @@ name = "test_mode"
 modes = ["func", "bist"]
 input_pct = [0.0, 10.0]
 
-# In scan shift the functional ports keep their functional delays, which are
-# all at least the pixel input's 3.27 ns and carry no shift data.
+# In scan shift the fetch port keeps its functional delays, counted from the
+# clock pin as in functional use, since its registers hang on the early branch
+# of the tree.
+[[timing.port]]
+name = "ref_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.73]
+output_ns = [0.0, 4.73]
+against = "pin"
+
+# In scan shift the other functional ports keep their functional delays, which
+# are all at least the pixel input's 3.27 ns and carry no shift data.
 [[timing.port]]
 name = "*"
 modes = ["scan_shift"]
@@ -61,19 +77,36 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Fetch port registers
+# The fetch port's delays count from the clock pin, so its registers hang on
+# an early branch of the tree beside the west pins, about 2 ns ahead of the
+# mean arrival, which is set late by the partitions' insertion delay.
+[[timing.offset]]
+name = ["u_window_loader.response_data*", "u_window_loader.response_valid*", "u_window_loader.ref_req_addr*", "u_window_loader.ref_req_valid*", "u_window_loader.taken*", "u_window_loader.queue_count*", "u_window_loader.queue_read*"]
+reason = "the fetch port's budgets count from the clock pin, so the registers that its inputs reach and those that drive its outputs are clocked from an early branch beside the west pins"
+
 # Current-block and field-row SRAMs, and the window banks inside each partition
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The current-block SRAMs' read data carries a capacitance limit of 6.4e-14 pF
+# in their Liberty, which no load meets. The SDC holds these pins to 64 fF,
+# the kit's own limit for the macro.
+[[timing.macro_pin]]
+name = ["u_current_block_buffer.g_block_sram*.u_block.u_macro/A_DOUT*"]
+reason = "the SRAM Liberty's read-data capacitance limit is given in farads against a pF unit, so no cell meets it; the SDC sets 64 fF, the kit's own limit for this macro"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# The four scorer copies are one hardened partition
+# The four scorer copies are one hardened partition, with the hand-off views
+# of its routed database and the report of its own whole sign-off run
 [[macro]]
 name = "candidate_scorer"
-lef = "build/scorer_views/candidate_scorer.lef"
+lef = "build/scorer/handoff/candidate_scorer.lef"
 gds = "build/scorer/final.gds"
-lib = { slow = "build/scorer_views/candidate_scorer_slow.lib", typical = "build/scorer_views/candidate_scorer_typ.lib", fast = "build/scorer_views/candidate_scorer_fast.lib" }
+lib = { slow = "build/scorer/handoff/candidate_scorer_slow.lib", typical = "build/scorer/handoff/candidate_scorer_typ.lib", fast = "build/scorer/handoff/candidate_scorer_fast.lib" }
+report = "build/signoff_scorer/report.json"
 
 # Scan
 [[inserted]]
@@ -106,7 +139,64 @@ scheme = "synchroniser"
 from = ["u_core_registers.commit_acknowledge", "u_core_registers.bist_acknowledge"]
 reason = "four-phase acknowledges from the core into the ring, each through a two-stage synchronizer"
 
+# Core status into the ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_block_sequencer.frame_busy", "u_top_bist.done", "u_top_bist.failed", "u_top_bist.running"]
+reason = "level status bits from the core into the ring's status register, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_block_sequencer.frame_count"]
+to = ["u_ring_slave.frame_count"]
+reason = "the core changes its frame count only in the cycle in which frame_busy falls, and the ring loads it only while the synchronized busy bit is low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_bist.result"]
+to = ["u_ring_slave.bist_result"]
+reason = "the BIST result changes only while done is low, and the ring loads it only while the synchronized done bit is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_registers.bist_refused"]
+to = ["u_ring_slave.bist_start_refused"]
+reason = "bist_refused is set with the BIST acknowledge and held until the request falls, and the ring reads it only while the synchronized acknowledge is high"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_slave.held_frame_size", "u_ring_slave.held_ref_base", "u_ring_slave.held_ref_stride", "u_ring_slave.held_field_base", "u_ring_slave.held_field_stride", "u_ring_slave.held_cost_weights"]
 reason = "the held register set stays still while a commit is pending, and the core loads it only after the synchronized commit request"
+
+# Coverage: branches that no input reaches
+[[coverage.exclude]]
+module = "gain_divider"
+text = ["offset_full > 10'sd255"]
+reason = "offset_full is an 8-bit mean less a product that is never negative, so it cannot exceed 255"
+
+[[coverage.exclude]]
+module = "march_bist"
+text = ["read_data[m] != {DATA_BITS{check_ones}}"]
+reason = "a read differs from the March C- data only in a faulty memory, and the SRAM models keep every write"
+
+[[coverage.exclude]]
+module = "candidate_generator"
+text = ["if (COLUMNS == 8) begin"]
+reason = "COLUMNS is 8 in the partition's package, so the table for four columns is never used"
+
+[[coverage.exclude]]
+module = "block_sequencer"
+text = ["oldest_age <= (in_flight == 2'd1) ? 8'd1 : newest_older;"]
+reason = "blocks start at least 48 cycles apart and a winner comes within 82 cycles of its start, so no block starts in the cycle of a winner while two are in flight"
+
+[[coverage.exclude]]
+module = "vector_output"
+text = ["end else if (push && second_valid) begin"]
+reason = "a block starts only while the blocks in flight and the words held number under two, so a winner never arrives with both entries full"
+
+# Supply taps from the chip grid: three on each edge a rail, at a sixth, half
+# and five sixths of the die along the northmost and southmost TopMetal2 straps
+# of that rail, as the floorplan writes them to build/top/power_sources.toml
+[power]
+sources.VDD = [["TopMetal2", 679.0, 1827.56], ["TopMetal2", 2038.0, 1827.56], ["TopMetal2", 3397.0, 1827.56], ["TopMetal2", 679.0, 67.56], ["TopMetal2", 2038.0, 67.56], ["TopMetal2", 3397.0, 67.56]]
+sources.VSS = [["TopMetal2", 679.0, 1867.56], ["TopMetal2", 2038.0, 1867.56], ["TopMetal2", 3397.0, 1867.56], ["TopMetal2", 679.0, 27.56], ["TopMetal2", 2038.0, 27.56], ["TopMetal2", 3397.0, 27.56]]

@@ -1,0 +1,231 @@
+# Partition antennas, spare cells, global route, antenna repair, decap,
+# detailed route and fillers of the top
+
+source flow/top_read_corners.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source flow/parasitics.tcl
+set_dont_use $::env(DONT_USE)
+set_opt_config -close_reachable 1 -keep_port_buffers 1
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build/reports
+file mkdir $reports
+
+proc add_cell {block master name location} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Partition antennas
+# The partition's abstract carries no antenna areas, so the checker cannot
+# see a long top wire into one of its gates or out of its drivers. A diode
+# stands beside each partition input and beside each gate that a partition
+# output drives.
+set halo [expr {round($macro_halo * $dbu)}]
+set diodes 0
+foreach name $partition_order {
+    set partition [$block findInst $name]
+    set outline [$partition getBBox]
+    foreach iterm [$partition getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set places {}
+        if {[$iterm isInputSignal]} {
+            lassign [centre [$iterm getBBox]] x y
+            if {$x <= [$outline xMin]} {
+                set x [expr {$x - $halo - round(2 * $dbu)}]
+            } else {
+                set x [expr {$x + $halo + round(2 * $dbu)}]
+            }
+            lappend places [list $x $y]
+        } else {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    lappend places [centre [[$load getInst] getBBox]]
+                }
+            }
+        }
+        foreach place $places {
+            set diode [add_cell $block sg13g2_antennanp partition_antenna_$diodes $place]
+            [$diode findITerm A] connect $net
+            incr diodes
+        }
+    }
+}
+global_connect
+puts "route: $diodes antenna diodes at the partitions' pins and the gates they drive"
+
+# Spare cells
+# Groups are laid down greedily over the top's flops, a new one wherever a
+# flop has none within spare_reach, so every flop ends near one. The groups
+# share out 2% of the top's instances.
+set flops {}
+set instances 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    incr instances
+    if {[$master isSequential]} {
+        lappend flops [centre [$inst getBBox]]
+    }
+}
+set reach [expr {round($spare_reach * $dbu)}]
+set sites {}
+foreach flop [lsort -integer -index 1 [lsort -integer -index 0 $flops]] {
+    lassign $flop x y
+    set covered 0
+    foreach site $sites {
+        if {hypot([lindex $site 0] - $x, [lindex $site 1] - $y) <= $reach} {
+            set covered 1
+            break
+        }
+    }
+    if {!$covered} {
+        lappend sites $flop
+    }
+}
+set spare_total [expr {int(ceil($spare_share * $instances))}]
+set per_group [expr {int(ceil(double($spare_total) / [llength $sites]))}]
+set spares {}
+set group 0
+foreach site $sites {
+    incr group
+    set tie [add_cell $block $spare_tie spare_${group}_tie $site]
+    set tied [odb::dbNet_create $block spare_${group}_low]
+    [$tie findITerm [lindex $spare_tie_pin 0]] connect $tied
+    for {set index 0} {$index < $per_group} {incr index} {
+        set master [lindex $spare_cells [expr {$index % [llength $spare_cells]}]]
+        set cell [add_cell $block $master spare_${group}_$index $site]
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $tied
+            }
+        }
+        lappend spares [$cell getName]
+    }
+    lappend spares [$tie getName]
+}
+global_connect
+detailed_placement
+set_dont_touch $spares
+puts "route: [llength $sites] spare groups of $per_group cells and a tie, [expr {[llength $sites] * $per_group}] spare cells for $instances instances"
+
+# Spare distance from every flop, after legal placement
+set centres {}
+for {set group 1} {$group <= [llength $sites]} {incr group} {
+    set sum_x 0
+    set sum_y 0
+    for {set index 0} {$index < $per_group} {incr index} {
+        lassign [centre [[$block findInst spare_${group}_$index] getBBox]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    lappend centres [list [expr {$sum_x / $per_group}] [expr {$sum_y / $per_group}]]
+}
+set farthest 0
+foreach flop $flops {
+    set nearest 1e12
+    foreach site $centres {
+        set nearest [expr {min($nearest, hypot([lindex $site 0] - [lindex $flop 0], [lindex $site 1] - [lindex $flop 1]))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+}
+set farthest [expr {$farthest / $dbu}]
+puts [format "route: farthest flop %.1f um from a spare group" $farthest]
+if {$farthest > $spare_limit} {
+    error "route: a flop lies [format %.1f $farthest] um from the nearest spare group"
+}
+
+# Global route
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts [format "route: after global route setup %.3f ns, hold %.3f ns slow, %.3f ns fast" \
+    [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+
+# Repair on global routes, then route again
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+
+# Hold repair pads the fetch registers' outputs, which also start long paths
+# into the core, so setup is repaired once more behind it.
+repair_timing -setup -setup_margin $route_setup_margin
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+puts [format "route: after repair setup %.3f ns, hold %.3f ns slow, %.3f ns fast" \
+    [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+
+# Antennas on the global routes
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+check_placement -verbose
+
+# Decap
+# The decap cells are sized by area, so each cell's value is its area and the
+# target is a share of the top's standard-cell area.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] eq "CORE"} {
+        set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    }
+}
+set decap_cells {}
+foreach master $decap_masters {
+    set cell [[ord::get_db] findMaster $master]
+    lappend decap_cells $master [expr {[$cell getWidth] * double([$cell getHeight]) / $dbu / $dbu}]
+}
+analyze_power_grid -net VDD
+insert_decap -target_cap [expr {$decap_share * $cell_area}] -cells $decap_cells
+global_connect
+set decap_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+        set master [$inst getMaster]
+        set decap_area [expr {$decap_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    }
+}
+puts [format "route: decap %.0f um2, %.2f%% of %.0f um2 of standard cells" $decap_area \
+    [expr {100 * $decap_area / $cell_area}] $cell_area]
+
+# Detailed route
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 \
+    -top_routing_layer $max_signal_layer -verbose 1
+
+# Fillers
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Checks
+set antenna_count [check_antennas -report_file $reports/antenna.rpt]
+set drc_count [llength [regexp -all -inline -line {^violation type} \
+    [read [set handle [open $reports/route_drc.rpt]]]]]
+close $handle
+set report [open $reports/route.txt w]
+puts $report "antenna_violations $antenna_count"
+puts $report "router_violations $drc_count"
+puts $report "partition_antennas $diodes"
+puts $report [format "decap_pct %.2f" [expr {100 * $decap_area / $cell_area}]]
+puts $report "spare_groups [llength $sites]"
+puts $report "spare_cells [expr {[llength $sites] * $per_group}]"
+puts $report "spare_share_instances $instances"
+puts $report [format "spare_farthest_um %.1f" $farthest]
+close $report
+
+write_db $build/route.odb
