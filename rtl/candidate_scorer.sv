@@ -203,6 +203,10 @@ module candidate_scorer
         .capture_swap    (capture_swap)
     );
 
+    // A write in a read cycle would be dropped, so the block schedule must never allow one
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_n) !(write_valid && read_valid))
+        else $error("window write in a scheduled read cycle");
+
     sram_256x64 u_bank_0 (
         .clk             (clk),
         .enable          (bank_enable[0]),
@@ -346,8 +350,10 @@ module candidate_scorer
         .offset         (offset)
     );
 
-    // Both results must land in the same cycle
-    assert property (@(posedge clk) disable iff (!reset_n) cost_valid == fit_valid)
+    // Both results must land in the same cycle. The checks wait for the reset
+    // pin as well as the synchronized reset, because from a random start the
+    // synchronizer's flops hold no reset until the first clock edge.
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_n) cost_valid == fit_valid)
         else $error("cost and gain results out of step");
 
     // Block best

@@ -118,8 +118,4 @@ module window_port (
         capture_data <= bank_read_data;
     end
 
-    // A write in a read cycle would be dropped, so the block schedule must never allow one
-    assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && read_valid))
-        else $error("window write in a scheduled read cycle");
-
 endmodule
