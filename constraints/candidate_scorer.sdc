@@ -55,10 +55,16 @@ set_output_delay {*}$outside -max $port_delay [get_ports {bist_done bist_fail}]
 set_output_delay {*}$outside -min 0.0 [get_ports {bist_done bist_fail}]
 
 # Scan
+# In scan shift the scan pins see the tester's 60% at the top's ports and the
+# top's route on top of it, so they keep 75% of the period outside there.
+if {![info exists test_share]} {
+    set test_share $outside_share
+}
+set test_delay [expr {$test_share * $clock_period}]
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -max $port_delay $test_inputs
+set_input_delay {*}$outside -max $test_delay $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
-set_output_delay {*}$outside -max $port_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $test_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # The layout gates each scan_out with scan_en, so that the port stays low
 # outside shift. scan_en is static in every mode (0 in functional use and

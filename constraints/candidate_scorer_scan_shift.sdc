@@ -1,5 +1,6 @@
 # Candidate scorer, scan shift mode
 set clock_period 40.0
+set test_share 0.75
 source constraints/candidate_scorer.sdc
 
 # Flops shift through their scan inputs

@@ -2,6 +2,7 @@
 """Flat timing of the top with its partition copies linked in, and the partition port budgets."""
 
 import argparse
+import fnmatch
 import os
 import shlex
 import subprocess
@@ -32,16 +33,29 @@ def modes_of(config, overrides):
     return [(mode["name"], mode["sdc"]) for mode in modes]
 
 
-def top_share(config):
-    """The share of the period that the partition's configuration leaves the top on each side of a port."""
+def port_shares(config):
+    """The partition's port entries in order, each with its pattern, modes and top share per direction."""
     with open(config, "rb") as handle:
         ports = tomllib.load(handle).get("timing", {}).get("port", [])
-    shares = {(port.get("input_pct") or [0, None])[1] for port in ports if port.get("name") == "*"} | \
-             {(port.get("output_pct") or [0, None])[1] for port in ports if port.get("name") == "*"}
-    shares.discard(None)
-    if len(shares) != 1:
-        fail(f"{config} has no single input_pct and output_pct for '*' ports: {sorted(shares)}")
-    return shares.pop() / 100.0
+    entries = []
+    for port in ports:
+        shares = {}
+        for direction, key in (("input", "input_pct"), ("output", "output_pct")):
+            if port.get(key):
+                shares[direction] = port[key][1] / 100.0
+        if shares:
+            entries.append((port["name"], port.get("modes"), shares))
+    if not any(name == "*" and "input" in shares and "output" in shares for name, _, shares in entries):
+        fail(f"{config} has no input_pct and output_pct for '*' ports")
+    return entries
+
+
+def top_share(entries, port, mode, direction):
+    """The first entry that matches the port, mode and direction binds, as in the sign-off limits."""
+    for name, modes, shares in entries:
+        if fnmatch.fnmatchcase(port, name) and (modes is None or mode in modes) and direction in shares:
+            return shares[direction]
+    fail(f"no port budget matches {port} ({direction}) in mode {mode}")
 
 
 def read_results(path):
@@ -87,7 +101,7 @@ def main():
 
     copies = read_settings(args.settings)["partition_order"]
     modes = modes_of(args.config, args.mode)
-    share = top_share(args.partition_config)
+    shares = port_shares(args.partition_config)
     out = Path(args.out)
     inputs = [args.top_netlist, args.partition_netlist]
     for role, name, _libs in args.corner:
@@ -212,16 +226,18 @@ def main():
             else:
                 top_side, partition_side = period - boundary - slack, boundary
             copy = pin.split("/", 1)[0]
+            share = top_share(shares, port, mode, direction)
             for side, spent, allowed in (("top", top_side, share), ("partition", partition_side, 1 - share)):
                 key = (mode, copy, direction, side)
                 ratio = spent / period
-                if key not in budgets or ratio > budgets[key][0]:
+                # Budgets differ between ports, so the worst is the one nearest its own budget
+                if key not in budgets or ratio - allowed > budgets[key][0] - budgets[key][3]:
                     budgets[key] = (ratio, pin, spent, allowed)
 
     # Budgets
     if budgets:
-        print(f"port budgets at the slow corner (top {100 * share:.0f}%, partition {100 * (1 - share):.0f}% "
-              f"of the period), worst port of each copy and side:")
+        print("port budgets at the slow corner (the partition's configuration gives each port's top share), "
+              "worst port of each copy and side:")
     for (mode, copy, direction, side), (ratio, pin, spent, allowed) in sorted(budgets.items()):
         print(f"  {mode:<10} {copy} {direction:<6} {side:<9} {100 * ratio:6.1f}% ({spent:.3f} ns) at {pin}")
         if ratio > allowed:

@@ -28,7 +28,20 @@ sdc = ["constraints/candidate_scorer_func.sdc"]
 
 # Port budgets
 # Every partition port is registered at its pin, and the top keeps 60% of
-# the period for its own side of each port.
+# the period for its own side of each port. In scan shift the scan pins keep
+# 75%, because the top's scan ports already give the tester 60% and the top's
+# route comes on top of that.
+[[timing.port]]
+name = "scan_*"
+modes = ["scan_shift"]
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["scan_shift"]
+input_pct = [0.0, 75.0]
+
 [[timing.port]]
 name = "*"
 input_pct = [0.0, 60.0]
