@@ -54,16 +54,6 @@ name = "test_mode"
 modes = ["func", "bist"]
 input_pct = [0.0, 10.0]
 
-# In scan shift the fetch port keeps its functional delays, counted from the
-# clock pin as in functional use, since its registers hang on the early branch
-# of the tree.
-[[timing.port]]
-name = "ref_*"
-modes = ["scan_shift"]
-input_ns = [0.0, 4.73]
-output_ns = [0.0, 4.73]
-against = "pin"
-
 # In scan shift the other functional ports keep their functional delays, which
 # are all at least the pixel input's 3.27 ns and carry no shift data.
 [[timing.port]]
