@@ -257,17 +257,17 @@ sim:
 # Continuous integration: through global placement and scan, then equivalence
 ci-flow: $(SCORER)/placed.def $(SCORER)/equivalence.pass
 
-# Continuous integration: the model's own test, the bench and mutants at both
-# levels, the partition through placement with its proof, and the early
-# sign-off of both levels' constraints
+# Continuous integration: the model's own test, the bench and coverage at both
+# levels, mutants over the whole RTL, the partition through placement with its
+# proof, and the early sign-off of both levels' constraints
 CI := build/ci
 
 ci-model:
 	$(PYTHON) model/test_motion_model.py
 
 ci-function:
-	signoff run signoff/motion_estimator.toml --only lock,design,bench,mutants --out $(CI)/motion_estimator
-	signoff run signoff/candidate_scorer.toml --only lock,design,bench --out $(CI)/candidate_scorer
+	signoff run signoff/motion_estimator.toml --only lock,design,bench,coverage,mutants --out $(CI)/motion_estimator
+	signoff run signoff/candidate_scorer.toml --only lock,design,bench,coverage --out $(CI)/candidate_scorer
 
 ci-early: $(SCORER)/placed.def build/top/synth.v scorer-views
 	signoff run signoff/candidate_scorer.toml --early $(SCORER)/placed.def --out $(CI)/candidate_scorer.early

@@ -260,6 +260,15 @@ listed as registers clocked apart for pin timing, with that reason.
 Pixel input (3.27 ns), vector output (3.64 ns) and ring (20 ns) count from the
 mean clock arrival.
 
+Partition ports.  Every partition port is registered at its pin, so a port's
+period is split at the pin: 60% for the top's side (its arm registers and up
+to 2 mm of wire) and 40% inside the partition.  In scan shift the partition's
+scan pins keep 75% outside, because the top's scan ports already give the
+tester 60% of the 40 ns period and the top's route comes on top of that.  The
+top's own scan ports have 60% outside in scan shift and 10% in functional use
+and BIST, where they carry no data.  Flat timing measures each side against
+these shares.
+
 Broadcast.  From the window loader at the west end to the far partition's pins
 is about 4.7 mm.  The route has the same register stages to all four copies,
 at most three in the top, so that one schedule serves all of them.
@@ -404,3 +413,15 @@ At 8 columns the partition comes within 7% of the plan.  At 4 columns its
 multipliers, adder trees and row registers halve, which would leave it well
 below 17,000, so ``COLUMNS`` is 8.  The partition's datapath is written for 8
 columns only; the top and the package follow ``COLUMNS`` for both values.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit cb7bdba, the last change to rtl/ (the partition's
+assertions wait for the reset pin).  With it the top's outline is fixed at
+4,076.16 x 1,878.66 um (2.17:1): arms of 240 um with a 20 um margin, channels of
+29.8 um and a south strip of 480 um, derived from the measured partition as the
+floorplan section shows.  That die area, 7,657,719 um2, and the 8-column
+rate of 2.86 blocks/us stand as goals in the top's sign-off configuration.
+A later change to the RTL needs a reason from a report, a review or a failing
+test, and is recorded in runs/.

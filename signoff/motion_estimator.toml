@@ -190,3 +190,14 @@ reason = "a block starts only while the blocks in flight and the words held numb
 [power]
 sources.VDD = [["TopMetal2", 679.0, 1827.56], ["TopMetal2", 2038.0, 1827.56], ["TopMetal2", 3397.0, 1827.56], ["TopMetal2", 679.0, 67.56], ["TopMetal2", 2038.0, 67.56], ["TopMetal2", 3397.0, 67.56]]
 sources.VSS = [["TopMetal2", 679.0, 1867.56], ["TopMetal2", 2038.0, 1867.56], ["TopMetal2", 3397.0, 1867.56], ["TopMetal2", 679.0, 27.56], ["TopMetal2", 2038.0, 27.56], ["TopMetal2", 3397.0, 27.56]]
+
+# Goals of the implementation
+# At 8 pixel columns a partition the block slot is 48 cycles, 2.865 blocks/us.
+[[goal]]
+figure = "blocks_per_us"
+min = 2.86
+
+# The outline fixed at RTL freeze: 4,076.16 x 1,878.66 um.
+[[goal]]
+figure = "die_area_um2"
+max = 7657719.0
