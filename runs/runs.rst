@@ -306,6 +306,15 @@ macros where noted.
      - 4 gcell edges over the adjusted capacity, with free tracks
      - 0
      - 55.3% utilization, 448,997 um2 of cells, SIGNOFF PASS
+   * - P7
+     - partition
+     - whole sign-off of P6's layout at RTL freeze
+     - +0.743
+     - 0
+     - +0.048 (fast)
+     -
+     - 0
+     - SIGNOFF PASS, with the scan pins at 75% in scan shift
    * - T7
      - top
      - routed, filled GDS, whole sign-off
