@@ -269,7 +269,9 @@ ci-function:
 	signoff run signoff/motion_estimator.toml --only lock,design,bench,coverage,mutants --out $(CI)/motion_estimator
 	signoff run signoff/candidate_scorer.toml --only lock,design,bench,coverage --out $(CI)/candidate_scorer
 
-ci-early: $(SCORER)/placed.def build/top/synth.v scorer-views
+# The top's synthesis hashes the partition's views without making them, so
+# they come first
+ci-early: scorer-views $(SCORER)/placed.def build/top/synth.v
 	signoff run signoff/candidate_scorer.toml --early $(SCORER)/placed.def --out $(CI)/candidate_scorer.early
 	signoff run signoff/motion_estimator.toml --early build/top/synth.v --out $(CI)/motion_estimator.early
 
