@@ -88,7 +88,7 @@ top-place: $(TOP)/place.odb
 
 # Top scan stitching by location
 $(TOP)/scan.stamp: $(TOP)/place.odb FORCE
-	@$(STAMP) $@ $(TOP)/place.odb flow/top_scan.tcl $(TOP_LAYOUT_COMMON) --text "$(DONT_USE)"
+	@$(STAMP) $@ $(TOP)/place.odb flow/top_scan.tcl flow/top_scan_paths.tcl $(TOP_LAYOUT_COMMON) --text "$(DONT_USE)"
 
 $(TOP)/scan.odb: $(TOP)/scan.stamp
 	$(top_env) $(TOP_LAYOUT) flow/top_scan.tcl > $(TOP)/scan.log 2>&1 \
@@ -98,7 +98,7 @@ top-scan: $(TOP)/scan.odb
 
 # Placed timing, netlist and DEF of the top
 $(TOP)/report.stamp: $(TOP)/scan.odb FORCE
-	@$(STAMP) $@ $(TOP)/scan.odb flow/top_report.tcl $(TOP_LAYOUT_COMMON)
+	@$(STAMP) $@ $(TOP)/scan.odb flow/top_report.tcl flow/top_scan_paths.tcl $(TOP_LAYOUT_COMMON)
 
 $(TOP)/placed.def: $(TOP)/report.stamp scripts/top_check_floorplan.py
 	$(top_env) $(TOP_LAYOUT) flow/top_report.tcl > $(TOP)/report.log 2>&1 \
@@ -140,7 +140,7 @@ top-congestion: $(TOP)/reports/congestion.rpt scripts/top_congestion.py
 	    --lef $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) --report $<
 
 # Clock trees with the partitions' and fetch port's branches, repair at both corners
-TOP_CORNER_COMMON := flow/top_read_corners.tcl $(TOP_LAYOUT_COMMON) $(VIEWS)/candidate_scorer_fast.lib
+TOP_CORNER_COMMON := flow/top_read_corners.tcl flow/top_scan_paths.tcl $(TOP_LAYOUT_COMMON) $(VIEWS)/candidate_scorer_fast.lib
 
 $(TOP)/cts.stamp: $(TOP)/scan.odb FORCE
 	@$(STAMP) $@ $(TOP)/scan.odb flow/top_cts.tcl $(TOP_CORNER_COMMON) --text "$(TOP_FAST_LIBS) $(DONT_USE)"
@@ -152,7 +152,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 
 top-cts: $(TOP)/cts.odb
 
-# Partition antennas, spares, global and detailed route, decap and fillers
+# Antennas, spares, TopMetal2 keep-outs, global route, decap in the rows, detailed route
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
 	@$(STAMP) $@ $(TOP)/cts.odb flow/top_route.tcl $(TOP_CORNER_COMMON) --text "$(TOP_FAST_LIBS) $(DONT_USE)"
 
@@ -186,14 +186,16 @@ TOP_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/$(BANK).gds \
 
 $(TOP)/gds.stamp: $(TOP)/final.def FORCE
 	@$(STAMP) $@ $(TOP)/final.def $(SCORER_GDS) scripts/merge_gds.py scripts/top_fill.py \
-	    --text "$(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) $(TOP_GDS)"
+	    --text "$(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) $(TOP_GDS) $(KIT_DRC_RULES)"
 
 $(TOP)/final.gds: $(TOP)/gds.stamp
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(TOP)/final.def --lef $(TECH_LEF) $(CELL_LEF) $(abspath $(TOP_MACRO_LEFS)) \
 	    --gds $(abspath $(TOP_GDS)) --map $(PLATFORM)/sg13g2.map --top $(TOP_DESIGN) --out $(TOP)/merged.gds \
 	    2> $(TOP)/merge_gds.log
-	$(KLAYOUT_PYTHON) scripts/top_fill.py --gds $(TOP)/merged.gds --rules $(PLATFORM)/fill.json --out $(TOP)/filled.gds \
-	    | tee $(TOP)/fill_gds.log
+	$(KLAYOUT_PYTHON) scripts/top_fill.py --gds $(TOP)/merged.gds --rules $(PLATFORM)/fill.json \
+	    --kit-rules $(KIT_DRC_RULES) --workers $(TOP_THREADS) --out $(TOP)/filled.gds \
+	    > $(TOP)/fill_gds.log || { cat $(TOP)/fill_gds.log; exit 1; }
+	cat $(TOP)/fill_gds.log
 	mv $(TOP)/filled.gds $@
 
 # Picture of the routed top

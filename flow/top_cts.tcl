@@ -4,6 +4,7 @@
 source flow/top_read_corners.tcl
 read_db $build/scan.odb
 read_constraints $::env(FLOW_SDC)
+source flow/top_scan_paths.tcl
 source flow/parasitics.tcl
 set_dont_use $::env(DONT_USE)
 set_opt_config -close_reachable 1 -keep_port_buffers 1
@@ -356,6 +357,7 @@ set_dont_touch $branch_cells
 
 # Constraints again, against the built tree
 read_constraints $::env(FLOW_SDC)
+source flow/top_scan_paths.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -4,6 +4,7 @@ source flow/top_read_corners.tcl
 read_db $build/route.odb
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
+source flow/top_scan_paths.tcl
 set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
 

@@ -3,6 +3,7 @@
 source flow/top_read_design.tcl
 read_db $build/scan.odb
 read_constraints $::env(FLOW_SDC)
+source flow/top_scan_paths.tcl
 source flow/parasitics.tcl
 estimate_parasitics -placement
 

@@ -1,10 +1,11 @@
-# Partition antennas, spare cells, global route, antenna repair, decap,
-# detailed route and fillers of the top
+# Partition and port antennas, spare cells, TopMetal2 keep-outs, global
+# route, antenna repair, decap and detailed route of the top
 
 source flow/top_read_corners.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
+source flow/top_scan_paths.tcl
 set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
 set_dont_use $::env(DONT_USE)
@@ -64,8 +65,27 @@ foreach name $partition_order {
         }
     }
 }
+
+# Port antennas
+# The rows are filled with decap before the detailed route, which leaves the
+# router no room for diodes of its own. A net from an input port has no
+# driver diffusion at all, so each gate on one gets a diode beside it now.
+set port_diodes 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            set diode [add_cell $block sg13g2_antennanp port_antenna_$port_diodes [centre [[$load getInst] getBBox]]]
+            [$diode findITerm A] connect $net
+            incr port_diodes
+        }
+    }
+}
 global_connect
-puts "route: $diodes antenna diodes at the partitions' pins and the gates they drive"
+puts "route: $diodes antenna diodes at the partitions' pins and the gates they drive, $port_diodes at the input ports' gates"
 
 # Spare cells
 # Groups are laid down greedily over the top's flops, a new one wherever a
@@ -150,6 +170,40 @@ if {$farthest > $spare_limit} {
     error "route: a flop lies [format %.1f $farthest] um from the nearest spare group"
 }
 
+# TopMetal2 keep-out beside the straps
+# The kit wants 5.0 um between a wide TopMetal2 line and a wire that runs
+# beside it for over 50 um, and the technology LEF gives the router only
+# 2 um, so each strap gets a routing obstruction of strap_keepout along
+# either edge. They come off again after the detailed route.
+set top_metal [[[ord::get_db] getTech] findLayer TopMetal2]
+set die [$block getDieArea]
+set keepout [expr {round($strap_keepout * $dbu)}]
+set strap_width [expr {round($strap_width_topmetal2 * $dbu)}]
+set obstructions {}
+foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getTechLayer] ne $top_metal || [$sbox getDY] < $strap_width} {
+                continue
+            }
+            set x_low [expr {max([$sbox xMin], [$die xMin])}]
+            set x_high [expr {min([$sbox xMax], [$die xMax])}]
+            if {[$sbox yMin] > [$die yMin]} {
+                lappend obstructions [odb::dbObstruction_create $block $top_metal $x_low \
+                    [expr {max([$sbox yMin] - $keepout, [$die yMin])}] $x_high [$sbox yMin]]
+            }
+            if {[$sbox yMax] < [$die yMax]} {
+                lappend obstructions [odb::dbObstruction_create $block $top_metal $x_low \
+                    [$sbox yMax] $x_high [expr {min([$sbox yMax] + $keepout, [$die yMax])}]]
+            }
+        }
+    }
+}
+if {[llength $obstructions] == 0} {
+    error "route: no TopMetal2 straps found for the keep-out"
+}
+puts "route: [llength $obstructions] TopMetal2 keep-outs of $strap_keepout um beside the straps"
+
 # Global route
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -192,6 +246,13 @@ foreach master $decap_masters {
 }
 analyze_power_grid -net VDD
 insert_decap -target_cap [expr {$decap_share * $cell_area}] -cells $decap_cells
+
+# Decap in every other gap of the rows
+# The gaps take decap rather than empty fillers, because the decap carries
+# the Activ and Metal1 that the die's density needs. It goes in before the
+# detailed route, which then routes clean around it, and fillers take only
+# the gaps under four sites.
+filler_placement $gap_fill_cells
 global_connect
 set decap_area 0.0
 foreach inst [$block getInsts] {
@@ -207,9 +268,11 @@ puts [format "route: decap %.0f um2, %.2f%% of %.0f um2 of standard cells" $deca
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 \
     -top_routing_layer $max_signal_layer -verbose 1
 
-# Fillers
-filler_placement $fill_cells
-global_connect
+# Keep-outs off again
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
+
 check_placement
 
 # Checks
@@ -221,6 +284,7 @@ set report [open $reports/route.txt w]
 puts $report "antenna_violations $antenna_count"
 puts $report "router_violations $drc_count"
 puts $report "partition_antennas $diodes"
+puts $report "port_antennas $port_diodes"
 puts $report [format "decap_pct %.2f" [expr {100 * $decap_area / $cell_area}]]
 puts $report "spare_groups [llength $sites]"
 puts $report "spare_cells [expr {[llength $sites] * $per_group}]"

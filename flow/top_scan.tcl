@@ -3,6 +3,7 @@
 source flow/top_read_design.tcl
 read_db $build/place.odb
 read_constraints $::env(FLOW_SDC)
+source flow/top_scan_paths.tcl
 source flow/parasitics.tcl
 set_dont_use $::env(DONT_USE)
 
@@ -140,6 +141,23 @@ proc flop_output {block inst} {
     return $net
 }
 
+proc centre_of_port {bterm} {
+    set box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The gates take scan_en behind its port buffer, so that the port keeps a
+# single load.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_loads [$scan_enable getITerms]
+if {[llength $enable_loads] == 1 && [[lindex $enable_loads 0] isInputSignal]} {
+    foreach iterm [[[lindex $enable_loads 0] getInst] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set scan_enable [$iterm getNet]
+        }
+    }
+}
+
 foreach chain $orders {
     lassign $chain port clock order
     set previous [port_net $block "scan_in\[$port\]"]
@@ -163,11 +181,31 @@ foreach chain $orders {
             odb::dbNet_destroy $tied
         }
     }
-    $bterm connect $previous
+
+    # The port stays low outside shift, as the RTL holds it: the last flop
+    # reaches it through an AND with scan_en and a port buffer
+    lassign [centre_of_port $bterm] x y
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$port"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    set gated [odb::dbNet_create $block "scan_out_gated_$port"]
+    [$gate findITerm X] connect $gated
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$port"]
+    [$buffer findITerm A] connect $gated
+    set driven [odb::dbNet_create $block "scan_out_driven_$port"]
+    [$buffer findITerm X] connect $driven
+    foreach cell [list $gate $buffer] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
+    $bterm connect $driven
     puts "scan: chain $port ($clock) has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 
+global_connect
+
 # Repair the scan nets and legalize
+detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement

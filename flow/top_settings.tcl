@@ -25,6 +25,7 @@ set pin_pitch_tracks 2
 set signal_layers Metal2-TopMetal2
 set max_signal_layer TopMetal2
 set supply_layers {Metal5 TopMetal1 TopMetal2}
+set strap_keepout 5.0
 set max_fanout 8
 
 # Power grid
@@ -72,11 +73,13 @@ set spare_tie_pin L_LO
 set spare_cells {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_and2_1}
 set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
 set decap_share 0.032
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set gap_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Scan
 set scan_chain_ports {16 17 18 19}
 set scan_chain_clocks {clk clk clk ring_clk}
 set scan_cell sg13g2_sdfrbpq_1
 set scan_row_height 40.0
+set scan_out_gate sg13g2_and2_1
+set scan_out_buffer sg13g2_buf_2
 set synchronizer_first_stage {*.stage1$*}

@@ -333,8 +333,19 @@ macros where noted.
      - 0 in the arms, 4 in the strip (placed), 9 and 67 at the route stage
      - 0 router, KLayout not run
      - the floorplan of T7, setup repaired again after hold repair
+   * - T9
+     - top
+     - routed, filled GDS, sign-off of lock, gatesim, power, ir, drc, slack,
+       sdc, electrical and crossings
+     - -0.046 func (slow)
+     - -0.085
+     - +0.022 (fast, flow); output hold in scan shift -4.778 (slow)
+     - 4 in the arms, 112 in the strip at the route stage
+     - 0 router; sign-off drc stopped before its density deck ended
+     - T8's placement, scan-out gates, TopMetal2 keep-outs, decap in the
+       rows, denser fill
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
-top_route.rst (T7, T8), bench.rst (B1, B2, M1), checks.rst (C1 to C6),
+top_route.rst (T7 to T9), bench.rst (B1, B2, M1), checks.rst (C1 to C6),
 verification.rst (V1 to V8).

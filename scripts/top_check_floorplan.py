@@ -174,7 +174,9 @@ def main():
                     found.append((instance, pin))
                 continue
             master = components[instance]["master"]
-            through = any(fnmatch.fnmatch(master, pattern) for pattern in PASS_THROUGH)
+            # A top chain reaches its port through the scan-out gate's data input
+            through = any(fnmatch.fnmatch(master, pattern) for pattern in PASS_THROUGH) or (
+                instance.startswith("scan_out_gate_") and pin == "A")
             inverter = fnmatch.fnmatch(master, "sg13g2_inv_*")
             if (through or inverter) and depth < 64:
                 outputs = output_of(master)
@@ -182,6 +184,24 @@ def main():
                     found.extend(follow(net_of.get((instance, outputs[0])), wanted, inverted != inverter,
                                         depth + 1))
         return found
+
+    def source_of(net):
+        """Driver of a net, back through buffers and pairs of inverters."""
+        inverted = False
+        for _ in range(64):
+            source = drivers.get(net, [])
+            if not source:
+                return None
+            owner, pin = source[0]
+            if owner != "PIN":
+                master = components[owner]["master"]
+                inverter = fnmatch.fnmatch(master, "sg13g2_inv_*")
+                if inverter or any(fnmatch.fnmatch(master, pattern) for pattern in PASS_THROUGH):
+                    inverted = inverted != inverter
+                    net = net_of.get((owner, "A"))
+                    continue
+            return None if inverted else source[0]
+        return None
 
     def clock_root(instance):
         net = net_of.get((instance, "CLK"))
@@ -226,6 +246,13 @@ def main():
             net = net_of.get((last, "Q"))
         if net is None:
             failures.append(f"chain {port} is not connected after {length} flops")
+        # The port must stay low outside shift: its driver is an AND with scan_en
+        gate, _ = source_of(net_of.get(("PIN", f"scan_out[{port}]"))) or (None, None)
+        if gate is None or gate == "PIN" or not gate.startswith("scan_out_gate_") \
+                or components[gate]["master"] != settings["scan_out_gate"]:
+            failures.append(f"scan_out[{port}] is driven by {gate}, not a scan-out gate")
+        elif source_of(net_of.get((gate, "B"))) != ("PIN", "scan_en"):
+            failures.append(f"{gate} is not enabled by scan_en")
         if clocks != {clock}:
             failures.append(f"chain {port} is clocked by {sorted(map(str, clocks))}, not {clock}")
         if last and fnmatch.fnmatch(last.replace("\\", ""), settings["synchronizer_first_stage"]):

@@ -5,126 +5,225 @@ front-end layers in the top's own area, TopMetal2 over the whole die."""
 import argparse
 import json
 import sys
+from concurrent.futures import ProcessPoolExecutor
 
 import klayout.db as db
 
 FILL_DATATYPE = 22
-PARTITION_METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+TOP_METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 DIE_METALS = ["TopMetal2"]
+ACTIV = 1
+GATPOLY = 5
 
-# Activ and GatPoly squares take turns on one grid, so no fill square forms a
-# gate. The sizes, pitch and keep-out come from the kit's AFil and GFil rules.
-FRONT_END = [("Activ", 1, 2.0), ("GatPoly", 5, 1.2)]
-FRONT_END_PITCH = 3.4
-FRONT_END_KEEPOUT = 1.5
+# Margins on top of the kit's spacing rules, so that no fill sits at a rule's edge
+MARGIN = 0.08
+TOP_METAL_MARGIN = 0.1
+
+# Least fill width of the kit's full rule set (MnFil.a1 and AFil.a1 there
+# are 1.0 um), with a margin
+LEAST_WIDTH = 1.2
+
+# Activ squares, largest first, then GatPoly squares in what they leave
+ACTIV_SIZES = [4.0, 2.0, LEAST_WIDTH]
+GATPOLY_SIZE = 1.2
+
+layout = None
 
 
-def grid(window, width, height, pitch_x, pitch_y, origin_x, origin_y, parity=None):
-    """Boxes of a die-wide grid whose lower left corners lie in the window."""
-    boxes = db.Region()
-    column = -(-(window.left - origin_x) // pitch_x)
-    while origin_x + column * pitch_x < window.right:
-        row = -(-(window.bottom - origin_y) // pitch_y)
-        while origin_y + row * pitch_y < window.top:
-            if parity is None or (column + row) % 2 == parity:
-                x = origin_x + column * pitch_x
-                y = origin_y + row * pitch_y
-                boxes.insert(db.Box(x, y, x + width, y + height))
-            row += 1
-        column += 1
-    return boxes
+def load(gds):
+    global layout
+    if layout is None:
+        layout = db.Layout()
+        layout.read(gds)
+    return layout, layout.top_cell()
+
+
+def um(value):
+    return int(round(value / layout.dbu))
+
+
+def tiles(die, size):
+    for y in range(die.bottom, die.top, size):
+        for x in range(die.left, die.right, size):
+            yield db.Box(x, y, min(x + size, die.right), min(y + size, die.top))
+
+
+def macro_outlines(top, size, layer):
+    """Outlines of the instances wider than size that hold shapes on the layer."""
+    outlines = db.Region()
+    for instance in top.each_inst():
+        if instance.bbox().width() > size and not instance.cell.bbox_per_layer(layer).empty():
+            outlines.insert(instance.bbox())
+    return outlines.merged()
+
+
+def fill_tiles(top, die, settings, blocked, sources, passes, avoid=None):
+    """Fill boxes of the passes, tile by tile. The fill pattern is fitted to
+    each piece of free area on its own, and each pass fills what the earlier
+    ones left, at the fill spacing from them. Each tile keeps half the
+    spacing inside its edges, so that boxes of neighbouring tiles never come
+    closer than the spacing."""
+    inside = db.Region(die).sized(-um(settings["edge"]))
+    keepout = settings["keepout"]
+    space = settings["space"]
+    scratch = db.Layout()
+    scratch.dbu = layout.dbu
+    holder = scratch.create_cell("fill")
+    marker = scratch.layer(1, 0)
+    pattern = []
+    for width, height in passes:
+        cell = scratch.create_cell(f"fill_{width}_{height}")
+        cell.shapes(marker).insert(db.Box(0, 0, width, height))
+        pattern.append((cell.cell_index(), width, height))
+    for window in tiles(die, um(settings["tile"])):
+        open_area = (db.Region(window.enlarged(-(space // 2), -(space // 2))) & inside) - blocked
+        if avoid is not None:
+            open_area -= avoid.interacting(db.Region(window.enlarged(space, space)))
+        if open_area.is_empty():
+            continue
+        near = window.enlarged(keepout, keepout)
+        shapes = db.Region()
+        for source in sources:
+            shapes.insert(top.begin_shapes_rec_touching(source, near))
+        free = open_area - shapes.sized(keepout)
+        for index, width, height in pattern:
+            if free.is_empty():
+                break
+            remaining = db.Region()
+            holder.fill_region(free, index, db.Box(0, 0, width, height), db.Vector(width + space, 0),
+                               db.Vector(0, height + space), None, remaining, db.Vector(space, space), None)
+            free = remaining
+    # The fill comes as arrays of instances, one box each. The boxes are
+    # copied out, since the scratch layout goes with this call.
+    placed = db.Region()
+    placed.insert(holder.begin_shapes_rec(marker))
+    return placed
+
+
+def metal_job(gds, job):
+    layout, top = load(gds)
+    die = top.bbox()
+    layer = job["layer"]
+    sources = [layout.find_layer(layer, datatype) for datatype in (0, 2)]
+    sources = [index for index in sources if index is not None]
+    keepout = um(job["keepout"])
+
+    # Macros keep this layer only where their own layout has shapes on it,
+    # so the SRAMs take fill on the metals above their own
+    blocked = db.Region()
+    drawn = layout.find_layer(layer, 0)
+    if job["top_area"] and drawn is not None:
+        blocked = macro_outlines(top, um(job["macro"]), drawn).sized(keepout)
+    width, height, square, space = (um(value) for value in job["shapes"])
+    passes = [(width, height), (height, width), (square, square)]
+    if job["least"]:
+        passes.append((um(LEAST_WIDTH), um(LEAST_WIDTH)))
+    settings = {"edge": job["edge"], "keepout": keepout, "space": space, "tile": job["tile"]}
+    placed = fill_tiles(top, die, settings, blocked, sources, passes)
+    return {(layer, job["name"]): [(box.left, box.bottom, box.right, box.top)
+                                   for box in (polygon.bbox() for polygon in placed.each())]}
+
+
+def front_end_job(gds, job):
+    """Activ squares, then GatPoly squares clear of them, both outside every cell and macro."""
+    layout, top = load(gds)
+    die = top.bbox()
+    outlines = db.Region()
+    for instance in top.each_inst():
+        outlines.insert(instance.bbox())
+    outlines.merge()
+
+    results = {}
+    activ = db.Region()
+    for layer, name, keepout_um, space_um, sizes in job["layers"]:
+        keepout = um(keepout_um)
+        space = um(space_um)
+        passes = [(um(size), um(size)) for size in sizes]
+        settings = {"edge": job["edge"], "keepout": keepout, "space": space, "tile": job["tile"]}
+        avoid = activ.sized(keepout) if layer == GATPOLY else None
+        sources = [index for index in [layout.find_layer(layer, 0)] if index is not None]
+        placed = fill_tiles(top, die, settings, outlines.sized(keepout), sources, passes, avoid)
+        if layer == ACTIV:
+            activ = placed
+        results[(layer, name)] = [(box.left, box.bottom, box.right, box.top)
+                                  for box in (polygon.bbox() for polygon in placed.each())]
+    return results
+
+
+def run(arguments):
+    kind, gds, job = arguments
+    return metal_job(gds, job) if kind == "metal" else front_end_job(gds, job)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
-    parser.add_argument("--rules", required=True, help="the platform's metal fill rules (JSON)")
+    parser.add_argument("--rules", required=True, help="the platform's metal fill shapes (JSON)")
+    parser.add_argument("--kit-rules", required=True, help="the kit's DRC rule values (JSON)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--tile", type=float, default=250.0, help="tile edge in um")
     parser.add_argument("--edge", type=float, default=5.0, help="fill-free band inside the die edge in um")
     parser.add_argument("--macro", type=float, default=50.0,
                         help="instances wider than this (um) are macros, filled by their own GDS")
+    parser.add_argument("--workers", type=int, default=8)
     args = parser.parse_args()
 
-    layout = db.Layout()
-    layout.read(args.gds)
-    top = layout.top_cell()
-    dbu = layout.dbu
-
-    def um(value):
-        return int(round(value / dbu))
-
     with open(args.rules) as handle:
-        rules = json.load(handle)["layers"]
+        shapes = json.load(handle)["layers"]
+    with open(args.kit_rules) as handle:
+        rules = json.load(handle)["drc_rules"]
 
-    die = top.bbox()
-    inside = db.Region(die).sized(-um(args.edge))
-    cells = db.Region()
-    macros = db.Region()
-    for instance in top.each_inst():
-        cells.insert(instance.bbox())
-        if instance.bbox().width() > um(args.macro):
-            macros.insert(instance.bbox())
-    cells.merge()
-    macros.merge()
-
+    # Metal: the platform's fill shape both ways round, then squares of the
+    # rule's width, at the kit's fill spacing (MFil.b, TM1Fil.b) and clear of
+    # other metal by MFil.c or TM1Fil.c. TopMetal2 keeps the platform's
+    # spacing to other metal, well clear of the straps.
     jobs = []
-    for name in PARTITION_METALS + DIE_METALS:
-        rule = rules[name]
-        fill = rule["non-opc"]
-        keepout = um(fill["space_to_non_fill"])
-        jobs.append({
-            "name": name,
-            "sources": [(rule["layer"], 0), (rule["layer"], 2)],
-            "target": (rule["layer"], FILL_DATATYPE),
-            "boxes": lambda window, fill=fill: grid(
-                window, um(fill["width"][0]), um(fill["height"][0]),
-                um(fill["width"][0] + fill["space_to_fill"]), um(fill["height"][0] + fill["space_to_fill"]),
-                die.left, die.bottom),
-            "keepout": keepout,
-            "blocked": macros.sized(keepout) if name in PARTITION_METALS else db.Region(),
-        })
-    for parity, (name, layer, size) in enumerate(FRONT_END):
-        offset = um((FRONT_END_PITCH - size) / 2)
-        jobs.append({
-            "name": name,
-            "sources": [(layer, 0)],
-            "target": (layer, FILL_DATATYPE),
-            "boxes": lambda window, size=size, offset=offset, parity=parity: grid(
-                window, um(size), um(size), um(FRONT_END_PITCH), um(FRONT_END_PITCH),
-                die.left + offset, die.bottom + offset, parity),
-            "keepout": um(FRONT_END_KEEPOUT),
-            "blocked": cells.sized(um(FRONT_END_KEEPOUT)),
-        })
+    for name in TOP_METALS + DIE_METALS:
+        fill = shapes[name]["non-opc"]
+        top_metal = name.startswith("TopMetal")
+        if name == "TopMetal2":
+            keepout = fill["space_to_non_fill"]
+        elif top_metal:
+            keepout = rules["TM1Fil_c"] + TOP_METAL_MARGIN
+        else:
+            keepout = rules["MFil_c"] + MARGIN
+        space = rules["TM1Fil_b"] if top_metal else rules["MFil_b"]
+        square = rules["TM1Fil_a"] if top_metal else rules["MFil_a1"]
+        jobs.append(("metal", args.gds, {
+            "name": name, "layer": shapes[name]["layer"], "keepout": keepout,
+            "shapes": (fill["width"][0], fill["height"][0], square, space), "least": not top_metal,
+            "top_area": name in TOP_METALS, "edge": args.edge, "macro": args.macro, "tile": args.tile}))
 
-    tile = um(args.tile)
+    # Front end: clear of every cell and macro outline by the spacing to the
+    # cells' Activ, GatPoly, Cont and NWell (AFil.c, AFil.d, GFil.d, GFil.e),
+    # which the outlines of their layouts cover
+    activ_keepout = max(rules["AFil_c"], rules["AFil_d"]) + MARGIN
+    gatpoly_keepout = max(rules["GFil_d"], rules["GFil_e"]) + MARGIN
+    jobs.append(("front_end", args.gds, {"edge": args.edge, "tile": args.tile, "layers": [
+        (ACTIV, "Activ", activ_keepout, rules["AFil_b"], ACTIV_SIZES),
+        (GATPOLY, "GatPoly", gatpoly_keepout, rules["GFil_c"], [GATPOLY_SIZE]),
+    ]}))
+
+    with ProcessPoolExecutor(max_workers=args.workers) as pool:
+        results = list(pool.map(run, jobs))
+
+    target = db.Layout()
+    target.read(args.gds)
+    top = target.top_cell()
+    die_area = top.bbox().area()
     empty = []
-    for job in jobs:
-        sources = [layout.find_layer(*source) for source in job["sources"]]
-        sources = [index for index in sources if index is not None]
-        target = layout.layer(*job["target"])
-        count = 0
-        area = 0
-        for y in range(die.bottom, die.top, tile):
-            for x in range(die.left, die.right, tile):
-                window = db.Box(x, y, min(x + tile, die.right), min(y + tile, die.top))
-                open_area = (db.Region(window) & inside) - job["blocked"]
-                if open_area.is_empty():
-                    continue
-                near = window.enlarged(job["keepout"], job["keepout"])
-                shapes = db.Region()
-                for source in sources:
-                    shapes.insert(top.begin_shapes_rec_touching(source, near))
-                free = open_area - shapes.sized(job["keepout"])
-                placed = job["boxes"](window).inside(free)
-                top.shapes(target).insert(placed)
-                count += placed.count()
-                area += placed.area()
-        print(f"top_fill: {job['name']} {count} shapes, {100.0 * area / die.area():.1f}% of the die")
-        if count == 0:
-            empty.append(job["name"])
+    for result in results:
+        for (layer, name), boxes in result.items():
+            shapes_out = top.shapes(target.layer(layer, FILL_DATATYPE))
+            area = 0
+            for box in boxes:
+                shapes_out.insert(db.Box(*box))
+                area += (box[2] - box[0]) * (box[3] - box[1])
+            print(f"top_fill: {name} {len(boxes)} shapes, {100.0 * area / die_area:.1f}% of the die")
+            if not boxes:
+                empty.append(name)
 
-    layout.write(args.out)
+    target.write(args.out)
     if empty:
         sys.exit(f"top_fill: no fill on {', '.join(empty)}")
 
