@@ -54,13 +54,32 @@ name = "test_mode"
 modes = ["func", "bist"]
 input_pct = [0.0, 10.0]
 
-# In scan shift the other functional ports keep their functional delays, which
-# are all at least the pixel input's 3.27 ns and carry no shift data.
+# In scan shift the functional ports carry no shift data and keep their
+# functional delays. The fetch port keeps its delays from the clock pin, as in
+# functional use, because its registers hang on the early branch of the tree;
+# a budget against the pin can only come from the specification's limits, so
+# no entry here names it.
 [[timing.port]]
-name = "*"
+name = "pix_*"
 modes = ["scan_shift"]
 input_ns = [0.0, 3.27]
 output_ns = [0.0, 3.27]
+
+[[timing.port]]
+name = "vec_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.64]
+output_ns = [0.0, 3.64]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["scan_shift"]
+output_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = "*"
