@@ -490,3 +490,15 @@ minute on the partition's 307,000 pieces, ``check-cases`` 3 minutes, partition f
 1.5 minutes on the routed partition's GDS, the floorplan checks 2 s each,
 and flat timing about 22 s a session on the routed levels (six sessions, two
 at a time, 70 s in all).
+
+Flat timing of T9 (C7)
+----------------------
+
+C7 ran ``make check-flat-timing TOP_SIGNOFF=build/signoff_top_t9`` on the
+netlist and parasitics of T9's partial sign-off run, with the partition's
+whole run P7, after the partition's scan pins got 75% of the period outside in
+scan shift and the check took each port's share from the partition's
+configuration.  Paths of the copies meet (setup +0.742 ns at the slow corner),
+and every scan pin is within its budget (at most 65.8% on the top's side).  One
+port still misses: ``u_scorer_2/score_gain[1]`` takes 61.5% of the period on
+the top's side in func and bist, against 60%.
