@@ -198,6 +198,16 @@ macros where noted.
      -
      - partition current density 0.206 of 70% of the limit, port budgets
        missed at ``u_scorer_2/score_offset[6]`` and the scan pins
+   * - C7
+     - both
+     - flat timing of T9 with P7
+     - +0.742 on the copies' paths (slow)
+     -
+     - +0.048 on the copies' paths (fast)
+     -
+     -
+     - port budget missed at ``u_scorer_2/score_gain[1]`` (61.5% on the top's
+       side); scan pins within 75%
    * - V1
      - top
      - coverage on RTL
