@@ -97,8 +97,8 @@ set_output_delay {*}$ring_outside -max [expr {$test_share * $ring_period}] [get_
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[19]}]
 
 # Resets
-# rst_n and ring_rst_n are asserted asynchronously and released through a
-# synchronizer in their own domain. Each delay only names the launching
+# rst_n, ring_rst_n and por_n are asserted asynchronously and released
+# through a synchronizer in each domain that they reach. Each delay only names the launching
 # clock; the one-period bound without clock latency is the real limit, and
 # no hold check applies. The delays count from the clock's ideal edge,
 # because a reference pin would add the tree's mean latency to a bound that
@@ -109,6 +109,9 @@ set_false_path -hold -from [get_ports rst_n]
 set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
+set_input_delay -clock clk 0.0 [get_ports por_n]
+set_max_delay $clock_period -ignore_clock_latency -from [get_ports por_n]
+set_false_path -hold -from [get_ports por_n]
 
 # Ring and core crossings
 # clk and ring_clk are asynchronous. Every crossing lands in a two-stage

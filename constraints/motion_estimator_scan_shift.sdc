@@ -6,6 +6,6 @@ source constraints/motion_estimator.sdc
 
 # Flops shift through their scan inputs
 set_case_analysis 1 [get_ports scan_en]
-# Resets come straight from rst_n and ring_rst_n, bypassing the synchronizers
+# Resets come straight from rst_n, ring_rst_n and por_n, bypassing the synchronizers
 set_case_analysis 1 [get_ports test_mode]
 

@@ -36,6 +36,12 @@ Top ports
      - 1
      - async
      - core reset, active low
+   * - ``por_n``
+     - in
+     - 1
+     - async
+     - power-on reset, active low, asserted only while the frame-buffer
+       arbiter is reset too
    * - ``pix_valid``
      - in
      - 1
@@ -50,7 +56,7 @@ Top ports
      - in
      - 1
      - clk
-     - beat is row 0 of a frame's first block
+     - beat is row 0 of a frame's first block, low on every other beat
    * - ``pix_data``
      - in
      - 64
@@ -167,8 +173,12 @@ Pixel input
 
 The current frame arrives in block order: block 0 row 0 to row 7, then block 1,
 and so on in raster order of blocks, ``8WH`` beats a frame.  ``pix_start`` is
-set on the first beat of a frame and is looked at only while the input waits
-for a frame start.
+high on the first beat of a frame and low on the other ``8WH - 1`` beats,
+including rows 1 to 7 of the first block.  The core looks at it only while the
+input waits for a frame start.  A source that held it high over the whole first
+block would break this rule: if a core reset ended after beats 0 to 2, beat 3
+would start a frame five rows out of step.  With the rule kept, such a frame is
+dropped whole and the core starts with the next one.
 
 * After a reset, and after the last beat of a frame, the input waits for a frame
   start.  While it waits, ``pix_ready`` is high only when the core is idle (the
@@ -195,6 +205,14 @@ Requests are 24-bit word addresses.  A request is taken when ``ref_req_valid``
 and ``ref_req_ready`` are both high.  Every request gets exactly one response,
 ``ref_rsp_valid`` high for one cycle with its word, in request order, at least
 one cycle after the request was taken.  Responses have no backpressure.
+
+``ref_req_valid`` and ``ref_req_addr`` change only on a rising edge of
+``clk``, in functional use and across a core reset alike.  A core reset reaches
+the request registers through a two-stage synchronizer, so ``ref_req_valid``
+falls at the second or third rising edge after ``rst_n`` falls.  Up to then the
+port can still offer requests that were queued before the reset.  A request
+taken at any edge, the last ones included, is counted as outstanding, and its
+response is dropped (see Resets).
 
 The estimator keeps requests outstanding plus words held in its response buffer
 at 24 or fewer, so it never needs to refuse a response.  The full block rate
@@ -352,6 +370,10 @@ Writes made while a commit is pending change the ring registers but not the
 held copy.  Writing ``COMMIT`` again while pending has no effect.  A frame that
 starts with no commit pending runs on the set that the core took last.  A
 frame start that falls between two ring writes therefore never sees half a set.
+For example, software commits set A during frame 10 and, before frame 11
+starts, writes the reference base of set B.  Frame 11 still runs wholly on set
+A.  ``STATUS`` bit 0 shows the pending commit and clears once the core has
+taken the copy, so software waits for it before it commits set B.
 
 Status bits and ``BIST_RESULT`` are passed from the core through synchronizers,
 so they lag the core by up to three ring cycles.  ``BIST_RESULT`` is stable
@@ -487,31 +509,44 @@ Candidate ``k`` is scored by partition ``k mod 4`` in its slot ``k div 4``.
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a two-stage
-synchronizer in their own domain.  Both low together is the power-on reset.
+All three resets are asserted asynchronously and released through a two-stage
+synchronizer in each domain that they reach.  ``por_n`` resets both domains and
+is the only reset that clears the count of outstanding fetches, so it must be
+asserted only together with a reset of the frame-buffer arbiter, when no
+response can arrive for an earlier request.  ``rst_n`` and ``ring_rst_n`` may be
+asserted in any order and overlap, since neither, alone or together, changes
+the count.
 
 .. list-table::
    :header-rows: 1
 
    * - Event
      - Effect
-   * - core reset alone (``rst_n``)
+   * - core reset (``rst_n``)
      - clears the pipelines, the current-block buffer, the response buffer, the
        vector output and BIST state; clears both field rows after release
        (256 cycles); keeps the register set that the core took last and the
-       count of outstanding fetches
-   * - ring reset alone (``ring_rst_n``)
+       count of outstanding fetches; stops fetch requests at the second or
+       third clock edge
+   * - ring reset (``ring_rst_n``)
      - returns the ring registers to their reset values, clears a pending
        commit and a BIST start on its way; the core keeps its set and runs on
-   * - power-on reset (both)
+   * - both together
+     - the effects of each, and nothing more: the core keeps its set and the
+       outstanding count
+   * - power-on reset (``por_n``)
      - all of the above, and the core's set returns to the reset values and the
        outstanding count to zero
 
-While the core is in reset, and until its field-row clear ends, ``pix_ready``,
-``ref_req_valid`` and ``vec_valid`` are low.  Fetch responses may still arrive
-for requests made before the reset.  They count the outstanding fetches down
-and are dropped, and no new request leaves until the count is zero.  While the
-ring is in reset, ``ring_out_frame`` is low and ring frames are not acted on.
+While the core is in reset, and until its field-row clear ends, ``pix_ready``
+and ``vec_valid`` are low, and ``ref_req_valid`` is low from the third clock
+edge after ``rst_n`` falls.  Fetch responses may still arrive for requests made
+before the reset.  They count the outstanding fetches down and are dropped, and
+no new request leaves until the count is zero.  For example, with 20 fetches
+outstanding, a ring reset followed by an overlapping core reset drops all 20
+responses, whenever they arrive, before the first request of the next frame
+leaves.  While the ring is in reset, ``ring_out_frame`` is low and ring frames
+are not acted on.
 
 A ring reset that falls within two core cycles of a frame start can still let
 that frame take the commit that it cleared.  The copy that it takes is then the
@@ -519,6 +554,13 @@ one that software committed.
 
 Memory BIST
 -----------
+
+The core is idle from a reset, or from the moment that a frame's last vector
+word is taken, until the next beat with ``pix_start`` is taken, while no BIST
+run or field-row clear is under way.  A pause of the pixel input inside a frame
+is not idle, even when every block received so far has its vector out and no
+fetch is outstanding, because the window banks and the field rows still hold
+data that the frame's later blocks use.
 
 Writing ``BIST_START`` while the core is idle runs a March C- test of every
 SRAM through its BIST port at the core clock: the four top SRAMs and the two

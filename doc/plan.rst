@@ -234,6 +234,18 @@ controllers run at the core clock through the SRAMs' BIST ports.  Scan uses
 mux-D flops (sg13g2_sdfrbpq_1); clock gates (sg13g2_slgcp_1) take ``scan_en``
 at their test enable, and ``test_mode`` bypasses the reset synchronizers.
 
+Three reset pins are asserted asynchronously and released through two-stage
+synchronizers: ``rst_n`` for the core, ``ring_rst_n`` for the ring and
+``por_n``, the power-on reset, which resets both domains and alone clears the
+outstanding fetch count and the core's register set.  The system asserts
+``por_n`` only while it resets the frame-buffer arbiter, so no response can be
+due for a request from before it.  The fetch request registers are the one
+exception to the asynchronous clear.  A core reset reaches them through a
+two-stage synchronizer and clears them on a clock edge, because the arbiter
+sees ``ref_req_valid`` 4.73 ns late: a valid that fell between edges could
+still be taken at the next edge while the count, which samples the handshake
+at that edge, missed it.
+
 Every crossing between ``ring_clk`` and ``clk`` is a four-phase request and
 acknowledge through two-stage synchronizers, with the data held still by the
 sender and taken under an enable that follows from the synchronized request.
@@ -425,3 +437,9 @@ floorplan section shows.  That die area, 7,657,719 um2, and the 8-column
 rate of 2.86 blocks/us stand as goals in the top's sign-off configuration.
 A later change to the RTL needs a reason from a report, a review or a failing
 test, and is recorded in runs/.
+
+The second review of the plan (cases R15 to R19 in the design review) gave
+the only change since: the power-on reset pin ``por_n`` in place of both reset
+pins low together (R16), and the synchronized stop of the fetch request
+registers (R15).  Both are in the top's own logic, so the partition and its
+signed-off layout are unchanged, and the outline stands.

@@ -8,6 +8,7 @@ module motion_estimator
 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        por_n,
 
     input  logic        pix_valid,
     output logic        pix_ready,
@@ -38,41 +39,58 @@ module motion_estimator
     output logic [19:0] scan_out
 );
 
-    // Resets: core, ring, and power-on (both pins low) in each domain
+    // Resets: core, ring, and power-on in each domain
+    // The power-on pin resets both domains as well, and alone clears the
+    // outstanding fetch count and the core's register set.
     logic core_rst_n;
     logic ring_reset_n;
-    logic power_on_pin_n;
+    logic core_pin_n;
+    logic ring_pin_n;
     logic core_power_on_rst_n;
     logic ring_power_on_rst_n;
 
-    assign power_on_pin_n = rst_n | ring_rst_n;
+    assign core_pin_n = rst_n & por_n;
+    assign ring_pin_n = ring_rst_n & por_n;
 
     reset_sync u_core_reset (
         .clk       (clk),
-        .rst_in_n  (rst_n),
+        .rst_in_n  (core_pin_n),
         .test_mode (test_mode),
         .rst_out_n (core_rst_n)
     );
 
     reset_sync u_ring_reset (
         .clk       (ring_clk),
-        .rst_in_n  (ring_rst_n),
+        .rst_in_n  (ring_pin_n),
         .test_mode (test_mode),
         .rst_out_n (ring_reset_n)
     );
 
     reset_sync u_core_power_on_reset (
         .clk       (clk),
-        .rst_in_n  (power_on_pin_n),
+        .rst_in_n  (por_n),
         .test_mode (test_mode),
         .rst_out_n (core_power_on_rst_n)
     );
 
     reset_sync u_ring_power_on_reset (
         .clk       (ring_clk),
-        .rst_in_n  (power_on_pin_n),
+        .rst_in_n  (por_n),
         .test_mode (test_mode),
         .rst_out_n (ring_power_on_rst_n)
+    );
+
+    // Fetch stop
+    // The core reset reaches the fetch request registers only through this
+    // synchronizer. ref_req_valid then falls on a clock edge, at which the
+    // outstanding count samples the same handshake as the arbiter.
+    logic fetch_enable;
+
+    bit_sync u_fetch_enable_sync (
+        .clk   (clk),
+        .rst_n (core_power_on_rst_n),
+        .d     (core_rst_n),
+        .q     (fetch_enable)
     );
 
     // Register ring
@@ -300,6 +318,7 @@ module motion_estimator
         .clk               (clk),
         .rst_n             (core_rst_n),
         .power_on_rst_n    (core_power_on_rst_n),
+        .fetch_enable      (fetch_enable),
         .scan_en           (scan_en),
         .frame_start       (frame_start),
         .frame_width       (frame_width),

@@ -8,6 +8,7 @@ module window_loader (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        power_on_rst_n,
+    input  logic        fetch_enable,
     input  logic        scan_en,
 
     input  logic        frame_start,
@@ -123,6 +124,10 @@ module window_loader (
     );
 
     // Request queue in front of the port register
+    // The queue and the port register are cleared only by the power-on reset
+    // and, on a clock edge, by the synchronized core reset. An asynchronous
+    // clear would drop ref_req_valid between edges, while the arbiter, which
+    // sees the pin late, could still take the request that the count misses.
     logic [1:0][23:0] queue_addr;
     logic [1:0]       queue_count;
     logic             queue_write;
@@ -139,14 +144,19 @@ module window_loader (
                         && (credits_used < 6'd24);
     assign queue_pop = (!ref_req_valid || ref_req_ready) && (queue_count != 2'd0);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge power_on_rst_n) begin
+        if (!power_on_rst_n) begin
             queue_count <= 2'd0;
             queue_write <= 1'b0;
             queue_read <= 1'b0;
             queue_addr <= '0;
             ref_req_valid <= 1'b0;
             ref_req_addr <= 24'd0;
+        end else if (!fetch_enable) begin
+            queue_count <= 2'd0;
+            queue_write <= 1'b0;
+            queue_read <= 1'b0;
+            ref_req_valid <= 1'b0;
         end else begin
             if (queue_push) begin
                 queue_addr[queue_write] <= request_addr;

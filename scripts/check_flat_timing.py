@@ -13,9 +13,9 @@ from pathlib import Path
 
 from flow_settings import read_settings
 
-# Ports outside the budgets: the clock, and the reset, which both levels bound by
-# one period without clock latency
-UNBUDGETED = ("clk", "rst_n")
+# Ports outside the budgets: the clock, and the resets, which both levels bound
+# by one period without clock latency
+UNBUDGETED = ("clk", "rst_n", "por_n")
 
 
 def fail(message):

@@ -320,7 +320,7 @@ def write_bench(module, chains, folder, top, stub):
                     value |= (((rows[first] >> index) & 1) ^ inversion) << index
             handle.write(f"{(value << 20) | mask:010x}\n")
 
-    held = {"scan_en": "1'b1", "test_mode": "1'b1", "rst_n": "1'b1", "ring_rst_n": "1'b1"}
+    held = {"scan_en": "1'b1", "test_mode": "1'b1", "rst_n": "1'b1", "ring_rst_n": "1'b1", "por_n": "1'b1"}
     clocks = [name for name in ("clk", "ring_clk") if name in module.directions]
     lines = ["`timescale 1ns/1ps", "", "module scan_shift_tb;", ""]
     connections = []

@@ -14,7 +14,7 @@ TRACK_X = 0.48
 TRACK_Y = 0.42
 GRID = 0.005
 
-WEST_PINS = ("pix_", "rst_n", "clk", "ref_")
+WEST_PINS = ("pix_", "rst_n", "por_n", "clk", "ref_")
 EAST_PINS = ("vec_",)
 NORTH_PINS = ("ring_",)
 
@@ -36,7 +36,7 @@ def bits(ports, prefixes):
     names = []
     for prefix in prefixes:
         for name, _direction, width, low in ports:
-            if not name.startswith(prefix) or (prefix in ("clk", "rst_n") and name != prefix):
+            if not name.startswith(prefix) or (prefix in ("clk", "rst_n", "por_n") and name != prefix):
                 continue
             if width == 1:
                 names.append(name)

@@ -127,13 +127,13 @@ reason = "the scan flops are swapped in at the floorplan and stitched after plac
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
+from = ["rst_n", "ring_rst_n", "por_n"]
 modes = ["func", "bist"]
-reason = "both resets are asserted asynchronously and released through a reset synchronizer in their own domain"
+reason = "the resets are asserted asynchronously and released through a reset synchronizer in each domain that they reach"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ring_rst_n"]
+from = ["rst_n", "ring_rst_n", "por_n"]
 modes = ["scan_shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives the flops' resets straight from the pins"
 
