@@ -3,7 +3,6 @@
 
 import argparse
 import json
-import re
 import sys
 from concurrent.futures import ProcessPoolExecutor
 
@@ -11,6 +10,8 @@ import klayout.db as db
 
 FILL_DATATYPE = 22
 OWNED_METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+# Preferred routing directions of the platform's technology LEF
+VERTICAL_METALS = {"Metal2", "Metal4", "TopMetal1"}
 ACTIV = 1
 GATPOLY = 5
 # Margins on top of the kit's spacing rules, so that no fill sits at a rule's edge
@@ -22,22 +23,6 @@ LEAST_METAL_WIDTH = 1.2
 LEAST_ACTIV_WIDTH = 1.2
 
 layout = None
-
-
-def grid(tile, size_x, size_y, pitch_x, pitch_y, offset_x, offset_y):
-    """Boxes of a die-wide grid whose lower left corner lies in the tile, so that tiles never meet."""
-    region = db.Region()
-    column = int((tile.left - offset_x) // pitch_x)
-    while offset_x + column * pitch_x < tile.right:
-        x = offset_x + column * pitch_x
-        row = int((tile.bottom - offset_y) // pitch_y)
-        while offset_y + row * pitch_y < tile.top:
-            y = offset_y + row * pitch_y
-            if x >= tile.left and y >= tile.bottom:
-                region.insert(db.Box(x, y, x + size_x, y + size_y))
-            row += 1
-        column += 1
-    return region
 
 
 def load(gds):
@@ -58,18 +43,36 @@ def tiles(die, tile):
         y += tile
 
 
-def fill_passes(windows, inside, passes, placed=None):
-    """Runs the passes over the tiles; each fills what the earlier ones left, at the fill spacing from them."""
-    placed = placed if placed is not None else db.Region()
-    for size_x, size_y, space, offset_x, offset_y, pitch_x, pitch_y in passes:
-        kept = placed.sized(space - 1)
-        added = db.Region()
-        for window, reach, blockers in windows:
-            candidates = grid(window, size_x, size_y, pitch_x, pitch_y, offset_x, offset_y)
-            added += candidates.inside(inside).not_interacting(blockers).not_interacting(
-                kept.interacting(db.Region(reach)))
-        placed += added
-    return placed
+def fill_tile(tile, free, sizes, space, dbu):
+    """Boxes of the given sizes inside the free area of one tile, at least space apart.
+
+    Each size fills what the larger ones left. The fill pattern takes its
+    origin from each piece of free area on its own, because a die-wide raster
+    misses most of the channels between wires."""
+    half = (space + 1) // 2
+    scratch = db.Layout()
+    scratch.dbu = dbu
+    holder = scratch.create_cell("fill")
+    target = scratch.layer(1, 0)
+
+    # Footprints carry half the spacing on each side and stay in the tile, so
+    # that boxes of different pieces, sizes and tiles keep the spacing
+    remaining = free.sized(half) & db.Region(tile)
+    for width, height in sizes:
+        cell = scratch.create_cell(f"fill_{width}_{height}")
+        cell.shapes(target).insert(db.Box(0, 0, width, height))
+        footprint = db.Box(-half, -half, width + half, height + half)
+        left = db.Region()
+        holder.fill_region(remaining, cell.cell_index(), footprint, None, left, db.Vector(), None, db.Box())
+        remaining = left
+
+    # Growing the free area by half the spacing can close a narrow notch, so
+    # boxes that leave the free area are dropped
+    return db.Region(holder.begin_shapes_rec(target)).inside(free)
+
+
+def box_list(region):
+    return [(box.left, box.bottom, box.right, box.top) for box in (polygon.bbox() for polygon in region.each())]
 
 
 def metal_job(gds, job, tile_um):
@@ -79,7 +82,8 @@ def metal_job(gds, job, tile_um):
     die = top.bbox()
     inside = db.Region(die).sized(-round(EDGE / dbu))
     keepout = round(job["keepout"] / dbu)
-    largest = round(job["largest"] / dbu)
+    space = round(job["space"] / dbu)
+    sizes = [(round(width / dbu), round(height / dbu)) for width, height in job["sizes"]]
 
     # Banks keep their own metal; the fill stays off them on every layer
     banks = db.Region()
@@ -90,18 +94,16 @@ def metal_job(gds, job, tile_um):
 
     sources = [layout.find_layer(job["layer"], datatype) for datatype in (0, 2)]
     sources = [index for index in sources if index is not None]
-    windows = []
-    for window in tiles(die, round(tile_um / dbu)):
-        # Boxes start in the tile but may reach past it by their own size
-        reach = window.enlarged(keepout + largest, keepout + largest)
+    placed = db.Region()
+    for tile in tiles(die, round(tile_um / dbu)):
+        reach = tile.enlarged(keepout, keepout)
         shapes = db.Region()
         for source in sources:
             shapes.insert(top.begin_shapes_rec_touching(source, reach))
-        windows.append((window, reach, shapes.sized(keepout) + banks.interacting(db.Region(reach))))
-    passes = [tuple(round(value / dbu) for value in step) for step in job["passes"]]
-    placed = fill_passes(windows, inside, passes)
-    return {job["layer"]: [(box.left, box.bottom, box.right, box.top)
-                           for box in (polygon.bbox() for polygon in placed.each())]}
+        blockers = shapes.sized(keepout) + banks.interacting(db.Region(reach))
+        free = (inside & db.Region(tile)) - blockers
+        placed += fill_tile(tile, free, sizes, space, dbu)
+    return {job["layer"]: box_list(placed)}
 
 
 def front_end_job(gds, job, tile_um):
@@ -117,42 +119,23 @@ def front_end_job(gds, job, tile_um):
 
     results = {}
     activ = db.Region()
-    for layer, keepout_um, passes_um, largest_um in job["layers"]:
+    for layer, keepout_um, space_um, sizes_um in job["layers"]:
         keepout = round(keepout_um / dbu)
-        largest = round(largest_um / dbu)
+        space = round(space_um / dbu)
+        sizes = [(round(width / dbu), round(height / dbu)) for width, height in sizes_um]
         blocked = outlines.sized(keepout)
         if layer == GATPOLY:
             # Kept off the Activ fill as well, so that no fill forms a gate
             blocked += activ.sized(keepout)
-        windows = []
-        for window in tiles(die, round(tile_um / dbu)):
-            reach = window.enlarged(keepout + largest, keepout + largest)
-            windows.append((window, reach, blocked.interacting(db.Region(reach))))
-        passes = [tuple(round(value / dbu) for value in step) for step in passes_um]
-        placed = fill_passes(windows, inside, passes)
+        placed = db.Region()
+        for tile in tiles(die, round(tile_um / dbu)):
+            reach = db.Region(tile.enlarged(keepout, keepout))
+            free = (inside & db.Region(tile)) - blocked.interacting(reach)
+            placed += fill_tile(tile, free, sizes, space, dbu)
         if layer == ACTIV:
             activ = placed
-        results[layer] = [(box.left, box.bottom, box.right, box.top)
-                          for box in (polygon.bbox() for polygon in placed.each())]
+        results[layer] = box_list(placed)
     return results
-
-
-def row_bands(def_file):
-    """Lowest row origin and row height in um, from the DEF's rows."""
-    units = 1000.0
-    origins = set()
-    with open(def_file) as handle:
-        for line in handle:
-            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
-            if match:
-                units = float(match.group(1))
-            match = re.match(r"ROW \S+ \S+ (-?\d+) (-?\d+) ", line)
-            if match:
-                origins.add(int(match.group(2)) / units)
-    if len(origins) < 2:
-        sys.exit(f"fill_gds: no rows in {def_file}")
-    ordered = sorted(origins)
-    return ordered[0], ordered[1] - ordered[0]
 
 
 def run(arguments):
@@ -163,7 +146,8 @@ def run(arguments):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
-    parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF, for the rows")
+    parser.add_argument("--def", dest="def_file",
+                        help="the routed DEF; not read, because each free area sets its own fill origin")
     parser.add_argument("--shapes", required=True, help="the platform's metal fill shapes (JSON)")
     parser.add_argument("--rules", required=True, help="the kit's DRC rule values (JSON)")
     parser.add_argument("--out", required=True)
@@ -175,11 +159,12 @@ def main():
         shapes = json.load(handle)["layers"]
     with open(args.rules) as handle:
         rules = json.load(handle)["drc_rules"]
-    row_origin, row_height = row_bands(args.def_file)
 
-    # Metal: the platform's fill shape, then squares of the least width at two
-    # phases, at the kit's fill spacing (MFil.b, TM1Fil.b) and clear of other
-    # metal by MFil.c or TM1Fil.c
+    # Metal: the platform's fill shape, squares of MFil.a1 or TM1Fil.a, then
+    # strips and squares of the least width, at the kit's fill spacing
+    # (MFil.b, TM1Fil.b) and clear of other metal by MFil.c or TM1Fil.c. The
+    # long side of each shape runs along the layer's routing, so that it fits
+    # between the wires.
     jobs = []
     for name in OWNED_METALS:
         top_metal = name.startswith("TopMetal")
@@ -187,41 +172,24 @@ def main():
         clear = (rules["TM1Fil_c"] if top_metal else rules["MFil_c"]) + MARGIN
         square = rules["TM1Fil_a"] if top_metal else rules["MFil_a1"]
         fill = shapes[name]["non-opc"]
-        width, height = fill["width"][0], fill["height"][0]
-        passes = [(width, height, space, 0, 0, width + space, height + space)]
-        pitch = square + space
-        passes += [(square, square, space, phase * pitch / 2, phase * pitch / 2, pitch, pitch) for phase in (0, 1)]
+        short, long = sorted((fill["width"][0], fill["height"][0]))
+        sizes = [(short, long), (square, square)]
         if not top_metal:
-            # Narrow gaps between wires take squares of the rule's least width
-            least = LEAST_METAL_WIDTH
-            passes.append((least, least, space, 0, 0, least + space, least + space))
-        if name == "Metal1":
-            # Filler cells carry only their rails, so squares centred in each
-            # row fit between them
-            passes.append((square, square, space, 0, row_origin + (row_height - square) / 2, pitch, row_height))
-        jobs.append(("metal", args.gds, {"layer": shapes[name]["layer"], "keepout": clear, "largest": max(width, height),
-                                         "passes": passes}, args.tile))
+            sizes += [(LEAST_METAL_WIDTH, long), (LEAST_METAL_WIDTH, square), (LEAST_METAL_WIDTH, LEAST_METAL_WIDTH)]
+        if name not in VERTICAL_METALS:
+            sizes = [(height, width) for width, height in sizes]
+        jobs.append(("metal", args.gds, {"layer": shapes[name]["layer"], "keepout": clear, "space": space,
+                                         "sizes": sizes}, args.tile))
 
     # Front end: Activ squares at the AFil spacing, then GatPoly squares at
     # the GFil spacing, each clear of every cell and macro outline by the
     # rules' spacing to the cells' Activ, GatPoly, Cont and NWell (AFil.c,
     # GFil.d), which those outlines cover
-    activ_space = rules["AFil_b"]
-    activ_big = 4.0
-    activ_small = 2.0
-    gatpoly_space = rules["GFil_c"]
+    activ_sizes = [(4.0, 4.0), (2.0, 2.0), (LEAST_ACTIV_WIDTH, LEAST_ACTIV_WIDTH)]
     gatpoly_size = 1.2
     front_end = {"layers": [
-        (ACTIV, rules["AFil_c"] + MARGIN,
-         [(activ_big, activ_big, activ_space, 0, 0, activ_big + activ_space, activ_big + activ_space),
-          (activ_small, activ_small, activ_space, 0, 0, activ_small + activ_space, activ_small + activ_space),
-          (LEAST_ACTIV_WIDTH, LEAST_ACTIV_WIDTH, activ_space, 0, 0, LEAST_ACTIV_WIDTH + activ_space,
-           LEAST_ACTIV_WIDTH + activ_space)],
-         activ_big),
-        (GATPOLY, rules["GFil_d"] + MARGIN,
-         [(gatpoly_size, gatpoly_size, gatpoly_space, 0, 0, gatpoly_size + gatpoly_space,
-           gatpoly_size + gatpoly_space)],
-         gatpoly_size),
+        (ACTIV, rules["AFil_c"] + MARGIN, rules["AFil_b"], activ_sizes),
+        (GATPOLY, rules["GFil_d"] + MARGIN, rules["GFil_c"], [(gatpoly_size, gatpoly_size)]),
     ]}
     jobs.append(("front_end", args.gds, front_end, args.tile))
 
