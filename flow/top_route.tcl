@@ -205,6 +205,12 @@ if {[llength $obstructions] == 0} {
 puts "route: [llength $obstructions] TopMetal2 keep-outs of $strap_keepout um beside the straps"
 
 # Global route
+# The shared derates of Metal2 to Metal5 keep the partition's detailed route
+# short. The top's detailed route takes under a minute, and its global route
+# overflowed only on those layers, so they get more of their tracks back.
+set_global_routing_layer_adjustment Metal2 $route_metal2_adjustment
+set_global_routing_layer_adjustment Metal3 $route_metal3_adjustment
+set_global_routing_layer_adjustment Metal4-Metal5 $route_upper_adjustment
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts [format "route: after global route setup %.3f ns, hold %.3f ns slow, %.3f ns fast" \
@@ -216,8 +222,11 @@ repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 
 # Hold repair pads the fetch registers' outputs, which also start long paths
-# into the core, so setup is repaired once more behind it.
+# into the core, so setup is repaired once more behind it. That pass resizes
+# cells on short paths too and gave back most of the hold margin, so hold is
+# repaired last, where it keeps the setup slack that it finds.
 repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/route_congestion.rpt

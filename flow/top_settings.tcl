@@ -63,7 +63,10 @@ set cts_hold_margin 0.05
 
 # Routing and sign-off cells
 set route_setup_margin 0.05
-set route_hold_margin 0.05
+set route_hold_margin 0.1
+set route_metal2_adjustment 0.65
+set route_metal3_adjustment 0.3
+set route_upper_adjustment 0.05
 set antenna_margin 20
 set spare_share 0.02
 set spare_reach 120.0
