@@ -56,6 +56,11 @@
       "port": "ring_rst_n",
       "active": "low",
       "sync": false
+    },
+    {
+      "port": "por_n",
+      "active": "low",
+      "sync": false
     }
   ],
   "bench": {
@@ -80,7 +85,8 @@
       "+test=reset_pass2",
       "+test=reset_ring",
       "+test=ring",
-      "+test=bist"
+      "+test=bist",
+      "+test=reset_fetch"
     ]
   },
   "spec": "doc/interface.rst",

@@ -122,3 +122,67 @@ Testbench runs are named by their ``+test=`` argument.
      - minor
      - floor of 2.148 blocks/us
      - the ``workload`` run's ``FIGURE cycles_per_block`` against the goal
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, with nothing run,
+gave five more cases.  Each now has a directed run in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R15
+     - ``rst_n`` falls 2 ns before an edge at which a request is offered and
+       taken.  The request register clears at once, but the arbiter sees the
+       pin 4.73 ns late and takes the request, which the outstanding count
+       never sees; its response later wraps the count or shifts the window.
+     - serious
+     - the request queue and port register are cleared by the power-on reset
+       and, on a clock edge, by a synchronized copy of the core reset, so
+       valid falls only on an edge that the count also samples
+     - ``reset_fetch`` (a core reset 2 ns before an edge with a request taken,
+       the arbiter seeing the pins 4.73 ns late; the request pins change only
+       at an edge in every run)
+   * - R16
+     - Both resets low together counted as power-on and cleared the count,
+       though the arbiter was not reset: 20 responses then arrive into a
+       zero count after a ring reset and an overlapping core reset.
+     - serious
+     - a power-on reset pin, ``por_n``, asserted only with the arbiter's
+       reset, alone clears the count; any mix of ``rst_n`` and
+       ``ring_rst_n`` keeps it
+     - ``reset_fetch`` (a ring reset with 21 fetches due, then an overlapping
+       core reset; the next frames checked against the model)
+   * - R17
+     - A BIST start in a pause of the pixel input inside a frame would
+       overwrite window data that the frame's later blocks read.
+     - serious
+     - none needed in the design: the core is busy from a frame's first beat
+       to its last vector word, so the start is refused; the specification
+       now defines idle that way
+     - ``bist`` (a start after block 8 of a paused frame is refused, and the
+       frame's later vectors match the model)
+   * - R18
+     - Software commits set A and starts writing set B before the frame that
+       takes A; the frame could run on a mix of the two.
+     - minor
+     - none needed in the design: the commit takes a held copy, which later
+       writes don't change; the specification now gives the example and
+       the pending bit
+     - ``ring`` (set A pending, set B's base written before the frame start;
+       the frame fetches inside A and matches the model)
+   * - R19
+     - A source that holds ``pix_start`` over the first block's eight beats
+       starts a frame on beat 3 when a core reset ends after beat 2.
+     - minor
+     - the specification now requires ``pix_start`` on the first beat only;
+       the core already drops beats until one with ``pix_start``
+     - ``reset_core`` (a reset that ends after beats 0 to 2; the frame is
+       dropped whole) and the bench's assertion on ``pix_start``

@@ -29,10 +29,15 @@ module motion_estimator_tb;
   real period_ns = 7.272;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
+  realtime last_rise = 0.0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+      if (clk)
+        last_rise = $realtime;
+    end
   end
 
   // The ring clock starts at an odd offset so that its edges drift against clk.
@@ -44,17 +49,19 @@ module motion_estimator_tb;
   // resets
   logic rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
+  logic por_n = 1'b1;
 
-  // Power-on: the core reset falls at once and the ring reset a few ring cycles
-  // later, and both are then low together. Held low from time 0, a two-state
-  // start can leave the synchronized ring reset low with no edge, so flops
-  // behind a clock gate never take their reset values.
+  // Power-on: the core and power-on resets fall at once and the ring reset a
+  // few ring cycles later. Held low from time 0, a two-state start can leave
+  // the synchronized ring reset low with no edge, so flops behind a clock gate
+  // never take their reset values.
   bit core_reset_seen = 1'b0;
   bit ring_reset_seen = 1'b0;
 
   initial begin
     #1.0;
     rst_n = 1'b0;
+    por_n = 1'b0;
     #119.0;
     ring_rst_n = 1'b0;
   end
@@ -97,6 +104,7 @@ module motion_estimator_tb;
   motion_estimator dut (
     .clk(clk),
     .rst_n(rst_n),
+    .por_n(por_n),
     .pix_valid(pix_valid),
     .pix_ready(pix_ready),
     .pix_start(pix_start),
@@ -180,7 +188,6 @@ module motion_estimator_tb;
   int vec_stall_percent = 0;
   int vec_stall_longest = 1;
   int pixel_gap_percent = 0;
-  int stray_start_percent = 0;
   int loose_beats_between_frames = 0;
   longint watchdog_cycles = 30000;
 
@@ -216,6 +223,20 @@ module motion_estimator_tb;
   endfunction
 
   // fetch memory
+  // The arbiter sees the request pins through the port's output delay. The
+  // delay is a transport delay, so a pin that moved between two edges would
+  // still show the arbiter its old value at the second edge.
+  localparam realtime PORT_DELAY = 4.73;
+
+  logic arbiter_valid;
+  logic [23:0] arbiter_addr;
+
+  always @(ref_req_valid)
+    arbiter_valid <= #(PORT_DELAY) ref_req_valid;
+
+  always @(ref_req_addr)
+    arbiter_addr <= #(PORT_DELAY) ref_req_addr;
+
   typedef struct {
     longint due;
     logic [23:0] address;
@@ -229,51 +250,88 @@ module motion_estimator_tb;
   bit presented_old = 1'b0;
   longint last_due = 0;
   longint requests_taken = 0;
+  int requests_in_reset = 0;
+  int old_returned_in_reset = 0;
+  int old_returned_after = 0;
+  longint ready_low_from = 0;
+  longint ready_low_to = 0;
 
   always @(posedge clk) begin
     fetch_entry_t entry;
     longint due;
 
-    ref_req_ready <= #(DRIVE_DELAY) ($urandom_range(99) >= request_stall_percent);
+    // The arbiter is reset while por_n is low and drops all that is in flight
+    if (por_n !== 1'b1) begin
+      fetch_queue.delete();
+      outstanding = 0;
+      old_unseen = 0;
+      last_due = 0;
+      presented_old <= 1'b0;
+      ref_req_ready <= #(DRIVE_DELAY) 1'b0;
+      ref_rsp_valid <= #(DRIVE_DELAY) 1'b0;
+    end else begin
+      ref_req_ready <= #(DRIVE_DELAY) ($urandom_range(99) >= request_stall_percent
+                                       && !(cycle >= ready_low_from && cycle < ready_low_to));
 
-    if (ref_rsp_valid === 1'b1) begin
-      outstanding--;
-      if (presented_old)
-        old_unseen--;
+      if (ref_rsp_valid === 1'b1) begin
+        outstanding--;
+        if (presented_old) begin
+          old_unseen--;
+          if (rst_n)
+            old_returned_after++;
+          else
+            old_returned_in_reset++;
+        end
+      end
+
+      if (rst_n === 1'b1 && ref_req_valid === 1'b1 && old_unseen > 0)
+        report_error($sformatf("fetch request while %0d responses from before the core reset are still due", old_unseen));
+
+      // Requests taken while the core is in reset, before the port stops, are
+      // due like the others and must be dropped as well.
+      if (core_reset_seen && arbiter_valid === 1'b1 && ref_req_ready === 1'b1) begin
+        if ($isunknown(arbiter_addr))
+          report_error("fetch address unknown");
+        else if (!address_in_frame(active_frame, arbiter_addr))
+          report_error($sformatf("fetch address %06h outside frame %0d", arbiter_addr, active_frame));
+        due = cycle + fetch_latency - 1 + $urandom_range(fetch_jitter);
+        if (due < last_due)
+          due = last_due;
+        last_due = due;
+        entry.due = due;
+        entry.address = arbiter_addr;
+        entry.old = (rst_n !== 1'b1);
+        fetch_queue.push_back(entry);
+        outstanding++;
+        requests_taken++;
+        if (entry.old) begin
+          old_unseen++;
+          requests_in_reset++;
+        end
+        if (outstanding > peak_outstanding)
+          peak_outstanding = outstanding;
+        if (outstanding > CREDITS)
+          report_error($sformatf("%0d fetches outstanding, more than %0d", outstanding, CREDITS));
+      end
+
+      ref_rsp_valid <= #(DRIVE_DELAY) 1'b0;
+      presented_old <= 1'b0;
+      if (fetch_queue.size() > 0 && fetch_queue[0].due <= cycle) begin
+        entry = fetch_queue.pop_front();
+        ref_rsp_valid <= #(DRIVE_DELAY) 1'b1;
+        ref_rsp_data <= #(DRIVE_DELAY) memory[entry.address[15:0]];
+        presented_old <= entry.old;
+      end
     end
+  end
 
-    if (ref_req_valid === 1'b1 && old_unseen > 0)
-      report_error("fetch request while responses from before the core reset are still due");
-
-    if (core_reset_seen && ref_req_valid === 1'b1 && ref_req_ready === 1'b1) begin
-      if ($isunknown(ref_req_addr))
-        report_error("fetch address unknown");
-      else if (!address_in_frame(active_frame, ref_req_addr))
-        report_error($sformatf("fetch address %06h outside frame %0d", ref_req_addr, active_frame));
-      due = cycle + fetch_latency - 1 + $urandom_range(fetch_jitter);
-      if (due < last_due)
-        due = last_due;
-      last_due = due;
-      entry.due = due;
-      entry.address = ref_req_addr;
-      entry.old = 1'b0;
-      fetch_queue.push_back(entry);
-      outstanding++;
-      requests_taken++;
-      if (outstanding > peak_outstanding)
-        peak_outstanding = outstanding;
-      if (outstanding > CREDITS)
-        report_error($sformatf("%0d fetches outstanding, more than %0d", outstanding, CREDITS));
-    end
-
-    ref_rsp_valid <= #(DRIVE_DELAY) 1'b0;
-    presented_old <= 1'b0;
-    if (fetch_queue.size() > 0 && fetch_queue[0].due <= cycle) begin
-      entry = fetch_queue.pop_front();
-      ref_rsp_valid <= #(DRIVE_DELAY) 1'b1;
-      ref_rsp_data <= #(DRIVE_DELAY) memory[entry.address[15:0]];
-      presented_old <= entry.old;
-    end
+  // Request pins move only at a rising edge of clk, where the flops update in
+  // the same time step. The power-on reset clears them at once, which is
+  // allowed because the arbiter is reset with it.
+  always @(ref_req_valid or ref_req_addr) begin
+    if (core_reset_seen && por_n === 1'b1 && $realtime != last_rise)
+      report_error($sformatf("ref_req_valid or ref_req_addr changed %0.3f ns after a clock edge",
+                             $realtime - last_rise));
   end
 
   // Responses still due at a core reset are held back, spread over the reset
@@ -306,13 +364,16 @@ module motion_estimator_tb;
   int interval_min = 1 << 30;
   int words_received = 0;
 
-  // vec_ready falls for runs of 1 to vec_stall_longest cycles
+  // vec_ready falls for runs of 1 to vec_stall_longest cycles, or in paced
+  // mode is high only for the cycles that the test asks for
   int vec_stall_left = 0;
+  bit vec_paced = 1'b0;
+  bit vec_take = 1'b0;
 
   always @(posedge clk) begin
     if (vec_stall_left == 0 && $urandom_range(99) < vec_stall_percent)
       vec_stall_left = $urandom_range(vec_stall_longest, 1);
-    vec_ready <= #(DRIVE_DELAY) (vec_stall_left == 0);
+    vec_ready <= #(DRIVE_DELAY) (vec_paced ? vec_take : (vec_stall_left == 0));
     if (vec_stall_left > 0)
       vec_stall_left--;
   end
@@ -372,6 +433,22 @@ module motion_estimator_tb;
   int ready_low_runs = 0;
   int ready_low_length = 0;
 
+  // The source can stop after a given number of beats of a frame
+  int hold_after_beats = -1;
+  bit source_held = 1'b0;
+
+  // Place of the offered beat in the frame that the source sends, or -1
+  // between frames
+  int source_beat = -1;
+
+  // pix_start on a frame's first beat only
+  always @(posedge clk) begin
+    if (pix_valid === 1'b1 && pix_start === 1'b1 && source_beat != 0)
+      report_error($sformatf("bench drove pix_start high on beat %0d of a frame", source_beat));
+    if (pix_valid === 1'b1 && pix_start !== 1'b1 && source_beat == 0)
+      report_error("bench drove pix_start low on the first beat of a frame");
+  end
+
   always @(posedge clk) begin
     if (core_reset_seen && rst_n && pix_valid && pix_ready === 1'b1) begin
       beats_accepted++;
@@ -387,16 +464,23 @@ module motion_estimator_tb;
     end
   end
 
-  task automatic offer_beat(logic [63:0] data, logic start, output bit taken);
+  // A beat offered between edges waits for the next edge. Driven less than
+  // DRIVE_DELAY before an edge, it would be counted as taken at that edge
+  // while pix_valid was still low.
+  task automatic offer_beat(logic [63:0] data, logic start, int index, output bit taken);
+    if ($realtime != last_rise)
+      @(posedge clk);
     pix_valid <= #(DRIVE_DELAY) 1'b1;
     pix_data <= #(DRIVE_DELAY) data;
     pix_start <= #(DRIVE_DELAY) start;
+    source_beat <= #(DRIVE_DELAY) index;
     @(posedge clk);
     while (pix_ready !== 1'b1 && !pixel_abort)
       @(posedge clk);
     taken = !pixel_abort;
     pix_valid <= #(DRIVE_DELAY) 1'b0;
     pix_start <= #(DRIVE_DELAY) 1'b0;
+    source_beat <= #(DRIVE_DELAY) -1;
   endtask
 
   task automatic pixel_gap();
@@ -409,8 +493,7 @@ module motion_estimator_tb;
     int beats = 8 * frame_blocks(frame);
     bit taken;
     for (int i = 0; i < beats; i++) begin
-      // pix_start inside a frame is data and must be ignored
-      offer_beat(pixels[first + i], i == 0 || $urandom_range(99) < stray_start_percent, taken);
+      offer_beat(pixels[first + i], i == 0, i, taken);
       if (!taken)
         return;
       if (i == 0) begin
@@ -421,6 +504,11 @@ module motion_estimator_tb;
       beats_in_frame++;
       if (frame == expected_frame && int'(beats_in_frame / 8) - expected_word > peak_blocks_ahead)
         peak_blocks_ahead = int'(beats_in_frame / 8) - expected_word;
+      if (i + 1 == hold_after_beats) begin
+        hold_after_beats = -1;
+        source_held = 1'b1;
+        wait (!source_held);
+      end
       pixel_gap();
     end
   endtask
@@ -428,7 +516,7 @@ module motion_estimator_tb;
   task automatic send_loose_beats(int first, int count);
     bit taken;
     for (int i = 0; i < count; i++) begin
-      offer_beat(pixels[first + i], 1'b0, taken);
+      offer_beat(pixels[first + i], 1'b0, -1, taken);
       if (!taken)
         return;
       pixel_gap();
@@ -621,9 +709,10 @@ module motion_estimator_tb;
   end
 
   task automatic power_on();
-    wait (!rst_n && !ring_rst_n);
+    wait (!rst_n && !ring_rst_n && !por_n);
     repeat (8) @(posedge clk);
     #(period_ns * 0.37);
+    por_n = 1'b1;
     rst_n = 1'b1;
     @(posedge ring_clk);
     #11.0;
@@ -640,15 +729,22 @@ module motion_estimator_tb;
   logic [31:0] last_vec_data = '0;
   logic last_vec_start = 1'b0;
   logic last_rst_n = 1'b0;
+  int reset_edges = 0;
 
   always @(posedge clk) begin
     if (scan_out !== 20'h0)
       report_error("scan_out not held low");
 
+    // The fetch request stops through a synchronizer, so ref_req_valid may
+    // stay high up to the third edge of a core reset and be taken there.
+    reset_edges = rst_n ? 0 : reset_edges + 1;
+
     if (!core_reset_seen) begin
     end else if (!rst_n) begin
-      if (pix_ready !== 1'b0 || ref_req_valid !== 1'b0 || vec_valid !== 1'b0)
-        report_error("pix_ready, ref_req_valid or vec_valid high during core reset");
+      if (pix_ready !== 1'b0 || vec_valid !== 1'b0)
+        report_error("pix_ready or vec_valid high during core reset");
+      if (reset_edges > 3 && ref_req_valid !== 1'b0)
+        report_error($sformatf("ref_req_valid high after the third clock edge of a core reset (edge %0d)", reset_edges));
     end else begin
       if ($isunknown({pix_ready, ref_req_valid, vec_valid}))
         report_error("control output unknown after reset");
@@ -699,12 +795,13 @@ module motion_estimator_tb;
       "pixel_burst": watchdog_cycles = 35000;
       "edges": watchdog_cycles = 100000;
       "clamps": watchdog_cycles = 15000;
-      "reset_core": watchdog_cycles = 35000;
+      "reset_core": watchdog_cycles = 45000;
+      "reset_fetch": watchdog_cycles = 40000;
       default: watchdog_cycles = 30000;
     endcase
     wait (cycle >= watchdog_cycles || cycle - last_progress_cycle > STALL_CYCLES);
-    report_error($sformatf("watchdog: run %s stopped at cycle %0d, last transfer at cycle %0d (frame %0d word %0d)",
-                           test_name, cycle, last_progress_cycle, expected_frame, expected_word));
+    report_error($sformatf("watchdog: run %s stopped at cycle %0d, last transfer at cycle %0d (frame %0d word %0d, %0d fetches due)",
+                           test_name, cycle, last_progress_cycle, expected_frame, expected_word, outstanding));
     $display("BENCH FAIL");
     $finish;
   end
@@ -769,8 +866,40 @@ module motion_estimator_tb;
     final_checks(frame_count);
   endtask
 
+  task automatic take_one_word();
+    wait (vec_valid === 1'b1);
+    @(negedge clk);
+    vec_take = 1'b1;
+    @(negedge clk);
+    vec_take = 1'b0;
+  endtask
+
+  // With both output entries full and no block in flight, taking one word
+  // starts a block, and taking the next one some cycles later starts another
+  // once the first has run for that long. Over the sweep of gaps the second
+  // start falls in the cycle in which the first block's winner is registered.
+  task automatic paced_output(int first_gap, int last_gap);
+    vec_paced = 1'b1;
+    wait (vec_valid === 1'b1);
+    for (int gap = first_gap; gap <= last_gap; gap++) begin
+      repeat (200) @(posedge clk);
+      take_one_word();
+      repeat (gap - 1) @(negedge clk);
+      take_one_word();
+    end
+    vec_paced = 1'b0;
+  endtask
+
+  // Frame 0 begins with the output paced, so the current-block buffer fills
+  // at once
   task automatic test_pixel_burst();
-    test_frames("burst");
+    fork
+      test_frames("burst");
+      begin
+        wait (frame_started[0]);
+        paced_output(58, 74);
+      end
+    join
     $display("peak blocks ahead of the vector output %0d, pix_ready low runs %0d", peak_blocks_ahead, ready_low_runs);
     if (peak_blocks_ahead < 64)
       report_error($sformatf("current-block buffer never filled: at most %0d blocks ahead", peak_blocks_ahead));
@@ -785,17 +914,15 @@ module motion_estimator_tb;
     vec_stall_percent = 10;
     vec_stall_longest = 4;
     pixel_gap_percent = 10;
-    stray_start_percent = 3;
     test_frames("edges");
     final_checks(frame_count);
   endtask
 
-  // Short fetch round trips, beats dropped between frames and stray pix_start
+  // Short fetch round trips and beats dropped between frames
   task automatic test_clamps();
     fetch_latency = 2;
     fetch_jitter = 3;
     pixel_gap_percent = 30;
-    stray_start_percent = 5;
     loose_beats_between_frames = 3;
     request_stall_percent = 15;
     test_frames("clamps");
@@ -830,9 +957,56 @@ module motion_estimator_tb;
     rst_n = 1'b1;
   endtask
 
+  // Expects a frame again, sent on the set that the core holds, once the
+  // vector words before it are all out
+  task automatic expect_frame_again(int frame);
+    expected_frame = frame;
+    expected_word = 0;
+    last_frame = frame;
+    frame_started[frame] = 1'b0;
+    frame_configured[frame] = 1'b1;
+    skip_commit[frame] = 1'b1;
+  endtask
+
+  // A core reset after the first three beats of a frame, once the frame's
+  // first fetches are due. The source then goes on with the rest of the
+  // frame, which the core must take and drop whole.
+  task automatic core_reset_after_first_beats(int frame, int min_outstanding);
+    int reset_cycles = 30;
+    int words_before;
+
+    expect_frame_again(frame);
+    hold_after_beats = 3;
+    fork
+      send_frame(frame);
+      begin
+        wait (source_held);
+        for (int waited = 0; outstanding < min_outstanding && waited < 200; waited++)
+          @(posedge clk);
+        if (outstanding < min_outstanding)
+          report_error($sformatf("fewer than %0d fetches outstanding after the first beats of frame %0d",
+                                 min_outstanding, frame));
+        #(period_ns * 0.3);
+        words_before = words_received;
+        rst_n = 1'b0;
+        hold_fetches_over_reset(reset_cycles);
+        $display("core reset after beats 0 to 2 of frame %0d, %0d fetches outstanding", frame, outstanding);
+        source_held = 1'b0;
+        repeat (reset_cycles) @(posedge clk);
+        #(period_ns * 0.55);
+        rst_n = 1'b1;
+      end
+    join
+    $display("beats 3 to %0d of frame %0d taken after the reset, %0d vector words since",
+             8 * frame_blocks(frame) - 1, frame, words_received - words_before);
+    if (words_received != words_before)
+      report_error($sformatf("%0d vector words for a frame cut after its first beats", words_received - words_before));
+  endtask
+
   // Frame 1 repeats frame 0's set, so it runs with no commit. It is cut by a
   // core reset while fetches are due, then sent again whole. Frame 2 has a new
-  // set and is cut the same way at another phase of the block schedule.
+  // set and is cut the same way at another phase of the block schedule, and
+  // then once more after its first three beats.
   task automatic test_reset_core();
     logic [31:0] data;
 
@@ -872,7 +1046,147 @@ module motion_estimator_tb;
     send_loose_beats(int'(frame_config(2, 6)) + 8 * 30, 9);
     send_frame(2);
     wait_frames_done(2);
+
+    core_reset_after_first_beats(2, 12);
+    expect_frame_again(2);
+    send_frame(2);
+    wait_frames_done(2);
     final_checks(1);
+  endtask
+
+  // Asserts the core reset a set time before an edge at which the port offers
+  // a request and the arbiter takes it, with at least min_due responses due.
+  // The arbiter first stalls for three edges, so that the port's queue is
+  // full at that edge, and again from the second to the fifth edge after it.
+  // A port that still offered a request after the third edge would be seen.
+  localparam realtime RESET_LEAD = 2.0;
+
+  task automatic core_reset_before_handshake(int frame, int after_words, int min_due);
+    int reset_cycles = 30;
+    bit found = 1'b0;
+    int due_at_reset;
+
+    wait (expected_frame == frame && expected_word >= after_words);
+    for (int tries = 0; tries < 5000 && !found; tries++) begin
+      @(posedge clk);
+      found = (ref_req_valid === 1'b1 && fetch_queue.size() >= min_due);
+    end
+    ready_low_from = cycle + 1;
+    ready_low_to = cycle + 4;
+    repeat (4) @(posedge clk);
+    #(period_ns - RESET_LEAD);
+    found = found && (ref_req_valid === 1'b1 && ref_req_ready === 1'b1);
+    if (!found)
+      report_error($sformatf("no handshake in frame %0d with %0d responses due", frame, min_due));
+
+    due_at_reset = fetch_queue.size();
+    requests_in_reset = 0;
+    old_returned_in_reset = 0;
+    old_returned_after = 0;
+    ready_low_from = cycle;
+    ready_low_to = cycle + 4;
+    rst_n = 1'b0;
+    pixel_abort = 1'b1;
+    hold_fetches_over_reset(reset_cycles);
+    @(negedge clk);
+    if (requests_in_reset != 1)
+      report_error($sformatf("%0d requests taken at the edge after the core reset, expected 1", requests_in_reset));
+    repeat (reset_cycles) @(posedge clk);
+    $display("core reset %0.3f ns before a fetch handshake at block %0d of frame %0d, %0d responses due, %0d requests taken in the reset",
+             RESET_LEAD, expected_word, frame, due_at_reset, requests_in_reset);
+    expected_frame = frame;
+    expected_word = 0;
+    active_frame = -1;
+    pixel_abort = 1'b0;
+    #(period_ns * 0.55);
+    rst_n = 1'b1;
+  endtask
+
+  // The ring reset falls with at least min_due fetches outstanding, and the
+  // core reset follows while the ring is still in reset. No response comes
+  // back between the two, and the held ones return during the core reset and
+  // after it.
+  task automatic overlapping_resets(int frame, int after_words, int min_due);
+    int ring_lead = 12;
+    int reset_cycles = 100;
+    int due_at_ring_reset;
+    longint reset_cycle;
+
+    wait (expected_frame == frame && expected_word >= after_words);
+    for (int waited = 0; outstanding < min_due && waited < 3000; waited++)
+      @(posedge clk);
+    if (outstanding < min_due)
+      report_error($sformatf("no point in frame %0d with %0d fetches outstanding", frame, min_due));
+
+    ring_lock();
+    #(period_ns * 0.4);
+    due_at_ring_reset = outstanding;
+    ring_rst_n = 1'b0;
+    foreach (fetch_queue[i])
+      if (fetch_queue[i].due < cycle + ring_lead + 4)
+        fetch_queue[i].due = cycle + ring_lead + 4;
+    if (last_due < cycle + ring_lead + 4)
+      last_due = cycle + ring_lead + 4;
+    repeat (ring_lead) @(posedge clk);
+
+    #(period_ns * 0.6);
+    rst_n = 1'b0;
+    reset_cycle = cycle;
+    pixel_abort = 1'b1;
+    hold_fetches_over_reset(reset_cycles);
+    old_returned_in_reset = 0;
+    old_returned_after = 0;
+    $display("ring reset with %0d fetches outstanding, core reset %0d cycles later with %0d due",
+             due_at_ring_reset, ring_lead, old_unseen);
+    repeat (3) @(posedge ring_clk);
+    #13.0;
+    ring_rst_n = 1'b1;
+    ring_unlock();
+
+    wait (cycle >= reset_cycle + reset_cycles);
+    expected_frame = frame;
+    expected_word = 0;
+    active_frame = -1;
+    pixel_abort = 1'b0;
+    #(period_ns * 0.55);
+    rst_n = 1'b1;
+  endtask
+
+  // Frame 1 repeats frame 0's set and is cut twice, each time with responses
+  // due: by a core reset just before a fetch handshake, then by a ring reset
+  // and an overlapping core reset. Each time it is then sent again whole.
+  task automatic test_reset_fetch();
+    fetch_latency = 40;
+    load_case("reset");
+    power_on();
+    run_frames(0, 0);
+
+    expect_frame_again(1);
+    fork
+      send_frame(1);
+    join_none
+    core_reset_before_handshake(1, 4, 8);
+    send_frame(1);
+    wait_frames_done(1);
+    $display("old responses back: %0d during the core reset, %0d after", old_returned_in_reset, old_returned_after);
+    if (old_unseen != 0)
+      report_error($sformatf("%0d responses from before the core reset never came back", old_unseen));
+
+    expect_frame_again(1);
+    fork
+      send_frame(1);
+    join_none
+    overlapping_resets(1, 4, 20);
+    send_frame(1);
+    wait_frames_done(1);
+    $display("old responses back: %0d during the resets, %0d after", old_returned_in_reset, old_returned_after);
+    if (old_returned_in_reset == 0 || old_returned_after == 0)
+      report_error("the held responses did not come back both during the resets and after");
+    if (old_unseen != 0)
+      report_error($sformatf("%0d responses from before the core reset never came back", old_unseen));
+
+    run_frames(2, 2);
+    final_checks(2);
   endtask
 
   // A core reset in pass 2 of a block's last candidate slot. With blocks back to
@@ -1066,13 +1380,59 @@ module motion_estimator_tb;
     join
     wait_frames_done(1);
 
+    // Set A (frame 1's) is committed during frame 2, and the reference base of
+    // set B (frame 2's) is written before frame 1 is sent again
     last_frame = 2;
     frame_configured[2] = 1'b1;
-    send_frame(2);
-    wait_commit_taken();
+    fork
+      send_frame(2);
+      begin
+        wait (frame_started[2]);
+        wait_commit_taken();
+        ring_expect(ADDR_REF_BASE, 32'h00F0F0);
+        write_set(1);
+        ring_write(ADDR_CONTROL, 32'h1);
+        ring_read(ADDR_STATUS, status);
+        if (expected_frame != 2)
+          report_error("frame 2 finished before set A was committed");
+        else if (status[1:0] !== 2'b11)
+          report_error($sformatf("STATUS %08h with set A pending during frame 2", status));
+        ring_write(ADDR_REF_BASE, frame_config(2, 1));
+      end
+    join
     wait_frames_done(2);
-    ring_expect(ADDR_REF_BASE, 32'h00F0F0);
-    final_checks(3);
+    ring_expect(ADDR_REF_BASE, frame_config(2, 1));
+    ring_expect(ADDR_STATUS, 32'h1, 32'h3);
+
+    // frame 1 again, wholly on set A
+    expect_frame_again(1);
+    fork
+      send_frame(1);
+      begin
+        wait (frame_started[1]);
+        repeat (8) @(posedge ring_clk);
+        ring_read(ADDR_STATUS, status);
+        $display("STATUS %08h after the start of frame 1 on set A", status);
+        if (expected_frame != 1)
+          report_error("frame 1 finished before STATUS was read");
+        else if (status[1:0] !== 2'b10)
+          report_error($sformatf("STATUS %08h after the frame start took set A", status));
+      end
+    join
+    wait_frames_done(1);
+
+    // the rest of set B and its commit, then frame 2 again on B
+    ring_write(ADDR_FRAME_SIZE, frame_config(2, 0));
+    ring_write(ADDR_REF_STRIDE, frame_config(2, 2));
+    ring_write(ADDR_FIELD_BASE, frame_config(2, 3));
+    ring_write(ADDR_FIELD_STRIDE, frame_config(2, 4));
+    ring_write(ADDR_COST_WEIGHTS, frame_config(2, 5));
+    ring_write(ADDR_CONTROL, 32'h1);
+    ring_expect(ADDR_STATUS, 32'h1, 32'h1);
+    expect_frame_again(2);
+    send_frame(2);
+    wait_frames_done(2);
+    final_checks(5);
   endtask
 
   task automatic wait_bist_done(output logic [31:0] status);
@@ -1113,8 +1473,30 @@ module motion_estimator_tb;
     end
   endtask
 
+  // Waits until the source has stopped after the given number of blocks,
+  // their vector words have left and no fetch is due, then writes BIST_START.
+  // The frame is not over, so the start must be refused.
+  task automatic bist_start_in_pause(int frame, int blocks);
+    logic [31:0] status;
+
+    wait (source_held);
+    wait (expected_frame == frame && expected_word == blocks && outstanding == 0 && fetch_queue.size() == 0);
+    repeat (20) @(posedge clk);
+    ring_expect(ADDR_STATUS, 32'h002, 32'h106);
+    ring_write(ADDR_CONTROL, 32'h2);
+    ring_read(ADDR_STATUS, status);
+    $display("BIST_START in a pause after block %0d of frame %0d: STATUS %08h", blocks - 1, frame, status);
+    if ((status & 32'h106) !== 32'h102)
+      report_error($sformatf("STATUS %08h after BIST_START in a pause of frame %0d", status, frame));
+    repeat (300) @(posedge clk);
+    ring_expect(ADDR_STATUS, 32'h102, 32'h106);
+    if (expected_word != blocks || outstanding != 0)
+      report_error("vector words or fetches during the pause");
+    source_held = 1'b0;
+  endtask
+
   // BIST runs while idle with frame 1 already offered, and is refused when started
-  // during BIST or during frame 2.
+  // during BIST, during frame 2 and in a pause of frame 2.
   task automatic test_bist();
     logic [31:0] status;
     longint start_cycle;
@@ -1163,8 +1545,10 @@ module motion_estimator_tb;
       report_error($sformatf("pixel beat taken %0d cycles after BIST_START, before a March C- run and the clear could end",
                              accept_cycle - start_cycle));
 
-    // a start while a frame runs is refused
+    // A start while frame 2 runs is refused, and so is one in a pause of the
+    // pixel input after block 8 (2, 1)
     last_frame = 2;
+    hold_after_beats = 8 * 9;
     fork
       run_frames(2, 2);
       begin
@@ -1172,6 +1556,8 @@ module motion_estimator_tb;
         wait (expected_frame == 2 && expected_word >= 3);
         ring_write(ADDR_CONTROL, 32'h2);
         ring_expect(ADDR_STATUS, 32'h102, 32'h106);
+        ring_write(ADDR_STATUS, 32'h100);
+        bist_start_in_pause(2, 9);
       end
     join
     ring_write(ADDR_STATUS, 32'h100);
@@ -1200,6 +1586,7 @@ module motion_estimator_tb;
       "clamps": test_clamps();
       "reset_core": test_reset_core();
       "reset_pass2": test_reset_pass2();
+      "reset_fetch": test_reset_fetch();
       "reset_ring": test_reset_ring();
       "ring": test_ring();
       "bist": test_bist();

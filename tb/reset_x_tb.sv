@@ -15,6 +15,7 @@ module reset_x_tb;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
+  logic por_n = 1'b0;
 
   initial forever #(CLK_PERIOD / 2.0) clk = ~clk;
 
@@ -242,6 +243,7 @@ module reset_x_tb;
   motion_estimator dut (
     .clk(clk),
     .rst_n(rst_n),
+    .por_n(por_n),
     .pix_valid(pix_valid),
     .pix_ready(pix_ready),
     .pix_start(pix_start),
@@ -303,20 +305,26 @@ module reset_x_tb;
       words_seen++;
   end
 
-  // Fetch port: every request taken is answered ten cycles later with random data
+  // Fetch port: every request taken is answered ten cycles later with random
+  // data. The arbiter is reset with por_n and drops what is in flight.
   longint due [$];
 
   always @(posedge clk) begin
     if (cycle >= KNOWN_CYCLE) begin
-      ref_req_ready <= #1 1'($urandom_range(3) != 0);
       vec_ready <= #1 1'($urandom_range(3) != 0);
       ref_rsp_valid <= #1 1'b0;
       ref_rsp_data <= #1 {$urandom, $urandom};
-      if (ref_req_valid === 1'b1 && ref_req_ready === 1'b1)
-        due.push_back(cycle + 10);
-      if (due.size() > 0 && due[0] <= cycle) begin
-        void'(due.pop_front());
-        ref_rsp_valid <= #1 1'b1;
+      if (por_n !== 1'b1) begin
+        ref_req_ready <= #1 1'b0;
+        due.delete();
+      end else begin
+        ref_req_ready <= #1 1'($urandom_range(3) != 0);
+        if (ref_req_valid === 1'b1 && ref_req_ready === 1'b1)
+          due.push_back(cycle + 10);
+        if (due.size() > 0 && due[0] <= cycle) begin
+          void'(due.pop_front());
+          ref_rsp_valid <= #1 1'b1;
+        end
       end
     end
   end
@@ -371,6 +379,7 @@ module reset_x_tb;
     ring_in_data <= #1 8'($urandom);
     repeat (RELEASE_CYCLE - KNOWN_CYCLE) @(posedge clk);
     #(CLK_PERIOD * 0.4);
+    por_n = 1'b1;
     rst_n = 1'b1;
     @(posedge ring_clk);
     #11.0;
