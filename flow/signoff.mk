@@ -24,12 +24,15 @@ FLAT_JOBS ?= 2
 # Whole sign-off runs
 # A run empties its folder first, so its log is kept beside it. Only SIGNOFF
 # PASS passes here, because OPEN still has misses on the pending list.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
+
 signoff-scorer:
-	signoff run signoff/candidate_scorer.toml --out $(SCORER_SIGNOFF) 2>&1 | tee $(SCORER_SIGNOFF).log
+	signoff run signoff/candidate_scorer.toml $(SIGNOFF_FLAGS) --out $(SCORER_SIGNOFF) 2>&1 | tee $(SCORER_SIGNOFF).log
 	tail -1 $(SCORER_SIGNOFF).log | grep -q '^SIGNOFF PASS'
 
 signoff-top:
-	signoff run signoff/motion_estimator.toml --out $(TOP_SIGNOFF) 2>&1 | tee $(TOP_SIGNOFF).log
+	signoff run signoff/motion_estimator.toml $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF) 2>&1 | tee $(TOP_SIGNOFF).log
 	tail -1 $(TOP_SIGNOFF).log | grep -q '^SIGNOFF PASS'
 
 # Flat timing of the top with the four partition copies, and the partition port budgets
