@@ -120,13 +120,15 @@ check_macros
 
 # Supply taps: the northmost and southmost TopMetal2 strap of each rail, each
 # fed at equal spacing along the die. They are the sign-off's power sources.
+# Only straps that span the die count, which leaves out the seam bridges.
 set die [$block getDieArea]
 set taps [open $build/power_sources.toml w]
 foreach net_name {VDD VSS} {
     set straps {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"
+                && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
                 lappend straps [list [$box yMin] $box]
             }
         }

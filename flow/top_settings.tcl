@@ -35,8 +35,12 @@ set strap_pitch_metal5 75.6
 set strap_offset_metal5 20.79
 set strap_width_topmetal1 2.2
 set strap_pitch_topmetal1 75.6
+# Puts the strip's straps within 16 um of the lower partitions' pins of their
+# net, so that short bridges join the two.
+set strap_offset_topmetal1 30.0
 set strap_width_topmetal2 10.0
 set strap_pitch_topmetal2 80.0
+set bridge_via_length 10.0
 set sram_strap_width 2.2
 set sram_strap_pitch 10.08
 set taps_per_edge 3

@@ -208,7 +208,7 @@ reason = "a block starts only while the blocks in flight and the words held numb
 # of that rail, as the floorplan writes them to build/top/power_sources.toml
 [power]
 sources.VDD = [["TopMetal2", 679.0, 1827.56], ["TopMetal2", 2038.0, 1827.56], ["TopMetal2", 3397.0, 1827.56], ["TopMetal2", 679.0, 67.56], ["TopMetal2", 2038.0, 67.56], ["TopMetal2", 3397.0, 67.56]]
-sources.VSS = [["TopMetal2", 679.0, 1867.56], ["TopMetal2", 2038.0, 1867.56], ["TopMetal2", 3397.0, 1867.56], ["TopMetal2", 679.0, 27.56], ["TopMetal2", 2038.0, 27.56], ["TopMetal2", 3397.0, 27.56]]
+sources.VSS = [["TopMetal2", 679.0, 1787.56], ["TopMetal2", 2038.0, 1787.56], ["TopMetal2", 3397.0, 1787.56], ["TopMetal2", 679.0, 27.56], ["TopMetal2", 2038.0, 27.56], ["TopMetal2", 3397.0, 27.56]]
 
 # Goals of the implementation
 # At 8 pixel columns a partition the block slot is 48 cycles, 2.865 blocks/us.
