@@ -359,15 +359,52 @@ Power
 -----
 
 Each rail has six taps on TopMetal2 from the chip grid, three on the north
-edge and three on the south.  The top's grid is TopMetal2 straps that reach
-the partitions' TopMetal1 pins by vias, TopMetal1 straps in the strip, arms and
-channels, and Metal5 and below in the top's own rows.  The static drop limit
-of 2% holds at 1.25 times the fade-and-pan power.  Drop scales with current,
-so at the workload's own power the two levels share 2% / 1.25 = 1.6%: 1.0% at
-the top (taps to partition pins and top cells) and 0.6% in each partition (its
-TopMetal1 pins to its cells).  The first estimate is 150 mW for the whole
-estimator, 125 mA a rail at 1.2 V, about 26 mA a tap at 1.25 times that power.
-The workload's measured power replaces it once the layout runs.
+edge and three on the south, at a sixth, a half and five sixths of the die's
+width.  The static drop limit of 2% holds at 1.25 times the fade-and-pan
+power.  Drop scales with current, so at the workload's own power the two
+levels share 2% / 1.25 = 1.6%: 1.0% at the top (taps to partition pins and top
+cells) and 0.6% in each partition (its TopMetal1 pins to its cells).  The
+first estimate was 150 mW for the whole estimator.  The workload gives
+127 mW (runs T9 and G3), 106 mA a rail at 1.2 V, and the four partitions draw
+97 mW of it.
+
+The top's grid has TopMetal2 straps of 10 um across the die, with VSS and VDD
+alternating every 40 um, TopMetal1 straps of 2.2 um every 75.6 um a rail in
+the strip, arms and channels, and Metal5 straps and Metal1 rails in the top's
+own rows.  TopMetal2 runs east to west, so current goes north and south only in
+TopMetal1, which is the top's own straps beside the partitions and the
+partitions' supply pins over them.  The TopMetal2 straps reach those pins by
+vias where they cross them.  The taps sit on the northmost and southmost
+strap of each rail, and no strap runs north of the last one that crosses the
+upper partitions' pins, so the north taps of both rails feed those partitions
+directly.
+
+The partitions' pins end about 7 um inside their outlines and the top's
+TopMetal1 stops at the 10 um halo, so TopMetal1 alone joins neither the strip
+to the lower partitions nor the lower partitions to the upper ones.
+TopMetal2 bridges close both seams, with five TopVia2 cuts at each end.
+Every pin of a lower partition is bridged to the pin above it in the upper
+partition, which lines up because the rows are mirror images, and to the
+nearest strip strap of its net.  The strip's straps are offset by 30 um so
+that this strap is at most 16 um to the side.  No TopMetal2 strap runs in a
+seam, and the seams are blocked on TopMetal2 while the grid is built,
+because the grid builder's repair of the lanes between the partitions would
+otherwise lay a strap there across the other rail's bridges.  Without the
+bridges the partitions drew their current through the arms' few TopMetal1
+straps, and the drop was 1.16% on VDD and 2.34% on VSS (run T9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Static drop at 127 mW (run G3)
+     - Worst place
+   * - VDD
+     - 0.65% (7.8 mV)
+     - east arm beside ``u_scorer_1``
+   * - VSS
+     - 0.63% (7.6 mV)
+     - east arm beside ``u_scorer_1``
 
 Test
 ----
