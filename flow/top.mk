@@ -1,7 +1,7 @@
 # Top level of the motion estimator, included by the Makefile
 
 .PHONY: scorer-views top top-synth top-floorplan top-place top-scan top-report top-picture top-early \
-    top-modes top-congestion top-cts top-route top-route-congestion top-final top-quick
+    top-modes top-congestion top-cts top-route top-route-congestion top-eco top-final top-quick top-handoff
 
 TOP := build/top
 TOP_DESIGN := motion_estimator
@@ -169,14 +169,60 @@ top-route-congestion: $(TOP)/route.odb scripts/top_congestion.py
 	$(PYTHON) scripts/top_congestion.py --settings $(TOP_SETTINGS) --def $(TOP)/placed.def \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) --report $(TOP)/reports/route_congestion.rpt
 
+# ECO on the routed database: load limits and the last timing misses
+$(TOP)/eco.stamp: $(TOP)/route.odb FORCE
+	@$(STAMP) $@ $(TOP)/route.odb flow/top_eco.tcl $(TOP_CORNER_COMMON) --text "$(TOP_FAST_LIBS) $(DONT_USE)"
+
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(top_env) $(TOP_LAYOUT) flow/top_eco.tcl > $(TOP)/eco.log 2>&1 \
+	    || { tail -20 $(TOP)/eco.log; exit 1; }
+	cat $(TOP)/reports/eco.txt
+
+top-eco: $(TOP)/eco.odb
+
 # Final database, DEF, netlist and routed timing
-$(TOP)/final.stamp: $(TOP)/route.odb FORCE
-	@$(STAMP) $@ $(TOP)/route.odb flow/top_final.tcl $(TOP_CORNER_COMMON) --text "$(TOP_FAST_LIBS)"
+$(TOP)/final.stamp: $(TOP)/eco.odb FORCE
+	@$(STAMP) $@ $(TOP)/eco.odb flow/top_final.tcl $(TOP_CORNER_COMMON) --text "$(TOP_FAST_LIBS)"
 
 $(TOP)/final.def: $(TOP)/final.stamp
 	$(top_env) $(TOP_LAYOUT) flow/top_final.tcl > $(TOP)/final.log 2>&1 \
 	    || { tail -20 $(TOP)/final.log; exit 1; }
 	cat $(TOP)/reports/final.txt
+
+# Hand-off views of the routed top: abstract, Liberty of each corner (each in
+# a session of its own), netlist, parasitics and SDC
+TOP_HANDOFF := $(TOP)/handoff
+top_view_libs_slow := $(TOP_SLOW_LIBS)
+top_view_libs_typ := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call BANK_LIB,typ_1p20V_25C) \
+    $(FIELD_VIEWS)/lib/$(FIELD)_typ_1p20V_25C.lib $(VIEWS)/candidate_scorer_typ.lib
+top_view_libs_fast := $(TOP_FAST_LIBS)
+
+$(TOP_HANDOFF)/handoff.stamp: $(TOP)/final.def FORCE
+	@mkdir -p $(TOP_HANDOFF)
+	@$(STAMP) $@ $(TOP)/final.def $(TOP)/final.spef flow/top_handoff.tcl \
+	    --text "$(top_view_libs_slow) $(top_view_libs_typ) $(top_view_libs_fast)"
+
+$(TOP_HANDOFF)/$(TOP_DESIGN)_views.sdc: $(TOP_SDC) constraints/$(TOP_DESIGN)_func.sdc
+	@mkdir -p $(TOP_HANDOFF)
+	{ sed '/^set_driving_cell/d' $(TOP_SDC); grep -v '^source' constraints/$(TOP_DESIGN)_func.sdc; } > $@
+
+$(TOP_HANDOFF)/$(TOP_DESIGN)_%.lib: $(TOP_HANDOFF)/handoff.stamp $(TOP_HANDOFF)/$(TOP_DESIGN)_views.sdc \
+    $(call BANK_LIB,typ_1p20V_25C)
+	$(top_env) HANDOFF_DIR=$(TOP_HANDOFF) VIEW_CORNER=$* VIEWS_SDC=$(TOP_HANDOFF)/$(TOP_DESIGN)_views.sdc \
+	CORNER_LIBS="$(top_view_libs_$*)" $(TOP_LAYOUT) flow/top_handoff.tcl > $(TOP_HANDOFF)/$*.log 2>&1 \
+	    || { tail -20 $(TOP_HANDOFF)/$*.log; exit 1; }
+
+$(TOP_HANDOFF)/$(TOP_DESIGN).lef: $(TOP_HANDOFF)/$(TOP_DESIGN)_slow.lib
+	test -s $@
+
+$(TOP_HANDOFF)/$(TOP_DESIGN).v: $(TOP_HANDOFF)/handoff.stamp
+	cp $(TOP)/final.v $@
+
+$(TOP_HANDOFF)/$(TOP_DESIGN).spef: $(TOP_HANDOFF)/handoff.stamp
+	cp $(TOP)/final.spef $@
+
+top-handoff: $(TOP_HANDOFF)/$(TOP_DESIGN).lef $(TOP_HANDOFF)/$(TOP_DESIGN)_typ.lib \
+    $(TOP_HANDOFF)/$(TOP_DESIGN)_fast.lib $(TOP_HANDOFF)/$(TOP_DESIGN).v $(TOP_HANDOFF)/$(TOP_DESIGN).spef
 
 # GDS with the kit's cells, the SRAMs and the partition's own filled GDS, then
 # the top's fill

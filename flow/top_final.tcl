@@ -1,7 +1,7 @@
 # Final database, DEF and netlist of the routed top, with its routed timing
 
 source flow/top_read_corners.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 source flow/top_scan_paths.tcl
@@ -23,6 +23,7 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 extract_wires $::env(EXTRACTION_RULES)
+write_spef $build/final.spef
 set summary [open $reports/final.txt w]
 foreach corner {slow fast} {
     puts $summary [format "%s setup_slack_ns %.3f setup_tns_ns %.3f hold_slack_ns %.3f hold_tns_ns %.3f" $corner \

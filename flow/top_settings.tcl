@@ -72,6 +72,14 @@ set route_metal2_adjustment 0.65
 set route_metal3_adjustment 0.3
 set route_upper_adjustment 0.05
 set antenna_margin 20
+
+# ECO on the routed database
+# Our extraction read setup up to 0.09 ns better and fast hold 0.022 ns better
+# than sign-off's (runs T9 and T12), so the margins cover that gap.
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
+set eco_cap_margin 20
+set eco_slew_margin 20
 set spare_share 0.02
 set spare_reach 120.0
 set spare_limit 150.0

@@ -1,0 +1,84 @@
+# Last repairs on the routed top, timed on its extracted wires: pins over
+# their load limit and the few paths that miss. Only the nets that the
+# repairs change are routed again.
+
+source flow/top_read_corners.tcl
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+source flow/top_scan_paths.tcl
+set_propagated_clock [all_clocks]
+source flow/parasitics.tcl
+set_dont_use $::env(DONT_USE)
+set_opt_config -close_reachable 1 -keep_port_buffers 1
+
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+}
+
+# Pins of every signal net before the repairs
+set before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set before [$net getName] [net_pins $net]
+    }
+}
+
+# Room in the rows: the gaps' decap and fill come out, and go back after
+remove_fillers
+global_route -start_incremental
+
+extract_wires $::env(EXTRACTION_RULES)
+puts [format "eco: before, setup %.3f ns slow, hold %.3f ns slow, %.3f ns fast" \
+    [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement -verbose
+
+# Nets whose pins changed lose their wires, and the router takes them again
+set touched 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental
+
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer Metal1 \
+    -top_routing_layer $max_signal_layer -verbose 1
+filler_placement $gap_fill_cells
+global_connect
+check_placement
+
+extract_wires $::env(EXTRACTION_RULES)
+puts [format "eco: after, setup %.3f ns slow, hold %.3f ns slow, %.3f ns fast" \
+    [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+
+set drc_count [llength [regexp -all -inline -line {^violation type} \
+    [read [set handle [open $reports/eco_drc.rpt]]]]]
+close $handle
+set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
+set report [open $reports/eco.txt w]
+puts $report "eco_nets $touched"
+puts $report "router_violations $drc_count"
+puts $report "antenna_violations $antenna_count"
+close $report
+
+write_db $build/eco.odb
