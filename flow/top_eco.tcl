@@ -13,6 +13,7 @@ set_dont_use $::env(DONT_USE)
 set_opt_config -close_reachable 1 -keep_port_buffers 1
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set reports $build/reports
 file mkdir $reports
 
@@ -59,10 +60,44 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $touched nets to route again"
+
+# TopMetal2 keep-out beside the straps, as in the route stage
+# Without it the nets routed again here ran beside a strap, closer than the
+# kit's 5.0 um for a wide line (TM2.bR, one marker in run R2).
+set top_metal [[[ord::get_db] getTech] findLayer TopMetal2]
+set die [$block getDieArea]
+set keepout [expr {round($strap_keepout * $dbu)}]
+set strap_width [expr {round($strap_width_topmetal2 * $dbu)}]
+set obstructions {}
+foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getTechLayer] ne $top_metal || [$sbox getDY] < $strap_width} {
+                continue
+            }
+            set x_low [expr {max([$sbox xMin], [$die xMin])}]
+            set x_high [expr {min([$sbox xMax], [$die xMax])}]
+            if {[$sbox yMin] > [$die yMin]} {
+                lappend obstructions [odb::dbObstruction_create $block $top_metal $x_low \
+                    [expr {max([$sbox yMin] - $keepout, [$die yMin])}] $x_high [$sbox yMin]]
+            }
+            if {[$sbox yMax] < [$die yMax]} {
+                lappend obstructions [odb::dbObstruction_create $block $top_metal $x_low \
+                    [$sbox yMax] $x_high [expr {min([$sbox yMax] + $keepout, [$die yMax])}]]
+            }
+        }
+    }
+}
+if {[llength $obstructions] == 0} {
+    error "eco: no TopMetal2 straps found for the keep-out"
+}
 global_route -end_incremental
 
 detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer Metal1 \
     -top_routing_layer $max_signal_layer -verbose 1
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 filler_placement $gap_fill_cells
 global_connect
 check_placement
