@@ -174,6 +174,17 @@ class Graph:
         for left, right in module.assigns:
             self.loads.setdefault(right, []).append(("through", left, 0))
 
+        # A chain end gated by scan_en, such as the layout's scan-out AND gates,
+        # passes its chain through while scan_en is held high
+        enable = {current for kind, current, inversion in self.reach("scan_en") if kind == "net" and not inversion}
+        for cell, name, pins in module.instances:
+            if not cell.startswith("sg13g2_and2_") or "X" not in pins:
+                continue
+            inputs = [pins[pin][0] for pin in ("A", "B") if pin in pins]
+            if len(inputs) == 2 and (inputs[0] in enable) != (inputs[1] in enable):
+                chain = inputs[1] if inputs[0] in enable else inputs[0]
+                self.loads.setdefault(chain, []).append(("through", pins["X"][0], 0))
+
         # Clock buffers and gates, to find the clock port of each flop
         self.clock_drivers = {}
         for cell, name, pins in module.instances:
