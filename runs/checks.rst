@@ -1,4 +1,4 @@
-Project sign-off checks (C1 to C6)
+Project sign-off checks (C1 to C8)
 ==================================
 
 The sign-off command judges each level of the motion estimator on its own:
@@ -475,15 +475,10 @@ final DEF existed, and flat timing before the top's sign-off files existed.
 Still to run
 ------------
 
-Current density has not run at the top, and flat timing and the port
-budgets have run on the top's ``--only`` outputs, not yet on its whole run.
-The top's GDS was not checked here, since its density is judged by the
-command.  Each open
-figure stands in signoff/pending.  ``make signoff`` runs every check once
-both levels are routed, filled and signed off.  The top's hand-off target is
-named in ``flow/signoff.mk`` as ``top-handoff``, which the top's flow does not
-define yet, so ``make handoff`` and the top's layout step of ``make signoff``
-fail until it does.
+The top's GDS is not checked here, since its density is judged by the
+command.  Each open figure stands in signoff/pending.  The checks of C8 ran
+on the whole runs of R2 (layout T13), not on T14, whose ECO routed a few
+nets again.
 
 Run times: decap and spares under 2 s a level, current density about a
 minute on the partition's 307,000 pieces, ``check-cases`` 3 minutes, partition fill
@@ -502,3 +497,51 @@ configuration.  Paths of the copies meet (setup +0.742 ns at the slow corner),
 and every scan pin is within its budget (at most 65.8% on the top's side).  One
 port still misses: ``u_scorer_2/score_gain[1]`` takes 61.5% of the period on
 the top's side in func and bist, against 60%.
+
+Checks of the clean build (C8)
+------------------------------
+
+C8 is ``make checks`` as ``make signoff`` ran it in run R2, from a clean
+checkout, on the whole sign-off runs of the partition (SIGNOFF PASS) and of
+the top's layout T13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - flat timing
+     - FAIL: setup and hold meet (+0.742 and +0.175 ns on the copies'
+       paths, +0.157 and +0.138 ns on the top's own, func slow), but
+       ``u_scorer_2/score_gain[1]`` takes 61.9% and
+       ``u_scorer_0/score_cost[4]`` 60.4% of the period on the top's side,
+       against 60%
+     - 57 s
+   * - current density
+     - PASS at both levels; the top's worst is Metal1 at 0.476 of 70% of its
+       limit (0.595 at 1.25 times the power), near the south-west VSS tap
+     - 1,496 s
+   * - decap and spares
+     - PASS; the top has 495 spare cells in 99 groups, 2.14% of 23,124
+       instances, its farthest flop 119.6 um from a group
+     - 6 s
+   * - partition fill
+     - PASS on every layer the partition owns
+     - 87 s
+   * - floorplans
+     - PASS at both levels
+     - 14 s
+   * - scan shift
+     - FAIL in R2: the tracer stopped at each partition chain's scan-out AND
+       gate.  With the tracer fixed, the same netlists pass: 4,093 bits
+       through the partition's 4 chains and 7,380 through the top's 4 chains
+       and the 16 partition ports, no mismatch
+     - 2 s (5 s after the fix)
+   * - reset X check
+     - PASS on the RTL and the netlists of both levels, seeds 1 to 3
+     - 23 s
+
+The current density check took 25 minutes at the top, where the solver's
+files hold 1.95 million pieces.
+
