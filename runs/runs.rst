@@ -208,6 +208,17 @@ macros where noted.
      -
      - port budget missed at ``u_scorer_2/score_gain[1]`` (61.5% on the top's
        side); scan pins within 75%
+   * - C8
+     - both
+     - make checks in R2 (P8 and T13)
+     - +0.742 on the copies' paths, +0.157 the top's own (slow)
+     -
+     - +0.175 and +0.138 (slow)
+     -
+     -
+     - port budgets missed at ``u_scorer_2/score_gain[1]`` (61.9%) and
+       ``u_scorer_0/score_cost[4]`` (60.4%); current density, decap, spares,
+       fill, floorplans and X check pass; scan shift passes after a tracer fix
    * - V1
      - top
      - coverage on RTL
@@ -354,8 +365,92 @@ macros where noted.
      - 0 router; sign-off drc stopped before its density deck ended
      - T8's placement, scan-out gates, TopMetal2 keep-outs, decap in the
        rows, denser fill
+   * - T10
+     - top
+     - routed, filled GDS, sign-off of slack, crossings and drc
+     - +0.065 func (slow)
+     - 0
+     - +0.021
+     - 44 in the arms, 97 in the strip at the route stage
+     - 0 router, 0 sign-off DRC with the density deck
+     - the RTL with ``por_n`` and the synchronized fetch stop, T9's flow
+   * - T11
+     - top
+     - routed, filled GDS, sign-off of slack and gatesim
+     - +0.176 func (slow)
+     - 0
+     - +0.016
+     - 22 in the arms, 8 in the strip at the route stage
+     - 0 router
+     - top's own global route derates, hold repaired last
+   * - P8
+     - partition
+     - whole sign-off
+     - +0.743
+     - 0
+     - +0.048 (fast)
+     -
+     - 0
+     - P7's layout with the new fill (Metal2 37.6%, Metal3 38.5%); SIGNOFF PASS
+   * - G1 to G3
+     - top
+     - routed, sign-off of ir
+     -
+     -
+     -
+     - 8 in the arms, 4 in the strip at the route stage (G3)
+     - 0 router
+     - the top's grid: drop 1.16% / 2.34% (G1, T9's grid) to 0.65% / 0.63% (G3)
+   * - T12
+     - top
+     - routed, filled GDS, sign-off of slack, ir, drc and lvs
+     - +0.068 func (slow)
+     - 0
+     - -0.006 (fast, one SRAM pin)
+     - 1 in the arms, 5 in the strip at the route stage
+     - 0 router, 0 sign-off DRC, LVS clean
+     - T11 with the G3 grid; seven buf_1 outputs over 300 fF
+   * - R1
+     - both
+     - ``make signoff`` from a clean checkout
+     - as T12
+     -
+     - as T12
+     -
+     -
+     - partition SIGNOFF PASS; stopped at the missing top hand-off target
+   * - T13
+     - top
+     - routed, ECO, filled GDS, whole sign-off (R2)
+     - +0.004 func (slow)
+     - 0
+     - +0.076
+     - as T12
+     - 1 TM2.bR from the ECO's routing; LVS clean
+     - ECO on T12's routed database, 187 nets routed again
+   * - R2
+     - both
+     - ``make signoff`` from a clean checkout
+     - as P8 and T13
+     -
+     -
+     -
+     -
+     - partition SIGNOFF PASS, top SIGNOFF FAIL (drc, record), flat timing
+       fails on two port budgets
+   * - T14
+     - top
+     - routed, ECO, filled GDS, whole sign-off
+     - +0.064 (slow)
+     - 0
+     - +0.076
+     - as T12
+     - 0 router, 0 sign-off DRC, LVS clean; SIGNOFF OPEN (sdc rows only)
+     - T13 with the keep-outs in the ECO's routing
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
-top_route.rst (T7 to T9), bench.rst (B1, B2, M1), checks.rst (C1 to C6),
+top_route.rst (T7 to T9), top_closure.rst (T10 to T14, P8, R1, R2),
+top_power.rst (G1 to G3),
+partition_fill.rst, bench.rst (B1 to B4, M1, M2), checks.rst (C1 to C8),
 verification.rst (V1 to V8).
