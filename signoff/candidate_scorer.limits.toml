@@ -20,3 +20,7 @@ name = "*"
 modes = ["scan_shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+[[goal]]
+figure = "die_area_um2"
+max = 1186300.0

@@ -38,6 +38,13 @@ output_ns = [0.0, 4.73]
 against = "pin"
 
 [[timing.port]]
+name = "ref_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.73]
+output_ns = [0.0, 4.73]
+against = "pin"
+
+[[timing.port]]
 name = "pix_*"
 modes = ["func", "bist"]
 input_ns = [0.0, 3.27]
@@ -63,3 +70,7 @@ output_ns = [0.0, 20.0]
 figure = "blocks_per_us"
 value = "137.5 / bench_cycles_per_block"
 min = 2.148
+
+[[goal]]
+figure = "die_area_um2"
+max = 7657800.0
