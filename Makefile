@@ -177,16 +177,30 @@ view_libs_slow := $(SLOW_LIBS)
 view_libs_typ := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call BANK_LIB,typ_1p20V_25C)
 view_libs_fast := $(FAST_LIBS)
 
+# Corner parasitics as sign-off times them: the slow and fast corners take
+# the extracted capacitance at 1.12 and 0.88 of nominal, the resistance as
+# extracted
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ := 1
+SPEF_SCALE_fast := 0.88
+
+$(SCORER)/final_%.spef: $(SCORER)/final.odb scripts/spef_corner.py
+	$(PYTHON) scripts/spef_corner.py --spef $(SCORER)/final.spef --capacitance-scale $(SPEF_SCALE_$*) --out $@
+
+.SECONDARY: $(foreach corner,slow typ fast,$(SCORER)/final_$(corner).spef)
+
 $(HANDOFF)/handoff.stamp: $(SCORER)/final.odb FORCE
-	@$(STAMP) $@ $(SCORER)/final.def $(SCORER)/final.spef flow/handoff.tcl $(LAYOUT_COMMON) \
-	    --text "$(view_libs_slow) $(view_libs_typ) $(view_libs_fast)"
+	@$(STAMP) $@ $(SCORER)/final.def $(SCORER)/final.spef flow/handoff.tcl scripts/spef_corner.py $(LAYOUT_COMMON) \
+	    --text "$(view_libs_slow) $(view_libs_typ) $(view_libs_fast) $(SPEF_SCALE_slow) $(SPEF_SCALE_typ) $(SPEF_SCALE_fast)"
 
 $(HANDOFF)/$(SCORER_TOP)_views.sdc: $(SCORER_SDC)
 	@mkdir -p $(HANDOFF)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(HANDOFF)/$(SCORER_TOP)_%.lib: $(HANDOFF)/handoff.stamp $(HANDOFF)/$(SCORER_TOP)_views.sdc $(call BANK_LIB,typ_1p20V_25C)
+$(HANDOFF)/$(SCORER_TOP)_%.lib: $(HANDOFF)/handoff.stamp $(HANDOFF)/$(SCORER_TOP)_views.sdc $(SCORER)/final_%.spef \
+    $(call BANK_LIB,typ_1p20V_25C)
 	$(layout_env) HANDOFF_DIR=$(HANDOFF) VIEW_CORNER=$* VIEWS_SDC=$(HANDOFF)/$(SCORER_TOP)_views.sdc \
+	VIEW_SPEF=$(SCORER)/final_$*.spef \
 	CORNER_LIBS="$(view_libs_$*)" $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/$*.log; exit 1; }
 
@@ -196,11 +210,11 @@ $(HANDOFF)/$(SCORER_TOP).lef: $(HANDOFF)/$(SCORER_TOP)_slow.lib
 $(HANDOFF)/$(SCORER_TOP).v: $(HANDOFF)/handoff.stamp
 	cp $(SCORER)/final.v $@
 
-$(HANDOFF)/$(SCORER_TOP).spef: $(HANDOFF)/handoff.stamp
-	cp $(SCORER)/final.spef $@
+$(HANDOFF)/$(SCORER_TOP)_%.spef: $(HANDOFF)/handoff.stamp $(SCORER)/final_%.spef
+	cp $(SCORER)/final_$*.spef $@
 
 scorer-handoff: $(HANDOFF)/$(SCORER_TOP).lef $(HANDOFF)/$(SCORER_TOP)_typ.lib $(HANDOFF)/$(SCORER_TOP)_fast.lib \
-    $(HANDOFF)/$(SCORER_TOP).v $(HANDOFF)/$(SCORER_TOP).spef
+    $(HANDOFF)/$(SCORER_TOP).v $(foreach corner,slow typ fast,$(HANDOFF)/$(SCORER_TOP)_$(corner).spef)
 
 # Placed timing, netlist and DEF
 $(SCORER)/report.stamp: $(SCORER)/scan.odb FORCE

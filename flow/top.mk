@@ -11,7 +11,7 @@ VIEWS := $(HANDOFF)
 scorer-views: scorer-handoff
 
 # Thread count of the top's layout sessions, pinned
-TOP_THREADS ?= 8
+TOP_THREADS := 8
 TOP_LAYOUT = $(subst -threads $(LAYOUT_THREADS),-threads $(TOP_THREADS),$(LAYOUT))
 
 # Views by corner
@@ -55,14 +55,15 @@ top-synth: $(TOP)/synth.v
 
 # Top floorplan: outline, partitions, SRAMs, pins, rows, scan flops, grid
 TOP_SETTINGS := flow/top_settings.tcl
-TOP_LAYOUT_COMMON := flow/top_read_design.tcl flow/checks.tcl flow/parasitics.tcl $(TOP_SETTINGS) \
+TOP_LAYOUT_COMMON := flow/top_read_design.tcl flow/checks.tcl flow/parasitics.tcl flow/top_budgets.tcl $(TOP_SETTINGS) \
     $(TOP_SDC) tools/tools.mk tools/layout_hooks.tcl
 TOP_FAST_LIBS := $(call corner_libs,fast) $(FIELD_VIEWS)/lib/$(FIELD)_$(sram_corner_fast).lib \
     $(VIEWS)/candidate_scorer_fast.lib
 top_env = BUILD_DIR=$(TOP) FLOW_SDC=$(TOP_SDC) TOP_SETTINGS=$(TOP_SETTINGS) TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
     TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
     SCORER_SLOW_LIB=$(VIEWS)/candidate_scorer_slow.lib SCORER_FAST_LIB=$(VIEWS)/candidate_scorer_fast.lib \
-    EXTRACTION_RULES=$(PLATFORM)/rcx_patterns.rules
+    EXTRACTION_RULES=$(PLATFORM)/rcx_patterns.rules PYTHON=$(PYTHON) SPEF_SCALE_SLOW=$(SPEF_SCALE_slow) \
+    SPEF_SCALE_FAST=$(SPEF_SCALE_fast)
 
 $(TOP)/floorplan.stamp: $(TOP)/synth.v FORCE
 	@$(STAMP) $@ $(TOP)/synth.v $(VIEWS)/candidate_scorer.lef scripts/top_floorplan.py \
@@ -171,7 +172,8 @@ top-route-congestion: $(TOP)/route.odb scripts/top_congestion.py
 
 # ECO on the routed database: load limits and the last timing misses
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	@$(STAMP) $@ $(TOP)/route.odb flow/top_eco.tcl $(TOP_CORNER_COMMON) --text "$(TOP_FAST_LIBS) $(DONT_USE)"
+	@$(STAMP) $@ $(TOP)/route.odb flow/top_eco.tcl flow/top_extract.tcl scripts/spef_corner.py $(TOP_CORNER_COMMON) \
+	    --text "$(TOP_FAST_LIBS) $(DONT_USE) $(SPEF_SCALE_slow) $(SPEF_SCALE_fast)"
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(top_env) $(TOP_LAYOUT) flow/top_eco.tcl > $(TOP)/eco.log 2>&1 \
@@ -182,7 +184,8 @@ top-eco: $(TOP)/eco.odb
 
 # Final database, DEF, netlist and routed timing
 $(TOP)/final.stamp: $(TOP)/eco.odb FORCE
-	@$(STAMP) $@ $(TOP)/eco.odb flow/top_final.tcl $(TOP_CORNER_COMMON) --text "$(TOP_FAST_LIBS)"
+	@$(STAMP) $@ $(TOP)/eco.odb flow/top_final.tcl flow/top_extract.tcl scripts/spef_corner.py $(TOP_CORNER_COMMON) \
+	    --text "$(TOP_FAST_LIBS) $(SPEF_SCALE_slow) $(SPEF_SCALE_fast)"
 
 $(TOP)/final.def: $(TOP)/final.stamp
 	$(top_env) $(TOP_LAYOUT) flow/top_final.tcl > $(TOP)/final.log 2>&1 \
@@ -197,18 +200,24 @@ top_view_libs_typ := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call BAN
     $(FIELD_VIEWS)/lib/$(FIELD)_typ_1p20V_25C.lib $(VIEWS)/candidate_scorer_typ.lib
 top_view_libs_fast := $(TOP_FAST_LIBS)
 
+$(TOP)/final_%.spef: $(TOP)/final.def scripts/spef_corner.py
+	$(PYTHON) scripts/spef_corner.py --spef $(TOP)/final.spef --capacitance-scale $(SPEF_SCALE_$*) --out $@
+
+.SECONDARY: $(foreach corner,slow typ fast,$(TOP)/final_$(corner).spef)
+
 $(TOP_HANDOFF)/handoff.stamp: $(TOP)/final.def FORCE
 	@mkdir -p $(TOP_HANDOFF)
-	@$(STAMP) $@ $(TOP)/final.def $(TOP)/final.spef flow/top_handoff.tcl \
-	    --text "$(top_view_libs_slow) $(top_view_libs_typ) $(top_view_libs_fast)"
+	@$(STAMP) $@ $(TOP)/final.def $(TOP)/final.spef flow/top_handoff.tcl scripts/spef_corner.py \
+	    --text "$(top_view_libs_slow) $(top_view_libs_typ) $(top_view_libs_fast) $(SPEF_SCALE_slow) $(SPEF_SCALE_typ) $(SPEF_SCALE_fast)"
 
 $(TOP_HANDOFF)/$(TOP_DESIGN)_views.sdc: $(TOP_SDC) constraints/$(TOP_DESIGN)_func.sdc
 	@mkdir -p $(TOP_HANDOFF)
 	{ sed '/^set_driving_cell/d' $(TOP_SDC); grep -v '^source' constraints/$(TOP_DESIGN)_func.sdc; } > $@
 
 $(TOP_HANDOFF)/$(TOP_DESIGN)_%.lib: $(TOP_HANDOFF)/handoff.stamp $(TOP_HANDOFF)/$(TOP_DESIGN)_views.sdc \
-    $(call BANK_LIB,typ_1p20V_25C)
+    $(TOP)/final_%.spef $(call BANK_LIB,typ_1p20V_25C)
 	$(top_env) HANDOFF_DIR=$(TOP_HANDOFF) VIEW_CORNER=$* VIEWS_SDC=$(TOP_HANDOFF)/$(TOP_DESIGN)_views.sdc \
+	VIEW_SPEF=$(TOP)/final_$*.spef \
 	CORNER_LIBS="$(top_view_libs_$*)" $(TOP_LAYOUT) flow/top_handoff.tcl > $(TOP_HANDOFF)/$*.log 2>&1 \
 	    || { tail -20 $(TOP_HANDOFF)/$*.log; exit 1; }
 
@@ -218,11 +227,12 @@ $(TOP_HANDOFF)/$(TOP_DESIGN).lef: $(TOP_HANDOFF)/$(TOP_DESIGN)_slow.lib
 $(TOP_HANDOFF)/$(TOP_DESIGN).v: $(TOP_HANDOFF)/handoff.stamp
 	cp $(TOP)/final.v $@
 
-$(TOP_HANDOFF)/$(TOP_DESIGN).spef: $(TOP_HANDOFF)/handoff.stamp
-	cp $(TOP)/final.spef $@
+$(TOP_HANDOFF)/$(TOP_DESIGN)_%.spef: $(TOP_HANDOFF)/handoff.stamp $(TOP)/final_%.spef
+	cp $(TOP)/final_$*.spef $@
 
 top-handoff: $(TOP_HANDOFF)/$(TOP_DESIGN).lef $(TOP_HANDOFF)/$(TOP_DESIGN)_typ.lib \
-    $(TOP_HANDOFF)/$(TOP_DESIGN)_fast.lib $(TOP_HANDOFF)/$(TOP_DESIGN).v $(TOP_HANDOFF)/$(TOP_DESIGN).spef
+    $(TOP_HANDOFF)/$(TOP_DESIGN)_fast.lib $(TOP_HANDOFF)/$(TOP_DESIGN).v \
+    $(foreach corner,slow typ fast,$(TOP_HANDOFF)/$(TOP_DESIGN)_$(corner).spef)
 
 # GDS with the kit's cells, the SRAMs and the partition's own filled GDS, then
 # the top's fill
@@ -254,3 +264,12 @@ top-final: $(TOP)/final.gds $(TOP)/final.png
 # Quick sign-off between layouts
 top-quick: $(TOP)/final.def
 	signoff run signoff/motion_estimator.toml --only slack,electrical,clocks --out build/signoff_top_quick
+
+# The top's slack at the partition pins in the functional mode, with the
+# partitions' timing views of INTERFACE_VIEWS
+INTERFACE_VIEWS ?= $(VIEWS)
+interface-slack: $(TOP)/final_slow.spef $(TOP)/final_fast.spef
+	$(top_env) TOP_SLOW_LIBS="$(subst $(VIEWS)/,$(INTERFACE_VIEWS)/,$(TOP_SLOW_LIBS))" \
+	TOP_FAST_LIBS="$(subst $(VIEWS)/,$(INTERFACE_VIEWS)/,$(TOP_FAST_LIBS))" INTERFACE_OUT=$(TOP)/interface_slack.tsv \
+	$(TOP_LAYOUT) flow/interface_slack.tcl > $(TOP)/interface_slack.log 2>&1 || { tail -20 $(TOP)/interface_slack.log; exit 1; }
+	printf 'partition\tsetup_in\tsetup_out\thold_in\thold_out\n'; cat $(TOP)/interface_slack.tsv

@@ -7,4 +7,6 @@ source flow/parasitics.tcl
 
 set reports $build/reports
 file mkdir $reports
+# The router writes its list of congested edges only when it has one
+close [open $reports/congestion.rpt w]
 global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt

@@ -5,6 +5,7 @@ source flow/top_read_corners.tcl
 read_db $build/scan.odb
 read_constraints $::env(FLOW_SDC)
 source flow/top_scan_paths.tcl
+source flow/top_budgets.tcl
 source flow/parasitics.tcl
 set_dont_use $::env(DONT_USE)
 set_opt_config -close_reachable 1 -keep_port_buffers 1
@@ -364,7 +365,9 @@ estimate_parasitics -placement
 # Repair
 repair_design
 estimate_parasitics -placement
+hold_pin_budgets
 repair_timing -setup -setup_margin $setup_margin
+release_pin_budgets
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose

@@ -7,6 +7,8 @@ read_db $build/route.odb
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 source flow/top_scan_paths.tcl
+source flow/top_budgets.tcl
+source flow/top_extract.tcl
 set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
 set_dont_use $::env(DONT_USE)
@@ -35,11 +37,13 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-extract_wires $::env(EXTRACTION_RULES)
+extract_corners $build/eco.spef
 puts [format "eco: before, setup %.3f ns slow, hold %.3f ns slow, %.3f ns fast" \
     [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+hold_pin_budgets
 repair_timing -setup -setup_margin $eco_setup_margin
+release_pin_budgets
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement -verbose
@@ -102,7 +106,7 @@ filler_placement $gap_fill_cells
 global_connect
 check_placement
 
-extract_wires $::env(EXTRACTION_RULES)
+extract_corners $build/eco.spef
 puts [format "eco: after, setup %.3f ns slow, hold %.3f ns slow, %.3f ns fast" \
     [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
 

@@ -5,6 +5,7 @@ read_db $build/eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 source flow/top_scan_paths.tcl
+source flow/top_extract.tcl
 set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
 
@@ -22,8 +23,7 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-extract_wires $::env(EXTRACTION_RULES)
-write_spef $build/final.spef
+extract_corners $build/final.spef
 set summary [open $reports/final.txt w]
 foreach corner {slow fast} {
     puts $summary [format "%s setup_slack_ns %.3f setup_tns_ns %.3f hold_slack_ns %.3f hold_tns_ns %.3f" $corner \

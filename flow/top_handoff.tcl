@@ -18,7 +18,7 @@ read_db $build/final.odb
 set ::clock_tree_built 1
 read_constraints $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name ${design}_$corner $handoff/${design}_$corner.lib
 

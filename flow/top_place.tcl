@@ -63,6 +63,10 @@ foreach inst [lsort -unique $fetch_flops] {
 }
 puts "place: [llength [lsort -unique $fetch_flops]] fetch port registers held beside their pins"
 
+# Partition port budgets
+source flow/top_budgets.tcl
+puts [format "place: the top's side of each partition input held to %.3f ns" [hold_pin_budgets]]
+
 # Placement
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement

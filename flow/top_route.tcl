@@ -6,6 +6,7 @@ read_db $build/cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 source flow/top_scan_paths.tcl
+source flow/top_budgets.tcl
 set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
 set_dont_use $::env(DONT_USE)
@@ -28,43 +29,10 @@ proc centre {box} {
 }
 
 # Partition antennas
-# The partition's abstract carries no antenna areas, so the checker cannot
-# see a long top wire into one of its gates or out of its drivers. A diode
-# stands beside each partition input and beside each gate that a partition
-# output drives.
-set halo [expr {round($macro_halo * $dbu)}]
-set diodes 0
-foreach name $partition_order {
-    set partition [$block findInst $name]
-    set outline [$partition getBBox]
-    foreach iterm [$partition getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK}} {
-            continue
-        }
-        set places {}
-        if {[$iterm isInputSignal]} {
-            lassign [centre [$iterm getBBox]] x y
-            if {$x <= [$outline xMin]} {
-                set x [expr {$x - $halo - round(2 * $dbu)}]
-            } else {
-                set x [expr {$x + $halo + round(2 * $dbu)}]
-            }
-            lappend places [list $x $y]
-        } else {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-                    lappend places [centre [[$load getInst] getBBox]]
-                }
-            }
-        }
-        foreach place $places {
-            set diode [add_cell $block sg13g2_antennanp partition_antenna_$diodes $place]
-            [$diode findITerm A] connect $net
-            incr diodes
-        }
-    }
-}
+# The partition's abstract gives each pin its gate and diffusion areas, and
+# every partition input has a diode of its own inside, so the antenna repair
+# below and the router's own repair see the nets across its edge. A diode
+# beside each partition pin crowded the pin columns, where the arms overflowed.
 
 # Port antennas
 # The rows are filled with decap before the detailed route, which leaves the
@@ -85,7 +53,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 global_connect
-puts "route: $diodes antenna diodes at the partitions' pins and the gates they drive, $port_diodes at the input ports' gates"
+puts "route: $port_diodes antenna diodes at the input ports' gates"
 
 # Spare cells
 # Groups are laid down greedily over the top's flops, a new one wherever a
@@ -211,6 +179,8 @@ puts "route: [llength $obstructions] TopMetal2 keep-outs of $strap_keepout um be
 set_global_routing_layer_adjustment Metal2 $route_metal2_adjustment
 set_global_routing_layer_adjustment Metal3 $route_metal3_adjustment
 set_global_routing_layer_adjustment Metal4-Metal5 $route_upper_adjustment
+# The router writes its list of congested edges only when it has one
+close [open $reports/route_congestion.rpt w]
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts [format "route: after global route setup %.3f ns, hold %.3f ns slow, %.3f ns fast" \
@@ -218,17 +188,22 @@ puts [format "route: after global route setup %.3f ns, hold %.3f ns slow, %.3f n
 
 # Repair on global routes, then route again
 repair_design
+hold_pin_budgets
 repair_timing -setup -setup_margin $route_setup_margin
+release_pin_budgets
 repair_timing -hold -hold_margin $route_hold_margin
 
 # Hold repair pads the fetch registers' outputs, which also start long paths
 # into the core, so setup is repaired once more behind it. That pass resizes
 # cells on short paths too and gave back most of the hold margin, so hold is
 # repaired last, where it keeps the setup slack that it finds.
+hold_pin_budgets
 repair_timing -setup -setup_margin $route_setup_margin
+release_pin_budgets
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
+close [open $reports/route_congestion.rpt w]
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 puts [format "route: after repair setup %.3f ns, hold %.3f ns slow, %.3f ns fast" \
@@ -292,7 +267,6 @@ close $handle
 set report [open $reports/route.txt w]
 puts $report "antenna_violations $antenna_count"
 puts $report "router_violations $drc_count"
-puts $report "partition_antennas $diodes"
 puts $report "port_antennas $port_diodes"
 puts $report [format "decap_pct %.2f" [expr {100 * $decap_area / $cell_area}]]
 puts $report "spare_groups [llength $sites]"

@@ -50,6 +50,9 @@ set place_density 0.45
 set fetch_ports ref_*
 set fetch_region_width 80.0
 set fetch_region_margin 20.0
+set pin_top_share 0.60
+set output_budget_margin 0.4
+set input_budget_margin 0.9
 set setup_margin 0.0
 set hold_margin 0.0
 
