@@ -205,9 +205,7 @@ def main():
             slack, start, end = fields[3:6]
             print(f"{'':<16} {copy} {labels[direction]} {check} {float(slack):+.3f} ns from {start} to {end}")
 
-        # Port budgets, at the slow corner
-        if role != "slow":
-            continue
+        # Port budgets, at every corner
         period = figures["period_ns"]
         for fields in results["port"]:
             pin, direction = fields[0], fields[1]
@@ -228,7 +226,7 @@ def main():
             copy = pin.split("/", 1)[0]
             share = top_share(shares, port, mode, direction)
             for side, spent, allowed in (("top", top_side, share), ("partition", partition_side, 1 - share)):
-                key = (mode, copy, direction, side)
+                key = (mode, role, copy, direction, side)
                 ratio = spent / period
                 # Budgets differ between ports, so the worst is the one nearest its own budget
                 if key not in budgets or ratio - allowed > budgets[key][0] - budgets[key][3]:
@@ -236,15 +234,15 @@ def main():
 
     # Budgets
     if budgets:
-        print("port budgets at the slow corner (the partition's configuration gives each port's top share), "
+        print("port budgets at each corner (the partition's configuration gives each port's top share), "
               "worst port of each copy and side:")
-    for (mode, copy, direction, side), (ratio, pin, spent, allowed) in sorted(budgets.items()):
-        print(f"  {mode:<10} {copy} {direction:<6} {side:<9} {100 * ratio:6.1f}% ({spent:.3f} ns) at {pin}")
+    for (mode, role, copy, direction, side), (ratio, pin, spent, allowed) in sorted(budgets.items()):
+        print(f"  {mode:<10} {role:<5} {copy} {direction:<6} {side:<9} {100 * ratio:6.1f}% ({spent:.3f} ns) at {pin}")
         if ratio > allowed:
-            failures.append(f"{mode} {pin}: the {side} side takes {100 * ratio:.1f}% of the period, over "
+            failures.append(f"{mode} {role} {pin}: the {side} side takes {100 * ratio:.1f}% of the period, over "
                             f"{100 * allowed:.0f}%")
     # A port that no mode times (a constant, or an output that the top leaves unread) has no budget to spend
-    never = sorted(pin for pin, missed in unmeasured.items() if len(missed) == len(modes))
+    never = sorted(pin for pin, missed in unmeasured.items() if len(set(missed)) == len(modes))
     if never:
         (out / "ports_not_timed.txt").write_text("\n".join(never) + "\n")
         print(f"{len(never)} port pins have no clk-to-clk path in any mode and are not judged, such as "
