@@ -25,14 +25,18 @@ FLAT_JOBS ?= 2
 # A run empties its folder first, so its log is kept beside it. Only SIGNOFF
 # PASS passes here, because OPEN still has misses on the pending list.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+# SIGNOFF_FLAGS="--release --record" also applies the release bars.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES := 8
 
 signoff-scorer:
-	signoff run signoff/candidate_scorer.toml $(SIGNOFF_FLAGS) --out $(SCORER_SIGNOFF) 2>&1 | tee $(SCORER_SIGNOFF).log
+	signoff run signoff/candidate_scorer.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SCORER_SIGNOFF) 2>&1 \
+	    | tee $(SCORER_SIGNOFF).log
 	tail -1 $(SCORER_SIGNOFF).log | grep -q '^SIGNOFF PASS'
 
 signoff-top:
-	signoff run signoff/motion_estimator.toml $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF) 2>&1 | tee $(TOP_SIGNOFF).log
+	signoff run signoff/motion_estimator.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(TOP_SIGNOFF) 2>&1 \
+	    | tee $(TOP_SIGNOFF).log
 	tail -1 $(TOP_SIGNOFF).log | grep -q '^SIGNOFF PASS'
 
 # Flat timing of the top with the four partition copies, and the partition port budgets
@@ -154,18 +158,39 @@ check-cases:
 	grep -q '^FAIL func slow: setup slack -' $(CASES)/flat_tight.log
 	tail -n 2 $(CASES)/*.log
 
-# Hand-off views of both levels
+# Hand-off views of both levels, with each mode's constraints as the timer
+# resolves them on the routed layout, and a manifest of the files with the
+# commit and run that made them
 SIGNOFF_HANDOFF := build/handoff
 SCORER_HANDOFF_DIR ?= $(HANDOFF)
 TOP_HANDOFF_DIR ?= $(TOP)/handoff
+HANDOFF_RUN ?= unnamed
+HANDOFF_MODES := func scan_shift bist
+
+# handoff_sdc LEVEL DATABASE SPEF LIBS ENV: one SDC a mode, in a session of its own
+define handoff_sdc
+for mode in $(HANDOFF_MODES); do \
+    sdc=constraints/$(1)_func.sdc; \
+    if [ $$mode = scan_shift ]; then sdc=constraints/$(1)_scan_shift.sdc; fi; \
+    $(5) SIGNOFF_MODE=$$mode CORNER_LIBS="$(4)" MODE_DB=$(2) MODE_SPEF=$(3) MODE_SDC=$$sdc \
+        MODE_OUT=$(SIGNOFF_HANDOFF)/$(1)/$(1)_$$mode.sdc $(LAYOUT) flow/mode_sdc.tcl \
+        > $(SIGNOFF_HANDOFF)/$(1)_$$mode.log 2>&1 || { tail -20 $(SIGNOFF_HANDOFF)/$(1)_$$mode.log; exit 1; }; \
+    test -s $(SIGNOFF_HANDOFF)/$(1)/$(1)_$$mode.sdc || exit 1; \
+done
+endef
 
 handoff:
 	$(MAKE) $(SCORER_HANDOFF_TARGET) $(TOP_HANDOFF_TARGET) $(SCORER_FINAL_TARGET) $(TOP_FINAL_TARGET)
 	rm -rf $(SIGNOFF_HANDOFF)
 	mkdir -p $(SIGNOFF_HANDOFF)/$(SCORER_TOP) $(SIGNOFF_HANDOFF)/$(TOP_DESIGN)
-	cp $(SCORER_FINAL_GDS) $(SCORER_HANDOFF_DIR)/$(SCORER_TOP).lef $(SCORER_HANDOFF_DIR)/$(SCORER_TOP)_*.lib \
-	    $(SCORER_HANDOFF_DIR)/$(SCORER_TOP).v $(SCORER_HANDOFF_DIR)/$(SCORER_TOP).spef constraints/$(SCORER_TOP)*.sdc $(SIGNOFF_HANDOFF)/$(SCORER_TOP)/
-	cp $(TOP_FINAL_GDS) $(TOP_HANDOFF_DIR)/$(TOP_DESIGN).lef $(TOP_HANDOFF_DIR)/$(TOP_DESIGN)_*.lib \
-	    $(TOP_HANDOFF_DIR)/$(TOP_DESIGN).v $(TOP_HANDOFF_DIR)/$(TOP_DESIGN).spef constraints/$(TOP_DESIGN)*.sdc \
-	    $(SIGNOFF_HANDOFF)/$(TOP_DESIGN)/
-	ls -l $(SIGNOFF_HANDOFF)/*
+	cp $(SCORER_FINAL_GDS) $(SIGNOFF_HANDOFF)/$(SCORER_TOP)/$(SCORER_TOP).gds
+	cp $(TOP_FINAL_GDS) $(SIGNOFF_HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).gds
+	cp $(SCORER_HANDOFF_DIR)/$(SCORER_TOP).lef $(SCORER_HANDOFF_DIR)/$(SCORER_TOP)_*.lib \
+	    $(SCORER_HANDOFF_DIR)/$(SCORER_TOP).v $(SCORER_HANDOFF_DIR)/$(SCORER_TOP)_*.spef $(SIGNOFF_HANDOFF)/$(SCORER_TOP)/
+	cp $(TOP_HANDOFF_DIR)/$(TOP_DESIGN).lef $(TOP_HANDOFF_DIR)/$(TOP_DESIGN)_*.lib \
+	    $(TOP_HANDOFF_DIR)/$(TOP_DESIGN).v $(TOP_HANDOFF_DIR)/$(TOP_DESIGN)_*.spef $(SIGNOFF_HANDOFF)/$(TOP_DESIGN)/
+	@$(call handoff_sdc,$(SCORER_TOP),$(SCORER)/final.odb,$(SCORER)/final_slow.spef,$(SLOW_LIBS),$(layout_env))
+	@$(call handoff_sdc,$(TOP_DESIGN),$(TOP)/final.odb,$(TOP)/final_slow.spef,$(TOP_SLOW_LIBS),$(top_env))
+	$(PYTHON) scripts/handoff_manifest.py --folder $(SIGNOFF_HANDOFF) --run $(HANDOFF_RUN) \
+	    --levels $(SCORER_TOP) $(TOP_DESIGN) > $(SIGNOFF_HANDOFF)/manifest.txt
+	cat $(SIGNOFF_HANDOFF)/manifest.txt

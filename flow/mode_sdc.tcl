@@ -1,0 +1,17 @@
+# One mode's constraints as the timer resolves them on the routed layout, for hand-off
+
+foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(MODE_DB)
+read_spef $::env(MODE_SPEF)
+
+# Port budgets that count from the mean clock arrival resolve here to the
+# routed tree's arrival at the slow corner
+set ::clock_tree_built 1
+foreach sdc $::env(MODE_SDC) {
+    read_constraints $sdc
+}
+set_propagated_clock [all_clocks]
+read_spef $::env(MODE_SPEF)
+write_sdc -no_timestamp -digits 4 $::env(MODE_OUT)

@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+"""Manifest of the hand-off folder: each file with its kind, size, digest, commit and run."""
+
+import argparse
+import hashlib
+import pathlib
+import subprocess
+import sys
+
+KINDS = [
+    (".gds", "filled GDS"),
+    (".lef", "abstract"),
+    ("_slow.lib", "Liberty, slow corner"),
+    ("_typ.lib", "Liberty, typical corner"),
+    ("_fast.lib", "Liberty, fast corner"),
+    (".v", "netlist with scan and spare cells"),
+    ("_slow.spef", "parasitics, slow corner (maximum capacitance)"),
+    ("_typ.spef", "parasitics, typical corner"),
+    ("_fast.spef", "parasitics, fast corner (minimum capacitance)"),
+    ("_func.sdc", "constraints, functional mode"),
+    ("_scan_shift.sdc", "constraints, scan shift"),
+    ("_bist.sdc", "constraints, memory BIST"),
+]
+
+
+def git(*args):
+    return subprocess.run(["git", *args], capture_output=True, text=True, check=True).stdout.strip()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--run", required=True, help="name of the layout run")
+    parser.add_argument("--levels", nargs="+", required=True)
+    args = parser.parse_args()
+
+    commit = git("rev-parse", "HEAD")
+    changed = git("status", "--porcelain", "--untracked-files=no")
+    state = "with uncommitted changes" if changed else "clean"
+    print(f"# Hand-off views of run {args.run}, commit {commit} ({state})")
+    print("# level, file, kind, bytes, sha256")
+
+    missing = []
+    for level in args.levels:
+        folder = pathlib.Path(args.folder) / level
+        for suffix, kind in KINDS:
+            path = folder / f"{level}{suffix}"
+            if not path.is_file() or path.stat().st_size == 0:
+                missing.append(str(path))
+                continue
+            digest = hashlib.sha256(path.read_bytes()).hexdigest()
+            print(f"{level}\t{path.name}\t{kind}\t{path.stat().st_size}\t{digest}")
+        known = {f"{level}{suffix}" for suffix, _ in KINDS}
+        for extra in sorted(p.name for p in folder.iterdir() if p.name not in known):
+            missing.append(f"{folder / extra} (not a hand-off view)")
+    if missing:
+        sys.exit("handoff_manifest: " + "; ".join(missing))
+
+
+if __name__ == "__main__":
+    main()
