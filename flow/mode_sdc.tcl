@@ -1,5 +1,7 @@
 # One mode's constraints as the timer resolves them on the routed layout, for hand-off
 
+source flow/checks.tcl
+
 foreach lib $::env(CORNER_LIBS) {
     read_liberty $lib
 }
