@@ -147,9 +147,10 @@ gave five more cases.  Each now has a directed run in the testbench.
      - the request queue and port register are cleared by the power-on reset
        and, on a clock edge, by a synchronized copy of the core reset, so
        valid falls only on an edge that the count also samples
-     - ``reset_fetch`` (a core reset 2 ns before an edge with a request taken,
-       the arbiter seeing the pins 4.73 ns late; the request pins change only
-       at an edge in every run)
+     - ``reset_fetch`` (a core reset at five points from 0.3 to 6.9 ns before
+       an edge with a request taken, the arbiter seeing the pins 4.73 ns late
+       and driving its own 4.73 ns after the edge; the request pins change
+       only at an edge in every run)
    * - R16
      - Both resets low together counted as power-on and cleared the count,
        though the arbiter was not reset: 20 responses then arrive into a
@@ -158,8 +159,10 @@ gave five more cases.  Each now has a directed run in the testbench.
      - a power-on reset pin, ``por_n``, asserted only with the arbiter's
        reset, alone clears the count; any mix of ``rst_n`` and
        ``ring_rst_n`` keeps it
-     - ``reset_fetch`` (a ring reset with 21 fetches due, then an overlapping
-       core reset; the next frames checked against the model)
+     - ``reset_fetch`` (a ring reset with 20 or more fetches due, then an
+       overlapping core reset; later the power-on reset alone with 16 or more
+       fetches due and the arbiter reset with it; the next frames checked
+       against the model)
    * - R17
      - A BIST start in a pause of the pixel input inside a frame would
        overwrite window data that the frame's later blocks read.
@@ -185,4 +188,6 @@ gave five more cases.  Each now has a directed run in the testbench.
      - the specification now requires ``pix_start`` on the first beat only;
        the core already drops beats until one with ``pix_start``
      - ``reset_core`` (a reset that ends after beats 0 to 2; the frame is
-       dropped whole) and the bench's assertion on ``pix_start``
+       dropped whole), ``edges`` (``pix_start`` also on rows 1 to 7 of the
+       first block and on other later beats of every frame, which the core
+       ignores) and the bench's assertion on ``pix_start``

@@ -377,7 +377,10 @@ taken the copy, so software waits for it before it commits set B.
 
 Status bits and ``BIST_RESULT`` are passed from the core through synchronizers,
 so they lag the core by up to three ring cycles.  ``BIST_RESULT`` is stable
-whenever ``STATUS`` shows BIST done.
+whenever ``STATUS`` shows BIST done.  ``FRAME_COUNT`` follows the core's count
+within four ring cycles of a frame's end, also when the next frame starts at
+once.  A ring reset alone clears the ring's copy, and while a frame runs the
+copy is loaded again only at the frame's end or, if the count is odd, at once.
 
 Block scoring
 -------------

@@ -15,6 +15,7 @@ module block_sequencer
     input  logic       frame_done,
     output logic       frame_busy,
     output logic [15:0] frame_count,
+    output logic       frame_count_toggle,
 
     input  logic [6:0] candidates_delivered,
     input  logic [6:0] rows_delivered,
@@ -38,11 +39,13 @@ module block_sequencer
         if (!rst_n) begin
             frame_busy <= 1'b0;
             frame_count <= 16'd0;
+            frame_count_toggle <= 1'b0;
         end else if (frame_start) begin
             frame_busy <= 1'b1;
         end else if (frame_done) begin
             frame_busy <= 1'b0;
             frame_count <= frame_count + 16'd1;
+            frame_count_toggle <= !frame_count_toggle;
         end
     end
 

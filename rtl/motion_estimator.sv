@@ -106,6 +106,7 @@ module motion_estimator
     logic        bist_acknowledge;
     logic        bist_refused;
     logic [15:0] frame_count;
+    logic        frame_count_toggle;
     logic        frame_busy;
     logic        bist_running;
     logic        bist_done;
@@ -137,7 +138,8 @@ module motion_estimator
         .core_bist_done     (bist_done),
         .core_bist_failed   (bist_failed),
         .core_bist_result   (bist_result),
-        .core_frame_count   (frame_count)
+        .core_frame_count   (frame_count),
+        .core_frame_toggle  (frame_count_toggle)
     );
 
     // Core register set
@@ -288,6 +290,7 @@ module motion_estimator
         .frame_done           (frame_done),
         .frame_busy           (frame_busy),
         .frame_count          (frame_count),
+        .frame_count_toggle   (frame_count_toggle),
         .candidates_delivered (candidates_delivered),
         .rows_delivered       (rows_delivered),
         .window_row           (window_row),

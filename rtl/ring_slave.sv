@@ -33,7 +33,8 @@ module ring_slave (
     input  logic        core_bist_failed,
     input  logic [7:0]  core_bist_result,
 
-    input  logic [15:0] core_frame_count
+    input  logic [15:0] core_frame_count,
+    input  logic        core_frame_toggle
 );
 
     localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -55,6 +56,7 @@ module ring_slave (
     logic bist_running_sync;
     logic bist_done_sync;
     logic bist_failed_sync;
+    logic frame_toggle_sync;
 
     bit_sync u_commit_sync (
         .clk   (ring_clk),
@@ -98,6 +100,13 @@ module ring_slave (
         .q     (bist_failed_sync)
     );
 
+    bit_sync u_frame_toggle_sync (
+        .clk   (ring_clk),
+        .rst_n (rst_n),
+        .d     (core_frame_toggle),
+        .q     (frame_toggle_sync)
+    );
+
     // Frame parsing
     logic [2:0]  byte_index;
     logic        for_node;
@@ -127,6 +136,7 @@ module ring_slave (
     logic [4:1]  status_bits;
     logic [7:0]  bist_result;
     logic [15:0] frame_count;
+    logic        frame_toggle_seen;
 
     // Register read, taken as byte 1 arrives
     logic [31:0] read_value;
@@ -311,19 +321,24 @@ module ring_slave (
 
     // Status one stage behind the synchronizers, so that BIST_RESULT and FRAME_COUNT are
     // captured no later than the status bits that vouch for them. The core changes its
-    // frame count only in the cycle in which its busy bit falls, and its BIST result only
-    // while done is low.
+    // frame count only in the cycle in which its busy bit falls, and flips its toggle in
+    // the same cycle, and its BIST result only while done is low. Frames can follow each
+    // other too closely for the synchronized busy bit to fall, so the count is also
+    // loaded once the toggle's change has come through, a whole frame before it can
+    // change again.
     always_ff @(posedge ring_clk or negedge rst_n) begin
         if (!rst_n) begin
             status_bits <= 4'd0;
             bist_result <= 8'd0;
             frame_count <= 16'd0;
+            frame_toggle_seen <= 1'b0;
         end else begin
             status_bits <= {bist_failed_sync, bist_done_sync, bist_running_sync, frame_busy_sync};
+            frame_toggle_seen <= frame_toggle_sync;
             if (bist_done_sync) begin
                 bist_result <= core_bist_result;
             end
-            if (!frame_busy_sync) begin
+            if (!frame_busy_sync || frame_toggle_sync != frame_toggle_seen) begin
                 frame_count <= core_frame_count;
             end
         end

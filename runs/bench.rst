@@ -337,3 +337,447 @@ Not checked:
 * The R17 pause is at one place, after block 8 in the middle of row 1.
 * The X check ran on the RTL only.  The placed and routed netlists predate
   ``por_n``.
+
+Mutant kills and the open tests (B5, M3, M4)
+--------------------------------------------
+
+This round answers the three survivors of M1 and M2 and the items that B4 left
+unchecked.  B5 is the bench on the RTL in the four-state simulator and in
+Verilator, M3 the sign-off command with ``--only
+lock,design,bench,coverage,mutants`` on the project, and M4 the same command
+(less ``lock``) on a scratch copy of the project whose bench lacks the one
+check that fails, so that the other figures could be measured at all.
+
+A miss: FRAME_COUNT during back-to-back frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new power-on part of ``reset_fetch`` reads ``FRAME_COUNT`` in a pause of
+a repeat of frame 0.  Three frames have finished since the last core reset,
+the third about 660 core cycles (some 95 ring cycles) before the read, but the
+register reads 2:
+
+::
+
+    ERROR at 289678.1 ns: FRAME_COUNT 2 during the repeat of frame 0, with 3 frames finished since the last core reset
+
+The ring side copies the core's count only while its synchronized busy bit is
+low.  The source offers the next frame's first beat at once, so the core is
+idle for a few core cycles, which the two-stage synchronizer on the ring clock
+never sees, and the count stays behind for as long as frames follow one
+another.  The interface specification (Motion estimator interfaces, Register
+ring) defines ``FRAME_COUNT`` as the frames finished since the last core reset
+and gives a lag of up to three ring cycles only for the status bits and
+``BIST_RESULT``.  Either the RTL or the specification has to change.  The
+check stays in, so ``reset_fetch`` fails on the RTL, and with it the sign-off's
+bench check.  Coverage and mutants need every run to pass and could not run in
+M3:
+
+::
+
+    FAIL  bench        15 of 16 items passed, 134 s
+    ERROR coverage     1 of 2 items passed, 129 s
+    ERROR mutants      0 of 1 items passed, 134 s
+            error run: with no mutant on, run test=reset_fetch of motion_estimator_tb does not pass on the RTL as Yosys reads it: BENCH FAIL, ...
+
+The RTL was fixed after this round, and the check now passes (see FRAME_COUNT
+after the crossing fix (B6, M5)).
+
+The three survivors
+~~~~~~~~~~~~~~~~~~~
+
+None of the three can be killed from the bench.  The sign-off's design check
+refuses a bench that reaches inside the design (item ``bench/inside``, which
+matches any ``dut.`` path and any ``bind``), so a check on the SRAMs' BIST pins
+or on a partition's score outputs is not open to us.  In the synthesized
+netlist the macros do keep their pin names, but they stand under flat escaped
+names such as ``\u_field_rows.u_field_current.u_macro``, so an RTL path would
+not reach them there either.  Each mutant was therefore judged at the top's
+pins, where we find that none can show.  They stay listed as survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no pin can show it
+   * - ``march_bist.sv:78``, field BIST address bit 0 inverted
+     - The reasoning of M1 holds.  The BIST address reaches no pin, the
+       kit's SRAM models have no faults, and both field rows are cleared
+       after a finished BIST run and after a core or power-on reset that cuts
+       one, so no word written through the BIST port is ever read by a block.
+   * - ``pass2_cost.sv:39``, ``reading`` never reset in ``u_scorer_2``
+     - After the partition's reset is released, the copy runs up to eight
+       rows of a pass 2 that was cut.  It ends within about 25 cycles, while
+       no block can start before the 256 cycles of the field-row clear are
+       over.  A spurious ``score_valid`` of this copy is not used, since the
+       top takes the winner on partition 0's, and the next block rewrites the
+       score registers and restarts the running best on slot 0.
+   * - ``candidate_scorer.sv:83``, ``write_valid`` never reset in
+       ``u_scorer_2``
+     - While the flop differs from the original, the window port's bank
+       registers are held in reset, and the first clock edge in the reset
+       loads the cleared pin register.  With ``test_mode`` high and no edge in
+       the reset, the interrupted window write completes afterwards, and the
+       loader writes that word again before any block reads it.
+
+We tried to make the second and third show, on a scratch bench built with the
+sign-off's mutated netlist (experiment E1).  The ``reset_pass2`` flow was cut
+17 times at 26 to 42 cycles after a vector word and 51 times at 0 to 50
+cycles after words 7, 10 and 15, each sweep with 30-cycle core resets, with
+1-cycle resets and with resets between two edges while ``test_mode`` was
+high.  In the same sweeps on the RTL, a probe in a scratch copy of the bench
+showed ``reading`` high at the reset in each of the eight rows of every
+slot's pass 2, and ``write_valid`` high at 15 resets after word 7 and 15 after
+word 15.  With mutants 8 and 30 on, every one of these runs gave the same
+result as with no mutant, and the logs of the sweeps after words 7, 10 and 15
+were identical.  The new tests of B5 do not catch them
+either: with the bench of this round, both and the BIST mutant pass every run
+but ``reset_fetch``, which fails only on the ``FRAME_COUNT`` check, as it does
+with no mutant on.
+
+The open tests
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run
+     - Stimulus
+     - Result on the RTL
+   * - ``por_n`` alone after power-on
+     - ``reset_fetch``, last part, case ``power_on``
+     - Frame 0 is sent again and paused after block 5.  Set B is written and
+       committed (pending), and a refused ``BIST_START`` sets ``STATUS`` bit
+       8.  The frame goes on, and with 16 fetches outstanding ``por_n`` falls
+       alone, 0.45 of a period after an edge, for 20 cycles.  The arbiter is
+       reset with it and drops all that is in flight.  In the first cycle
+       after the release the source offers frame 1's first beat, with no
+       commit, and the ring reads every register from its first cycle out of
+       reset.  Frame 1 runs on the reset values (240 by 135 blocks from
+       address 0), is cut by a core reset at block 20, and set B is then
+       written again and frame 2 sent whole.
+     - pass, but for the ``FRAME_COUNT`` miss above: ``STATUS`` 0x103 before
+       and bits 0, 3, 4 and 8 clear after, every ring register at its reset
+       value, the first beat taken 259 cycles after the release, the first
+       20 words of frame 1 and all of frame 2 match, so fetching went on
+       without waiting for the dropped responses
+   * - core reset at several phases
+     - ``reset_fetch``, five cuts of frame 1
+     - The cut of R15 at 0.3, 2.0, 3.6, 5.0 and 6.9 ns before the edge at
+       which a request is taken, so before and after the 1 ns drive of the
+       other inputs and the 4.73 ns points of the fetch port.
+     - pass: at each, the request at that edge was taken and counted, 9 or
+       10 responses due were dropped, and frame 1 matches
+   * - ``pix_start`` inside a frame
+     - ``edges``, every frame
+     - ``pix_start`` is high on rows 1 to 7 of the first block, on the first
+       row of the second block, on the last beat and on 4% of the other
+       beats.  The bench's ``pix_start`` check allows exactly these beats.
+     - pass: 237 such beats taken in Verilator and 274 in the four-state
+       simulator, all 643 words match
+   * - arbiter outputs at the input delay
+     - every run
+     - ``ref_req_ready``, ``ref_rsp_valid`` and ``ref_rsp_data`` change 4.73 ns
+       after the edge.  A bench check fails if the first two move at any
+       other time while ``por_n`` is high.
+     - pass in all twelve runs
+
+The bench's checks on the core reset now also hold for the power-on reset:
+``pix_ready``, ``vec_valid`` and ``ref_req_valid`` must be low at every edge
+while ``por_n`` is low, the ports stay idle until the field-row clear after it
+ends, and the ring checks treat it as a ring reset.  A core reset that falls
+after the arbiter drives its pins now takes the response decided at the last
+edge as due, since the core samples it in the reset.  The case ``power_on``
+comes from the model through its own script in the case folder.  The model
+scores frame 1 at two block rows, and the script checks that block row 0
+comes out the same at three.
+
+Each new check was seen to fail once, on scratch copies of the RTL or of the
+bench in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Run
+     - First failing lines
+   * - outstanding count not cleared by a later ``por_n``
+     - ``reset_fetch``
+     - ``watchdog: run reset_fetch stopped at cycle 55752, last transfer at
+       cycle 40751 (frame 1 word 0, 0 fetches due)``
+   * - core register set not returned to the reset values by ``por_n``
+     - ``reset_fetch``
+     - ``fetch address 5a1140 outside frame 1``
+   * - pending commit not cleared by a later ``por_n``
+     - ``reset_fetch``
+     - ``register 08 read 00000001, expected 00000000 (mask 00000119)``
+   * - refused start not cleared by a later ``por_n``
+     - ``reset_fetch``
+     - ``register 08 read 00000100, expected 00000000 (mask 00000119)``
+   * - core reset taken from ``rst_n`` alone
+     - ``reset_fetch``
+     - ``pix_ready, vec_valid or ref_req_valid high during power-on reset``
+   * - bench without the refused start
+     - ``reset_fetch``
+     - ``STATUS 00000003 before the power-on reset, expected commit pending,
+       busy and start refused``
+   * - a frame start on any beat with ``pix_start``
+     - ``edges``
+     - ``frame 0 block 0 (0,0): expected 04700800 start 1, got 04780000
+       start 1``
+   * - bench with no later ``pix_start``
+     - ``edges``
+     - ``pix_start taken on 0 later beats, fewer than the 61 fixed ones``
+   * - arbiter's ready driven 1 ns after the edge
+     - ``workload``
+     - ``bench drove ref_req_ready or ref_rsp_valid 1.000 ns after a clock
+       edge``
+
+The copy of B4 that clears the request queue and port register at once on
+``rst_n`` was run with one phase at a time.  At every phase the request pins
+move between edges, which the edge check reports.  At 0.3, 2.0 and 3.6 ns
+before the edge the arbiter still sees the request and takes it, the count
+misses it and the run stops at the watchdog.  At 5.0 and 6.9 ns the arbiter
+sees the pin fall first, and the run reports ``0 requests taken at the edge
+after the core reset, expected 1``.
+
+B5 ran all twelve runs in the four-state simulator with seed 1, four at a
+time, and again in Verilator with the same outcome.  Wall times include each
+run's own compile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Cycles
+     - Simulated (us)
+     - Wall (s)
+   * - ``workload``
+     - pass
+     - 38,350
+     - 278.9
+     - 2.9
+   * - ``slow_fetch``
+     - pass
+     - 47,309
+     - 344.0
+     - 2.7
+   * - ``backpressure``
+     - pass
+     - 18,121
+     - 131.8
+     - 1.9
+   * - ``pixel_burst``
+     - pass
+     - 15,247
+     - 110.9
+     - 1.7
+   * - ``edges``
+     - pass
+     - 39,622
+     - 288.1
+     - 2.2
+   * - ``clamps``
+     - pass
+     - 4,879
+     - 35.5
+     - 0.9
+   * - ``reset_core``
+     - pass
+     - 18,850
+     - 137.1
+     - 2.1
+   * - ``reset_pass2``
+     - pass
+     - 7,237
+     - 52.6
+     - 0.8
+   * - ``reset_ring``
+     - pass
+     - 8,365
+     - 60.8
+     - 1.0
+   * - ``ring``
+     - pass
+     - 12,490
+     - 90.8
+     - 1.3
+   * - ``bist``
+     - pass
+     - 12,284
+     - 89.3
+     - 1.5
+   * - ``reset_fetch``
+     - fail (``FRAME_COUNT``)
+     - 46,064
+     - 335.0
+     - 2.0
+
+``backpressure`` is shorter than in B3 because the arbiter's new timing draws
+its random stalls in another order.  ``reset_fetch`` grew from 15,928 cycles
+to 46,064 with the four new cuts and the power-on part.
+
+The figures of the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (M2)
+     - M3 (project)
+     - M4 (scratch copy)
+   * - bench runs passed
+     - 12 of 12
+     - 11 of 12
+     - 12 of 12
+   * - lines
+     - 99.841% (1253 of 1255)
+     - not run
+     - 99.841% (1253 of 1255)
+   * - branches
+     - 99.394% (492 of 495)
+     - not run
+     - 99.394% (492 of 495)
+   * - mutants, general draw
+     - 27 of 30
+     - not run
+     - 27 of 30
+   * - mutants, control logic
+     - 20 of 20
+     - not run
+     - 20 of 20
+   * - simulation of the twelve runs
+     - 7.1 s
+     - 12.5 s
+     - 13.9 s
+
+In M4 the uncovered branches are still the three of V3 in ring_slave.sv, and
+the survivors are the same three.  One mutant of each draw was set aside by the
+command's rule and redrawn (26 and 95), and two of the control draw were proved
+equivalent, as in M2.  The mutants check took 555 s on 4 cores.  The
+partition's sign-off with ``--only lock,design,bench,coverage`` passed all
+four checks, with 100% of its lines and branches.
+
+Not checked:
+
+* The ``FRAME_COUNT`` miss was fixed in the RTL after this round (see
+  FRAME_COUNT after the crossing fix (B6, M5)).  The M4 figures are of a copy
+  without that check.
+* The bench's reset model assumes a core reset that lasts at least three
+  clock edges.  With 1-cycle resets in E1 it reported errors on the RTL too
+  (``port active 0 cycles after core reset``), because the port may still
+  offer queued requests at the second and third edge after ``rst_n`` falls,
+  which the specification allows, and a reset that short has ended by then.
+* ``por_n`` falls at one phase and rises at one.  No BIST ran before it, so
+  the clearing of ``STATUS`` bit 3 and of ``BIST_RESULT`` by ``por_n`` is
+  not shown by a change.
+* Frame 1 on the reset values is checked for its first 20 blocks only.
+* The four-state reset bench still drives the arbiter's pins 1 ns after the
+  edge.
+* No run was made on the netlists.
+
+FRAME_COUNT after the crossing fix (B6, M5)
+-------------------------------------------
+
+The RTL now also loads the core's frame count on the ring side when a toggle,
+which the core flips at each frame's end, has changed in its synchronizer since
+the last ring cycle.  The count therefore follows the core also when the next
+frame starts at once and the synchronized busy bit never falls, which was the
+miss of B5.  B6 is the bench on this RTL in the four-state simulator with seed
+1, and M5 the sign-off command with ``--only
+lock,design,bench,coverage,mutants`` on the project.  M5a is the same command
+on the fixed RTL before the check below was added.
+
+The check of B5 reads ``FRAME_COUNT`` once, at a count of 3.  ``workload`` now
+also reads it in each of frames 1 to 7, while the source offers all eight
+frames back to back.  Each read starts four ring cycles after the previous
+frame's last vector word is taken and must return the number of frames
+before it, so the even counts 2, 4 and 6 are read as well as the odd ones.  A
+read that ends after its frame is an error.  The reads run alongside the
+frames, and the run still takes 38,350 cycles.
+
+On a scratch copy of the RTL that loads the count only while the synchronized
+busy bit is low, as before the fix, ``workload`` fails at five of the seven
+reads.  The busy bit's short fall between frames was caught by the ring clock
+before frames 5 and 6 only.  The first error line:
+
+::
+
+    ERROR at 38828.1 ns: FRAME_COUNT 0 early in frame 1, with 1 frames finished since the last core reset
+
+The check does not catch the new survivor ``ring_slave.sv:329``, which ties
+the toggle's last seen value to 0.  On a scratch copy with that change all
+twelve runs pass.  With the flop at 0, the ring side loads the count in every
+cycle in which the synchronized toggle is 1.  After a frame that leaves an odd
+count, that is the whole time until the next frame ends.  After a frame that
+leaves an even count, the synchronized toggle is still 1 for two ring cycles
+while the core already holds the new count, so the mutant loads it then.  It
+only follows the core sooner than the RTL.  A probe in a scratch copy of the
+bench showed the ring's count of ``workload`` reach 2 at 36 ns after the
+core's with the mutant and at 136 ns with the RTL, and reach 4 at 19 ns and
+119 ns.  At the odd counts the two were the same.  The specification (Motion
+estimator interfaces, Register ring) gives four ring cycles as the longest
+lag, so a check at the pins cannot tell the mutant from the RTL, and it stays
+listed as a survivor with the three of B5.  The control draw's
+``frame_toggle_seen is never reset`` was proved equivalent in both M5a and M5.
+
+B6 gave the same result as B5 in every run but ``reset_fetch``, which now
+passes.  The cycles and simulated times are those of B5.  The figures of the
+sign-off command:
+
+::
+
+    PASS  bench        16 of 16 items passed, 90 s
+    PASS  coverage     8 of 8 items passed, 129 s
+    PASS  mutants      2 of 2 items passed, 581 s
+            note: survivor 14 (all): rtl/ring_slave.sv:329: u_ring_slave.frame_toggle_seen stuck at 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - M4 (scratch copy)
+     - M5a
+     - M5
+   * - bench runs passed
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+   * - lines
+     - 99.841% (1253 of 1255)
+     - 99.841% (1257 of 1259)
+     - 99.841% (1257 of 1259)
+   * - branches
+     - 99.394% (492 of 495)
+     - 99.394% (492 of 495)
+     - 99.394% (492 of 495)
+   * - mutants, general draw
+     - 27 of 30
+     - 26 of 30
+     - 26 of 30
+   * - mutants, control logic
+     - 20 of 20
+     - 20 of 20
+     - 20 of 20
+   * - simulation of the twelve runs
+     - 13.9 s
+     - 12.8 s
+     - 13.3 s
+
+The survivors of M5 are those of M5a: ``march_bist.sv:78``,
+``pass2_cost.sv:39``, ``ring_slave.sv:329`` and ``candidate_scorer.sv:83``.
+The uncovered lines and branches are still those of V3 in ring_slave.sv.  One
+mutant of each draw was set aside by the command's rule and redrawn (26 and
+95), and three of the control draw were proved equivalent.  M5's verdict was
+SIGNOFF PARTIAL with all five checks passed, and its mutants check took 581 s
+on 4 cores.
+
+Not checked:
+
+* No read of ``FRAME_COUNT`` falls within four ring cycles of a frame's end,
+  so the longest lag that the specification allows is not measured.
+* The new reads are in ``workload`` only, at one phase of the ring clock
+  against each frame's end.
+* ``FRAME_COUNT`` after a ring reset alone in the middle of a frame is not
+  read.

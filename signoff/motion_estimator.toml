@@ -155,10 +155,15 @@ from = ["u_block_sequencer.frame_busy", "u_top_bist.done", "u_top_bist.failed", 
 reason = "level status bits from the core into the ring's status register, each through a two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_block_sequencer.frame_count_toggle"]
+reason = "the core flips the toggle with each frame count, and the ring takes it through a two-stage synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_block_sequencer.frame_count"]
 to = ["u_ring_slave.frame_count"]
-reason = "the core changes its frame count only in the cycle in which frame_busy falls, and the ring loads it only while the synchronized busy bit is low"
+reason = "the core changes its frame count only in the cycle in which frame_busy falls and its toggle flips, and the ring loads it only while the synchronized busy bit is low or once the synchronized toggle has changed, which leaves at least a frame before the count changes again"
 
 [[crossing]]
 scheme = "qualified"

@@ -223,9 +223,10 @@ module motion_estimator_tb;
   endfunction
 
   // fetch memory
-  // The arbiter sees the request pins through the port's output delay. The
-  // delay is a transport delay, so a pin that moved between two edges would
-  // still show the arbiter its old value at the second edge.
+  // The arbiter sees the request pins through the port's output delay and
+  // drives its own pins at the port's input delay. Both are transport delays,
+  // so a pin that moved between two edges would still show the arbiter its
+  // old value at the second edge.
   localparam realtime PORT_DELAY = 4.73;
 
   logic arbiter_valid;
@@ -256,6 +257,11 @@ module motion_estimator_tb;
   longint ready_low_from = 0;
   longint ready_low_to = 0;
 
+  // What the arbiter decided at the last edge. Its pins show it only from the
+  // input delay on, and the core samples it at the next edge.
+  bit ready_decided = 1'b0;
+  bit response_decided = 1'b0;
+
   always @(posedge clk) begin
     fetch_entry_t entry;
     longint due;
@@ -267,11 +273,14 @@ module motion_estimator_tb;
       old_unseen = 0;
       last_due = 0;
       presented_old <= 1'b0;
-      ref_req_ready <= #(DRIVE_DELAY) 1'b0;
-      ref_rsp_valid <= #(DRIVE_DELAY) 1'b0;
+      ready_decided = 1'b0;
+      response_decided = 1'b0;
+      ref_req_ready <= #(PORT_DELAY) 1'b0;
+      ref_rsp_valid <= #(PORT_DELAY) 1'b0;
     end else begin
-      ref_req_ready <= #(DRIVE_DELAY) ($urandom_range(99) >= request_stall_percent
-                                       && !(cycle >= ready_low_from && cycle < ready_low_to));
+      ready_decided = $urandom_range(99) >= request_stall_percent
+                      && !(cycle >= ready_low_from && cycle < ready_low_to);
+      ref_req_ready <= #(PORT_DELAY) ready_decided;
 
       if (ref_rsp_valid === 1'b1) begin
         outstanding--;
@@ -314,15 +323,24 @@ module motion_estimator_tb;
           report_error($sformatf("%0d fetches outstanding, more than %0d", outstanding, CREDITS));
       end
 
-      ref_rsp_valid <= #(DRIVE_DELAY) 1'b0;
+      response_decided = 1'b0;
       presented_old <= 1'b0;
       if (fetch_queue.size() > 0 && fetch_queue[0].due <= cycle) begin
         entry = fetch_queue.pop_front();
-        ref_rsp_valid <= #(DRIVE_DELAY) 1'b1;
-        ref_rsp_data <= #(DRIVE_DELAY) memory[entry.address[15:0]];
+        response_decided = 1'b1;
+        ref_rsp_data <= #(PORT_DELAY) memory[entry.address[15:0]];
         presented_old <= entry.old;
       end
+      ref_rsp_valid <= #(PORT_DELAY) response_decided;
     end
+  end
+
+  // The arbiter's own pins move only at the input delay after an edge
+  always @(ref_req_ready or ref_rsp_valid) begin
+    realtime since_edge;
+    since_edge = $realtime - last_rise;
+    if (core_reset_seen && por_n === 1'b1 && (since_edge < PORT_DELAY - 0.001 || since_edge > PORT_DELAY + 0.001))
+      report_error($sformatf("bench drove ref_req_ready or ref_rsp_valid %0.3f ns after a clock edge", since_edge));
   end
 
   // Request pins move only at a rising edge of clk, where the flops update in
@@ -336,7 +354,8 @@ module motion_estimator_tb;
 
   // Responses still due at a core reset are held back, spread over the reset
   // and well past the field-row clear, to check that the core drops them and
-  // sends nothing until all are back.
+  // sends nothing until all are back. The response decided at the last edge
+  // reaches the core at the next one, in the reset, and counts as due.
   task automatic hold_fetches_over_reset(int reset_cycles);
     int count = fetch_queue.size();
     longint spread = reset_cycles + FIELD_CLEAR_CYCLES + 80;
@@ -348,8 +367,8 @@ module motion_estimator_tb;
     end
     if (count > 0)
       last_due = fetch_queue[count - 1].due;
-    old_unseen = count + (ref_rsp_valid ? 1 : 0);
-    presented_old = ref_rsp_valid;
+    old_unseen = count + (response_decided ? 1 : 0);
+    presented_old = response_decided;
   endtask
 
   // vector output
@@ -387,7 +406,7 @@ module motion_estimator_tb;
     if (vec_ready !== 1'b1)
       ready_dropped <= 1'b1;
 
-    if (core_reset_seen && rst_n && vec_valid === 1'b1 && vec_ready === 1'b1) begin
+    if (core_reset_seen && rst_n && por_n && vec_valid === 1'b1 && vec_ready === 1'b1) begin
       if (expected_frame > last_frame || expected_frame >= frame_count) begin
         report_error($sformatf("extra vector word %08h", vec_data));
       end else begin
@@ -441,16 +460,34 @@ module motion_estimator_tb;
   // between frames
   int source_beat = -1;
 
-  // pix_start on a frame's first beat only
+  // A run can break the source rule on purpose and drive pix_start high on
+  // later beats of a frame: on rows 1 to 7 of the first block, on the first
+  // row of the second block, on the last beat, and on a share of the others.
+  // The core must store such a beat as data and go on with the frame.
+  int inner_start_percent = -1;
+  bit start_inside = 1'b0;
+  int inner_starts_taken = 0;
+
+  function automatic bit inner_start(int beat, int beats);
+    if (inner_start_percent < 0 || beat == 0)
+      return 1'b0;
+    if (beat < 9 || beat == beats - 1)
+      return 1'b1;
+    return $urandom_range(99) < inner_start_percent;
+  endfunction
+
+  // pix_start on a frame's first beat only, unless the run breaks the rule
   always @(posedge clk) begin
-    if (pix_valid === 1'b1 && pix_start === 1'b1 && source_beat != 0)
+    if (pix_valid === 1'b1 && pix_start === 1'b1 && source_beat != 0 && !start_inside)
       report_error($sformatf("bench drove pix_start high on beat %0d of a frame", source_beat));
     if (pix_valid === 1'b1 && pix_start !== 1'b1 && source_beat == 0)
       report_error("bench drove pix_start low on the first beat of a frame");
+    if (core_reset_seen && rst_n && por_n && pix_valid && pix_ready === 1'b1 && pix_start === 1'b1 && start_inside)
+      inner_starts_taken++;
   end
 
   always @(posedge clk) begin
-    if (core_reset_seen && rst_n && pix_valid && pix_ready === 1'b1) begin
+    if (core_reset_seen && rst_n && por_n && pix_valid && pix_ready === 1'b1) begin
       beats_accepted++;
       if (first_beat_cycle < 0)
         first_beat_cycle = cycle;
@@ -467,12 +504,13 @@ module motion_estimator_tb;
   // A beat offered between edges waits for the next edge. Driven less than
   // DRIVE_DELAY before an edge, it would be counted as taken at that edge
   // while pix_valid was still low.
-  task automatic offer_beat(logic [63:0] data, logic start, int index, output bit taken);
+  task automatic offer_beat(logic [63:0] data, logic start, int index, output bit taken, input bit later_start = 1'b0);
     if ($realtime != last_rise)
       @(posedge clk);
     pix_valid <= #(DRIVE_DELAY) 1'b1;
     pix_data <= #(DRIVE_DELAY) data;
-    pix_start <= #(DRIVE_DELAY) start;
+    pix_start <= #(DRIVE_DELAY) start || later_start;
+    start_inside <= #(DRIVE_DELAY) later_start;
     source_beat <= #(DRIVE_DELAY) index;
     @(posedge clk);
     while (pix_ready !== 1'b1 && !pixel_abort)
@@ -480,6 +518,7 @@ module motion_estimator_tb;
     taken = !pixel_abort;
     pix_valid <= #(DRIVE_DELAY) 1'b0;
     pix_start <= #(DRIVE_DELAY) 1'b0;
+    start_inside <= #(DRIVE_DELAY) 1'b0;
     source_beat <= #(DRIVE_DELAY) -1;
   endtask
 
@@ -493,7 +532,7 @@ module motion_estimator_tb;
     int beats = 8 * frame_blocks(frame);
     bit taken;
     for (int i = 0; i < beats; i++) begin
-      offer_beat(pixels[first + i], i == 0, i, taken);
+      offer_beat(pixels[first + i], i == 0, i, taken, inner_start(i, beats));
       if (!taken)
         return;
       if (i == 0) begin
@@ -540,7 +579,7 @@ module motion_estimator_tb;
       ring_returned.push_back(ring_out_data);
 
     if (!ring_reset_seen) begin
-    end else if (!ring_rst_n) begin
+    end else if (!ring_rst_n || !por_n) begin
       if (ring_out_frame !== 1'b0)
         report_error("ring_out_frame high during ring reset");
     end else if (ring_active_edges < 3) begin
@@ -554,7 +593,7 @@ module motion_estimator_tb;
     end
 
     last_in_frame <= ring_in_frame;
-    ring_active_edges <= ring_rst_n ? ring_active_edges + 1 : 0;
+    ring_active_edges <= (ring_rst_n && por_n) ? ring_active_edges + 1 : 0;
   end
 
   task automatic ring_lock();
@@ -702,7 +741,7 @@ module motion_estimator_tb;
   int since_release = 1 << 30;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n || !por_n)
       since_release <= 0;
     else if (since_release < (1 << 30))
       since_release <= since_release + 1;
@@ -740,6 +779,9 @@ module motion_estimator_tb;
     reset_edges = rst_n ? 0 : reset_edges + 1;
 
     if (!core_reset_seen) begin
+    end else if (!por_n) begin
+      if (pix_ready !== 1'b0 || vec_valid !== 1'b0 || ref_req_valid !== 1'b0)
+        report_error("pix_ready, vec_valid or ref_req_valid high during power-on reset");
     end else if (!rst_n) begin
       if (pix_ready !== 1'b0 || vec_valid !== 1'b0)
         report_error("pix_ready or vec_valid high during core reset");
@@ -764,7 +806,7 @@ module motion_estimator_tb;
         report_error("vec_valid, vec_data or vec_start changed before the word was taken");
     end
 
-    last_rst_n <= rst_n;
+    last_rst_n <= rst_n && por_n;
     last_ref_valid <= ref_req_valid;
     last_ref_ready <= ref_req_ready;
     last_ref_addr <= ref_req_addr;
@@ -796,7 +838,7 @@ module motion_estimator_tb;
       "edges": watchdog_cycles = 100000;
       "clamps": watchdog_cycles = 15000;
       "reset_core": watchdog_cycles = 45000;
-      "reset_fetch": watchdog_cycles = 40000;
+      "reset_fetch": watchdog_cycles = 80000;
       default: watchdog_cycles = 30000;
     endcase
     wait (cycle >= watchdog_cycles || cycle - last_progress_cycle > STALL_CYCLES);
@@ -838,9 +880,31 @@ module motion_estimator_tb;
     $display("fetches %0d, peak outstanding %0d, vector words %0d", requests_taken, peak_outstanding, words_received);
   endtask
 
+  // FRAME_COUNT early in each frame from first to last, with the frames sent
+  // back to back. Each read starts four ring cycles after the previous
+  // frame's last vector word.
+  task automatic frame_counts_in_frames(int first, int last);
+    logic [31:0] data;
+    for (int frame = first; frame <= last; frame++) begin
+      wait (expected_frame == frame);
+      repeat (4) @(posedge ring_clk);
+      ring_read(ADDR_FRAME_COUNT, data);
+      if (expected_frame != frame)
+        report_error($sformatf("FRAME_COUNT read in frame %0d ended after the frame", frame));
+      else if (data[15:0] !== 16'(frame))
+        report_error($sformatf("FRAME_COUNT %0d early in frame %0d, with %0d frames finished since the last core reset",
+                               data[15:0], frame, frame));
+    end
+  endtask
+
   task automatic test_workload();
     fetch_latency = 20;
-    test_frames("workload");
+    load_case("workload");
+    power_on();
+    fork
+      run_frames(0, frame_count - 1);
+      frame_counts_in_frames(1, frame_count - 1);
+    join
     report_interval(1'b1);
     final_checks(frame_count);
   endtask
@@ -908,13 +972,25 @@ module motion_estimator_tb;
     final_checks(frame_count);
   endtask
 
+  // Every frame also carries pix_start on later beats, which the core ignores
   task automatic test_edges();
+    int fixed_starts = 0;
+    int beats;
+
     fetch_jitter = 10;
     request_stall_percent = 10;
     vec_stall_percent = 10;
     vec_stall_longest = 4;
     pixel_gap_percent = 10;
+    inner_start_percent = 4;
     test_frames("edges");
+    for (int frame = 0; frame < frame_count; frame++) begin
+      beats = 8 * frame_blocks(frame);
+      fixed_starts += (beats > 9) ? 9 : beats - 1;
+    end
+    $display("pix_start taken on %0d later beats of a frame, %0d of them on fixed beats", inner_starts_taken, fixed_starts);
+    if (inner_starts_taken < fixed_starts)
+      report_error($sformatf("pix_start taken on %0d later beats, fewer than the %0d fixed ones", inner_starts_taken, fixed_starts));
     final_checks(frame_count);
   endtask
 
@@ -1059,9 +1135,7 @@ module motion_estimator_tb;
   // The arbiter first stalls for three edges, so that the port's queue is
   // full at that edge, and again from the second to the fifth edge after it.
   // A port that still offered a request after the third edge would be seen.
-  localparam realtime RESET_LEAD = 2.0;
-
-  task automatic core_reset_before_handshake(int frame, int after_words, int min_due);
+  task automatic core_reset_before_handshake(int frame, int after_words, int min_due, realtime lead);
     int reset_cycles = 30;
     bit found = 1'b0;
     int due_at_reset;
@@ -1074,8 +1148,8 @@ module motion_estimator_tb;
     ready_low_from = cycle + 1;
     ready_low_to = cycle + 4;
     repeat (4) @(posedge clk);
-    #(period_ns - RESET_LEAD);
-    found = found && (ref_req_valid === 1'b1 && ref_req_ready === 1'b1);
+    #(period_ns - lead);
+    found = found && (ref_req_valid === 1'b1 && ready_decided);
     if (!found)
       report_error($sformatf("no handshake in frame %0d with %0d responses due", frame, min_due));
 
@@ -1088,12 +1162,13 @@ module motion_estimator_tb;
     rst_n = 1'b0;
     pixel_abort = 1'b1;
     hold_fetches_over_reset(reset_cycles);
+    @(posedge clk);
     @(negedge clk);
     if (requests_in_reset != 1)
       report_error($sformatf("%0d requests taken at the edge after the core reset, expected 1", requests_in_reset));
     repeat (reset_cycles) @(posedge clk);
     $display("core reset %0.3f ns before a fetch handshake at block %0d of frame %0d, %0d responses due, %0d requests taken in the reset",
-             RESET_LEAD, expected_word, frame, due_at_reset, requests_in_reset);
+             lead, expected_word, frame, due_at_reset, requests_in_reset);
     expected_frame = frame;
     expected_word = 0;
     active_frame = -1;
@@ -1152,25 +1227,146 @@ module motion_estimator_tb;
     rst_n = 1'b1;
   endtask
 
-  // Frame 1 repeats frame 0's set and is cut twice, each time with responses
-  // due: by a core reset just before a fetch handshake, then by a ring reset
-  // and an overlapping core reset. Each time it is then sent again whole.
+  // Loads another case in the middle of a run and clears the frame records
+  task automatic switch_case(string name);
+    load_case(name);
+    for (int frame = 0; frame < MAX_FRAMES; frame++) begin
+      frame_started[frame] = 1'b0;
+      frame_configured[frame] = 1'b0;
+      skip_commit[frame] = 1'b0;
+    end
+    expected_frame = 0;
+    expected_word = 0;
+    last_frame = -1;
+    active_frame = -1;
+  endtask
+
+  // Asserts the power-on reset alone, with rst_n and ring_rst_n high, once at
+  // least min_due fetches are outstanding. The arbiter is reset with it and
+  // drops every request and response in flight. The caller holds the ring.
+  longint power_on_release_cycle = 0;
+
+  task automatic power_on_reset_alone(int min_due, real fall_phase, int low_cycles, real rise_phase);
+    int due_at_reset;
+
+    for (int waited = 0; outstanding < min_due && waited < 3000; waited++)
+      @(posedge clk);
+    if (outstanding < min_due)
+      report_error($sformatf("no point in frame %0d with %0d fetches outstanding", expected_frame, min_due));
+
+    #(period_ns * fall_phase);
+    due_at_reset = outstanding;
+    por_n = 1'b0;
+    pixel_abort = 1'b1;
+    active_frame = -1;
+    repeat (low_cycles) @(posedge clk);
+    $display("power-on reset alone at block %0d of frame %0d with %0d fetches outstanding, held %0d cycles",
+             expected_word, expected_frame, due_at_reset, low_cycles);
+    pixel_abort = 1'b0;
+    #(period_ns * rise_phase);
+    por_n = 1'b1;
+    power_on_release_cycle = cycle;
+  endtask
+
+  // Frame 0 is sent again and paused after block 5, set B (frame 2's) is
+  // written and committed, and a refused BIST start sets STATUS bit 8. Once
+  // the frame goes on with fetches outstanding, the power-on reset falls
+  // alone. From the first cycle after its release the source offers frame 1
+  // with no commit, and the ring reads back every register.
+  task automatic test_power_on_alone();
+    logic [31:0] status;
+
+    switch_case("power_on");
+    run_frames(0, 0);
+
+    expect_frame_again(0);
+    hold_after_beats = 8 * 6;
+    fork
+      send_frame(0);
+      begin
+        wait (source_held);
+        write_set(2);
+        ring_write(ADDR_CONTROL, 32'h1);
+        ring_write(ADDR_CONTROL, 32'h2);
+        ring_read(ADDR_STATUS, status);
+        if ((status & 32'h10B) !== 32'h103)
+          report_error($sformatf("STATUS %08h before the power-on reset, expected commit pending, busy and start refused", status));
+
+        // Three frames have finished since the last core reset, the third
+        // some 90 ring cycles before this read.
+        ring_read(ADDR_FRAME_COUNT, status);
+        if (status[15:0] !== 16'd3)
+          report_error($sformatf("FRAME_COUNT %0d during the repeat of frame 0, with 3 frames finished since the last core reset",
+                                 status[15:0]));
+        ring_lock();
+        source_held = 1'b0;
+        power_on_reset_alone(16, 0.45, 20, 0.62);
+      end
+    join
+
+    // frame 1 on the reset values, and every register read from the ring's
+    // first cycle out of reset
+    expected_frame = 1;
+    expected_word = 0;
+    last_frame = 1;
+    frame_configured[1] = 1'b1;
+    skip_commit[1] = 1'b1;
+    first_beat_cycle = -1;
+    fork
+      send_frame(1);
+      begin
+        @(posedge ring_clk);
+        ring_unlock();
+        ring_expect(ADDR_FRAME_SIZE, 32'h87F0);
+        ring_expect(ADDR_STATUS, 32'h0, 32'h119);
+        ring_expect(ADDR_REF_BASE, 32'h0);
+        ring_expect(ADDR_REF_STRIDE, 32'd240);
+        ring_expect(ADDR_FIELD_BASE, 32'h0);
+        ring_expect(ADDR_FIELD_STRIDE, 32'd120);
+        ring_expect(ADDR_COST_WEIGHTS, 32'h0801);
+        ring_expect(ADDR_FRAME_COUNT, 32'h0);
+        ring_expect(ADDR_BIST_RESULT, 32'h0);
+        ring_expect(ADDR_ID, 32'h4D45_0001);
+      end
+      core_reset_in_frame(1, 20, 8, 0.45);
+    join
+    $display("first beat of frame 1 taken %0d cycles after the power-on reset was released", first_beat_cycle - power_on_release_cycle);
+    if (first_beat_cycle - power_on_release_cycle < FIELD_CLEAR_CYCLES + 2)
+      report_error("first beat taken before the field-row clear after the power-on reset could end");
+
+    // set B written again and committed, then frame 2 whole
+    expected_frame = 2;
+    expected_word = 0;
+    run_frames(2, 2);
+    final_checks(1);
+  endtask
+
+  // Frame 1 repeats frame 0's set and is cut six times, each time with
+  // responses due: by a core reset before a fetch handshake at five phases
+  // against the clock edge, then by a ring reset and an overlapping core
+  // reset. Each time it is then sent again whole. The run ends with the
+  // power-on reset alone.
   task automatic test_reset_fetch();
+    realtime leads [5] = '{2.0, 0.3, 3.6, 5.0, 6.9};
+    int after_words [5] = '{4, 10, 16, 22, 7};
+
     fetch_latency = 40;
     load_case("reset");
     power_on();
     run_frames(0, 0);
 
-    expect_frame_again(1);
-    fork
+    foreach (leads[i]) begin
+      expect_frame_again(1);
+      fork
+        send_frame(1);
+      join_none
+      core_reset_before_handshake(1, after_words[i], 8, leads[i]);
       send_frame(1);
-    join_none
-    core_reset_before_handshake(1, 4, 8);
-    send_frame(1);
-    wait_frames_done(1);
-    $display("old responses back: %0d during the core reset, %0d after", old_returned_in_reset, old_returned_after);
-    if (old_unseen != 0)
-      report_error($sformatf("%0d responses from before the core reset never came back", old_unseen));
+      wait_frames_done(1);
+      $display("old responses back: %0d during the core reset, %0d after", old_returned_in_reset, old_returned_after);
+      if (old_unseen != 0)
+        report_error($sformatf("%0d responses from before the core reset never came back", old_unseen));
+    end
 
     expect_frame_again(1);
     fork
@@ -1187,6 +1383,8 @@ module motion_estimator_tb;
 
     run_frames(2, 2);
     final_checks(2);
+
+    test_power_on_alone();
   endtask
 
   // A core reset in pass 2 of a block's last candidate slot. With blocks back to
