@@ -14,6 +14,11 @@ OWNED_METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 VERTICAL_METALS = {"Metal2", "Metal4", "TopMetal1"}
 ACTIV = 1
 GATPOLY = 5
+# Bipolar device areas, which the kit's fill rules name TRANS
+TRANS = 26
+# Fill exclusion layers
+NOFILL_DATATYPE = 23
+NO_METAL_FILL = 160
 # Margins on top of the kit's spacing rules, so that no fill sits at a rule's edge
 MARGIN = 0.08
 EDGE = 1.0
@@ -31,6 +36,19 @@ def load(gds):
         layout = db.Layout()
         layout.read(gds)
     return layout, layout.top_cell()
+
+
+def keepouts(layout, top, parts, trans_keepout):
+    """Area that the fill leaves free: TRANS grown by its keep-out, and the given exclusion layers."""
+    blocked = db.Region()
+    for layer, datatype in parts:
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            blocked.insert(top.begin_shapes_rec(index))
+    index = layout.find_layer(TRANS, 0)
+    if index is not None:
+        blocked += db.Region(top.begin_shapes_rec(index)).sized(round(trans_keepout / layout.dbu))
+    return blocked.merged()
 
 
 def tiles(die, tile):
@@ -91,6 +109,7 @@ def metal_job(gds, job, tile_um):
         if instance.cell.bbox().width() > round(50 / dbu):
             banks.insert(instance.bbox())
     banks = banks.sized(keepout)
+    excluded = keepouts(layout, top, [(job["layer"], NOFILL_DATATYPE), (NO_METAL_FILL, 0)], job["trans"])
 
     sources = [layout.find_layer(job["layer"], datatype) for datatype in (0, 2)]
     sources = [index for index in sources if index is not None]
@@ -100,7 +119,7 @@ def metal_job(gds, job, tile_um):
         shapes = db.Region()
         for source in sources:
             shapes.insert(top.begin_shapes_rec_touching(source, reach))
-        blockers = shapes.sized(keepout) + banks.interacting(db.Region(reach))
+        blockers = shapes.sized(keepout) + banks.interacting(db.Region(reach)) + excluded.interacting(db.Region(reach))
         free = (inside & db.Region(tile)) - blockers
         placed += fill_tile(tile, free, sizes, space, dbu)
     return {job["layer"]: box_list(placed)}
@@ -119,11 +138,11 @@ def front_end_job(gds, job, tile_um):
 
     results = {}
     activ = db.Region()
-    for layer, keepout_um, space_um, sizes_um in job["layers"]:
+    for layer, keepout_um, trans_um, space_um, sizes_um in job["layers"]:
         keepout = round(keepout_um / dbu)
         space = round(space_um / dbu)
         sizes = [(round(width / dbu), round(height / dbu)) for width, height in sizes_um]
-        blocked = outlines.sized(keepout)
+        blocked = outlines.sized(keepout) + keepouts(layout, top, [(layer, NOFILL_DATATYPE)], trans_um)
         if layer == GATPOLY:
             # Kept off the Activ fill as well, so that no fill forms a gate
             blocked += activ.sized(keepout)
@@ -162,14 +181,15 @@ def main():
 
     # Metal: the platform's fill shape, squares of MFil.a1 or TM1Fil.a, then
     # strips and squares of the least width, at the kit's fill spacing
-    # (MFil.b, TM1Fil.b) and clear of other metal by MFil.c or TM1Fil.c. The
-    # long side of each shape runs along the layer's routing, so that it fits
-    # between the wires.
+    # (MFil.b, TM1Fil.b), clear of other metal by MFil.c or TM1Fil.c and of
+    # TRANS by MFil.d or TM1Fil.d. The long side of each shape runs along the
+    # layer's routing, so that it fits between the wires.
     jobs = []
     for name in OWNED_METALS:
         top_metal = name.startswith("TopMetal")
         space = rules["TM1Fil_b"] if top_metal else rules["MFil_b"]
         clear = (rules["TM1Fil_c"] if top_metal else rules["MFil_c"]) + MARGIN
+        trans = (rules["TM1Fil_d"] if top_metal else rules["MFil_d"]) + MARGIN
         square = rules["TM1Fil_a"] if top_metal else rules["MFil_a1"]
         fill = shapes[name]["non-opc"]
         short, long = sorted((fill["width"][0], fill["height"][0]))
@@ -178,18 +198,18 @@ def main():
             sizes += [(LEAST_METAL_WIDTH, long), (LEAST_METAL_WIDTH, square), (LEAST_METAL_WIDTH, LEAST_METAL_WIDTH)]
         if name not in VERTICAL_METALS:
             sizes = [(height, width) for width, height in sizes]
-        jobs.append(("metal", args.gds, {"layer": shapes[name]["layer"], "keepout": clear, "space": space,
-                                         "sizes": sizes}, args.tile))
+        jobs.append(("metal", args.gds, {"layer": shapes[name]["layer"], "keepout": clear, "trans": trans,
+                                         "space": space, "sizes": sizes}, args.tile))
 
     # Front end: Activ squares at the AFil spacing, then GatPoly squares at
     # the GFil spacing, each clear of every cell and macro outline by the
     # rules' spacing to the cells' Activ, GatPoly, Cont and NWell (AFil.c,
-    # GFil.d), which those outlines cover
+    # GFil.d), which those outlines cover, and clear of TRANS (AFil.e, GFil.f)
     activ_sizes = [(4.0, 4.0), (2.0, 2.0), (LEAST_ACTIV_WIDTH, LEAST_ACTIV_WIDTH)]
     gatpoly_size = 1.2
     front_end = {"layers": [
-        (ACTIV, rules["AFil_c"] + MARGIN, rules["AFil_b"], activ_sizes),
-        (GATPOLY, rules["GFil_d"] + MARGIN, rules["GFil_c"], [(gatpoly_size, gatpoly_size)]),
+        (ACTIV, rules["AFil_c"] + MARGIN, rules["AFil_e"] + MARGIN, rules["AFil_b"], activ_sizes),
+        (GATPOLY, rules["GFil_d"] + MARGIN, rules["GFil_f"] + MARGIN, rules["GFil_c"], [(gatpoly_size, gatpoly_size)]),
     ]}
     jobs.append(("front_end", args.gds, front_end, args.tile))
 

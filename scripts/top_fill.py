@@ -15,6 +15,13 @@ DIE_METALS = ["TopMetal2"]
 ACTIV = 1
 GATPOLY = 5
 
+# Bipolar device areas, which the kit's fill rules name TRANS
+TRANS = 26
+
+# Fill exclusion layers
+NOFILL_DATATYPE = 23
+NO_METAL_FILL = 160
+
 # Margins on top of the kit's spacing rules, so that no fill sits at a rule's edge
 MARGIN = 0.08
 TOP_METAL_MARGIN = 0.1
@@ -40,6 +47,19 @@ def load(gds):
 
 def um(value):
     return int(round(value / layout.dbu))
+
+
+def keepouts(top, parts, trans_keepout):
+    """Area that the fill leaves free: TRANS grown by its keep-out, and the given exclusion layers."""
+    blocked = db.Region()
+    for layer, datatype in parts:
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            blocked.insert(top.begin_shapes_rec(index))
+    index = layout.find_layer(TRANS, 0)
+    if index is not None:
+        blocked += db.Region(top.begin_shapes_rec(index)).sized(um(trans_keepout))
+    return blocked.merged()
 
 
 def tiles(die, size):
@@ -114,6 +134,7 @@ def metal_job(gds, job):
     drawn = layout.find_layer(layer, 0)
     if job["top_area"] and drawn is not None:
         blocked = macro_outlines(top, um(job["macro"]), drawn).sized(keepout)
+    blocked += keepouts(top, [(layer, NOFILL_DATATYPE), (NO_METAL_FILL, 0)], job["trans"])
     width, height, square, space = (um(value) for value in job["shapes"])
     passes = [(width, height), (height, width), (square, square)]
     if job["least"]:
@@ -135,14 +156,15 @@ def front_end_job(gds, job):
 
     results = {}
     activ = db.Region()
-    for layer, name, keepout_um, space_um, sizes in job["layers"]:
+    for layer, name, keepout_um, trans_um, space_um, sizes in job["layers"]:
         keepout = um(keepout_um)
         space = um(space_um)
         passes = [(um(size), um(size)) for size in sizes]
         settings = {"edge": job["edge"], "keepout": keepout, "space": space, "tile": job["tile"]}
         avoid = activ.sized(keepout) if layer == GATPOLY else None
         sources = [index for index in [layout.find_layer(layer, 0)] if index is not None]
-        placed = fill_tiles(top, die, settings, outlines.sized(keepout), sources, passes, avoid)
+        blocked = outlines.sized(keepout) + keepouts(top, [(layer, NOFILL_DATATYPE)], trans_um)
+        placed = fill_tiles(top, die, settings, blocked, sources, passes, avoid)
         if layer == ACTIV:
             activ = placed
         results[(layer, name)] = [(box.left, box.bottom, box.right, box.top)
@@ -174,9 +196,10 @@ def main():
         rules = json.load(handle)["drc_rules"]
 
     # Metal: the platform's fill shape both ways round, then squares of the
-    # rule's width, at the kit's fill spacing (MFil.b, TM1Fil.b) and clear of
-    # other metal by MFil.c or TM1Fil.c. TopMetal2 keeps the platform's
-    # spacing to other metal, well clear of the straps.
+    # rule's width, at the kit's fill spacing (MFil.b, TM1Fil.b), clear of
+    # other metal by MFil.c or TM1Fil.c and of TRANS by MFil.d, TM1Fil.d or
+    # TM2Fil.d. TopMetal2 keeps the platform's spacing to other metal, well
+    # clear of the straps.
     jobs = []
     for name in TOP_METALS + DIE_METALS:
         fill = shapes[name]["non-opc"]
@@ -188,20 +211,22 @@ def main():
         else:
             keepout = rules["MFil_c"] + MARGIN
         space = rules["TM1Fil_b"] if top_metal else rules["MFil_b"]
+        trans = {"TopMetal1": rules["TM1Fil_d"], "TopMetal2": rules["TM2Fil_d"]}.get(name, rules["MFil_d"])
         square = rules["TM1Fil_a"] if top_metal else rules["MFil_a1"]
         jobs.append(("metal", args.gds, {
-            "name": name, "layer": shapes[name]["layer"], "keepout": keepout,
+            "name": name, "layer": shapes[name]["layer"], "keepout": keepout, "trans": trans + MARGIN,
             "shapes": (fill["width"][0], fill["height"][0], square, space), "least": not top_metal,
             "top_area": name in TOP_METALS, "edge": args.edge, "macro": args.macro, "tile": args.tile}))
 
     # Front end: clear of every cell and macro outline by the spacing to the
     # cells' Activ, GatPoly, Cont and NWell (AFil.c, AFil.d, GFil.d, GFil.e),
-    # which the outlines of their layouts cover
+    # which the outlines of their layouts cover, and clear of TRANS (AFil.e,
+    # GFil.f)
     activ_keepout = max(rules["AFil_c"], rules["AFil_d"]) + MARGIN
     gatpoly_keepout = max(rules["GFil_d"], rules["GFil_e"]) + MARGIN
     jobs.append(("front_end", args.gds, {"edge": args.edge, "tile": args.tile, "layers": [
-        (ACTIV, "Activ", activ_keepout, rules["AFil_b"], ACTIV_SIZES),
-        (GATPOLY, "GatPoly", gatpoly_keepout, rules["GFil_c"], [GATPOLY_SIZE]),
+        (ACTIV, "Activ", activ_keepout, rules["AFil_e"] + MARGIN, rules["AFil_b"], ACTIV_SIZES),
+        (GATPOLY, "GatPoly", gatpoly_keepout, rules["GFil_f"] + MARGIN, rules["GFil_c"], [GATPOLY_SIZE]),
     ]}))
 
     with ProcessPoolExecutor(max_workers=args.workers) as pool:
