@@ -298,3 +298,4 @@ FORCE:
 include flow/top.mk
 include flow/verify.mk
 include flow/signoff.mk
+include flow/reports.mk
