@@ -279,7 +279,11 @@ scan pins keep 75% outside, because the top's scan ports already give the
 tester 60% of the 40 ns period and the top's route comes on top of that.  The
 top's own scan ports have 60% outside in scan shift and 10% in functional use
 and BIST, where they carry no data.  Flat timing measures each side against
-these shares.
+these shares at both corners.  The top's layout sees the partitions only
+through their timing views, so each setup repair also times the top's side
+of every partition data pin on its own against the 60%, less 0.4 ns for
+outputs and 0.9 ns for inputs, because the partitions' registers are clocked
+up to 0.7 ns before the top's.
 
 Broadcast.  From the window loader at the west end to the far partition's pins
 is about 4.7 mm.  The route has the same register stages to all four copies,

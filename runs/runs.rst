@@ -447,10 +447,79 @@ macros where noted.
      - as T12
      - 0 router, 0 sign-off DRC, LVS clean; SIGNOFF OPEN (sdc rows only)
      - T13 with the keep-outs in the ECO's routing
+   * - T15
+     - top
+     - routed, ECO, filled GDS, sign-off of slack
+     - +0.107 (slow)
+     - 0
+     - +0.046
+     - 11 in the arms, 9 in the strip at the route stage
+     - 0 router
+     - per-corner partition views; port budgets at placement only; worst
+       port 77.6% of the period (``u_scorer_2/score_cost[4]``)
+   * - T16
+     - top
+     - routed, ECO, filled GDS, sign-off of slack
+     - +0.054 (slow)
+     - 0
+     - +0.083
+     - 6, 5
+     - 0 router
+     - port budgets in every setup repair, no diodes at the partition pins;
+       worst port 60.2% (``u_scorer_2/cand_dx[3]``)
+   * - T17
+     - top
+     - ECO and final of T16 again, sign-off of slack
+     - +0.195 (slow)
+     - 0
+     - +0.086
+     - as T16
+     - 0 router
+     - the ECO and final report read sign-off's corner parasitics
+   * - T18
+     - top
+     - routed, ECO, filled GDS, sign-off of slack
+     - +0.112 (slow)
+     - 0
+     - +0.076
+     - 12, 9
+     - 0 router
+     - FRAME_COUNT fix in the RTL; inputs' budget margin 0.9 ns; every port
+       within budget at both corners (worst 53.7%)
+   * - T19
+     - top
+     - routed, ECO, filled GDS, sign-off of slack
+     - -1.191 (slow)
+     -
+     - +0.078
+     - 0, 0
+     - 0 router
+     - T18 with Metal2 and Metal3 derated 0.5 and 0.25 at the route stage;
+       rebuilt in a second folder with the same figures
+   * - T20
+     - top
+     - routed, ECO, filled GDS
+     - -0.244 layout (slow)
+     -
+     - +0.095 (fast, flow)
+     - 0, 5
+     - 0 router
+     - T18 with Metal2 derated 0.5 at the route stage
+   * - T21
+     - top
+     - routed, ECO, filled GDS, hand-off views
+     - as T18
+     -
+     - as T18
+     - as T18
+     - 0 router
+     - T18's settings rebuilt from the floorplan: every stage report equal
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
 top_route.rst (T7 to T9), top_closure.rst (T10 to T14, P8, R1, R2),
+closure.rst (T15 to T21),
 top_power.rst (G1 to G3),
-partition_fill.rst, bench.rst (B1 to B4, M1, M2), checks.rst (C1 to C8),
+partition_fill.rst, fill_extra_rules.rst (X1 to X5), bench.rst (B1 to B6, M1 to
+M5), checks.rst (C1 to C8),
 verification.rst (V1 to V8).
