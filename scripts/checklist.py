@@ -291,7 +291,7 @@ def flat_timing_rows(text, partition, run, pending):
     results = re.findall(r"^(\w+)\s+(slow|typ|fast)\s+setup ([+-][\d.]+) ns, hold ([+-][\d.]+) ns on paths of the "
                          r"copies; ([+-][\d.]+) and ([+-][\d.]+) ns with the top's own", text, re.M)
     failures = re.findall(r"^FAIL (\w+) (slow|typ|fast): (.*)$", text, re.M)
-    over_budget = re.findall(r"^FAIL (\w+) (\S+): the (top|partition) side takes (.*)$", text, re.M)
+    over_budget = re.findall(r"^FAIL (\w+) (slow|typ|fast) (\S+): the (top|partition) side takes (.*)$", text, re.M)
     for mode in partition.modes:
         for kind in ("slow", "fast"):
             target = f"flat timing, {mode}, {kind} corner"
@@ -309,13 +309,14 @@ def flat_timing_rows(text, partition, run, pending):
                             f"setup {setup:+.3f} ns, hold {hold:+.3f} ns (the top's own paths {top_setup:+.3f} "
                             f"and {top_hold:+.3f} ns)", run, passed, reason))
 
-    budgets = re.findall(r"^\s+(\w+)\s+(u_scorer_\d+)\s+(input|output)\s+(partition|top)\s+([\d.]+)% \(([\d.]+) ns\) "
-                         r"at (\S+)", text, re.M)
+    budgets = re.findall(r"^\s+(\w+)\s+(slow|typ|fast)\s+(u_scorer_\d+)\s+(input|output)\s+(partition|top)\s+"
+                         r"([\d.]+)% \(([\d.]+) ns\) at (\S+)", text, re.M)
     entries = partition.entries("timing", "port")
     for mode in partition.modes:
-        for side in ("top", "partition"):
-            target = f"partition port budgets, {side} side, {mode}"
-            found = [budget for budget in budgets if budget[0] == mode and budget[3] == side]
+        for corner, side in [(corner, side) for corner in ("slow", "fast") for side in ("top", "partition")]:
+            target = f"partition port budgets, {side} side, {mode}, {corner} corner"
+            found = [budget[:1] + budget[2:] for budget in budgets
+                     if budget[0] == mode and budget[1] == corner and budget[4] == side]
             scan, other = (top_share(entries, name, mode, "input") for name in ("scan_in[0]", "blk_x[0]"))
             if scan is None or other is None:
                 fail(f"no port budget of {partition.design} names its scan or block pins in {mode}")
@@ -336,8 +337,8 @@ def flat_timing_rows(text, partition, run, pending):
                     over.append(f"{pin} {percent}%")
                 if ratio > worst_ratio:
                     worst, worst_ratio = (pin, percent, delay, allowed), ratio
-            missed = [f"{pin} {message}" for failed_mode, pin, failed_side, message in over_budget
-                      if failed_mode == mode and failed_side == side]
+            missed = [f"{pin} {message}" for failed_mode, failed_corner, pin, failed_side, message in over_budget
+                      if failed_mode == mode and failed_corner == corner and failed_side == side]
             passed = not over and not missed
             reason = "" if passed else pending.get("port_budgets", "; ".join(over + missed))
             rows.append(Row(target, "both", limit, f"{worst[1]}% ({worst[2]} ns) at {worst[0]}, against {worst[3]:g}%",
@@ -884,7 +885,7 @@ def main():
     latency = score_latency(args.package)
 
     summary = read_summary(args.checks)
-    flat = read_log(args.checks, "check-flat-timing", r"^port budgets at the slow corner")
+    flat = read_log(args.checks, "check-flat-timing", r"^port budgets at each corner")
     current = read_log(args.checks, "check-current-density", r"^layer\s+limit\s+70% of it")
     decap = read_log(args.checks, "check-decap-spares", r"^partition decap ")
     fill = read_log(args.checks, "check-partition-fill", r"^rule\s+layer\s+scope")
