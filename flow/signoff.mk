@@ -1,6 +1,6 @@
 # Whole sign-off of both levels and the project's own checks, included by the Makefile
 
-.PHONY: signoff signoff-scorer signoff-top checks check-flat-timing check-current-density check-decap-spares \
+.PHONY: signoff signoff-scorer signoff-top release checks check-flat-timing check-current-density check-decap-spares \
     check-partition-fill check-floorplans check-cases handoff
 
 # Targets of the layout and verification flows that sign-off builds on
@@ -25,7 +25,6 @@ FLAT_JOBS ?= 2
 # A run empties its folder first, so its log is kept beside it. Only SIGNOFF
 # PASS passes here, because OPEN still has misses on the pending list.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
-# SIGNOFF_FLAGS="--release --record" also applies the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES := 8
 
@@ -38,6 +37,19 @@ signoff-top:
 	signoff run signoff/motion_estimator.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(TOP_SIGNOFF) 2>&1 \
 	    | tee $(TOP_SIGNOFF).log
 	tail -1 $(TOP_SIGNOFF).log | grep -q '^SIGNOFF PASS'
+
+# The release bars at both levels, on the layouts of the last make signoff,
+# whose figures runs/signoff.csv must hold, since a release compares with them
+RELEASE_SCORER := build/release_scorer
+RELEASE_TOP := build/release_top
+
+release:
+	signoff run signoff/candidate_scorer.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_SCORER) 2>&1 \
+	    | tee $(RELEASE_SCORER).log
+	tail -1 $(RELEASE_SCORER).log | grep -q '^SIGNOFF PASS'
+	signoff run signoff/motion_estimator.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_TOP) 2>&1 \
+	    | tee $(RELEASE_TOP).log
+	tail -1 $(RELEASE_TOP).log | grep -q '^SIGNOFF PASS'
 
 # Flat timing of the top with the four partition copies, and the partition port budgets
 flat_libs = $(call corner_libs,$(1)) $(FIELD_VIEWS)/lib/$(FIELD)_$(sram_corner_$(1)).lib
