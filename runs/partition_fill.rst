@@ -199,7 +199,8 @@ What was not checked
   every fill box at least 1.0 um wide, at least the fill spacing from other
   fill, no more than 5 um (10 um on TopMetal1) after merging, on the 5 nm
   grid and off the banks, before and after.  The same measurement finds fill
-  within 1.0 um of a gate (GatPoly over Activ), which M1Fil.d and M2Fil.d
-  forbid.  There are 849 such Metal1 boxes and 17,948 Metal2 boxes before,
-  and 3,664 and 25,879 after, so those two rules would most likely fail
-  before and after alike if the extra rules were run.
+  within 1.0 um of a gate (GatPoly over Activ): 849 Metal1 boxes and 17,948
+  Metal2 boxes before, and 3,664 and 25,879 after.  We read M1Fil.d and
+  M2Fil.d as forbidding that, which was wrong.  They keep fill away from
+  TRANS, the bipolar device layer, and the kit's extra rules later passed
+  this fill with no marker (runs X1 and X2, fill_extra_rules.rst).

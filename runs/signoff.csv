@@ -8,23 +8,23 @@ candidate_scorer,exceptions,6
 candidate_scorer,hold_slack_ns,0.048302
 candidate_scorer,max_delays_ns,47.272
 candidate_scorer,period_ns,7.272
-candidate_scorer,power_mw,24.1979
+candidate_scorer,power_mw,24.198
 candidate_scorer,setup_slack_ns,0.742532
 candidate_scorer,synth_cells,18207
 candidate_scorer,timed_endpoints,26100
 candidate_scorer,wire_length_um,1.33014e+06
 motion_estimator,bench_cycles_per_block,48
 motion_estimator,blocks_per_us,2.86458
-motion_estimator,cell_area_um2,501199
+motion_estimator,cell_area_um2,496997
 motion_estimator,core_area_um2,7.56746e+06
 motion_estimator,die_area_um2,7.65772e+06
-motion_estimator,excepted_endpoints,13304
+motion_estimator,excepted_endpoints,13316
 motion_estimator,exceptions,14
-motion_estimator,hold_slack_ns,0.076048
+motion_estimator,hold_slack_ns,0.076069
 motion_estimator,max_delays_ns,97.272
 motion_estimator,period_ns,7.272
-motion_estimator,power_mw,126.64
-motion_estimator,setup_slack_ns,0.064389
-motion_estimator,synth_cells,13057
-motion_estimator,timed_endpoints,42598
-motion_estimator,wire_length_um,3.72403e+06
+motion_estimator,power_mw,126.691
+motion_estimator,setup_slack_ns,0.112171
+motion_estimator,synth_cells,12801
+motion_estimator,timed_endpoints,42630
+motion_estimator,wire_length_um,3.69851e+06

@@ -1,0 +1,230 @@
+Fill and the kit's extra DRC rules (X1 to X6)
+=============================================
+
+Sign-off runs the kit's KLayout deck without its extra rules
+(``[decks] extra_rules = false``), as at a release of a block of over 10,000
+cells.  The closing note of the record "Partition fill density" (section What
+was not checked) read two of the extra rules,
+M1Fil.d and M2Fil.d, as a 1 um keep-out of metal fill around gates, and
+counted 3,664 Metal1 and 25,879 Metal2 fill boxes of the partition within
+1 um of GatPoly over Activ.  We read the rules, ran the deck with the extra
+rules on the partition before and after a change to the fill and on the top,
+and looked at the top's decap cells for M1.b.
+
+What the extra rules ask of fill
+--------------------------------
+
+With the extra rules, sign-off runs 862 KLayout rules instead of 590.  The
+272 extra ones are the kit's extra rule set, which the kit's Klayout-DRC
+guide, in its note on the rule sets, describes as not verified or tested.  Those on fill are:
+
+* Activ:filler width, space and maximum width, and its space to PWell:block
+  (AFil.a, AFil.a1, AFil.b, AFil.i).
+* GatPoly:filler width, space and maximum width, its end cap over Activ
+  filler, and its space to TRANS (GFil.a, GFil.b, GFil.c, GFil.j, GFil.f).
+* Metal1 to Metal5 filler width, space, and space to TRANS (MnFil.a1,
+  MnFil.b, MnFil.d), and the same for TopMetal1 and TopMetal2 (TM1Fil.a,
+  .b, .d and TM2Fil.a, .b, .d).
+
+The main rules already hold the fill's space to drawn shapes of its own layer
+(MFil.c, AFil.c1) and the front-end keep-outs around the cells' devices
+(AFil.c, AFil.d, GFil.d, GFil.e), which the fill scripts meet by keeping
+Activ and GatPoly fill off every cell outline.  Fill-to-fill space on the
+metals (MnFil.b) is only in the extra set.
+
+TRANS is not the gate.  It is layer 26/0, which the SG13G2 Layout Rules
+(Rev. 0.4, section 2, Layer Table) describe as the layer that identifies
+bipolar transistor areas.  In the kit only the npn13G2 devices draw it.
+MFil.d (section 5.18) keeps metal fill 1.0 um from it, TM1Fil.d and TM2Fil.d
+(sections 5.23 and 5.26) 4.9 um, AFil.e 1.0 um and GFil.f 1.1 um.  No rule of
+either set keeps metal fill away from a MOS gate, so the Metal1 and Metal2
+boxes beside the gates are legal.  Neither the partition's merged GDS nor the
+top's has a shape on TRANS, on a nofill datatype (23) or on NoMetFiller
+(160/0).
+
+A keep-out around every gate would also cost density that the partition does
+not have.  In X4 a scratch copy of the fill script kept Metal1 and Metal2
+fill 1.08 um from every gate.  The Metal2 fill fell from 26.3% to 17.6% of
+the die, and ``check_partition_fill.py`` failed::
+
+    M2.j       Metal2     whole partition                28.87% >= 35.0%  FAIL
+    M2Fil.h    Metal2     window at (800, 0)             23.31% >= 25.0%  FAIL
+
+Changes
+-------
+
+Both fill scripts now keep their fill off the kit's exclusion areas, with the
+spacings read from the kit's rule values at run time.  Metal fill stays clear
+of TRANS by MFil.d, TopMetal1 fill by TM1Fil.d and the top's TopMetal2 fill
+by TM2Fil.d.  Activ fill stays clear of it by AFil.e and GatPoly fill by
+GFil.f, each with the scripts' usual margin of 0.08 um.  No fill goes on a
+layer's nofill datatype, and no metal fill on NoMetFiller.
+
+We tested this on a cut-out of the partition (x from 340 to 940 um, y from
+480 um to the top edge) with three TRANS boxes, a NoMetFiller box, a Metal2
+nofill box and an Activ nofill box added.  A scratch KLayout check found 101
+places where the old partition script's fill came closer to TRANS than the
+rule or lay on an exclusion layer, 82 for the old top script, and none for
+either new script.  On the real partition there is nothing to avoid.  The new
+script's fill is the old one's in every shape (an XOR of each fill layer found
+no difference), and ``check_partition_fill.py`` passes with the same
+densities (Metal2 37.60%, Metal3 38.52%).
+
+The top's run X3 found the only DRC markers of this work, 90 MnFil.b markers in
+the top's own fill.  ``top_fill.py`` fits the fill pattern to each piece of
+free area on its own and keeps only a margin around the boxes of earlier
+passes, so boxes of neighbouring pieces can come closer than the 0.42 um of
+MnFil.b.  The three places we looked at had boxes 0.36 to 0.41 um apart, two
+of them diagonal across a corner.  In X6 a scratch copy of ``top_fill.py``
+whose ``fill_tiles`` places footprints that carry half the fill spacing on
+every side, as ``fill_gds.py`` does, filled a copy of build/top/merged.gds in
+5 min 32 s on 3 workers.  A scratch check of the fill-to-fill space, which
+gives the same 90 on X3's GDS as the deck did, found none, and every fill
+layer covered as much of the die as before or slightly more (Metal2 13.5%
+against 13.4%).  No sign-off DRC ran on X6's fill, so that change is not in
+the flow: release 1.0 is built and signed off with the committed
+``top_fill.py``, whose fill passes the main rules and density (R3) and breaks
+the extra rule MnFil.b as in X3.
+
+``scripts/fill_gds.py`` and ``scripts/top_fill.py`` take the same arguments
+as before, so the Makefile and flow/top.mk need no change.
+
+Runs
+----
+
+The sign-off runs used ``signoff run ... --only drc -j 3`` from scratch copies
+of the sign-off configurations with absolute paths and ``extra_rules =
+true``, on copies of the GDS in build/fill_v.  The partition runs took the
+DEF from build/scorer/final.def.  X3 took build/top/final.gds and its DEF as they
+were after a rebuild of the top by the flow while this work ran, with the
+TRANS change of ``top_fill.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Rules
+     - Markers
+     - Time
+   * - X1
+     - partition, build/scorer/final.gds (old fill)
+     - 590 main and 272 extra
+     - 0
+     - 34 min 18 s
+   * - X2
+     - partition, the same merged GDS with the new fill
+     - 590 main and 272 extra
+     - 0
+     - 32 min 48 s
+   * - X3
+     - top, build/top/final.gds
+     - density and 93 of the extra rules (stopped)
+     - 90 (MnFil.b)
+     - 67 min, stopped
+   * - X4
+     - partition, gate keep-out trial
+     - density (``check_partition_fill.py``)
+     - M2.j and M2Fil.h fail
+     - 4 min 23 s fill
+   * - X5
+     - top, Metal1 around its decap cells
+     - M1.b alone
+     - 0 at a decap
+     - 5 min 20 s
+   * - X6
+     - top, a copy of build/top/merged.gds with a trial top fill
+     - fill-to-fill space (MnFil.b, TM1Fil.b, TM2Fil.b) and density
+     - 0
+     - 5 min 32 s fill
+
+Counts per rule group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rules
+     - X1
+     - X2
+     - X3
+   * - MnFil.a1 and MnFil.d (n = 1 to 5)
+     - 0
+     - 0
+     - 0
+   * - MnFil.b
+     - 0
+     - 0
+     - 1, 45, 8, 28, 7 on Metal1 to Metal5
+   * - TM1Fil.a, .b, .d and TM2Fil.a, .b, .d
+     - 0
+     - 0
+     - TM1Fil.b 1, others 0
+   * - AFil.a, .a1, .b, .i and GFil.a, .b, .c, .f, .j
+     - 0
+     - 0
+     - not run
+   * - the other extra rules
+     - 0 of 242
+     - 0 of 242
+     - 0 of 72, 170 not run
+   * - the 590 main rules
+     - 0
+     - 0
+     - not run
+   * - density
+     - not run
+     - not run
+     - 0
+
+From X2::
+
+    Rule M1Fil.d: 0 error(s)
+    Rule M2Fil.d: 0 error(s)
+    Number of DRC errors for maximum rule set: 0
+    PASS  drc          3 of 3 items passed, 1965 s
+
+From X3, the part with the metal and filler rules::
+
+    Rule M2Fil.b: 45 error(s)
+    Rule M4Fil.b: 28 error(s)
+    KLayout DRC run for maximum ruleSet completed in 974.21 seconds
+
+Sign-off splits the extra rules into six KLayout jobs of one thread each.  On
+the partition the largest, with the front-end, device, pad and seal-ring
+rules, took 1,631 s in X1 and 1,524 s in X2, and the five others 282 to
+946 s.  The largest process held about 1.9 GB.  On the top, the density
+table took 2,093 s and the five smaller extra jobs 732 to 1,472 s each.
+
+Decap cells and M1.b
+--------------------
+
+The top has 131,240 decap_8 and 4,566 decap_4 in its own rows.  The kit's
+decap cells have Metal1 fingers 0.13 um (decap_4) and 0.155 um (decap_8)
+inside their outline, so a neighbour with Metal1 closer than 0.05 um to its
+own edge at the same height would break M1.b (0.18 um).  In X5 we ran M1.b's
+space check on all Metal1 within 0.5 um of every decap of the top.  No marker
+touched a decap.  The same check found both markers on a scratch layout in
+which two decap_4 overlap by 0.1 um.  The check also leaves markers farther
+from the decaps, where the collection window cuts a cell's Metal1 short: 142
+with a window of 0.5 um and 43 with one of 3 um, none of them within 0.5 um
+of a decap.  The partition's 1,241 decap cells passed M1.b in X1 and X2 with
+the main rules, and the top's passed it in the sign-off run T14.  No decap of this
+layout breaks M1.b, so the decap in the top's rows can stay.
+
+What was not run or checked
+---------------------------
+
+* X3 was stopped by hand after 67 minutes, once the density table and five
+  of the six extra-rule jobs had finished.  The largest extra job (front-end,
+  device, pad, seal-ring and off-grid rules) had run for 48 minutes and the
+  main rules had just started.  We stopped it to free the cores for X6 and
+  because the time set for this work was spent.  Free memory never fell
+  under 18 GB.
+* No sign-off DRC ran on X6's fill.  Its fill-to-fill space was measured by
+  a scratch check and its density by ``check_partition_fill.py`` only, and
+  the main rules (MFil.c among them) were not run on it.  The change stays
+  out of the flow, and the top's fill still breaks MnFil.b at 90 places.
+* build/scorer and build/top were not rewritten by this work.  The top was
+  rebuilt by the flow while this work ran, with the committed ``top_fill.py``.
+* The closing note of "Partition fill density", that M1Fil.d and M2Fil.d
+  forbid fill near gates, is wrong and should point to this record.
