@@ -204,17 +204,22 @@ def main():
         return None
 
     def clock_root(instance):
+        """Clock port of a flop, back through buffers, clock gates and inverters, which the tree
+        builder may use in pairs; an odd count names the port as inverted."""
         net = net_of.get((instance, "CLK"))
+        inverted = False
         for _ in range(64):
             source = drivers.get(net, [])
             if not source:
                 return None
             owner, pin = source[0]
             if owner == "PIN":
-                return pin
+                return f"{pin} inverted" if inverted else pin
             master = components[owner]["master"]
-            if not any(fnmatch.fnmatch(master, pattern) for pattern in CLOCK_PASS):
+            inverter = fnmatch.fnmatch(master, "sg13g2_inv_*")
+            if not inverter and not any(fnmatch.fnmatch(master, pattern) for pattern in CLOCK_PASS):
                 return f"{owner}/{pin}"
+            inverted = inverted != inverter
             net = net_of.get((owner, "CLK" if (master, "CLK") in directions else "A"))
         return None
 
