@@ -236,5 +236,8 @@ with 8 workers, and whole sign-off runs with ``-j 8``.  T21 rebuilt T18's
 settings from the floorplan on and gave the same figures in every stage
 report (placement summary, both global routes, route, ECO and final reports
 compared with diff).  T19 rebuilt in a second build folder, from synthesis,
-gave the same figures as T19.  The comparison with the clean checkout's run
-R3 is in runs.rst.
+gave the same figures as T19.  R3, ``make signoff`` from a clean checkout of
+commit 24167f6, wrote a top DEF that is byte for byte T21's, and its
+sign-off read the same slack as the partial run on T18 (setup +0.112171 ns
+against +0.11217, hold +0.076069 against +0.076069) and the same partition
+figures as P8 (setup +0.742532 ns, hold +0.048302 ns, 24.198 mW).

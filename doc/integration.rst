@@ -1,0 +1,436 @@
+Motion estimator integration
+============================
+
+The motion estimator (``motion_estimator``) is a hard block of 4,076.16 x
+1,878.66 um in IHP SG13G2, with its origin at the lower-left corner.  It
+contains four placed copies of the candidate-scoring partition
+(``candidate_scorer``) and twelve SRAMs, and it runs its core at 137.5 MHz
+from ``clk`` and its register ring at 20 MHz from ``ring_clk``.  Every signal
+pin lies on the die edge: the pixel input, fetch port, clock and two resets on
+the west edge, the vector output on the east edge, the ring at the west end of
+the north edge and the test pins on the south edge.  The chip grid feeds the
+block on TopMetal2.  The ports, registers and behaviour are specified in the
+interface document (Motion estimator interfaces), and these notes give what the
+chip team needs to place and join the block.  Each figure names the run that
+made it, as listed in Runs.  Pin and supply positions are those of the layout
+of run R3, the top's signed-off layout.
+
+Outline and layers
+------------------
+
+The block takes every metal of the kit.  Its signals are routed on Metal2 to
+TopMetal2, and the routed layout also holds 43 mm of Metal1 wire (run R3).
+Its grid has Metal1 rails and straps on Metal5, TopMetal1 and TopMetal2.  The
+abstract obstructs all seven layers over the whole outline, so no chip wire may
+cross the block.  Signal pins are 0.72 x 0.2 um shapes at the die edge, on
+Metal3 on the west and east edges and on Metal4 on the north and south edges,
+two tracks apart.  The supply pins are the TopMetal2 straps of the block's grid
+(see Power).
+
+Ports and timing budgets
+------------------------
+
+The block was signed off with the budgets below outside its pins, which the
+chip's logic must keep.  An input budget is the latest time, after the clock
+edge it counts from, at which the input may arrive at the pin, and an output
+budget is the time that the chip's logic needs after the pin.  In the
+sign-off constraints each input is driven by ``sg13g2_buf_4`` and each output
+drives 10 fF, with 0.22 ns of setup and 0.05 ns of hold uncertainty and
+5% derates, early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - func and bist
+     - scan_shift
+     - Counted from
+   * - ``ref_req_ready``, ``ref_rsp_valid``, ``ref_rsp_data[63:0]``
+     - in
+     - clk
+     - 4.73 ns
+     - 4.73 ns
+     - the clock edge at the ``clk`` pin
+   * - ``ref_req_valid``, ``ref_req_addr[23:0]``
+     - out
+     - clk
+     - 4.73 ns
+     - 4.73 ns
+     - the clock edge at the ``clk`` pin
+   * - ``pix_valid``, ``pix_start``, ``pix_data[63:0]``, ``pix_ready``
+     - in, out
+     - clk
+     - 3.27 ns
+     - 3.27 ns
+     - the mean clock arrival at the port registers
+   * - ``vec_ready``, ``vec_valid``, ``vec_start``, ``vec_data[31:0]``
+     - in, out
+     - clk
+     - 3.64 ns
+     - 3.64 ns
+     - the mean clock arrival at the port registers
+   * - ``ring_in_data[7:0]``, ``ring_in_frame``, ``ring_out_data[7:0]``,
+       ``ring_out_frame``
+     - in, out
+     - ring_clk
+     - 20 ns
+     - 20 ns
+     - the mean clock arrival at the port registers
+   * - ``scan_en``, ``test_mode``, ``scan_in[18:0]``, ``scan_out[18:0]``
+     - in, out
+     - clk
+     - 10% (0.727 ns)
+     - 60% (24 ns)
+     - the mean clock arrival at the port registers
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - in, out
+     - ring_clk
+     - 10% (5 ns)
+     - 60% (24 ns)
+     - the mean clock arrival at the port registers
+   * - ``rst_n``, ``por_n``
+     - in
+     - clk
+     - one period (7.272 ns)
+     - one period (40 ns)
+     - the ideal clock edge, without clock latency
+   * - ``ring_rst_n``
+     - in
+     - ring_clk
+     - one period (50 ns)
+     - one period (40 ns)
+     - the ideal clock edge, without clock latency
+
+In functional use and BIST the fetch, pixel, vector and ring budgets are the
+specification's limits.  In scan shift the functional ports keep their
+functional delays, and the scan budgets are the project's.  The frame-buffer
+arbiter sits across the die, so the fetch port keeps 65% of the period outside
+and counts it from the ``clk`` pin.  Inside the block its registers hang on an
+early branch of the clock tree beside the west pins.  The other budgets count
+from the mean clock arrival at the block's port registers, which at the slow
+corner is 3.842 ns after the edge at the ``clk`` pin and 1.011 ns after the
+edge at the ``ring_clk`` pin (run R3).  For example, ``pix_data`` may reach
+its pin up to 3.27 ns after the clock reaches the block's pixel registers, that
+is up to 7.11 ns after the edge at the ``clk`` pin at the slow corner.  The
+port registers of each clock lie within 0.081 ns of their mean arrival
+(``port_skew_ns``, run R3).
+
+The resets carry no hold check.  Each is bounded only by one period of its
+clock without clock latency, because it is asserted asynchronously and
+released through a synchronizer (see Resets).  In functional use and BIST the
+scan ports carry no data and ``scan_en`` and ``test_mode`` must be held low.
+They keep 10% of the period outside, because 60% would leave 2.9 ns for a
+route of 3.9 mm inside the block.
+
+The Liberty views of the hand-off (see Hand-off views) give the setup, hold
+and output arcs at the pins for each corner, with the block's own clock tree
+inside them, and they are the views to time the chip with.  The budgets above
+say what the block was signed off against.
+
+Pins
+----
+
+Positions are the centres of the pin shapes along their edge, in um from the
+lower-left corner.  A bus runs from bit 0 at the first position to its top bit
+at the last, 0.84 um a bit on the west and east edges and 0.96 um a bit on the
+north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``pix_valid``, ``pix_ready``, ``pix_start``
+     - west
+     - Metal3
+     - y = 241.08, 241.92, 242.76
+   * - ``pix_data[63:0]``
+     - west
+     - Metal3
+     - y = 243.60 to 296.52
+   * - ``rst_n``, ``por_n``, ``clk``
+     - west
+     - Metal3
+     - y = 297.36, 298.20, 299.04
+   * - ``ref_req_valid``, ``ref_req_ready``
+     - west
+     - Metal3
+     - y = 299.88, 300.72
+   * - ``ref_req_addr[23:0]``
+     - west
+     - Metal3
+     - y = 301.56 to 320.88
+   * - ``ref_rsp_valid``
+     - west
+     - Metal3
+     - y = 321.72
+   * - ``ref_rsp_data[63:0]``
+     - west
+     - Metal3
+     - y = 322.56 to 375.48
+   * - ``vec_valid``, ``vec_ready``, ``vec_start``
+     - east
+     - Metal3
+     - y = 294.00, 294.84, 295.68
+   * - ``vec_data[31:0]``
+     - east
+     - Metal3
+     - y = 296.52 to 322.56
+   * - ``ring_clk``, ``ring_rst_n``
+     - north
+     - Metal4
+     - x = 131.04, 132.00
+   * - ``ring_in_data[7:0]``, ``ring_in_frame``
+     - north
+     - Metal4
+     - x = 132.96 to 139.68, 140.64
+   * - ``ring_out_data[7:0]``, ``ring_out_frame``
+     - north
+     - Metal4
+     - x = 141.60 to 148.32, 149.28
+   * - ``scan_in``, ``scan_out`` of ports 0 to 3 and 8 to 11
+     - south
+     - Metal4
+     - x = 795.36 to 809.76, ``scan_in[k]`` then ``scan_out[k]``
+   * - ``scan_en``, ``test_mode``, ``scan_in[16]``, ``scan_out[16]``
+     - south
+     - Metal4
+     - x = 1,615.68, 1,616.64, 1,617.60, 1,618.56
+   * - ``scan_in[17]``, ``scan_out[17]``, ``scan_in[19]``, ``scan_out[19]``
+     - south
+     - Metal4
+     - x = 2,589.60, 2,590.56, 2,591.52, 2,592.48
+   * - ``scan_in``, ``scan_out`` of ports 4 to 7, 12 to 15 and 18
+     - south
+     - Metal4
+     - x = 3,708.00 to 3,724.32, ``scan_in[k]`` then ``scan_out[k]``
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Insertion to the registers, slow / typ / fast (R3)
+   * - ``clk``
+     - west edge, Metal3, y = 299.04
+     - 7.272 ns (137.5 MHz), 40 ns in scan shift
+     - 3.842 / 2.448 / 1.669 ns
+   * - ``ring_clk``
+     - north edge, Metal4, x = 131.04
+     - 50 ns (20 MHz), 40 ns in scan shift
+     - 1.011 / 0.650 / 0.445 ns
+
+The insertion figures are the mean arrival at the registers.  The two clocks
+are asynchronous to each other, and every crossing between them inside the
+block is a four-phase handshake through two-stage synchronizers, so the chip
+need not relate them.  In scan shift the tester drives both through the same
+pins at 40 ns (25 MHz).  The block builds its own tree from each pin, so the
+chip delivers one clock net to each pin.  Clock slew at the registers is
+59.4 ps at the typical corner (run R3).
+
+Resets
+------
+
+All three resets are active low, asserted asynchronously and released through
+a two-stage synchronizer in each clock domain that they reach, so the clocks
+must run for a release to take effect.
+
+* ``rst_n`` resets the core.  The fetch request registers stop at the second
+  or third ``clk`` edge after it falls, and after release the core clears its
+  field rows for 256 cycles, with ``pix_ready`` low.
+* ``ring_rst_n`` returns the ring's registers to their reset values and
+  clears a pending commit or BIST start.  The core keeps its register set and
+  runs on.
+* ``por_n`` resets both domains, and it alone clears the count of
+  outstanding fetches and returns the core's register set to its reset
+  values.
+
+``rst_n`` and ``ring_rst_n`` may be asserted in any order and may overlap.
+``por_n`` must be asserted only together with a reset of the frame-buffer
+arbiter, when no response can still arrive for an earlier request (see the
+interface document, section Resets).  The arbiter must answer every request
+that it takes, also across a core reset, because the core counts those
+responses down and drops them.  At power-on the testbench holds ``por_n`` and
+``rst_n`` low together and releases both together, and the chip should do the
+same while it resets the arbiter.
+
+With ``test_mode`` high the synchronizers are bypassed and the pins drive the
+flops' resets directly, so all three must be held high while the chains shift.
+
+Scan test
+---------
+
+Every flop is a mux-D scan flop (``sg13g2_sdfrbpq_1``), and the clock gates
+take ``scan_en`` at their test enable.  The block has 20 chains, each from
+``scan_in[k]`` to ``scan_out[k]``.  Ports 0 to 15 pass straight through the
+top's buffers to the partitions, port ``4p + c`` to chain ``c`` of
+``u_scorer_p``.  Ports 16 to 19 are the top's own chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chains
+     - Clock
+     - Flops a chain
+   * - 0 to 15
+     - chains 0 to 3 of each partition
+     - ``clk``
+     - 1,006, 1,006, 1,006, 1,005 for chains 0 to 3
+   * - 16, 17, 18
+     - the top's own
+     - ``clk``
+     - 1,529, 1,529, 1,528
+   * - 19
+     - the top's own
+     - ``ring_clk``
+     - 338
+
+The lengths are those of run R3.  The longest chain takes 1,529
+shifts, 61.2 us at 40 ns.  No chain mixes clocks or ends on a synchronizer's
+first stage.
+
+To shift, hold ``test_mode`` and ``scan_en`` high and all three resets high,
+and run both clocks at 40 ns.  Each ``scan_out`` passes through an AND with
+``scan_en``, so it stays low whenever ``scan_en`` is low, as it is in the
+RTL.  In functional use both ``scan_en`` and ``test_mode`` must be tied or
+driven low.  The sign-off modes are ``func``, ``scan_shift`` and ``bist``, so
+capture with ``scan_en`` low and ``test_mode`` high is not timed as a mode of
+its own, and the hand-off holds no test patterns.
+
+Memory BIST
+-----------
+
+The block tests all its SRAMs by March C- on request over the register ring:
+the four top SRAMs and the two window banks of each partition, at the core
+clock through their BIST ports.  The estimator is node 1 of the ring.  A ring
+frame is six bytes in consecutive ``ring_clk`` cycles with ``ring_in_frame``
+high: byte 0 holds ``ack`` (bit 7), ``op`` (bits 6:5, 1 write, 2 read) and the
+node (bits 4:0), byte 1 the register address and bytes 2 to 5 the data, least
+significant byte first.  The node sets ``ack`` as the frame passes, and a
+read returns the register in bytes 2 to 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Bytes into ``ring_in_data``
+     - What comes back
+   * - start BIST (``CONTROL`` bit 1)
+     - 0x21, 0x04, 0x02, 0x00, 0x00, 0x00
+     - the frame with byte 0 at 0xA1
+   * - poll ``STATUS``
+     - 0x41, 0x08, then four bytes
+     - byte 0 at 0xC1, then the register with bit 2 running, bit 3 done,
+       bit 4 failed and bit 8 start refused
+   * - read ``BIST_RESULT``
+     - 0x41, 0x24, then four bytes
+     - bits 3:0 the failed top SRAM (current block 0 and 1, field row
+       previous and current), bits 7:4 the failed partition 0 to 3
+   * - clear a refused start (``STATUS`` bit 8, write 1 to clear)
+     - 0x21, 0x08, 0x00, 0x01, 0x00, 0x00
+     - the frame with byte 0 at 0xA1
+
+The start is taken only while the core is idle: after a reset, or once a
+frame's last vector word has been taken and before the next beat with
+``pix_start``, with no BIST run or field-row clear under way.  A pause of the
+pixel input inside a frame is not idle.  A start at any other time is refused
+and sets ``STATUS`` bit 8.  A run takes 2,560 accesses, one a cycle, and the
+field-row clear of 256 cycles follows, about 20.5 us at 137.5 MHz.  Throughout
+it ``pix_ready`` and ``ref_req_valid`` stay low, so a pixel beat offered then
+waits.  Status and results reach the ring through synchronizers, up to three
+ring cycles behind the core, and ``BIST_RESULT`` is stable whenever ``STATUS``
+shows done.  The registers are specified in the interface document, section
+Register ring.
+
+Power
+-----
+
+The block has two supply nets, ``VDD`` (1.2 V) and ``VSS``.  Its TopMetal2 grid
+runs east to west across the whole width in straps of 10 um, the two rails
+alternating every 40 um, and each strap is a supply pin over its full length.
+There are 21 straps a rail.  ``VDD`` straps are centred at y = 67.56 + 80k um
+(67.56 to 1,827.56) and ``VSS`` straps at y = 27.56 + 80k um (27.56 to
+1,787.56).  No strap runs in the two seams, between the south strip and the
+lower partitions and between the two partition rows, so ``VDD`` has none at
+467.56 and 1,187.56 and ``VSS`` none at 507.56 and 1,147.56.
+
+The chip grid feeds each rail at six taps on TopMetal2, three on the rail's
+northmost strap and three on its southmost, at a sixth, a half and five sixths
+of the die's width.  These are the points at which the block's sign-off fed
+the rails as ideal supplies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Layer
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - TopMetal2
+     - 679.0, 2,038.0, 3,397.0
+     - 1,827.56 (north) and 67.56 (south)
+   * - ``VSS``
+     - TopMetal2
+     - 679.0, 2,038.0, 3,397.0
+     - 1,787.56 (north) and 27.56 (south)
+
+The workload draws 126.7 mW at the typical corner, 105.6 mA a rail, of which
+each partition takes 24.2 mW (run R3).  The static drop limit of 2%
+holds at 1.25 times that power and is shared between the levels inside the
+block, from the taps on, so the chip grid's own drop up to the taps is not
+part of it and must be budgeted by the chip.  At the workload the drop is
+0.682% on ``VDD`` and 0.626% on ``VSS`` from the taps to the partitions' pins
+and the top's cells, and at most 0.071% inside a partition (run R3).
+A connection that feeds the straps elsewhere, for example only at their west
+and east ends, is not covered by these figures.  On the two top layers the
+current density peaks at the taps, with 1.02 mA/um on TopMetal2 beside the
+north ``VSS`` tap at x = 679 and 0.66 mA a cut in the TopVia2 cuts of the
+south-west ``VSS`` tap (run R3).  Both are under a tenth of 70% of
+the LEF's DC limits.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of both levels from the final layouts into
+build/handoff, one folder a level (``motion_estimator`` and
+``candidate_scorer``), with a manifest that lists every file with its kind,
+size, SHA-256 digest, commit and run.  For placing the estimator, the top's
+folder is the one to use.  The partition's views are needed only to time or
+simulate the block flat, since the top's netlist holds the four partitions as
+instances of ``candidate_scorer``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``motion_estimator.gds``
+     - filled GDS, with the partitions' and the SRAMs' layouts merged in
+   * - ``motion_estimator.lef``
+     - abstract: outline, pins and obstructions
+   * - ``motion_estimator_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Liberty at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+   * - ``motion_estimator.v``
+     - final netlist with the scan chains and spare cells
+   * - ``motion_estimator_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of each corner, the extracted capacitance times 1.12, 1
+       and 0.88, with the resistance as extracted
+   * - ``motion_estimator_func.sdc``, ``_scan_shift.sdc``, ``_bist.sdc``
+     - each mode's constraints as the timer resolves them on the routed
+       layout, with the budgets that count from the mean arrival fixed to the
+       tree's arrival at the slow corner
+   * - ``manifest.txt``
+     - in build/handoff, the list of files above for both levels
+
+The ``bist`` mode has the functional constraints, since BIST runs at the core
+clock with scan off.
