@@ -1,5 +1,5 @@
-Project sign-off checks (C1 to C8)
-==================================
+Project sign-off checks (C1 to C9)
+===================================
 
 The sign-off command judges each level of the motion estimator on its own:
 timing in every mode and corner, port budgets and skew at the top's port
@@ -545,3 +545,59 @@ the top's layout T13.
 The current density check took 25 minutes at the top, where the solver's
 files hold 1.95 million pieces.
 
+
+Checks of the release build (C9)
+--------------------------------
+
+C9 is ``make checks`` on the layouts of R3, the clean checkout of commit
+24167f6 that ``make signoff`` built and signed off.  Its first pass, inside
+``make signoff``, failed on the top's floorplan check alone: R3's clock tree
+uses pairs of inverters, and the check stopped at the first inverter and took
+its output for the chains' clock::
+
+    FAIL chain 16 is clocked by ['clk', 'clkbuf_6_0_0_clk/Y', ...], not clk
+
+The check now follows the tree through inverters and counts their parity.  It
+fails on a copy of R3's DEF in which one chain flop takes its clock from the
+tree's first inverter (``chain 16 is clocked by ['clk', 'clk inverted']``).
+C9 is the whole ``make checks`` run again at commit f5ebc3e on the same
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - flat timing
+     - PASS: +0.742 and +0.175 ns on the copies' paths (func slow); every
+       port within its budget at both corners, worst 53.7% on the top's side
+       at the slow corner (``u_scorer_2/cand_dy[3]``), 67.3% in scan shift
+     - 58 s
+   * - current density
+     - PASS at both levels; the top's worst is Metal1 at 0.395 of 70% of its
+       limit (0.493 at 1.25 times the power), the partition's Metal1 at 0.206
+     - 1,171 s
+   * - decap and spares
+     - PASS; the top's decap is 77.36% of its cell area, and 455 spare cells
+       in 91 groups are 2.04% of 22,275 instances, the farthest flop 112.9 um
+       from a group
+     - 3 s
+   * - partition fill
+     - PASS on every layer the partition owns (Metal2 37.60%, Metal3 38.52%)
+     - 47 s
+   * - floorplans
+     - PASS at both levels; the top's chains are 1,529, 1,529, 1,528 and 338
+       flops on ``clk`` and ``ring_clk``
+     - 9 s
+   * - scan shift
+     - PASS: 4,093 bits through the partition's 4 chains and 7,376 through
+       the top's 4 chains and the 16 partition ports, no mismatch
+     - 3 s
+   * - reset X check
+     - PASS on the RTL and the netlists of both levels
+     - 8 s
+
+``make reports`` on R3 and C9 wrote the excerpts in runs/reports_r3: slack of
+every mode at the slow and fast corners with the worst paths, static drop on
+each rail, and current density on every layer.

@@ -514,12 +514,24 @@ macros where noted.
      - as T18
      - 0 router
      - T18's settings rebuilt from the floorplan: every stage report equal
+   * - R3
+     - both
+     - ``make signoff`` from a clean checkout of 24167f6, then ``make
+       release``, ``make checks`` (C9), ``make handoff``
+     - +0.743 partition, +0.112 top (slow)
+     - 0
+     - +0.048 partition, +0.076 top
+     - as T18
+     - 0 router, 0 sign-off DRC, LVS clean at both levels
+     - SIGNOFF PASS at both levels, and again with the release bars; the top
+       DEF is T21's byte for byte
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
 top_route.rst (T7 to T9), top_closure.rst (T10 to T14, P8, R1, R2),
-closure.rst (T15 to T21),
+closure.rst (T15 to T21, R3),
 top_power.rst (G1 to G3),
 partition_fill.rst, fill_extra_rules.rst (X1 to X5), bench.rst (B1 to B6, M1 to
 M5), checks.rst (C1 to C8),
-verification.rst (V1 to V8).
+verification.rst (V1 to V8); reports_r3/ holds the report excerpts of R3 and
+handoff_manifest_r3.txt the manifest of its hand-off views.
