@@ -1,5 +1,5 @@
 Closure of the top: views, port budgets, congestion, repeatability (T15 to T21)
-=============================================================================
+===============================================================================
 
 T14 left the top at SIGNOFF OPEN with two partition pins over their 60% budget
 in flat timing, global-route overflow at the route stage, and timing views of
