@@ -1,4 +1,4 @@
-Fill and the kit's extra DRC rules (X1 to X6)
+Fill and the kit's extra DRC rules (X1 to X7)
 =============================================
 
 Sign-off runs the kit's KLayout deck without its extra rules
@@ -81,10 +81,14 @@ every side, as ``fill_gds.py`` does, filled a copy of build/top/merged.gds in
 5 min 32 s on 3 workers.  A scratch check of the fill-to-fill space, which
 gives the same 90 on X3's GDS as the deck did, found none, and every fill
 layer covered as much of the die as before or slightly more (Metal2 13.5%
-against 13.4%).  No sign-off DRC ran on X6's fill, so that change is not in
-the flow: release 1.0 is built and signed off with the committed
-``top_fill.py``, whose fill passes the main rules and density (R3) and breaks
-the extra rule MnFil.b as in X3.
+against 13.4%).  In X7 the same trial script filled R3's merged top again,
+and sign-off's DRC with the main rules (``--only drc``) failed it on rule 3.1
+alone, 8,192 Metal1 pin shapes off the 5 nm grid inside ``u_scorer_3``, the
+partition placed at R180, where the committed script's fill of the same
+layout passed every rule in R3.  We did not look into the cause.  The change
+is therefore not in the flow: release 1.0 is built and signed off with the
+committed ``top_fill.py``, whose fill passes the main rules and density (R3)
+and breaks the extra rule MnFil.b as in X3.
 
 ``scripts/fill_gds.py`` and ``scripts/top_fill.py`` take the same arguments
 as before, so the Makefile and flow/top.mk need no change.
@@ -137,6 +141,11 @@ TRANS change of ``top_fill.py``.
      - fill-to-fill space (MnFil.b, TM1Fil.b, TM2Fil.b) and density
      - 0
      - 5 min 32 s fill
+   * - X7
+     - top, R3's merged layout with the trial fill of X6
+     - 590 main rules and density (sign-off's DRC)
+     - 8,192 (3.1 metal1_pin_Offgrid, inside ``u_scorer_3``)
+     - 38 min 31 s
 
 Counts per rule group:
 
@@ -220,10 +229,10 @@ What was not run or checked
   main rules had just started.  We stopped it to free the cores for X6 and
   because the time set for this work was spent.  Free memory never fell
   under 18 GB.
-* No sign-off DRC ran on X6's fill.  Its fill-to-fill space was measured by
-  a scratch check and its density by ``check_partition_fill.py`` only, and
-  the main rules (MFil.c among them) were not run on it.  The change stays
-  out of the flow, and the top's fill still breaks MnFil.b at 90 places.
+* The trial fill of X6 failed sign-off's main rules in X7 on off-grid
+  Metal1 pin shapes, whose cause we did not look into, and the extra rules
+  were not run on it.  The change stays out of the flow, and the top's fill
+  still breaks MnFil.b at 90 places.
 * build/scorer and build/top were not rewritten by this work.  The top was
   rebuilt by the flow while this work ran, with the committed ``top_fill.py``.
 * The closing note of "Partition fill density", that M1Fil.d and M2Fil.d
