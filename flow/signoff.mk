@@ -1,6 +1,6 @@
 # Whole sign-off of both levels and the project's own checks, included by the Makefile
 
-.PHONY: signoff signoff-scorer signoff-top release checks check-flat-timing check-current-density check-decap-spares \
+.PHONY: signoff signoff-scorer signoff-top release drc-extra drc-extra-scorer drc-extra-top checks check-flat-timing check-current-density check-decap-spares \
     check-partition-fill check-floorplans check-cases handoff
 
 # Targets of the layout and verification flows that sign-off builds on
@@ -50,6 +50,26 @@ release:
 	signoff run signoff/motion_estimator.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_TOP) 2>&1 \
 	    | tee $(RELEASE_TOP).log
 	tail -1 $(RELEASE_TOP).log | grep -q '^SIGNOFF PASS'
+
+# The kit's extra DRC rules, with the main rules (and density at the top), on
+# the layouts of the last make signoff, whose partition report the top's run
+# reads. They take hours on the top, so they stay out of make signoff; each
+# run's folder keeps the sha256 of the GDS that it judged in report.json.
+DRC_EXTRA_SCORER := build/drc_extra_scorer
+DRC_EXTRA_TOP := build/drc_extra_top
+DRC_EXTRA_CORES := 4
+
+drc-extra: drc-extra-scorer drc-extra-top
+
+drc-extra-scorer:
+	signoff run signoff/candidate_scorer_extra.toml --only drc -j $(DRC_EXTRA_CORES) --out $(DRC_EXTRA_SCORER) 2>&1 \
+	    | tee $(DRC_EXTRA_SCORER).log
+	grep -q '^PASS  drc' $(DRC_EXTRA_SCORER).log
+
+drc-extra-top:
+	signoff run signoff/motion_estimator_extra.toml --only drc -j $(DRC_EXTRA_CORES) --out $(DRC_EXTRA_TOP) 2>&1 \
+	    | tee $(DRC_EXTRA_TOP).log
+	grep -q '^PASS  drc' $(DRC_EXTRA_TOP).log
 
 # Flat timing of the top with the four partition copies, and the partition port budgets
 flat_libs = $(call corner_libs,$(1)) $(FIELD_VIEWS)/lib/$(FIELD)_$(sram_corner_$(1)).lib

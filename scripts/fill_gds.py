@@ -30,6 +30,14 @@ LEAST_ACTIV_WIDTH = 1.2
 layout = None
 
 
+
+def repeatable():
+    """GDS options without the write time, so that the same layout gives the same bytes."""
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    return options
+
 def load(gds):
     global layout
     if layout is None:
@@ -234,7 +242,7 @@ def main():
             if not boxes:
                 failures.append(names[layer])
 
-    target_layout.write(args.out)
+    target_layout.write(args.out, repeatable())
     if failures:
         sys.exit(f"fill_gds: no fill on {', '.join(failures)}")
 

@@ -7,6 +7,14 @@ import sys
 import klayout.db as db
 
 
+
+def repeatable():
+    """GDS options without the write time, so that the same layout gives the same bytes."""
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    return options
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -49,7 +57,7 @@ def main():
         if cell is not None and cell.cell_index() != top.cell_index() and cell.is_top():
             cell.prune_cell()
 
-    layout.write(args.out)
+    layout.write(args.out, repeatable())
     print(f"merge_gds: {layout.cells()} cells written to {args.out}")
 
 

@@ -37,6 +37,14 @@ GATPOLY_SIZE = 1.2
 layout = None
 
 
+
+def repeatable():
+    """GDS options without the write time, so that the same layout gives the same bytes."""
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    return options
+
 def load(gds):
     global layout
     if layout is None:
@@ -80,12 +88,17 @@ def macro_outlines(top, size, layer):
 def fill_tiles(top, die, settings, blocked, sources, passes, avoid=None):
     """Fill boxes of the passes, tile by tile. The fill pattern is fitted to
     each piece of free area on its own, and each pass fills what the earlier
-    ones left, at the fill spacing from them. Each tile keeps half the
-    spacing inside its edges, so that boxes of neighbouring tiles never come
-    closer than the spacing."""
+    ones left.
+
+    Each box's footprint carries half the fill spacing on every side and
+    stays inside its tile, so that boxes of different pieces, passes and
+    tiles keep the spacing. A pattern fitted to each piece with only a margin
+    around the earlier passes' boxes put boxes of neighbouring pieces closer
+    than MnFil.b."""
     inside = db.Region(die).sized(-um(settings["edge"]))
     keepout = settings["keepout"]
     space = settings["space"]
+    half = (space + 1) // 2
     scratch = db.Layout()
     scratch.dbu = layout.dbu
     holder = scratch.create_cell("fill")
@@ -94,9 +107,10 @@ def fill_tiles(top, die, settings, blocked, sources, passes, avoid=None):
     for width, height in passes:
         cell = scratch.create_cell(f"fill_{width}_{height}")
         cell.shapes(marker).insert(db.Box(0, 0, width, height))
-        pattern.append((cell.cell_index(), width, height))
+        pattern.append((cell.cell_index(), db.Box(-half, -half, width + half, height + half)))
+    placed = db.Region()
     for window in tiles(die, um(settings["tile"])):
-        open_area = (db.Region(window.enlarged(-(space // 2), -(space // 2))) & inside) - blocked
+        open_area = (db.Region(window) & inside) - blocked
         if avoid is not None:
             open_area -= avoid.interacting(db.Region(window.enlarged(space, space)))
         if open_area.is_empty():
@@ -106,17 +120,18 @@ def fill_tiles(top, die, settings, blocked, sources, passes, avoid=None):
         for source in sources:
             shapes.insert(top.begin_shapes_rec_touching(source, near))
         free = open_area - shapes.sized(keepout)
-        for index, width, height in pattern:
-            if free.is_empty():
+        remaining = free.sized(half) & db.Region(window)
+        for index, footprint in pattern:
+            if remaining.is_empty():
                 break
-            remaining = db.Region()
-            holder.fill_region(free, index, db.Box(0, 0, width, height), db.Vector(width + space, 0),
-                               db.Vector(0, height + space), None, remaining, db.Vector(space, space), None)
-            free = remaining
-    # The fill comes as arrays of instances, one box each. The boxes are
-    # copied out, since the scratch layout goes with this call.
-    placed = db.Region()
-    placed.insert(holder.begin_shapes_rec(marker))
+            left = db.Region()
+            holder.fill_region(remaining, index, footprint, None, left, db.Vector(), None, db.Box())
+            remaining = left
+
+        # Growing the free area by half the spacing can close a narrow
+        # notch, so boxes that leave the free area are dropped
+        placed += db.Region(holder.begin_shapes_rec(marker)).inside(free)
+        holder.clear_insts()
     return placed
 
 
@@ -248,7 +263,7 @@ def main():
             if not boxes:
                 empty.append(name)
 
-    target.write(args.out)
+    target.write(args.out, repeatable())
     if empty:
         sys.exit(f"top_fill: no fill on {', '.join(empty)}")
 
