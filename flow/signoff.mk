@@ -57,7 +57,7 @@ release:
 # run's folder keeps the sha256 of the GDS that it judged in report.json.
 DRC_EXTRA_SCORER := build/drc_extra_scorer
 DRC_EXTRA_TOP := build/drc_extra_top
-DRC_EXTRA_CORES := 4
+DRC_EXTRA_CORES := 6
 
 drc-extra: drc-extra-scorer drc-extra-top
 

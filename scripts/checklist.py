@@ -86,7 +86,7 @@ def read_toml(path):
             fail(f"{path}: {error}")
 
 
-def read_config(path, commit):
+def read_config(path, commit, modes=True):
     config = read_toml(path)
     include = config.get("include")
     if not include:
@@ -101,7 +101,7 @@ def read_config(path, commit):
     if shown.stdout != limits_path.read_bytes():
         fail(f"{limits_path} differs from {include} at commit {commit}, so the runs were judged against other limits")
 
-    if not config.get("mode"):
+    if modes and not config.get("mode"):
         fail(f"{path} has no [[mode]]")
     return limits, config
 
@@ -642,14 +642,46 @@ def top_fill_row(top):
                entry["status"] == "pass", entry.get("pending", ""))
 
 
-def drc_lvs_rows(level):
+def deck_text(level):
+    entry = item(level, "drc", "deck")
+    return clean(entry["text"]) if entry else "no deck item"
+
+
+def gds_hash(report, config):
+    path = config.get("files", {}).get("gds")
+    return path, report.get("inputs", {}).get(path)
+
+
+def drc_lvs_rows(level, extra):
     drc = check(level, "drc")
     violations = figure(level, "drc_violations")
-    rows = [Row("DRC on the filled GDS", level.name, "0 violations",
-                None if violations is None else f"{violations:g} violations", level.run,
-                drc["status"] == "pass" and violations == 0,
-                "; ".join(entry.get("pending", clean(entry["text"])) for entry in drc["items"]
-                          if entry["status"] != "pass"))]
+    deck = deck_text(level)
+    reasons = [entry.get("pending", clean(entry["text"])) for entry in drc["items"] if entry["status"] != "pass"]
+    described = None if violations is None else f"{violations:g} violations ({deck})"
+    if described and "density" not in deck:
+        described += ", density judged over the whole die in the top's run and by the project's fill check"
+    rows = [Row("DRC on the filled GDS, main rules", level.name, "0 violations", described, level.run,
+                drc["status"] == "pass" and violations == 0, "; ".join(reasons))]
+
+    # The extra rules run on their own, so their run must have judged the same GDS
+    extra_drc = check(extra, "drc")
+    extra_violations = figure(extra, "drc_violations")
+    path, signed = gds_hash(level.report, level.config)
+    _, judged = gds_hash(extra.report, extra.config)
+    same = bool(signed) and signed == judged
+    reasons = [entry.get("pending", clean(entry["text"])) for entry in extra_drc["items"] if entry["status"] != "pass"]
+    if not same:
+        reasons.append(f"the extra rules' run judged another {path} than run {level.run}")
+    left_out = [note for note in extra_drc.get("notes", []) if "extra rules were not run" in note]
+    reasons += left_out
+    extra_deck = deck_text(extra)
+    described = None if extra_violations is None else \
+        f"{extra_violations:g} violations ({extra_deck}), on the GDS of run {level.run}" if same else \
+        f"{extra_violations:g} violations ({extra_deck}), on another GDS"
+    rows.append(Row("DRC on the filled GDS, with the kit's extra rules", level.name, "0 violations", described,
+                    extra.run, extra_drc["status"] == "pass" and extra_violations == 0 and same and not left_out,
+                    "; ".join(reasons)))
+
     rows.append(items_row(level, "LVS on the filled GDS", "clean", "lvs", f"top/{level.design}",
                           lambda entries: clean(entries[0]["text"])))
     lvs = check(level, "lvs")
@@ -858,6 +890,12 @@ def main():
     parser.add_argument("--top-config", type=Path, default=Path("signoff/motion_estimator.toml"))
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     parser.add_argument("--package", type=Path, default=Path("rtl/candidate_scorer_pkg.sv"))
+    parser.add_argument("--scorer-extra-report", type=Path, required=True,
+                        help="report of the partition's DRC with the kit's extra rules")
+    parser.add_argument("--top-extra-report", type=Path, required=True)
+    parser.add_argument("--scorer-extra-config", type=Path, default=Path("signoff/candidate_scorer_extra.toml"))
+    parser.add_argument("--top-extra-config", type=Path, default=Path("signoff/motion_estimator_extra.toml"))
+    parser.add_argument("--extra-run", required=True)
     parser.add_argument("--scorer-run", required=True)
     parser.add_argument("--top-run", required=True)
     parser.add_argument("--checks-run", required=True)
@@ -867,7 +905,7 @@ def main():
     parser.add_argument("--checks-commit")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
-    for option in ("scorer_run", "top_run", "checks_run", "commit"):
+    for option in ("scorer_run", "top_run", "checks_run", "extra_run", "commit"):
         if not getattr(args, option).strip():
             fail(f"--{option.replace('_', '-')} is empty")
 
@@ -881,6 +919,11 @@ def main():
         level.modes = [mode["name"] for mode in config["mode"]]
         levels.append(level)
     partition, top = levels
+    extras = []
+    for level, report_path, config_path in ((partition, args.scorer_extra_report, args.scorer_extra_config),
+                                            (top, args.top_extra_report, args.top_extra_config)):
+        limits, config = read_config(config_path, args.commit, modes=False)
+        extras.append(Level(level.name, args.extra_run, args.commit, read_report(report_path), limits, config))
     pending = read_pending(args.pending)
     latency = score_latency(args.package)
 
@@ -909,7 +952,8 @@ def main():
          + [item_row(level, "antenna", "0 violations", "antenna", "nets") for level in levels]
          + read_from("check-decap-spares", decap_spare_rows(decap, checks_run))),
         ("Physical verification", read_from("check-partition-fill", partition_fill_rows(fill, checks_run))
-         + [top_fill_row(top)] + [row for level in levels for row in drc_lvs_rows(level)]),
+         + [top_fill_row(top)]
+         + [row for level, extra in zip(levels, extras) for row in drc_lvs_rows(level, extra)]),
         ("Test", read_from("scan-check", scan_rows(scan, chain_lengths(floorplans), checks_run, pending))
          + [bist_row(level) for level in levels] + read_from("x-check", x_rows(resets, checks_run))),
         ("Verification", [row for level in levels for row in coverage_rows(level)]),
