@@ -1,4 +1,4 @@
-# One mode's constraints as the timer resolves them on the routed layout, for hand-off
+# One mode's constraints at one corner as the timer resolves them on the routed layout, for hand-off
 
 source flow/checks.tcl
 
@@ -8,8 +8,10 @@ foreach lib $::env(CORNER_LIBS) {
 read_db $::env(MODE_DB)
 read_spef $::env(MODE_SPEF)
 
-# Port budgets that count from the mean clock arrival resolve here to the
-# routed tree's arrival at the slow corner
+# Port budgets that count from the mean clock arrival take the register
+# nearest the routed tree's mean at this session's one corner as their
+# reference pin. A pin chosen at one corner lies off the mean at another, so
+# each corner gets a file of its own.
 set ::clock_tree_built 1
 foreach sdc $::env(MODE_SDC) {
     read_constraints $sdc

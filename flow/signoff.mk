@@ -1,7 +1,7 @@
 # Whole sign-off of both levels and the project's own checks, included by the Makefile
 
 .PHONY: signoff signoff-scorer signoff-top release drc-extra drc-extra-scorer drc-extra-top checks check-flat-timing check-current-density check-decap-spares \
-    check-partition-fill check-floorplans check-cases handoff
+    check-partition-fill check-floorplans check-cases handoff handoff-sdc
 
 # Targets of the layout and verification flows that sign-off builds on
 SCORER_FINAL_TARGET ?= scorer-final
@@ -190,30 +190,60 @@ check-cases:
 	grep -q '^FAIL func slow: setup slack -' $(CASES)/flat_tight.log
 	tail -n 2 $(CASES)/*.log
 
-# Hand-off views of both levels, with each mode's constraints as the timer
-# resolves them on the routed layout, and a manifest of the files with the
-# commit and run that made them
+# Hand-off views of both levels, with each mode's constraints at each corner
+# as the timer resolves them on the routed layout, and a manifest of the files
+# with the commit and run that made them
 SIGNOFF_HANDOFF := build/handoff
 SCORER_HANDOFF_DIR ?= $(HANDOFF)
 TOP_HANDOFF_DIR ?= $(TOP)/handoff
 HANDOFF_RUN ?= unnamed
 HANDOFF_MODES := func scan_shift bist
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_JOBS ?= 2
+HANDOFF_SDCS := $(foreach level,$(SCORER_TOP) $(TOP_DESIGN),$(foreach mode,$(HANDOFF_MODES),\
+    $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 
-# handoff_sdc LEVEL DATABASE SPEF LIBS ENV: one SDC a mode, in a session of its own
+# Each SDC is read back by the open timer with its corner's hand-off views. A
+# reference pin must lie within 5 ps, a tenth of the hold uncertainty, of the
+# mean clock arrival at the block's own registers in that session.
+TIMER := sta -no_init -no_splash -exit
+HANDOFF_TOLERANCE := 0.005
+
+# handoff_sdc LEVEL STEM DATABASE LIBS READ_LIBS MACROS ENV: the SDC of one
+# mode and corner (STEM, such as func_fast), written in a session of its own
+# and then read back
+handoff_mode = $(patsubst %_$(lastword $(subst _, ,$(1))),%,$(1))
+handoff_corner = $(lastword $(subst _, ,$(1)))
 define handoff_sdc
-for mode in $(HANDOFF_MODES); do \
-    sdc=constraints/$(1)_func.sdc; \
-    if [ $$mode = scan_shift ]; then sdc=constraints/$(1)_scan_shift.sdc; fi; \
-    $(5) SIGNOFF_MODE=$$mode CORNER_LIBS="$(4)" MODE_DB=$(2) MODE_SPEF=$(3) MODE_SDC=$$sdc \
-        MODE_OUT=$(SIGNOFF_HANDOFF)/$(1)/$(1)_$$mode.sdc $(LAYOUT) flow/mode_sdc.tcl \
-        > $(SIGNOFF_HANDOFF)/$(1)_$$mode.log 2>&1 || { tail -20 $(SIGNOFF_HANDOFF)/$(1)_$$mode.log; exit 1; }; \
-    test -s $(SIGNOFF_HANDOFF)/$(1)/$(1)_$$mode.sdc || exit 1; \
-done
+	$(7) SIGNOFF_MODE=$(call handoff_mode,$(2)) CORNER_LIBS="$(4)" MODE_DB=$(3) \
+	MODE_SPEF=$(dir $(3))final_$(call handoff_corner,$(2)).spef \
+	MODE_SDC=constraints/$(1)_$(if $(filter scan_shift,$(call handoff_mode,$(2))),scan_shift,func).sdc \
+	MODE_OUT=$@.part $(LAYOUT) flow/mode_sdc.tcl > $(SIGNOFF_HANDOFF)/$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(SIGNOFF_HANDOFF)/$(1)_$(2).log; exit 1; }
+	CHECK_LIBS="$(5)" CHECK_NETLIST=$(SIGNOFF_HANDOFF)/$(1)/$(1).v CHECK_TOP=$(1) \
+	CHECK_SPEF=$(SIGNOFF_HANDOFF)/$(1)/$(1)_$(call handoff_corner,$(2)).spef CHECK_SDC=$@.part \
+	CHECK_MACROS="$(6)" CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
+	    $(TIMER) flow/handoff_sdc_check.tcl > $(SIGNOFF_HANDOFF)/$(1)_$(2)_read.log 2>&1 \
+	    || { tail -20 $(SIGNOFF_HANDOFF)/$(1)_$(2)_read.log; exit 1; }
+	mv $@.part $@
 endef
+
+$(SIGNOFF_HANDOFF)/$(SCORER_TOP)/$(SCORER_TOP)_%.sdc:
+	$(call handoff_sdc,$(SCORER_TOP),$*,$(SCORER)/final.odb,$(view_libs_$(call handoff_corner,$*)),\
+	    $(view_libs_$(call handoff_corner,$*)),,$(layout_env))
+
+$(SIGNOFF_HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN)_%.sdc:
+	$(call handoff_sdc,$(TOP_DESIGN),$*,$(TOP)/final.odb,$(top_view_libs_$(call handoff_corner,$*)),\
+	    $(subst $(VIEWS)/,$(SIGNOFF_HANDOFF)/$(SCORER_TOP)/,$(top_view_libs_$(call handoff_corner,$*))),$(SCORER_TOP),$(top_env))
+
+handoff-sdc: $(HANDOFF_SDCS)
+	grep -h '^latency' $(foreach sdc,$(HANDOFF_SDCS),$(SIGNOFF_HANDOFF)/$(basename $(notdir $(sdc)))_read.log) \
+	    > $(SIGNOFF_HANDOFF)/latencies.txt
+	cat $(SIGNOFF_HANDOFF)/latencies.txt
 
 handoff:
 	$(MAKE) $(SCORER_HANDOFF_TARGET) $(TOP_HANDOFF_TARGET) $(SCORER_FINAL_TARGET) $(TOP_FINAL_TARGET) \
-	    $(SCORER)/final_slow.spef $(TOP)/final_slow.spef
+	    $(foreach corner,$(HANDOFF_CORNERS),$(SCORER)/final_$(corner).spef $(TOP)/final_$(corner).spef)
 	rm -rf $(SIGNOFF_HANDOFF)
 	mkdir -p $(SIGNOFF_HANDOFF)/$(SCORER_TOP) $(SIGNOFF_HANDOFF)/$(TOP_DESIGN)
 	cp $(SCORER_FINAL_GDS) $(SIGNOFF_HANDOFF)/$(SCORER_TOP)/$(SCORER_TOP).gds
@@ -222,8 +252,8 @@ handoff:
 	    $(SCORER_HANDOFF_DIR)/$(SCORER_TOP).v $(SCORER_HANDOFF_DIR)/$(SCORER_TOP)_*.spef $(SIGNOFF_HANDOFF)/$(SCORER_TOP)/
 	cp $(TOP_HANDOFF_DIR)/$(TOP_DESIGN).lef $(TOP_HANDOFF_DIR)/$(TOP_DESIGN)_*.lib \
 	    $(TOP_HANDOFF_DIR)/$(TOP_DESIGN).v $(TOP_HANDOFF_DIR)/$(TOP_DESIGN)_*.spef $(SIGNOFF_HANDOFF)/$(TOP_DESIGN)/
-	@$(call handoff_sdc,$(SCORER_TOP),$(SCORER)/final.odb,$(SCORER)/final_slow.spef,$(SLOW_LIBS),$(layout_env))
-	@$(call handoff_sdc,$(TOP_DESIGN),$(TOP)/final.odb,$(TOP)/final_slow.spef,$(TOP_SLOW_LIBS),$(top_env))
+	$(MAKE) -j $(HANDOFF_JOBS) handoff-sdc
 	$(PYTHON) scripts/handoff_manifest.py --folder $(SIGNOFF_HANDOFF) --run $(HANDOFF_RUN) \
-	    --levels $(SCORER_TOP) $(TOP_DESIGN) > $(SIGNOFF_HANDOFF)/manifest.txt
+	    --levels $(SCORER_TOP) $(TOP_DESIGN) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+	    > $(SIGNOFF_HANDOFF)/manifest.txt
 	cat $(SIGNOFF_HANDOFF)/manifest.txt

@@ -17,10 +17,9 @@ KINDS = [
     ("_slow.spef", "parasitics, slow corner (maximum capacitance)"),
     ("_typ.spef", "parasitics, typical corner"),
     ("_fast.spef", "parasitics, fast corner (minimum capacitance)"),
-    ("_func.sdc", "constraints, functional mode"),
-    ("_scan_shift.sdc", "constraints, scan shift"),
-    ("_bist.sdc", "constraints, memory BIST"),
 ]
+MODES = {"func": "functional mode", "scan_shift": "scan shift", "bist": "memory BIST"}
+CORNERS = {"slow": "slow corner", "typ": "typical corner", "fast": "fast corner"}
 
 
 def git(*args):
@@ -32,7 +31,13 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--run", required=True, help="name of the layout run")
     parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+", required=True, choices=MODES)
+    parser.add_argument("--corners", nargs="+", required=True, choices=CORNERS)
     args = parser.parse_args()
+
+    # Constraints of each mode at each corner
+    kinds = KINDS + [(f"_{mode}_{corner}.sdc", f"constraints, {MODES[mode]}, {CORNERS[corner]}")
+                     for mode in args.modes for corner in args.corners]
 
     commit = git("rev-parse", "HEAD")
     changed = git("status", "--porcelain", "--untracked-files=no")
@@ -43,14 +48,14 @@ def main():
     missing = []
     for level in args.levels:
         folder = pathlib.Path(args.folder) / level
-        for suffix, kind in KINDS:
+        for suffix, kind in kinds:
             path = folder / f"{level}{suffix}"
             if not path.is_file() or path.stat().st_size == 0:
                 missing.append(str(path))
                 continue
             digest = hashlib.sha256(path.read_bytes()).hexdigest()
             print(f"{level}\t{path.name}\t{kind}\t{path.stat().st_size}\t{digest}")
-        known = {f"{level}{suffix}" for suffix, _ in KINDS}
+        known = {f"{level}{suffix}" for suffix, _ in kinds}
         for extra in sorted(p.name for p in folder.iterdir() if p.name not in known):
             missing.append(f"{folder / extra} (not a hand-off view)")
     if missing:
