@@ -22,12 +22,87 @@ proc read_parasitics {} {
 }
 read_parasitics
 
+# Register clock pins by owner, the top or a copy, with their clock arrival
+# midway between early and late. Macros and clock gates are no sinks of the tree.
+proc owner_of {name} {
+    foreach copy $::copies {
+        if {[string first $copy/ $name] == 0} {
+            return $copy
+        }
+    }
+    return top
+}
+
+proc register_arrivals {clock} {
+    set arrivals [dict create]
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory]} {
+            continue
+        }
+        set gate 0
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $output]} {
+                set gate 1
+            }
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$gate || ![string is double -strict $early] || ![string is double -strict $late]} {
+            continue
+        }
+        dict lappend arrivals [owner_of [get_full_name $pin]] [list $pin [expr {($early + $late) / 2.0}]]
+    }
+    return $arrivals
+}
+
+# The top's sign-off run times each copy by its timing view, so the port
+# budgets that count from the mean clock arrival take the top's own registers
+# alone, at the one corner of the session. The helper that the SDC sources
+# would take every register of the flat design, and the copies' are clocked up
+# to 0.6 ns ahead of the top's. So once a file has been sourced, its
+# at_mean_arrival is replaced by the same choice over the top's registers: the
+# rising-edge register nearest their mean.
+proc top_reference {clock} {
+    set_propagated_clock [all_clocks]
+    set name [get_full_name [get_clocks $clock]]
+    set arrivals [register_arrivals $name]
+    if {![dict exists $arrivals top]} {
+        error "flat timing: no register of the top is clocked by $name"
+    }
+    set sinks [dict get $arrivals top]
+    set sum 0.0
+    foreach sink $sinks {
+        set sum [expr {$sum + [lindex $sink 1]}]
+    }
+    set mean [expr {$sum / [llength $sinks]}]
+    set ranked [lmap sink $sinks {
+        list [expr {abs([lindex $sink 1] - $mean)}] [get_full_name [lindex $sink 0]] {*}$sink
+    }]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap label pin arrival
+    set ::reference($name) [list $label [format %.4f $arrival] [format %.4f $mean] [llength $sinks]]
+    return [list -clock $name -reference_pin $pin]
+}
+
+proc use_top_reference {args} {
+    if {[info commands ::at_mean_arrival] ne ""} {
+        proc ::at_mean_arrival {clock} {
+            top_reference $clock
+        }
+    }
+}
+trace add execution source leave use_top_reference
+
 # Constraints as the sign-off mode reads them, with the built tree
 set ::clock_tree_built 1
 foreach sdc $::env(FLAT_SDC) {
     read_constraints $sdc
 }
 set_propagated_clock [all_clocks]
+trace remove execution source leave use_top_reference
+if {[info commands ::at_mean_arrival] ne "" && [array size ::reference] == 0} {
+    error "flat timing: the constraints resolved no mean clock arrival of the top"
+}
 
 # The SDC's loads reach the reduced nets only once the parasitics are read again
 read_parasitics
@@ -58,40 +133,28 @@ set results [open $out/results.tsv w]
 puts $results [join [list figure setup_slack_ns [format %.4f [worst_slack -max]]] \t]
 puts $results [join [list figure hold_slack_ns [format %.4f [worst_slack -min]]] \t]
 puts $results [join [list figure unannotated_loaded_drivers $unannotated] \t]
+foreach name [lsort [array names ::reference]] {
+    puts $results [join [concat reference $name $::reference($name)] \t]
+}
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $out/hold.rpt
 
-# Clock arrival at the registers of the top and of each copy, midway between early and late
+# Clock arrival at the registers of the top and of each copy
 set clock [lindex [get_clocks clk] 0]
-set sums [dict create]
-foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} {
-        continue
-    }
-    set owner top
-    foreach copy $copies {
-        if {[string first $copy/ [get_full_name $pin]] == 0} {
-            set owner $copy
-        }
-    }
-    dict incr sums $owner,count
-    if {![dict exists $sums $owner,sum]} {
-        dict set sums $owner,sum 0.0
-    }
-    dict set sums $owner,sum [expr {[dict get $sums $owner,sum] + ($early + $late) / 2.0}]
-}
+set arrivals [register_arrivals clk]
 foreach owner [concat top $copies] {
-    if {![dict exists $sums $owner,count]} {
+    if {![dict exists $arrivals $owner]} {
         error "flat timing: no rising-edge register of clk found in $owner"
     }
-    set mean($owner) [expr {[dict get $sums $owner,sum] / [dict get $sums $owner,count]}]
-    puts $results [join [list clock $owner [dict get $sums $owner,count] [format %.4f $mean($owner)]] \t]
+    set sum 0.0
+    foreach sink [dict get $arrivals $owner] {
+        set sum [expr {$sum + [lindex $sink 1]}]
+    }
+    set count [llength [dict get $arrivals $owner]]
+    set mean($owner) [expr {$sum / $count}]
+    puts $results [join [list clock $owner $count [format %.4f $mean($owner)]] \t]
 }
 
-# Worst paths of each copy: across its boundary each way, and ending on its
-# registers, which also takes in the paths inside it
 proc worst_of {found} {
     set worst {}
     foreach path_end $found {
@@ -105,6 +168,27 @@ proc worst_of {found} {
     return [list [format %.4f [get_property $worst slack]] \
         [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 }
+
+# Worst path of the whole design, and of the paths that neither start nor end
+# in a copy
+set top_cells {}
+foreach cell [get_cells *] {
+    if {[get_full_name $cell] ni $copies} {
+        lappend top_cells $cell
+    }
+}
+set top_starts [concat $top_cells [all_inputs]]
+set top_ends [concat $top_cells [all_outputs]]
+foreach {check delay} {setup max hold min} {
+    set found [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    puts $results [join [concat worst all $check [worst_of $found]] \t]
+    set found [find_timing_paths -from $top_starts -to $top_ends -path_delay $delay -group_path_count 1 \
+        -endpoint_path_count 1]
+    puts $results [join [concat worst top $check [worst_of $found]] \t]
+}
+
+# Worst paths of each copy: across its boundary each way, and ending on its
+# registers, which also takes in the paths inside it
 set registers [all_registers -cells]
 foreach copy $copies {
     set inputs [get_pins -filter "direction == input" $copy/*]

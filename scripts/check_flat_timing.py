@@ -59,7 +59,7 @@ def top_share(entries, port, mode, direction):
 
 
 def read_results(path):
-    results = {"figure": {}, "clock": {}, "boundary": [], "port": []}
+    results = {"figure": {}, "clock": {}, "reference": {}, "worst": {}, "boundary": [], "port": []}
     if not path.is_file():
         return None
     for line_number, line in enumerate(path.read_text().splitlines(), start=1):
@@ -70,6 +70,11 @@ def read_results(path):
                 results["figure"][fields[1]] = float(fields[2])
             elif kind == "clock":
                 results["clock"][fields[1]] = (int(fields[2]), float(fields[3]))
+            elif kind == "reference":
+                results["reference"][fields[1]] = (fields[2], float(fields[3]), float(fields[4]), int(fields[5]))
+            elif kind == "worst":
+                slack = None if fields[3] == "none" else (float(fields[3]), fields[4], fields[5])
+                results["worst"][(fields[1], fields[2])] = slack
             elif kind == "boundary":
                 results["boundary"].append(fields[1:])
             elif kind == "port":
@@ -167,28 +172,45 @@ def main():
         if figures["unannotated_loaded_drivers"] > 0:
             failures.append(f"{mode} {role}: {figures['unannotated_loaded_drivers']:.0f} loaded drivers have no "
                             f"parasitics ({folder / 'unannotated.txt'})")
-        # The judged slack is that of every path that starts or ends in a copy.
-        # Paths wholly in the top are the top's own run's: here the top's SDC
-        # takes its mean clock arrival over the copies' registers too, which
-        # moves the reference of its port delays.
-        judged = {"setup": None, "hold": None}
+        # Every path of the flat design is judged. The copies' paths are those
+        # that start or end in a copy; the top's own paths neither start nor end in one.
+        for key in (("all", "setup"), ("all", "hold"), ("top", "setup"), ("top", "hold")):
+            if key not in results["worst"]:
+                fail(f"{folder / 'results.tsv'} has no worst {key[0]} {key[1]} path")
+        if results["worst"][("all", "setup")] is None or results["worst"][("all", "hold")] is None:
+            failures.append(f"{mode} {role}: no timed path in the flat design")
+            continue
+        for check, key in (("setup", "setup_slack_ns"), ("hold", "hold_slack_ns")):
+            if abs(results["worst"][("all", check)][0] - figures[key]) > 0.0005:
+                failures.append(f"{mode} {role}: the worst {check} path found ({results['worst'][('all', check)][0]:+.4f} "
+                                f"ns) is not the design's worst slack ({figures[key]:+.4f} ns)")
+        copies_worst = {"setup": None, "hold": None}
         for fields in results["boundary"]:
             direction, check = fields[1], fields[2]
             if direction in ("out_of", "ending_in") and fields[3] != "none":
                 slack = float(fields[3])
-                if judged[check] is None or slack < judged[check][0]:
-                    judged[check] = (slack, fields[4], fields[5])
-        if None in judged.values():
+                if copies_worst[check] is None or slack < copies_worst[check][0]:
+                    copies_worst[check] = (slack, fields[4], fields[5])
+        if None in copies_worst.values():
             failures.append(f"{mode} {role}: no path starts or ends in a partition copy")
             continue
-        print(f"{mode:<10} {role:<5} setup {judged['setup'][0]:+.3f} ns, hold {judged['hold'][0]:+.3f} ns "
-              f"on paths of the copies; {figures['setup_slack_ns']:+.3f} and {figures['hold_slack_ns']:+.3f} ns "
-              f"with the top's own ({seconds:.0f} s)")
+
+        def slack_of(path):
+            return "no path" if path is None else f"{path[0]:+.3f} ns"
+
+        print(f"{mode:<10} {role:<5} setup {results['worst'][('all', 'setup')][0]:+.3f} ns, "
+              f"hold {results['worst'][('all', 'hold')][0]:+.3f} ns over the flat design ({seconds:.0f} s)")
         for check in ("setup", "hold"):
-            slack, start, end = judged[check]
+            print(f"{'':<16} {check}: copies' paths {slack_of(copies_worst[check])}, "
+                  f"the top's own {slack_of(results['worst'][('top', check)])}")
+        for check in ("setup", "hold"):
+            slack, start, end = results["worst"][("all", check)]
             print(f"{'':<16} worst {check}: {slack:+.3f} ns from {start} to {end}")
             if slack < 0:
                 failures.append(f"{mode} {role}: {check} slack {slack:+.3f} ns from {start} to {end}")
+        for name, (pin, arrival, mean, count) in sorted(results["reference"].items()):
+            print(f"{'':<16} {name} budgets count from {pin} at {arrival:.3f} ns, "
+                  f"mean of the top's {count} registers {mean:.3f} ns")
 
         # Clock arrival at each copy's registers against the top's own
         top_mean = results["clock"]["top"][1]
