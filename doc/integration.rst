@@ -115,7 +115,9 @@ edge at the ``ring_clk`` pin (run R3).  For example, ``pix_data`` may reach
 its pin up to 3.27 ns after the clock reaches the block's pixel registers, that
 is up to 7.11 ns after the edge at the ``clk`` pin at the slow corner.  The
 port registers of each clock lie within 0.081 ns of their mean arrival
-(``port_skew_ns``, run R3).
+(``port_skew_ns``, run R3).  The mean arrival differs from corner to corner
+(see Clocks), so the hand-off gives each mode's SDC for each corner (see
+Constraints for each corner).
 
 The resets carry no hold check.  Each is bounded only by one period of its
 clock without clock latency, because it is asserted asynchronously and
@@ -425,12 +427,89 @@ instances of ``candidate_scorer``.
    * - ``motion_estimator_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics of each corner, the extracted capacitance times 1.12, 1
        and 0.88, with the resistance as extracted
-   * - ``motion_estimator_func.sdc``, ``_scan_shift.sdc``, ``_bist.sdc``
-     - each mode's constraints as the timer resolves them on the routed
-       layout, with the budgets that count from the mean arrival fixed to the
-       tree's arrival at the slow corner
+   * - ``motion_estimator_MODE_CORNER.sdc``
+     - the constraints of each mode (``func``, ``scan_shift``, ``bist``) at
+       each corner (``slow``, ``typ``, ``fast``) as the timer resolves them
+       on the routed layout, nine files
    * - ``manifest.txt``
      - in build/handoff, the list of files above for both levels
 
 The ``bist`` mode has the functional constraints, since BIST runs at the core
 clock with scan off.
+
+Constraints for each corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A budget that counts from the mean clock arrival names a reference pin in its
+SDC, the clock pin of the block register whose arrival lies nearest the mean
+of the block's own registers (macros and clock gates left out).  The timer
+counts the budget from that pin's arrival at whatever corner it times.  The
+register nearest the mean is not the same at every corner, so each SDC was
+written with one corner's views loaded and must be read with the views of the
+same corner.  For example, the slow corner's functional SDC read at the fast
+corner puts the ``clk`` budgets 18 ps after the fast corner's mean, which
+makes the hold slack of the inputs look 18 ps better than it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - SDC
+     - Block views
+     - Kit Liberty
+   * - setup, functional use and BIST
+     - ``motion_estimator_func_slow.sdc``
+     - ``motion_estimator_slow.spef``, ``candidate_scorer_slow.lib``
+     - ``sg13g2_stdcell_slow_1p08V_125C``, SRAMs ``slow_1p08V_125C``
+   * - hold, functional use and BIST
+     - ``motion_estimator_func_fast.sdc``
+     - ``motion_estimator_fast.spef``, ``candidate_scorer_fast.lib``
+     - ``sg13g2_stdcell_fast_1p32V_m40C``, SRAMs ``fast_1p32V_m55C``
+   * - setup and hold in scan shift
+     - ``motion_estimator_scan_shift_slow.sdc`` and ``_fast.sdc``, as above
+     - as above
+     - as above
+   * - typical, such as for power
+     - ``motion_estimator_func_typ.sdc``
+     - ``motion_estimator_typ.spef``, ``candidate_scorer_typ.lib``
+     - ``sg13g2_stdcell_typ_1p20V_25C``, SRAMs ``typ_1p20V_25C``
+
+The ``bist`` files are the same as the ``func`` files of their corner.  To
+time the partitions flat rather than by their Liberty, read
+``candidate_scorer.v`` and the partition's SPEF of the same corner once for
+each copy (``read_spef -path u_scorer_N``).  The partition's own SDCs follow
+the same naming and rule.
+
+``make handoff`` reads every SDC back into the open timer (OpenSTA) with the
+hand-off netlist, SPEF and Liberty of its corner.  It fails if the timer
+gives any warning or error while reading, or if a reference pin lies more than
+5 ps from the mean arrival of its clock.  In check run C10 every file read
+cleanly, and every reference lay within 2 ps of the mean.  The means with the
+hand-off views were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``, estimator
+     - 3.830 ns
+     - 2.387 ns
+     - 1.585 ns
+   * - ``ring_clk``, estimator
+     - 0.994 ns
+     - 0.613 ns
+     - 0.399 ns
+   * - ``clk``, partition
+     - 2.020 ns
+     - 1.243 ns
+     - 0.809 ns
+
+The hand-off SPEF and Liberty come from the layout flow's own extraction.
+With them the mean ``clk`` arrival of the estimator is 12 ps (slow) to 85 ps
+(fast) earlier than with the sign-off run's extraction, whose figures the
+Clocks table gives.  The budgets move with the tree, because they count from
+its mean, but latencies compared across the two extractions will differ by
+that much.
