@@ -129,7 +129,14 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
+# Every endpoint must be constrained for the worst slack to cover every path
+check_setup -verbose -unconstrained_endpoints -no_clock -loops > $out/check_setup.txt
+set handle [open $out/check_setup.txt]
+set unchecked [llength [lsearch -all -inline -not [split [string trim [read $handle]] \n] {}]]
+close $handle
+
 set results [open $out/results.tsv w]
+puts $results [join [list figure check_setup_lines $unchecked] \t]
 puts $results [join [list figure setup_slack_ns [format %.4f [worst_slack -max]]] \t]
 puts $results [join [list figure hold_slack_ns [format %.4f [worst_slack -min]]] \t]
 puts $results [join [list figure unannotated_loaded_drivers $unannotated] \t]

@@ -166,9 +166,12 @@ def main():
             failures.append(f"{mode} {role}: the session failed ({code}) after {seconds:.0f} s: {' | '.join(tail)}")
             continue
         figures = results["figure"]
-        for key in ("setup_slack_ns", "hold_slack_ns", "period_ns", "unannotated_loaded_drivers"):
+        for key in ("setup_slack_ns", "hold_slack_ns", "period_ns", "unannotated_loaded_drivers", "check_setup_lines"):
             if key not in figures:
                 fail(f"{folder / 'results.tsv'} has no {key}")
+        if figures["check_setup_lines"] > 0:
+            failures.append(f"{mode} {role}: unconstrained endpoints, unclocked registers or loops "
+                            f"({folder / 'check_setup.txt'})")
         if figures["unannotated_loaded_drivers"] > 0:
             failures.append(f"{mode} {role}: {figures['unannotated_loaded_drivers']:.0f} loaded drivers have no "
                             f"parasitics ({folder / 'unannotated.txt'})")
