@@ -1,4 +1,4 @@
-Project sign-off checks (C1 to C9)
+Project sign-off checks (C1 to C10)
 ===================================
 
 The sign-off command judges each level of the motion estimator on its own:
@@ -601,3 +601,185 @@ build.
 ``make reports`` on R3 and C9 wrote the excerpts in runs/reports_r3: slack of
 every mode at the slow and fast corners with the worst paths, static drop on
 each rail, and current density on every layer.
+
+
+Flat timing against the top's own references, and hand-off SDCs by corner (C10)
+-------------------------------------------------------------------------------
+
+C10 ran on a copy of R3's build, whose layouts and views stayed byte for byte
+as they were: the SHA-256 of every stage's database, DEF, netlist, GDS, SPEF,
+Liberty, LEF and stamp was the same before and after, and the hand-off
+manifest gives R3's digests for every file but the SDCs.  The flat check ran
+at commit 96efa12 and ``make handoff HANDOFF_RUN=R3`` at commit 8fe9221.
+
+At the fast corner flat timing read -0.048 ns of hold in func from
+``scan_in[18]`` to ``u_window_loader.u_response_buffer.g_entry[20].word[23]``,
+where the top's sign-off run reads +0.116 ns on that path and +0.076 ns at
+its worst.  The top's run times each copy by its Liberty view, so
+``at_mean_arrival`` takes the mean over the top's own 4,586 ``clk``
+registers and references ``g_partition[0].u_score_foot.q[21]`` at 1.669 ns
+(its timing folder's constraints and figures).  In the flat session the same
+helper took every register of the flat design, 16,100 of them inside the
+copies, which are clocked up to 0.33 ns earlier at the fast corner.  It chose
+``u_scorer_2/u_reference.gen_row[7].current_value[42]``, at 1.422 ns, so
+every budget that counts from the mean arrival started 0.25 ns early:
+
+::
+
+       0.000    1.422 ^ u_scorer_2/u_reference.gen_row[7].current_value[42]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+       0.000    1.422 v input external delay
+               -0.048   slack (VIOLATED)
+
+The flat session now replaces the helper's ``at_mean_arrival`` once the SDC
+has sourced it, and picks the register nearest the mean of the top's own
+registers at its one corner, with macros and clock gates left out as the top's
+run leaves them out.  It prints the reference, which is 3.843 and 1.670 ns
+for ``clk`` and 1.010 and 0.446 ns for ``ring_clk`` at the slow and fast
+corners, against the top run's 3.842, 1.669, 1.009 and 0.445 ns.  The
+``scan_in[18]`` path now reads +0.116 ns, as in the top's run.  The check
+also judges every path of the flat design, no longer those of the copies
+alone, and fails on any line of ``check_setup`` (unconstrained endpoints,
+unclocked registers, loops).  Each copy's mean arrival for its port budgets
+now leaves out the copy's two banks too, as the partition's own run does.
+
+Slack of the flat design (``make check-flat-timing``, build/checks/flat_timing,
+in ns).  The copies' paths start or end in a copy, and the top's own paths do
+neither.  ``bist`` reads as ``func``, and no ``check_setup`` line was found in
+any session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Before, setup / hold
+     - Copies' paths, setup / hold
+     - Top's own, setup / hold
+     - Top's sign-off run (R3)
+   * - func and bist, slow
+     - +0.112 / +0.175
+     - +0.742 / +0.175
+     - +0.112 / +0.263
+     - +0.112 / +0.264
+   * - func and bist, fast
+     - +1.420 / -0.048
+     - +4.471 / +0.048
+     - +1.420 / +0.076
+     - +1.420 / +0.076
+   * - scan_shift, slow
+     - +8.526 / +0.175
+     - +12.206 / +0.175
+     - +8.526 / +0.263
+     - +8.525 / +0.264
+   * - scan_shift, fast
+     - +14.420 / -0.048
+     - +14.375 / +0.048
+     - +15.004 / +0.076
+     - +14.345 / +0.076
+
+"Before" is the same check with the old resolution, on the same data
+(build/c10_before), over the whole flat design.  The top's own paths match
+its sign-off run to within a picosecond, except in scan shift at the fast corner,
+where the run's worst setup path (+14.345 ns, ``scan_in[14]`` to
+``u_scorer_3/scan_in[2]``) ends at a partition pin and reads +14.375 ns flat
+as a path of the copies.  The worst paths of the flat design:
+
+::
+
+    setup, func slow   +0.112  u_window_loader.ref_req_addr[22]$_DFFE_PN0P_/Q -> ref_req_addr[22]
+    hold, slow         +0.175  u_scorer_1/u_bist.bist_addr[0]$_DFF_PN0_/Q -> u_scorer_1/u_bank_1.u_macro/A_BIST_ADDR[0]
+    hold, fast         +0.048  u_scorer_2/u_bist.bist_write$_DFF_PN0_/Q -> u_scorer_2/u_bank_1.u_macro/A_BIST_WEN
+    top's own hold     +0.076  g_partition[0].u_score_arm.q[46]$_DFF_PN0_/Q
+                                   -> u_window_loader.u_response_buffer.g_entry[6].word[52]$_DFF_P_/SCD
+
+Nothing misses, so no path is listed as a miss.  The fast hold of +0.048 ns is
+the partition's own (its run reads +0.048302 ns).
+
+The partition port budgets, worst pin of the four copies, before and after.
+The limit is 60% of the period on the top's side and 40% on the partition's,
+and 75% and 25% for the scan pins in scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Inputs, top's side
+     - Outputs, top's side
+     - Partition's side, in / out
+   * - func and bist, slow
+     - 53.7% / 53.7% (``u_scorer_2/cand_dy[3]``)
+     - 53.2% / 53.2% (``u_scorer_1/score_cost[0]``)
+     - 22.2% / 30.3%, unchanged
+   * - func and bist, fast
+     - 21.4% / 23.9% (``u_scorer_3/scan_in[3]``)
+     - 22.4% / 22.4%
+     - 9.7% / 10.6%, unchanged
+   * - scan_shift, slow
+     - 65.6% / 66.3% (``u_scorer_3/scan_in[3]``)
+     - 67.3% / 66.6% (``u_scorer_0/scan_out[2]``)
+     - 3.3% / 3.8%, unchanged
+   * - scan_shift, fast
+     - 62.1% / 62.5%
+     - 63.0% / 62.6%
+     - 1.6% / 1.4%, unchanged
+
+The scan pins follow the top's scan ports, whose delays now count from the
+later reference: inputs take up to 2.5 points more of the period on the top's
+side and outputs up to 0.7 less.  27 partition pins have no timed path in any
+mode and are not judged, as in C4.  The six sessions took 86 s, two at a time.
+
+The hand-off SDCs had fixed the budgets to the slow corner's tree: each mode's
+file named the register nearest the slow corner's mean.  ``make handoff`` now
+writes each mode at each corner in a session of its own (18 files for the two
+levels) and reads each back into the open timer with the hand-off netlist,
+SPEF and Liberty of its corner.  All 18 read without a message, and every
+reference lay within 2 ps of its clock's mean (build/handoff/latencies.txt):
+
+::
+
+    latency motion_estimator_func_slow.sdc clk u_window_loader.u_response_buffer.g_entry[7].word[54]$_DFF_P_/CLK 3.8301 mean 3.8299 of 4586 registers +0.0002
+    latency motion_estimator_func_typ.sdc clk u_top_bist.u_field_bist.issuing$_DFFE_PN0P_/CLK 2.3872 mean 2.3872 of 4586 registers -0.0000
+    latency motion_estimator_func_fast.sdc clk u_window_loader.field_row_base[13]$_DFFE_PN0P_/CLK 1.5846 mean 1.5846 of 4586 registers -0.0000
+    latency motion_estimator_bist_slow.sdc ring_clk u_ring_slave.ref_base[23]$_DFFE_PN0P_/CLK 0.9922 mean 0.9942 of 338 registers -0.0020
+    latency candidate_scorer_func_fast.sdc clk u_best.best_gain[1]$_DFFE_PN0P_/CLK 0.8087 mean 0.8087 of 4023 registers -0.0000
+
+The slow files are byte for byte R3's.  The means with the hand-off views lie
+below the sign-off run's (3.842, 2.448 and 1.669 ns for ``clk``), by 12 ps
+at the slow corner and 85 ps at the fast one, because the hand-off SPEF and
+Liberty come from the layout flow's own extraction.  Sessions of the layout
+tool with the same libraries, one on each extraction, gave the same gaps
+(3.830 against 3.843, 2.387 against 2.449 and 1.585 against 1.670 ns).  The whole ``make handoff`` took 2 min 44 s.
+
+``make handoff`` at this commit would have remade both GDS files, since commit
+0dba6d0 changed the GDS scripts that their stamps hash.  To keep R3's
+layouts, it ran with ``SCORER_FINAL_TARGET=build/scorer/final.odb`` and
+``TOP_FINAL_TARGET=build/top/final.def``, and copied R3's GDS.
+
+Both checks were seen to fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - flat timing
+     - ``tests/cases/checks/flat_tight_func.sdc`` (func at 4 ns), as
+       ``make check-cases`` runs it
+     - fails with -3.160 ns of setup slack at the slow corner on a path of
+       the top's own (``ref_req_addr[22]``), which the check did not judge
+       before; the copies' paths read -2.530 ns
+   * - flat timing
+     - an SDC that creates ``clk`` alone (build/c10_cases/clk_only.sdc)
+     - fails on ``check_setup`` (338 unclocked register pins of the ring)
+   * - hand-off SDC
+     - ``motion_estimator_func_slow.sdc`` read with the fast corner's views
+     - fails: the ``clk`` reference lies 17.7 ps after the fast mean, over 5 ps
+   * - hand-off SDC
+     - ``motion_estimator_func_fast.sdc`` with one more line, which names a
+       port ``pix_dta[0]``
+     - fails on the timer's warning that the port is not found
+
+Not run in C10: the other checks of ``make checks`` and the whole of
+``make check-cases``, since neither their scripts nor their inputs changed,
+so C9 stands for them.  The paragraph of How the checks measure that leaves
+the top's own paths to the top's run no longer holds.
