@@ -197,15 +197,14 @@ def main():
         if None in copies_worst.values():
             failures.append(f"{mode} {role}: no path starts or ends in a partition copy")
             continue
-
-        def slack_of(path):
-            return "no path" if path is None else f"{path[0]:+.3f} ns"
-
-        print(f"{mode:<10} {role:<5} setup {results['worst'][('all', 'setup')][0]:+.3f} ns, "
-              f"hold {results['worst'][('all', 'hold')][0]:+.3f} ns over the flat design ({seconds:.0f} s)")
-        for check in ("setup", "hold"):
-            print(f"{'':<16} {check}: copies' paths {slack_of(copies_worst[check])}, "
-                  f"the top's own {slack_of(results['worst'][('top', check)])}")
+        if None in (results["worst"][("top", "setup")], results["worst"][("top", "hold")]):
+            failures.append(f"{mode} {role}: no path of the top's own")
+            continue
+        print(f"{mode:<10} {role:<5} setup {copies_worst['setup'][0]:+.3f} ns, hold {copies_worst['hold'][0]:+.3f} ns "
+              f"on paths of the copies; {results['worst'][('top', 'setup')][0]:+.3f} and "
+              f"{results['worst'][('top', 'hold')][0]:+.3f} ns with the top's own ({seconds:.0f} s)")
+        print(f"{'':<16} whole design: setup {results['worst'][('all', 'setup')][0]:+.3f} ns, "
+              f"hold {results['worst'][('all', 'hold')][0]:+.3f} ns")
         for check in ("setup", "hold"):
             slack, start, end = results["worst"][("all", check)]
             print(f"{'':<16} worst {check}: {slack:+.3f} ns from {start} to {end}")
