@@ -610,7 +610,7 @@ C10 ran on a copy of R3's build, whose layouts and views stayed byte for byte
 as they were: the SHA-256 of every stage's database, DEF, netlist, GDS, SPEF,
 Liberty, LEF and stamp was the same before and after, and the hand-off
 manifest gives R3's digests for every file but the SDCs.  The flat check ran
-at commit 96efa12 and ``make handoff HANDOFF_RUN=R3`` at commit 8fe9221.
+at commit 1a7d893 and ``make handoff HANDOFF_RUN=R3`` at commit 8fe9221.
 
 At the fast corner flat timing read -0.048 ns of hold in func from
 ``scan_in[18]`` to ``u_window_loader.u_response_buffer.g_entry[20].word[23]``,
@@ -725,7 +725,7 @@ and 75% and 25% for the scan pins in scan shift.
 The scan pins follow the top's scan ports, whose delays now count from the
 later reference: inputs take up to 2.5 points more of the period on the top's
 side and outputs up to 0.7 less.  27 partition pins have no timed path in any
-mode and are not judged, as in C4.  The six sessions took 86 s, two at a time.
+mode and are not judged, as in C4.  The six sessions took 82 s, two at a time.
 
 The hand-off SDCs had fixed the budgets to the slow corner's tree: each mode's
 file named the register nearest the slow corner's mean.  ``make handoff`` now
@@ -747,7 +747,8 @@ below the sign-off run's (3.842, 2.448 and 1.669 ns for ``clk``), by 12 ps
 at the slow corner and 85 ps at the fast one, because the hand-off SPEF and
 Liberty come from the layout flow's own extraction.  Sessions of the layout
 tool with the same libraries, one on each extraction, gave the same gaps
-(3.830 against 3.843, 2.387 against 2.449 and 1.585 against 1.670 ns).  The whole ``make handoff`` took 2 min 44 s.
+(3.830 against 3.843, 2.387 against 2.449 and 1.585 against 1.670 ns).  The
+whole ``make handoff`` took 2 min 44 s.
 
 ``make handoff`` at this commit would have remade both GDS files, since commit
 0dba6d0 changed the GDS scripts that their stamps hash.  To keep R3's
@@ -770,7 +771,9 @@ Both checks were seen to fail:
        before; the copies' paths read -2.530 ns
    * - flat timing
      - an SDC that creates ``clk`` alone (build/c10_cases/clk_only.sdc)
-     - fails on ``check_setup`` (338 unclocked register pins of the ring)
+     - fails on ``check_setup`` (338 unclocked register pins of the ring),
+       although every path it timed met (+0.733 ns of setup at the slow
+       corner)
    * - hand-off SDC
      - ``motion_estimator_func_slow.sdc`` read with the fast corner's views
      - fails: the ``clk`` reference lies 17.7 ps after the fast mean, over 5 ps
@@ -778,6 +781,14 @@ Both checks were seen to fail:
      - ``motion_estimator_func_fast.sdc`` with one more line, which names a
        port ``pix_dta[0]``
      - fails on the timer's warning that the port is not found
+
+The two inputs in build/c10_cases were made by hand for C10 and are not
+committed.  The summary line of each flat session keeps the form that the
+checklist reads, with the top's own paths where the whole design's slack
+stood before, and the whole design's slack follows on the next line.  A trial
+checklist on C10 read every row, but its limit text still says that the
+top's own paths are left to the top's run, and doc/checklist.rst was not
+written again.
 
 Not run in C10: the other checks of ``make checks`` and the whole of
 ``make check-cases``, since neither their scripts nor their inputs changed,
