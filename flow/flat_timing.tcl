@@ -58,11 +58,11 @@ proc register_arrivals {clock} {
 
 # The top's sign-off run times each copy by its timing view, so the port
 # budgets that count from the mean clock arrival take the top's own registers
-# alone, at the one corner of the session. The helper that the SDC sources
-# would take every register of the flat design, and the copies' are clocked up
-# to 0.6 ns ahead of the top's. So once a file has been sourced, its
-# at_mean_arrival is replaced by the same choice over the top's registers: the
-# rising-edge register nearest their mean.
+# alone, at the one corner of the session. The sign-off procedures that the
+# SDC sources would take every register of the flat design, and the copies'
+# are clocked up to 0.6 ns ahead of the top's. So once a file has been
+# sourced, its at_mean_arrival is replaced by the same choice over the top's
+# registers: the rising-edge register nearest their mean.
 proc top_reference {clock} {
     set_propagated_clock [all_clocks]
     set name [get_full_name [get_clocks $clock]]

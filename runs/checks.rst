@@ -619,7 +619,7 @@ its worst.  The top's run times each copy by its Liberty view, so
 ``at_mean_arrival`` takes the mean over the top's own 4,586 ``clk``
 registers and references ``g_partition[0].u_score_foot.q[21]`` at 1.669 ns
 (its timing folder's constraints and figures).  In the flat session the same
-helper took every register of the flat design, 16,100 of them inside the
+procedure of the sign-off command took every register of the flat design, 16,100 of them inside the
 copies, which are clocked up to 0.33 ns earlier at the fast corner.  It chose
 ``u_scorer_2/u_reference.gen_row[7].current_value[42]``, at 1.422 ns, so
 every budget that counts from the mean arrival started 0.25 ns early:
@@ -630,8 +630,8 @@ every budget that counts from the mean arrival started 0.25 ns early:
        0.000    1.422 v input external delay
                -0.048   slack (VIOLATED)
 
-The flat session now replaces the helper's ``at_mean_arrival`` once the SDC
-has sourced it, and picks the register nearest the mean of the top's own
+The flat session now replaces that ``at_mean_arrival`` once the SDC has
+sourced it, and picks the register nearest the mean of the top's own
 registers at its one corner, with macros and clock gates left out as the top's
 run leaves them out.  It prints the reference, which is 3.843 and 1.670 ns
 for ``clk`` and 1.010 and 0.446 ns for ``ring_clk`` at the slow and fast
