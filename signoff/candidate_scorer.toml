@@ -49,9 +49,11 @@ output_pct = [0.0, 60.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Window banks
+# Window banks, with a model that behaves as the kit's until the fault bench
+# sets a fault
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_fault_model.sv"]
 
 # The banks' read data carries a capacitance limit of 6.4e-14 pF in their
 # Liberty, which no load meets. The SDC holds these pins to 64 fF, the top of
@@ -63,6 +65,7 @@ reason = "the bank Liberty's read-data capacitance limit is given in farads agai
 # Field-row SRAMs of the top, built around the partition by its bench
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_fault_model.sv"]
 
 # The block position's upper bits come in on the shared broadcast bus, but
 # inside the window only its word column (blk_x[3:0]) selects anything.

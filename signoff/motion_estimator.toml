@@ -94,9 +94,11 @@ load_ff = 10
 name = ["u_window_loader.response_data*", "u_window_loader.response_valid*", "u_window_loader.ref_req_addr*", "u_window_loader.ref_req_valid*", "u_window_loader.taken*", "u_window_loader.queue_count*", "u_window_loader.queue_read*"]
 reason = "the fetch port's budgets count from the clock pin, so the registers that its inputs reach and those that drive its outputs are clocked from an early branch beside the west pins"
 
-# Current-block and field-row SRAMs, and the window banks inside each partition
+# Current-block and field-row SRAMs, and the window banks inside each partition.
+# Their model behaves as the kit's until the fault bench sets a fault.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_fault_model.sv"]
 
 # The current-block SRAMs' read data carries a capacitance limit of 6.4e-14 pF
 # in their Liberty, which no load meets. The SDC holds these pins to 64 fF,
@@ -107,6 +109,7 @@ reason = "the SRAM Liberty's read-data capacitance limit is given in farads agai
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_fault_model.sv"]
 
 # The four scorer copies are one hardened partition, with the hand-off views
 # of its routed database and the report of its own whole sign-off run
