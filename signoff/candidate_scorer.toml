@@ -94,13 +94,18 @@ from = ["rst_n"]
 modes = ["scan_shift"]
 reason = "test_mode bypasses the reset synchronizer, so the tester drives the flops' resets straight from rst_n"
 
+# Memory BIST against one injected fault at a time in each SRAM of the top
+# and of every copy, built as the bench of the level above
+[[extra_bench]]
+top = "bist_fault_tb"
+files = ["rtl/block_sequencer.sv", "rtl/broadcast_stage.sv", "rtl/candidate_generator.sv", "rtl/core_registers.sv",
+    "rtl/current_block_buffer.sv", "rtl/field_rows.sv", "rtl/response_buffer.sv", "rtl/ring_slave.sv", "rtl/sram_256x32.sv",
+    "rtl/top_bist.sv", "rtl/vector_output.sv", "rtl/window_loader.sv", "rtl/winner_select.sv", "rtl/motion_estimator.sv",
+    "tb/bist_fault_tb.sv"]
+plusargs = ["+fault=stuck", "+fault=transition", "+fault=address", "+fault=coupling"]
+
 # Coverage: branches that no input reaches
 [[coverage.exclude]]
 module = "gain_divider"
 text = ["offset_full > 10'sd255"]
 reason = "offset_full is an 8-bit mean less a product that is never negative, so it cannot exceed 255"
-
-[[coverage.exclude]]
-module = "march_bist"
-text = ["read_data[m] != {DATA_BITS{check_ones}}"]
-reason = "a read differs from the March C- data only in a faulty memory, and the SRAM models keep every write"

@@ -185,16 +185,18 @@ scheme = "qualified"
 from = ["u_ring_slave.held_frame_size", "u_ring_slave.held_ref_base", "u_ring_slave.held_ref_stride", "u_ring_slave.held_field_base", "u_ring_slave.held_field_stride", "u_ring_slave.held_cost_weights"]
 reason = "the held register set stays still while a commit is pending, and the core loads it only after the synchronized commit request"
 
+# Memory BIST against one injected fault at a time in each of the twelve
+# SRAMs: stuck-at, transition, address and inversion coupling faults
+[[extra_bench]]
+top = "bist_fault_tb"
+files = ["tb/bist_fault_tb.sv"]
+plusargs = ["+fault=stuck", "+fault=transition", "+fault=address", "+fault=coupling"]
+
 # Coverage: branches that no input reaches
 [[coverage.exclude]]
 module = "gain_divider"
 text = ["offset_full > 10'sd255"]
 reason = "offset_full is an 8-bit mean less a product that is never negative, so it cannot exceed 255"
-
-[[coverage.exclude]]
-module = "march_bist"
-text = ["read_data[m] != {DATA_BITS{check_ones}}"]
-reason = "a read differs from the March C- data only in a faulty memory, and the SRAM models keep every write"
 
 [[coverage.exclude]]
 module = "candidate_generator"
