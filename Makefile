@@ -299,3 +299,4 @@ include flow/top.mk
 include flow/verify.mk
 include flow/signoff.mk
 include flow/reports.mk
+include flow/faults.mk
