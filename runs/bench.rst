@@ -781,3 +781,276 @@ Not checked:
   against each frame's end.
 * ``FRAME_COUNT`` after a ring reset alone in the middle of a frame is not
   read.
+
+Memory faults in BIST (B7 to B10, M6 to M8)
+-------------------------------------------
+
+The kit's SRAM models keep every write, so until this round no run had ever
+set a BIST fail bit, and coverage left out the March compare's mismatch branch
+(``read_data[m] != {DATA_BITS{check_ones}}`` in march_bist.sv).  Two of the
+partition's survivors, ``u_bist.start`` stuck at 0 in the logic of
+``issuing`` and ``u_bist.phase`` inverted, passed every run for the same
+reason: a BIST that makes no access, or only writes, still reports a pass.
+
+We now give sign-off our own model of both SRAMs (tb/sram_fault_model.sv),
+named as ``model`` in the two ``[[macro]]`` entries at both levels.  With no
+fault set it does what the kit's behavioural model does: the BIST multiplexer,
+a masked write, write-through, and the read register.  A package in the same
+file holds at most one fault, which the fault bench sets.  Each copy of the
+model finds its own place from its instance name, by the parts
+``g_block_sram[m]``, ``u_field_previous``, ``u_field_current``,
+``u_scorer_p`` and ``u_bank_b``, which the RTL and the flattened netlists
+both keep.  Sites are numbered as ``BIST_RESULT`` counts them: 0 and 1 the
+current-block SRAMs, 2 the previous and 3 the current field row, and
+``4 + 2p + b`` for bank ``b`` of partition ``p``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Behaviour
+     - Place at site ``s``
+   * - stuck-at
+     - the bit reads its stuck value whatever was written
+     - word ``(23s + 5) mod 256``, bit ``(13s + 2) mod width``, value ``s mod
+       2``
+   * - transition
+     - the bit cannot change to the value, only away from it
+     - as for stuck-at
+   * - address
+     - the second address decodes to the first one's word, so the two share
+       it and the second word is never reached
+     - first word 0, 255 or ``(23s + 5) mod 256``, second word a neighbour
+       above or below, or a distant one
+   * - inversion coupling
+     - a change of the bit to the value inverts the same bit of the
+       neighbouring word
+     - word 255, 0 or ``(23s + 5) mod 256``, the neighbour above or below,
+       rising and falling changes
+
+The new bench, tb/bist_fault_tb.sv, drives the top's pins alone, as the main
+bench does, with ``scan_en``, ``test_mode`` and ``scan_in`` held low.  After
+power-on and the field-row clear it checks that each of the twelve models has
+claimed its own site, and that a BIST run with no fault passes (``STATUS``
+0x008 under the mask 0x11F, ``BIST_RESULT`` 0).  For each site in turn it then
+resets the core, reads ``STATUS`` and ``BIST_RESULT`` as 0, sets the fault,
+writes ``BIST_START`` and polls ``STATUS`` until BIST is done.  ``STATUS``
+must then read 0x018 under the mask (done and failed, nothing running,
+pending or refused) and ``BIST_RESULT`` must be exactly the site's bit.  The
+sites are taken in an order in which no two cases in a row expect the same
+bit.  Once the fault is cleared, a last run must pass again.  ``+fault=``
+selects the kind, one a run, and ``+site=`` can narrow a run to one site.
+
+The interface specification (Motion estimator interfaces, Register ring)
+gives one ``BIST_RESULT`` bit to each partition, and the partition's
+``bist_fail`` is the OR of its two banks.  Both banks of partition ``p``
+therefore set bit ``4 + p``, and the bench expects that bit for a fault in
+either bank, so it cannot tell the two banks apart.
+
+Where the runs are counted
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fault bench is an ``[[extra_bench]]`` at both levels, with one run for
+each fault kind.  Sign-off then counts its runs for coverage and mutants, and
+the fault model stands in every simulation that sign-off makes of the SRAMs,
+so no project test had to repeat what sign-off already runs.  The runs are
+short (0.8 to 1.3 s of processor time each in Verilator), and the main bench
+keeps its own twelve.  An extra bench does not count at a release, where only
+the main bench's coverage binds (see M6 and M7).
+
+B7 is the sign-off command with ``--only lock,design,bench`` at both levels on
+the model alone, before the fault bench was added.  All twelve runs of the
+main bench passed at the top (16 of 16 items) and both of the partition's
+runs passed (5 of 5 items), with the model in every SRAM.
+
+Results on the RTL and the netlists (B8, B9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+B8 ran the four runs in the four-state simulator on the RTL with seed 1.  Each
+run checked 12 faults in 45,411 cycles (330.2 us) and took about 2 s.  Every
+fault gave exactly its site's bit, and ``STATUS`` 0x018:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site
+     - SRAM
+     - ``BIST_RESULT`` in all four runs
+   * - 0, 1
+     - current block 0, 1
+     - 0x01, 0x02
+   * - 2, 3
+     - previous, current field row
+     - 0x04, 0x08
+   * - 4, 5
+     - partition 0, banks 0 and 1
+     - 0x10
+   * - 6, 7
+     - partition 1, banks 0 and 1
+     - 0x20
+   * - 8, 9
+     - partition 2, banks 0 and 1
+     - 0x40
+   * - 10, 11
+     - partition 3, banks 0 and 1
+     - 0x80
+
+B9 is ``make bist-faults`` on the final netlists of R3, with the kit's cell
+models and the fault model in the four-state simulator.  The top's netlist
+holds the partitions as black boxes, so it ran with the partition's netlist in
+each copy's place.  Each run made a BIST run with no fault, one with the
+fault and one after it, 9,637 cycles in about 6 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Design
+     - Fault
+     - Result
+   * - top
+     - top netlist and partition netlist
+     - inversion coupling, current field row, word 74 into word 73, bit 9
+     - pass: ``STATUS`` 0x018, ``BIST_RESULT`` 0x08, 0 before and after
+   * - partition
+     - partition netlist in the top's RTL
+     - transition, partition 2 bank 1, word 212, bit 55
+     - pass: ``STATUS`` 0x018, ``BIST_RESULT`` 0x40, 0 before and after
+
+Each check fails on a broken copy (B10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each copy below was made outside the project and run once in the four-state
+simulator on all four runs, which all failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - First failing lines
+   * - model whose fault does nothing
+     - ``fault at current block 0: STATUS 00000008, expected done and
+       failed`` and ``BIST_RESULT 00000000, expected 00000001``
+   * - bench that maps bank 1 of partition 0 to bit 5
+     - ``fault at partition 0 bank 1: BIST_RESULT 00000010, expected
+       00000020``
+   * - model that does not know the previous field row by its name
+     - ``site 2 (previous field row) claimed by 0 SRAM models``
+   * - model with a second fault, always on in partition 1 bank 1
+     - ``fault at current block 0: BIST_RESULT 00000021, expected 00000001``
+   * - model with a stuck cell in partition 0 bank 1 while no fault is set
+     - ``BIST with no fault: STATUS 00000018, BIST_RESULT 00000010, expected
+       a pass``
+   * - RTL whose core reset leaves ``BIST_RESULT``
+     - ``STATUS 00000000, BIST_RESULT 00000001 after a core reset``
+
+``make bist-faults-top`` with the first copy's model failed with ``FAIL BIST
+fault run top`` after ``BIST_RESULT 00000000, expected 00000008``, and
+``make bist-faults-partition`` with a netlist that does not exist failed with
+``FAIL netlist build/scorer/missing.v not found``.
+
+Sign-off figures and the survivors (M6, M7, M8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+M6 and M7 are the sign-off command with ``--only
+lock,design,bench,coverage,mutants`` at the top and at the partition, with
+the fault bench and without the exclusion of the mismatch branch, run side by
+side on 3 cores each.  Both gave SIGNOFF PARTIAL with all four checks that
+ran passed.  The figures before are those of the R3 sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top, before
+     - Top, M6
+     - Partition, before
+     - Partition, M7
+   * - lines
+     - 99.841% (1257 of 1259)
+     - 99.841% (1259 of 1261)
+     - 100% (427 of 427)
+     - 100% (429 of 429)
+   * - branches
+     - 99.394% (492 of 495)
+     - 99.396% (494 of 497)
+     - 100% (130 of 130)
+     - 100% (132 of 132)
+   * - mutants, general draw
+     - 26 of 30
+     - 26 of 30
+     - 27 of 30
+     - 27 of 30
+   * - mutants, control logic
+     - 20 of 20
+     - 20 of 20
+     - 16 of 20
+     - 18 of 20
+
+The uncovered lines and branches of the top are still the three of V3 in
+ring_slave.sv.  Sign-off also notes the figures of the main bench alone,
+which are what bind at a release: 99.7% of lines and 99.2% of branches at
+the top and 99.5% and 99.2% at the partition, with mutants at 86.7% and 100%
+at the top and 90% and 80% at the partition.  At a release the mismatch branch is therefore uncovered
+again, with both levels still above the bar of 90%.  The main bench's twelve
+runs took 12.8 s of simulation in M6.  The mutants check took 1,555 s at the
+top and 702 s at the partition, on a machine shared with other work.
+
+In M7 the fault bench's ``fault=stuck`` run caught the two control mutants of
+``march_bist`` that survived before.  M8 ran each survivor of the R3 mutant
+lists once on a scratch copy of the RTL with the mutation written in by hand,
+with all four fault runs in the four-state simulator.  A mutant of one
+instance was made on a renamed copy of its module for that instance alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - M8
+     - Why
+   * - partition, ``march_bist.sv:51``, ``u_bist.start`` stuck at 0 in the
+       logic of ``issuing``
+     - killed by all four runs
+     - ``fault at partition 0 bank 0: STATUS 00000008, expected done and
+       failed``.  The partition's BIST makes no access and reports a pass.
+   * - partition, ``march_bist.sv:45``, ``u_bist.phase`` inverted
+     - killed by all four runs
+     - Each paired element then only writes, and only the last element
+       reads, so most faults pass unseen (first line as above).
+   * - top, ``march_bist.sv:78``, field BIST address bit 0 inverted
+     - survives
+     - The field rows' words are visited in swapped pairs, and each down
+       element is still the reverse of the up ones, so the March C- finds
+       every fault here at the same ``BIST_RESULT`` bit.  The argument of M1
+       holds.
+   * - partition, ``sram_256x64.sv:21``, read enable of ``u_bank_1`` also
+       high on writes
+     - survives
+     - BIST drives the bank's own BIST read enable, and no block runs.
+   * - partition, ``reset_sync.sv:24`` (``test_mode`` stuck at 1) and
+       ``reset_sync.sv:12`` (``stage1`` stuck at 1)
+     - survive
+     - BIST starts long after a reset, whether or not the partition's reset
+       is released through its synchronizer.
+   * - partition, ``pass2_cost.sv:39`` and ``pass1_accumulator.sv:83``;
+       top, ``pass2_cost.sv:39``, ``ring_slave.sv:329`` and
+       ``candidate_scorer.sv:83``
+     - survive
+     - The fault bench sends no frame, so it does not reach scoring, the
+       frame count or window writes.  The reasons of B5 and B6 stand.
+
+Not checked:
+
+* One fault at a time, in one cell or word pair of each SRAM.  Linked
+  faults, faults of the read or write circuits, retention and faults seen
+  only at speed are not modelled.
+* Faults only matter to BIST here.  No run sends a frame through a faulty
+  SRAM.
+* The two banks of a partition share one ``BIST_RESULT`` bit, as the
+  specification gives it, so no pin shows which bank failed.
+* ``BIST_RESULT`` and ``STATUS`` are read after BIST is done, not within the
+  three ring cycles of lag that the specification allows.
+* The netlists ran one fault case each, in the four-state simulator only.
+  Sign-off's gate-level check, which would run the main bench on the fault
+  model with no fault set, was not run.  The model's match to the kit's model
+  rests on the runs of B7, M6 and M7, not on a proof.
