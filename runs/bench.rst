@@ -995,6 +995,8 @@ at the top and 90% and 80% at the partition.  At a release the mismatch branch i
 again, with both levels still above the bar of 90%.  The main bench's twelve
 runs took 12.8 s of simulation in M6.  The mutants check took 1,555 s at the
 top and 702 s at the partition, on a machine shared with other work.
+``make ci`` then passed on these changes, on 6 cores in 21 minutes, and its
+top-level sign-off gave the coverage and mutant figures of M6 again.
 
 In M7 the fault bench's ``fault=stuck`` run caught the two control mutants of
 ``march_bist`` that survived before.  M8 ran each survivor of the R3 mutant
