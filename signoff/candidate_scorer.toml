@@ -49,9 +49,11 @@ output_pct = [0.0, 60.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Window banks
+# Window banks, with a model that behaves as the kit's until the fault bench
+# sets a fault
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_fault_model.sv"]
 
 # The banks' read data carries a capacitance limit of 6.4e-14 pF in their
 # Liberty, which no load meets. The SDC holds these pins to 64 fF, the top of
@@ -63,6 +65,7 @@ reason = "the bank Liberty's read-data capacitance limit is given in farads agai
 # Field-row SRAMs of the top, built around the partition by its bench
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_fault_model.sv"]
 
 # The block position's upper bits come in on the shared broadcast bus, but
 # inside the window only its word column (blk_x[3:0]) selects anything.
@@ -91,13 +94,18 @@ from = ["rst_n"]
 modes = ["scan_shift"]
 reason = "test_mode bypasses the reset synchronizer, so the tester drives the flops' resets straight from rst_n"
 
+# Memory BIST against one injected fault at a time in each SRAM of the top
+# and of every copy, built as the bench of the level above
+[[extra_bench]]
+top = "bist_fault_tb"
+files = ["rtl/block_sequencer.sv", "rtl/broadcast_stage.sv", "rtl/candidate_generator.sv", "rtl/core_registers.sv",
+    "rtl/current_block_buffer.sv", "rtl/field_rows.sv", "rtl/response_buffer.sv", "rtl/ring_slave.sv", "rtl/sram_256x32.sv",
+    "rtl/top_bist.sv", "rtl/vector_output.sv", "rtl/window_loader.sv", "rtl/winner_select.sv", "rtl/motion_estimator.sv",
+    "tb/bist_fault_tb.sv"]
+plusargs = ["+fault=stuck", "+fault=transition", "+fault=address", "+fault=coupling"]
+
 # Coverage: branches that no input reaches
 [[coverage.exclude]]
 module = "gain_divider"
 text = ["offset_full > 10'sd255"]
 reason = "offset_full is an 8-bit mean less a product that is never negative, so it cannot exceed 255"
-
-[[coverage.exclude]]
-module = "march_bist"
-text = ["read_data[m] != {DATA_BITS{check_ones}}"]
-reason = "a read differs from the March C- data only in a faulty memory, and the SRAM models keep every write"

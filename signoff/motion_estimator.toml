@@ -94,9 +94,11 @@ load_ff = 10
 name = ["u_window_loader.response_data*", "u_window_loader.response_valid*", "u_window_loader.ref_req_addr*", "u_window_loader.ref_req_valid*", "u_window_loader.taken*", "u_window_loader.queue_count*", "u_window_loader.queue_read*"]
 reason = "the fetch port's budgets count from the clock pin, so the registers that its inputs reach and those that drive its outputs are clocked from an early branch beside the west pins"
 
-# Current-block and field-row SRAMs, and the window banks inside each partition
+# Current-block and field-row SRAMs, and the window banks inside each partition.
+# Their model behaves as the kit's until the fault bench sets a fault.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_fault_model.sv"]
 
 # The current-block SRAMs' read data carries a capacitance limit of 6.4e-14 pF
 # in their Liberty, which no load meets. The SDC holds these pins to 64 fF,
@@ -107,6 +109,7 @@ reason = "the SRAM Liberty's read-data capacitance limit is given in farads agai
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_fault_model.sv"]
 
 # The four scorer copies are one hardened partition, with the hand-off views
 # of its routed database and the report of its own whole sign-off run
@@ -182,16 +185,18 @@ scheme = "qualified"
 from = ["u_ring_slave.held_frame_size", "u_ring_slave.held_ref_base", "u_ring_slave.held_ref_stride", "u_ring_slave.held_field_base", "u_ring_slave.held_field_stride", "u_ring_slave.held_cost_weights"]
 reason = "the held register set stays still while a commit is pending, and the core loads it only after the synchronized commit request"
 
+# Memory BIST against one injected fault at a time in each of the twelve
+# SRAMs: stuck-at, transition, address and inversion coupling faults
+[[extra_bench]]
+top = "bist_fault_tb"
+files = ["tb/bist_fault_tb.sv"]
+plusargs = ["+fault=stuck", "+fault=transition", "+fault=address", "+fault=coupling"]
+
 # Coverage: branches that no input reaches
 [[coverage.exclude]]
 module = "gain_divider"
 text = ["offset_full > 10'sd255"]
 reason = "offset_full is an 8-bit mean less a product that is never negative, so it cannot exceed 255"
-
-[[coverage.exclude]]
-module = "march_bist"
-text = ["read_data[m] != {DATA_BITS{check_ones}}"]
-reason = "a read differs from the March C- data only in a faulty memory, and the SRAM models keep every write"
 
 [[coverage.exclude]]
 module = "candidate_generator"
