@@ -12,16 +12,19 @@ reports:
 	    --checks $(CHECKS) --out $(REPORTS)
 
 # The run names are those of runs/runs.rst, such as
-# make checklist SCORER_RUN=P8 TOP_RUN=T14 CHECKS_RUN=C8 EXTRA_RUN=X8
+# make checklist SCORER_RUN=P8 TOP_RUN=T14 CHECKS_RUN=C8 \
+#     SCORER_EXTRA_RUN=X9 TOP_EXTRA_RUN=X10
 SCORER_RUN ?=
 TOP_RUN ?=
 CHECKS_RUN ?=
-EXTRA_RUN ?=
+SCORER_EXTRA_RUN ?=
+TOP_EXTRA_RUN ?=
 CHECKLIST_COMMIT ?= $(shell git rev-parse --short HEAD)
 
 checklist:
 	$(PYTHON) scripts/checklist.py --scorer-report $(SCORER_SIGNOFF)/report.json \
 	    --top-report $(TOP_SIGNOFF)/report.json --checks $(CHECKS) \
 	    --scorer-extra-report $(DRC_EXTRA_SCORER)/report.json --top-extra-report $(DRC_EXTRA_TOP)/report.json \
-	    --extra-run "$(EXTRA_RUN)" --scorer-run "$(SCORER_RUN)" --top-run "$(TOP_RUN)" --checks-run "$(CHECKS_RUN)" \
+	    --scorer-extra-run "$(SCORER_EXTRA_RUN)" --top-extra-run "$(TOP_EXTRA_RUN)" \
+	    --scorer-run "$(SCORER_RUN)" --top-run "$(TOP_RUN)" --checks-run "$(CHECKS_RUN)" \
 	    --commit $(CHECKLIST_COMMIT) --out doc/checklist.rst

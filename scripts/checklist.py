@@ -895,7 +895,8 @@ def main():
     parser.add_argument("--top-extra-report", type=Path, required=True)
     parser.add_argument("--scorer-extra-config", type=Path, default=Path("signoff/candidate_scorer_extra.toml"))
     parser.add_argument("--top-extra-config", type=Path, default=Path("signoff/motion_estimator_extra.toml"))
-    parser.add_argument("--extra-run", required=True)
+    parser.add_argument("--scorer-extra-run", required=True)
+    parser.add_argument("--top-extra-run", required=True)
     parser.add_argument("--scorer-run", required=True)
     parser.add_argument("--top-run", required=True)
     parser.add_argument("--checks-run", required=True)
@@ -905,7 +906,7 @@ def main():
     parser.add_argument("--checks-commit")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
-    for option in ("scorer_run", "top_run", "checks_run", "extra_run", "commit"):
+    for option in ("scorer_run", "top_run", "checks_run", "scorer_extra_run", "top_extra_run", "commit"):
         if not getattr(args, option).strip():
             fail(f"--{option.replace('_', '-')} is empty")
 
@@ -920,10 +921,11 @@ def main():
         levels.append(level)
     partition, top = levels
     extras = []
-    for level, report_path, config_path in ((partition, args.scorer_extra_report, args.scorer_extra_config),
-                                            (top, args.top_extra_report, args.top_extra_config)):
+    for level, report_path, config_path, run in (
+            (partition, args.scorer_extra_report, args.scorer_extra_config, args.scorer_extra_run),
+            (top, args.top_extra_report, args.top_extra_config, args.top_extra_run)):
         limits, config = read_config(config_path, args.commit, modes=False)
-        extras.append(Level(level.name, args.extra_run, args.commit, read_report(report_path), limits, config))
+        extras.append(Level(level.name, run, args.commit, read_report(report_path), limits, config))
     pending = read_pending(args.pending)
     latency = score_latency(args.package)
 
