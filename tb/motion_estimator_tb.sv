@@ -1414,6 +1414,54 @@ module motion_estimator_tb;
     final_checks(1);
   endtask
 
+  // A ring reset alone in the middle of a frame clears the ring's copy of
+  // FRAME_COUNT. At an odd count the copy is loaded again at once, at an even
+  // count only at the frame's end, so it reads 0 until then. The first read
+  // starts in the ring's first cycle out of reset.
+  task automatic frame_count_after_ring_reset(int frame, int after_words);
+    logic [31:0] data;
+    logic [15:0] expected;
+
+    wait (expected_frame == frame && expected_word >= after_words);
+    ring_lock();
+    @(posedge ring_clk);
+    #7.0;
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #13.0;
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    ring_unlock();
+
+    expected = (frame % 2 == 1) ? 16'(frame) : 16'd0;
+    ring_read(ADDR_FRAME_COUNT, data);
+    $display("FRAME_COUNT %0d in the first ring cycle after a ring reset at block %0d of frame %0d",
+             data[15:0], expected_word, frame);
+    if (expected_frame != frame)
+      report_error($sformatf("FRAME_COUNT read after the ring reset in frame %0d ended after the frame", frame));
+    else if (data[15:0] !== expected)
+      report_error($sformatf("FRAME_COUNT %0d just after a ring reset in frame %0d, expected %0d",
+                             data[15:0], frame, expected));
+
+    // even count: still 0 later in the frame
+    if (frame % 2 == 0) begin
+      wait (expected_frame != frame || expected_word >= after_words + 12);
+      ring_read(ADDR_FRAME_COUNT, data);
+      if (expected_frame != frame)
+        report_error($sformatf("second FRAME_COUNT read after the ring reset in frame %0d ended after the frame", frame));
+      else if (data[15:0] !== 16'd0)
+        report_error($sformatf("FRAME_COUNT %0d at block %0d of frame %0d after a ring reset, expected 0",
+                               data[15:0], expected_word, frame));
+    end
+
+    // the frame's end is followed within four ring cycles
+    wait (expected_frame > frame);
+    repeat (4) @(posedge ring_clk);
+    ring_read(ADDR_FRAME_COUNT, data);
+    if (data[15:0] !== 16'(frame + 1))
+      report_error($sformatf("FRAME_COUNT %0d after frame %0d ended, expected %0d", data[15:0], frame, frame + 1));
+  endtask
+
   // A ring reset cuts a ring write in mid-frame while a commit is pending.
   task automatic test_reset_ring();
     logic [7:0] sent [8];
@@ -1463,7 +1511,14 @@ module motion_estimator_tb;
     join
 
     skip_commit[1] = 1'b1;
-    run_frames(1, 2);
+    fork
+      run_frames(1, 1);
+      frame_count_after_ring_reset(1, 6);
+    join
+    fork
+      run_frames(2, 2);
+      frame_count_after_ring_reset(2, 6);
+    join
     final_checks(3);
   endtask
 
