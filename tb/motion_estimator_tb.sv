@@ -257,6 +257,24 @@ module motion_estimator_tb;
   longint ready_low_from = 0;
   longint ready_low_to = 0;
 
+  // The port stops through a synchronizer, so it may offer requests up to the
+  // third edge after rst_n falls, also when a reset of one or two edges has
+  // ended by then. Requests taken in that time are due like those from
+  // before the reset.
+  longint reset_fall_cycle = -100;
+  int requests_after_release = 0;
+
+  always @(negedge rst_n)
+    reset_fall_cycle = cycle;
+
+  function automatic int edges_since_reset_fall();
+    return int'(cycle - reset_fall_cycle) + 1;
+  endfunction
+
+  function automatic bit fetch_stopping();
+    return rst_n !== 1'b1 || edges_since_reset_fall() <= 3;
+  endfunction
+
   // What the arbiter decided at the last edge. Its pins show it only from the
   // input delay on, and the core samples it at the next edge.
   bit ready_decided = 1'b0;
@@ -293,7 +311,7 @@ module motion_estimator_tb;
         end
       end
 
-      if (rst_n === 1'b1 && ref_req_valid === 1'b1 && old_unseen > 0)
+      if (!fetch_stopping() && ref_req_valid === 1'b1 && old_unseen > 0)
         report_error($sformatf("fetch request while %0d responses from before the core reset are still due", old_unseen));
 
       // Requests taken while the core is in reset, before the port stops, are
@@ -309,13 +327,15 @@ module motion_estimator_tb;
         last_due = due;
         entry.due = due;
         entry.address = arbiter_addr;
-        entry.old = (rst_n !== 1'b1);
+        entry.old = fetch_stopping();
         fetch_queue.push_back(entry);
         outstanding++;
         requests_taken++;
         if (entry.old) begin
           old_unseen++;
           requests_in_reset++;
+          if (rst_n === 1'b1)
+            requests_after_release++;
         end
         if (outstanding > peak_outstanding)
           peak_outstanding = outstanding;
@@ -768,15 +788,10 @@ module motion_estimator_tb;
   logic [31:0] last_vec_data = '0;
   logic last_vec_start = 1'b0;
   logic last_rst_n = 1'b0;
-  int reset_edges = 0;
 
   always @(posedge clk) begin
     if (scan_out !== 20'h0)
       report_error("scan_out not held low");
-
-    // The fetch request stops through a synchronizer, so ref_req_valid may
-    // stay high up to the third edge of a core reset and be taken there.
-    reset_edges = rst_n ? 0 : reset_edges + 1;
 
     if (!core_reset_seen) begin
     end else if (!por_n) begin
@@ -785,8 +800,9 @@ module motion_estimator_tb;
     end else if (!rst_n) begin
       if (pix_ready !== 1'b0 || vec_valid !== 1'b0)
         report_error("pix_ready or vec_valid high during core reset");
-      if (reset_edges > 3 && ref_req_valid !== 1'b0)
-        report_error($sformatf("ref_req_valid high after the third clock edge of a core reset (edge %0d)", reset_edges));
+      if (edges_since_reset_fall() > 3 && ref_req_valid !== 1'b0)
+        report_error($sformatf("ref_req_valid high after the third clock edge of a core reset (edge %0d)",
+                               edges_since_reset_fall()));
     end else begin
       if ($isunknown({pix_ready, ref_req_valid, vec_valid}))
         report_error("control output unknown after reset");
@@ -796,10 +812,10 @@ module motion_estimator_tb;
         report_error("vec_data unknown while valid");
 
       // two synchronizer stages, then the field-row clear
-      if (since_release < FIELD_CLEAR_CYCLES + 2 && (pix_ready || ref_req_valid || vec_valid))
+      if (since_release < FIELD_CLEAR_CYCLES + 2 && (pix_ready || vec_valid || (ref_req_valid && !fetch_stopping())))
         report_error($sformatf("port active %0d cycles after core reset, before the field-row clear ends", since_release));
 
-      if (last_rst_n && last_ref_valid && !last_ref_ready && (ref_req_valid !== 1'b1 || ref_req_addr !== last_ref_addr))
+      if (last_rst_n && edges_since_reset_fall() > 4 && last_ref_valid && !last_ref_ready && (ref_req_valid !== 1'b1 || ref_req_addr !== last_ref_addr))
         report_error("ref_req_valid or ref_req_addr changed before the request was taken");
       if (last_rst_n && last_vec_valid && !last_vec_ready &&
           (vec_valid !== 1'b1 || vec_data !== last_vec_data || vec_start !== last_vec_start))
@@ -1079,6 +1095,64 @@ module motion_estimator_tb;
       report_error($sformatf("%0d vector words for a frame cut after its first beats", words_received - words_before));
   endtask
 
+  // A core reset that spans one or two clock edges, 0.3 of a period before
+  // an edge at which the port offers a request with its queue full behind it.
+  // The arbiter stalls for three edges first, so that the queue fills. The
+  // port still offers requests after the reset has ended, up to the third
+  // edge, and the core must count them and drop their responses too. With
+  // two edges the arbiter also stalls at the second, which leaves a request
+  // in the queue that a later fetch stop would offer at the fourth edge.
+  task automatic short_core_reset(int frame, int after_words, int min_due, int edges);
+    bit found = 1'b0;
+    int due_at_reset;
+    int block_at_reset;
+    logic [31:0] data;
+
+    wait (expected_frame == frame && expected_word >= after_words);
+    for (int tries = 0; tries < 5000 && !found; tries++) begin
+      @(posedge clk);
+      found = (ref_req_valid === 1'b1 && fetch_queue.size() >= min_due);
+    end
+    ready_low_from = cycle + 1;
+    ready_low_to = cycle + 4;
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.7);
+    found = found && (ref_req_valid === 1'b1 && ready_decided);
+    if (!found)
+      report_error($sformatf("no handshake in frame %0d with %0d responses due", frame, min_due));
+
+    due_at_reset = fetch_queue.size();
+    block_at_reset = expected_word;
+    requests_in_reset = 0;
+    requests_after_release = 0;
+    old_returned_in_reset = 0;
+    old_returned_after = 0;
+    if (edges == 2) begin
+      ready_low_from = cycle;
+      ready_low_to = cycle + 1;
+    end
+    rst_n = 1'b0;
+    pixel_abort = 1'b1;
+    hold_fetches_over_reset(edges);
+    repeat (edges) @(posedge clk);
+    expected_frame = frame;
+    expected_word = 0;
+    #(period_ns * 0.55);
+    rst_n = 1'b1;
+    pixel_abort = 1'b0;
+
+    // requests taken up to the third edge still belong to the frame
+    repeat (4) @(posedge clk);
+    active_frame = -1;
+    $display("core reset of %0d edges at block %0d of frame %0d, %0d responses due, %0d requests taken in the fetch stop, %0d of them after the release",
+             edges, block_at_reset, frame, due_at_reset, requests_in_reset, requests_after_release);
+    if (requests_after_release == 0)
+      report_error($sformatf("no request taken after a core reset of %0d edges had ended", edges));
+    ring_read(ADDR_FRAME_COUNT, data);
+    if (data[15:0] !== 16'd0)
+      report_error($sformatf("FRAME_COUNT %0d after a core reset of %0d edges", data[15:0], edges));
+  endtask
+
   // Frame 1 repeats frame 0's set, so it runs with no commit. It is cut by a
   // core reset while fetches are due, then sent again whole. Frame 2 has a new
   // set and is cut the same way at another phase of the block schedule, and
@@ -1127,6 +1201,20 @@ module motion_estimator_tb;
     expect_frame_again(2);
     send_frame(2);
     wait_frames_done(2);
+
+    // core resets of one and two clock edges, each followed by frame 2 whole
+    for (int edges = 1; edges <= 2; edges++) begin
+      expect_frame_again(2);
+      fork
+        send_frame(2);
+      join_none
+      short_core_reset(2, 6 + 8 * edges, 8, edges);
+      send_frame(2);
+      wait_frames_done(2);
+      $display("old responses back: %0d", old_returned_in_reset + old_returned_after);
+      if (old_unseen != 0)
+        report_error($sformatf("%0d responses from before the core reset never came back", old_unseen));
+    end
     final_checks(1);
   endtask
 
