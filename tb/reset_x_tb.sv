@@ -306,27 +306,41 @@ module reset_x_tb;
   end
 
   // Fetch port: every request taken is answered ten cycles later with random
-  // data. The arbiter is reset with por_n and drops what is in flight.
+  // data. The arbiter is reset with por_n and drops what is in flight. It
+  // drives its pins at the port's input delay.
+  localparam real PORT_DELAY = 4.73;
+
   longint due [$];
+  realtime last_rise = 0.0;
+  bit response = 1'b0;
 
   always @(posedge clk) begin
+    last_rise = $realtime;
     if (cycle >= KNOWN_CYCLE) begin
       vec_ready <= #1 1'($urandom_range(3) != 0);
-      ref_rsp_valid <= #1 1'b0;
-      ref_rsp_data <= #1 {$urandom, $urandom};
+      ref_rsp_data <= #(PORT_DELAY) {$urandom, $urandom};
+      response = 1'b0;
       if (por_n !== 1'b1) begin
-        ref_req_ready <= #1 1'b0;
+        ref_req_ready <= #(PORT_DELAY) 1'b0;
         due.delete();
       end else begin
-        ref_req_ready <= #1 1'($urandom_range(3) != 0);
+        ref_req_ready <= #(PORT_DELAY) 1'($urandom_range(3) != 0);
         if (ref_req_valid === 1'b1 && ref_req_ready === 1'b1)
           due.push_back(cycle + 10);
         if (due.size() > 0 && due[0] <= cycle) begin
           void'(due.pop_front());
-          ref_rsp_valid <= #1 1'b1;
+          response = 1'b1;
         end
       end
+      ref_rsp_valid <= #(PORT_DELAY) response;
     end
+  end
+
+  always @(ref_req_ready or ref_rsp_valid or ref_rsp_data) begin
+    realtime since_edge;
+    since_edge = $realtime - last_rise;
+    if (cycle > KNOWN_CYCLE && (since_edge < PORT_DELAY - 0.001 || since_edge > PORT_DELAY + 0.001))
+      report_error($sformatf("fetch port inputs driven %0.3f ns after a clock edge", since_edge));
   end
 
   // ring master
