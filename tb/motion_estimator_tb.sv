@@ -1148,6 +1148,9 @@ module motion_estimator_tb;
              edges, block_at_reset, frame, due_at_reset, requests_in_reset, requests_after_release);
     if (requests_after_release == 0)
       report_error($sformatf("no request taken after a core reset of %0d edges had ended", edges));
+
+    // the cleared count reaches the ring within four ring cycles
+    repeat (4) @(posedge ring_clk);
     ring_read(ADDR_FRAME_COUNT, data);
     if (data[15:0] !== 16'd0)
       report_error($sformatf("FRAME_COUNT %0d after a core reset of %0d edges", data[15:0], edges));
