@@ -815,7 +815,8 @@ module motion_estimator_tb;
       if (since_release < FIELD_CLEAR_CYCLES + 2 && (pix_ready || vec_valid || (ref_req_valid && !fetch_stopping())))
         report_error($sformatf("port active %0d cycles after core reset, before the field-row clear ends", since_release));
 
-      if (last_rst_n && edges_since_reset_fall() > 4 && last_ref_valid && !last_ref_ready && (ref_req_valid !== 1'b1 || ref_req_addr !== last_ref_addr))
+      if (last_rst_n && edges_since_reset_fall() > 4 && last_ref_valid && !last_ref_ready &&
+          (ref_req_valid !== 1'b1 || ref_req_addr !== last_ref_addr))
         report_error("ref_req_valid or ref_req_addr changed before the request was taken");
       if (last_rst_n && last_vec_valid && !last_vec_ready &&
           (vec_valid !== 1'b1 || vec_data !== last_vec_data || vec_start !== last_vec_start))
