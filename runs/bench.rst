@@ -781,3 +781,334 @@ Not checked:
   against each frame's end.
 * ``FRAME_COUNT`` after a ring reset alone in the middle of a frame is not
   read.
+
+Short core resets and FRAME_COUNT after a ring reset (B9 to B11, M8, M9)
+------------------------------------------------------------------------
+
+This round adds three cases that the specification (Motion estimator
+interfaces, Resets and Register ring) states and no run had shown: a read of
+``FRAME_COUNT`` just after a ring reset alone in the middle of a frame, core
+resets that span one and two clock edges, and the arbiter of the four-state
+reset bench at the fetch port's input delay.  B9 is the bench on the RTL in the
+four-state simulator and in Verilator with seed 1, B10 the scratch copies on
+which each new check was seen to fail, and B11 the reset X check.  M8 is the
+sign-off command with ``--only lock,design,bench,coverage,mutants`` on the
+project, and M9 the same command (less ``lock``) on a scratch copy of the
+project whose bench lacks the two reads that fail.
+
+A miss: FRAME_COUNT after a ring reset at an even count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification says that a ring reset alone clears the ring's copy of the
+count, and that while a frame runs the copy is loaded again only at the
+frame's end or, if the count is odd, at once.  ``reset_ring`` now asserts the
+ring reset for three ring cycles at block 7 of frame 1 (count 1) and of frame
+2 (count 2), with the core running, and starts a read of ``FRAME_COUNT`` in
+the ring's first cycle out of reset, as the run's earlier part reads the
+other registers.  At count 1 the read must return 1.  At count 2 it must
+return 0, and so must a second read from block 18 on, and after each frame a read
+four ring cycles after its last vector word must return the new count.  The
+read at count 1 and both reads after the frames pass.  The two reads at count
+2 fail in both simulators:
+
+::
+
+    FRAME_COUNT 2 in the first ring cycle after a ring reset at block 7 of frame 2
+    ERROR at 47628.1 ns: FRAME_COUNT 2 just after a ring reset in frame 2, expected 0
+    ERROR at 55278.1 ns: FRAME_COUNT 2 at block 19 of frame 2 after a ring reset, expected 0
+
+The ring side loads the count in every ring cycle in which its synchronized
+busy bit is low (ring_slave.sv line 341).  That bit's synchronizer is cleared
+by the ring reset, so for the first two ring edges after the release it reads
+0 although the core is busy, and the count is loaded at once at any parity.
+The toggle path, which the specification's odd case describes, comes two
+edges later and is never the one that answers the first read.  Two scratch
+copies of the RTL show this in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Result
+   * - busy synchronizer cleared to 1 by the ring reset
+     - in ``reset_ring`` the reads at count 2 pass, and the read at count 1 fails
+       (``FRAME_COUNT 0 just after a ring reset in frame 1, expected 1``),
+       because the toggle has not yet come through when byte 1 arrives
+   * - busy and toggle synchronizers cleared by the power-on reset only
+     - every read passes, and so do the other eleven runs: the synchronizers
+       keep the core's busy bit and toggle over the ring reset, so the
+       toggle's change since the cleared ``frame_toggle_seen`` loads an odd
+       count at the first edge, and the busy bit holds an even one back
+
+Either the RTL or the specification has to change.  The check stays in, so
+``reset_ring`` fails on the RTL, and with it the sign-off's bench check, as
+in M3.  We also find by reasoning, not by simulation, that the RTL's load in
+those two ring cycles samples the core's 16-bit count with nothing to qualify
+it.  A frame that ends in those cycles can be caught half-changed, and if it
+leaves an even count and the next frame starts at once, neither the busy bit
+nor the toggle loads the copy again before that frame ends.
+
+Core resets of one and two clock edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification gives no shortest core reset, and the RTL stretches any
+core reset through its synchronizer, so the core stays in reset until the
+third clock edge after ``rst_n`` falls.  The fetch port stops at that third
+edge whatever the reset's length, so after a short reset it can still offer
+queued requests while ``rst_n`` is already high again.  The bench took every
+request made with ``rst_n`` high as a new one, and that is why it reported
+errors on the RTL with 1-cycle resets in E1.  Its rules now follow the
+specification:
+
+* A request taken at one of the first three edges after ``rst_n`` falls is
+  due like those from before the reset, also when ``rst_n`` is high again, and
+  the check on requests while old responses are due starts after those edges.
+* ``ref_req_valid`` may be high up to the third edge, and is checked low from
+  the fourth edge on until the field-row clear ends.  The check that a request
+  is held until taken starts from the fifth edge, since the stop may withdraw
+  one.
+
+``reset_core`` then cuts frame 2 twice more, once with a reset across one
+clock edge and once across two, each 0.3 of a period before an edge at which
+the port offers a request with its queue full behind it, and sends the frame
+again whole after each cut.  For the two-edge reset the arbiter stalls at the
+second edge, so that a request is left in the queue which a later stop would
+offer at the fourth.  A check fails the run if no request was taken after the
+reset had ended, and ``FRAME_COUNT`` must read 0 four ring cycles after the
+release.  On the RTL:
+
+::
+
+    core reset of 1 edges at block 16 of frame 2, 10 responses due, 3 requests taken in the fetch stop, 2 of them after the release
+    old responses back: 13
+    core reset of 2 edges at block 24 of frame 2, 10 responses due, 2 requests taken in the fetch stop, 1 of them after the release
+    old responses back: 12
+
+The design takes both resets as the specification states, so the
+specification's reset rules stay as they are.  With the old rules in a
+scratch copy of this bench, the RTL fails at the one-edge cut with ``fetch
+request while 11 responses from before the core reset are still due`` and
+``port active 0 cycles after core reset``, the errors of E1.  In M8a, the first sign-off run
+of this round, the ``FRAME_COUNT`` read after the one-edge reset started a
+few core cycles after the release and failed in Verilator
+(``FRAME_COUNT 1 after a core reset of 1 edges``), because the ring took
+the register value before the cleared count had crossed.  The read now waits
+four ring cycles, the lag that the specification gives for the count.
+
+Arbiter timing in the four-state reset bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fetch model of tb/reset_x_tb.sv now drives ``ref_req_ready``,
+``ref_rsp_valid`` and ``ref_rsp_data`` 4.73 ns after the edge, as the main
+bench does, and a new check fails the run if any of them moves at another
+time after the inputs become known.  ``vec_ready`` and the other inputs stay
+at 1 ns.
+
+Each new check failing once
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+B10 ran scratch copies of the RTL or the benches in the four-state simulator.
+None was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Run
+     - First failing line of the new check
+   * - none (the RTL)
+     - ``reset_ring``
+     - ``FRAME_COUNT 2 just after a ring reset in frame 2, expected 0``, then
+       the read at block 19
+   * - busy synchronizer cleared to 1 by the ring reset
+     - ``reset_ring``
+     - ``FRAME_COUNT 0 just after a ring reset in frame 1, expected 1``
+   * - ring side loads the count four ring cycles later than the RTL
+     - ``reset_ring``
+     - ``FRAME_COUNT 0 just after a ring reset in frame 1, expected 1``, then
+       ``FRAME_COUNT 1 after frame 1 ended, expected 2``; with two cycles
+       later the reads after the frames still pass
+   * - core reset taken only once ``rst_n`` has been low at two edges
+     - ``reset_core``
+     - at the one-edge cut ``fetch request while 13 responses from before the
+       core reset are still due`` and ``port active 2 cycles after core
+       reset``; the earlier cuts fail too (``ref_req_valid high after the
+       third clock edge of a core reset (edge 4)``)
+   * - fetch stop one edge later
+     - ``reset_core``
+     - at the two-edge cut ``fetch request while 12 responses from before
+       the core reset are still due`` and ``port active 1 cycles after core
+       reset``; every other cut passes, since the queue is empty by the
+       fourth edge there
+   * - frame count cleared only by the power-on reset
+     - ``reset_core``
+     - ``FRAME_COUNT 4 after a core reset of 1 edges``, after the older check
+       (``FRAME_COUNT 1 after core reset``)
+   * - bench whose arbiter stalls from the second to the fifth edge
+     - ``reset_core``
+     - ``no request taken after a core reset of 1 edges had ended``
+   * - reset X bench driving the arbiter 1 ns after the edge
+     - X check, top RTL
+     - ``fetch port inputs driven 1.000 ns after a clock edge`` at cycle 5
+
+The figures
+~~~~~~~~~~~
+
+B9 gave the same result in both simulators: eleven runs pass and
+``reset_ring`` fails on the two reads above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Cycles, four-state
+     - Cycles, Verilator
+     - Simulated (us)
+   * - ``workload``
+     - pass
+     - 38,350
+     - 38,350
+     - 278.9
+   * - ``slow_fetch``
+     - pass
+     - 47,309
+     - 47,309
+     - 344.0
+   * - ``backpressure``
+     - pass
+     - 18,713
+     - 18,121
+     - 136.1
+   * - ``pixel_burst``
+     - pass
+     - 15,247
+     - 15,247
+     - 110.9
+   * - ``edges``
+     - pass
+     - 39,628
+     - 39,649
+     - 288.2
+   * - ``clamps``
+     - pass
+     - 4,886
+     - 4,892
+     - 35.5
+   * - ``reset_core``
+     - pass
+     - 29,459
+     - 29,707
+     - 214.2
+   * - ``reset_pass2``
+     - pass
+     - 7,237
+     - 7,237
+     - 52.6
+   * - ``reset_ring``
+     - fail (``FRAME_COUNT``)
+     - 9,039
+     - 9,039
+     - 65.7
+   * - ``ring``
+     - pass
+     - 12,490
+     - 12,490
+     - 90.8
+   * - ``bist``
+     - pass
+     - 12,284
+     - 12,291
+     - 89.3
+   * - ``reset_fetch``
+     - pass
+     - 46,064
+     - 46,112
+     - 335.0
+
+Simulated times are the four-state simulator's.  ``reset_core`` grew from
+18,850 cycles to 29,459 with the two cuts, and ``reset_ring`` from 8,365 to
+9,039.  In the four-state simulator ``backpressure``, ``edges`` and
+``clamps`` draw their random stalls in another order than in B5, although no
+random draw changed; the bench at the commit before this round still gives
+18,121 and 39,622 cycles there.  Together the twelve runs simulate 2,041 us,
+against 1,955 us in B5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - M5
+     - M8 (project)
+     - M9 (scratch copy)
+   * - bench runs passed
+     - 12 of 12
+     - 11 of 12
+     - 12 of 12
+   * - lines
+     - 99.841% (1257 of 1259)
+     - not run
+     - 99.841% (1257 of 1259)
+   * - branches
+     - 99.394% (492 of 495)
+     - not run
+     - 99.394% (492 of 495)
+   * - mutants, general draw
+     - 26 of 30
+     - not run
+     - 26 of 30
+   * - mutants, control logic
+     - 20 of 20
+     - not run
+     - 20 of 20
+   * - simulation of the twelve runs
+     - 13.3 s
+     - 14.8 s
+     - 14.0 s
+
+M8's lines:
+
+::
+
+    FAIL  bench        15 of 16 items passed, 205 s
+            fail run/test=reset_ring: BENCH FAIL, after: ERROR at 47628.1 ns: FRAME_COUNT 2 just after a ring reset in frame 2, expected 0
+    ERROR coverage     1 of 2 items passed, 212 s
+    ERROR mutants      0 of 1 items passed, 305 s
+
+In M9 the uncovered lines and branches are still those of V3 in
+ring_slave.sv, and the four survivors are those of M5, with
+``ring_slave.sv:329`` (``frame_toggle_seen`` stuck at 0) among them: after
+the ring reset the busy path loads the count before the toggle path could, so
+the new reads do not reach it either.  One mutant of each draw was set aside
+by the command's rule and redrawn (26 and 95), and three of the control draw
+were proved equivalent.  M9's verdict was SIGNOFF PARTIAL with all four
+checks passed, and its mutants check took 869 s on 5 cores.  The partition's
+sign-off with ``--only lock,design,bench,coverage`` passed all three checks
+that apply (``lock`` is N/A in a clone), with 100% of its 427 lines and 130
+branches, since its runs (``workload`` and ``bist``) pass.
+
+``make -k ci`` on the branch ran the model's test, the flow of the
+partition through placement and scan with its equivalence proof (equivalent),
+and the early sign-off of both levels (SIGNOFF PARTIAL, all checks passed).
+Its function step failed as M8 did, on ``reset_ring``, and so did not reach
+the partition's sign-off, which was run on its own as above.
+
+B11 is ``make x-check`` with the routed netlists of R3 (the top's and the
+partition's ``final.v``): all twelve runs passed, the top's RTL and netlist
+with 4 vector words in 921 to 932 cycles and the partition's with 8 block
+results, at seeds 1 to 3.  The ``--break-reset`` copy of the top still fails
+from cycle 8 on (``vec_valid unknown``).
+
+Not checked:
+
+* The ``FRAME_COUNT`` miss at even counts is open until the RTL or the
+  specification changes.  The figures of coverage and mutants are those of
+  M9's copy, without those two reads.
+* The half-changed count after a ring reset is found by reasoning only.  An
+  RTL simulation has no bit skew across a crossing and cannot show it.
+* The ring reset falls at one phase and rises 13 ns after a ring edge, at
+  blocks 7 of frames 1 and 2 only.
+* Each short reset falls at one phase, 0.3 of a period before the edge.  No
+  reset shorter than a clock period without an edge inside it was applied.
+* The X check ran on R3's netlists.  The RTL has not changed since R3, but
+  no netlist was simulated with the main bench.
