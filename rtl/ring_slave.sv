@@ -72,9 +72,11 @@ module ring_slave (
         .q     (bist_acknowledge_sync)
     );
 
+    // The busy bit and the frame toggle keep their synchronized values over a
+    // ring reset, so that the count is never taken while the core may change it
     bit_sync u_busy_sync (
         .clk   (ring_clk),
-        .rst_n (rst_n),
+        .rst_n (power_on_rst_n),
         .d     (core_frame_busy),
         .q     (frame_busy_sync)
     );
@@ -102,7 +104,7 @@ module ring_slave (
 
     bit_sync u_frame_toggle_sync (
         .clk   (ring_clk),
-        .rst_n (rst_n),
+        .rst_n (power_on_rst_n),
         .d     (core_frame_toggle),
         .q     (frame_toggle_sync)
     );
