@@ -52,5 +52,10 @@ SIMULATE := poppy sim --top motion_estimator_tb --threads 1
 CHECK_SIMULATE := poppy sim --threads 2
 NETLIST_SIMULATE := poppy sim --threads 2 -nospecify
 
+# The simulator's arguments for a bench from a file list, which the checks'
+# scripts and make rules fill in: bench_run FILE LIST,TOP,SEED
+BENCH_ARGUMENTS := -f {files} --top {top} --seed {seed}
+bench_run = $(subst {seed},$(3),$(subst {top},$(2),$(subst {files},$(1),$(BENCH_ARGUMENTS))))
+
 # Flat timing sessions of the sign-off checks, one thread each
 FLAT_TIMING := laypnr -threads 1 -exit
