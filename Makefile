@@ -264,7 +264,7 @@ SEED ?= 1
 sim:
 	mkdir -p build/sim
 	$(PYTHON) scripts/sim_files.py design.json > build/sim/files.f
-	$(SIMULATE) -f build/sim/files.f --seed $(SEED) +test=$(TEST) +period_ns=7.272 \
+	$(SIMULATE) $(call bench_run,build/sim/files.f,motion_estimator_tb,$(SEED)) +test=$(TEST) +period_ns=7.272 \
 	    > build/sim/$(TEST).log 2>&1 || { tail -20 build/sim/$(TEST).log; exit 1; }
 	tail -3 build/sim/$(TEST).log
 

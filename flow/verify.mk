@@ -9,9 +9,9 @@ TOP_NETLIST ?= build/top/placed.v
 
 scan-check:
 	$(PYTHON) scripts/scan_shift.py $(PARTITION_NETLIST) --out $(VERIFY)/scan_partition \
-	    --simulate "$(NETLIST_SIMULATE)"
+	    --simulate "$(NETLIST_SIMULATE) $(BENCH_ARGUMENTS)"
 	$(PYTHON) scripts/scan_shift.py $(TOP_NETLIST) --out $(VERIFY)/scan_top \
-	    --simulate "$(NETLIST_SIMULATE)"
+	    --simulate "$(NETLIST_SIMULATE) $(BENCH_ARGUMENTS)"
 
 # The top's netlist holds the partitions as black boxes, so it runs with the
 # partition's netlist in their place. Each seed gives other random inputs.
@@ -20,11 +20,11 @@ X_SEEDS ?= 1 2 3
 x-check:
 	for seed in $(X_SEEDS); do \
 	    $(PYTHON) scripts/reset_x_check.py --level top --seed $$seed --out $(VERIFY)/x_top_rtl_$$seed \
-	        --simulate "$(CHECK_SIMULATE)"; \
+	        --simulate "$(CHECK_SIMULATE) $(BENCH_ARGUMENTS)"; \
 	    $(PYTHON) scripts/reset_x_check.py --level partition --seed $$seed --out $(VERIFY)/x_partition_rtl_$$seed \
-	        --simulate "$(CHECK_SIMULATE)"; \
+	        --simulate "$(CHECK_SIMULATE) $(BENCH_ARGUMENTS)"; \
 	    $(PYTHON) scripts/reset_x_check.py --level partition --seed $$seed --netlist $(PARTITION_NETLIST) \
-	        --out $(VERIFY)/x_partition_netlist_$$seed --simulate "$(NETLIST_SIMULATE)"; \
+	        --out $(VERIFY)/x_partition_netlist_$$seed --simulate "$(NETLIST_SIMULATE) $(BENCH_ARGUMENTS)"; \
 	    $(PYTHON) scripts/reset_x_check.py --level top --seed $$seed --netlist $(TOP_NETLIST) $(PARTITION_NETLIST) \
-	        --out $(VERIFY)/x_top_netlist_$$seed --simulate "$(NETLIST_SIMULATE)"; \
+	        --out $(VERIFY)/x_top_netlist_$$seed --simulate "$(NETLIST_SIMULATE) $(BENCH_ARGUMENTS)"; \
 	done

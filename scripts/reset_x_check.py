@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import shlex
 import subprocess
 import sys
 
@@ -48,7 +49,7 @@ def main():
     parser.add_argument("--netlist", nargs="*", default=[],
                         help="netlists in place of the RTL; at the top, the partition's netlist too")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--simulate", required=True, help="simulator command, from the tools' make include")
+    parser.add_argument("--simulate", required=True, help="simulator command with {files}, {top} and {seed}, from the tools' make include")
     parser.add_argument("--break-reset", action="store_true",
                         help="run on a copy of the RTL with the reset of one control output taken out")
     parser.add_argument("--seed", default="1")
@@ -81,7 +82,7 @@ def main():
         handle.write("\n".join(files) + "\n")
 
     log = os.path.join(args.out, "reset_x.log")
-    command = args.simulate.split() + ["-f", listing, "--top", "reset_x_tb", "--seed", args.seed]
+    command = shlex.split(args.simulate.format(files=listing, top="reset_x_tb", seed=args.seed))
     print(" ".join(command))
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)

@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -425,7 +426,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--out", required=True, help="folder for the bench, file list and log")
-    parser.add_argument("--simulate", required=True, help="simulator command, from the tools' make include")
+    parser.add_argument("--simulate", required=True, help="simulator command with {files}, {top} and {seed}, from the tools' make include")
     parser.add_argument("--break", dest="break_how", choices=["link", "enable"],
                         help="run on a copy of the netlist with one chain link cut or one scan enable tied low")
     args = parser.parse_args()
@@ -484,7 +485,9 @@ def main():
     bench, length = write_bench(module, chains, args.out, top, stub)
     files = os.path.join(args.out, "files.f")
     log = os.path.join(args.out, "scan_shift.log")
-    command = args.simulate.split() + ["-f", files, netlist, bench, "--top", "scan_shift_tb", "--seed", "1"]
+    with open(files, "a") as handle:
+        handle.write(f"{netlist}\n{bench}\n")
+    command = shlex.split(args.simulate.format(files=files, top="scan_shift_tb", seed=1))
     print(f"shifting {length} bits at {PERIOD_NS} ns: {' '.join(command)}")
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
