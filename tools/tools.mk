@@ -45,7 +45,7 @@ space := $(empty) $(empty)
 TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --version
 
 # Four-state simulation of one testbench run
-SIMULATE := poppy sim --top motion_estimator_tb --threads 1
+SIMULATE := poppy sim --threads 1
 
 # Four-state simulation of a check's own bench, on RTL or on a netlist with
 # the kit's cell models (paths and timing checks off)
