@@ -136,6 +136,8 @@ checks:
 	    TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v; \
 	run_step x-check $(MAKE) $(X_CHECK_TARGET) PARTITION_NETLIST=$(SCORER_SIGNOFF)/layout/final.v \
 	    TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v; \
+	run_step bist-faults $(MAKE) bist-faults FAULT_PARTITION_NETLIST=$(SCORER_SIGNOFF)/layout/final.v \
+	    FAULT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v; \
 	{ grep -h '^FAIL' $(CHECKS)/check-*.log 2>/dev/null || true; } | tee -a $(CHECKS)/checks_summary.txt; \
 	exit $$failed
 

@@ -733,6 +733,30 @@ def x_rows(text, run):
     return rows
 
 
+def fault_rows(text, run):
+    rows = []
+    limit = "an injected SRAM fault sets its own BIST_RESULT bit and STATUS failed, on the final netlist"
+    chunks = re.split(r"^((?:PASS|FAIL) BIST fault run \S+)$", text, flags=re.M)
+    verdicts = {}
+    for body, verdict in zip(chunks[0::2], chunks[1::2]):
+        verdicts[verdict.split()[-1]] = (verdict.startswith("PASS"), body)
+    for level in ("partition", "top"):
+        if level not in verdicts:
+            rows.append(Row("memory BIST against an injected fault", level, limit, None, run, False,
+                            "not in the fault-run log"))
+            continue
+        passed, body = verdicts[level]
+        fault = re.search(r"^fault (\S+) at (.*) \(site \d+\):", body, re.M)
+        result = re.search(r"^BIST with the fault: (.*)$", body, re.M)
+        errors = re.findall(r"^ERROR.*$", body, re.M)
+        figure = f"{fault.group(1).lower()} fault in the {fault.group(2)}: {result.group(1)}" \
+            if fault and result else None
+        rows.append(Row("memory BIST against an injected fault", level, limit, figure, run,
+                        passed and not errors and figure is not None,
+                        "; ".join(errors) or ("" if passed else f"BIST fault run {level} failed")))
+    return rows
+
+
 def bist_row(level):
     named = [f"{check_name} {entry['name']}" for check_name in ("gatesim", "bench")
              for entry in check(level, check_name)["items"] if entry["name"].endswith("test=bist")]
@@ -937,6 +961,7 @@ def main():
     floorplans = read_log(args.checks, "check-floorplans", r"^utilization ")
     scan = read_log(args.checks, "scan-check", r"scripts/scan_shift\.py")
     resets = read_log(args.checks, "x-check", r"scripts/reset_x_check\.py")
+    faults = read_log(args.checks, "bist-faults", r"BIST fault run")
     checks_run = args.checks_run
 
     # Rows
@@ -957,7 +982,8 @@ def main():
          + [top_fill_row(top)]
          + [row for level, extra in zip(levels, extras) for row in drc_lvs_rows(level, extra)]),
         ("Test", read_from("scan-check", scan_rows(scan, chain_lengths(floorplans), checks_run, pending))
-         + [bist_row(level) for level in levels] + read_from("x-check", x_rows(resets, checks_run))),
+         + [bist_row(level) for level in levels] + read_from("bist-faults", fault_rows(faults, checks_run))
+         + read_from("x-check", x_rows(resets, checks_run))),
         ("Verification", [row for level in levels for row in coverage_rows(level)]),
     ]
 
