@@ -191,3 +191,83 @@ gave five more cases.  Each now has a directed run in the testbench.
        dropped whole), ``edges`` (``pix_start`` also on rows 1 to 7 of the
        first block and on other later beats of every frame, which the core
        ignores) and the bench's assertion on ``pix_start``
+
+Release 1.1
+-----------
+
+Release 1.0's records left checks that had not run and behaviour that no test
+reached.  We worked through them, and each case below now has a run.  Only
+R24 changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R20
+     - The top's fill fitted its pattern to each piece of free area on its
+       own, so boxes of neighbouring pieces came 0.36 to 0.41 um apart,
+       under the 0.42 um of MnFil.b in the kit's extra rules (90 markers).
+     - minor
+     - each fill box's footprint carries half the fill spacing on every
+       side
+     - X10, sign-off's DRC with the main and extra rules and density on the
+       top's final GDS
+   * - R21
+     - No run had shown BIST catching a faulty memory.  A partition whose
+       BIST never started reported done and passed, and every run still
+       passed.
+     - serious
+     - none needed in the design: an SRAM model with one injectable fault
+       stands in every simulation, and the mismatch branch is no longer left
+       out of coverage
+     - the fault bench's four runs (a stuck-at, transition, address and
+       coupling fault in each of the twelve SRAMs) and ``make
+       bist-faults`` on the final netlists
+   * - R22
+     - The hand-off SDCs held the slow corner's mean clock arrival at every
+       corner, so a chip team timing hold at the fast corner counted the
+       inputs from a reference 17.7 ps late.
+     - minor
+     - one SDC for each mode and corner, each read back with that corner's
+       views
+     - ``make handoff`` (C10)
+   * - R23
+     - Flat timing took the mean clock arrival over every register, the
+       partitions' earlier-clocked ones too, and read -0.048 ns of hold on a
+       scan input that the top's own run judged at +0.076 ns.
+     - minor
+     - the reference is taken over the top's own registers at each corner,
+       as in sign-off, and every path of the flat design is judged
+     - ``make check-flat-timing`` (C10)
+   * - R24
+     - A ring reset alone in the middle of a frame cleared the ring's busy
+       synchronizer, which then read idle for two ring edges.  The ring took
+       the core's count at once at any parity, where the specification gives
+       0 at an even count, and sampled it while the core could change it.
+     - serious
+     - the busy and frame-toggle synchronizers are cleared by the power-on
+       reset alone, so the count is loaded only at a frame's end or, at an
+       odd count, at once
+     - ``reset_ring`` (a ring reset at block 7 of frames 1 and 2, with a
+       read in the first ring cycle after it, later in the frame and after
+       each frame)
+   * - R25
+     - The testbench assumed core resets of at least three clock edges, so
+       one- and two-edge resets were never applied.
+     - minor
+     - none needed in the design, which stretches any core reset through its
+       synchronizer; the testbench now counts the requests taken up to the
+       third edge as due
+     - ``reset_core`` (resets across one and two edges, each with requests
+       queued, and the frame sent again)
+   * - R26
+     - The four-state reset bench drove the fetch port's inputs 1 ns after
+       the edge, not at the port's 4.73 ns input delay.
+     - minor
+     - the bench drives them at 4.73 ns, and fails on any other timing
+     - ``make x-check``

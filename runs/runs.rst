@@ -531,7 +531,7 @@ P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
 top_route.rst (T7 to T9), top_closure.rst (T10 to T14, P8, R1, R2),
 closure.rst (T15 to T21, R3),
 top_power.rst (G1 to G3),
-partition_fill.rst, fill_extra_rules.rst (X1 to X7), bench.rst (B1 to B6, M1 to
-M5), checks.rst (C1 to C8),
+partition_fill.rst, fill_extra_rules.rst (X1 to X11), bench.rst (B1 to B14, M1
+to M11), checks.rst (C1 to C10),
 verification.rst (V1 to V8); reports_r3/ holds the report excerpts of R3 and
 handoff_manifest_r3.txt the manifest of its hand-off views.
