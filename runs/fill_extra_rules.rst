@@ -1,5 +1,5 @@
-Fill and the kit's extra DRC rules (X1 to X7)
-=============================================
+Fill and the kit's extra DRC rules (X1 to X10)
+==============================================
 
 Sign-off runs the kit's KLayout deck without its extra rules
 (``[decks] extra_rules = false``), as at a release of a block of over 10,000
@@ -237,3 +237,108 @@ What was not run or checked
   rebuilt by the flow while this work ran, with the committed ``top_fill.py``.
 * The closing note of "Partition fill density", that M1Fil.d and M2Fil.d
   forbid fill near gates, is wrong and should point to this record.
+
+The cause of X7, and the extra rules run to the end (X8 to X10)
+---------------------------------------------------------------
+
+X7's markers were not the fill's.  Sign-off takes the partition's cells in
+the top's GDS as a black box only when the partition's own report says that
+drc and lvs passed on the same GDS file.  In X7 build/scorer/final.gds had
+been streamed again after the partition's last sign-off (sha256 f6ec3cb0
+against 5d47c7e3 in build/signoff_scorer/report.json), so sign-off checked
+the four copies flat, with the kit's SRAMs inside them.  X8 read the two runs'
+own ``checked.gds``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - cells
+     - ``metal1_pin`` polygons
+     - ``candidate_scorer`` in the checked layout
+   * - R3, sign-off of the top
+     - 59
+     - 78,859
+     - no (black box, "passed in build/signoff_scorer/report.json")
+   * - X7
+     - 263
+     - 477,591
+     - yes, with the SRAMs' own cells (``RM_IHPSG13_1P_BLDRV$2`` and others)
+
+The first marker, at (3687.72, 1274.87) in the top, lies at (128.28, 580.69)
+in ``u_scorer_3``, inside the window bank ``u_bank_0``.  The off-grid shapes
+are the kit SRAM's own pin shapes, which sign-off never checks inside a black
+box.  An XOR of every layer of R3's top GDS and X7's found differences only
+on the fill datatype (22).
+
+The spaced fill of X6 is now ``scripts/top_fill.py``.  The merged and filled
+GDS of both levels are written without the write time, so that the same
+layout gives the same bytes: the partition's GDS streamed and filled twice,
+with 8 and with 3 fill workers, gave the same sha256 (7fdc0959).  An
+extra-rules run is tied to a sign-off run by that hash.
+
+``make drc-extra`` runs sign-off's DRC with ``extra_rules = true`` from
+signoff/candidate_scorer_extra.toml and signoff/motion_estimator_extra.toml,
+each with its own ``--out`` and six jobs at a time.  The partition's run
+has no density rules, because the top fills TopMetal2 over the whole die and
+its run judges density there.  X9 and X10 ran on R3's routed databases with
+the new scripts, in a scratch checkout of 0dba6d0 whose partition report came
+from ``--only drc,lvs`` on the new partition GDS (both passed).  The fix of
+R24 then changed the top's RTL, so X11 ran on the top's layout as laid out
+again from it (the layout of R4), in a scratch build with the same partition
+GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout (GDS sha256)
+     - Rules
+     - Markers
+     - Time
+   * - X9
+     - partition (7fdc0959)
+     - 590 main and 272 extra
+     - 0
+     - 30 min 48 s
+   * - X10
+     - top, R3's layout (4ca2e6f7)
+     - 590 main and 272 extra, density
+     - 0
+     - 57 min 26 s
+   * - X11
+     - top, R4's layout (145c5a97)
+     - 590 main and 272 extra, density
+     - 0
+     - 61 min 42 s
+
+The top's fill with the spaced footprints (build/top/fill_gds.log, R3's
+layout)::
+
+    top_fill: Metal1 19313 shapes, 2.3% of the die
+    top_fill: Metal2 137790 shapes, 13.4% of the die
+    top_fill: Metal3 102071 shapes, 10.4% of the die
+    top_fill: Metal4 148558 shapes, 14.7% of the die
+    top_fill: Metal5 111706 shapes, 11.2% of the die
+    top_fill: TopMetal1 15709 shapes, 10.2% of the die
+
+Against R3's fill that is 6,446 more Metal2 boxes and the same or slightly
+more area on every layer (Metal2 13.3% before).
+
+X9 and X11 judged the final GDS of R4: R4's clean checkout streamed the
+partition's GDS with sha256 7fdc0959 and the top's with 145c5a97, the files
+that X9 and X11 read, and its top DEF equals the scratch build's (9816d2a3).
+doc/checklist.rst compares the hashes of each level.  From X11, the sign-off summary::
+
+    PASS  drc          3 of 3 items passed, 3702 s
+            note: black boxes, not checked inside: candidate_scorer (passed in build/signoff_scorer/report.json)
+
+and from X10::
+
+    PASS  drc          3 of 3 items passed, 3441 s
+            note: black boxes, not checked inside: candidate_scorer (passed in build/signoff_scorer/report.json)
+
+In X10 and X11 every one of the ten KLayout jobs (the main rules in three,
+density, and the extra rules in six) reported 0 markers, MnFil.b and
+TM1Fil.b among them.  The jobs ran six at a time on a machine
+shared with other runs, so the times are not those of an idle machine.
