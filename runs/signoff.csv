@@ -15,16 +15,16 @@ candidate_scorer,timed_endpoints,26100
 candidate_scorer,wire_length_um,1.33014e+06
 motion_estimator,bench_cycles_per_block,48
 motion_estimator,blocks_per_us,2.86458
-motion_estimator,cell_area_um2,496997
+motion_estimator,cell_area_um2,492198
 motion_estimator,core_area_um2,7.56746e+06
 motion_estimator,die_area_um2,7.65772e+06
-motion_estimator,excepted_endpoints,13316
+motion_estimator,excepted_endpoints,13308
 motion_estimator,exceptions,14
-motion_estimator,hold_slack_ns,0.076069
+motion_estimator,hold_slack_ns,0.091614
 motion_estimator,max_delays_ns,97.272
 motion_estimator,period_ns,7.272
-motion_estimator,power_mw,126.691
-motion_estimator,setup_slack_ns,0.112171
-motion_estimator,synth_cells,12801
+motion_estimator,power_mw,126.645
+motion_estimator,setup_slack_ns,0.085639
+motion_estimator,synth_cells,13066
 motion_estimator,timed_endpoints,42630
-motion_estimator,wire_length_um,3.69851e+06
+motion_estimator,wire_length_um,3.67049e+06
