@@ -60,12 +60,14 @@ the top's SPEF and the partition's SPEF once for each copy (``read_spef -path
 u_scorer_N``), and then the mode's SDC with the clocks propagated.  Each mode
 and corner is a session of its own, two at a time.  The modes are those of the
 top's sign-off configuration, so ``bist`` is timed with the functional SDC as
-it is there.  Note that the top's SDC takes its mean clock arrival over every
-register of the flat design, partitions included, so its port delays move a
-little against the top's own run.  For that reason the slack that is judged
-is that of the paths that start or end in a copy, and the top's own paths are
-printed beside it and left to the top's run.  A session fails if a driver
-that has a load, other than a tie cell, is left without parasitics.
+it is there.  The session resolves each budget's mean clock arrival over the
+top's own registers, as the top's run does (since C10), and judges every path
+of the flat design: its summary line gives the slack of the paths that start
+or end in a copy and the slack with the top's own paths as well.  Before C10
+the reference was taken over every register of the flat design and only the
+copies' paths were judged.  A session fails if a driver that has a load,
+other than a tie cell, is left without parasitics, or on any line of
+``check_setup``.
 
 For the port budgets we take each partition pin's worst setup path at the
 slow corner, in every mode.  The delay on the top's side of an input pin is
@@ -794,3 +796,61 @@ Not run in C10: the other checks of ``make checks`` and the whole of
 ``make check-cases``, since neither their scripts nor their inputs changed,
 so C9 stands for them.  The paragraph of How the checks measure that leaves
 the top's own paths to the top's run no longer holds.
+
+
+Checks of the release 1.1 build (C11)
+-------------------------------------
+
+C11 is ``make checks`` inside ``make signoff`` on the layouts of R5, the clean
+checkout of commit 56b0e23, with the bench-run template and the BIST fault
+cases that release 1.1 added.  Every check passed on its first pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - flat timing
+     - PASS: every path of the flat design in func, bist and scan_shift at
+       both corners; func at the slow corner +0.742 / +0.175 ns of setup /
+       hold on the copies' paths and +0.083 / +0.254 ns with the top's own,
+       at the fast corner +4.471 / +0.048 and +1.438 / +0.092 ns.  Every port
+       within its budget, worst 54.5% on the top's side at the slow corner
+       (``u_scorer_0/score_dy[1]``), 68.0% in scan shift
+       (``u_scorer_0/scan_out[2]``)
+     - 36 s
+   * - current density
+     - PASS at both levels; the top's worst is Metal1 at 0.382 of 70% of its
+       limit (0.478 at 1.25 times the power), the partition's Metal1 at 0.206
+     - 784 s
+   * - decap and spares
+     - PASS; the top's decap is 77.55% of its cell area, and 490 spare cells
+       in 98 groups are 2.25% of 21,816 instances, the farthest flop 112.7 um
+       from a group; the partition's as in C9
+     - 4 s
+   * - partition fill
+     - PASS on every layer the partition owns (Metal2 37.60%, Metal3 38.52%)
+     - 47 s
+   * - floorplans
+     - PASS at both levels; the top's chains are 1,529, 1,529, 1,528 and 338
+       flops on ``clk`` and ``ring_clk``
+     - 8 s
+   * - scan shift
+     - PASS: 4,093 bits through the partition's 4 chains and 7,376 through
+       the top's 4 chains and the 16 partition ports, no mismatch
+     - 4 s
+   * - reset X check
+     - PASS on the RTL and the netlists of both levels
+     - 9 s
+   * - BIST fault runs on the final netlists
+     - PASS: a coupling fault in the current field row's SRAM (site 3) sets
+       ``BIST_RESULT`` 0x08 at the top, a transition fault in partition 2's
+       bank 1 (site 9) sets 0x40 at the partition, each with the failed bit
+       of ``STATUS`` (0x18); the fault-free runs before and after read
+       ``STATUS`` 0x08 and ``BIST_RESULT`` 0
+     - 4 s
+
+The func slow setup with the top's own paths reads +0.083 ns flat, 3 ps
+under the top's sign-off run (+0.086 ns), and the fast hold +0.092 ns, as in
+that run.  ``make check-cases`` was not run on R5.

@@ -295,7 +295,7 @@ def flat_timing_rows(text, partition, run, pending):
     for mode in partition.modes:
         for kind in ("slow", "fast"):
             target = f"flat timing, {mode}, {kind} corner"
-            limit = "at least 0 ns on paths that start or end in a copy (the top's own are judged in its run)"
+            limit = "at least 0 ns on every path of the flat design"
             found = [result for result in results if result[0] == mode and result[1] == kind]
             if not found:
                 rows.append(Row(target, "both", limit, None, run, False, "not in the flat-timing log"))
@@ -303,11 +303,11 @@ def flat_timing_rows(text, partition, run, pending):
             setup, hold, top_setup, top_hold = (float(value) for value in found[0][2:])
             missed = [message for failed_mode, failed_corner, message in failures
                       if failed_mode == mode and failed_corner == kind]
-            passed = setup >= 0 and hold >= 0 and not missed
+            passed = min(setup, hold, top_setup, top_hold) >= 0 and not missed
             reason = "" if passed else pending.get("flat_timing", "; ".join(missed) or "negative slack")
             rows.append(Row(target, "both", limit,
-                            f"setup {setup:+.3f} ns, hold {hold:+.3f} ns (the top's own paths {top_setup:+.3f} "
-                            f"and {top_hold:+.3f} ns)", run, passed, reason))
+                            f"setup {setup:+.3f} ns, hold {hold:+.3f} ns on the copies' paths, {top_setup:+.3f} "
+                            f"and {top_hold:+.3f} ns with the top's own", run, passed, reason))
 
     budgets = re.findall(r"^\s+(\w+)\s+(slow|typ|fast)\s+(u_scorer_\d+)\s+(input|output)\s+(partition|top)\s+"
                          r"([\d.]+)% \(([\d.]+) ns\) at (\S+)", text, re.M)
