@@ -805,7 +805,9 @@ def margin_section(partition, top):
     volts = None
     if drops[("top", "VDD")]:
         _, percent, _, millivolts, _ = drops[("top", "VDD")]
-        volts = millivolts / percent / 10 if percent else None
+        # The report gives the drop in mV to two places, so the supply is
+        # taken to the nearest 10 mV before the current is worked out from it.
+        volts = round(millivolts / percent / 10, 2) if percent else None
 
     lines += paragraph("Static drop in a resistive grid scales linearly with the current that it carries, so at "
                        f"{POWER_MARGIN:g} times the workload's power each level's drop is {POWER_MARGIN:g} times the "
@@ -1012,6 +1014,11 @@ def main():
             [top.run, "top", f"whole sign-off of ``{top.design}``", verdicts[top.run], top.commit],
             [checks_run, "both", "the project's checks (``make checks``)",
              f"{passed_checks} of {len(summary)} checks pass", args.checks_commit or args.commit]]
+    # The extra-rule DRC runs, whose own verdict is partial since they run DRC alone
+    for extra in extras:
+        drc = extra.report.get("checks", {}).get("drc", {})
+        runs.append([extra.run, extra.name, f"DRC with the kit's extra rules (``{extra.report.get('name', '')}``)",
+                     f"drc {drc.get('status', 'not run')}", extra.commit])
 
     text = render(sections, runs, margin_lines, open_rows, unused, totals)
     args.out.write_text(text)
