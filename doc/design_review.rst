@@ -215,8 +215,9 @@ R24 changed the RTL.
      - minor
      - each fill box's footprint carries half the fill spacing on every
        side
-     - X10, sign-off's DRC with the main and extra rules and density on the
-       top's final GDS
+     - X10 and X11, and X12 and X13 on release 1.1's final GDS of both
+       levels: sign-off's DRC with the main and extra rules (and density at
+       the top)
    * - R21
      - No run had shown BIST catching a faulty memory.  A partition whose
        BIST never started reported done and passed, and every run still
@@ -235,7 +236,7 @@ R24 changed the RTL.
      - minor
      - one SDC for each mode and corner, each read back with that corner's
        views
-     - ``make handoff`` (C10)
+     - ``make handoff`` (C10, and R5)
    * - R23
      - Flat timing took the mean clock arrival over every register, the
        partitions' earlier-clocked ones too, and read -0.048 ns of hold on a
@@ -243,7 +244,7 @@ R24 changed the RTL.
      - minor
      - the reference is taken over the top's own registers at each corner,
        as in sign-off, and every path of the flat design is judged
-     - ``make check-flat-timing`` (C10)
+     - ``make check-flat-timing`` (C10, C11)
    * - R24
      - A ring reset alone in the middle of a frame cleared the ring's busy
        synchronizer, which then read idle for two ring edges.  The ring took

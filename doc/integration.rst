@@ -13,13 +13,13 @@ block on TopMetal2.  The ports, registers and behaviour are specified in the
 interface document (Motion estimator interfaces), and these notes give what the
 chip team needs to place and join the block.  Each figure names the run that
 made it, as listed in Runs.  Pin and supply positions are those of the layout
-of run R3, the top's signed-off layout.
+of run R5, the top's signed-off layout of release 1.1.
 
 Outline and layers
 ------------------
 
 The block takes every metal of the kit.  Its signals are routed on Metal2 to
-TopMetal2, and the routed layout also holds 43 mm of Metal1 wire (run R3).
+TopMetal2, and the routed layout also holds 48 mm of Metal1 wire (run R5).
 Its grid has Metal1 rails and straps on Metal5, TopMetal1 and TopMetal2.  The
 abstract obstructs all seven layers over the whole outline, so no chip wire may
 cross the block.  Signal pins are 0.72 x 0.2 um shapes at the die edge, on
@@ -110,12 +110,12 @@ arbiter sits across the die, so the fetch port keeps 65% of the period outside
 and counts it from the ``clk`` pin.  Inside the block its registers hang on an
 early branch of the clock tree beside the west pins.  The other budgets count
 from the mean clock arrival at the block's port registers, which at the slow
-corner is 3.842 ns after the edge at the ``clk`` pin and 1.011 ns after the
-edge at the ``ring_clk`` pin (run R3).  For example, ``pix_data`` may reach
+corner is 3.796 ns after the edge at the ``clk`` pin and 1.148 ns after the
+edge at the ``ring_clk`` pin (run R5).  For example, ``pix_data`` may reach
 its pin up to 3.27 ns after the clock reaches the block's pixel registers, that
-is up to 7.11 ns after the edge at the ``clk`` pin at the slow corner.  The
-port registers of each clock lie within 0.081 ns of their mean arrival
-(``port_skew_ns``, run R3).  The mean arrival differs from corner to corner
+is up to 7.07 ns after the edge at the ``clk`` pin at the slow corner.  The
+port registers of each clock lie within 0.158 ns of their mean arrival
+(``port_skew_ns``, run R5).  The mean arrival differs from corner to corner
 (see Clocks), so the hand-off gives each mode's SDC for each corner (see
 Constraints for each corner).
 
@@ -220,15 +220,15 @@ Clocks
    * - Clock
      - Pin
      - Period
-     - Insertion to the registers, slow / typ / fast (R3)
+     - Insertion to the registers, slow / typ / fast (R5)
    * - ``clk``
      - west edge, Metal3, y = 299.04
      - 7.272 ns (137.5 MHz), 40 ns in scan shift
-     - 3.842 / 2.448 / 1.669 ns
+     - 3.796 / 2.405 / 1.617 ns
    * - ``ring_clk``
      - north edge, Metal4, x = 131.04
      - 50 ns (20 MHz), 40 ns in scan shift
-     - 1.011 / 0.650 / 0.445 ns
+     - 1.148 / 0.731 / 0.496 ns
 
 The insertion figures are the mean arrival at the registers.  The two clocks
 are asynchronous to each other, and every crossing between them inside the
@@ -236,7 +236,7 @@ block is a four-phase handshake through two-stage synchronizers, so the chip
 need not relate them.  In scan shift the tester drives both through the same
 pins at 40 ns (25 MHz).  The block builds its own tree from each pin, so the
 chip delivers one clock net to each pin.  Clock slew at the registers is
-59.4 ps at the typical corner (run R3).
+67.8 ps at the typical corner (run R5).
 
 Resets
 ------
@@ -296,7 +296,7 @@ top's buffers to the partitions, port ``4p + c`` to chain ``c`` of
      - ``ring_clk``
      - 338
 
-The lengths are those of run R3.  The longest chain takes 1,529
+The lengths are those of run R5.  The longest chain takes 1,529
 shifts, 61.2 us at 40 ns.  No chain mixes clocks or ends on a synchronizer's
 first stage.
 
@@ -386,18 +386,18 @@ the rails as ideal supplies.
      - 679.0, 2,038.0, 3,397.0
      - 1,787.56 (north) and 27.56 (south)
 
-The workload draws 126.7 mW at the typical corner, 105.6 mA a rail, of which
-each partition takes 24.2 mW (run R3).  The static drop limit of 2%
+The workload draws 126.6 mW at the typical corner, 105.5 mA a rail, of which
+each partition takes 24.2 mW (run R5).  The static drop limit of 2%
 holds at 1.25 times that power and is shared between the levels inside the
 block, from the taps on, so the chip grid's own drop up to the taps is not
 part of it and must be budgeted by the chip.  At the workload the drop is
-0.682% on ``VDD`` and 0.626% on ``VSS`` from the taps to the partitions' pins
-and the top's cells, and at most 0.071% inside a partition (run R3).
+0.686% on ``VDD`` and 0.641% on ``VSS`` from the taps to the partitions' pins
+and the top's cells, and at most 0.071% inside a partition (run R5).
 A connection that feeds the straps elsewhere, for example only at their west
 and east ends, is not covered by these figures.  On the two top layers the
 current density peaks at the taps, with 1.02 mA/um on TopMetal2 beside the
 north ``VSS`` tap at x = 679 and 0.66 mA a cut in the TopVia2 cuts of the
-south-west ``VSS`` tap (run R3).  Both are under a tenth of 70% of
+south-west ``VSS`` tap (run R5).  Both are under a tenth of 70% of
 the LEF's DC limits.
 
 Hand-off views
@@ -447,8 +447,9 @@ counts the budget from that pin's arrival at whatever corner it times.  The
 register nearest the mean is not the same at every corner, so each SDC was
 written with one corner's views loaded and must be read with the views of the
 same corner.  For example, the slow corner's functional SDC read at the fast
-corner puts the ``clk`` budgets 18 ps after the fast corner's mean, which
-makes the hold slack of the inputs look 18 ps better than it is.
+corner put the ``clk`` budgets 18 ps after the fast corner's mean in check
+run C10 (on R3's layout), which makes the hold slack of the inputs look 18 ps
+better than it is.
 
 .. list-table::
    :header-rows: 1
@@ -483,9 +484,9 @@ the same naming and rule.
 ``make handoff`` reads every SDC back into the open timer (OpenSTA) with the
 hand-off netlist, SPEF and Liberty of its corner.  It fails if the timer
 gives any warning or error while reading, or if a reference pin lies more than
-5 ps from the mean arrival of its clock.  In check run C10 every file read
-cleanly, and every reference lay within 2 ps of the mean.  The means with the
-hand-off views were:
+5 ps from the mean arrival of its clock.  In run R5 (``make handoff
+HANDOFF_RUN=R5``) every file read cleanly, and every reference lay within
+0.4 ps of the mean.  The means with the hand-off views were:
 
 .. list-table::
    :header-rows: 1
@@ -495,20 +496,20 @@ hand-off views were:
      - Typical
      - Fast
    * - ``clk``, estimator
-     - 3.830 ns
-     - 2.387 ns
-     - 1.585 ns
+     - 3.794 ns
+     - 2.361 ns
+     - 1.548 ns
    * - ``ring_clk``, estimator
-     - 0.994 ns
-     - 0.613 ns
-     - 0.399 ns
+     - 1.136 ns
+     - 0.704 ns
+     - 0.464 ns
    * - ``clk``, partition
      - 2.020 ns
      - 1.243 ns
      - 0.809 ns
 
 The hand-off SPEF and Liberty come from the layout flow's own extraction.
-With them the mean ``clk`` arrival of the estimator is 12 ps (slow) to 85 ps
+With them the mean ``clk`` arrival of the estimator is 2 ps (slow) to 70 ps
 (fast) earlier than with the sign-off run's extraction, whose figures the
 Clocks table gives.  The budgets move with the tree, because they count from
 its mean, but latencies compared across the two extractions will differ by

@@ -241,3 +241,32 @@ commit 24167f6, wrote a top DEF that is byte for byte T21's, and its
 sign-off read the same slack as the partial run on T18 (setup +0.112171 ns
 against +0.11217, hold +0.076069 against +0.076069) and the same partition
 figures as P8 (setup +0.742532 ns, hold +0.048302 ns, 24.198 mW).
+
+Release 1.1 (R4, R5)
+--------------------
+
+The fix of ``FRAME_COUNT`` after a ring reset changed two reset connections
+in ring_slave.sv, so the top was synthesized and laid out again with T18's
+settings; the partition did not change.  R4, ``make signoff`` from a clean
+checkout of commit dacde8d, gave SIGNOFF PASS at both levels: the top's setup
+slack is +0.086 ns at the slow corner and its hold +0.092 ns at the fast
+corner, with 13,066 cells of its own after synthesis (265 more than R3) and
+126.6 mW.  The route stage's global route ended at 21 tracks on 16 gcell
+edges by the router's count.  Its congestion report, read by
+``top_congestion.py``, gives 11 tracks of overflow in the arms (5 gcells
+west, 6 east) and 5 in the strip, against 12 and 9 in R3, and the row
+stays in signoff/pending.  The
+machine was then replaced, so R4's build was lost before its checks and
+release had run.
+
+R5 is ``make signoff`` from a clean checkout of commit 56b0e23, whose design
+and flow files are dacde8d's.  Both levels' GDS came out byte for byte R4's
+(partition sha256 7fdc0959, top 145c5a97, top DEF 9816d2a3), its global
+route ended at the same 21 tracks on 16 edges (11 in the arms and 5 in the
+strip by the same report), and ``--record`` wrote
+runs/signoff.csv with no change.  The layout stages of both levels took
+5 min 5 s, the partition's sign-off 9 min 29 s and the top's 34 min 33 s.
+R5's split by region comes from ``top_congestion.py`` run by hand on the
+final DEF with the route stage's congestion report, since ``make
+top-route-congestion`` reads build/top/placed.def, which ``make signoff``
+does not write, and so fails in a build made by ``make signoff`` alone.

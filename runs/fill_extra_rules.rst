@@ -1,4 +1,4 @@
-Fill and the kit's extra DRC rules (X1 to X10)
+Fill and the kit's extra DRC rules (X1 to X13)
 ==============================================
 
 Sign-off runs the kit's KLayout deck without its extra rules
@@ -342,3 +342,57 @@ In X10 and X11 every one of the ten KLayout jobs (the main rules in three,
 density, and the extra rules in six) reported 0 markers, MnFil.b and
 TM1Fil.b among them.  The jobs ran six at a time on a machine
 shared with other runs, so the times are not those of an idle machine.
+
+
+Release 1.1's final GDS (X12, X13)
+----------------------------------
+
+The machine was replaced after R4, and with it the build that held X9's and
+X11's reports.  R5, ``make signoff`` from a clean checkout of commit 56b0e23,
+streamed the partition's GDS with sha256 7fdc0959 and the top's with
+145c5a97, the same bytes as R4's.  ``make drc-extra-scorer`` (X12) and
+``make drc-extra-top`` (X13) ran on R5's build with six jobs each, X12 once
+the partition's sign-off had ended and X13 beside the end of the top's
+sign-off and its release.  Each run's report.json names the GDS that it
+judged, with the hashes above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout (GDS sha256)
+     - Rules
+     - Markers
+     - Time
+   * - X12
+     - partition, R5 (7fdc0959)
+     - 590 main and 272 extra
+     - 0
+     - 16 min 32 s
+   * - X13
+     - top, R5 (145c5a97)
+     - 590 main and 272 extra, density
+     - 0
+     - 36 min 27 s
+
+Counts per rule group, the same in both runs: each of the 292 rule lines
+that the six extra jobs print (AFil and GFil, M1Fil to M5Fil, TM1Fil and
+TM2Fil, the seal-ring, pad, device, latch-up and slot rules among them) gave
+0 errors, and the markers files of the main rules (front, back, wells), the
+six extra jobs and, at the top, density hold no item.  From X13::
+
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for density table completed in 1293.57 seconds
+    PASS  drc          3 of 3 items passed, 2187 s
+            note: black boxes, not checked inside: candidate_scorer (passed in build/signoff_scorer/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+
+and from X12::
+
+    PASS  drc          3 of 3 items passed, 992 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Both ran in about half of X9's and X11's time on the new machine, with
+R5's top sign-off or release beside them.  Inside the kit's SRAMs no rule
+was checked, as in every run here.

@@ -525,13 +525,39 @@ macros where noted.
      - 0 router, 0 sign-off DRC, LVS clean at both levels
      - SIGNOFF PASS at both levels, and again with the release bars; the top
        DEF is T21's byte for byte
+   * - R4
+     - both
+     - ``make signoff`` from a clean checkout of dacde8d (release 1.1's
+       design), the top laid out again after the ring-reset fix
+     - +0.743 partition, +0.086 top (slow)
+     - 0
+     - +0.048 partition, +0.092 top
+     - 21 tracks on 16 edges at the route stage
+     - 0 router, 0 sign-off DRC, LVS clean at both levels
+     - SIGNOFF PASS at both levels; ``make checks`` and ``make release``
+       did not finish, because the machine was replaced and its build lost
+   * - R5
+     - both
+     - ``make signoff`` from a clean checkout of 56b0e23, then ``make
+       checks`` (C11), ``make release``, ``make drc-extra`` (X12, X13),
+       ``make handoff``
+     - as R4
+     - 0
+     - as R4
+     - as R4
+     - 0 router, 0 sign-off DRC, LVS clean at both levels, 0 markers with
+       the extra rules
+     - SIGNOFF PASS at both levels, and again with the release bars; every
+       figure of runs/signoff.csv and both GDS files are R4's
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
 top_route.rst (T7 to T9), top_closure.rst (T10 to T14, P8, R1, R2),
-closure.rst (T15 to T21, R3),
+closure.rst (T15 to T21, R3 to R5),
 top_power.rst (G1 to G3),
-partition_fill.rst, fill_extra_rules.rst (X1 to X11), bench.rst (B1 to B14, M1
-to M11), checks.rst (C1 to C10),
-verification.rst (V1 to V8); reports_r3/ holds the report excerpts of R3 and
-handoff_manifest_r3.txt the manifest of its hand-off views.
+partition_fill.rst, fill_extra_rules.rst (X1 to X13), bench.rst (B1 to B14, M1
+to M11), checks.rst (C1 to C11),
+verification.rst (V1 to V8); reports_r3/ and reports_r5/ hold the report
+excerpts of R3 and R5, handoff_manifest_r3.txt and handoff_manifest_r5.txt
+the manifests of their hand-off views, and release_r3.txt and release_r5.txt
+their release runs.
