@@ -300,3 +300,4 @@ include flow/verify.mk
 include flow/signoff.mk
 include flow/reports.mk
 include flow/faults.mk
+include flow/eco.mk

@@ -27,27 +27,29 @@ FLAT_JOBS ?= 2
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES := 8
+SCORER_CONFIG ?= signoff/candidate_scorer.toml
+TOP_CONFIG ?= signoff/motion_estimator.toml
 
 signoff-scorer:
-	signoff run signoff/candidate_scorer.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SCORER_SIGNOFF) 2>&1 \
+	signoff run $(SCORER_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SCORER_SIGNOFF) 2>&1 \
 	    | tee $(SCORER_SIGNOFF).log
 	tail -1 $(SCORER_SIGNOFF).log | grep -q '^SIGNOFF PASS'
 
 signoff-top:
-	signoff run signoff/motion_estimator.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(TOP_SIGNOFF) 2>&1 \
+	signoff run $(TOP_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(TOP_SIGNOFF) 2>&1 \
 	    | tee $(TOP_SIGNOFF).log
 	tail -1 $(TOP_SIGNOFF).log | grep -q '^SIGNOFF PASS'
 
 # The release bars at both levels, on the layouts of the last make signoff,
 # whose figures runs/signoff.csv must hold, since a release compares with them
-RELEASE_SCORER := build/release_scorer
-RELEASE_TOP := build/release_top
+RELEASE_SCORER ?= build/release_scorer
+RELEASE_TOP ?= build/release_top
 
 release:
-	signoff run signoff/candidate_scorer.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_SCORER) 2>&1 \
+	signoff run $(SCORER_CONFIG) --release -j $(SIGNOFF_CORES) --out $(RELEASE_SCORER) 2>&1 \
 	    | tee $(RELEASE_SCORER).log
 	tail -1 $(RELEASE_SCORER).log | grep -q '^SIGNOFF PASS'
-	signoff run signoff/motion_estimator.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_TOP) 2>&1 \
+	signoff run $(TOP_CONFIG) --release -j $(SIGNOFF_CORES) --out $(RELEASE_TOP) 2>&1 \
 	    | tee $(RELEASE_TOP).log
 	tail -1 $(RELEASE_TOP).log | grep -q '^SIGNOFF PASS'
 
@@ -55,19 +57,21 @@ release:
 # the layouts of the last make signoff, whose partition report the top's run
 # reads. They take hours on the top, so they stay out of make signoff; each
 # run's folder keeps the sha256 of the GDS that it judged in report.json.
-DRC_EXTRA_SCORER := build/drc_extra_scorer
-DRC_EXTRA_TOP := build/drc_extra_top
+DRC_EXTRA_SCORER ?= build/drc_extra_scorer
+DRC_EXTRA_TOP ?= build/drc_extra_top
+SCORER_EXTRA_CONFIG ?= signoff/candidate_scorer_extra.toml
+TOP_EXTRA_CONFIG ?= signoff/motion_estimator_extra.toml
 DRC_EXTRA_CORES := 6
 
 drc-extra: drc-extra-scorer drc-extra-top
 
 drc-extra-scorer:
-	signoff run signoff/candidate_scorer_extra.toml --only drc -j $(DRC_EXTRA_CORES) --out $(DRC_EXTRA_SCORER) 2>&1 \
+	signoff run $(SCORER_EXTRA_CONFIG) --only drc -j $(DRC_EXTRA_CORES) --out $(DRC_EXTRA_SCORER) 2>&1 \
 	    | tee $(DRC_EXTRA_SCORER).log
 	grep -q '^PASS  drc' $(DRC_EXTRA_SCORER).log
 
 drc-extra-top:
-	signoff run signoff/motion_estimator_extra.toml --only drc -j $(DRC_EXTRA_CORES) --out $(DRC_EXTRA_TOP) 2>&1 \
+	signoff run $(TOP_EXTRA_CONFIG) --only drc -j $(DRC_EXTRA_CORES) --out $(DRC_EXTRA_TOP) 2>&1 \
 	    | tee $(DRC_EXTRA_TOP).log
 	grep -q '^PASS  drc' $(DRC_EXTRA_TOP).log
 
@@ -141,16 +145,22 @@ checks:
 	{ grep -h '^FAIL' $(CHECKS)/check-*.log 2>/dev/null || true; } | tee -a $(CHECKS)/checks_summary.txt; \
 	exit $$failed
 
-# From a clean checkout: both levels to GDS and their hand-off views, their
-# whole sign-off, then the checks. The target fails at the end if any step failed.
+# From a clean checkout: the layouts that the release builds on, both levels
+# to GDS, each level's whole sign-off and then its hand-off views, then the
+# checks. The target fails at the end if any step failed.
+SIGNOFF_BASE_TARGETS ?=
+
 signoff:
 	rm -rf $(CHECKS)
 	mkdir -p $(CHECKS)
 	@$(call step_shell,$(CHECKS)/summary.txt); \
-	run_step partition-layout $(MAKE) $(SCORER_FINAL_TARGET) $(SCORER_HANDOFF_TARGET); \
+	$(if $(strip $(SIGNOFF_BASE_TARGETS)),run_step base-layouts $(MAKE) $(SIGNOFF_BASE_TARGETS);) \
+	run_step partition-layout $(MAKE) $(SCORER_FINAL_TARGET); \
 	run_step partition-signoff $(MAKE) signoff-scorer; \
-	run_step top-layout $(MAKE) $(TOP_FINAL_TARGET) $(TOP_HANDOFF_TARGET); \
+	run_step partition-views $(MAKE) $(SCORER_HANDOFF_TARGET); \
+	run_step top-layout $(MAKE) $(TOP_FINAL_TARGET); \
 	run_step top-signoff $(MAKE) signoff-top; \
+	run_step top-views $(MAKE) $(TOP_HANDOFF_TARGET); \
 	{ grep -h '^SIGNOFF' $(SCORER_SIGNOFF).log $(TOP_SIGNOFF).log 2>/dev/null || true; } \
 	    | tee -a $(CHECKS)/summary.txt; \
 	$(MAKE) checks || failed=1; \
@@ -166,7 +176,7 @@ CASE_PLACED_DEF ?= $(SCORER)/placed.def
 CASE_RUN ?= $(SCORER_SIGNOFF)
 CASE_RUN_DEF ?= $(CASE_RUN)/layout/final.def
 
-check-cases:
+check-cases: $(CASE_PLACED_DEF)
 	rm -rf $(CASES)
 	mkdir -p $(CASES)
 	$(FILL_PYTHON) tests/cases/checks/make_inputs.py --out $(CASES) --gds --placed-def $(CASE_PLACED_DEF) \
@@ -199,6 +209,9 @@ SIGNOFF_HANDOFF := build/handoff
 SCORER_HANDOFF_DIR ?= $(HANDOFF)
 TOP_HANDOFF_DIR ?= $(TOP)/handoff
 HANDOFF_RUN ?= unnamed
+HANDOFF_SCORER_BUILD ?= $(SCORER)
+HANDOFF_TOP_BUILD ?= $(TOP)
+HANDOFF_VIEWS ?= $(VIEWS)
 HANDOFF_MODES := func scan_shift bist
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_JOBS ?= 2
@@ -231,11 +244,12 @@ define handoff_sdc
 endef
 
 $(SIGNOFF_HANDOFF)/$(SCORER_TOP)/$(SCORER_TOP)_%.sdc:
-	$(call handoff_sdc,$(SCORER_TOP),$*,$(SCORER)/final.odb,$(view_libs_$(call handoff_corner,$*)),\
+	$(call handoff_sdc,$(SCORER_TOP),$*,$(HANDOFF_SCORER_BUILD)/final.odb,$(view_libs_$(call handoff_corner,$*)),\
 	    $(view_libs_$(call handoff_corner,$*)),,$(layout_env))
 
 $(SIGNOFF_HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN)_%.sdc:
-	$(call handoff_sdc,$(TOP_DESIGN),$*,$(TOP)/final.odb,$(top_view_libs_$(call handoff_corner,$*)),\
+	$(call handoff_sdc,$(TOP_DESIGN),$*,$(HANDOFF_TOP_BUILD)/final.odb,\
+	    $(subst $(VIEWS)/,$(HANDOFF_VIEWS)/,$(top_view_libs_$(call handoff_corner,$*))),\
 	    $(subst $(VIEWS)/,$(SIGNOFF_HANDOFF)/$(SCORER_TOP)/,$(top_view_libs_$(call handoff_corner,$*))),$(SCORER_TOP),$(top_env))
 
 handoff-sdc: $(HANDOFF_SDCS)
@@ -245,7 +259,7 @@ handoff-sdc: $(HANDOFF_SDCS)
 
 handoff:
 	$(MAKE) $(SCORER_HANDOFF_TARGET) $(TOP_HANDOFF_TARGET) $(SCORER_FINAL_TARGET) $(TOP_FINAL_TARGET) \
-	    $(foreach corner,$(HANDOFF_CORNERS),$(SCORER)/final_$(corner).spef $(TOP)/final_$(corner).spef)
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SCORER_BUILD)/final_$(corner).spef $(HANDOFF_TOP_BUILD)/final_$(corner).spef)
 	rm -rf $(SIGNOFF_HANDOFF)
 	mkdir -p $(SIGNOFF_HANDOFF)/$(SCORER_TOP) $(SIGNOFF_HANDOFF)/$(TOP_DESIGN)
 	cp $(SCORER_FINAL_GDS) $(SIGNOFF_HANDOFF)/$(SCORER_TOP)/$(SCORER_TOP).gds

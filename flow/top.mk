@@ -166,7 +166,7 @@ top-route: $(TOP)/route.odb
 
 # The arms' overflow at the route stage's own global route, after the clock
 # tree, the partitions' diodes and repair
-top-route-congestion: $(TOP)/route.odb scripts/top_congestion.py
+top-route-congestion: $(TOP)/route.odb $(TOP)/placed.def scripts/top_congestion.py
 	$(PYTHON) scripts/top_congestion.py --settings $(TOP_SETTINGS) --def $(TOP)/placed.def \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) --report $(TOP)/reports/route_congestion.rpt
 

@@ -1,0 +1,264 @@
+# ECO 1 on release 1.1's layouts, included by the Makefile
+
+ECO := build/eco1
+ECO_SOURCE := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TREES := rtl tb model doc tests
+
+# Release 1.1's sources with every patch of eco/ applied, in order of name
+$(ECO_SOURCE)/source.stamp: FORCE
+	@$(STAMP) $@ $(ECO_PATCHES) $(shell git ls-files $(ECO_TREES) 2>/dev/null || find $(ECO_TREES) -type f)
+
+$(ECO_SOURCE)/applied: $(ECO_SOURCE)/source.stamp
+	rm -rf $(ECO_SOURCE)/tree
+	mkdir -p $(ECO_SOURCE)/tree
+	cp -r $(ECO_TREES) $(ECO_SOURCE)/tree/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE)/tree -p1 --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+eco-source: $(ECO_SOURCE)/applied
+
+# Release 1.1's layouts, rebuilt from the unchanged sources, must match its
+# signed-off GDS byte for byte before the ECO starts from them
+RELEASE_SCORER_GDS_SHA256 := 7fdc09596535c4a712a7ba7376944161bd6c8c76d5aa8089343bc6b4db634c3a
+RELEASE_TOP_GDS_SHA256 := 145c5a974695246ecebcddda754b7cd69955e05aebf28c9f8961a1aa0865f9fe
+
+$(ECO)/base.pass: $(SCORER)/final.gds $(TOP)/final.gds
+	@mkdir -p $(ECO)
+	echo "$(RELEASE_SCORER_GDS_SHA256)  $(SCORER)/final.gds" | sha256sum --check
+	echo "$(RELEASE_TOP_GDS_SHA256)  $(TOP)/final.gds" | sha256sum --check
+	touch $@
+
+eco-base: $(ECO)/base.pass
+
+# Partition: the patch on spare cells, the changed nets routed on Metal2 to
+# Metal4, then the GDS and fill as release 1.1 made them
+ECO_SCORER := $(ECO)/scorer
+ECO_LAYERS := Metal2-Metal4
+ECO_SCORER_PINS := u_divider.flat$$_DFFE_PP_/D
+
+$(ECO_SCORER)/layout.stamp: $(ECO)/base.pass FORCE
+	@$(STAMP) $@ $(SCORER)/final.def eco/candidate_scorer_gates.tcl flow/eco_layout.tcl flow/read_corners.tcl \
+	    $(LAYOUT_COMMON) tools/layout_hooks.tcl --text "$(ROUTE_VIEWS) $(ECO_LAYERS)"
+
+$(ECO_SCORER)/final.def: $(ECO_SCORER)/layout.stamp
+	BUILD_DIR=$(ECO_SCORER) FLOW_SDC=$(SCORER_SDC) ECO_READ=flow/read_corners.tcl ECO_BASE=$(SCORER)/final.odb \
+	ECO_GATES=eco/candidate_scorer_gates.tcl ECO_LAYERS=$(ECO_LAYERS) \
+	    $(LAYOUT) flow/eco_layout.tcl > $(ECO_SCORER)/layout.log 2>&1 || { tail -20 $(ECO_SCORER)/layout.log; exit 1; }
+	cat $(ECO_SCORER)/reports/patch.tsv
+
+$(ECO_SCORER)/final_%.spef: $(ECO_SCORER)/final.def scripts/spef_corner.py
+	$(PYTHON) scripts/spef_corner.py --spef $(ECO_SCORER)/final.spef --capacitance-scale $(SPEF_SCALE_$*) --out $@
+
+$(ECO_SCORER)/timing.tsv: $(ECO_SCORER)/final_slow.spef $(ECO_SCORER)/final_fast.spef $(SCORER)/final_slow.spef \
+    $(SCORER)/final_fast.spef flow/eco_timing.tcl
+	BUILD_DIR=$(ECO_SCORER) FLOW_SDC=$(SCORER_SDC) ECO_READ=flow/read_corners.tcl TIMING_DB=$(SCORER)/final.odb \
+	TIMING_SPEF=$(SCORER)/final_CORNER.spef TIMING_PINS='$(ECO_SCORER_PINS)' TIMING_OUT=$(ECO_SCORER)/timing_base.tsv \
+	TIMING_SIDE=base TIMING_PATCH=$(ECO_SCORER)/reports/patch.tsv \
+	    $(LAYOUT) flow/eco_timing.tcl > $(ECO_SCORER)/timing_base.log 2>&1 || { tail -20 $(ECO_SCORER)/timing_base.log; exit 1; }
+	BUILD_DIR=$(ECO_SCORER) FLOW_SDC=$(SCORER_SDC) ECO_READ=flow/read_corners.tcl TIMING_DB=$(ECO_SCORER)/final.odb \
+	TIMING_SPEF=$(ECO_SCORER)/final_CORNER.spef TIMING_PINS='$(ECO_SCORER_PINS)' TIMING_OUT=$@.part \
+	TIMING_SIDE=eco TIMING_PATCH=$(ECO_SCORER)/reports/patch.tsv \
+	    $(LAYOUT) flow/eco_timing.tcl > $(ECO_SCORER)/timing.log 2>&1 || { tail -20 $(ECO_SCORER)/timing.log; exit 1; }
+	{ echo '# release 1.1'; cat $(ECO_SCORER)/timing_base.tsv; echo '# ECO 1'; cat $@.part; } > $@
+	rm $@.part
+	cat $@
+
+# Netlists of the patched RTL, which sign-off's equivalence proves the changed
+# layouts against
+ECO_TREE := $(ECO_SOURCE)/tree
+ECO_SCORER_RTL := $(addprefix $(ECO_TREE)/,$(SCORER_RTL))
+ECO_TOP_RTL := $(addprefix $(ECO_TREE)/,$(TOP_RTL))
+
+$(ECO_SCORER)/synth.v: $(ECO_SOURCE)/applied
+	@mkdir -p $(ECO_SCORER)
+	rm -rf $(ECO_SCORER)/stages
+	SYNTH_TOP=$(SCORER_TOP) SYNTH_NETLIST=$@.part SYNTH_RTL="$(ECO_SCORER_RTL)" \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(SCORER_SDC) SYNTH_STAGES=$(ECO_SCORER)/stages \
+	    $(SYNTHESIZE) > $(ECO_SCORER)/synth.log 2>&1 || { tail -20 $(ECO_SCORER)/synth.log; exit 1; }
+	mv $@.part $@
+
+$(ECO_SCORER)/final.gds: $(ECO_SCORER)/final.def scripts/merge_gds.py scripts/fill_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(ECO_SCORER)/final.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	    --gds $(KIT_GDS) --map $(PLATFORM)/sg13g2.map --top $(SCORER_TOP) --out $(ECO_SCORER)/merged.gds \
+	    2> $(ECO_SCORER)/merge_gds.log
+	$(KLAYOUT_PYTHON) scripts/fill_gds.py --gds $(ECO_SCORER)/merged.gds --def $(ECO_SCORER)/final.def \
+	    --shapes $(PLATFORM)/fill.json --rules $(KIT_DRC_RULES) --workers $(LAYOUT_THREADS) --out $(ECO_SCORER)/filled.gds \
+	    | tee $(ECO_SCORER)/fill_gds.log
+	mv $(ECO_SCORER)/filled.gds $@
+
+# Equivalence of the changed layout's netlist with the patched RTL, as for
+# release 1.1's placed netlist
+$(ECO_SCORER)/equivalence.pass: $(ECO_SCORER)/final.def $(ECO_SCORER)/synth.v
+	$(call equivalence_check,$(realpath $(ECO_SCORER))/equivalence,$(SCORER_TOP),$(ECO_SCORER_RTL),$(realpath $(SLOW_LIBS)),$(ECO_SCORER)/without_scan_out.v,$(ECO_SCORER)/stages,scan_out,clk,scan_en test_mode)
+	touch $@
+
+# Masks that differ from release 1.1's GDS; only Metal1 to Metal4 and Via1
+# to Via3 may
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+ECO_MASKS := Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
+
+$(ECO)/%/masks.txt: $(ECO)/%/final.gds scripts/gds_layer_diff.py
+	$(KLAYOUT_PYTHON) scripts/gds_layer_diff.py --before build/$*/final.gds --after $< --layers $(KIT_LAYERS) \
+	    --allowed $(ECO_MASKS) --threads $(LAYOUT_THREADS) > $@.part
+	mv $@.part $@
+	cat $@
+
+eco-scorer: $(ECO_SCORER)/final.gds $(ECO_SCORER)/synth.v $(ECO_SCORER)/equivalence.pass $(ECO_SCORER)/timing.tsv \
+    $(ECO_SCORER)/masks.txt
+
+# Top: the patch on the top's spare cells, routed as in the partition, and
+# the GDS with the changed partition's GDS in each slot
+ECO_TOP := $(ECO)/top
+ECO_TOP_PINS := u_ring_slave.read_bytes[0]$$_DFFE_PN0P_/D u_ring_slave.read_bytes[1]$$_DFFE_PN0P_/D
+eco_top_env = $(subst BUILD_DIR=$(TOP),BUILD_DIR=$(ECO_TOP),$(top_env))
+
+$(ECO_TOP)/layout.stamp: $(ECO)/base.pass FORCE
+	@$(STAMP) $@ $(TOP)/final.def eco/motion_estimator_gates.tcl flow/eco_layout.tcl $(TOP_CORNER_COMMON) \
+	    --text "$(TOP_FAST_LIBS) $(ECO_LAYERS)"
+
+$(ECO_TOP)/final.def: $(ECO_TOP)/layout.stamp
+	@mkdir -p $(ECO_TOP)
+	$(eco_top_env) ECO_READ=flow/top_read_corners.tcl ECO_BASE=$(TOP)/final.odb \
+	ECO_GATES=eco/motion_estimator_gates.tcl ECO_LAYERS=$(ECO_LAYERS) \
+	    $(TOP_LAYOUT) flow/eco_layout.tcl > $(ECO_TOP)/layout.log 2>&1 || { tail -20 $(ECO_TOP)/layout.log; exit 1; }
+	cat $(ECO_TOP)/reports/patch.tsv
+
+$(ECO_TOP)/final_%.spef: $(ECO_TOP)/final.def scripts/spef_corner.py
+	$(PYTHON) scripts/spef_corner.py --spef $(ECO_TOP)/final.spef --capacitance-scale $(SPEF_SCALE_$*) --out $@
+
+$(ECO_TOP)/timing.tsv: $(ECO_TOP)/final_slow.spef $(ECO_TOP)/final_fast.spef $(TOP)/final_slow.spef \
+    $(TOP)/final_fast.spef flow/eco_timing.tcl
+	$(eco_top_env) ECO_READ=flow/top_read_corners.tcl TIMING_DB=$(TOP)/final.odb \
+	TIMING_SPEF=$(TOP)/final_CORNER.spef TIMING_PINS='$(ECO_TOP_PINS)' TIMING_OUT=$(ECO_TOP)/timing_base.tsv \
+	TIMING_SIDE=base TIMING_PATCH=$(ECO_TOP)/reports/patch.tsv \
+	    $(TOP_LAYOUT) flow/eco_timing.tcl > $(ECO_TOP)/timing_base.log 2>&1 || { tail -20 $(ECO_TOP)/timing_base.log; exit 1; }
+	$(eco_top_env) ECO_READ=flow/top_read_corners.tcl TIMING_DB=$(ECO_TOP)/final.odb \
+	TIMING_SPEF=$(ECO_TOP)/final_CORNER.spef TIMING_PINS='$(ECO_TOP_PINS)' TIMING_OUT=$@.part \
+	TIMING_SIDE=eco TIMING_PATCH=$(ECO_TOP)/reports/patch.tsv \
+	    $(TOP_LAYOUT) flow/eco_timing.tcl > $(ECO_TOP)/timing.log 2>&1 || { tail -20 $(ECO_TOP)/timing.log; exit 1; }
+	{ echo '# release 1.1'; cat $(ECO_TOP)/timing_base.tsv; echo '# ECO 1'; cat $@.part; } > $@
+	rm $@.part
+	cat $@
+
+$(ECO_TOP)/synth.v: $(ECO_SOURCE)/applied
+	@mkdir -p $(ECO_TOP)
+	rm -rf $(ECO_TOP)/stages
+	SYNTH_TOP=$(TOP_DESIGN) SYNTH_NETLIST=$@.part SYNTH_RTL="$(ECO_TOP_RTL)" \
+	SYNTH_LIBS="$(TOP_SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(TOP_SDC) SYNTH_STAGES=$(ECO_TOP)/stages \
+	    $(SYNTHESIZE) > $(ECO_TOP)/synth.log 2>&1 || { tail -20 $(ECO_TOP)/synth.log; exit 1; }
+	mv $@.part $@
+
+ECO_TOP_GDS := $(filter-out $(SCORER_GDS),$(TOP_GDS)) $(ECO_SCORER)/final.gds
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_SCORER)/final.gds scripts/merge_gds.py scripts/top_fill.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(ECO_TOP)/final.def --lef $(TECH_LEF) $(CELL_LEF) $(abspath $(TOP_MACRO_LEFS)) \
+	    --gds $(abspath $(ECO_TOP_GDS)) --map $(PLATFORM)/sg13g2.map --top $(TOP_DESIGN) --out $(ECO_TOP)/merged.gds \
+	    2> $(ECO_TOP)/merge_gds.log
+	$(KLAYOUT_PYTHON) scripts/top_fill.py --gds $(ECO_TOP)/merged.gds --rules $(PLATFORM)/fill.json \
+	    --kit-rules $(KIT_DRC_RULES) --workers $(TOP_THREADS) --out $(ECO_TOP)/filled.gds \
+	    > $(ECO_TOP)/fill_gds.log || { cat $(ECO_TOP)/fill_gds.log; exit 1; }
+	cat $(ECO_TOP)/fill_gds.log
+	mv $(ECO_TOP)/filled.gds $@
+
+eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/synth.v $(ECO_TOP)/timing.tsv $(ECO_TOP)/masks.txt
+
+# Partition views for the changed top, from the parasitics that the
+# partition's own sign-off judged, so that their clock arrivals are sign-off's.
+# The typical corner takes the nominal capacitance of the same extraction.
+ECO_VIEWS := $(ECO_SCORER)/handoff
+ECO_SCORER_SIGNOFF := $(ECO)/signoff_scorer
+signoff_spef_slow := $(ECO_SCORER_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+signoff_spef_fast := $(ECO_SCORER_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+signoff_spef_typ := $(ECO_SCORER)/signoff_typ.spef
+
+$(ECO_SCORER)/signoff_typ.spef: $(ECO_SCORER_SIGNOFF)/report.json scripts/spef_corner.py
+	grep -q '^\*C_UNIT 1.12 PF' $(signoff_spef_slow)
+	$(PYTHON) scripts/spef_corner.py --spef $(signoff_spef_slow) --capacitance-scale $$(echo "1 / 1.12" | bc -l) --out $@
+
+$(ECO_VIEWS)/$(SCORER_TOP)_views.sdc: $(SCORER_SDC)
+	@mkdir -p $(ECO_VIEWS)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(ECO_VIEWS)/$(SCORER_TOP)_%.lib: $(ECO_SCORER_SIGNOFF)/report.json $(ECO_VIEWS)/$(SCORER_TOP)_views.sdc $(ECO_SCORER)/signoff_typ.spef \
+    flow/handoff.tcl $(call BANK_LIB,typ_1p20V_25C)
+	BUILD_DIR=$(ECO_SCORER) FLOW_SDC=$(SCORER_SDC) HANDOFF_DIR=$(ECO_VIEWS) VIEW_CORNER=$* \
+	VIEWS_SDC=$(ECO_VIEWS)/$(SCORER_TOP)_views.sdc VIEW_SPEF=$(signoff_spef_$*) \
+	CORNER_LIBS="$(view_libs_$*)" $(LAYOUT) flow/handoff.tcl > $(ECO_VIEWS)/$*.log 2>&1 \
+	    || { tail -20 $(ECO_VIEWS)/$*.log; exit 1; }
+
+$(ECO_VIEWS)/$(SCORER_TOP).lef: $(ECO_VIEWS)/$(SCORER_TOP)_slow.lib
+	test -s $@
+
+$(ECO_VIEWS)/$(SCORER_TOP).v: $(ECO_SCORER)/final.def
+	@mkdir -p $(ECO_VIEWS)
+	cp $(ECO_SCORER)/final.v $@
+
+$(ECO_VIEWS)/$(SCORER_TOP)_%.spef: $(ECO_SCORER)/signoff_typ.spef
+	cp $(signoff_spef_$*) $@
+
+eco-scorer-handoff: $(ECO_VIEWS)/$(SCORER_TOP).lef $(ECO_VIEWS)/$(SCORER_TOP)_typ.lib $(ECO_VIEWS)/$(SCORER_TOP)_fast.lib \
+    $(ECO_VIEWS)/$(SCORER_TOP).v $(foreach corner,slow typ fast,$(ECO_VIEWS)/$(SCORER_TOP)_$(corner).spef)
+
+# The top's own views, likewise from its sign-off's parasitics, with the
+# changed partition's views
+ECO_TOP_VIEWS := $(ECO_TOP)/handoff
+ECO_TOP_SIGNOFF := $(ECO)/signoff_top
+top_signoff_spef_slow := $(ECO_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+top_signoff_spef_typ := $(ECO_TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+top_signoff_spef_fast := $(ECO_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+eco_top_view_libs = $(subst $(VIEWS)/,$(ECO_VIEWS)/,$(top_view_libs_$(1)))
+
+$(ECO_TOP_VIEWS)/$(TOP_DESIGN)_views.sdc: $(TOP_SDC) constraints/$(TOP_DESIGN)_func.sdc
+	@mkdir -p $(ECO_TOP_VIEWS)
+	{ sed '/^set_driving_cell/d' $(TOP_SDC); grep -v '^source' constraints/$(TOP_DESIGN)_func.sdc; } > $@
+
+$(ECO_TOP_VIEWS)/$(TOP_DESIGN)_%.lib: $(ECO_TOP_SIGNOFF)/report.json $(ECO_TOP_VIEWS)/$(TOP_DESIGN)_views.sdc \
+    flow/top_handoff.tcl $(ECO_VIEWS)/$(SCORER_TOP)_typ.lib $(ECO_VIEWS)/$(SCORER_TOP)_fast.lib
+	$(eco_top_env) HANDOFF_DIR=$(ECO_TOP_VIEWS) VIEW_CORNER=$* VIEWS_SDC=$(ECO_TOP_VIEWS)/$(TOP_DESIGN)_views.sdc \
+	VIEW_SPEF=$(top_signoff_spef_$*) CORNER_LIBS="$(call eco_top_view_libs,$*)" \
+	    $(TOP_LAYOUT) flow/top_handoff.tcl > $(ECO_TOP_VIEWS)/$*.log 2>&1 || { tail -20 $(ECO_TOP_VIEWS)/$*.log; exit 1; }
+
+$(ECO_TOP_VIEWS)/$(TOP_DESIGN).lef: $(ECO_TOP_VIEWS)/$(TOP_DESIGN)_slow.lib
+	test -s $@
+
+$(ECO_TOP_VIEWS)/$(TOP_DESIGN).v: $(ECO_TOP)/final.def
+	@mkdir -p $(ECO_TOP_VIEWS)
+	cp $(ECO_TOP)/final.v $@
+
+$(ECO_TOP_VIEWS)/$(TOP_DESIGN)_%.spef: $(ECO_TOP_SIGNOFF)/report.json
+	cp $(top_signoff_spef_$*) $@
+
+eco-top-handoff: $(ECO_TOP_VIEWS)/$(TOP_DESIGN).lef $(ECO_TOP_VIEWS)/$(TOP_DESIGN)_typ.lib \
+    $(ECO_TOP_VIEWS)/$(TOP_DESIGN)_fast.lib $(ECO_TOP_VIEWS)/$(TOP_DESIGN).v \
+    $(foreach corner,slow typ fast,$(ECO_TOP_VIEWS)/$(TOP_DESIGN)_$(corner).spef)
+
+# Release 1.2 is ECO 1: make signoff rebuilds release 1.1's layouts and
+# proves them equal to its signed-off GDS, then makes and signs off the ECO,
+# and the checks, release bars, extra-rule DRC and hand-off follow the ECO
+SIGNOFF_BASE_TARGETS := scorer-final scorer-handoff top-final top-handoff eco-base
+SCORER_FINAL_TARGET := eco-scorer
+SCORER_HANDOFF_TARGET := eco-scorer-handoff
+TOP_FINAL_TARGET := eco-top
+TOP_HANDOFF_TARGET := eco-top-handoff
+SCORER_CONFIG := signoff/candidate_scorer_eco1.toml
+TOP_CONFIG := signoff/motion_estimator_eco1.toml
+SCORER_EXTRA_CONFIG := signoff/candidate_scorer_eco1_extra.toml
+TOP_EXTRA_CONFIG := signoff/motion_estimator_eco1_extra.toml
+SCORER_SIGNOFF := $(ECO_SCORER_SIGNOFF)
+TOP_SIGNOFF := $(ECO_TOP_SIGNOFF)
+SCORER_FINAL_DEF := $(ECO_SCORER)/final.def
+SCORER_FINAL_GDS := $(ECO_SCORER)/final.gds
+TOP_FINAL_DEF := $(ECO_TOP)/final.def
+TOP_FINAL_GDS := $(ECO_TOP)/final.gds
+RELEASE_SCORER := $(ECO)/release_scorer
+RELEASE_TOP := $(ECO)/release_top
+DRC_EXTRA_SCORER := $(ECO)/drc_extra_scorer
+DRC_EXTRA_TOP := $(ECO)/drc_extra_top
+SCORER_HANDOFF_DIR := $(ECO_VIEWS)
+TOP_HANDOFF_DIR := $(ECO_TOP_VIEWS)
+HANDOFF_SCORER_BUILD := $(ECO_SCORER)
+HANDOFF_TOP_BUILD := $(ECO_TOP)
+HANDOFF_VIEWS := $(ECO_VIEWS)
