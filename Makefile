@@ -301,3 +301,4 @@ include flow/signoff.mk
 include flow/reports.mk
 include flow/faults.mk
 include flow/eco.mk
+include flow/eco_bench.mk

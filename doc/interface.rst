@@ -693,3 +693,23 @@ The candidate for slot ``k`` reads, for block row ``r``, window line ``r + dy +
 8`` at pixels ``8bx + dx`` to ``8bx + dx + 7``: bytes ``s`` to ``s + 7`` of the
 pair of words ``x = (8bx + dx) div 8`` and ``x + 1``, with ``s = (8bx + dx) mod
 8``.
+
+Releases
+--------
+
+Release 1.2 is ECO 1 on release 1.1.  It changes the flat limit of the gain
+and offset fit (Block scoring) and the value of ``ID`` (Register ring), and
+nothing else.  The sections above give release 1.1's values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Flat when
+     - ``ID``
+   * - 1.1
+     - ``d < 4096``
+     - 0x4D450001
+   * - 1.2 (ECO 1)
+     - ``d < 16384``
+     - 0x4D450002
