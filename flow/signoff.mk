@@ -18,6 +18,9 @@ SCORER_FINAL_DEF ?= $(SCORER)/final.def
 SCORER_FINAL_GDS ?= $(SCORER)/final.gds
 TOP_FINAL_DEF ?= $(TOP)/final.def
 TOP_FINAL_GDS ?= $(TOP)/final.gds
+# An ECO's patch records, whose spare cells are in use
+SCORER_PATCH ?=
+TOP_PATCH ?=
 FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLAT_JOBS ?= 2
 
@@ -98,9 +101,9 @@ check-current-density:
 check-decap-spares:
 	status=0; \
 	$(PYTHON) scripts/check_decap_spares.py --level partition --def $(SCORER_FINAL_DEF) \
-	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) || status=1; \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(if $(SCORER_PATCH),--patch $(SCORER_PATCH)) || status=1; \
 	$(PYTHON) scripts/check_decap_spares.py --level top --def $(TOP_FINAL_DEF) \
-	    --lef $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) || status=1; \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) $(if $(TOP_PATCH),--patch $(TOP_PATCH)) || status=1; \
 	exit $$status
 
 check-partition-fill:

@@ -59,6 +59,7 @@ def main():
     parser.add_argument("--level", required=True, help="name printed with each figure")
     parser.add_argument("--spare-prefix", default="spare_",
                         help="start of the spare groups' names, PREFIX<group>_[cell_]<n> and PREFIX<group>_tie[_<n>]")
+    parser.add_argument("--patch", help="an ECO's patch record, whose gates are spares that no longer count")
     args = parser.parse_args()
 
     missing = [path for path in [args.def_path] + args.lef if not os.path.isfile(path)]
@@ -91,8 +92,15 @@ def main():
 
     # Spare groups by name, as either level's route step gives them
     group_pattern = re.compile(re.escape(args.spare_prefix) + r"(\d+)_(tie(?:_\d+)?|(?:cell_)?\d+)$")
+    used = set()
+    if args.patch:
+        with open(args.patch) as handle:
+            used = {line.split("\t")[2] for line in handle if line.startswith("gate\t")}
+        if not used:
+            failures.append(f"the patch record {args.patch} lists no gate")
     groups = {}
     support = 0
+    in_use = 0
     for name, master, x, y, _orient in components:
         match = group_pattern.match(name)
         if not match:
@@ -100,15 +108,21 @@ def main():
         if match.group(2).startswith("tie") or master in TIE_MASTERS:
             support += 1
             continue
+        if name in used:
+            in_use += 1
+            continue
         width, height = sizes[master]
         groups.setdefault(match.group(1), []).append((x + width / 2, y + height / 2))
     spare_cells = sum(len(members) for members in groups.values())
 
     # The design's own instances: everything but fillers, decap and the spare groups
+    if in_use != len(used):
+        failures.append(f"{len(used) - in_use} gates of the patch record are not spare cells of this layout")
     design_instances = len(components) - len(fill) - len(decap) - spare_cells - support
     spare_share = spare_cells / design_instances if design_instances else 0.0
-    print(f"{args.level} spares {spare_cells} cells in {len(groups)} groups ({support} tie cells), "
-          f"{100 * spare_share:.2f}% of {design_instances} instances (limit {100 * SPARE_SHARE:.0f}%)")
+    print(f"{args.level} spares {spare_cells} free cells in {len(groups)} groups ({support} tie cells, "
+          f"{in_use} in use), {100 * spare_share:.2f}% of {design_instances} instances "
+          f"(limit {100 * SPARE_SHARE:.0f}%)")
     if not groups:
         failures.append(f"no spare cells named {args.spare_prefix}<group>_<n>")
     elif spare_share < SPARE_SHARE:
