@@ -70,8 +70,10 @@ ECO_TREE := $(ECO_SOURCE)/tree
 ECO_SCORER_RTL := $(addprefix $(ECO_TREE)/,$(SCORER_RTL))
 ECO_TOP_RTL := $(addprefix $(ECO_TREE)/,$(TOP_RTL))
 
-$(ECO_SCORER)/synth.v: $(ECO_SOURCE)/applied
-	@mkdir -p $(ECO_SCORER)
+$(ECO_SCORER)/synth.stamp: $(ECO_SOURCE)/applied FORCE
+	@$(STAMP) $@ $(ECO_SCORER_RTL) $(SCORER_SDC) tools/synth.tcl tools/tools.mk --text "$(KIT_VIEWS) $(SYNTH_DONT_USE)"
+
+$(ECO_SCORER)/synth.v: $(ECO_SCORER)/synth.stamp
 	rm -rf $(ECO_SCORER)/stages
 	SYNTH_TOP=$(SCORER_TOP) SYNTH_NETLIST=$@.part SYNTH_RTL="$(ECO_SCORER_RTL)" \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
@@ -142,8 +144,11 @@ $(ECO_TOP)/timing.tsv: $(ECO_TOP)/final_slow.spef $(ECO_TOP)/final_fast.spef $(T
 	rm $@.part
 	cat $@
 
-$(ECO_TOP)/synth.v: $(ECO_SOURCE)/applied
-	@mkdir -p $(ECO_TOP)
+$(ECO_TOP)/synth.stamp: $(ECO_SOURCE)/applied FORCE
+	@$(STAMP) $@ $(ECO_TOP_RTL) $(TOP_SDC) $(VIEWS)/candidate_scorer_slow.lib $(VIEWS)/candidate_scorer.lef \
+	    tools/synth.tcl tools/tools.mk --text "$(TOP_SLOW_LIBS) $(SYNTH_DONT_USE)"
+
+$(ECO_TOP)/synth.v: $(ECO_TOP)/synth.stamp
 	rm -rf $(ECO_TOP)/stages
 	SYNTH_TOP=$(TOP_DESIGN) SYNTH_NETLIST=$@.part SYNTH_RTL="$(ECO_TOP_RTL)" \
 	SYNTH_LIBS="$(TOP_SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS)" \
@@ -264,3 +269,9 @@ TOP_HANDOFF_DIR := $(ECO_TOP_VIEWS)
 HANDOFF_SCORER_BUILD := $(ECO_SCORER)
 HANDOFF_TOP_BUILD := $(ECO_TOP)
 HANDOFF_VIEWS := $(ECO_VIEWS)
+X_BENCH := $(ECO_TREE)/tb/reset_x_tb.sv
+X_TOP_DESIGN := eco/motion_estimator.json
+X_PARTITION_DESIGN := eco/candidate_scorer.json
+FAULT_BENCH := $(ECO_TREE)/tb/bist_fault_tb.sv
+FAULT_MODEL := $(ECO_TREE)/tb/sram_fault_model.sv
+FAULT_DESIGN := eco/motion_estimator.json

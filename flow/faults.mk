@@ -7,13 +7,14 @@ FAULTS := build/faults
 FAULT_TOP_NETLIST ?= build/top/final.v
 FAULT_PARTITION_NETLIST ?= build/scorer/final.v
 FAULT_MODEL ?= tb/sram_fault_model.sv
-FAULT_BENCH := tb/bist_fault_tb.sv
+FAULT_BENCH ?= tb/bist_fault_tb.sv
+FAULT_DESIGN ?= design.json
 KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 # The top's RTL less the partition, whose netlist stands in its place
-TOP_RTL_WITHOUT_PARTITION = $(filter-out rtl/candidate_scorer.sv,$(shell $(PYTHON) -c \
-    'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+TOP_RTL_WITHOUT_PARTITION = $(filter-out %rtl/candidate_scorer.sv,$(shell $(PYTHON) -c \
+    'import json; print(" ".join(json.load(open("$(FAULT_DESIGN)"))["files"]))'))
 
 # fault_run NAME,DESIGN FILES,PLUSARGS
 # The bench holds scan_en, test_mode and scan_in low. A run passes only with

@@ -25,13 +25,17 @@ BROKEN_RESET = {
 }
 
 
-def rtl_files(level):
-    with open(DESIGNS[level]) as handle:
+def rtl_files(design):
+    with open(design) as handle:
         return json.load(handle)["files"]
 
 
-def break_reset(level, folder):
-    path, line = BROKEN_RESET[level]
+def break_reset(level, design, folder):
+    ending, line = BROKEN_RESET[level]
+    matches = [name for name in design if name == ending or name.endswith("/" + ending)]
+    if len(matches) != 1:
+        sys.exit(f"no single design file {ending} to break")
+    path = matches[0]
     with open(path) as handle:
         text = handle.read()
     if line not in text:
@@ -53,6 +57,8 @@ def main():
     parser.add_argument("--break-reset", action="store_true",
                         help="run on a copy of the RTL with the reset of one control output taken out")
     parser.add_argument("--seed", default="1")
+    parser.add_argument("--design", help="design file in place of the level's own")
+    parser.add_argument("--bench", default=BENCH)
     args = parser.parse_args()
 
     if args.break_reset and args.netlist:
@@ -67,12 +73,12 @@ def main():
     if args.netlist:
         files += args.netlist
     else:
-        design = rtl_files(args.level)
+        design = rtl_files(args.design or DESIGNS[args.level])
         if args.break_reset:
-            original, copy = break_reset(args.level, args.out)
+            original, copy = break_reset(args.level, design, args.out)
             design = [copy if name == original else name for name in design]
         files += design
-    files.append(BENCH)
+    files.append(args.bench)
 
     listing = os.path.join(args.out, "files.f")
     with open(listing, "w") as handle:
