@@ -272,16 +272,21 @@ sim:
 ci-flow: $(SCORER)/placed.def $(SCORER)/equivalence.pass
 
 # Continuous integration: the model's own test, the bench and coverage at both
-# levels, mutants over the whole RTL, the partition through placement with its
-# proof, and the early sign-off of both levels' constraints
+# levels, mutants over the whole RTL, ECO 1's model test and bench, the
+# partition through placement with its proof, and the early sign-off of both
+# levels' constraints
 CI := build/ci
 
-ci-model:
+ci-model: eco-source
 	$(PYTHON) model/test_motion_model.py
+	$(PYTHON) $(ECO_TREE)/model/test_motion_model.py
 
-ci-function:
+# Release 1.1's bench on its RTL, then ECO 1's on the patched copy
+ci-function: eco-source
 	signoff run signoff/motion_estimator.toml --only lock,design,bench,coverage,mutants --out $(CI)/motion_estimator
 	signoff run signoff/candidate_scorer.toml --only lock,design,bench,coverage --out $(CI)/candidate_scorer
+	signoff run signoff/motion_estimator_eco1.toml --only lock,design,bench --out $(CI)/motion_estimator_eco1
+	signoff run signoff/candidate_scorer_eco1.toml --only lock,design,bench --out $(CI)/candidate_scorer_eco1
 
 # The top's synthesis hashes the partition's views without making them, so
 # they come first

@@ -275,3 +275,17 @@ X_PARTITION_DESIGN := eco/candidate_scorer.json
 FAULT_BENCH := $(ECO_TREE)/tb/bist_fault_tb.sv
 FAULT_MODEL := $(ECO_TREE)/tb/sram_fault_model.sv
 FAULT_DESIGN := eco/motion_estimator.json
+CHECKLIST_MASKS := --scorer-masks $(ECO_SCORER)/masks.txt --top-masks $(ECO_TOP)/masks.txt
+
+# The top's groups hold five types only: a gate of another type is refused
+# before anything is written
+ECO_TYPES := $(ECO)/spare_types
+
+eco-spare-types-check: $(ECO)/base.pass
+	@mkdir -p $(ECO_TYPES)
+	! $(subst BUILD_DIR=$(TOP),BUILD_DIR=$(ECO_TYPES),$(top_env)) ECO_READ=flow/top_read_corners.tcl ECO_BASE=$(TOP)/final.odb \
+	ECO_GATES=tests/cases/eco/top_partition_types.tcl ECO_LAYERS=$(ECO_LAYERS) \
+	    $(TOP_LAYOUT) flow/eco_layout.tcl > $(ECO_TYPES)/layout.log 2>&1
+	grep -q 'eco: no free spare a21oi for id_bit_1' $(ECO_TYPES)/layout.log
+	test ! -e $(ECO_TYPES)/final.def
+	echo "PASS the top's ECO refuses a spare type that its groups do not hold"

@@ -20,6 +20,7 @@ CHECKS_RUN ?=
 SCORER_EXTRA_RUN ?=
 TOP_EXTRA_RUN ?=
 CHECKLIST_COMMIT ?= $(shell git rev-parse --short HEAD)
+CHECKLIST_MASKS ?=
 
 checklist:
 	$(PYTHON) scripts/checklist.py --scorer-report $(SCORER_SIGNOFF)/report.json \
@@ -27,4 +28,6 @@ checklist:
 	    --scorer-extra-report $(DRC_EXTRA_SCORER)/report.json --top-extra-report $(DRC_EXTRA_TOP)/report.json \
 	    --scorer-extra-run "$(SCORER_EXTRA_RUN)" --top-extra-run "$(TOP_EXTRA_RUN)" \
 	    --scorer-run "$(SCORER_RUN)" --top-run "$(TOP_RUN)" --checks-run "$(CHECKS_RUN)" \
+	    --scorer-config $(SCORER_CONFIG) --top-config $(TOP_CONFIG) \
+	    --scorer-extra-config $(SCORER_EXTRA_CONFIG) --top-extra-config $(TOP_EXTRA_CONFIG) $(CHECKLIST_MASKS) \
 	    --commit $(CHECKLIST_COMMIT) --out doc/checklist.rst

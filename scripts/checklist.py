@@ -348,7 +348,11 @@ def flat_timing_rows(text, partition, run, pending):
 
 # Rate
 
-GOAL_NAMES = {"blocks_per_us": "throughput (blocks/us)", "die_area_um2": "die area (um2)"}
+GOAL_NAMES = {"blocks_per_us": "throughput (blocks/us)", "die_area_um2": "die area (um2)",
+              "cells_moved": "cells moved by the ECO", "cells_added": "cells added by the ECO",
+              "cells_removed": "cells removed by the ECO", "cells_resized": "cells resized by the ECO",
+              "nets_rerouted": "nets routed again by the ECO"}
+FROZEN_FIGURES = {"cells_moved", "cells_added", "cells_removed", "cells_resized", "nets_rerouted"}
 
 
 def number(value):
@@ -842,6 +846,38 @@ def read_from(name, rows):
         row.source = name
     return rows
 
+# ECO
+
+def eco_rows(level, masks_path):
+    """Rows of a metal-only ECO: what sign-off's frozen check holds, its goals, the proof against the
+    patched RTL's synthesis and the masks that differ from the released GDS."""
+    frozen = level.config.get("frozen")
+    if not frozen:
+        return []
+    rows = []
+    for name in frozen["keep"]:
+        rows.append(item_row(level, f"{name.replace('_', ' ')} as released", "no change", "frozen", name))
+    layers = ", ".join(frozen.get("layers", []))
+    rows.append(items_row(level, "held layers as released", f"no change on {layers}", "frozen", "layer/*",
+                          lambda entries: f"{sum(entry['status'] == 'pass' for entry in entries)} of "
+                                          f"{len(entries)} layers unchanged"))
+    rows += goal_rows(level, FROZEN_FIGURES)
+    rows.append(items_row(level, "equivalence with the synthesis of the changed RTL", "every item proved", "equiv",
+                          "*", lambda entries: f"{sum(entry['status'] == 'pass' for entry in entries)} of "
+                                               f"{len(entries)} items proved"))
+    limit = "Metal1 to Metal4 and Via1 to Via3 at most"
+    if masks_path is None or not masks_path.is_file():
+        rows.append(Row("masks that differ from the released GDS", level.name, limit, None, level.run, False,
+                        f"no mask comparison {masks_path}"))
+        return rows
+    text = masks_path.read_text()
+    listed = re.search(r"^masks that differ: (.*)$", text, re.M)
+    passed = re.search(r"^PASS only allowed masks differ$", text, re.M) is not None
+    figure = listed.group(1) if listed else None
+    rows.append(Row("masks that differ from the released GDS", level.name, limit, figure, level.run,
+                    passed and figure is not None, "" if passed else "a mask outside the allowed set differs"))
+    return rows
+
 
 # Output
 
@@ -927,6 +963,8 @@ def main():
     parser.add_argument("--top-run", required=True)
     parser.add_argument("--checks-run", required=True)
     parser.add_argument("--commit", required=True)
+    parser.add_argument("--scorer-masks", type=Path, help="an ECO's comparison of the partition's GDS with the release's")
+    parser.add_argument("--top-masks", type=Path)
     parser.add_argument("--scorer-commit")
     parser.add_argument("--top-commit")
     parser.add_argument("--checks-commit")
@@ -973,7 +1011,7 @@ def main():
          + read_from("check-flat-timing", flat_timing_rows(flat, partition, checks_run, pending))),
         ("Rate", goal_rows(top, {"blocks_per_us"}) + [latency_row(top, latency)]),
         ("Size and floorplan", [cells_row(level) for level in levels]
-         + [row for level in levels for row in goal_rows(level, goal_names(levels) - {"blocks_per_us"})]
+         + [row for level in levels for row in goal_rows(level, goal_names(levels) - {"blocks_per_us"} - FROZEN_FIGURES)]
          + read_from("check-floorplans", floorplan_rows(floorplans, checks_run))
          + [layer_row(level) for level in levels] + [row for level in levels for row in supply_rows(level)]),
         ("Power grid", [row for level in levels for row in ir_rows(level)]
@@ -988,6 +1026,9 @@ def main():
          + read_from("x-check", x_rows(resets, checks_run))),
         ("Verification", [row for level in levels for row in coverage_rows(level)]),
     ]
+    changed = [row for level, masks in zip(levels, (args.scorer_masks, args.top_masks)) for row in eco_rows(level, masks)]
+    if changed:
+        sections.append(("ECO", changed))
 
     # A check that failed in the summary must leave at least one of its rows open
     all_rows = [row for _, rows in sections for row in rows]
