@@ -275,6 +275,8 @@ X_PARTITION_DESIGN := eco/candidate_scorer.json
 FAULT_BENCH := $(ECO_TREE)/tb/bist_fault_tb.sv
 FAULT_MODEL := $(ECO_TREE)/tb/sram_fault_model.sv
 FAULT_DESIGN := eco/motion_estimator.json
+FAULT_TOP_NETLIST := $(ECO_TOP)/final.v
+FAULT_PARTITION_NETLIST := $(ECO_SCORER)/final.v
 CHECKLIST_MASKS := --scorer-masks $(ECO_SCORER)/masks.txt --top-masks $(ECO_TOP)/masks.txt
 
 # The top's groups hold five types only: a gate of another type is refused
@@ -289,3 +291,11 @@ eco-spare-types-check: $(ECO)/base.pass
 	grep -q 'eco: no free spare a21oi for id_bit_1' $(ECO_TYPES)/layout.log
 	test ! -e $(ECO_TYPES)/final.def
 	echo "PASS the top's ECO refuses a spare type that its groups do not hold"
+
+# Pictures of the changed nets alone, around the cells they join
+$(ECO)/%/eco.png: $(ECO)/%/final.def flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< PATCH=$(ECO)/$*/reports/patch.tsv IMAGE=$@ \
+	MACRO_LEFS="$(if $(filter top,$*),$(TOP_MACRO_LEFS),$(MACRO_LEFS))" openroad -no_init -exit flow/eco_picture.tcl \
+	    > $(ECO)/$*/eco_picture.log 2>&1 || { tail -20 $(ECO)/$*/eco_picture.log; exit 1; }
+
+eco-pictures: $(ECO_SCORER)/eco.png $(ECO_TOP)/eco.png
