@@ -13,6 +13,20 @@ candidate_scorer,setup_slack_ns,0.742532
 candidate_scorer,synth_cells,18207
 candidate_scorer,timed_endpoints,26100
 candidate_scorer,wire_length_um,1.33014e+06
+candidate_scorer_eco1,bench_cycles_per_block,48
+candidate_scorer_eco1,cell_area_um2,448997
+candidate_scorer_eco1,core_area_um2,1.14948e+06
+candidate_scorer_eco1,die_area_um2,1.18624e+06
+candidate_scorer_eco1,excepted_endpoints,574
+candidate_scorer_eco1,exceptions,6
+candidate_scorer_eco1,hold_slack_ns,0.048302
+candidate_scorer_eco1,max_delays_ns,47.272
+candidate_scorer_eco1,period_ns,7.272
+candidate_scorer_eco1,power_mw,24.1983
+candidate_scorer_eco1,setup_slack_ns,0.742532
+candidate_scorer_eco1,synth_cells,18117
+candidate_scorer_eco1,timed_endpoints,26100
+candidate_scorer_eco1,wire_length_um,1.33038e+06
 motion_estimator,bench_cycles_per_block,48
 motion_estimator,blocks_per_us,2.86458
 motion_estimator,cell_area_um2,492198
@@ -28,3 +42,18 @@ motion_estimator,setup_slack_ns,0.085639
 motion_estimator,synth_cells,13066
 motion_estimator,timed_endpoints,42630
 motion_estimator,wire_length_um,3.67049e+06
+motion_estimator_eco1,bench_cycles_per_block,48
+motion_estimator_eco1,blocks_per_us,2.86458
+motion_estimator_eco1,cell_area_um2,492198
+motion_estimator_eco1,core_area_um2,7.56746e+06
+motion_estimator_eco1,die_area_um2,7.65772e+06
+motion_estimator_eco1,excepted_endpoints,13308
+motion_estimator_eco1,exceptions,14
+motion_estimator_eco1,hold_slack_ns,0.091615
+motion_estimator_eco1,max_delays_ns,97.272
+motion_estimator_eco1,period_ns,7.272
+motion_estimator_eco1,power_mw,126.648
+motion_estimator_eco1,setup_slack_ns,0.085639
+motion_estimator_eco1,synth_cells,12822
+motion_estimator_eco1,timed_endpoints,42630
+motion_estimator_eco1,wire_length_um,3.67084e+06
