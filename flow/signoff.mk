@@ -229,12 +229,12 @@ HANDOFF_TOLERANCE := 0.005
 
 # handoff_sdc LEVEL STEM DATABASE LIBS READ_LIBS MACROS ENV: the SDC of one
 # mode and corner (STEM, such as func_fast), written in a session of its own
-# and then read back
+# with the hand-off SPEF of that corner and then read back
 handoff_mode = $(patsubst %_$(lastword $(subst _, ,$(1))),%,$(1))
 handoff_corner = $(lastword $(subst _, ,$(1)))
 define handoff_sdc
 	$(7) SIGNOFF_MODE=$(call handoff_mode,$(2)) CORNER_LIBS="$(4)" MODE_DB=$(3) \
-	MODE_SPEF=$(dir $(3))final_$(call handoff_corner,$(2)).spef \
+	MODE_SPEF=$(SIGNOFF_HANDOFF)/$(1)/$(1)_$(call handoff_corner,$(2)).spef \
 	MODE_SDC=constraints/$(1)_$(if $(filter scan_shift,$(call handoff_mode,$(2))),scan_shift,func).sdc \
 	MODE_OUT=$@.part $(LAYOUT) flow/mode_sdc.tcl > $(SIGNOFF_HANDOFF)/$(1)_$(2).log 2>&1 \
 	    || { tail -20 $(SIGNOFF_HANDOFF)/$(1)_$(2).log; exit 1; }
