@@ -272,3 +272,67 @@ R24 changed the RTL.
      - minor
      - the bench drives them at 4.73 ns, and fails on any other timing
      - ``make x-check``
+
+Release 1.2 (ECO 1)
+-------------------
+
+ECO 1 changes the flat limit of the gain fit and the ``ID`` value on release
+1.1's layout, with metal and vias alone.  We worked the plan of the change
+through before any of it was built, and each case below has a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R27
+     - At ``d`` = 4095 and 16384 both releases give the same result, so a
+       test of the new limit there passes on release 1.1 as well.  Only
+       ``d`` = 4096 and 16383 with ``n`` other than ``d`` tell the releases
+       apart.
+     - serious
+     - the bench checks all four values of ``d`` in every range of ``n``,
+       and a target runs it on release 1.1's RTL and requires the failures
+       exactly where the releases differ
+     - ``flat_rule`` and ``clamps`` on the patched RTL (B15 to B18), ``make
+       eco-bench-release11`` on release 1.1's RTL
+   * - R28
+     - The top's spare groups hold only five of the eight listed types, so a
+       top patch mapped to the partition's types needs new cells and fails
+       the frozen check.
+     - serious
+     - the top's patch is built from its own five types and reuses the
+       existing decode of address 0, and the ECO script takes spares of the
+       named type only and stops if there is none
+     - ``make eco-spare-types-check``, and the frozen check of R6 at the
+       top with no cell added
+   * - R29
+     - The top's synthesis hashes the partition's views, so a new view
+       recipe in place before release 1.1's top is rebuilt changes release
+       1.1's GDS.
+     - serious
+     - release 1.1's views keep their recipe and folder, and the ECO's
+       views from sign-off's parasitics go to a folder of their own that
+       only the changed top's sign-off reads
+     - ``make eco-base`` in R6, which compares both rebuilt GDS files with
+       R5's SHA-256 before the ECO starts
+   * - R30
+     - ``make top-route-congestion`` reads the top's placed DEF, not the
+       partition's, and neither it nor ``make check-cases`` could run on a
+       build made by ``make signoff`` alone, which writes no placed DEF.
+     - minor
+     - each target now builds the placed DEF that it reads
+     - both targets on R6's build
+   * - R31
+     - The partition's hand-off views came from the flow's extraction, whose
+       mean clock arrival is up to 70 ps earlier at the fast corner than
+       sign-off's, which is most of the hold margin a chip team would time
+       against.
+     - minor
+     - ECO 1's views of both levels are written from the parasitics that
+       their sign-off runs judged
+     - ``make handoff`` on R6

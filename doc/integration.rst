@@ -13,7 +13,39 @@ block on TopMetal2.  The ports, registers and behaviour are specified in the
 interface document (Motion estimator interfaces), and these notes give what the
 chip team needs to place and join the block.  Each figure names the run that
 made it, as listed in Runs.  Pin and supply positions are those of the layout
-of run R5, the top's signed-off layout of release 1.1.
+of run R5, the top's signed-off layout of release 1.1, which release 1.2
+keeps.
+
+Release 1.2 (ECO 1)
+-------------------
+
+Release 1.2 is ECO 1, a change of function made on release 1.1's layout with
+metal and vias alone.  A block is flat when ``d < 16384`` instead of ``d <
+4096``, and ``ID`` reads 0x4D450002 instead of 0x4D450001.  Software tells the
+parts apart by ``ID``, and the chip team by the GDS digests of the hand-off
+manifest.  Every cell, pin, port, the clock trees and the supply grid are
+release 1.1's, so the outline, pins, clocks, resets, scan chains and power
+figures below hold for both releases.
+
+Only Metal1 to Metal4 and Via1 to Via3 differ from release 1.1's GDS, and
+the base layers, Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2 are
+unchanged, so a chip on release 1.1's base masks takes release 1.2 with those
+seven masks made again.  The partition alone changes Metal2 to Metal4 and Via1
+to Via3, and the top's own change adds Metal1.  runs/eco1.rst gives the
+patch, the nets and the comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1 GDS (SHA-256)
+     - Release 1.2 GDS (SHA-256)
+   * - ``candidate_scorer``
+     - 7fdc0959...
+     - 67f653cd...
+   * - ``motion_estimator``
+     - 145c5a97...
+     - 9f3909ce...
 
 Outline and layers
 ------------------
@@ -484,9 +516,9 @@ the same naming and rule.
 ``make handoff`` reads every SDC back into the open timer (OpenSTA) with the
 hand-off netlist, SPEF and Liberty of its corner.  It fails if the timer
 gives any warning or error while reading, or if a reference pin lies more than
-5 ps from the mean arrival of its clock.  In run R5 (``make handoff
-HANDOFF_RUN=R5``) every file read cleanly, and every reference lay within
-0.4 ps of the mean.  The means with the hand-off views were:
+5 ps from the mean arrival of its clock.  In run R6 (``make handoff
+HANDOFF_RUN=R6``, release 1.2) every file read cleanly, and every reference
+lay within 0.3 ps of the mean.  The means with the hand-off views were:
 
 .. list-table::
    :header-rows: 1
@@ -496,21 +528,26 @@ HANDOFF_RUN=R5``) every file read cleanly, and every reference lay within
      - Typical
      - Fast
    * - ``clk``, estimator
-     - 3.794 ns
-     - 2.361 ns
-     - 1.548 ns
+     - 3.796 ns
+     - 2.405 ns
+     - 1.617 ns
    * - ``ring_clk``, estimator
-     - 1.136 ns
-     - 0.704 ns
-     - 0.464 ns
+     - 1.148 ns
+     - 0.731 ns
+     - 0.496 ns
    * - ``clk``, partition
-     - 2.020 ns
-     - 1.243 ns
-     - 0.809 ns
+     - 2.043 ns
+     - 1.277 ns
+     - 0.845 ns
 
-The hand-off SPEF and Liberty come from the layout flow's own extraction.
-With them the mean ``clk`` arrival of the estimator is 2 ps (slow) to 70 ps
-(fast) earlier than with the sign-off run's extraction, whose figures the
-Clocks table gives.  The budgets move with the tree, because they count from
-its mean, but latencies compared across the two extractions will differ by
-that much.
+Release 1.2's SPEF, Liberty and SDCs of both levels come from the parasitics
+that each level's own sign-off judged, so these means are the sign-off runs'
+own, as the Clocks table gives them for the estimator.  Release 1.1's views
+came from the layout flow's extraction, whose mean ``clk`` arrival was 2 ps
+(slow) to 70 ps (fast) earlier at the estimator (3.794, 2.361 and 1.548 ns in
+run R5), and 23 to 36 ps earlier at the partition (2.020, 1.243 and 0.809 ns).
+A chip team that kept release 1.1's views would see the hold slack of the
+block's inputs up to 70 ps better than it is at the fast corner, and should
+add that margin.  Release 1.1's
+views keep that recipe, because release 1.1's top is built with them and
+must stay byte for byte as released.

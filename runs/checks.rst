@@ -854,3 +854,62 @@ cases that release 1.1 added.  Every check passed on its first pass.
 The func slow setup with the top's own paths reads +0.083 ns flat, 3 ps
 under the top's sign-off run (+0.086 ns), and the fast hold +0.092 ns, as in
 that run.  ``make check-cases`` was not run on R5.
+
+Checks of release 1.2 (C12)
+---------------------------
+
+C12 is ``make checks`` inside ``make signoff`` on the layouts of R6, ECO 1 on
+release 1.1, from a clean checkout of commit 6159dfa.  The checks take the
+ECO's final layouts, its sign-off runs and netlists, and the patched copy's
+reset X bench and BIST fault bench.  The spare check counts only the spares
+that the ECO left free, from each level's patch record.  Every check passed
+on its first pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - flat timing
+     - PASS with C11's figures: func at the slow corner +0.742 / +0.175 ns of
+       setup / hold on the copies' paths and +0.083 / +0.254 ns with the
+       top's own, at the fast corner +4.471 / +0.048 and +1.438 / +0.092 ns.
+       Worst port 54.5% on the top's side at the slow corner
+       (``u_scorer_0/score_dy[1]``), 68.0% in scan shift
+       (``u_scorer_0/scan_out[2]``)
+     - 43 s
+   * - current density
+     - PASS at both levels; Metal1 at 0.382 of 70% of its limit at the top
+       and 0.206 in the partition, as in C11
+     - 720 s
+   * - decap and spares
+     - PASS; the partition keeps 527 free spares (2.17%, one in use), the
+       farthest flop 126.8 um from a group; the top keeps 487 (2.23%, three
+       in use), the farthest flop 110.2 um from a group, against 112.7 um in
+       C11, since group 48's centre moved with the cells it gave
+     - 4 s
+   * - partition fill
+     - PASS on every layer the partition owns (Metal2 37.61%, Metal3 38.52%)
+     - 48 s
+   * - floorplans
+     - PASS at both levels, with C11's chains
+     - 7 s
+   * - scan shift
+     - PASS: 4,093 bits through the partition's 4 chains and 7,376 through
+       the top's 4 chains and the 16 partition ports, no mismatch
+     - 4 s
+   * - reset X check
+     - PASS on the patched RTL and the changed netlists of both levels, with
+       the patched bench that reads ``ID`` as 0x4D450002
+     - 8 s
+   * - BIST fault runs on the final netlists
+     - PASS, as in C11: ``BIST_RESULT`` 0x08 at the top and 0x40 at the
+       partition with the fault, 0 without
+     - 4 s
+
+``make check-cases`` then ran on R6's build (1 min 19 s), which now builds
+the placed DEF that it reads, and every case passed or failed as made.
+``make top-route-congestion`` ran there too and fails, as it must, on the
+route stage's overflow that signoff/pending lists (11 tracks in the arms, as
+in R4 and R5), since ECO 1 keeps release 1.1's route.

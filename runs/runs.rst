@@ -549,11 +549,36 @@ macros where noted.
        the extra rules
      - SIGNOFF PASS at both levels, and again with the release bars; every
        figure of runs/signoff.csv and both GDS files are R4's
+   * - E1
+     - both
+     - ECO 1 on a copy of R5's build: patch on spares, changed nets routed,
+       filled GDS, whole sign-off of both changed levels
+     - +0.743 partition, +0.086 top (slow)
+     - 0
+     - +0.048 partition, +0.092 top
+     - 0 in the ECO's incremental route
+     - 0 router, 0 sign-off DRC, LVS clean at both levels
+     - every check passed but record (no row yet) and, at the top, levels,
+       which read the partition's run that failed on record
+   * - R6
+     - both
+     - ``make signoff`` from a clean checkout of 6159dfa: release 1.1
+       rebuilt and compared with R5's GDS, ECO 1 at both levels, then
+       ``make checks`` (C12), ``make release``, ``make drc-extra`` (X14,
+       X15), ``make handoff``
+     - +0.743 partition, +0.086 top (slow)
+     - 0
+     - +0.048 partition, +0.092 top
+     - 0 in the ECO's incremental route
+     - 0 router, 0 sign-off DRC, LVS clean at both levels
+     - SIGNOFF PASS at both levels with the frozen check; both changed GDS
+       files are E1's
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
 top_route.rst (T7 to T9), top_closure.rst (T10 to T14, P8, R1, R2),
-closure.rst (T15 to T21, R3 to R5),
+closure.rst (T15 to T21, R3 to R5), eco1.rst (E1, R6), eco1_bench.rst (B15
+to B18, M12, M13),
 top_power.rst (G1 to G3),
 partition_fill.rst, fill_extra_rules.rst (X1 to X13), bench.rst (B1 to B14, M1
 to M11), checks.rst (C1 to C11),
