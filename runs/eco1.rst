@@ -130,6 +130,17 @@ Changed nets
 A comparison of the DEF files with release 1.1's finds these nets and no
 other with a different entry, and no component with a different entry.
 
+.. image:: ../doc/images/eco1_candidate_scorer.png
+   :width: 450
+
+.. image:: ../doc/images/eco1_motion_estimator.png
+   :width: 450
+
+The changed nets alone of all signal wires (``make eco-pictures``, R6), in the
+partition (left, the spare NOR2 at lower left and the divider's registers
+above) and at the top (right, group 48's spares at the bottom and the ring's
+registers above).
+
 Sign-off's frozen check
 -----------------------
 
