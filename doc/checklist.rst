@@ -7,7 +7,7 @@ The motion estimator is judged at two levels, the partition
 (``candidate_scorer``, placed four times) and the top (``motion_estimator``).
 Every target of the specification has a row below, with its limit, the figure
 that the named run measured, and whether it passes.  A row whose figure could
-not be found reads "not measured" and stays open.  110 rows pass and 0 are
+not be found reads "not measured" and stays open.  138 rows pass and 0 are
 open.
 
 Runs
@@ -21,31 +21,31 @@ Runs
      - What ran
      - Verdict
      - Commit
-   * - R5
+   * - R6
      - partition
-     - whole sign-off of ``candidate_scorer``
+     - whole sign-off of ``candidate_scorer_eco1``
      - SIGNOFF PASS
-     - 56b0e23
-   * - R5
+     - 6159dfa
+   * - R6
      - top
-     - whole sign-off of ``motion_estimator``
+     - whole sign-off of ``motion_estimator_eco1``
      - SIGNOFF PASS
-     - 56b0e23
-   * - C11
+     - 6159dfa
+   * - C12
      - both
      - the project's checks (``make checks``)
      - 8 of 8 checks pass
-     - 56b0e23
-   * - X12
+     - 6159dfa
+   * - X14
      - partition
-     - DRC with the kit's extra rules (``candidate_scorer_extra``)
+     - DRC with the kit's extra rules (``candidate_scorer_eco1_extra``)
      - drc pass
-     - 56b0e23
-   * - X13
+     - 6159dfa
+   * - X15
      - top
-     - DRC with the kit's extra rules (``motion_estimator_extra``)
+     - DRC with the kit's extra rules (``motion_estimator_eco1_extra``)
      - drc pass
-     - 56b0e23
+     - 6159dfa
 
 Timing
 ------
@@ -63,145 +63,145 @@ Timing
      - partition
      - at least 0 ns, clk at 7.272 ns
      - +0.743 ns
-     - R5
+     - R6
      - pass
    * - setup, func, typ corner
      - partition
      - at least 0 ns, clk at 7.272 ns
      - +1.803 ns
-     - R5
+     - R6
      - pass
    * - setup, func, fast corner
      - partition
      - at least 0 ns, clk at 7.272 ns
      - +2.147 ns
-     - R5
+     - R6
      - pass
    * - hold, func, fast corner
      - partition
      - at least 0 ns, clk at 7.272 ns
      - +0.048 ns
-     - R5
+     - R6
      - pass
    * - setup, ``scan_shift``, slow corner
      - partition
      - at least 0 ns, every clock at 40 ns
      - +8.828 ns
-     - R5
+     - R6
      - pass
    * - setup, ``scan_shift``, typ corner
      - partition
      - at least 0 ns, every clock at 40 ns
      - +9.207 ns
-     - R5
+     - R6
      - pass
    * - setup, ``scan_shift``, fast corner
      - partition
      - at least 0 ns, every clock at 40 ns
      - +9.409 ns
-     - R5
+     - R6
      - pass
    * - hold, ``scan_shift``, fast corner
      - partition
      - at least 0 ns, every clock at 40 ns
      - +0.048 ns
-     - R5
+     - R6
      - pass
    * - setup, bist, slow corner
      - partition
      - at least 0 ns, clk at 7.272 ns
      - +0.743 ns
-     - R5
+     - R6
      - pass
    * - setup, bist, typ corner
      - partition
      - at least 0 ns, clk at 7.272 ns
      - +1.803 ns
-     - R5
+     - R6
      - pass
    * - setup, bist, fast corner
      - partition
      - at least 0 ns, clk at 7.272 ns
      - +2.147 ns
-     - R5
+     - R6
      - pass
    * - hold, bist, fast corner
      - partition
      - at least 0 ns, clk at 7.272 ns
      - +0.048 ns
-     - R5
+     - R6
      - pass
    * - setup, func, slow corner
      - top
      - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
      - +0.086 ns
-     - R5
+     - R6
      - pass
    * - setup, func, typ corner
      - top
      - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
      - +0.982 ns
-     - R5
+     - R6
      - pass
    * - setup, func, fast corner
      - top
      - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
      - +1.438 ns
-     - R5
+     - R6
      - pass
    * - hold, func, fast corner
      - top
      - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
      - +0.092 ns
-     - R5
+     - R6
      - pass
    * - setup, ``scan_shift``, slow corner
      - top
      - at least 0 ns, every clock at 40 ns
      - +9.460 ns
-     - R5
+     - R6
      - pass
    * - setup, ``scan_shift``, typ corner
      - top
      - at least 0 ns, every clock at 40 ns
-     - +13.584 ns
-     - R5
+     - +13.617 ns
+     - R6
      - pass
    * - setup, ``scan_shift``, fast corner
      - top
      - at least 0 ns, every clock at 40 ns
-     - +14.405 ns
-     - R5
+     - +14.442 ns
+     - R6
      - pass
    * - hold, ``scan_shift``, fast corner
      - top
      - at least 0 ns, every clock at 40 ns
      - +0.092 ns
-     - R5
+     - R6
      - pass
    * - setup, bist, slow corner
      - top
      - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
      - +0.086 ns
-     - R5
+     - R6
      - pass
    * - setup, bist, typ corner
      - top
      - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
      - +0.982 ns
-     - R5
+     - R6
      - pass
    * - setup, bist, fast corner
      - top
      - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
      - +1.438 ns
-     - R5
+     - R6
      - pass
    * - hold, bist, fast corner
      - top
      - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
      - +0.092 ns
-     - R5
+     - R6
      - pass
 
 Port budgets
@@ -220,181 +220,181 @@ Port budgets
      - partition
      - outside delay of at least ``*`` 60%
      - holds at 3 corners
-     - R5
+     - R6
      - pass
    * - output delays at the ports, func
      - partition
      - outside delay of at least ``*`` 60%
      - holds at 3 corners
-     - R5
+     - R6
      - pass
    * - input delays at the ports, ``scan_shift``
      - partition
      - outside delay of at least ``scan_*`` 75%, ``test_mode`` 75%, ``*`` 60%
      - holds at 3 corners
-     - R5
+     - R6
      - pass
    * - output delays at the ports, ``scan_shift``
      - partition
      - outside delay of at least ``scan_*`` 75%, ``*`` 60%
      - holds at 3 corners
-     - R5
+     - R6
      - pass
    * - input delays at the ports, bist
      - partition
      - outside delay of at least ``*`` 60%
      - holds at 3 corners
-     - R5
+     - R6
      - pass
    * - output delays at the ports, bist
      - partition
      - outside delay of at least ``*`` 60%
      - holds at 3 corners
-     - R5
+     - R6
      - pass
    * - input delays at the ports, func
      - top
      - outside delay of at least ``ref_*`` 4.73 ns from the clock pin, ``pix_*`` 3.27 ns, ``vec_*`` 3.64 ns, ``ring_in_*`` 20 ns, ``scan_*`` 10%, ``test_mode`` 10%
      - holds at 3 corners
-     - R5
+     - R6
      - pass
    * - output delays at the ports, func
      - top
      - outside delay of at least ``ref_*`` 4.73 ns from the clock pin, ``pix_*`` 3.27 ns, ``vec_*`` 3.64 ns, ``ring_out_*`` 20 ns, ``scan_*`` 10%
      - holds at 3 corners
-     - R5
+     - R6
      - pass
    * - input delays at the ports, ``scan_shift``
      - top
      - outside delay of at least ``ref_*`` 4.73 ns from the clock pin, ``scan_*`` 60%, ``test_mode`` 60%, ``pix_*`` 3.27 ns, ``vec_*`` 3.64 ns, ``ring_in_*`` 20 ns
      - holds at 3 corners
-     - R5
+     - R6
      - pass
    * - output delays at the ports, ``scan_shift``
      - top
      - outside delay of at least ``ref_*`` 4.73 ns from the clock pin, ``scan_*`` 60%, ``pix_*`` 3.27 ns, ``vec_*`` 3.64 ns, ``ring_out_*`` 20 ns
      - holds at 3 corners
-     - R5
+     - R6
      - pass
    * - input delays at the ports, bist
      - top
      - outside delay of at least ``ref_*`` 4.73 ns from the clock pin, ``pix_*`` 3.27 ns, ``vec_*`` 3.64 ns, ``ring_in_*`` 20 ns, ``scan_*`` 10%, ``test_mode`` 10%
      - holds at 3 corners
-     - R5
+     - R6
      - pass
    * - output delays at the ports, bist
      - top
      - outside delay of at least ``ref_*`` 4.73 ns from the clock pin, ``pix_*`` 3.27 ns, ``vec_*`` 3.64 ns, ``ring_out_*`` 20 ns, ``scan_*`` 10%
      - holds at 3 corners
-     - R5
+     - R6
      - pass
    * - flat timing, func, slow corner
      - both
      - at least 0 ns on every path of the flat design
      - setup +0.742 ns, hold +0.175 ns on the copies' paths, +0.083 and +0.254 ns with the top's own
-     - C11
+     - C12
      - pass
    * - flat timing, func, fast corner
      - both
      - at least 0 ns on every path of the flat design
      - setup +4.471 ns, hold +0.048 ns on the copies' paths, +1.438 and +0.092 ns with the top's own
-     - C11
+     - C12
      - pass
    * - flat timing, ``scan_shift``, slow corner
      - both
      - at least 0 ns on every path of the flat design
      - setup +11.835 ns, hold +0.175 ns on the copies' paths, +9.460 and +0.254 ns with the top's own
-     - C11
+     - C12
      - pass
    * - flat timing, ``scan_shift``, fast corner
      - both
      - at least 0 ns on every path of the flat design
      - setup +14.313 ns, hold +0.048 ns on the copies' paths, +14.642 and +0.092 ns with the top's own
-     - C11
+     - C12
      - pass
    * - flat timing, bist, slow corner
      - both
      - at least 0 ns on every path of the flat design
      - setup +0.742 ns, hold +0.175 ns on the copies' paths, +0.083 and +0.254 ns with the top's own
-     - C11
+     - C12
      - pass
    * - flat timing, bist, fast corner
      - both
      - at least 0 ns on every path of the flat design
      - setup +4.471 ns, hold +0.048 ns on the copies' paths, +1.438 and +0.092 ns with the top's own
-     - C11
+     - C12
      - pass
    * - partition port budgets, top side, func, slow corner
      - both
      - at most 60% of the period
      - 54.5% (3.965 ns) at ``u_scorer_0/score_dy[1]``, against 60%
-     - C11
+     - C12
      - pass
    * - partition port budgets, partition side, func, slow corner
      - both
      - at most 40% of the period
      - 31.0% (2.257 ns) at ``u_scorer_0/bist_fail``, against 40%
-     - C11
+     - C12
      - pass
    * - partition port budgets, top side, func, fast corner
      - both
      - at most 60% of the period
      - 27.2% (1.975 ns) at ``u_scorer_2/score_dx[0]``, against 60%
-     - C11
+     - C12
      - pass
    * - partition port budgets, partition side, func, fast corner
      - both
      - at most 40% of the period
      - 10.8% (0.788 ns) at ``u_scorer_0/bist_fail``, against 40%
-     - C11
+     - C12
      - pass
    * - partition port budgets, top side, ``scan_shift``, slow corner
      - both
      - at most 60% of the period (75% on the scan pins)
      - 68.0% (27.190 ns) at ``u_scorer_0/scan_out[2]``, against 75%
-     - C11
+     - C12
      - pass
    * - partition port budgets, partition side, ``scan_shift``, slow corner
      - both
      - at most 40% of the period (25% on the scan pins)
-     - 3.4% (1.349 ns) at ``u_scorer_0/scan_in[0]``, against 25%
-     - C11
+     - 3.4% (1.350 ns) at ``u_scorer_0/scan_in[0]``, against 25%
+     - C12
      - pass
    * - partition port budgets, top side, ``scan_shift``, fast corner
      - both
      - at most 60% of the period (75% on the scan pins)
      - 63.3% (25.317 ns) at ``u_scorer_0/scan_out[1]``, against 75%
-     - C11
+     - C12
      - pass
    * - partition port budgets, partition side, ``scan_shift``, fast corner
      - both
      - at most 40% of the period (25% on the scan pins)
      - 1.6% (0.636 ns) at ``u_scorer_0/scan_in[2]``, against 25%
-     - C11
+     - C12
      - pass
    * - partition port budgets, top side, bist, slow corner
      - both
      - at most 60% of the period
      - 54.5% (3.965 ns) at ``u_scorer_0/score_dy[1]``, against 60%
-     - C11
+     - C12
      - pass
    * - partition port budgets, partition side, bist, slow corner
      - both
      - at most 40% of the period
      - 31.0% (2.257 ns) at ``u_scorer_0/bist_fail``, against 40%
-     - C11
+     - C12
      - pass
    * - partition port budgets, top side, bist, fast corner
      - both
      - at most 60% of the period
      - 27.2% (1.975 ns) at ``u_scorer_2/score_dx[0]``, against 60%
-     - C11
+     - C12
      - pass
    * - partition port budgets, partition side, bist, fast corner
      - both
      - at most 40% of the period
      - 10.8% (0.788 ns) at ``u_scorer_0/bist_fail``, against 40%
-     - C11
+     - C12
      - pass
 
 Rate
@@ -413,19 +413,19 @@ Rate
      - top
      - at least 2.148
      - 2.865
-     - R5
+     - R6
      - pass
    * - throughput (blocks/us)
      - top
      - at least 2.86 (implementation goal)
      - 2.865
-     - R5
+     - R6
      - pass
    * - winner latency
      - top
      - at most 80 cycles from a block's first window read to its winner
      - 65 cycles on every block, asserted in every bench run (12 of 12 pass)
-     - R5
+     - R6
      - pass
 
 Size and floorplan
@@ -443,92 +443,92 @@ Size and floorplan
    * - cells
      - partition
      - at most 51,000 (34,000 planned)
-     - 17,433 without buffers and ties (18,207 after synthesis)
-     - R5
+     - 17,368 without buffers and ties (18,117 after synthesis)
+     - R6
      - pass
    * - cells
      - top
      - at most 39,000 (26,000 planned)
-     - 12,503 without buffers and ties (13,066 after synthesis)
-     - R5
+     - 12,314 without buffers and ties (12,822 after synthesis)
+     - R6
      - pass
    * - die area (um2)
      - partition
      - at most 1,186,300
      - 1,186,244
-     - R5
+     - R6
      - pass
    * - die area (um2)
      - top
      - at most 7,657,800
      - 7,657,719
-     - R5
+     - R6
      - pass
    * - utilization
      - partition
      - 54%, within 3 points
      - 55.3%
-     - C11
+     - C12
      - pass
    * - outline
      - top
      - near 2:1 (1.9 to 2.3)
      - 4076.16 x 1878.66 um (2.17:1)
-     - C11
+     - C12
      - pass
    * - channels between the partitions
      - top
      - at most 30 um
      - 29.82 um (arms 260.16 um, strip 480.06 um)
-     - C11
+     - C12
      - pass
    * - pin edges
      - partition
      - west edge, southern half
      - 244 signal pins on their edges
-     - C11
+     - C12
      - pass
    * - pin edges
      - top
      - the fetch port, pixels and clock west, vectors east, ring north, test south
      - 258 signal pins on their edges
-     - C11
+     - C12
      - pass
    * - routing layers
      - partition
      - signal routing up to Metal5
      - wires on Metal2 to Metal5; 0 nets above Metal5
-     - R5
+     - R6
      - pass
    * - routing layers
      - top
      - signal routing up to TopMetal2
      - wires on Metal1 to TopMetal2; 0 nets above TopMetal2
-     - R5
+     - R6
      - pass
    * - supply layers
      - partition
      - supply up to TopMetal1
      - 0 nets above TopMetal1
-     - R5
+     - R6
      - pass
    * - supply pins
      - partition
      - supply pins on TopMetal1, fed by the top
      - 23 VDD and 23 VSS pin shapes on TopMetal1
-     - R5
+     - R6
      - pass
    * - supply layers
      - top
      - supply up to TopMetal2
      - 0 nets above TopMetal2
-     - R5
+     - R6
      - pass
    * - supply taps
      - top
      - 6 a rail on TopMetal2, north and south, at a sixth, a half and five sixths
      - 6 VDD and 6 VSS on TopMetal2 at x = 679 um (0.167), 2038 um (0.500), 3397 um (0.833)
-     - R5
+     - R6
      - pass
 
 Power grid
@@ -547,73 +547,73 @@ Power grid
      - partition
      - at most 0.6% at the workload's power
      - 0.071% (0.85 mV) at ``clkbuf_leaf_51_clk`` (101.26, 237.648)
-     - R5
+     - R6
      - pass
    * - static drop, VSS
      - partition
      - at most 0.6% at the workload's power
      - 0.056% (0.67 mV) at ``clkbuf_15_6_0_clk`` (1104.18, 416.105)
-     - R5
+     - R6
      - pass
    * - static drop, VDD
      - top
      - at most 1% at the workload's power
-     - 0.686% (8.23 mV) at ``g_partition[1].u_shared_pin.q[11]$_DFF_PN0_`` (3853.01, 600.528)
-     - R5
+     - 0.686% (8.23 mV) at ``g_partition[1].u_shared_pin.q[127]$_DFF_PN0_`` (3834.29, 600.528)
+     - R6
      - pass
    * - static drop, VSS
      - top
      - at most 1% at the workload's power
      - 0.641% (7.69 mV) at ``clkbuf_6_5_0_clk`` (3832.08, 756.389)
-     - R5
+     - R6
      - pass
    * - current density
      - partition
      - 70% of the LEF's DC limits on every layer
      - 0.206 of the 70% bar, Metal1 VDD at (128.65, 253.26); 0.258 at 1.25 times the power
-     - C11
+     - C12
      - pass
    * - current density
      - top
      - 70% of the LEF's DC limits on every layer
      - 0.382 of the 70% bar, Metal1 VDD at (1036.03, 297.94); 0.478 at 1.25 times the power
-     - C11
+     - C12
      - pass
    * - antenna
      - partition
      - 0 violations
      - 0 nets break an antenna rule
-     - R5
+     - R6
      - pass
    * - antenna
      - top
      - 0 violations
      - 0 nets break an antenna rule
-     - R5
+     - R6
      - pass
    * - decap
      - partition
      - at least 3% of the cell area
      - 3.20% (14,864 um2 of 463,860 um2)
-     - C11
+     - C12
      - pass
    * - spare cells
      - partition
      - at least 2% of the instances, every flop within 150 um
-     - 2.17% (528 cells in 24 groups), farthest flop 126.8 um
-     - C11
+     - 2.17% (527 free cells in 24 groups, 1 in use), farthest flop 126.8 um
+     - C12
      - pass
    * - decap
      - top
      - at least 3% of the cell area
      - 77.55% (1,700,405 um2 of 2,192,603 um2)
-     - C11
+     - C12
      - pass
    * - spare cells
      - top
      - at least 2% of the instances, every flop within 150 um
-     - 2.25% (490 cells in 98 groups), farthest flop 112.7 um
-     - C11
+     - 2.23% (487 free cells in 98 groups, 3 in use), farthest flop 110.2 um
+     - C12
      - pass
 
 Physical verification
@@ -632,49 +632,49 @@ Physical verification
      - partition
      - the kit's density rules
      - 27 of 27 rules met, closest AFil.g Activ 35.66% (>= 35.0%)
-     - C11
+     - C12
      - pass
    * - fill density
      - top
      - the kit's density rules
      - every density rule of the deck in sign-off's DRC (ran 590 KLayout rules, density)
-     - R5
+     - R6
      - pass
    * - DRC on the filled GDS, main rules
      - partition
      - 0 violations
      - 0 violations (ran 590 KLayout rules), density judged over the whole die in the top's run and by the project's fill check
-     - R5
+     - R6
      - pass
    * - DRC on the filled GDS, with the kit's extra rules
      - partition
      - 0 violations
-     - 0 violations (ran 862 KLayout rules), on the GDS of run R5
-     - X12
+     - 0 violations (ran 862 KLayout rules), on the GDS of run R6
+     - X14
      - pass
    * - LVS on the filled GDS
      - partition
      - clean
      - compared 68744 instances, 25091 nets and 246 ports
-     - R5
+     - R6
      - pass
    * - DRC on the filled GDS, main rules
      - top
      - 0 violations
      - 0 violations (ran 590 KLayout rules, density)
-     - R5
+     - R6
      - pass
    * - DRC on the filled GDS, with the kit's extra rules
      - top
      - 0 violations
-     - 0 violations (ran 862 KLayout rules, density), on the GDS of run R5
-     - X13
+     - 0 violations (ran 862 KLayout rules, density), on the GDS of run R6
+     - X15
      - pass
    * - LVS on the filled GDS
      - top
      - clean
      - compared 170129 instances, 22815 nets and 260 ports
-     - R5
+     - R6
      - pass
 
 Test
@@ -693,49 +693,49 @@ Test
      - partition
      - every chain shifts a pattern through unchanged
      - 4 chains (0: 1006, 1: 1006, 2: 1006, 3: 1005), 4093 bits, 0 mismatches
-     - C11
+     - C12
      - pass
    * - scan chains, shift simulation
      - top
      - every chain shifts a pattern through unchanged
      - 4 chains (16: 1529, 17: 1529, 18: 1528, 19: 338), 7376 bits, 0 mismatches
-     - C11
+     - C12
      - pass
    * - memory BIST in simulation
      - partition
      - the bist run passes on the final netlist
      - passes from seed1, seed2, seed3, ones (items gatesim synth/test=bist, gatesim final/test=bist, bench run/test=bist)
-     - R5
+     - R6
      - pass
    * - memory BIST in simulation
      - top
      - the bist run passes on the final netlist
      - passes from seed1, seed2, seed3, ones (items gatesim synth/test=bist, gatesim final/test=bist, bench run/test=bist)
-     - R5
+     - R6
      - pass
    * - memory BIST against an injected fault
      - partition
      - an injected SRAM fault sets its own ``BIST_RESULT`` bit and STATUS failed, on the final netlist
      - transition fault in the partition 2 bank 1: STATUS 00000018, ``BIST_RESULT`` 00000040
-     - C11
+     - C12
      - pass
    * - memory BIST against an injected fault
      - top
      - an injected SRAM fault sets its own ``BIST_RESULT`` bit and STATUS failed, on the final netlist
      - coupling fault in the current field row: STATUS 00000018, ``BIST_RESULT`` 00000008
-     - C11
+     - C12
      - pass
    * - reset X check
      - partition
      - no unknown output after reset, on the RTL and the final netlist
      - 6 runs pass, 0 fail
-     - C11
+     - C12
      - pass
    * - reset X check
      - top
      - no unknown output after reset, on the RTL and the final netlist
      - 6 runs pass, 0 fail
-     - C11
+     - C12
      - pass
 
 Verification
@@ -754,49 +754,230 @@ Verification
      - partition
      - at least 90%
      - 100% (429 of 429)
-     - R5
+     - R6
      - pass
    * - coverage, branches
      - partition
      - at least 90%
      - 100% (132 of 132)
-     - R5
+     - R6
      - pass
    * - mutants caught
      - partition
      - at least 85%
      - 90% (27 of 30)
-     - R5
+     - R6
      - pass
    * - control mutants caught
      - partition
      - at least 70%
      - 90% (18 of 20)
-     - R5
+     - R6
      - pass
    * - coverage, lines
      - top
      - at least 90%
      - 99.841% (1259 of 1261)
-     - R5
+     - R6
      - pass
    * - coverage, branches
      - top
      - at least 90%
      - 99.396% (494 of 497)
-     - R5
+     - R6
      - pass
    * - mutants caught
      - top
      - at least 85%
      - 86.667% (26 of 30)
-     - R5
+     - R6
      - pass
    * - control mutants caught
      - top
      - at least 70%
      - 100% (20 of 20)
-     - R5
+     - R6
+     - pass
+
+ECO
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - base layers as released
+     - partition
+     - no change
+     - 0 changes
+     - R6
+     - pass
+   * - placement as released
+     - partition
+     - no change
+     - 0 changes
+     - R6
+     - pass
+   * - pins as released
+     - partition
+     - no change
+     - 0 changes
+     - R6
+     - pass
+   * - outline as released
+     - partition
+     - no change
+     - 0 changes
+     - R6
+     - pass
+   * - ports as released
+     - partition
+     - no change
+     - 0 changes
+     - R6
+     - pass
+   * - clock tree as released
+     - partition
+     - no change
+     - 0 changes
+     - R6
+     - pass
+   * - held layers as released
+     - partition
+     - no change on Metal5, TopMetal1, TopMetal2, Via4, TopVia1, TopVia2
+     - 6 of 6 layers unchanged
+     - R6
+     - pass
+   * - cells moved by the ECO
+     - partition
+     - at most 0 (implementation goal)
+     - 0
+     - R6
+     - pass
+   * - cells added by the ECO
+     - partition
+     - at most 0 (implementation goal)
+     - 0
+     - R6
+     - pass
+   * - cells removed by the ECO
+     - partition
+     - at most 0 (implementation goal)
+     - 0
+     - R6
+     - pass
+   * - cells resized by the ECO
+     - partition
+     - at most 0 (implementation goal)
+     - 0
+     - R6
+     - pass
+   * - nets routed again by the ECO
+     - partition
+     - at most 5 (implementation goal)
+     - 5
+     - R6
+     - pass
+   * - equivalence with the synthesis of the changed RTL
+     - partition
+     - every item proved
+     - 6 of 6 items proved
+     - R6
+     - pass
+   * - masks that differ from the released GDS
+     - partition
+     - Metal1 to Metal4 and Via1 to Via3 at most
+     - Metal2, Metal3, Metal4, Via1, Via2, Via3
+     - R6
+     - pass
+   * - base layers as released
+     - top
+     - no change
+     - 0 changes
+     - R6
+     - pass
+   * - placement as released
+     - top
+     - no change
+     - 0 changes
+     - R6
+     - pass
+   * - pins as released
+     - top
+     - no change
+     - 0 changes
+     - R6
+     - pass
+   * - outline as released
+     - top
+     - no change
+     - 0 changes
+     - R6
+     - pass
+   * - ports as released
+     - top
+     - no change
+     - 0 changes
+     - R6
+     - pass
+   * - clock tree as released
+     - top
+     - no change
+     - 0 changes
+     - R6
+     - pass
+   * - held layers as released
+     - top
+     - no change on Metal5, TopMetal1, TopMetal2, Via4, TopVia1, TopVia2
+     - 6 of 6 layers unchanged
+     - R6
+     - pass
+   * - cells moved by the ECO
+     - top
+     - at most 0 (implementation goal)
+     - 0
+     - R6
+     - pass
+   * - cells added by the ECO
+     - top
+     - at most 0 (implementation goal)
+     - 0
+     - R6
+     - pass
+   * - cells removed by the ECO
+     - top
+     - at most 0 (implementation goal)
+     - 0
+     - R6
+     - pass
+   * - cells resized by the ECO
+     - top
+     - at most 0 (implementation goal)
+     - 0
+     - R6
+     - pass
+   * - nets routed again by the ECO
+     - top
+     - at most 7 (implementation goal)
+     - 7
+     - R6
+     - pass
+   * - equivalence with the synthesis of the changed RTL
+     - top
+     - every item proved
+     - 6 of 6 items proved
+     - R6
+     - pass
+   * - masks that differ from the released GDS
+     - top
+     - Metal1 to Metal4 and Via1 to Via3 at most
+     - Metal1, Metal2, Metal3, Metal4, Via1, Via2, Via3
+     - R6
      - pass
 
 Static drop at 1.25 times the power
@@ -808,8 +989,8 @@ the one measured at the workload.  The partition's drop is counted from its
 TopMetal1 pins and the top's from its taps to those pins, so the two add up
 along the path from a tap to a partition cell.
 
-The workload draws 24.2 mW in each partition (run R5) and 126.6 mW in the whole
-top with its four partitions (run R5), 105.5 mA a rail at 1.20 V.  At 1.25
+The workload draws 24.2 mW in each partition (run R6) and 126.6 mW in the whole
+top with its four partitions (run R6), 105.5 mA a rail at 1.20 V.  At 1.25
 times that power the top draws 158.3 mW.
 
 .. list-table::
@@ -823,15 +1004,15 @@ times that power the top draws 158.3 mW.
      - Limit
      - Result
    * - VDD
-     - 0.071% (R5)
-     - 0.686% (R5)
+     - 0.071% (R6)
+     - 0.686% (R6)
      - 0.757%
      - 0.947%
      - 2%
      - pass
    * - VSS
-     - 0.056% (R5)
-     - 0.641% (R5)
+     - 0.056% (R6)
+     - 0.641% (R6)
      - 0.696%
      - 0.870%
      - 2%

@@ -137,8 +137,8 @@ other with a different entry, and no component with a different entry.
    :width: 450
 
 The changed nets alone of all signal wires (``make eco-pictures``, R6), in the
-partition (left, the spare NOR2 at lower left and the divider's registers
-above) and at the top (right, group 48's spares at the bottom and the ring's
+partition (first, the spare NOR2 at lower left and the divider's registers
+above) and at the top (second, group 48's spares at the bottom and the ring's
 registers above).
 
 Sign-off's frozen check
@@ -250,6 +250,20 @@ own sign-off run judged (its slow and fast SPEF, and the slow one at nominal
 capacitance for the typical view), one corner a session, and the changed top
 is signed off with them.  Release 1.1's views keep their recipe, because
 release 1.1's top synthesis hashes them and a new recipe would change its GDS.
+The top's own views come from its sign-off's parasitics in the same way.
+
+The first ``make handoff`` on R6's build failed.  Each SDC was still written
+in a session with the flow's own SPEF and read back with the hand-off SPEF,
+now sign-off's, and the partition's fast functional SDC named a reference
+pin at 0.8361 ns against a mean of 0.8454 ns in the read-back, 9.3 ps apart
+where 5 ps is allowed.  Commit 4979a3f writes each SDC with the hand-off SPEF
+of its corner, which for release 1.1 is the same file as before.  ``make
+handoff HANDOFF_RUN=R6`` from that commit then passed on R6's build, with
+every reference within 0.3 ps of its clock's mean (runs/handoff_manifest_r6.txt).
+The mean arrivals are now sign-off's own: ``clk`` 3.796, 2.405 and 1.617 ns
+at the estimator and 2.043, 1.277 and 0.845 ns at the partition (slow,
+typical and fast), against 3.794, 2.361 and 1.548 ns and 2.020, 1.243 and
+0.809 ns with release 1.1's views.
 
 Run times
 ---------

@@ -1,4 +1,4 @@
-Fill and the kit's extra DRC rules (X1 to X13)
+Fill and the kit's extra DRC rules (X1 to X15)
 ==============================================
 
 Sign-off runs the kit's KLayout deck without its extra rules
@@ -396,3 +396,38 @@ and from X12::
 Both ran in about half of X9's and X11's time on the new machine, with
 R5's top sign-off or release beside them.  Inside the kit's SRAMs no rule
 was checked, as in every run here.
+
+Release 1.2's final GDS (X14, X15)
+----------------------------------
+
+R6, ``make signoff`` from a clean checkout of commit 6159dfa, rebuilt
+release 1.1's GDS with R5's bytes and streamed ECO 1's partition with sha256
+67f653cd and its top with 9f3909ce.  The ECO changed wires and fill on Metal1
+to Metal4 alone (runs/eco1.rst).  ``make drc-extra-top`` (X15) ran on R6's
+build with six jobs beside ``make checks`` and ``make release``, and ``make
+drc-extra-scorer`` (X14) after it, beside the end of the release.  Each run's
+report.json names the GDS that it judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout (GDS sha256)
+     - Rules
+     - Markers
+     - Time
+   * - X14
+     - partition, R6 (67f653cd)
+     - 590 main and 272 extra
+     - 0
+     - 16 min 33 s
+   * - X15
+     - top, R6 (9f3909ce)
+     - 590 main and 272 extra, density
+     - 0
+     - 35 min 27 s
+
+In X14 and X15 each of the six extra jobs reported 0 errors for the maximum
+rule set, and sign-off's drc check passed in 991 s and 2,124 s.  At the top
+the partitions are black boxes, so X14 is the run that judges the
+partition's new wires and fill against the extra rules.

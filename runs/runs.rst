@@ -580,7 +580,7 @@ top_route.rst (T7 to T9), top_closure.rst (T10 to T14, P8, R1, R2),
 closure.rst (T15 to T21, R3 to R5), eco1.rst (E1, R6), eco1_bench.rst (B15
 to B18, M12, M13),
 top_power.rst (G1 to G3),
-partition_fill.rst, fill_extra_rules.rst (X1 to X13), bench.rst (B1 to B14, M1
+partition_fill.rst, fill_extra_rules.rst (X1 to X15), bench.rst (B1 to B14, M1
 to M11), checks.rst (C1 to C11),
 verification.rst (V1 to V8); reports_r3/ and reports_r5/ hold the report
 excerpts of R3 and R5, handoff_manifest_r3.txt and handoff_manifest_r5.txt

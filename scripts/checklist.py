@@ -594,8 +594,9 @@ def decap_spare_rows(text, run):
                             "" if ok else missed or "decap under the limit"))
         else:
             rows.append(Row("decap", level, "3% of the cell area", None, run, False, "not in the decap log"))
-        share = re.search(rf"^{level} spares (\d+) cells in (\d+) groups.*?([\d.]+)% of (\d+) instances "
+        share = re.search(rf"^{level} spares (\d+) (?:free )?cells in (\d+) groups.*?([\d.]+)% of (\d+) instances "
                           r"\(limit ([\d.]+)%\)", text, re.M)
+        in_use = re.search(rf"^{level} spares .*, (\d+) in use\)", text, re.M)
         reach = re.search(rf"^{level} farthest of (\d+) flops from a spare group: ([\d.]+) um \(.*\), limit ([\d.]+) um",
                           text, re.M)
         if share and reach:
@@ -604,7 +605,8 @@ def decap_spare_rows(text, run):
                 and float(reach.group(2)) <= float(reach.group(3))
             rows.append(Row("spare cells", level,
                             f"at least {share.group(5)}% of the instances, every flop within {reach.group(3)} um",
-                            f"{share.group(3)}% ({share.group(1)} cells in {share.group(2)} groups), farthest flop "
+                            f"{share.group(3)}% ({share.group(1)} {'free ' if in_use else ''}cells in {share.group(2)} groups"
+                            f"{f', {in_use.group(1)} in use' if in_use else ''}), farthest flop "
                             f"{reach.group(2)} um", run, ok, "" if ok else missed or "spares under the limit"))
         else:
             rows.append(Row("spare cells", level, "2% of the instances, 150 um", None, run, False,
@@ -686,7 +688,7 @@ def drc_lvs_rows(level, extra):
                     extra.run, extra_drc["status"] == "pass" and extra_violations == 0 and same and not left_out,
                     "; ".join(reasons)))
 
-    rows.append(items_row(level, "LVS on the filled GDS", "clean", "lvs", f"top/{level.design}",
+    rows.append(items_row(level, "LVS on the filled GDS", "clean", "lvs", f"top/{level.report.get('top', level.design)}",
                           lambda entries: clean(entries[0]["text"])))
     lvs = check(level, "lvs")
     if lvs["status"] != "pass":
