@@ -582,7 +582,8 @@ to B18, M12, M13),
 top_power.rst (G1 to G3),
 partition_fill.rst, fill_extra_rules.rst (X1 to X15), bench.rst (B1 to B14, M1
 to M11), checks.rst (C1 to C11),
-verification.rst (V1 to V8); reports_r3/ and reports_r5/ hold the report
-excerpts of R3 and R5, handoff_manifest_r3.txt and handoff_manifest_r5.txt
-the manifests of their hand-off views, and release_r3.txt and release_r5.txt
-their release runs.
+verification.rst (V1 to V8); reports_r3/, reports_r5/ and reports_r6/ hold
+the report excerpts of R3, R5 and R6, handoff_manifest_r3.txt,
+handoff_manifest_r5.txt and handoff_manifest_r6.txt the manifests of their
+hand-off views, and release_r3.txt, release_r5.txt and release_r6.txt their
+release runs.
