@@ -27,3 +27,8 @@ proc extract_wires {rules} {
     set_extraction_rules_file $rules
     extract_parasitics -for_timing
 }
+
+# Percent of cell area that timing repair may spend on 1% of the period
+proc price_period {percent} {
+    set_opt_config -area_per_period $percent
+}
