@@ -46,7 +46,7 @@ SCORER_RTL := rtl/candidate_scorer_pkg.sv rtl/candidate_scorer.sv \
     rtl/pass1_accumulator.sv rtl/pass2_cost.sv rtl/gain_divider.sv rtl/local_best.sv \
     rtl/march_bist.sv rtl/sram_256x64.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/bit_sync.sv
 SCORER_SDC := constraints/candidate_scorer.sdc
-SCORER_SETTINGS := flow/candidate_scorer.tcl
+export SCORER_SETTINGS := flow/candidate_scorer.tcl
 LAYOUT_COMMON := flow/read_design.tcl flow/checks.tcl flow/parasitics.tcl $(SCORER_SETTINGS) \
     $(SCORER_SDC) tools/tools.mk
 STAMP = $(PYTHON) scripts/stamp.py
@@ -307,3 +307,4 @@ include flow/reports.mk
 include flow/faults.mk
 include flow/eco.mk
 include flow/eco_bench.mk
+include flow/grade.mk

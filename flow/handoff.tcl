@@ -1,6 +1,6 @@
 # Abstract and one corner's timing view of the routed partition, for the top
 
-source flow/candidate_scorer.tcl
+source $::env(SCORER_SETTINGS)
 source flow/checks.tcl
 set build $::env(BUILD_DIR)
 set handoff $::env(HANDOFF_DIR)

@@ -3,7 +3,7 @@
 source flow/top_read_corners.tcl
 read_db $build/final.odb
 set ::clock_tree_built 1
-read_constraints constraints/motion_estimator_func.sdc
+read_constraints $::env(INTERFACE_SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $build/final_slow.spef
 read_spef -corner fast $build/final_fast.spef

@@ -1,6 +1,6 @@
 # Settings and the slow and fast timing libraries for a layout session
 
-source flow/candidate_scorer.tcl
+source $::env(SCORER_SETTINGS)
 source flow/checks.tcl
 set build $::env(BUILD_DIR)
 

@@ -227,6 +227,10 @@ HANDOFF_SDCS := $(foreach level,$(SCORER_TOP) $(TOP_DESIGN),$(foreach mode,$(HAN
 TIMER := sta -no_init -no_splash -exit
 HANDOFF_TOLERANCE := 0.005
 
+# Each level's mode constraints are STEM_MODE.sdc
+SDC_STEM_$(SCORER_TOP) := $(basename $(SCORER_SDC))
+SDC_STEM_$(TOP_DESIGN) := $(TOP_SDC_STEM)
+
 # handoff_sdc LEVEL STEM DATABASE LIBS READ_LIBS MACROS ENV: the SDC of one
 # mode and corner (STEM, such as func_fast), written in a session of its own
 # with the hand-off SPEF of that corner and then read back
@@ -235,7 +239,7 @@ handoff_corner = $(lastword $(subst _, ,$(1)))
 define handoff_sdc
 	$(7) SIGNOFF_MODE=$(call handoff_mode,$(2)) CORNER_LIBS="$(4)" MODE_DB=$(3) \
 	MODE_SPEF=$(SIGNOFF_HANDOFF)/$(1)/$(1)_$(call handoff_corner,$(2)).spef \
-	MODE_SDC=constraints/$(1)_$(if $(filter scan_shift,$(call handoff_mode,$(2))),scan_shift,func).sdc \
+	MODE_SDC=$(SDC_STEM_$(1))_$(if $(filter scan_shift,$(call handoff_mode,$(2))),scan_shift,func).sdc \
 	MODE_OUT=$@.part $(LAYOUT) flow/mode_sdc.tcl > $(SIGNOFF_HANDOFF)/$(1)_$(2).log 2>&1 \
 	    || { tail -20 $(SIGNOFF_HANDOFF)/$(1)_$(2).log; exit 1; }
 	CHECK_LIBS="$(5)" CHECK_NETLIST=$(SIGNOFF_HANDOFF)/$(1)/$(1).v CHECK_TOP=$(1) \

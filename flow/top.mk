@@ -34,6 +34,8 @@ TOP_RTL := rtl/candidate_scorer_pkg.sv rtl/motion_estimator.sv rtl/block_sequenc
     rtl/winner_select.sv rtl/sram_256x64.sv rtl/sram_256x32.sv rtl/clock_gate.sv \
     rtl/reset_sync.sv rtl/bit_sync.sv
 TOP_SDC := constraints/motion_estimator.sdc
+# Each sign-off mode's constraints are STEM_MODE.sdc
+TOP_SDC_STEM := constraints/motion_estimator
 TOP_SLOW_LIBS := $(call corner_libs,slow) $(FIELD_VIEWS)/lib/$(FIELD)_$(sram_corner_slow).lib \
     $(VIEWS)/candidate_scorer_slow.lib
 TOP_MACRO_LEFS := $(MACRO_LEFS) $(FIELD_VIEWS)/lef/$(FIELD).lef $(VIEWS)/candidate_scorer.lef
@@ -124,8 +126,8 @@ top-early: $(TOP)/placed.def
 	signoff run signoff/motion_estimator.toml --early $< --out build/top_early
 
 # Timing of the placed top in the sign-off modes
-$(TOP)/reports/summary_%.txt: $(TOP)/placed.def flow/top_mode_timing.tcl constraints/motion_estimator_%.sdc
-	$(top_env) TIMING_MODE=$* $(TOP_LAYOUT) flow/top_mode_timing.tcl > $(TOP)/timing_$*.log 2>&1 \
+$(TOP)/reports/summary_%.txt: $(TOP)/placed.def flow/top_mode_timing.tcl $(TOP_SDC_STEM)_%.sdc
+	$(top_env) TIMING_MODE=$* TIMING_SDC=$(TOP_SDC_STEM)_$*.sdc $(TOP_LAYOUT) flow/top_mode_timing.tcl > $(TOP)/timing_$*.log 2>&1 \
 	    || { tail -20 $(TOP)/timing_$*.log; exit 1; }
 	cat $@
 
@@ -210,9 +212,9 @@ $(TOP_HANDOFF)/handoff.stamp: $(TOP)/final.def FORCE
 	@$(STAMP) $@ $(TOP)/final.def $(TOP)/final.spef flow/top_handoff.tcl scripts/spef_corner.py \
 	    --text "$(top_view_libs_slow) $(top_view_libs_typ) $(top_view_libs_fast) $(SPEF_SCALE_slow) $(SPEF_SCALE_typ) $(SPEF_SCALE_fast)"
 
-$(TOP_HANDOFF)/$(TOP_DESIGN)_views.sdc: $(TOP_SDC) constraints/$(TOP_DESIGN)_func.sdc
+$(TOP_HANDOFF)/$(TOP_DESIGN)_views.sdc: $(TOP_SDC) $(TOP_SDC_STEM)_func.sdc
 	@mkdir -p $(TOP_HANDOFF)
-	{ sed '/^set_driving_cell/d' $(TOP_SDC); grep -v '^source' constraints/$(TOP_DESIGN)_func.sdc; } > $@
+	{ sed '/^set_driving_cell/d' $(TOP_SDC); grep -v '^source' $(TOP_SDC_STEM)_func.sdc; } > $@
 
 $(TOP_HANDOFF)/$(TOP_DESIGN)_%.lib: $(TOP_HANDOFF)/handoff.stamp $(TOP_HANDOFF)/$(TOP_DESIGN)_views.sdc \
     $(TOP)/final_%.spef $(call BANK_LIB,typ_1p20V_25C)
@@ -270,6 +272,6 @@ top-quick: $(TOP)/final.def
 INTERFACE_VIEWS ?= $(VIEWS)
 interface-slack: $(TOP)/final_slow.spef $(TOP)/final_fast.spef
 	$(top_env) TOP_SLOW_LIBS="$(subst $(VIEWS)/,$(INTERFACE_VIEWS)/,$(TOP_SLOW_LIBS))" \
-	TOP_FAST_LIBS="$(subst $(VIEWS)/,$(INTERFACE_VIEWS)/,$(TOP_FAST_LIBS))" INTERFACE_OUT=$(TOP)/interface_slack.tsv \
+	TOP_FAST_LIBS="$(subst $(VIEWS)/,$(INTERFACE_VIEWS)/,$(TOP_FAST_LIBS))" INTERFACE_OUT=$(TOP)/interface_slack.tsv INTERFACE_SDC=$(TOP_SDC_STEM)_func.sdc \
 	$(TOP_LAYOUT) flow/interface_slack.tcl > $(TOP)/interface_slack.log 2>&1 || { tail -20 $(TOP)/interface_slack.log; exit 1; }
 	printf 'partition\tsetup_in\tsetup_out\thold_in\thold_out\n'; cat $(TOP)/interface_slack.tsv

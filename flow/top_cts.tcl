@@ -9,6 +9,10 @@ source flow/top_budgets.tcl
 source flow/parasitics.tcl
 set_dont_use $::env(DONT_USE)
 set_opt_config -close_reachable 1 -keep_port_buffers 1
+# A layout that prices period higher than the tool's default gives it here
+if {[info exists area_per_period]} {
+    price_period $area_per_period
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

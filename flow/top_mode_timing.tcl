@@ -3,7 +3,7 @@
 source flow/top_read_design.tcl
 read_db $build/scan.odb
 set mode $::env(TIMING_MODE)
-read_constraints constraints/motion_estimator_$mode.sdc
+read_constraints $::env(TIMING_SDC)
 source flow/parasitics.tcl
 estimate_parasitics -placement
 

@@ -10,6 +10,10 @@ set_dont_use $::env(DONT_USE)
 # goes on past the worst end to the functional paths behind it. Every port
 # keeps a buffer of its own, as the electrical sign-off asks.
 set_opt_config -close_reachable 1 -keep_port_buffers 1
+# A layout that prices period higher than the tool's default gives it here
+if {[info exists area_per_period]} {
+    price_period $area_per_period
+}
 
 # Fetch port registers
 # The fetch port's budget leaves about 2.3 ns inside the block for the clock

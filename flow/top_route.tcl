@@ -11,6 +11,10 @@ set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
 set_dont_use $::env(DONT_USE)
 set_opt_config -close_reachable 1 -keep_port_buffers 1
+# A layout that prices period higher than the tool's default gives it here
+if {[info exists area_per_period]} {
+    price_period $area_per_period
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

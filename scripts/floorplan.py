@@ -73,6 +73,10 @@ def main():
     core_width = snap_up(max(math.sqrt(core_area * aspect), least_width), SITE_WIDTH)
     core_height = snap_up(core_area / core_width, ROW_HEIGHT)
 
+    # A drop-in layout keeps the core of an earlier release instead
+    if "fixed_core" in settings:
+        core_width, core_height = (float(value) for value in settings["fixed_core"])
+
     # The pins take the southern half of the west edge, which sets a least height
     port_bits = sum(width for _name, _direction, width, _low in ports)
     pitch = settings["pin_pitch_tracks"] * TRACK_Y
