@@ -170,6 +170,19 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_SCORER)/final.gds scripts/merge
 
 eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/synth.v $(ECO_TOP)/timing.tsv $(ECO_TOP)/masks.txt
 
+# Release 1.2's GDS of both levels, made by the ECO stages, must match the
+# files that R6 signed off byte for byte, so that a change to an input that
+# only the ECO reads cannot alter its masks unseen
+RELEASE12_SCORER_GDS_SHA256 := 67f653cd0bb9173399dd15d9e93e11faea763a8341b41aefa8f9991d114d844d
+RELEASE12_TOP_GDS_SHA256 := 9f3909ce17147675c3d084c678066327db79af0c3883d5ad717f6fa2062e44e5
+
+$(ECO)/release12.pass: $(ECO_SCORER)/final.gds $(ECO_TOP)/final.gds
+	echo "$(RELEASE12_SCORER_GDS_SHA256)  $(ECO_SCORER)/final.gds" | sha256sum --check
+	echo "$(RELEASE12_TOP_GDS_SHA256)  $(ECO_TOP)/final.gds" | sha256sum --check
+	touch $@
+
+eco-release12: $(ECO)/release12.pass
+
 # Partition views for the changed top, from the parasitics that the
 # partition's own sign-off judged, so that their clock arrivals are sign-off's.
 # The typical corner takes the nominal capacitance of the same extraction.
@@ -246,7 +259,7 @@ eco-top-handoff: $(ECO_TOP_VIEWS)/$(TOP_DESIGN).lef $(ECO_TOP_VIEWS)/$(TOP_DESIG
 SIGNOFF_BASE_TARGETS := scorer-final scorer-handoff top-final top-handoff eco-base
 SCORER_FINAL_TARGET := eco-scorer
 SCORER_HANDOFF_TARGET := eco-scorer-handoff
-TOP_FINAL_TARGET := eco-top
+TOP_FINAL_TARGET := eco-top eco-release12
 TOP_HANDOFF_TARGET := eco-top-handoff
 SCORER_CONFIG := signoff/candidate_scorer_eco1.toml
 TOP_CONFIG := signoff/motion_estimator_eco1.toml
