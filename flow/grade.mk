@@ -1,0 +1,76 @@
+# The 150 MHz grade (release 2.0), included by the Makefile after eco.mk
+#
+# The grade runs release 1.2's flow in a make of its own, with the grade's
+# sources, constraints, settings and build folders given on its command line.
+
+.PHONY: grade-source grade-bench-release12
+
+GRADE := build/g150
+GRADE_SOURCE := $(GRADE)/src
+GRADE_TREE := $(GRADE_SOURCE)/tree
+GRADE_PATCHES := $(sort $(wildcard grade150/*.patch))
+
+# Release 1.2's patched sources with the grade's patches on top, in order of name
+$(GRADE_SOURCE)/source.stamp: $(ECO_SOURCE)/applied FORCE
+	@mkdir -p $(GRADE_SOURCE)
+	@$(STAMP) $@ $(ECO_SOURCE)/source.stamp $(GRADE_PATCHES)
+
+$(GRADE_SOURCE)/applied: $(GRADE_SOURCE)/source.stamp
+	rm -rf $(GRADE_TREE)
+	cp -r $(ECO_TREE) $(GRADE_TREE)
+	for patch in $(GRADE_PATCHES); do patch -d $(GRADE_TREE) -p1 --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+grade-source: $(GRADE_SOURCE)/applied
+
+# The grade's make: every level, configuration and check folder of its own
+GRADE_SCORER := $(GRADE)/scorer
+GRADE_TOP := $(GRADE)/top
+grade_vars = SCORER=$(GRADE_SCORER) SCORER_RTL="$(addprefix $(GRADE_TREE)/,$(SCORER_RTL))" \
+    SCORER_SDC=constraints/candidate_scorer_150.sdc SCORER_SETTINGS=flow/candidate_scorer_150.tcl \
+    TOP=$(GRADE_TOP) TOP_RTL="$(addprefix $(GRADE_TREE)/,$(TOP_RTL))" \
+    TOP_SDC=constraints/motion_estimator_150.sdc TOP_SDC_STEM=constraints/motion_estimator_150 TOP_SETTINGS=flow/top_settings_150.tcl \
+    SCORER_CONFIG=signoff/candidate_scorer_150.toml TOP_CONFIG=signoff/motion_estimator_150.toml \
+    SCORER_EXTRA_CONFIG=signoff/candidate_scorer_150_extra.toml TOP_EXTRA_CONFIG=signoff/motion_estimator_150_extra.toml \
+    SCORER_SIGNOFF=$(GRADE)/signoff_scorer TOP_SIGNOFF=$(GRADE)/signoff_top \
+    SCORER_FINAL_DEF=$(GRADE_SCORER)/final.def SCORER_FINAL_GDS=$(GRADE_SCORER)/final.gds \
+    TOP_FINAL_DEF=$(GRADE_TOP)/final.def TOP_FINAL_GDS=$(GRADE_TOP)/final.gds \
+    CHECKS=$(GRADE)/checks RELEASE_SCORER=$(GRADE)/release_scorer RELEASE_TOP=$(GRADE)/release_top \
+    DRC_EXTRA_SCORER=$(GRADE)/drc_extra_scorer DRC_EXTRA_TOP=$(GRADE)/drc_extra_top \
+    SCORER_PATCH= TOP_PATCH= BENCH_PERIOD=6.667 GRADE_MAKE=1
+GRADE_MAKE_COMMAND = $(MAKE) --no-print-directory $(grade_vars)
+
+# Any target of release 1.2's flow, built for the grade: make grade-TARGET,
+# such as grade-scorer-final, grade-top-final or grade-signoff-top
+grade-%: grade-source
+	$(GRADE_MAKE_COMMAND) $*
+
+# The grade's bench at release 1.2's period on release 1.2's RTL, every run
+# of the top's list; and the released bench at the grade's period, whose fetch
+# reset run must fail on its negative wait (in the simulator the wait sends
+# the reset to a time already past, and the run ends on the bench's watchdog)
+GRADE_BENCH := $(GRADE)/bench_work
+GRADE_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(p[len("+test="):] for p in \
+    json.load(open("grade150/motion_estimator.json"))["bench"]["plusargs"]))')
+
+grade-bench-release12: $(GRADE_SOURCE)/applied
+	rm -rf $(GRADE_BENCH) && mkdir -p $(GRADE_BENCH)/tree
+	cp -r $(GRADE_TREE)/tb $(GRADE_TREE)/tests $(GRADE_BENCH)/tree/
+	$(PYTHON) scripts/sim_files.py eco/motion_estimator.json > $(GRADE_BENCH)/release12.part
+	tail -1 $(GRADE_BENCH)/release12.part | grep -qx '$(ECO_TREE)/tb/motion_estimator_tb.sv'
+	{ echo '+define+CASE_ROOT=\"$(GRADE_BENCH)/tree/tests/cases/\"'; sed '$$d' $(GRADE_BENCH)/release12.part; \
+	  echo $(GRADE_BENCH)/tree/tb/motion_estimator_tb.sv; } > $(GRADE_BENCH)/files.f
+	{ echo '+define+CASE_ROOT=\"$(ECO_TREE)/tests/cases/\"'; cat $(GRADE_BENCH)/release12.part; } > $(GRADE_BENCH)/released.f
+	$(foreach run,$(GRADE_RUNS),$(call eco_run,$(GRADE_BENCH),$(GRADE_BENCH)/files.f,motion_estimator_tb,$(run),+test=$(run))$(newline))
+	status=0; $(SIMULATE) $(call bench_run,$(GRADE_BENCH)/released.f,motion_estimator_tb,1) +test=reset_fetch \
+	    +period_ns=6.667 > $(GRADE_BENCH)/released_reset_fetch.log 2>&1 || status=$$?; \
+	failed=0; for run in $(GRADE_RUNS); do \
+	    log=$(GRADE_BENCH)/$$run.log; \
+	    if grep -qx pass $(GRADE_BENCH)/$$run.verdict && ! grep -q '^ERROR' $$log && grep -q 'clk period 7.272 ns' $$log; then \
+	        echo "PASS $$run at 7.272 ns: $$(grep -E '^test .* cycles|vector words' $$log | tail -1)"; \
+	    else echo "FAIL $$run at 7.272 ns: $$($(call errors_of,$$log) | head -1)"; failed=1; fi; \
+	done; \
+	if ! tail -1 $(GRADE_BENCH)/released_reset_fetch.log | grep -qx 'BENCH PASS'; then \
+	    echo "FAIL as expected: the released bench's reset_fetch at 6.667 ns (exit $$status): $$(grep -m1 '^ERROR' $(GRADE_BENCH)/released_reset_fetch.log)"; \
+	else echo "WRONG the released bench's reset_fetch passed at 6.667 ns"; failed=1; fi; \
+	exit $$failed
