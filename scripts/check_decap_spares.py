@@ -9,6 +9,7 @@ import re
 import sys
 
 from check_floorplan import read_lef
+from flow_settings import read_settings
 
 DECAP_MASTERS = ("sg13g2_decap_*",)
 FILL_MASTERS = ("sg13g2_fill_*",)
@@ -60,6 +61,8 @@ def main():
     parser.add_argument("--spare-prefix", default="spare_",
                         help="start of the spare groups' names, PREFIX<group>_[cell_]<n> and PREFIX<group>_tie[_<n>]")
     parser.add_argument("--patch", help="an ECO's patch record, whose gates are spares that no longer count")
+    parser.add_argument("--every-type", metavar="SETTINGS",
+                        help="layout settings whose spare_cells list each group must hold in full")
     args = parser.parse_args()
 
     missing = [path for path in [args.def_path] + args.lef if not os.path.isfile(path)]
@@ -99,6 +102,7 @@ def main():
         if not used:
             failures.append(f"the patch record {args.patch} lists no gate")
     groups = {}
+    group_masters = {}
     support = 0
     in_use = 0
     for name, master, x, y, _orient in components:
@@ -113,7 +117,20 @@ def main():
             continue
         width, height = sizes[master]
         groups.setdefault(match.group(1), []).append((x + width / 2, y + height / 2))
+        group_masters.setdefault(match.group(1), set()).add(master)
     spare_cells = sum(len(members) for members in groups.values())
+
+    # Spare types in each group
+    if args.every_type:
+        types = set(read_settings(args.every_type).get("spare_cells", []))
+        if not types:
+            failures.append(f"{args.every_type} lists no spare_cells")
+        short = {group: sorted(types - masters) for group, masters in group_masters.items() if types - masters}
+        print(f"{args.level} spare types: {len(groups) - len(short)} of {len(groups)} groups hold all "
+              f"{len(types)} types of {args.every_type}")
+        if short:
+            group, lacking = sorted(short.items(), key=lambda item: int(item[0]))[0]
+            failures.append(f"{len(short)} spare groups lack a type, such as group {group} without {', '.join(lacking)}")
 
     # The design's own instances: everything but fillers, decap and the spare groups
     if in_use != len(used):
