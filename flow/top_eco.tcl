@@ -44,6 +44,42 @@ global_route -start_incremental
 extract_corners $build/eco.spef
 puts [format "eco: before, setup %.3f ns slow, hold %.3f ns slow, %.3f ns fast" \
     [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+
+# Hold cells on paths that miss setup
+# The route stage's hold repair can leave a delay cell where no hold check
+# needs it any more, such as the 0.67 ns cell on the core reset's trunk in
+# the 150 MHz grade's third run, with every hold check behind it over 1 ns.
+# A layout that asks for it takes out each hold cell on a missing setup path
+# whose every hold check keeps the margin without the cell's delay.
+if {[info exists eco_trim_hold_cells] && $eco_trim_hold_cells} {
+    set trimmed {}
+    foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max 0.0] {
+        set previous_arrival {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {[get_property $pin direction] eq "output"} {
+                set cell [get_cells -of_objects $pin]
+                set name [get_full_name $cell]
+                if {[string match hold* $name] && $previous_arrival ne "" && $name ni $trimmed} {
+                    set delay [expr {$arrival - $previous_arrival}]
+                    set hold_slack [get_property $pin slack_min]
+                    if {$hold_slack > $delay + $eco_hold_margin} {
+                        lappend trimmed $name
+                    }
+                }
+            }
+            set previous_arrival $arrival
+        }
+    }
+    if {[llength $trimmed] > 0} {
+        remove_buffers {*}$trimmed
+        estimate_parasitics -global_routing
+    }
+    puts "eco: [llength $trimmed] hold cells taken off paths that miss setup: $trimmed"
+}
+
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 hold_pin_budgets
 repair_timing -setup -setup_margin $eco_setup_margin

@@ -67,6 +67,33 @@ foreach inst [lsort -unique $fetch_flops] {
 }
 puts "place: [llength [lsort -unique $fetch_flops]] fetch port registers held beside their pins"
 
+# Core reset synchronizer
+# The core reset reaches every register of the top and the four partitions'
+# rst_n pins. Left to the placer, its synchronizer sits beside the west pin,
+# 5.1 mm from the north-east partition's pin. A layout may hold it in a
+# region at the middle of the strip's north edge instead, which leaves about
+# 3 mm to the farthest pin.
+if {[info exists reset_cells]} {
+    set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+    set half_width [expr {round($reset_region_width * $dbu / 2)}]
+    set region_top [expr {round(($strip_height - $macro_halo) * $dbu)}]
+    set reset_region [odb::dbRegion_create $block core_reset]
+    odb::dbBox_create $reset_region [expr {$centre_x - $half_width}] \
+        [expr {$region_top - round($reset_region_height * $dbu)}] [expr {$centre_x + $half_width}] $region_top
+    set reset_group [odb::dbGroup_create $reset_region core_reset]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match $reset_cells [$inst getName]]} {
+            $reset_group addInst $inst
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "place: no instance matches $reset_cells"
+    }
+    puts "place: $count cells of the core reset synchronizer held at the middle of the strip"
+}
+
 # Partition port budgets
 source flow/top_budgets.tcl
 puts [format "place: the top's side of each partition input held to %.3f ns" [hold_pin_budgets]]

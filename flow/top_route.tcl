@@ -92,6 +92,11 @@ foreach flop [lsort -integer -index 1 [lsort -integer -index 0 $flops]] {
 }
 set spare_total [expr {int(ceil($spare_share * $instances))}]
 set per_group [expr {int(ceil(double($spare_total) / [llength $sites]))}]
+# A layout that asks for it gets every spare type in every group, so that an
+# ECO finds each type within reach of any flop
+if {[info exists spare_every_type] && $spare_every_type} {
+    set per_group [expr {max($per_group, [llength $spare_cells])}]
+}
 set spares {}
 set group 0
 foreach site $sites {
