@@ -37,7 +37,15 @@ grade_vars = SCORER=$(GRADE_SCORER) SCORER_RTL="$(addprefix $(GRADE_TREE)/,$(SCO
     TOP_FINAL_DEF=$(GRADE_TOP)/final.def TOP_FINAL_GDS=$(GRADE_TOP)/final.gds \
     CHECKS=$(GRADE)/checks RELEASE_SCORER=$(GRADE)/release_scorer RELEASE_TOP=$(GRADE)/release_top \
     DRC_EXTRA_SCORER=$(GRADE)/drc_extra_scorer DRC_EXTRA_TOP=$(GRADE)/drc_extra_top \
-    SCORER_PATCH= TOP_PATCH= BENCH_PERIOD=6.667 GRADE_MAKE=1
+    SCORER_PATCH= TOP_PATCH= TOP_SPARE_EVERY_TYPE=1 BENCH_PERIOD=6.667 \
+    VERIFY=$(GRADE)/verify FAULTS=$(GRADE)/faults REPORTS=$(GRADE)/reports \
+    X_BENCH=$(GRADE_TREE)/tb/reset_x_tb.sv X_TOP_DESIGN=grade150/motion_estimator.json \
+    X_PARTITION_DESIGN=grade150/candidate_scorer.json X_PERIOD_ARGUMENT=+period_ns=6.667 \
+    FAULT_BENCH=$(GRADE_TREE)/tb/bist_fault_tb.sv FAULT_MODEL=$(GRADE_TREE)/tb/sram_fault_model.sv \
+    FAULT_DESIGN=grade150/motion_estimator.json FAULT_TOP_NETLIST=$(GRADE_TOP)/final.v \
+    FAULT_PARTITION_NETLIST=$(GRADE_SCORER)/final.v \
+    SIGNOFF_BASE_TARGETS= SCORER_FINAL_TARGET=scorer-final SCORER_HANDOFF_TARGET=scorer-handoff \
+    TOP_FINAL_TARGET=top-final TOP_HANDOFF_TARGET=top-handoff GRADE_MAKE=1
 GRADE_MAKE_COMMAND = $(MAKE) --no-print-directory $(grade_vars)
 
 # Any target of release 1.2's flow, built for the grade: make grade-TARGET,

@@ -1,6 +1,6 @@
 # Whole sign-off of both levels and the project's own checks, included by the Makefile
 
-.PHONY: signoff signoff-scorer signoff-top release drc-extra drc-extra-scorer drc-extra-top checks check-flat-timing check-current-density check-decap-spares \
+.PHONY: signoff signoff-product signoff-scorer signoff-top release drc-extra drc-extra-scorer drc-extra-top checks check-flat-timing check-current-density check-decap-spares \
     check-partition-fill check-floorplans check-cases handoff handoff-sdc
 
 # Targets of the layout and verification flows that sign-off builds on
@@ -21,6 +21,8 @@ TOP_FINAL_GDS ?= $(TOP)/final.gds
 # An ECO's patch records, whose spare cells are in use
 SCORER_PATCH ?=
 TOP_PATCH ?=
+# Set where the top's spare groups must each hold every type of its settings' list
+TOP_SPARE_EVERY_TYPE ?=
 FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLAT_JOBS ?= 2
 
@@ -83,6 +85,7 @@ flat_libs = $(call corner_libs,$(1)) $(FIELD_VIEWS)/lib/$(FIELD)_$(sram_corner_$
 
 check-flat-timing:
 	$(PYTHON) scripts/check_flat_timing.py --tool "$(FLAT_TIMING)" --jobs $(FLAT_JOBS) \
+	    --config $(TOP_CONFIG) --partition-config $(SCORER_CONFIG) --settings $(TOP_SETTINGS) \
 	    --top-netlist $(TOP_SIGNOFF)/layout/final.v --partition-netlist $(SCORER_SIGNOFF)/layout/final.v \
 	    --top-parasitics $(TOP_SIGNOFF)/parasitics --partition-parasitics $(SCORER_SIGNOFF)/parasitics \
 	    --corner slow $(cell_corner_slow) "$(call flat_libs,slow)" \
@@ -103,7 +106,8 @@ check-decap-spares:
 	$(PYTHON) scripts/check_decap_spares.py --level partition --def $(SCORER_FINAL_DEF) \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(if $(SCORER_PATCH),--patch $(SCORER_PATCH)) || status=1; \
 	$(PYTHON) scripts/check_decap_spares.py --level top --def $(TOP_FINAL_DEF) \
-	    --lef $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) $(if $(TOP_PATCH),--patch $(TOP_PATCH)) || status=1; \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) $(if $(TOP_PATCH),--patch $(TOP_PATCH)) \
+	    $(if $(TOP_SPARE_EVERY_TYPE),--every-type $(TOP_SETTINGS)) || status=1; \
 	exit $$status
 
 check-partition-fill:
@@ -150,10 +154,17 @@ checks:
 
 # From a clean checkout: the layouts that the release builds on, both levels
 # to GDS, each level's whole sign-off and then its hand-off views, then the
-# checks. The target fails at the end if any step failed.
+# checks. The target fails at the end if any step failed. make signoff does
+# this for release 1.2 and then for the 150 MHz grade, each in its own folders.
 SIGNOFF_BASE_TARGETS ?=
 
 signoff:
+	failed=0; \
+	$(MAKE) signoff-product || failed=1; \
+	$(MAKE) grade-signoff-product || failed=1; \
+	exit $$failed
+
+signoff-product:
 	rm -rf $(CHECKS)
 	mkdir -p $(CHECKS)
 	@$(call step_shell,$(CHECKS)/summary.txt); \

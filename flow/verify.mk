@@ -19,16 +19,18 @@ X_SEEDS ?= 1 2 3
 X_BENCH ?= tb/reset_x_tb.sv
 X_TOP_DESIGN ?= design.json
 X_PARTITION_DESIGN ?= designs/candidate_scorer.json
+# A bench that takes its period from +period_ns runs at the grade's with this
+X_PERIOD_ARGUMENT ?=
 x_options = --bench $(X_BENCH) --design $(X_$(1)_DESIGN)
 
 x-check:
 	for seed in $(X_SEEDS); do \
 	    $(PYTHON) scripts/reset_x_check.py --level top --seed $$seed --out $(VERIFY)/x_top_rtl_$$seed $(call x_options,TOP) \
-	        --simulate "$(CHECK_SIMULATE) $(BENCH_ARGUMENTS)"; \
+	        --simulate "$(CHECK_SIMULATE) $(BENCH_ARGUMENTS) $(X_PERIOD_ARGUMENT)"; \
 	    $(PYTHON) scripts/reset_x_check.py --level partition --seed $$seed --out $(VERIFY)/x_partition_rtl_$$seed $(call x_options,PARTITION) \
-	        --simulate "$(CHECK_SIMULATE) $(BENCH_ARGUMENTS)"; \
+	        --simulate "$(CHECK_SIMULATE) $(BENCH_ARGUMENTS) $(X_PERIOD_ARGUMENT)"; \
 	    $(PYTHON) scripts/reset_x_check.py --level partition --seed $$seed --netlist $(PARTITION_NETLIST) $(call x_options,PARTITION) \
-	        --out $(VERIFY)/x_partition_netlist_$$seed --simulate "$(NETLIST_SIMULATE) $(BENCH_ARGUMENTS)"; \
+	        --out $(VERIFY)/x_partition_netlist_$$seed --simulate "$(NETLIST_SIMULATE) $(BENCH_ARGUMENTS) $(X_PERIOD_ARGUMENT)"; \
 	    $(PYTHON) scripts/reset_x_check.py --level top --seed $$seed --netlist $(TOP_NETLIST) $(PARTITION_NETLIST) $(call x_options,TOP) \
-	        --out $(VERIFY)/x_top_netlist_$$seed --simulate "$(NETLIST_SIMULATE) $(BENCH_ARGUMENTS)"; \
+	        --out $(VERIFY)/x_top_netlist_$$seed --simulate "$(NETLIST_SIMULATE) $(BENCH_ARGUMENTS) $(X_PERIOD_ARGUMENT)"; \
 	done
