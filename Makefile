@@ -193,9 +193,13 @@ $(HANDOFF)/handoff.stamp: $(SCORER)/final.odb FORCE
 	@$(STAMP) $@ $(SCORER)/final.def $(SCORER)/final.spef flow/handoff.tcl scripts/spef_corner.py $(LAYOUT_COMMON) \
 	    --text "$(view_libs_slow) $(view_libs_typ) $(view_libs_fast) $(SPEF_SCALE_slow) $(SPEF_SCALE_typ) $(SPEF_SCALE_fast)"
 
+# The views' SDC is the layout's without its driving cells, with each SDC of
+# the project that it sources written out in place of the source line
+sdc_inline = awk '/^source constraints\//{while ((getline line < $$2) > 0) print line; close($$2); next} {print}' $(1)
+
 $(HANDOFF)/$(SCORER_TOP)_views.sdc: $(SCORER_SDC)
 	@mkdir -p $(HANDOFF)
-	sed '/^set_driving_cell/d' $< > $@
+	$(call sdc_inline,$<) | sed '/^set_driving_cell/d' > $@
 
 $(HANDOFF)/$(SCORER_TOP)_%.lib: $(HANDOFF)/handoff.stamp $(HANDOFF)/$(SCORER_TOP)_views.sdc $(SCORER)/final_%.spef \
     $(call BANK_LIB,typ_1p20V_25C)
@@ -273,8 +277,8 @@ ci-flow: $(SCORER)/placed.def $(SCORER)/equivalence.pass
 
 # Continuous integration: the model's own test, the bench and coverage at both
 # levels, mutants over the whole RTL, ECO 1's model test and bench, the
-# partition through placement with its proof, and the early sign-off of both
-# levels' constraints
+# partition through placement with its proof, the early sign-off of both
+# levels' constraints, and the same for the 150 MHz grade (grade-ci)
 CI := build/ci
 
 ci-model: eco-source
@@ -294,7 +298,7 @@ ci-early: scorer-views $(SCORER)/placed.def build/top/synth.v
 	signoff run signoff/candidate_scorer.toml --early $(SCORER)/placed.def --out $(CI)/candidate_scorer.early
 	signoff run signoff/motion_estimator.toml --early build/top/synth.v --out $(CI)/motion_estimator.early
 
-ci: ci-model ci-function ci-flow ci-early
+ci: ci-model ci-function ci-flow ci-early grade-ci
 
 clean-scorer:
 	rm -rf $(SCORER)

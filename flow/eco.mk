@@ -198,7 +198,7 @@ $(ECO_SCORER)/signoff_typ.spef: $(ECO_SCORER_SIGNOFF)/report.json scripts/spef_c
 
 $(ECO_VIEWS)/$(SCORER_TOP)_views.sdc: $(SCORER_SDC)
 	@mkdir -p $(ECO_VIEWS)
-	sed '/^set_driving_cell/d' $< > $@
+	$(call sdc_inline,$<) | sed '/^set_driving_cell/d' > $@
 
 $(ECO_VIEWS)/$(SCORER_TOP)_%.lib: $(ECO_SCORER_SIGNOFF)/report.json $(ECO_VIEWS)/$(SCORER_TOP)_views.sdc $(ECO_SCORER)/signoff_typ.spef \
     flow/handoff.tcl $(call BANK_LIB,typ_1p20V_25C)
@@ -229,9 +229,9 @@ top_signoff_spef_typ := $(ECO_TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 top_signoff_spef_fast := $(ECO_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 eco_top_view_libs = $(subst $(VIEWS)/,$(ECO_VIEWS)/,$(top_view_libs_$(1)))
 
-$(ECO_TOP_VIEWS)/$(TOP_DESIGN)_views.sdc: $(TOP_SDC) constraints/$(TOP_DESIGN)_func.sdc
+$(ECO_TOP_VIEWS)/$(TOP_DESIGN)_views.sdc: $(TOP_SDC) $(TOP_SDC_STEM)_func.sdc
 	@mkdir -p $(ECO_TOP_VIEWS)
-	{ sed '/^set_driving_cell/d' $(TOP_SDC); grep -v '^source' constraints/$(TOP_DESIGN)_func.sdc; } > $@
+	{ $(call sdc_inline,$(TOP_SDC)) | sed '/^set_driving_cell/d'; grep -v '^source' $(TOP_SDC_STEM)_func.sdc; } > $@
 
 $(ECO_TOP_VIEWS)/$(TOP_DESIGN)_%.lib: $(ECO_TOP_SIGNOFF)/report.json $(ECO_TOP_VIEWS)/$(TOP_DESIGN)_views.sdc \
     flow/top_handoff.tcl $(ECO_VIEWS)/$(SCORER_TOP)_typ.lib $(ECO_VIEWS)/$(SCORER_TOP)_fast.lib

@@ -214,7 +214,7 @@ $(TOP_HANDOFF)/handoff.stamp: $(TOP)/final.def FORCE
 
 $(TOP_HANDOFF)/$(TOP_DESIGN)_views.sdc: $(TOP_SDC) $(TOP_SDC_STEM)_func.sdc
 	@mkdir -p $(TOP_HANDOFF)
-	{ sed '/^set_driving_cell/d' $(TOP_SDC); grep -v '^source' $(TOP_SDC_STEM)_func.sdc; } > $@
+	{ $(call sdc_inline,$(TOP_SDC)) | sed '/^set_driving_cell/d'; grep -v '^source' $(TOP_SDC_STEM)_func.sdc; } > $@
 
 $(TOP_HANDOFF)/$(TOP_DESIGN)_%.lib: $(TOP_HANDOFF)/handoff.stamp $(TOP_HANDOFF)/$(TOP_DESIGN)_views.sdc \
     $(TOP)/final_%.spef $(call BANK_LIB,typ_1p20V_25C)
