@@ -70,16 +70,16 @@ puts "place: [llength [lsort -unique $fetch_flops]] fetch port registers held be
 # Core reset synchronizer
 # The core reset reaches every register of the top and the four partitions'
 # rst_n pins. Left to the placer, its synchronizer sits beside the west pin,
-# 5.1 mm from the north-east partition's pin. A layout may hold it in a
-# region at the middle of the strip's north edge instead, which leaves about
-# 3 mm to the farthest pin.
+# 5.1 mm from the north-east partition's pin. A layout may hold it in a box
+# at the middle of the strip's north edge instead, which leaves about 3 mm to
+# the farthest pin.
 if {[info exists reset_cells]} {
     set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-    set half_width [expr {round($reset_region_width * $dbu / 2)}]
-    set region_top [expr {round(($strip_height - $macro_halo) * $dbu)}]
+    set half_width [expr {round($reset_box_width * $dbu / 2)}]
+    set box_top [expr {round(($strip_height - $macro_halo) * $dbu)}]
     set reset_region [odb::dbRegion_create $block core_reset]
     odb::dbBox_create $reset_region [expr {$centre_x - $half_width}] \
-        [expr {$region_top - round($reset_region_height * $dbu)}] [expr {$centre_x + $half_width}] $region_top
+        [expr {$box_top - round($reset_box_height * $dbu)}] [expr {$centre_x + $half_width}] $box_top
     set reset_group [odb::dbGroup_create $reset_region core_reset]
     set count 0
     foreach inst [$block getInsts] {
