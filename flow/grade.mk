@@ -3,7 +3,7 @@
 # The grade runs release 1.2's flow in a make of its own, with the grade's
 # sources, constraints, settings and build folders given on its command line.
 
-.PHONY: grade-source grade-bench-release12
+.PHONY: grade-source grade-bench-release12 grade-ci grade-handoff
 
 GRADE := build/g150
 GRADE_SOURCE := $(GRADE)/src
@@ -82,3 +82,26 @@ grade-bench-release12: $(GRADE_SOURCE)/applied
 	    echo "FAIL as expected: the released bench's reset_fetch at 6.667 ns (exit $$status): $$(grep -m1 '^ERROR' $(GRADE_BENCH)/released_reset_fetch.log)"; \
 	else echo "WRONG the released bench's reset_fetch passed at 6.667 ns"; failed=1; fi; \
 	exit $$failed
+
+# Continuous integration of the grade: its bench at both levels, the
+# partition through placement with the proof of its netlist, and the early
+# sign-off of both levels, the top's on its synthesized netlist
+grade-ci: grade-source
+	signoff run signoff/motion_estimator_150.toml --only lock,design,bench --out $(CI)/motion_estimator_150
+	signoff run signoff/candidate_scorer_150.toml --only lock,design,bench --out $(CI)/candidate_scorer_150
+	$(GRADE_MAKE_COMMAND) ci-flow scorer-views $(GRADE_TOP)/synth.v
+	signoff run signoff/candidate_scorer_150.toml --early $(GRADE_SCORER)/placed.def --out $(CI)/candidate_scorer_150.early
+	signoff run signoff/motion_estimator_150.toml --early $(GRADE_TOP)/synth.v --out $(CI)/motion_estimator_150.early
+
+# Hand-off views of the grade: each level's views from the parasitics that
+# its own sign-off judged, as ECO 1's recipe makes them, its GDS, netlist and
+# SPEF, and each mode's SDC at each corner, in build/g150/handoff
+GRADE_VIEWS := $(GRADE)/views
+grade-handoff: grade-source
+	$(GRADE_MAKE_COMMAND) handoff ECO_SCORER=$(GRADE_SCORER) ECO_TOP=$(GRADE_TOP) \
+	    ECO_SCORER_SIGNOFF=$(GRADE)/signoff_scorer ECO_TOP_SIGNOFF=$(GRADE)/signoff_top \
+	    ECO_VIEWS=$(GRADE_VIEWS)/candidate_scorer ECO_TOP_VIEWS=$(GRADE_VIEWS)/motion_estimator \
+	    SCORER_HANDOFF_TARGET=eco-scorer-handoff TOP_HANDOFF_TARGET=eco-top-handoff \
+	    SCORER_HANDOFF_DIR=$(GRADE_VIEWS)/candidate_scorer TOP_HANDOFF_DIR=$(GRADE_VIEWS)/motion_estimator \
+	    HANDOFF_SCORER_BUILD=$(GRADE_SCORER) HANDOFF_TOP_BUILD=$(GRADE_TOP) \
+	    HANDOFF_VIEWS=$(GRADE_VIEWS)/candidate_scorer SIGNOFF_HANDOFF=$(GRADE)/handoff
