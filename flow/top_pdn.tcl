@@ -124,28 +124,6 @@ foreach seam $seams {
         [expr {round(($seam_low - $strap_keepout) * $dbu)}] [$die xMax] \
         [expr {round(($seam_high + $strap_keepout) * $dbu)}]]
 }
-
-# Arm columns beside the pin edges
-# A layout may keep the TopMetal1 straps, and with them the stacks of vias
-# down to the rails, out of a column of each arm beside the partitions' pin
-# edges, above the strip. Such a stack column takes 9 of a gcell's 21
-# upright tracks, where the arms' buses run upright beside the pins.
-if {[info exists arm_strap_clearance]} {
-    set west_edge [$die xMax]
-    set east_edge [$die xMin]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $partition_master} {
-            set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
-            set east_edge [expr {max($east_edge, [[$inst getBBox] xMax])}]
-        }
-    }
-    set clearance [expr {round(($arm_strap_clearance + $macro_halo) * $dbu)}]
-    set column_low [expr {round($strip_top * $dbu)}]
-    lappend blockages [odb::dbObstruction_create $block $top_metal1 [expr {$west_edge - $clearance}] $column_low \
-        $west_edge [$die yMax]]
-    lappend blockages [odb::dbObstruction_create $block $top_metal1 $east_edge $column_low \
-        [expr {$east_edge + $clearance}] [$die yMax]]
-}
 pdngen
 foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage

@@ -54,8 +54,8 @@ set fetch_region_margin 20.0
 # the west pin its route to u_scorer_3's rst_n ran 5.1 mm and held +0.03 ns
 # in the fourth run (-0.32 ns in the third, behind a hold cell)
 set reset_cells {u_core_reset.*}
-set reset_region_width 60.0
-set reset_region_height 40.0
+set reset_box_width 60.0
+set reset_box_height 40.0
 set pin_top_share 0.60
 set output_budget_margin 0.4
 set input_budget_margin 0.9
