@@ -14,6 +14,8 @@ reports:
 # The run names are those of runs/runs.rst, such as
 # make checklist SCORER_RUN=P8 TOP_RUN=T14 CHECKS_RUN=C8 \
 #     SCORER_EXTRA_RUN=X9 TOP_EXTRA_RUN=X10
+# with the 150 MHz grade's runs named the same way in GRADE_SCORER_RUN,
+# GRADE_TOP_RUN, GRADE_CHECKS_RUN, GRADE_SCORER_EXTRA_RUN and GRADE_TOP_EXTRA_RUN
 SCORER_RUN ?=
 TOP_RUN ?=
 CHECKS_RUN ?=
@@ -21,8 +23,20 @@ SCORER_EXTRA_RUN ?=
 TOP_EXTRA_RUN ?=
 CHECKLIST_COMMIT ?= $(shell git rev-parse --short HEAD)
 CHECKLIST_MASKS ?=
+GRADE_SCORER_RUN ?=
+GRADE_TOP_RUN ?=
+GRADE_CHECKS_RUN ?=
+GRADE_SCORER_EXTRA_RUN ?=
+GRADE_TOP_EXTRA_RUN ?=
+GRADE_CHECKLIST_COMMIT ?= $(shell git rev-parse --short HEAD)
+CHECKLIST_DRAFT := build/checklist.rst
 
+# Release 1.2's part, then the grade's part under its own heading. Both are
+# written to a draft first, so that a failed run leaves the record as it was.
+# The grade's winner select has a side stage, which registers its winner four
+# cycles after score_valid leaves the partition.
 checklist:
+	mkdir -p $(dir $(CHECKLIST_DRAFT))
 	$(PYTHON) scripts/checklist.py --scorer-report $(SCORER_SIGNOFF)/report.json \
 	    --top-report $(TOP_SIGNOFF)/report.json --checks $(CHECKS) \
 	    --scorer-extra-report $(DRC_EXTRA_SCORER)/report.json --top-extra-report $(DRC_EXTRA_TOP)/report.json \
@@ -30,4 +44,15 @@ checklist:
 	    --scorer-run "$(SCORER_RUN)" --top-run "$(TOP_RUN)" --checks-run "$(CHECKS_RUN)" \
 	    --scorer-config $(SCORER_CONFIG) --top-config $(TOP_CONFIG) \
 	    --scorer-extra-config $(SCORER_EXTRA_CONFIG) --top-extra-config $(TOP_EXTRA_CONFIG) $(CHECKLIST_MASKS) \
-	    --commit $(CHECKLIST_COMMIT) --out doc/checklist.rst
+	    --commit $(CHECKLIST_COMMIT) --out $(CHECKLIST_DRAFT)
+	$(PYTHON) scripts/checklist.py --scorer-report $(GRADE)/signoff_scorer/report.json \
+	    --top-report $(GRADE)/signoff_top/report.json --checks $(GRADE)/checks \
+	    --scorer-extra-report $(GRADE)/drc_extra_scorer/report.json --top-extra-report $(GRADE)/drc_extra_top/report.json \
+	    --scorer-extra-run "$(GRADE_SCORER_EXTRA_RUN)" --top-extra-run "$(GRADE_TOP_EXTRA_RUN)" \
+	    --scorer-run "$(GRADE_SCORER_RUN)" --top-run "$(GRADE_TOP_RUN)" --checks-run "$(GRADE_CHECKS_RUN)" \
+	    --scorer-config signoff/candidate_scorer_150.toml --top-config signoff/motion_estimator_150.toml \
+	    --scorer-extra-config signoff/candidate_scorer_150_extra.toml \
+	    --top-extra-config signoff/motion_estimator_150_extra.toml \
+	    --package $(GRADE_TREE)/rtl/candidate_scorer_pkg.sv --winner-stages 4 --checks-command "make grade-checks" \
+	    --commit $(GRADE_CHECKLIST_COMMIT) --append --title "Release 2.0, the 150 MHz grade" --out $(CHECKLIST_DRAFT)
+	mv $(CHECKLIST_DRAFT) doc/checklist.rst

@@ -28,6 +28,10 @@ POWER_MARGIN = 1.25
 # The winner is registered three cycles after score_valid leaves the partition
 WINNER_STAGES = 3
 
+# The project's checks
+CHECK_NAMES = ("check-flat-timing", "check-current-density", "check-decap-spares", "check-partition-fill",
+               "check-floorplans", "scan-check", "x-check", "bist-faults")
+
 
 def fail(message):
     sys.exit(f"checklist: {message}")
@@ -58,6 +62,7 @@ class Level:
     limits: dict
     config: dict
     modes: list = field(default_factory=list)
+    missing: str = ""
 
     @property
     def design(self):
@@ -106,17 +111,20 @@ def read_config(path, commit, modes=True):
     return limits, config
 
 
-def read_report(path):
+def read_report(path, name):
+    """A run's report and "", or an empty report and the reason that the run's report could not be read,
+    which leaves the level's rows open."""
+    empty = {"name": name, "verdict": "not read", "figures": {}, "checks": {}}
     if not path.is_file():
-        fail(f"{path} is missing")
+        return empty, f"{path} is missing"
     try:
         report = json.loads(path.read_text())
     except json.JSONDecodeError as error:
-        fail(f"{path} is not JSON: {error}")
+        return empty, f"{path} is not JSON: {error}"
     for key in ("name", "verdict", "figures", "checks"):
         if key not in report:
-            fail(f"{path} has no '{key}'")
-    return report
+            return empty, f"{path} has no '{key}'"
+    return report, ""
 
 
 def read_pending(path):
@@ -130,30 +138,30 @@ def read_pending(path):
     return pending
 
 
-def read_log(folder, name, marker):
-    """A check's log, which must hold its marker line to count as read."""
+def read_log(folder, name, marker, unread):
+    """A check's log, which must hold its marker line to count as read; else "" and the reason in unread."""
     path = folder / f"{name}.log"
     if not path.is_file():
-        fail(f"{path} is missing")
+        unread[name] = f"{path} is missing"
+        return ""
     text = path.read_text()
     if not re.search(marker, text, re.M):
-        fail(f"{path} has no line matching '{marker}'")
+        unread[name] = f"{path} has no line matching '{marker}'"
+        return ""
     return text
 
 
-def read_summary(folder):
+def read_summary(folder, unread):
     path = folder / "checks_summary.txt"
-    if not path.is_file():
-        fail(f"{path} is missing")
     results = {}
-    for line in path.read_text().splitlines():
-        match = re.match(r"^(\S+)\s+(PASS|FAIL)\s+\d+ s\s", line)
-        if match:
-            results[match.group(1)] = match.group(2) == "PASS"
-    for name in ("check-flat-timing", "check-current-density", "check-decap-spares", "check-partition-fill",
-                 "check-floorplans", "scan-check", "x-check"):
+    if path.is_file():
+        for line in path.read_text().splitlines():
+            match = re.match(r"^(\S+)\s+(PASS|FAIL)\s+\d+ s\s", line)
+            if match:
+                results[match.group(1)] = match.group(2) == "PASS"
+    for name in CHECK_NAMES:
         if name not in results:
-            fail(f"{path} has no line for {name}")
+            unread[name] = f"{path} has no line for {name}" if path.is_file() else f"{path} is missing"
     return results
 
 
@@ -171,6 +179,8 @@ def score_latency(path):
 def check(level, name):
     checks = level.report["checks"]
     if name not in checks:
+        if level.missing:
+            return {"status": "not run", "items": [], "notes": []}
         fail(f"the report of run {level.run} has no check '{name}'")
     return checks[name]
 
@@ -387,13 +397,13 @@ def goal_names(levels):
     return {goal["figure"] for level in levels for goal in level.limits.get("goal", []) + level.config.get("goal", [])}
 
 
-def latency_row(level, latency):
+def latency_row(level, latency, stages):
     runs = [entry for entry in check(level, "bench")["items"] if entry["name"].startswith("run/")]
     passed = [entry for entry in runs if entry["status"] == "pass"]
     limit = f"at most {LATENCY_LIMIT_CYCLES} cycles from a block's first window read to its winner"
     if not runs:
         return Row("winner latency", level.name, limit, None, level.run, False, "no bench runs")
-    cycles = latency + WINNER_STAGES
+    cycles = latency + stages
     ok = len(passed) == len(runs) and cycles <= LATENCY_LIMIT_CYCLES
     return Row("winner latency", level.name, limit,
                f"{cycles} cycles on every block, asserted in every bench run ({len(passed)} of {len(runs)} pass)",
@@ -416,6 +426,8 @@ def cells_row(level):
 
 def split_floorplans(text):
     """The partition's and the top's parts of the floorplan log."""
+    if not text:
+        return "", ""
     start = re.search(r"^die [\d.]+ x", text, re.M)
     if not start:
         fail("the floorplan log has no top outline line")
@@ -498,19 +510,21 @@ def supply_rows(level):
     fed = [item(level, "grid", f"fed/{rail}") for rail in RAILS]
     fed_ok = all(entry and entry["status"] == "pass" for entry in fed)
     sources = level.config.get("power", {}).get("sources", {})
-    if sources:
-        width = figure(level, "die_width_um")
+    width = figure(level, "die_width_um")
+    if sources and not width:
+        rows.append(Row("supply taps", level.name, f"{TAPS_PER_RAIL} a rail on {supply_layer}", None, level.run,
+                        False, "no die width"))
+    elif sources:
         counts = {rail: len(sources.get(rail, [])) for rail in RAILS}
         layers = {point[0] for rail in RAILS for point in sources.get(rail, [])}
         places = sorted({point[1] for rail in RAILS for point in sources.get(rail, [])})
         height = figure(level, "die_height_um") or 0
         halves = [sum(point[2] > height / 2 for point in sources.get(rail, [])) for rail in RAILS]
         limit = f"{TAPS_PER_RAIL} a rail on {supply_layer}, north and south, at a sixth, a half and five sixths"
-        spread = width and all(min(abs(place / width - share) for share in (1 / 6, 1 / 2, 5 / 6)) < 0.01
-                               for place in places)
+        spread = all(min(abs(place / width - share) for share in (1 / 6, 1 / 2, 5 / 6)) < 0.01 for place in places)
         ok = all(count == TAPS_PER_RAIL for count in counts.values()) and layers == {supply_layer} and fed_ok \
             and all(north == TAPS_PER_RAIL // 2 for north in halves) and bool(spread)
-        fractions = ", ".join(f"{place:g} um ({place / width:.3f})" for place in places) if width else ""
+        fractions = ", ".join(f"{place:g} um ({place / width:.3f})" for place in places)
         rows.append(Row("supply taps", level.name, limit,
                         f"{counts['VDD']} VDD and {counts['VSS']} VSS on {', '.join(sorted(layers))} at x = {fractions}",
                         level.run, ok, "" if ok else "taps or grid"))
@@ -676,12 +690,14 @@ def drc_lvs_rows(level, extra):
     _, judged = gds_hash(extra.report, extra.config)
     same = bool(signed) and signed == judged
     reasons = [entry.get("pending", clean(entry["text"])) for entry in extra_drc["items"] if entry["status"] != "pass"]
-    if not same:
+    if not signed:
+        reasons.append(level.missing or f"run {level.run} holds no hash of {path}")
+    elif not same:
         reasons.append(f"the extra rules' run judged another {path} than run {level.run}")
     left_out = [note for note in extra_drc.get("notes", []) if "extra rules were not run" in note]
     reasons += left_out
     extra_deck = deck_text(extra)
-    described = None if extra_violations is None else \
+    described = None if extra_violations is None or not signed else \
         f"{extra_violations:g} violations ({extra_deck}), on the GDS of run {level.run}" if same else \
         f"{extra_violations:g} violations ({extra_deck}), on another GDS"
     rows.append(Row("DRC on the filled GDS, with the kit's extra rules", level.name, "0 violations", described,
@@ -705,8 +721,9 @@ def scan_rows(text, lengths, run, pending):
     for level, folder in (("partition", "scan_partition"), ("top", "scan_top")):
         chains = lengths.get(level, [])
         described = ", ".join(f"{chain}: {flops}" for chain, flops in chains)
+        listed = f" ({described})" if described else ""
         limit = "every chain shifts a pattern through unchanged"
-        part = next((chunk for chunk in parts if f"--out build/verify/{folder}" in chunk.split("\n", 1)[0]), None)
+        part = next((chunk for chunk in parts if re.search(rf"--out \S*/{folder}\b", chunk.split("\n", 1)[0])), None)
         if part is None:
             rows.append(Row("scan chains, shift simulation", level, limit, None, run, False,
                             "the scan-shift check did not reach this level"))
@@ -716,7 +733,7 @@ def scan_rows(text, lengths, run, pending):
         failures = re.findall(r"^FAIL (.*)$", part, re.M)
         if passed and bits and not failures:
             rows.append(Row("scan chains, shift simulation", level, limit,
-                            f"{passed.group(1)} chains ({described}), {bits.group(1)} bits, "
+                            f"{passed.group(1)} chains{listed}, {bits.group(1)} bits, "
                             f"{bits.group(2)} mismatches", run, bits.group(2) == "0"))
         else:
             rows.append(Row("scan chains, shift simulation", level, limit,
@@ -848,18 +865,20 @@ def read_from(name, rows):
         row.source = name
     return rows
 
-# ECO
+# Frozen layout and ECO
 
-def eco_rows(level, masks_path):
-    """Rows of a metal-only ECO: what sign-off's frozen check holds, its goals, the proof against the
-    patched RTL's synthesis and the masks that differ from the released GDS."""
+def frozen_rows(level, masks_path):
+    """What sign-off's frozen check holds, and for a metal-only ECO, whose frozen layers are listed, its
+    goals, the proof against the patched RTL's synthesis and the masks that differ from the released GDS."""
     frozen = level.config.get("frozen")
     if not frozen:
         return []
     rows = []
     for name in frozen["keep"]:
         rows.append(item_row(level, f"{name.replace('_', ' ')} as released", "no change", "frozen", name))
-    layers = ", ".join(frozen.get("layers", []))
+    if not frozen.get("layers"):
+        return rows
+    layers = ", ".join(frozen["layers"])
     rows.append(items_row(level, "held layers as released", f"no change on {layers}", "frozen", "layer/*",
                           lambda entries: f"{sum(entry['status'] == 'pass' for entry in entries)} of "
                                           f"{len(entries)} layers unchanged"))
@@ -912,25 +931,35 @@ def heading(text, underline="-"):
     return [text, underline * len(text), ""]
 
 
-def render(sections, runs, margin_lines, open_rows, unused_pending, totals):
-    lines = [".. Written by scripts/checklist.py from the sign-off runs and the project's checks; "
-             "edit the generator, not this file.", ""]
-    lines += heading("Sign-off checklist", "=")
-    lines += paragraph("The motion estimator is judged at two levels, the partition (``candidate_scorer``, placed "
-                       "four times) and the top (``motion_estimator``).  Every target of the specification has a "
-                       "row below, with its limit, the figure that the named run measured, and whether it passes.  "
-                       "A row whose figure could not be found reads \"not measured\" and stays open.  "
-                       f"{totals[0]} rows pass and {totals[1]} are open.")
-    lines += heading("Runs")
+COMMENT = (".. Written by scripts/checklist.py from the sign-off runs and the project's checks; "
+           "edit the generator, not this file.")
+TITLE = "Sign-off checklist"
+OPENING = ("The motion estimator is judged at two levels, the partition (``candidate_scorer``, placed four times) "
+           "and the top (``motion_estimator``).  Every target of the specification has a row below, with its "
+           "limit, the figure that the named run measured, and whether it passes.  A row whose figure could not "
+           "be found reads \"not measured\" and stays open.  ")
+
+
+def opening(totals, parts):
+    """The title and the opening paragraph, whose counts take in the part of every product added below."""
+    counts = f"{totals[0]} rows pass and {totals[1]} are open"
+    if parts:
+        counts += " in all" + "".join(f", {passed} and {left} of them under `{title}`_"
+                                      for title, passed, left in parts)
+    return [COMMENT, ""] + heading(TITLE, "=") + paragraph(OPENING + counts + ".")
+
+
+def product(sections, runs, margin_lines, open_rows, unused_pending, underline="-"):
+    lines = heading("Runs", underline)
     lines += table(["Run", "Level", "What ran", "Verdict", "Commit"], runs)
     for title, rows in sections:
-        lines += heading(title)
+        lines += heading(title, underline)
         lines += table(["Target", "Level", "Limit", "Figure", "Run", "Result"],
                        [[row.target, row.level, row.limit, row.figure if row.figure is not None else "not measured",
                          row.run, row.result] for row in rows])
-    lines += heading(f"Static drop at {POWER_MARGIN:g} times the power")
+    lines += heading(f"Static drop at {POWER_MARGIN:g} times the power", underline)
     lines += margin_lines
-    lines += heading("Open rows")
+    lines += heading("Open rows", underline)
     if open_rows:
         lines += table(["Target", "Level", "Run", "Reason"],
                        [[row.target, row.level, row.run, row.reason or "no reason recorded"] for row in open_rows])
@@ -942,7 +971,36 @@ def render(sections, runs, margin_lines, open_rows, unused_pending, totals):
             lines += textwrap.wrap(f"* {literal(key)}: {literal(reason)}", 79, subsequent_indent="  ",
                                    break_on_hyphens=False, break_long_words=False)
         lines.append("")
-    return "\n".join(lines)
+    return lines
+
+
+def append(path, title, lines, totals):
+    """The document at path with a product's part added under its own heading and its counts added to the
+    opening paragraph."""
+    if not path.is_file():
+        fail(f"{path} is missing, so there is no document to add {title} to")
+    text = path.read_text()
+    document = text.split("\n")
+    head = opening((0, 0), [])[:5]
+    if document[:5] != head:
+        fail(f"{path} does not begin as this script writes it")
+    if f"\n{title}\n{'-' * len(title)}\n" in text:
+        fail(f"{path} already has a part {title}")
+
+    # The opening paragraph is written again only if it reads back as this script wrote it
+    end = document.index("", len(head))
+    counts = re.search(r"(\d+) rows pass and (\d+) are open(?: in all((?:, \d+ and \d+ of them under `[^`]+`_)+))?\.$",
+                       " ".join(document[len(head):end]))
+    if not counts:
+        fail(f"the opening paragraph of {path} has no count of its rows")
+    parts = [(part, int(passed), int(left))
+             for passed, left, part in re.findall(r", (\d+) and (\d+) of them under `([^`]+)`_", counts.group(3) or "")]
+    before = (int(counts.group(1)), int(counts.group(2)))
+    if opening(before, parts) != document[:end + 1]:
+        fail(f"the opening paragraph of {path} is not as this script writes it")
+    after = (before[0] + totals[0], before[1] + totals[1])
+    document = opening(after, parts + [(title, *totals)]) + document[end + 1:]
+    return "\n".join(document) + "\n" + "\n".join(heading(title) + lines)
 
 
 def main():
@@ -970,19 +1028,28 @@ def main():
     parser.add_argument("--scorer-commit")
     parser.add_argument("--top-commit")
     parser.add_argument("--checks-commit")
+    parser.add_argument("--checks-command", default="make checks", help="the command that ran the project's checks")
+    parser.add_argument("--winner-stages", type=int, default=WINNER_STAGES,
+                        help="cycles from score_valid leaving the partition to the registered winner")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--append", action="store_true",
+                        help="add the runs' part to the document at --out under --title, and its counts to the "
+                             "opening paragraph")
+    parser.add_argument("--title", help="heading of the added part")
     args = parser.parse_args()
     for option in ("scorer_run", "top_run", "checks_run", "scorer_extra_run", "top_extra_run", "commit"):
         if not getattr(args, option).strip():
             fail(f"--{option.replace('_', '-')} is empty")
+    if args.append != bool(args.title):
+        fail("--append and --title go together")
 
     levels = []
     for name, report_path, config_path, run, commit in (
             ("partition", args.scorer_report, args.scorer_config, args.scorer_run, args.scorer_commit),
             ("top", args.top_report, args.top_config, args.top_run, args.top_commit)):
-        report = read_report(report_path)
+        report, missing = read_report(report_path, config_path.stem)
         limits, config = read_config(config_path, args.commit)
-        level = Level(name, run, commit or args.commit, report, limits, config)
+        level = Level(name, run, commit or args.commit, report, limits, config, missing=missing)
         level.modes = [mode["name"] for mode in config["mode"]]
         levels.append(level)
     partition, top = levels
@@ -991,19 +1058,21 @@ def main():
             (partition, args.scorer_extra_report, args.scorer_extra_config, args.scorer_extra_run),
             (top, args.top_extra_report, args.top_extra_config, args.top_extra_run)):
         limits, config = read_config(config_path, args.commit, modes=False)
-        extras.append(Level(level.name, run, args.commit, read_report(report_path), limits, config))
+        report, missing = read_report(report_path, config_path.stem)
+        extras.append(Level(level.name, run, args.commit, report, limits, config, missing=missing))
     pending = read_pending(args.pending)
     latency = score_latency(args.package)
 
-    summary = read_summary(args.checks)
-    flat = read_log(args.checks, "check-flat-timing", r"^port budgets at each corner")
-    current = read_log(args.checks, "check-current-density", r"^layer\s+limit\s+70% of it")
-    decap = read_log(args.checks, "check-decap-spares", r"^partition decap ")
-    fill = read_log(args.checks, "check-partition-fill", r"^rule\s+layer\s+scope")
-    floorplans = read_log(args.checks, "check-floorplans", r"^utilization ")
-    scan = read_log(args.checks, "scan-check", r"scripts/scan_shift\.py")
-    resets = read_log(args.checks, "x-check", r"scripts/reset_x_check\.py")
-    faults = read_log(args.checks, "bist-faults", r"BIST fault run")
+    unread = {}
+    summary = read_summary(args.checks, unread)
+    flat = read_log(args.checks, "check-flat-timing", r"^port budgets at each corner", unread)
+    current = read_log(args.checks, "check-current-density", r"^layer\s+limit\s+70% of it", unread)
+    decap = read_log(args.checks, "check-decap-spares", r"^partition decap ", unread)
+    fill = read_log(args.checks, "check-partition-fill", r"^rule\s+layer\s+scope", unread)
+    floorplans = read_log(args.checks, "check-floorplans", r"^utilization ", unread)
+    scan = read_log(args.checks, "scan-check", r"scripts/scan_shift\.py", unread)
+    resets = read_log(args.checks, "x-check", r"scripts/reset_x_check\.py", unread)
+    faults = read_log(args.checks, "bist-faults", r"BIST fault run", unread)
     checks_run = args.checks_run
 
     # Rows
@@ -1011,7 +1080,7 @@ def main():
         ("Timing", [row for level in levels for row in timing_rows(level)]),
         ("Port budgets", [row for level in levels for row in sdc_rows(level)]
          + read_from("check-flat-timing", flat_timing_rows(flat, partition, checks_run, pending))),
-        ("Rate", goal_rows(top, {"blocks_per_us"}) + [latency_row(top, latency)]),
+        ("Rate", goal_rows(top, {"blocks_per_us"}) + [latency_row(top, latency, args.winner_stages)]),
         ("Size and floorplan", [cells_row(level) for level in levels]
          + [row for level in levels for row in goal_rows(level, goal_names(levels) - {"blocks_per_us"} - FROZEN_FIGURES)]
          + read_from("check-floorplans", floorplan_rows(floorplans, checks_run))
@@ -1028,12 +1097,22 @@ def main():
          + read_from("x-check", x_rows(resets, checks_run))),
         ("Verification", [row for level in levels for row in coverage_rows(level)]),
     ]
-    changed = [row for level, masks in zip(levels, (args.scorer_masks, args.top_masks)) for row in eco_rows(level, masks)]
-    if changed:
-        sections.append(("ECO", changed))
+    frozen = [row for level, masks in zip(levels, (args.scorer_masks, args.top_masks))
+              for row in frozen_rows(level, masks)]
+    if frozen:
+        eco = any(level.config["frozen"].get("layers") for level in levels if "frozen" in level.config)
+        sections.append(("ECO" if eco else "Kept from the released layout", frozen))
+    all_rows = [row for _, rows in sections for row in rows]
+
+    # Rows of a report or a log that was not read
+    missing = {(level.run, level.name): level.missing for level in levels + extras if level.missing}
+    for row in all_rows:
+        if row.source in unread:
+            row.passed, row.reason = False, unread[row.source]
+        elif not row.source and row.figure is None and (row.run, row.level) in missing:
+            row.reason = missing[(row.run, row.level)]
 
     # A check that failed in the summary must leave at least one of its rows open
-    all_rows = [row for _, rows in sections for row in rows]
     for name, passed in summary.items():
         owned = [row for row in all_rows if row.source == name]
         if not owned:
@@ -1048,24 +1127,35 @@ def main():
     totals = (sum(row.result == "pass" for row in all_rows) + margin_results.count("pass"),
               len(open_rows) + margin_results.count("open"))
 
-    verdicts = {}
-    for level in levels:
-        verdicts[level.run] = f"SIGNOFF {level.report['verdict']}"
-    passed_checks = sum(summary.values())
-    runs = [[partition.run, "partition", f"whole sign-off of ``{partition.design}``", verdicts[partition.run],
-             partition.commit],
-            [top.run, "top", f"whole sign-off of ``{top.design}``", verdicts[top.run], top.commit],
-            [checks_run, "both", "the project's checks (``make checks``)",
-             f"{passed_checks} of {len(summary)} checks pass", args.checks_commit or args.commit]]
+    runs = [[level.run, level.name, f"whole sign-off of ``{level.design}``",
+             f"not read: {level.missing}" if level.missing else f"SIGNOFF {level.report['verdict']}", level.commit]
+            for level in levels]
+    absent = [name for name in CHECK_NAMES if name not in summary]
+    verdict = f"{sum(summary.values())} of {len(CHECK_NAMES)} checks pass" if summary \
+        else f"no verdicts in {args.checks / 'checks_summary.txt'}"
+    if summary and absent:
+        verdict += f", no verdict of {', '.join(absent)}"
+    runs.append([checks_run, "both", f"the project's checks (``{args.checks_command}``)", verdict,
+                 args.checks_commit or args.commit])
     # The extra-rule DRC runs, whose own verdict is partial since they run DRC alone
     for extra in extras:
         drc = extra.report.get("checks", {}).get("drc", {})
         runs.append([extra.run, extra.name, f"DRC with the kit's extra rules (``{extra.report.get('name', '')}``)",
-                     f"drc {drc.get('status', 'not run')}", extra.commit])
+                     f"not read: {extra.missing}" if extra.missing else f"drc {drc.get('status', 'not run')}",
+                     extra.commit])
 
-    text = render(sections, runs, margin_lines, open_rows, unused, totals)
+    for problem in dict.fromkeys([level.missing for level in levels + extras if level.missing] + list(unread.values())):
+        print(f"checklist: not read: {problem}", file=sys.stderr)
+    if args.append:
+        part = paragraph("This part judges every target again on its own runs, against the limits of its own "
+                         f"configurations.  {totals[0]} rows pass and {totals[1]} are open.")
+        text = append(args.out, args.title, part + product(sections, runs, margin_lines, open_rows, unused, "~"),
+                      totals)
+    else:
+        text = "\n".join(opening(totals, []) + product(sections, runs, margin_lines, open_rows, unused))
     args.out.write_text(text)
-    print(f"checklist: {totals[0]} rows pass, {totals[1]} open; written to {args.out}")
+    print(f"checklist: {totals[0]} rows pass, {totals[1]} open; written to {args.out}"
+          + (f" under {args.title}" if args.append else ""))
 
 
 if __name__ == "__main__":
