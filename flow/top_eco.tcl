@@ -80,6 +80,32 @@ if {[info exists eco_trim_hold_cells] && $eco_trim_hold_cells} {
     puts "eco: [llength $trimmed] hold cells taken off paths that miss setup: $trimmed"
 }
 
+# Input port buffers
+# Setup repair can take out the buffer behind an input port and join the
+# port to logic, which the electrical sign-off refuses. Each input port whose
+# net reaches anything but one buffer or delay cell, antenna diodes aside,
+# gets a buffer again.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    set loads [lsearch -all -inline -not -glob $loads sg13g2_antenna*]
+    if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate)} [lindex $loads 0]]} {
+        continue
+    }
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer \
+        -net_name port_buffer_net
+    incr port_buffers
+}
+if {$port_buffers > 0} {
+    detailed_placement
+    estimate_parasitics -global_routing
+}
+puts "eco: $port_buffers input ports buffered again"
+
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 hold_pin_budgets
 repair_timing -setup -setup_margin $eco_setup_margin

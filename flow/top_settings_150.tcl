@@ -107,6 +107,8 @@ set eco_setup_margin 0.15
 # ECO's hold repair aims higher than release 1.2's
 set eco_hold_margin 0.08
 set eco_trim_hold_cells 1
+# Buffer of an input port whose own buffer setup repair took out (GT8)
+set port_buffer_cell sg13g2_buf_4
 set eco_cap_margin 20
 set eco_slew_margin 20
 set spare_share 0.02

@@ -13,6 +13,20 @@ candidate_scorer,setup_slack_ns,0.742532
 candidate_scorer,synth_cells,18207
 candidate_scorer,timed_endpoints,26100
 candidate_scorer,wire_length_um,1.33014e+06
+candidate_scorer_150,bench_cycles_per_block,48
+candidate_scorer_150,cell_area_um2,451047
+candidate_scorer_150,core_area_um2,1.14948e+06
+candidate_scorer_150,die_area_um2,1.18624e+06
+candidate_scorer_150,excepted_endpoints,574
+candidate_scorer_150,exceptions,6
+candidate_scorer_150,hold_slack_ns,0.025636
+candidate_scorer_150,max_delays_ns,46.667
+candidate_scorer_150,period_ns,6.667
+candidate_scorer_150,power_mw,26.6332
+candidate_scorer_150,setup_slack_ns,0.467252
+candidate_scorer_150,synth_cells,18208
+candidate_scorer_150,timed_endpoints,26100
+candidate_scorer_150,wire_length_um,1.32236e+06
 candidate_scorer_eco1,bench_cycles_per_block,48
 candidate_scorer_eco1,cell_area_um2,448997
 candidate_scorer_eco1,core_area_um2,1.14948e+06
