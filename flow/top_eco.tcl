@@ -83,8 +83,8 @@ if {[info exists eco_trim_hold_cells] && $eco_trim_hold_cells} {
 # Input port buffers
 # Setup repair can take out the buffer behind an input port and join the
 # port to logic, which the electrical sign-off refuses. Each input port whose
-# net reaches anything but one buffer or delay cell, antenna diodes aside,
-# gets a buffer again.
+# net reaches anything but one buffer, inverter or delay cell, antenna
+# diodes aside, gets a buffer again.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -93,7 +93,7 @@ foreach bterm [$block getBTerms] {
     }
     set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
     set loads [lsearch -all -inline -not -glob $loads sg13g2_antenna*]
-    if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate)} [lindex $loads 0]]} {
+    if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|inv|dlygate)} [lindex $loads 0]]} {
         continue
     }
     insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer \
