@@ -3,7 +3,7 @@
 # The grade runs release 1.2's flow in a make of its own, with the grade's
 # sources, constraints, settings and build folders given on its command line.
 
-.PHONY: grade-source grade-bench-release12 grade-ci grade-handoff
+.PHONY: grade-source grade-bench-release12 grade-ci grade-handoff grade-cases-check
 
 GRADE := build/g150
 GRADE_SOURCE := $(GRADE)/src
@@ -105,3 +105,12 @@ grade-handoff: grade-source
 	    SCORER_HANDOFF_DIR=$(GRADE_VIEWS)/candidate_scorer TOP_HANDOFF_DIR=$(GRADE_VIEWS)/motion_estimator \
 	    HANDOFF_SCORER_BUILD=$(GRADE_SCORER) HANDOFF_TOP_BUILD=$(GRADE_TOP) \
 	    HANDOFF_VIEWS=$(GRADE_VIEWS)/candidate_scorer SIGNOFF_HANDOFF=$(GRADE)/handoff
+
+# No patch of the grade touches the model or a case, so the grade's tree has
+# the ECO tree's model and cases, which make eco-cases-check compares with
+# their generators
+grade-cases-check: $(GRADE_SOURCE)/applied eco-cases-check
+	! grep -n '^+++ b/\(model\|tests\)/' $(GRADE_PATCHES)
+	diff -r $(ECO_TREE)/model $(GRADE_TREE)/model
+	diff -r $(ECO_TREE)/tests $(GRADE_TREE)/tests
+	echo "PASS the grade's model and cases are release 1.2's"
