@@ -336,3 +336,108 @@ through before any of it was built, and each case below has a run.
      - ECO 1's views of both levels are written from the parasitics that
        their sign-off runs judged
      - ``make handoff`` on R6
+
+Release 2.0 (150 MHz grade)
+---------------------------
+
+One reviewer read the requirements, the grade's plan and draft limits, and
+the project at release 1.2 with its runs and the kit's SRAM Liberty, and
+worked cases through them.  Four faults (G1 to G4) were fixed in the plan or
+the lock before it was handed on.  R32 to R36 are the cases that the grade's
+trial and closure met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The released bench cuts the core reset in the fetch reset run at
+       leads of up to 6.9 ns before an edge and waits ``period_ns - lead``,
+       which is negative at 6.667 ns, and its fetch model answers 4.73 ns
+       after the edge whatever the period.
+     - serious
+     - the grade's one bench patch gives the five leads and the fetch
+       delay as shares of the period from their released values at
+       7.272 ns; it removes and loosens nothing, and the reset X bench takes
+       ``+period_ns`` too
+     - the grade's bench at 6.667 ns in every sign-off and CI run, and
+       ``make grade-bench-release12``: the patched bench passes all twelve
+       runs at 7.272 ns on release 1.2's RTL, and the released bench's
+       ``reset_fetch`` fails at 6.667 ns (GB2)
+   * - G2
+     - The stimulus and expected vectors are the committed cases, so a grade
+       that changed a winner could write them again and pass.
+     - serious
+     - the case folders are locked with the bench, and no patch of the
+       grade touches the model or a case
+     - ``signoff lock`` in CI, and ``make grade-cases-check``: the grade's
+       patches name no file under model/ or tests/, and its tree's cases
+       and model equal the ECO tree's, which ``make eco-cases-check``
+       compares with their generators
+   * - G3
+     - The ``die_area_um2`` goals alone let a 4,000 x 1,914 um top or a
+       1,800 x 659 um partition pass, which would break the chip's routes to
+       the pins and taps.
+     - serious
+     - each grade configuration has a frozen table against release 1.2's
+       final DEF of its level: outline at the partition, outline, pins and
+       ports at the top; the top's power sources are release 1.2's six a
+       rail
+     - sign-off's frozen check in GS2 and GS6 and in R7
+   * - G4
+     - make compared only release 1.1's rebuilt GDS with R5's, so an input
+       that only ECO 1's steps read could change release 1.2's masks unseen.
+     - serious
+     - both ECO 1 GDS files are compared with R6's SHA-256 after the ECO
+       stages (``make eco-release12``), inside ``make signoff``
+     - R7
+   * - R32
+     - At 6.667 ns the far partitions' score route, 4 mm from the foot of
+       the west arm to the winner select at the east end through a four-way
+       compare, missed setup by 0.04 ns with the flow's extraction (GT1).
+     - serious
+     - each side's pair is compared and registered first, and the two
+       sides are compared into the winner register; the winner comes 66
+       cycles after the first window read, of the 80 allowed
+     - the block sequencer's latency assertion in every bench run, and
+       GT2 on, where the route no longer shows among the worst paths
+   * - R33
+     - The frame clamp of the candidate generator subtracted the block
+       position from the frame size on the path to the candidate
+       registers, -0.03 to -0.07 ns (GT1, GT5).
+     - minor
+     - the right and bottom margins are registered; they settle at least
+       four cycles before a block's first slot reads them
+     - the bench's ``edges`` and ``clamps`` runs against the model, and the
+       mutants on the grade's RTL (GB1)
+   * - R34
+     - The core reset's synchronizer sat beside the west pin, 5.1 mm from
+       ``u_scorer_3``'s ``rst_n``, and a hold cell that repair left on the
+       reset's trunk made it -0.32 ns (GT3).
+     - serious
+     - the synchronizer is held at the middle of the strip's north edge,
+       and the ECO stage takes hold cells off missing setup paths where the
+       hold checks behind them keep their margin
+     - GT5 and GT8, where no reset path is among the worst, and the
+       grade's sign-off
+   * - R35
+     - Release 1.2's top spare groups hold five of the eight listed types
+       (E2 of ECO 1's review).
+     - minor
+     - every group of the grade's top holds all eight types
+     - ``check-decap-spares`` with ``--every-type`` in the grade's checks,
+       which fails on release 1.2's top
+   * - R36
+     - The grade's SDCs source release 1.2's, so removing the
+       ``set_driving_cell`` lines from the file itself left them in the
+       views' SDC.
+     - minor
+     - the views' SDC is written with each sourced SDC of the project in
+       place before the lines come out; release 1.2's views SDC is
+       unchanged by it
+     - the views of R7 (in GT8 the views came out the same either way)

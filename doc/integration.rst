@@ -47,6 +47,52 @@ patch, the nets and the comparison.
      - 145c5a97...
      - 9f3909ce...
 
+Release 2.0 (150 MHz grade)
+---------------------------
+
+Release 2.0 is a faster speed grade of release 1.2: the same function with
+``clk`` at up to 150 MHz (6.667 ns) at the slow corner, signed off at that
+period, where release 1.2 is signed off at 137.5 MHz (7.272 ns).  Both levels
+were laid out afresh, but the top keeps release 1.2's outline, every pin at
+the same place and layer, and the six supply taps of each rail at the same
+points, so the grade is a drop-in part: the chip's floorplan, pin routes and
+grid serve either release.  The partition keeps its outline too.  Sign-off's
+frozen check holds outline, pins and ports against release 1.2's final DEF
+at both levels.
+
+Both releases read ``ID`` 0x4D450002, so software cannot tell them apart and
+need not.  The chip team tells them apart by their hand-off: release 2.0's
+views are made by ``make grade-handoff`` into a folder of their own, with a
+manifest that names the release, the run and the SHA-256 of every file, and
+the GDS digests differ from release 1.2's.  The cell names are the same
+(``motion_estimator`` and ``candidate_scorer``), so the chip's netlist
+instantiates either.  A chip clocked above 137.5 MHz must take release 2.0's
+views and constraints, whose port delays are the shares of 6.667 ns below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Release 1.2 (7.272 ns)
+     - Release 2.0 (6.667 ns)
+   * - ``ref_*``, from the clock pin
+     - 4.73 ns
+     - 4.333 ns
+   * - ``pix_*``, from the mean clock arrival
+     - 3.27 ns
+     - 3.0 ns
+   * - ``vec_*``, from the mean clock arrival
+     - 3.64 ns
+     - 3.333 ns
+   * - ``ring_*``
+     - 20 ns
+     - 20 ns
+
+Release 2.0 offers each vector word one cycle later than release 1.2
+(interface document, section Releases).  Its figures of power, drop, clock
+arrival and skew are its own and stand in the checklist under the grade's
+configurations; the sections below give release 1.2's.
+
 Outline and layers
 ------------------
 

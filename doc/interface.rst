@@ -713,3 +713,14 @@ nothing else.  The sections above give release 1.1's values.
    * - 1.2 (ECO 1)
      - ``d < 16384``
      - 0x4D450002
+   * - 2.0 (150 MHz grade)
+     - ``d < 16384``
+     - 0x4D450002
+
+Release 2.0 is release 1.2 at a clock of up to 150 MHz.  Its ports and
+registers behave as release 1.2's, with one difference: a block's winner is
+registered one cycle later (66 cycles after the block's first window read),
+so its vector word is offered one cycle later.  Where a block start waits for
+room in the vector output, it can start a cycle later for the same reason.
+The words, their order and the 48-cycle block slot are unchanged.  Software
+cannot tell the two releases apart, since both read ``ID`` 0x4D450002.

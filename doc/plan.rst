@@ -484,3 +484,103 @@ the only change since: the power-on reset pin ``por_n`` in place of both reset
 pins low together (R16), and the synchronized stop of the fetch request
 registers (R15).  Both are in the top's own logic, so the partition and its
 signed-off layout are unchanged, and the outline stands.
+
+The 150 MHz grade (release 2.0)
+-------------------------------
+
+Release 2.0 is a faster speed grade of release 1.2: the same function at
+150 MHz (6.667 ns) at the slow corner, as a drop-in part for the same chip.
+Both levels are synthesized and laid out afresh, from a copy of release 1.2's
+sources with the grade's own patches applied after ECO 1's (grade150/).
+Release 1.2 stays as it is and keeps being rebuilt with its recorded GDS.
+The grade keeps release 1.2's levels, instances, clocks, modes, resets,
+ports, outlines, pins and supply taps, and reads ``ID`` 0x4D450002.
+
+Budgets at 6.667 ns.  The chip's neighbours run on the same clock, so every
+port keeps its share of the period: the fetch port 65% from the clock pin
+(4.333 ns), the pixel input 45% (3.0 ns) and the vector output 50% (3.333 ns)
+from the mean clock arrival, the ring 20 ns, and the partition pins 60% (75%
+for the scan pins in shift).  The grade's constraints
+(constraints/\*_150\*.sdc) set the period and these delays over release
+1.2's files.  The uncertainties, corners and 5% derates are release 1.2's.
+
+Fetch port.  2.33 ns remain inside for the port registers' clock arrival,
+their clock to output and the pin buffer.  The request outputs need the
+registers' clock by about 1.45 ns at the slow corner, and every picosecond
+before the core's mean arrival (about 3.9 ns) is hold to pad on the paths
+from these registers into the core.  The fetch branch aims at 1.28 ns and
+arrives at 1.34 to 1.35 ns on the routed top (run GT8).  Run GT5, at 1.20 ns,
+left the paths into the response buffer's write pointer with +0.02 ns behind
+their hold cells, and run GT2, at 1.39 ns, the request outputs at -0.01 ns.
+
+SRAM read.  The macro's clock to output is 5.15 to 5.46 ns at the slow
+corner, so with 0.22 ns of uncertainty about 0.9 ns is left for the wire and
+the capture register's setup.  Every capture register sits at its macro's
+pins, as in release 1.2, and the banks' read paths kept +0.64 ns at the
+partition's placement (run GP1), so no SRAM is clocked early.
+
+RTL changes.  The grade's RTL patch changes what the routed trial of release
+1.2's RTL at 6.667 ns (run GT1) showed the layout can't close, and nothing
+that the ports see except that a vector word leaves one cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Path and slack that asked for it
+     - Cost
+   * - The winner select compares partitions 0 and 2 (west pins) and 1 and
+       3 (east pins) first and registers each side's cheaper result, then
+       compares the two sides into the winner register
+     - ``g_partition[0].u_score_foot`` to ``u_winner_select.winner_word``,
+       4 mm from the foot of the west arm to the east end through the
+       four-way compare, -0.04 ns with the flow's extraction (GT1); +0.086 ns
+       at 7.272 ns in release 1.2's sign-off
+     - 102 flops; the winner is registered 66 cycles after the block's first
+       window read instead of 65, of the 80 allowed, and the block
+       sequencer's latency assertion counts one more cycle
+   * - The candidate generator registers the right and bottom margins of the
+       block (frame size less block position) instead of subtracting them
+       in the path to the candidate registers
+     - ``u_core_registers.frame_width`` to ``u_candidate_generator.cand_dx``,
+       -0.03 ns (GT1) and -0.07 ns (GT5)
+     - 18 flops; the margins settle at least four cycles before the first
+       slot of a block reads them, so no result changes
+
+The partition needed no change.  Its worst path at placement was +0.34 ns
+(GP1), and its routed sign-off +0.467 ns setup and +0.026 ns hold (GS2).
+The plan's estimate of about +0.14 ns for the pass-1 sums into the divider's
+operand stage did not show: that path is no longer among the worst.
+
+Floorplan and layout.  The partition keeps release 1.2's core of 1,747.68 x
+657.72 um (flow/candidate_scorer_150.tcl sets it), and the top keeps its
+outline, pins and supply taps, which the grade's sign-off holds with a frozen
+table against release 1.2's final DEF of each level.  The top's layout
+differs from release 1.2's in four places, each from a grade run:
+
+* The core reset's synchronizer is held in a 60 x 40 um box at the middle of
+  the strip's north edge.  At the west pin it lay 5.1 mm from
+  ``u_scorer_3``'s ``rst_n``, which held +0.03 ns in GT4 and -0.32 ns in
+  GT3, where a hold cell had landed on the reset's trunk.
+* The ECO stage takes hold cells off paths that miss setup where every hold
+  check through the cell keeps the hold margin without its delay, before it
+  repairs setup.  GT3's 0.67 ns cell on the reset trunk had over 1 ns of
+  hold slack behind it.
+* Timing repair prices 1% of the period at up to 20% of cell area instead of
+  the tool's 1.2%, because repair stopped with misses left while the top's
+  cells fill under a quarter of its core.
+* Every spare group holds all eight spare types of the top's list (release
+  1.2's held five), 81 groups of eight, laid down at most 135 um apart.
+
+The ECO's hold repair aims at 0.08 ns, because sign-off read the hold of a
+current-block SRAM's BIST data pin 0.025 ns worse than the flow (GT6).
+
+The route stage's own global route still ends over the derated capacity at
+two gcells (GT8), one beside the west pin edge and one where the strip meets
+the west arm, against 11 and 5 tracks in release 1.2.  Three attempts at
+its cause did not remove it (runs/grade150.rst), and it stays open in
+signoff/pending.
+
+Power.  The grade's dynamic power is about 9% above release 1.2's at the
+same workload, and the static drop grows with it.  The figures of the
+grade's sign-off are in the checklist.
