@@ -573,12 +573,118 @@ macros where noted.
      - 0 router, 0 sign-off DRC, LVS clean at both levels
      - SIGNOFF PASS at both levels with the frozen check; both changed GDS
        files are E1's
+   * - GP1
+     - grade partition
+     - placement, scan stitched, at 6.667 ns on release 1.2's core
+     - +0.343
+     - 0
+     - +0.059
+     -
+     -
+     - 18,208 cells after synthesis, 53.8% expected utilization
+   * - GP2
+     - grade partition
+     - routed, filled GDS, views
+     - +0.469 flow
+     - 0
+     - +0.030 flow (fast)
+     - 4 gcell edges at the route stage, with free tracks
+     - 0 router
+     - 70 s from synthesis to views
+   * - GS1, GS2
+     - grade partition
+     - whole sign-off of GP2's layout, GS2 with ``--record``
+     - +0.467
+     - 0
+     - +0.026 (fast)
+     -
+     - 0 sign-off DRC, LVS clean
+     - GS1 failed on record alone, GS2 SIGNOFF PASS with the frozen outline
+   * - GT1
+     - grade top
+     - placed, then routed, on release 1.2's RTL
+     - +0.374 func placed, -0.039 func routed (flow)
+     -
+     - +0.098 (fast, flow)
+     -
+     - 0 router
+     - 18,701 cells; ``winner_word`` -0.04, ``cand_dx`` -0.03, fetch
+       outputs -0.02
+   * - GT2 to GT5
+     - grade top
+     - routed, with the winner select's side stage, the period price, the
+       fetch target, the ECO's hold-cell trim and the reset synchronizer box
+       in turn
+     - -0.031, -0.318, +0.026, -0.070 func (flow)
+     -
+     -
+     -
+     - 0 router
+     - GT5 at sign-off: +0.007 setup, +0.060 hold
+   * - GT6
+     - grade top
+     - routed, with the candidate generator's registered margins
+     - +0.082 func (flow), +0.089 sign-off
+     - 0
+     - -0.016 sign-off (fast, an SRAM BIST pin)
+     - 1 in the west arm, 1 in the strip at the route stage
+     - 0 router
+     - ECO hold margin raised after it
+   * - GT7, GT9, GT10
+     - grade top
+     - routed, three attempts at the route stage's overflow
+     -
+     -
+     -
+     - 15 and 6, 7 and 16, 3 and 4 (arms, strip)
+     - 0 router
+     - none kept
+   * - GT8
+     - grade top
+     - routed, ECO hold margin 0.08 ns; whole sign-off (GS6)
+     - +0.092 sign-off
+     - 0
+     - +0.022 sign-off (fast)
+     - 1 in the west arm, 1 in the strip at the route stage
+     - 0 router
+     - GS6 failed on port buffers at three inputs
+   * - GT11
+     - grade top
+     - GT8 with input port buffers made again in the ECO; slack and
+       electrical sign-off (GS7)
+     - +0.089 sign-off
+     - 0
+     - +0.024 sign-off (fast)
+     - as GT8
+     - 0 router
+     - slack and electrical pass; the grade's layout from here on
+   * - GB1
+     - grade, both
+     - bench, coverage and mutants on the grade's RTL at 6.667 ns
+     -
+     -
+     -
+     -
+     -
+     - 16 of 16 bench items at the top, 6 of 6 at the partition; the same
+       survivors as release 1.2 (four at the top, five at the partition)
+   * - GB2
+     - grade bench
+     - ``make grade-bench-release12``: the grade's bench at 7.272 ns on
+       release 1.2's RTL, and the released bench at 6.667 ns
+     -
+     -
+     -
+     -
+     -
+     - all twelve runs pass at 7.272 ns; the released ``reset_fetch``
+       fails at 6.667 ns on its watchdog, as G1 foresaw
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
 top_route.rst (T7 to T9), top_closure.rst (T10 to T14, P8, R1, R2),
 closure.rst (T15 to T21, R3 to R5), eco1.rst (E1, R6), eco1_bench.rst (B15
-to B18, M12, M13),
+to B18, M12, M13), grade150.rst (GP1, GP2, GS1, GS2, GT1 to GT11, GB1, GB2),
 top_power.rst (G1 to G3),
 partition_fill.rst, fill_extra_rules.rst (X1 to X15), bench.rst (B1 to B14, M1
 to M11), checks.rst (C1 to C11),
