@@ -190,7 +190,7 @@ CASE_PLACED_DEF ?= $(SCORER)/placed.def
 CASE_RUN ?= $(SCORER_SIGNOFF)
 CASE_RUN_DEF ?= $(CASE_RUN)/layout/final.def
 
-check-cases: $(CASE_PLACED_DEF)
+check-cases: $(CASE_PLACED_DEF) $(ECO_TOP)/final.def
 	rm -rf $(CASES)
 	mkdir -p $(CASES)
 	$(FILL_PYTHON) tests/cases/checks/make_inputs.py --out $(CASES) --gds --placed-def $(CASE_PLACED_DEF) \
@@ -206,6 +206,10 @@ check-cases: $(CASE_PLACED_DEF)
 	! $(PYTHON) scripts/check_decap_spares.py --level partition --def $(CASE_PLACED_DEF) \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) > $(CASES)/spares_none.log
 	grep -q 'no spare cells' $(CASES)/spares_none.log
+	! $(PYTHON) scripts/check_decap_spares.py --level top --def $(ECO_TOP)/final.def \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) --patch $(ECO_TOP)/reports/patch.tsv \
+	    --every-type flow/top_settings_150.tcl > $(CASES)/spares_types.log
+	grep -q 'spare groups lack a type' $(CASES)/spares_types.log
 	$(PYTHON) scripts/check_current_density.py --level partition --run $(CASE_RUN) --def $(CASE_RUN_DEF) \
 	    --tech-lef $(TECH_LEF) --lef $(CELL_LEF) $(MACRO_LEFS) > $(CASES)/current.log
 	! $(PYTHON) scripts/check_current_density.py --level partition --run $(CASES)/current_high --def $(CASE_RUN_DEF) \
