@@ -56,6 +56,21 @@ motion_estimator,setup_slack_ns,0.085639
 motion_estimator,synth_cells,13066
 motion_estimator,timed_endpoints,42630
 motion_estimator,wire_length_um,3.67049e+06
+motion_estimator_150,bench_cycles_per_block,48
+motion_estimator_150,blocks_per_us,3.12484
+motion_estimator_150,cell_area_um2,512626
+motion_estimator_150,core_area_um2,7.56746e+06
+motion_estimator_150,die_area_um2,7.65772e+06
+motion_estimator_150,excepted_endpoints,13792
+motion_estimator_150,exceptions,14
+motion_estimator_150,hold_slack_ns,0.024263
+motion_estimator_150,max_delays_ns,96.667
+motion_estimator_150,period_ns,6.667
+motion_estimator_150,power_mw,140.782
+motion_estimator_150,setup_slack_ns,0.089399
+motion_estimator_150,synth_cells,13414
+motion_estimator_150,timed_endpoints,43719
+motion_estimator_150,wire_length_um,3.46355e+06
 motion_estimator_eco1,bench_cycles_per_block,48
 motion_estimator_eco1,blocks_per_us,2.86458
 motion_estimator_eco1,cell_area_um2,492198
