@@ -581,6 +581,10 @@ the west arm, against 11 and 5 tracks in release 1.2.  Three attempts at
 its cause did not remove it (runs/grade150.rst), and it stays open in
 signoff/pending.
 
-Power.  The grade's dynamic power is about 9% above release 1.2's at the
-same workload, and the static drop grows with it.  The figures of the
-grade's sign-off are in the checklist.
+Power.  Dynamic power grows with the clock.  On the workload R7 measured
+140.8 mW at the top and 26.6 mW in a partition, against 126.6 and 24.2 mW in
+release 1.2 (R6), about 10% more.  The static drop at the workload's power
+was 0.77% (VDD) and 0.73% (VSS) at the top and 0.103% and 0.082% in the
+partition, within the 1.0% and 0.6% shares, and the two levels' drops summed
+and scaled to 1.25 times that power give 1.09% and 1.01% against the 2%
+limit.

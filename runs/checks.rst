@@ -913,3 +913,59 @@ the placed DEF that it reads, and every case passed or failed as made.
 ``make top-route-congestion`` ran there too and fails, as it must, on the
 route stage's overflow that signoff/pending lists (11 tracks in the arms, as
 in R4 and R5), since ECO 1 keeps release 1.1's route.
+
+Checks of both products in R7 (C13, C14)
+----------------------------------------
+
+R7 is ``make signoff`` from a clean checkout of commit 0ecace2, which runs
+``make checks`` once for each product.  C13 judged release 1.2 (ECO 1
+rebuilt on release 1.1's rebuilt layouts, both GDS files equal to R6's) and
+gave C12's figures on every check, in the same times within a few seconds.
+C14 judged the 150 MHz grade on its own layouts, sign-off runs and netlists,
+with the grade's copy of the reset X bench and BIST fault bench at 6.667 ns,
+and the spare check asking every top group for all eight types.  Every check
+of both passed on its first pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - C14, the 150 MHz grade
+     - Time
+   * - flat timing
+     - PASS: func at the slow corner +0.467 / +0.136 ns of setup / hold on
+       the copies' paths and +0.089 / +0.181 ns with the top's own, at the
+       fast corner +4.010 / +0.038 and +1.273 / +0.024 ns.  Worst port 48.3%
+       on the top's side at the slow corner (``u_scorer_3/scan_in[2]``, in
+       functional use), 66.7% in scan shift (``u_scorer_0/scan_out[2]``)
+     - 31 s
+   * - current density
+     - PASS at both levels; Metal1 at 0.389 of 70% of its limit at the top
+       and 0.220 in the partition
+     - 534 s
+   * - decap and spares
+     - PASS; the partition 3.20% decap and 540 free spares (2.21%), the
+       farthest flop 125.7 um from a group; the top 76.40% decap and 648
+       spares in 81 groups (2.87%), each group with all eight types, the
+       farthest flop 134.6 um from a group
+     - 2 s
+   * - partition fill
+     - PASS on every layer the partition owns (Metal2 37.45%, Metal3 38.51%)
+     - 31 s
+   * - floorplans
+     - PASS at both levels: the partition 55.5% utilized on release 1.2's
+       core, arms of 260.16 um, channels of 29.82 um, four chains in the
+       partition and 16 plus four at the top
+     - 5 s
+   * - scan shift
+     - PASS: 4,093 bits through the partition's 4 chains and 7,575 through
+       the top's 4 chains and the 16 partition ports, no mismatch
+     - 3 s
+   * - reset X check
+     - PASS on the grade's RTL and final netlists of both levels, at
+       6.667 ns
+     - 6 s
+   * - BIST fault runs on the final netlists
+     - PASS at 6.667 ns: ``BIST_RESULT`` 0x08 at the top and 0x40 at the
+       partition with the fault, 0 without
+     - 2 s

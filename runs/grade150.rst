@@ -209,3 +209,48 @@ The partition's whole sign-off on GP2's layout (GS1) failed only its record
 check, since runs/signoff.csv had no row for ``candidate_scorer_150``.  GS2,
 the same run with ``--record``, gave SIGNOFF PASS: setup +0.467 ns, hold
 +0.026 ns, 26.6 mW, the frozen outline kept.
+
+Sign-off from a clean checkout (R7)
+-----------------------------------
+
+R7 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+0ecace2, on 15 cores with the stages pinned at 8 threads.  It first made
+release 1.2 as R6 did: release 1.1's layouts of both levels with R5's GDS
+(7fdc0959 and 145c5a97), ECO 1 on them with R6's GDS (67f653cd and
+9f3909ce, compared by ``make eco-release12``), SIGNOFF PASS for both
+``_eco1`` configurations and the checks C13.  It then built the grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - partition layout, synthesis to filled GDS
+     - as GP2
+     - 47 s
+   * - partition sign-off
+     - SIGNOFF PASS ``candidate_scorer_150``, 29 checks, frozen outline
+       kept; setup +0.467 ns, hold +0.026 ns, 26.6 mW, drop 0.103% / 0.082%
+     - 311 s
+   * - top layout, synthesis to filled GDS
+     - as GT11
+     - 150 s
+   * - top sign-off
+     - SIGNOFF PASS ``motion_estimator_150``, 30 checks, frozen outline,
+       pins and ports kept; setup +0.089 ns, hold +0.024 ns, 140.8 mW, drop
+       0.77% / 0.73%, coverage 99.84% / 99.41%, mutants 26 of 30 and 20 of
+       20, 3.125 blocks/us
+     - 1,247 s
+   * - checks (C14)
+     - 8 of 8 pass (runs/checks.rst)
+     - 615 s
+
+The whole run took 89 minutes.  The worst setup path of the grade's top at
+sign-off is a fetch request output (``ref_req_addr[9]``, +0.089 ns), and the
+worst hold at the fast corner the BIST data pin of a current-block SRAM that
+GT6 missed (+0.024 ns).  The
+summed drop of both levels at 1.25 times the workload's power is 1.09% on
+VDD and 1.01% on VSS, against 2%.  runs/signoff_candidate_scorer_150.txt
+and runs/signoff_motion_estimator_150.txt hold both sign-off logs, and
+runs/reports_r7_grade/ the report excerpts.

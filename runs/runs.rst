@@ -679,17 +679,42 @@ macros where noted.
      -
      - all twelve runs pass at 7.272 ns; the released ``reset_fetch``
        fails at 6.667 ns on its watchdog, as G1 foresaw
+   * - R7
+     - both, both products
+     - ``make signoff`` from a clean checkout of 0ecace2: release 1.2
+       rebuilt (release 1.1 compared with R5's GDS, ECO 1 with R6's), its
+       sign-off and checks (C13); the grade built at both levels, its
+       sign-off and checks (C14)
+     - release 1.2 as R6; grade +0.467 partition, +0.089 top (slow)
+     - 0
+     - release 1.2 as R6; grade +0.026 partition, +0.024 top (fast)
+     - grade: 2 tracks at the route stage (1 in the west arm, 1 in the strip)
+     - 0 router, 0 sign-off DRC, LVS clean at every level
+     - SIGNOFF PASS for ``candidate_scorer_eco1``, ``motion_estimator_eco1``,
+       ``candidate_scorer_150`` and ``motion_estimator_150``, the frozen
+       checks passing; the grade's top equals GT11; 89 minutes
+   * - C13, C14
+     - both
+     - ``make checks`` in R7, for release 1.2 and for the grade
+     - +0.089 top's own, grade (slow)
+     -
+     - +0.024 top's own, grade (fast)
+     -
+     -
+     - 8 of 8 checks pass for each product; worst grade port 48.3% on the
+       top's side, 66.7% in scan shift
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
 top_route.rst (T7 to T9), top_closure.rst (T10 to T14, P8, R1, R2),
 closure.rst (T15 to T21, R3 to R5), eco1.rst (E1, R6), eco1_bench.rst (B15
-to B18, M12, M13), grade150.rst (GP1, GP2, GS1, GS2, GT1 to GT11, GB1, GB2),
+to B18, M12, M13), grade150.rst (GP1, GP2, GS1, GS2, GT1 to GT11, GB1, GB2, R7),
 top_power.rst (G1 to G3),
 partition_fill.rst, fill_extra_rules.rst (X1 to X15), bench.rst (B1 to B14, M1
-to M11), checks.rst (C1 to C11),
+to M11), checks.rst (C1 to C14),
 verification.rst (V1 to V8); reports_r3/, reports_r5/ and reports_r6/ hold
-the report excerpts of R3, R5 and R6, handoff_manifest_r3.txt,
+the report excerpts of R3, R5 and R6, reports_r7_grade/ those of the
+grade in R7, handoff_manifest_r3.txt,
 handoff_manifest_r5.txt and handoff_manifest_r6.txt the manifests of their
 hand-off views, and release_r3.txt, release_r5.txt and release_r6.txt their
 release runs.
