@@ -186,13 +186,16 @@ eco-release12: $(ECO)/release12.pass
 # Partition views for the changed top, from the parasitics that the
 # partition's own sign-off judged, so that their clock arrivals are sign-off's.
 # The typical corner takes the nominal capacitance of the same extraction.
+# The layouts whose views these are; the 150 MHz grade's make gives its own
+VIEW_SCORER := $(ECO_SCORER)
+VIEW_TOP := $(ECO_TOP)
 ECO_VIEWS := $(ECO_SCORER)/handoff
 ECO_SCORER_SIGNOFF := $(ECO)/signoff_scorer
 signoff_spef_slow := $(ECO_SCORER_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 signoff_spef_fast := $(ECO_SCORER_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
-signoff_spef_typ := $(ECO_SCORER)/signoff_typ.spef
+signoff_spef_typ := $(VIEW_SCORER)/signoff_typ.spef
 
-$(ECO_SCORER)/signoff_typ.spef: $(ECO_SCORER_SIGNOFF)/report.json scripts/spef_corner.py
+$(VIEW_SCORER)/signoff_typ.spef: $(ECO_SCORER_SIGNOFF)/report.json scripts/spef_corner.py
 	grep -q '^\*C_UNIT 1.12 PF' $(signoff_spef_slow)
 	$(PYTHON) scripts/spef_corner.py --spef $(signoff_spef_slow) --capacitance-scale $$(echo "1 / 1.12" | bc -l) --out $@
 
@@ -200,9 +203,9 @@ $(ECO_VIEWS)/$(SCORER_TOP)_views.sdc: $(SCORER_SDC)
 	@mkdir -p $(ECO_VIEWS)
 	$(call sdc_inline,$<) | sed '/^set_driving_cell/d' > $@
 
-$(ECO_VIEWS)/$(SCORER_TOP)_%.lib: $(ECO_SCORER_SIGNOFF)/report.json $(ECO_VIEWS)/$(SCORER_TOP)_views.sdc $(ECO_SCORER)/signoff_typ.spef \
+$(ECO_VIEWS)/$(SCORER_TOP)_%.lib: $(ECO_SCORER_SIGNOFF)/report.json $(ECO_VIEWS)/$(SCORER_TOP)_views.sdc $(VIEW_SCORER)/signoff_typ.spef \
     flow/handoff.tcl $(call BANK_LIB,typ_1p20V_25C)
-	BUILD_DIR=$(ECO_SCORER) FLOW_SDC=$(SCORER_SDC) HANDOFF_DIR=$(ECO_VIEWS) VIEW_CORNER=$* \
+	BUILD_DIR=$(VIEW_SCORER) FLOW_SDC=$(SCORER_SDC) HANDOFF_DIR=$(ECO_VIEWS) VIEW_CORNER=$* \
 	VIEWS_SDC=$(ECO_VIEWS)/$(SCORER_TOP)_views.sdc VIEW_SPEF=$(signoff_spef_$*) \
 	CORNER_LIBS="$(view_libs_$*)" $(LAYOUT) flow/handoff.tcl > $(ECO_VIEWS)/$*.log 2>&1 \
 	    || { tail -20 $(ECO_VIEWS)/$*.log; exit 1; }
@@ -210,11 +213,11 @@ $(ECO_VIEWS)/$(SCORER_TOP)_%.lib: $(ECO_SCORER_SIGNOFF)/report.json $(ECO_VIEWS)
 $(ECO_VIEWS)/$(SCORER_TOP).lef: $(ECO_VIEWS)/$(SCORER_TOP)_slow.lib
 	test -s $@
 
-$(ECO_VIEWS)/$(SCORER_TOP).v: $(ECO_SCORER)/final.def
+$(ECO_VIEWS)/$(SCORER_TOP).v: $(VIEW_SCORER)/final.def
 	@mkdir -p $(ECO_VIEWS)
-	cp $(ECO_SCORER)/final.v $@
+	cp $(VIEW_SCORER)/final.v $@
 
-$(ECO_VIEWS)/$(SCORER_TOP)_%.spef: $(ECO_SCORER)/signoff_typ.spef
+$(ECO_VIEWS)/$(SCORER_TOP)_%.spef: $(VIEW_SCORER)/signoff_typ.spef
 	cp $(signoff_spef_$*) $@
 
 eco-scorer-handoff: $(ECO_VIEWS)/$(SCORER_TOP).lef $(ECO_VIEWS)/$(SCORER_TOP)_typ.lib $(ECO_VIEWS)/$(SCORER_TOP)_fast.lib \
@@ -228,6 +231,7 @@ top_signoff_spef_slow := $(ECO_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 top_signoff_spef_typ := $(ECO_TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 top_signoff_spef_fast := $(ECO_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 eco_top_view_libs = $(subst $(VIEWS)/,$(ECO_VIEWS)/,$(top_view_libs_$(1)))
+view_top_env = $(subst BUILD_DIR=$(TOP),BUILD_DIR=$(VIEW_TOP),$(top_env))
 
 $(ECO_TOP_VIEWS)/$(TOP_DESIGN)_views.sdc: $(TOP_SDC) $(TOP_SDC_STEM)_func.sdc
 	@mkdir -p $(ECO_TOP_VIEWS)
@@ -235,16 +239,16 @@ $(ECO_TOP_VIEWS)/$(TOP_DESIGN)_views.sdc: $(TOP_SDC) $(TOP_SDC_STEM)_func.sdc
 
 $(ECO_TOP_VIEWS)/$(TOP_DESIGN)_%.lib: $(ECO_TOP_SIGNOFF)/report.json $(ECO_TOP_VIEWS)/$(TOP_DESIGN)_views.sdc \
     flow/top_handoff.tcl $(ECO_VIEWS)/$(SCORER_TOP)_typ.lib $(ECO_VIEWS)/$(SCORER_TOP)_fast.lib
-	$(eco_top_env) HANDOFF_DIR=$(ECO_TOP_VIEWS) VIEW_CORNER=$* VIEWS_SDC=$(ECO_TOP_VIEWS)/$(TOP_DESIGN)_views.sdc \
+	$(view_top_env) HANDOFF_DIR=$(ECO_TOP_VIEWS) VIEW_CORNER=$* VIEWS_SDC=$(ECO_TOP_VIEWS)/$(TOP_DESIGN)_views.sdc \
 	VIEW_SPEF=$(top_signoff_spef_$*) CORNER_LIBS="$(call eco_top_view_libs,$*)" \
 	    $(TOP_LAYOUT) flow/top_handoff.tcl > $(ECO_TOP_VIEWS)/$*.log 2>&1 || { tail -20 $(ECO_TOP_VIEWS)/$*.log; exit 1; }
 
 $(ECO_TOP_VIEWS)/$(TOP_DESIGN).lef: $(ECO_TOP_VIEWS)/$(TOP_DESIGN)_slow.lib
 	test -s $@
 
-$(ECO_TOP_VIEWS)/$(TOP_DESIGN).v: $(ECO_TOP)/final.def
+$(ECO_TOP_VIEWS)/$(TOP_DESIGN).v: $(VIEW_TOP)/final.def
 	@mkdir -p $(ECO_TOP_VIEWS)
-	cp $(ECO_TOP)/final.v $@
+	cp $(VIEW_TOP)/final.v $@
 
 $(ECO_TOP_VIEWS)/$(TOP_DESIGN)_%.spef: $(ECO_TOP_SIGNOFF)/report.json
 	cp $(top_signoff_spef_$*) $@

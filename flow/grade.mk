@@ -98,7 +98,7 @@ grade-ci: grade-source
 # SPEF, and each mode's SDC at each corner, in build/g150/handoff
 GRADE_VIEWS := $(GRADE)/views
 grade-handoff: grade-source
-	$(GRADE_MAKE_COMMAND) handoff ECO_SCORER=$(GRADE_SCORER) ECO_TOP=$(GRADE_TOP) \
+	$(GRADE_MAKE_COMMAND) handoff VIEW_SCORER=$(GRADE_SCORER) VIEW_TOP=$(GRADE_TOP) \
 	    ECO_SCORER_SIGNOFF=$(GRADE)/signoff_scorer ECO_TOP_SIGNOFF=$(GRADE)/signoff_top \
 	    ECO_VIEWS=$(GRADE_VIEWS)/candidate_scorer ECO_TOP_VIEWS=$(GRADE_VIEWS)/motion_estimator \
 	    SCORER_HANDOFF_TARGET=eco-scorer-handoff TOP_HANDOFF_TARGET=eco-top-handoff \
