@@ -190,7 +190,7 @@ CASE_PLACED_DEF ?= $(SCORER)/placed.def
 CASE_RUN ?= $(SCORER_SIGNOFF)
 CASE_RUN_DEF ?= $(CASE_RUN)/layout/final.def
 
-check-cases: $(CASE_PLACED_DEF) $(ECO_TOP)/final.def
+check-cases: $(CASE_PLACED_DEF)
 	rm -rf $(CASES)
 	mkdir -p $(CASES)
 	$(FILL_PYTHON) tests/cases/checks/make_inputs.py --out $(CASES) --gds --placed-def $(CASE_PLACED_DEF) \
