@@ -431,3 +431,37 @@ In X14 and X15 each of the six extra jobs reported 0 errors for the maximum
 rule set, and sign-off's drc check passed in 991 s and 2,124 s.  At the top
 the partitions are black boxes, so X14 is the run that judges the
 partition's new wires and fill against the extra rules.
+
+Release 2.0's final GDS (X16, X17)
+----------------------------------
+
+R7, ``make signoff`` from a clean checkout of commit 0ecace2, built the 150
+MHz grade's partition with GDS sha256 c8f0d70a and its top with 5a765401.
+``make grade-drc-extra-scorer`` (X16) ran on R7's build beside the grade's
+checks and release run, and ``make grade-drc-extra-top`` (X17) after it,
+beside the top's release run.  Each run's report.json names the GDS that it
+judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout (GDS sha256)
+     - Rules
+     - Markers
+     - Time
+   * - X16
+     - partition, R7 (c8f0d70a)
+     - 862 main and extra
+     - 0
+     - 10 min 17 s
+   * - X17
+     - top, R7 (5a765401)
+     - 862 main and extra, density
+     - 0
+     - 23 min 9 s
+
+Sign-off's drc check passed in 616 s and 1,386 s, with the GDS and the
+database agreeing on every shape and cell.  At the top the partitions are
+black boxes, so X16 is the run that judges the partition against the extra
+rules.  Inside the kit's SRAMs no rule was checked.

@@ -254,3 +254,27 @@ summed drop of both levels at 1.25 times the workload's power is 1.09% on
 VDD and 1.01% on VSS, against 2%.  runs/signoff_candidate_scorer_150.txt
 and runs/signoff_motion_estimator_150.txt hold both sign-off logs, and
 runs/reports_r7_grade/ the report excerpts.
+
+Release runs on R7's build
+--------------------------
+
+On the build that R7 made, ``make grade-release`` gave SIGNOFF PASS with the
+release bars for ``candidate_scorer_150`` (30 checks) and
+``motion_estimator_150`` (31 checks) in 24 minutes
+(runs/release_r7_grade.txt), and the kit's extra DRC rules found no marker
+at either level (X16, X17, runs/fill_extra_rules.rst).  ``make
+grade-top-route-congestion`` failed there on the overflow that
+signoff/pending lists (1 track in the west arm, 1 in the strip), and ``make
+check-cases`` passed, with the spare check that asks for all eight types
+failing on release 1.2's top as made.
+
+The first ``make grade-handoff`` on R7's build stopped before writing any
+view: to point ECO 1's view recipe at the grade's layouts it redefined ECO
+1's layout targets, and make then tried to build the grade's synthesis
+through ECO 1's recipe.  The recipe now takes the layouts it reads from
+variables of its own, and ``make grade-handoff HANDOFF_RUN=R7`` from commit
+d8186da then passed on the same build in 79 s:
+each level's GDS, abstract, Liberty of three corners from the parasitics of
+its own sign-off, netlist, SPEF and the SDC of each mode at each corner at
+6.667 ns, every SDC read back with its reference pin within 0.8 ps of the
+mean clock arrival (runs/handoff_manifest_r7_grade.txt).

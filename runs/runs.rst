@@ -703,6 +703,28 @@ macros where noted.
      -
      - 8 of 8 checks pass for each product; worst grade port 48.3% on the
        top's side, 66.7% in scan shift
+   * - X16, X17
+     - grade, both
+     - the kit's extra DRC rules on R7's grade GDS (``make
+       grade-drc-extra``)
+     -
+     -
+     -
+     -
+     - 0 markers at both levels, density at the top
+     - 10 and 23 minutes
+   * - R7 release
+     - grade, both
+     - ``make grade-release`` and ``make grade-handoff HANDOFF_RUN=R7`` on
+       R7's build
+     -
+     -
+     -
+     -
+     -
+     - SIGNOFF PASS with the release bars at both levels; hand-off views
+       from commit d8186da, each SDC read back within 1 ps of the mean
+       arrival
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
@@ -710,11 +732,12 @@ top_route.rst (T7 to T9), top_closure.rst (T10 to T14, P8, R1, R2),
 closure.rst (T15 to T21, R3 to R5), eco1.rst (E1, R6), eco1_bench.rst (B15
 to B18, M12, M13), grade150.rst (GP1, GP2, GS1, GS2, GT1 to GT11, GB1, GB2, R7),
 top_power.rst (G1 to G3),
-partition_fill.rst, fill_extra_rules.rst (X1 to X15), bench.rst (B1 to B14, M1
+partition_fill.rst, fill_extra_rules.rst (X1 to X17), bench.rst (B1 to B14, M1
 to M11), checks.rst (C1 to C14),
 verification.rst (V1 to V8); reports_r3/, reports_r5/ and reports_r6/ hold
 the report excerpts of R3, R5 and R6, reports_r7_grade/ those of the
 grade in R7, handoff_manifest_r3.txt,
-handoff_manifest_r5.txt and handoff_manifest_r6.txt the manifests of their
-hand-off views, and release_r3.txt, release_r5.txt and release_r6.txt their
+handoff_manifest_r5.txt, handoff_manifest_r6.txt and
+handoff_manifest_r7_grade.txt the manifests of their hand-off views, and
+release_r3.txt, release_r5.txt, release_r6.txt and release_r7_grade.txt their
 release runs.
