@@ -62,9 +62,10 @@ at both levels.
 
 Both releases read ``ID`` 0x4D450002, so software cannot tell them apart and
 need not.  The chip team tells them apart by their hand-off: release 2.0's
-views are made by ``make grade-handoff`` into a folder of their own, with a
-manifest that names the release, the run and the SHA-256 of every file, and
-the GDS digests differ from release 1.2's.  The cell names are the same
+views are made by ``make grade-handoff`` into a folder of their own
+(build/g150/handoff), with a manifest that names the run, the commit and the
+SHA-256 of every file, and the GDS digests differ from release 1.2's: the
+partition's is c8f0d70a... and the top's 5a765401... in run R7.  The cell names are the same
 (``motion_estimator`` and ``candidate_scorer``), so the chip's netlist
 instantiates either.  A chip clocked above 137.5 MHz must take release 2.0's
 views and constraints, whose port delays are the shares of 6.667 ns below.
