@@ -278,7 +278,8 @@ ci-flow: $(SCORER)/placed.def $(SCORER)/equivalence.pass
 # Continuous integration: the model's own test, the bench and coverage at both
 # levels, mutants over the whole RTL, ECO 1's model test and bench, the
 # partition through placement with its proof, the early sign-off of both
-# levels' constraints, and the same for the 150 MHz grade (grade-ci)
+# levels' constraints, and the same for the 150 MHz grade (grade-ci) and the
+# four-column derivative (col4-ci)
 CI := build/ci
 
 ci-model: eco-source
@@ -298,7 +299,7 @@ ci-early: scorer-views $(SCORER)/placed.def build/top/synth.v
 	signoff run signoff/candidate_scorer.toml --early $(SCORER)/placed.def --out $(CI)/candidate_scorer.early
 	signoff run signoff/motion_estimator.toml --early build/top/synth.v --out $(CI)/motion_estimator.early
 
-ci: ci-model ci-function ci-flow ci-early grade-ci
+ci: ci-model ci-function ci-flow ci-early grade-ci col4-ci
 
 clean-scorer:
 	rm -rf $(SCORER)
@@ -312,3 +313,5 @@ include flow/faults.mk
 include flow/eco.mk
 include flow/eco_bench.mk
 include flow/grade.mk
+include flow/col4.mk
+include flow/col4_cases.mk

@@ -3,7 +3,7 @@
 # The grade runs release 1.2's flow in a make of its own, with the grade's
 # sources, constraints, settings and build folders given on its command line.
 
-.PHONY: grade-source grade-bench-release12 grade-ci grade-handoff grade-cases-check
+.PHONY: grade-source release20-hashes grade-bench-release12 grade-ci grade-handoff grade-cases-check
 
 GRADE := build/g150
 GRADE_SOURCE := $(GRADE)/src
@@ -45,8 +45,17 @@ grade_vars = SCORER=$(GRADE_SCORER) SCORER_RTL="$(addprefix $(GRADE_TREE)/,$(SCO
     FAULT_DESIGN=grade150/motion_estimator.json FAULT_TOP_NETLIST=$(GRADE_TOP)/final.v \
     FAULT_PARTITION_NETLIST=$(GRADE_SCORER)/final.v \
     SIGNOFF_BASE_TARGETS= SCORER_FINAL_TARGET=scorer-final SCORER_HANDOFF_TARGET=scorer-handoff \
-    TOP_FINAL_TARGET=top-final TOP_HANDOFF_TARGET=top-handoff GRADE_MAKE=1
+    TOP_FINAL_TARGET="top-final release20-hashes" TOP_HANDOFF_TARGET=top-handoff GRADE_MAKE=1
 GRADE_MAKE_COMMAND = $(MAKE) --no-print-directory $(grade_vars)
+
+# Release 2.0's GDS of both levels, rebuilt by the grade's make, must match
+# the files that R7 signed off byte for byte
+RELEASE20_SCORER_GDS_SHA256 := c8f0d70a4ccca35071c64db545142971fc907cc73b036280972058346daacf87
+RELEASE20_TOP_GDS_SHA256 := 5a765401081a7792130dfeaadc6e4975b3e8a7b71d99cf44181fcfe930d2b291
+
+release20-hashes:
+	echo "$(RELEASE20_SCORER_GDS_SHA256)  $(SCORER_FINAL_GDS)" | sha256sum --check
+	echo "$(RELEASE20_TOP_GDS_SHA256)  $(TOP_FINAL_GDS)" | sha256sum --check
 
 # Any target of release 1.2's flow, built for the grade: make grade-TARGET,
 # such as grade-scorer-final, grade-top-final or grade-signoff-top

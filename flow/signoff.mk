@@ -1,6 +1,6 @@
 # Whole sign-off of both levels and the project's own checks, included by the Makefile
 
-.PHONY: signoff signoff-product signoff-scorer signoff-top release drc-extra drc-extra-scorer drc-extra-top checks check-flat-timing check-current-density check-decap-spares \
+.PHONY: signoff signoff-release12 signoff-release20 signoff-release30 signoff-product signoff-scorer signoff-top release drc-extra drc-extra-scorer drc-extra-top checks check-flat-timing check-current-density check-decap-spares \
     check-partition-fill check-floorplans check-cases handoff handoff-sdc
 
 # Targets of the layout and verification flows that sign-off builds on
@@ -155,14 +155,21 @@ checks:
 # From a clean checkout: the layouts that the release builds on, both levels
 # to GDS, each level's whole sign-off and then its hand-off views, then the
 # checks. The target fails at the end if any step failed. make signoff does
-# this for release 1.2 and then for the 150 MHz grade, each in its own folders.
+# this for release 1.2, the 150 MHz grade (release 2.0) and the four-column
+# derivative (release 3.0), each in its own folders, and each product has a
+# target of its own.
 SIGNOFF_BASE_TARGETS ?=
 
 signoff:
 	failed=0; \
-	$(MAKE) signoff-product || failed=1; \
-	$(MAKE) grade-signoff-product || failed=1; \
+	$(MAKE) signoff-release12 || failed=1; \
+	$(MAKE) signoff-release20 || failed=1; \
+	$(MAKE) signoff-release30 || failed=1; \
 	exit $$failed
+
+signoff-release12: signoff-product
+signoff-release20: grade-signoff-product
+signoff-release30: col4-signoff-product
 
 signoff-product:
 	rm -rf $(CHECKS)

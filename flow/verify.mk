@@ -21,7 +21,9 @@ X_TOP_DESIGN ?= design.json
 X_PARTITION_DESIGN ?= designs/candidate_scorer.json
 # A bench that takes its period from +period_ns runs at the grade's with this
 X_PERIOD_ARGUMENT ?=
-x_options = --bench $(X_BENCH) --design $(X_$(1)_DESIGN)
+# and a bench that takes its column count from a define, with this
+X_DEFINES ?=
+x_options = --bench $(X_BENCH) --design $(X_$(1)_DESIGN) $(addprefix --define ,$(X_DEFINES))
 
 x-check:
 	for seed in $(X_SEEDS); do \

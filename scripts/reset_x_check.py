@@ -59,6 +59,7 @@ def main():
     parser.add_argument("--seed", default="1")
     parser.add_argument("--design", help="design file in place of the level's own")
     parser.add_argument("--bench", default=BENCH)
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the bench, such as its column count")
     args = parser.parse_args()
 
     if args.break_reset and args.netlist:
@@ -85,6 +86,8 @@ def main():
         handle.write("+define+FUNCTIONAL\n")
         if args.level == "partition":
             handle.write("+define+PARTITION_LEVEL\n")
+        for define in args.define:
+            handle.write(f"+define+{define}\n")
         handle.write("\n".join(files) + "\n")
 
     log = os.path.join(args.out, "reset_x.log")

@@ -42,8 +42,9 @@ def main():
     width, height = die[2] - die[0], die[3] - die[1]
     ratio = width / height
     print(f"die {width:.2f} x {height:.2f} um ({ratio:.2f}:1), core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
-    if not RATIO_RANGE[0] <= ratio <= RATIO_RANGE[1]:
-        failures.append(f"outline ratio {ratio:.2f} is outside {RATIO_RANGE}")
+    ratio_range = tuple(float(value) for value in settings["ratio_range"]) if "ratio_range" in settings else RATIO_RANGE
+    if not ratio_range[0] <= ratio <= ratio_range[1]:
+        failures.append(f"outline ratio {ratio:.2f} is outside {ratio_range}")
 
     # Partitions: orientation, arms, channels, strip and keep-outs
     def box(name):

@@ -81,6 +81,18 @@ def main():
     strip = settings["strip_height"]
     die_width = snap_up(2 * (margin + arm) + 2 * part_width + channel, SITE_WIDTH)
     die_height = snap_up(strip + 2 * part_height + channel + margin, ROW_HEIGHT)
+
+    # A plan with a ratio range sets the strip from the measured partition: the
+    # lowest strip in whole rows for the range's upper end is printed, and an
+    # outline outside the range stops the floorplan
+    if "ratio_range" in settings:
+        low, high = (float(value) for value in settings["ratio_range"])
+        lowest = snap_up(die_width / high - 2 * part_height - channel - margin, ROW_HEIGHT)
+        print(f"top_floorplan: the lowest strip for {high}:1 is {lowest} um, the plan's is {strip} um")
+        if not low <= die_width / die_height <= high:
+            sys.exit(f"top_floorplan: die {die_width} x {die_height} um is {die_width / die_height:.3f}:1, "
+                     f"outside {low} to {high}")
+
     margin_x = snap_up(settings["core_margin"], SITE_WIDTH)
     margin_y = snap_up(settings["core_margin"], ROW_HEIGHT)
     core = (margin_x, margin_y, round(die_width - margin_x, 3),

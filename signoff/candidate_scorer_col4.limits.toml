@@ -1,0 +1,22 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 24000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 7.272
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "*"
+modes = ["scan_shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
