@@ -3,8 +3,10 @@
 # Floorplan
 set design candidate_scorer
 set target_utilization 0.54
-set plan_width 1635.0
-set plan_height 510.0
+# The two banks side by side set the width, and the plan's shape is kept
+# narrower than that so the core takes the banks' width and grows north
+set plan_width 1625.0
+set plan_height 700.0
 set core_margin 7.56
 # Placement repair added about 6% to the scan netlist's cell area; the rest
 # of the 10% is left for the clock tree and hold buffers

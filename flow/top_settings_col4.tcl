@@ -7,9 +7,10 @@ set partition_order {u_scorer_0 u_scorer_1 u_scorer_2 u_scorer_3}
 set partition_orientations {R0 MY MX R180}
 set arm_width 240.0
 set channel_width 30.0
-# The strip is as low as the measured partition allows for a die of at most
-# 2.2:1, and the floorplan stops outside 1.8 to 2.2
-set strip_height 667.0
+# The strip from the measured partition, 1,624.8 x 661.5 um: 354 um would
+# give 2.2:1, and 469 um the 7,000,000 um2 limit. It takes 453.6 um, 120 rows,
+# for the most room under the limit with 0.7% to spare (2.08:1).
+set strip_height 453.6
 set ratio_range {1.8 2.2}
 set edge_margin 20.0
 set core_margin 7.56
@@ -38,9 +39,14 @@ set strap_pitch_metal5 75.6
 set strap_offset_metal5 20.79
 set strap_width_topmetal1 2.2
 set strap_pitch_topmetal1 75.6
-# Puts the strip's straps within 16 um of the lower partitions' pins of their
-# net, so that short bridges join the two.
-set strap_offset_topmetal1 30.0
+# Puts the strip's straps within 18.9 um, a quarter pitch, of the lower
+# partitions' pins of their net, so that short bridges join the two. VDD's
+# pins lie 22.1 um past a pitch in the west partition and 73.1 um in the
+# mirrored east one, which leaves strap centres from 3.2 to 16.4 um past a
+# pitch. At 15.7 um (offset 8.0) a strap's via stacks stood in the gcell at
+# the west arm's foot, the last one over capacity (CT3), so the straps sit at
+# 6.0 um past a pitch, 232.8 um from the west edge.
+set strap_offset_topmetal1 73.92
 set strap_width_topmetal2 10.0
 set strap_pitch_topmetal2 80.0
 set bridge_via_length 10.0
@@ -80,8 +86,12 @@ set cts_hold_margin 0.05
 # Routing and sign-off cells
 set route_setup_margin 0.05
 set route_hold_margin 0.1
-set route_metal2_adjustment 0.65
-set route_metal3_adjustment 0.3
+# With release 1.2's 0.65 and 0.3 the route stage's global route ended 15
+# tracks over at the arms' feet and in the strip (CT1), with 0.5 and 0.25 it
+# ended 11 over after repair (CT2), and with 0.4 one (CT3). The top's
+# detailed route is short, so it can spare the reserve.
+set route_metal2_adjustment 0.4
+set route_metal3_adjustment 0.25
 set route_upper_adjustment 0.05
 set antenna_margin 20
 

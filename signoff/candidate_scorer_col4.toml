@@ -110,3 +110,10 @@ plusargs = ["+fault=stuck", "+fault=transition", "+fault=address", "+fault=coupl
 module = "gain_divider"
 text = ["offset_full > 10'sd255"]
 reason = "offset_full is an 8-bit mean less a product that is never negative, so it cannot exceed 255"
+
+# Goals of the implementation
+# The outline fixed at the derivative's floorplan, 1,624.8 x 661.5 um, the
+# banks' width by the height of 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1074806.0

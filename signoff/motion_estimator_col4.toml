@@ -207,7 +207,7 @@ reason = "COLUMNS is 4 in the derivative's package, so the table for eight colum
 [[coverage.exclude]]
 module = "block_sequencer"
 text = ["oldest_age <= (in_flight == 2'd1) ? 8'd1 : newest_older;"]
-reason = "blocks start at least 64 cycles apart and a winner comes within LATENCY cycles of its start, so no block starts in the cycle of a winner while two are in flight"
+reason = "blocks start at least 64 cycles apart and a winner comes within 83 cycles of its start (the block sequencer asserts it), so no block starts in the cycle of a winner while two are in flight"
 
 [[coverage.exclude]]
 module = "vector_output"
@@ -218,5 +218,12 @@ reason = "a block starts only while the blocks in flight and the words held numb
 # and five sixths of the die along the northmost and southmost TopMetal2 straps
 # of that rail, as the floorplan writes them to build/col4/top/power_sources.toml
 [power]
-sources.VDD = [["TopMetal2", 679.0, 1827.56], ["TopMetal2", 2038.0, 1827.56], ["TopMetal2", 3397.0, 1827.56], ["TopMetal2", 679.0, 67.56], ["TopMetal2", 2038.0, 67.56], ["TopMetal2", 3397.0, 67.56]]
-sources.VSS = [["TopMetal2", 679.0, 1787.56], ["TopMetal2", 2038.0, 1787.56], ["TopMetal2", 3397.0, 1787.56], ["TopMetal2", 679.0, 27.56], ["TopMetal2", 2038.0, 27.56], ["TopMetal2", 3397.0, 27.56]]
+sources.VDD = [["TopMetal2", 633.0, 1747.56], ["TopMetal2", 1900.0, 1747.56], ["TopMetal2", 3166.0, 1747.56], ["TopMetal2", 633.0, 67.56], ["TopMetal2", 1900.0, 67.56], ["TopMetal2", 3166.0, 67.56]]
+sources.VSS = [["TopMetal2", 633.0, 1787.56], ["TopMetal2", 1900.0, 1787.56], ["TopMetal2", 3166.0, 1787.56], ["TopMetal2", 633.0, 27.56], ["TopMetal2", 1900.0, 27.56], ["TopMetal2", 3166.0, 27.56]]
+
+# Goals of the implementation
+# The outline fixed at the derivative's floorplan, 3,799.68 x 1,829.52 um
+# (2.08:1), under the specification's 7,000,000 um2
+[[goal]]
+figure = "die_area_um2"
+max = 6951591.0
