@@ -15,7 +15,9 @@ reports:
 # make checklist SCORER_RUN=P8 TOP_RUN=T14 CHECKS_RUN=C8 \
 #     SCORER_EXTRA_RUN=X9 TOP_EXTRA_RUN=X10
 # with the 150 MHz grade's runs named the same way in GRADE_SCORER_RUN,
-# GRADE_TOP_RUN, GRADE_CHECKS_RUN, GRADE_SCORER_EXTRA_RUN and GRADE_TOP_EXTRA_RUN
+# GRADE_TOP_RUN, GRADE_CHECKS_RUN, GRADE_SCORER_EXTRA_RUN and GRADE_TOP_EXTRA_RUN,
+# and the four-column derivative's in COL4_SCORER_RUN, COL4_TOP_RUN,
+# COL4_CHECKS_RUN, COL4_SCORER_EXTRA_RUN and COL4_TOP_EXTRA_RUN
 SCORER_RUN ?=
 TOP_RUN ?=
 CHECKS_RUN ?=
@@ -29,12 +31,22 @@ GRADE_CHECKS_RUN ?=
 GRADE_SCORER_EXTRA_RUN ?=
 GRADE_TOP_EXTRA_RUN ?=
 GRADE_CHECKLIST_COMMIT ?= $(shell git rev-parse --short HEAD)
+COL4_SCORER_RUN ?=
+COL4_TOP_RUN ?=
+COL4_CHECKS_RUN ?=
+COL4_SCORER_EXTRA_RUN ?=
+COL4_TOP_EXTRA_RUN ?=
+COL4_CHECKLIST_COMMIT ?= $(shell git rev-parse --short HEAD)
 CHECKLIST_DRAFT := build/checklist.rst
 
-# Release 1.2's part, then the grade's part under its own heading. Both are
-# written to a draft first, so that a failed run leaves the record as it was.
-# The grade's winner select has a side stage, which registers its winner four
-# cycles after score_valid leaves the partition.
+# Release 1.2's part, then the grade's and the derivative's parts under their
+# own headings. All are written to a draft first, so that a failed run leaves
+# the record as it was. The grade's winner select has a side stage, which
+# registers its winner four cycles after score_valid leaves the partition.
+# The derivative registers it three cycles after, as release 1.2 does, and
+# its score latency follows from the column count in its package. Its limit
+# from the first window read to the winner is 96 cycles, and its outline
+# ratio is bounded by its floorplan settings (flow/top_settings_col4.tcl).
 checklist:
 	mkdir -p $(dir $(CHECKLIST_DRAFT))
 	$(PYTHON) scripts/checklist.py --scorer-report $(SCORER_SIGNOFF)/report.json \
@@ -55,4 +67,16 @@ checklist:
 	    --top-extra-config signoff/motion_estimator_150_extra.toml \
 	    --package $(GRADE_TREE)/rtl/candidate_scorer_pkg.sv --winner-stages 4 --checks-command "make grade-checks" \
 	    --commit $(GRADE_CHECKLIST_COMMIT) --append --title "Release 2.0, the 150 MHz grade" --out $(CHECKLIST_DRAFT)
+	$(PYTHON) scripts/checklist.py --scorer-report $(COL4)/signoff_scorer/report.json \
+	    --top-report $(COL4)/signoff_top/report.json --checks $(COL4)/checks \
+	    --scorer-extra-report $(COL4)/drc_extra_scorer/report.json --top-extra-report $(COL4)/drc_extra_top/report.json \
+	    --scorer-extra-run "$(COL4_SCORER_EXTRA_RUN)" --top-extra-run "$(COL4_TOP_EXTRA_RUN)" \
+	    --scorer-run "$(COL4_SCORER_RUN)" --top-run "$(COL4_TOP_RUN)" --checks-run "$(COL4_CHECKS_RUN)" \
+	    --scorer-config signoff/candidate_scorer_col4.toml --top-config signoff/motion_estimator_col4.toml \
+	    --scorer-extra-config signoff/candidate_scorer_col4_extra.toml \
+	    --top-extra-config signoff/motion_estimator_col4_extra.toml \
+	    --package $(COL4_TREE)/rtl/candidate_scorer_pkg.sv --winner-stages 3 --latency-limit 96 \
+	    --outline-ratio 1.8 2.2 --checks-command "make col4-checks" \
+	    --commit $(COL4_CHECKLIST_COMMIT) --append --title "Release 3.0, the four-column derivative" \
+	    --out $(CHECKLIST_DRAFT)
 	mv $(CHECKLIST_DRAFT) doc/checklist.rst

@@ -16,7 +16,7 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 CORNER_KINDS = ("slow", "typ", "fast")
 RAILS = ("VDD", "VSS")
 
-# Targets that no limits file holds
+# Targets that no limits file holds, release 1.2's unless an option gives another
 LATENCY_LIMIT_CYCLES = 80
 UTILIZATION_POINTS = 3
 OUTLINE_RATIO = (1.9, 2.3)
@@ -165,13 +165,120 @@ def read_summary(folder, unread):
     return results
 
 
+# Package constants
+
+TOKEN = re.compile(r"\s*(?:(\d+)|([A-Za-z_]\w*)|(==|!=|<=|>=|[-+*/%()<>?:])|(\S))")
+
+
+def tokens(text, where):
+    found = []
+    for number_text, name, operator, other in TOKEN.findall(text):
+        if other:
+            fail(f"{where}: cannot evaluate '{text}' (at '{other}')")
+        found.append(int(number_text) if number_text else name or operator)
+    return found
+
+
+def package_constant(path, name):
+    """A localparam of the package, evaluated from its expression and the constants that it names. Only
+    integer arithmetic, comparisons and the conditional operator are taken, so any other construct fails."""
+    text = path.read_text()
+    expressions = dict(re.findall(r"^\s*localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text, re.M))
+    values = {}
+
+    def value(wanted, chain):
+        if wanted in values:
+            return values[wanted]
+        if wanted in chain:
+            fail(f"{path}: {wanted} is defined through itself")
+        if wanted not in expressions:
+            fail(f"{path} sets no {wanted}" + (f" (needed by {chain[-1]})" if chain else ""))
+        where = f"{path}: {wanted}"
+        parts = tokens(expressions[wanted], where)
+        position = 0
+
+        def peek():
+            return parts[position] if position < len(parts) else None
+
+        def take(expected=None):
+            nonlocal position
+            token = peek()
+            if token is None or (expected is not None and token != expected):
+                fail(f"{where}: cannot evaluate '{expressions[wanted].strip()}'")
+            position += 1
+            return token
+
+        def conditional():
+            test = comparison()
+            if peek() != "?":
+                return test
+            take("?")
+            chosen = conditional()
+            take(":")
+            other = conditional()
+            return chosen if test else other
+
+        def comparison():
+            left = sum_of_terms()
+            if peek() in ("==", "!=", "<", ">", "<=", ">="):
+                operator = take()
+                right = sum_of_terms()
+                return int({"==": left == right, "!=": left != right, "<": left < right, ">": left > right,
+                            "<=": left <= right, ">=": left >= right}[operator])
+            return left
+
+        def sum_of_terms():
+            total = term()
+            while peek() in ("+", "-"):
+                total = total + term() if take() == "+" else total - term()
+            return total
+
+        def term():
+            product = unary()
+            while peek() in ("*", "/", "%"):
+                operator = take()
+                right = unary()
+                if operator == "*":
+                    product *= right
+                    continue
+                if right == 0:
+                    fail(f"{where}: division by zero")
+                # SystemVerilog's integer division truncates toward zero
+                quotient = abs(product) // abs(right) * (1 if (product < 0) == (right < 0) else -1)
+                product = quotient if operator == "/" else product - quotient * right
+            return product
+
+        def unary():
+            if peek() == "-":
+                take()
+                return -unary()
+            token = take()
+            if token == "(":
+                inner = conditional()
+                take(")")
+                return inner
+            if isinstance(token, int):
+                return token
+            if isinstance(token, str) and re.fullmatch(r"[A-Za-z_]\w*", token):
+                return value(token, chain + [wanted])
+            fail(f"{where}: cannot evaluate '{expressions[wanted].strip()}'")
+
+        result = conditional()
+        if peek() is not None:
+            fail(f"{where}: cannot evaluate '{expressions[wanted].strip()}'")
+        values[wanted] = result
+        return result
+
+    return value(name, [])
+
+
 def score_latency(path):
     if not path.is_file():
         fail(f"{path} is missing")
-    match = re.search(r"SCORE_LATENCY\s*=\s*(\d+)", path.read_text())
-    if not match:
-        fail(f"{path} sets no SCORE_LATENCY")
-    return int(match.group(1))
+    latency = package_constant(path, "SCORE_LATENCY")
+    if latency <= 0:
+        fail(f"{path}: SCORE_LATENCY is {latency}")
+    return latency
 
 
 # Report access
@@ -397,17 +504,18 @@ def goal_names(levels):
     return {goal["figure"] for level in levels for goal in level.limits.get("goal", []) + level.config.get("goal", [])}
 
 
-def latency_row(level, latency, stages):
+def latency_row(level, latency, stages, latency_limit):
     runs = [entry for entry in check(level, "bench")["items"] if entry["name"].startswith("run/")]
     passed = [entry for entry in runs if entry["status"] == "pass"]
-    limit = f"at most {LATENCY_LIMIT_CYCLES} cycles from a block's first window read to its winner"
+    limit = f"at most {latency_limit} cycles from a block's first window read to its winner"
     if not runs:
         return Row("winner latency", level.name, limit, None, level.run, False, "no bench runs")
     cycles = latency + stages
-    ok = len(passed) == len(runs) and cycles <= LATENCY_LIMIT_CYCLES
+    ok = len(passed) == len(runs) and cycles <= latency_limit
     return Row("winner latency", level.name, limit,
                f"{cycles} cycles on every block, asserted in every bench run ({len(passed)} of {len(runs)} pass)",
-               level.run, ok, "" if ok else "a bench run fails")
+               level.run, ok, "" if ok else "a bench run fails" if len(passed) < len(runs)
+               else f"{cycles} cycles, over the limit of {latency_limit}")
 
 
 # Size and floorplan
@@ -434,7 +542,7 @@ def split_floorplans(text):
     return text[:start.start()], text[start.start():]
 
 
-def floorplan_rows(text, run):
+def floorplan_rows(text, run, outline_ratio):
     rows = []
     partition_text, top_text = split_floorplans(text)
     partition_met = "floorplan and scan targets met" in partition_text
@@ -451,10 +559,10 @@ def floorplan_rows(text, run):
         rows.append(Row("utilization", "partition", limit, None, run, False, "not in the floorplan log"))
 
     match = re.search(r"^die ([\d.]+) x ([\d.]+) um \(([\d.]+):1\)", top_text, re.M)
-    limit = f"near 2:1 ({OUTLINE_RATIO[0]} to {OUTLINE_RATIO[1]})"
+    limit = f"near 2:1 ({outline_ratio[0]} to {outline_ratio[1]})"
     if match:
         ratio = float(match.group(1)) / float(match.group(2))
-        ok = OUTLINE_RATIO[0] <= ratio <= OUTLINE_RATIO[1]
+        ok = outline_ratio[0] <= ratio <= outline_ratio[1]
         rows.append(Row("outline", "top", limit, f"{match.group(1)} x {match.group(2)} um ({ratio:.2f}:1)", run, ok,
                         "" if ok else "outline ratio"))
     else:
@@ -1031,6 +1139,10 @@ def main():
     parser.add_argument("--checks-command", default="make checks", help="the command that ran the project's checks")
     parser.add_argument("--winner-stages", type=int, default=WINNER_STAGES,
                         help="cycles from score_valid leaving the partition to the registered winner")
+    parser.add_argument("--latency-limit", type=int, default=LATENCY_LIMIT_CYCLES,
+                        help="cycles allowed from a block's first window read to its registered winner")
+    parser.add_argument("--outline-ratio", type=float, nargs=2, default=OUTLINE_RATIO, metavar=("LOW", "HIGH"),
+                        help="the top's width over its height, as the floorplan's settings bound it")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--append", action="store_true",
                         help="add the runs' part to the document at --out under --title, and its counts to the "
@@ -1042,6 +1154,8 @@ def main():
             fail(f"--{option.replace('_', '-')} is empty")
     if args.append != bool(args.title):
         fail("--append and --title go together")
+    if args.latency_limit <= 0 or not 0 < args.outline_ratio[0] < args.outline_ratio[1]:
+        fail("--latency-limit must be positive and --outline-ratio two rising positive numbers")
 
     levels = []
     for name, report_path, config_path, run, commit in (
@@ -1080,10 +1194,11 @@ def main():
         ("Timing", [row for level in levels for row in timing_rows(level)]),
         ("Port budgets", [row for level in levels for row in sdc_rows(level)]
          + read_from("check-flat-timing", flat_timing_rows(flat, partition, checks_run, pending))),
-        ("Rate", goal_rows(top, {"blocks_per_us"}) + [latency_row(top, latency, args.winner_stages)]),
+        ("Rate", goal_rows(top, {"blocks_per_us"})
+         + [latency_row(top, latency, args.winner_stages, args.latency_limit)]),
         ("Size and floorplan", [cells_row(level) for level in levels]
          + [row for level in levels for row in goal_rows(level, goal_names(levels) - {"blocks_per_us"} - FROZEN_FIGURES)]
-         + read_from("check-floorplans", floorplan_rows(floorplans, checks_run))
+         + read_from("check-floorplans", floorplan_rows(floorplans, checks_run, args.outline_ratio))
          + [layer_row(level) for level in levels] + [row for level in levels for row in supply_rows(level)]),
         ("Power grid", [row for level in levels for row in ir_rows(level)]
          + read_from("check-current-density", current_rows(current, checks_run))
