@@ -441,3 +441,124 @@ trial and closure met.
        place before the lines come out; release 1.2's views SDC is
        unchanged by it
      - the views of R7 (in GT8 the views came out the same either way)
+
+Release 3.0 (four-column derivative)
+------------------------------------
+
+One reviewer read the requirements, the derivative's plan and the project at
+release 2.0 (specification, RTL, bench, model, runs and the locked limits),
+and worked cases through them.  Five faults (D1 to D5) were fixed in the plan
+before it was handed on.  R37 to R40 are the cases that the derivative's
+trial and closure met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - ``reset_pass2`` resets the core 33 cycles after a vector word.  At 4
+       columns, with the winner at about 81 cycles, that falls between slot
+       0's and slot 1's pass 2 of the next block for any latency from 72 to
+       83, so the run passes without a reset in pass 2.  The gaps of
+       ``pixel_burst`` (58 to 74 cycles) stop short of the 4-column latency
+       in the same way.
+     - serious
+     - the bench measures the winner latency and takes from it and the
+       column count the cycles in which partition 0's last-slot pass 2 runs
+       (30 to 37 after a word at 8 columns, 38 to 53 at 4); the reset falls
+       in their middle, and the run fails without the measurement; the
+       ``pixel_burst`` sweep runs from 7 cycles below the latency to 9 above
+     - ``reset_pass2`` and ``pixel_burst`` at both column counts (CB2);
+       the reset moved just outside the window, to 29 or 38 cycles at 8
+       columns and 37 or 54 at 4, makes ``reset_pass2`` fail
+   * - D2
+     - The reset X bench expects ``ID`` 0x4D450002 and writes the window 8
+       to 15 and 40 to 47 cycles after ``blk_start``, which are 4-column read
+       cycles, so the top reads a wrong ``ID`` and the partition's "window
+       write in a scheduled read cycle" assertion fires.
+     - serious
+     - the bench patch covers the reset X bench: ``ID`` from the column
+       count, window writes outside ``B + 32k + j`` and two candidates a
+       block; the derivative's make gives it ``BENCH_COLUMNS=4``
+     - the reset X check of ``make col4-checks`` on the derivative's
+       netlists, not yet run
+   * - D3
+     - The specification's 4-column table gives candidate 7 as index 3
+       (previous field at (bx, by)), while the model and the candidate
+       generator take the current field at (bx+1, by-1), as index 4.
+     - serious
+     - the model is the reference and is locked, so the derivative's
+       specification patch makes row 7 "as index 4"
+     - ``make col4-cases-check``: the 4-column cases against their
+       generators, and candidate 7 of block 10 of the ``small`` case's frame
+       1 at (4, 1), which is (-2, 1) as index 4 (word 0x7003F07E) and (3, 2)
+       as index 3 (0x4073303E), against the model's table; the same case
+       changed to index 3 must fail
+   * - D4
+     - The latency budget left out pass 2 of slot 1, which reads 16 half
+       rows after its sums, and gave 6 cycles from the partition pin to the
+       winner where the design has 3.
+     - minor
+     - about 81 cycles (cost at 76, ``score_valid`` at 78), against 96
+     - the bench's latency measurement at the top's ports, which fails
+       above 96 cycles, in every run: 81 cycles at 4 columns (CB2)
+   * - D5
+     - A 1,635 x 510 um partition with a 650 um strip gives a 3,821 x
+       1,720 um die, 2.22:1, outside the plan's own range of 1.8 to 2.2.
+     - serious
+     - the strip is derived from the measured partition so that the ratio
+       is at most 2.2, under the 7,000,000 um2 limit
+     - the top's floorplan, which stops on an outline outside the settings'
+       ratio range of 1.8 to 2.2 and prints the lowest strip for 2.2:1, and
+       the top's floorplan check, which reads the same range; the outline
+       is 2.08:1 (CT4)
+   * - R37
+     - The first bench patch observed partition 0's pins inside the top
+       for the score latency and the pass-2 window, and sign-off's design
+       check refused it at both levels (bench/inside, 6 places); at the top
+       the gate-level, power and mutant runs could not build the bench
+       against the netlist.
+     - serious
+     - the bench observes the top's ports only: it measures the winner
+       latency from a release of ``vec_ready`` with both output entries
+       full, 5 cycles less than the release to the next word as measured on
+       release 1.2's RTL, and derives the reset window and the sweep from
+       it
+     - sign-off's lock, design and bench checks at both levels with no
+       fail, and all twelve runs at both column counts (CB2); the
+       partition's whole sign-off, SIGNOFF PASS in CS3
+   * - R38
+     - The plan's partition shape gave a 1,860.48 x 582.12 um die, which
+       makes the top 4,271 um wide and 8.3 mm2 at 2.2:1 (CP1).
+     - serious
+     - the plan's shape is narrower than the banks, so the banks set the
+       width: 1,624.8 x 661.5 um at 54%
+     - CP2, and the top's ``die_area_um2`` goals of at most 7,000,000 um2 in
+       the lock and 6,951,591 um2 in its configuration
+   * - R39
+     - At release 1.2's offset of 30 um the strip's TopMetal1 VDD straps
+       lay more than a quarter pitch from the lower partitions' pins of
+       their net, and the floorplan stopped.
+     - serious
+     - the strap phase is derived from the pins of both lower partitions:
+       6.0 um past a pitch (offset 73.92 um)
+     - the floorplan's bridge search, which stops where a pin has no strap
+       of its net within 18.9 um, and sign-off's grid check
+   * - R40
+     - The route stage's global route ended over the derated capacity at
+       the arms' feet and in the strip: 15 tracks with release 1.2's
+       derates (CT1), 11 with Metal2 at 0.5 and Metal3 at 0.25 (CT2), and 1
+       with Metal2 at 0.4, in the gcell at the west arm's foot under a
+       strip strap's via stacks (CT3).
+     - minor
+     - Metal2 0.4 and Metal3 0.25, and the strip straps moved off the
+       foot
+     - CT4, whose route stage ends with no overflow, and ``make
+       col4-top-route-congestion`` (0 in every region); the ECO's
+       incremental global route still ends 11 tracks over on 10 edges,
+       all with free tracks

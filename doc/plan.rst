@@ -588,3 +588,152 @@ was 0.77% (VDD) and 0.73% (VSS) at the top and 0.103% and 0.082% in the
 partition, within the 1.0% and 0.6% shares, and the two levels' drops summed
 and scaled to 1.25 times that power give 1.09% and 1.01% against the 2%
 limit.
+
+The four-column derivative (release 3.0)
+----------------------------------------
+
+Release 3.0 is a smaller part for converters that need no more than 1080p60.
+Each partition scores 4 pixel columns a cycle (``COLUMNS = 4``), so it takes
+two candidates a block, a block has eight candidates, and a block slot is 64
+cycles: 2.148 M blocks/s at 137.5 MHz against the 1.944 M that 1080p60 needs.
+The clock, ports, modes, resets, memories, pin edges, layers, supply taps and
+every limit are release 1.2's, and ``ID`` reads 0x4D450003.  The interface
+document's Releases section gives what the ports see.  Both levels are
+synthesized and laid out afresh in build/col4 (``make col4-TARGET``), from a
+copy of release 1.2's sources with the derivative's patches (col4/) applied
+after ECO 1's.  rtl/ is untouched, and releases 1.2 and 2.0 are still rebuilt
+with their recorded GDS.
+
+Sizing.  The first synthesis at 4 columns replaces the plan's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Ceiling in the lock
+     - First synthesis (runs CP1, CT1)
+   * - partition at ``COLUMNS = 4``
+     - about 12,000 cells
+     - 24,000
+     - 14,830 cells (14,828 in the floorplan's count), 3,673 flops
+   * - top's own logic
+     - about 13,000 cells
+     - 26,000
+     - 12,492 cells, 4,902 flops
+
+The top comes within 4% of its estimate, and the partition lands 24% above
+its own.  The estimate halved the multipliers, adder trees and row registers,
+but two stores keep a whole block whatever the column count.  The reference
+buffer holds one candidate's 16 aligned beats with their current beats, 16 x
+(32 + 32) = 1,024 flops, because pass 2 reads the block again after pass 1.
+The current-block store holds two 8 x 64-bit buffers, another 1,024 flops.
+Both levels stay well under their ceilings.
+
+Partition outline.  The first floorplan took the plan's shape of about 1,635
+x 510 um and grew it to the area that 54% asks for, with 287,822 um2 of cells,
+53,314 um2 more for the scan flops, 10% growth and 186,361 um2 of banks.  The
+die came out 1,860.48 x 582.12 um (CP1).  With two of those side by side the
+top would be 4,271 um wide, and 8.3 mm2 at 2.2:1, over the 7,000,000 um2
+limit.  The plan's shape is now narrower than the two banks (1,625 x 700 um in
+flow/candidate_scorer_col4.tcl), so the banks set the width and the core
+grows north to the same area: core 1,609.44 x 646.38 um, die 1,624.8 x 661.5
+um, 54.0% expected utilization (CP2).  The pins stay on the west short edge
+next to the logic.
+
+Top outline.  The array, orientations, 240 um arms with their 20 um margin,
+30 um channels, pin edges and data flow are release 1.2's.  The width follows
+from the arms, partitions and channel, 2 x 260 + 2 x 1,624.8 + 30 = 3,799.6
+um, 3,799.68 um on the grid.  The height is the strip plus 2 x 661.5 + 30 um
+and a 20 um north margin, so the strip sets the ratio.  For 2.2:1 the die
+must be at least 1,727 um high, a strip of 355.32 um in whole rows, and the
+area limit allows at most 1,842 um, a strip of about 469 um.  The strip takes
+453.6 um (120 rows), which gives the top's logic the most room under the
+limit with 0.7% to spare, since its route overflow sat in the strip in
+release 1.2.  The die is 3,799.68 x 1,829.52 um, 2.08:1 and 6,951,591 um2,
+9% under release 1.2's 7,657,719 um2, against the plan's figure of about
+3,820 x 1,737 um.  The supply taps stand at x = 633, 1,900 and 3,166 um on the
+north and south edges.  Both outlines stand as goals in the derivative's
+sign-off configurations.
+
+Strip straps.  Each pin of a lower partition is bridged on TopMetal2 to the
+nearest strip strap of its net, which must lie within 18.9 um, a quarter of
+the 75.6 um pitch.  The strap offset counts from the core's west edge, 7.68
+um in from the die's.  ``u_scorer_0``'s VDD pins (R0 at x = 260.16 um) lie
+22.14 um past a pitch, and those of the mirrored ``u_scorer_1`` (at 1,914.72
+um) 73.14 um past one, so a VDD strap's centre must lie 3.24 to 16.44 um past
+a pitch.  Release 1.2's offset of 30 um puts it at 37.68 um, and the first
+floorplan stopped:
+
+::
+
+    grid: no VDD strap of the strip within 18.9 um of x = 1963.14 um
+
+An offset of 8.0 um (centre at 15.68 um) builds the grid, but one strap's via
+stacks then stood at x = 242.5 um in the gcell at the west arm's foot, the
+last one over capacity (CT3).  The straps now sit 6.0 um past a pitch, an
+offset of 73.92 um (one pitch on from -1.68 um), which moves that strap to x =
+232.8 um, out of the gcell.
+
+Route derates.  The route stage's global route keeps part of Metal2 and
+Metal3 for the detailed router.  With release 1.2's 0.65 and 0.3 it ended 15
+tracks over at the arms' feet and in the strip (CT1), with 0.5 and 0.25, as
+in release 1.2's T19, 11 tracks over (CT2), and with Metal2 at 0.4 one track,
+at the west arm's foot (CT3).  The derivative keeps 0.4 and 0.25, and with
+the straps moved the route stage ends with no overflow (CT4).  Every detailed
+route was clean.
+
+Latency.  After the last slot's last read come 7 cycles to its pass-1 sums,
+PASS_CYCLES + 5 = 21 cycles through pass 2, the local best and the two pin
+registers, so ``SCORE_LATENCY`` is (SLOTS - 1) x SLOT_CYCLES + 2 x PASS_CYCLES
++ 14, which is 78 cycles at 4 columns and release 1.2's 62 at 8.  The bench
+measured the winner 81 cycles after the block's first window read (CB2),
+against the 96 allowed and the plan's estimate of about 81.
+
+RTL changes.  The derivative's RTL patch (col4/rtl.patch) writes the
+partition's datapath for ``COLUMNS`` and sets the package to 4.  The top
+already followed ``COLUMNS``, and its only change is the ``ID`` value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - At 4 columns
+   * - A pass takes one beat a cycle (``BEAT_BITS``, ``BEAT_WIDTH``)
+     - half a block row, 4 pixels or 32 bits, and 16 beats a pass; the
+       schedule gives 16-cycle passes and 32-cycle slots
+   * - The window port reads the bank word pair that holds the beat and
+       works out a byte rotate over the pair while the banks are read; the
+       aligner takes ``COLUMNS`` bytes from it
+     - the beat's first pixel is the candidate's ``dx`` plus 0 or 4, so the
+       row's shift and swap of release 1.2 become one 4-bit rotate
+   * - Pass 1 has 2 x ``COLUMNS`` multipliers (``r*r`` and ``c*r``), an
+       adder tree in groups of four, and accumulators that restart on beat 0
+     - 2 x 4 multipliers, one group; the sums are ready after beat 15
+   * - The current-block store, reference buffer and pass 2 read beats
+     - pass 2 handles 4 pixels a cycle, and its cost is registered
+       PASS_CYCLES + 5 = 21 cycles after its start
+   * - The gain fit starts PASS_CYCLES - 8 cycles after the sums are ready
+     - 8 cycles, because the divider takes 13 cycles against pass 2's 21;
+       a new assertion ("block start while the gain fit waits for its
+       sums") checks that no block start replaces the current block's sum
+       before the divider takes it
+   * - ``SCORE_LATENCY`` from the formula above
+     - 78 cycles
+   * - ``ID`` in the ring slave
+     - 0x4D450003
+
+Timing.  The partition placed at its first outline with +0.624 ns of setup
+and +0.061 ns of hold (CP1).  Routed at its final outline, the flow read
++0.238 ns setup, +0.139 ns hold at the slow corner and +0.038 ns at the fast
+corner (CP2), and its sign-off +0.594 ns and +0.039 ns with SIGNOFF PASS
+(CS3).  The top placed at
++0.662 ns in the layout's constraints (CT1), and the routed top of CT4 reads
++0.237 ns setup, at a fetch request output as in release 1.2, and +0.029 ns
+of hold at the fast corner with the flow's extraction.
+
+Power.  On the workload a partition drew 20.5 mW at sign-off (CS3), against
+24.2 mW in release 1.2 (R6).  Candidates a second halve, but the partition's
+power does not follow them, since of the 20.5 mW the clock tree draws 4.4 mW
+and the banks 3.1 mW.  The partition's static drop was at most 0.06%, within
+its 0.6% share.

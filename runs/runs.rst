@@ -725,12 +725,105 @@ macros where noted.
      - SIGNOFF PASS with the release bars at both levels; hand-off views
        from commit d8186da, each SDC read back within 1 ps of the mean
        arrival
+   * - CB1
+     - derivative bench
+     - first bench patch, with probes at partition 0's pins: ``make
+       col4-bench-release12`` and the twelve runs at 4 columns
+     -
+     -
+     -
+     -
+     -
+     - all twelve runs pass at 8 columns (default and given) and at 4;
+       sign-off's design check refused the bench (bench/inside)
+   * - CB2
+     - derivative bench
+     - bench at the top's ports only, at 8 columns on release 1.2's RTL
+       and at 4; ``signoff run --only lock,design,bench`` at both levels
+     -
+     -
+     -
+     -
+     -
+     - winner 81 cycles after the first read at 4 columns, 65 at 8;
+       ``reset_pass2`` fails with its reset just outside the pass-2 window
+   * - CP1
+     - derivative partition
+     - synthesis, then placement at the plan's shape, scan stitched
+     - +0.624
+     - 0
+     - +0.061
+     -
+     -
+     - 14,830 cells, 3,673 flops; 1,860.48 x 582.12 um die, 52.7% placed
+   * - CP2
+     - derivative partition
+     - routed, filled GDS, at 1,624.8 x 661.5 um
+     - +0.238 flow
+     - 0
+     - +0.038 flow (fast)
+     - 4 gcell edges at the route stage, with free tracks
+     - 0 router
+     - 54.0% expected utilization; 46 s from floorplan to filled GDS
+   * - CS1, CS2
+     - derivative partition
+     - whole sign-off of CP2's layout, with CB1's bench and then CB2's
+     - +0.594
+     - 0
+     - +0.039 (fast)
+     -
+     - 0 sign-off DRC, LVS clean (CS2)
+     - CS1 failed on bench/inside and record, CS2 on record alone;
+       20.5 mW, drop at most 0.06%
+   * - CS3
+     - derivative partition
+     - whole sign-off of CP2's layout with CB2's bench and ``--record``
+     - +0.594
+     - 0
+     - +0.039 (fast)
+     -
+     - 0 sign-off DRC, LVS clean
+     - SIGNOFF PASS ``candidate_scorer_col4``, 29 checks, outline goal
+       met; 20.5 mW, drop 0.06%, mutants 86.7%
+   * - CT1
+     - derivative top
+     - routed with release 1.2's derates; a sign-off of it with CB1's
+       bench, stopped after LVS
+     - +0.662 layout placed, -0.017 flow routed (``test_mode``), +0.166
+       sign-off
+     -
+     - +0.056 flow (fast), +0.047 sign-off (fast)
+     - 15 (arms 7, strip 8) at the route stage
+     - 0 router
+     - 12,492 cells after synthesis, 17,653 placed (12,323 without
+       buffers and ties); 3,799.68 x 1,829.52 um, 2.08:1
+   * - CT2, CT3
+     - derivative top
+     - routed, Metal2 at 0.5 and Metal3 at 0.25, then Metal2 at 0.4
+     - -0.047 (``cand_dx``), -0.831 (``test_mode``) flow
+     -
+     - +0.029, +0.040 flow (fast)
+     - 11 (west arm 1, strip 10); 1 at the west arm's foot
+     - 0 router
+     - none kept
+   * - CT4
+     - derivative top
+     - routed, strip straps moved to 6.0 um past a pitch; the committed
+       settings
+     - +0.237 flow
+     - 0
+     - +0.029 flow (fast)
+     - 0 at the route stage; 11 on 10 edges in the ECO's incremental route
+     - 0 router
+     - 76 spare groups of 8, farthest flop 134.3 um; the rebuild in
+       build/col4/top gave the same figures
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
 top_route.rst (T7 to T9), top_closure.rst (T10 to T14, P8, R1, R2),
 closure.rst (T15 to T21, R3 to R5), eco1.rst (E1, R6), eco1_bench.rst (B15
 to B18, M12, M13), grade150.rst (GP1, GP2, GS1, GS2, GT1 to GT11, GB1, GB2, R7),
+col4.rst (CB1, CB2, CP1, CP2, CS1 to CS4, CT1 to CT4),
 top_power.rst (G1 to G3),
 partition_fill.rst, fill_extra_rules.rst (X1 to X17), bench.rst (B1 to B14, M1
 to M11), checks.rst (C1 to C14),

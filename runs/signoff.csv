@@ -27,6 +27,20 @@ candidate_scorer_150,setup_slack_ns,0.467252
 candidate_scorer_150,synth_cells,18208
 candidate_scorer_150,timed_endpoints,26100
 candidate_scorer_150,wire_length_um,1.32236e+06
+candidate_scorer_col4,bench_cycles_per_block,64
+candidate_scorer_col4,cell_area_um2,394126
+candidate_scorer_col4,core_area_um2,827381
+candidate_scorer_col4,die_area_um2,1.07481e+06
+candidate_scorer_col4,excepted_endpoints,592
+candidate_scorer_col4,exceptions,6
+candidate_scorer_col4,hold_slack_ns,0.039346
+candidate_scorer_col4,max_delays_ns,47.272
+candidate_scorer_col4,period_ns,7.272
+candidate_scorer_col4,power_mw,20.5446
+candidate_scorer_col4,setup_slack_ns,0.59419
+candidate_scorer_col4,synth_cells,14828
+candidate_scorer_col4,timed_endpoints,24060
+candidate_scorer_col4,wire_length_um,1.14015e+06
 candidate_scorer_eco1,bench_cycles_per_block,48
 candidate_scorer_eco1,cell_area_um2,448997
 candidate_scorer_eco1,core_area_um2,1.14948e+06
@@ -71,6 +85,21 @@ motion_estimator_150,setup_slack_ns,0.089399
 motion_estimator_150,synth_cells,13414
 motion_estimator_150,timed_endpoints,43719
 motion_estimator_150,wire_length_um,3.46355e+06
+motion_estimator_col4,bench_cycles_per_block,64
+motion_estimator_col4,blocks_per_us,2.14844
+motion_estimator_col4,cell_area_um2,490637
+motion_estimator_col4,core_area_um2,6.86627e+06
+motion_estimator_col4,die_area_um2,6.95159e+06
+motion_estimator_col4,excepted_endpoints,13220
+motion_estimator_col4,exceptions,14
+motion_estimator_col4,hold_slack_ns,0.011342
+motion_estimator_col4,max_delays_ns,97.272
+motion_estimator_col4,period_ns,7.272
+motion_estimator_col4,power_mw,112.021
+motion_estimator_col4,setup_slack_ns,0.255897
+motion_estimator_col4,synth_cells,12484
+motion_estimator_col4,timed_endpoints,42432
+motion_estimator_col4,wire_length_um,3.58134e+06
 motion_estimator_eco1,bench_cycles_per_block,48
 motion_estimator_eco1,blocks_per_us,2.86458
 motion_estimator_eco1,cell_area_um2,492198
