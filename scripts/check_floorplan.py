@@ -4,10 +4,14 @@ utilization, halo keep-outs, pin sides, bank places, scan chains and layers."""
 
 import argparse
 import fnmatch
+import math
 import re
 import sys
 
 from flow_settings import read_settings
+
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
 
 UTILIZATION_TOLERANCE = 0.03
 EXCLUDED_MASTERS = ("sg13g2_fill_*", "sg13g2_decap_*")
@@ -126,7 +130,19 @@ def main():
     design = read_def(args.def_path)
     components = design["components"]
     failures = []
-    die, core = design["die"], design["core"]
+    die, rows = design["die"], design["core"]
+
+    # The core is the die less the margin, on the site and row grid, as the
+    # floorplan draws it. Rows stop under banks that fill the core's width, so
+    # their extent only has to lie inside it.
+    margin_x = math.ceil(settings["core_margin"] / SITE_WIDTH - 1e-9) * SITE_WIDTH
+    margin_y = math.ceil(settings["core_margin"] / ROW_HEIGHT - 1e-9) * ROW_HEIGHT
+    core = [die[0] + margin_x, die[1] + margin_y, die[2] - margin_x,
+            die[1] + margin_y + math.floor((die[3] - die[1] - 2 * margin_y) / ROW_HEIGHT + 1e-9) * ROW_HEIGHT]
+    if (rows[0] < core[0] - 1e-3 or rows[1] < core[1] - 1e-3 or rows[2] > core[2] + 1e-3
+            or rows[3] > core[3] + 1e-3):
+        failures.append(f"rows from ({rows[0]:.2f}, {rows[1]:.2f}) to ({rows[2]:.2f}, {rows[3]:.2f}) "
+                        f"leave the core from ({core[0]:.2f}, {core[1]:.2f}) to ({core[2]:.2f}, {core[3]:.2f})")
 
     # Utilization: cells without fill and decap, plus macros, over the core
     used = 0.0
