@@ -94,6 +94,91 @@ Release 2.0 offers each vector word one cycle later than release 1.2
 arrival and skew are its own and stand in the checklist under the grade's
 configurations; the sections below give release 1.2's.
 
+Release 3.0 (four-column derivative)
+------------------------------------
+
+Release 3.0 is a smaller part for converters that need no more than 1080p60.
+Each partition scores 4 pixel columns a cycle instead of 8, so a block has
+eight candidates instead of twelve and takes 64 cycles instead of 48: 2.148 M
+blocks/s at 137.5 MHz, against the 1.944 M that 1080p60 needs.  ``ID`` reads
+0x4D450003, so software can tell it from releases 1.2 and 2.0.  The clock,
+ports, resets, modes, pin edges and layers, the timing budgets of every port
+and the scan chains are release 1.2's, and the ports behave as the interface
+document gives for 4 columns (section Releases).  The cell names are the same
+(``motion_estimator`` and ``candidate_scorer``).
+
+The layout is new at both levels, so the chip's floorplan must be made for it:
+it is no drop-in part for release 1.2 or 2.0.  The top is 3,799.68 x 1,829.52
+um (2.08:1, 6.95 mm2, against release 1.2's 4,076.16 x 1,878.66 um) and the
+partition 1,624.8 x 661.5 um.  The pins keep their edges, layers, order and
+pitch, but their places differ, and so do the supply taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge and layer
+     - Release 1.2 and 2.0
+     - Release 3.0
+   * - ``pix_valid`` to ``ref_rsp_data[63]``
+     - west, Metal3, x = 0.36 um
+     - y = 241.08 to 375.48 um
+     - y = 227.64 to 362.04 um
+   * - ``vec_valid`` to ``vec_data[31]``
+     - east, Metal3
+     - x = 4,075.80 um, y = 294.00 to 322.56 um
+     - x = 3,799.32 um, y = 280.56 to 309.12 um
+   * - ``ring_clk`` to ``ring_out_frame``
+     - north, Metal4, x = 131.04 to 149.28 um
+     - y = 1,878.30 um
+     - y = 1,829.16 um
+   * - ``scan_en``, ``test_mode``
+     - south, Metal4, y = 0.36 um
+     - x = 1,615.68 and 1,616.64 um
+     - the same
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - south, Metal4, y = 0.36 um
+     - x = 795.36 to 3,724.32 um
+     - x = 795.36 to 3,447.84 um
+
+Each west pin lies 13.44 um lower than in release 1.2, and each east pin
+13.44 um lower on the new east edge.  The taps of each rail stand at a sixth,
+a half and five sixths of the new width, on the rail's northmost and
+southmost TopMetal2 straps, and the straps keep release 1.2's pitch and
+width from the die's south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Layer
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - TopMetal2
+     - 633.0, 1,900.0, 3,166.0
+     - 1,747.56 (north) and 67.56 (south)
+   * - ``VSS``
+     - TopMetal2
+     - 633.0, 1,900.0, 3,166.0
+     - 1,787.56 (north) and 27.56 (south)
+
+On the same workload (the bench's ``workload`` run of the same case, made
+again for 4 columns) the top draws 112.0 mW at the typical corner, of which
+each partition takes 20.5 mW, against 126.6 mW and 24.2 mW in release 1.2
+(runs CS4 and CS3 against R6).  The saving is all in the partitions, 15%
+each: their datapath switches less, but most of a partition's power is in its
+registers and clock tree (10.8 and 4.4 mW), and the block stores and the
+reference buffer keep their size at 4 columns.  The top's own cells and SRAMs
+draw 29.9 mW in both releases.  The static drop at that power is 0.58% on ``VDD``
+and 0.64% on ``VSS`` at the top and 0.063% and 0.051% in a partition (CS4,
+CS3), within the 1.0% and 0.6% shares.
+
+Release 3.0's hand-off views are made by ``make col4-handoff`` into
+build/col4/handoff, with a manifest as for the other releases.  Its other
+figures of power, clock arrival and skew stand in the checklist under the
+derivative's configurations; the sections below give release 1.2's.
+
 Outline and layers
 ------------------
 

@@ -264,10 +264,10 @@ Unchecked and open
   miss, but the flow's figure is not a sign-off figure.
 * CT2's ``cand_dx[18]`` miss was not followed up, because CT2 was dropped for
   its overflow.  CT4 has no candidate generator path among its worst.
-* The reset X check of ``make col4-checks`` has not run on the derivative's
-  netlists.
-* The floorplan's stop on a ratio outside 1.8 to 2.2 has not been seen to
-  fail on a bad outline.
+* The mutant of ``reading`` in pass 2 (its reset taken out) survives
+  sign-off's mutant runs at both levels, as it did in release 1.2's R6 at
+  the partition.  The list below gives why no bench check at the ports can
+  catch it.
 
 Sign-off of the final layouts
 -----------------------------
@@ -288,4 +288,108 @@ on the two rails, no DRC marker and a clean LVS.  It took under 5 minutes
 with ``-j 8``.
 
 CS4 is the top's whole sign-off of CT4's layout with CB2's bench and
-``--record``, into build/col4/signoff_top.
+``--record``, into build/col4/signoff_top.  It passed:
+
+::
+
+    figures: bench_cycles_per_block=64 synth_cells=12484 die_area_um2=6.9516e+06
+        power_mw=112.02 setup_slack_ns=0.2559 hold_slack_ns=0.011342 blocks_per_us=2.1484
+    SIGNOFF PASS motion_estimator_col4: 30 passed; not applicable: frozen,
+        rebuilt, faults, record
+
+The worst setup path is the fetch request output ``ref_req_addr[7]``
+(+0.256 ns), and the worst between registers runs from
+``g_partition[0].u_score_foot`` to the winner register (+0.307 ns).  Hold is
++0.011 ns at the fast corner, from the block SRAM's BIST address register to
+``A_BIST_ADDR[7]`` of ``g_block_sram[0]``.  On the workload the top draws
+112.0 mW at the typical corner with a static drop of 0.58% on ``VDD`` and
+0.64% on ``VSS`` from the six taps a rail; lines and branches are 99.7% and
+99.0% covered; 27 of 30 mutants of the main draw and all 20 of the control
+draw are caught; the throughput is 64 cycles a block, 2.1484 blocks/us.  DRC
+with density and LVS are clean.  The run took about 24 minutes.
+
+Checks and probes on the final layouts
+--------------------------------------
+
+``make col4-checks`` on CS3 and CS4 (run CC1) passed every check but the
+partition's floorplan, which failed on a wrong core:
+
+::
+
+    FAIL utilization 70.2% is not within 3 points of 54%
+    FAIL u_bank_0.u_macro top edge at 653.93 is not on the north core edge 521.64
+
+The check took the core from the rows' extent, and the derivative's banks fill
+the core's width, so no row reaches its north edge.  The check now takes the
+core from the die and the margin on the site and row grid, as the floorplan
+draws it, and fails if a row leaves it.  Release 1.2's and 2.0's partitions
+read the same core and utilization as before (55.3% and 55.5%), the
+derivative's partition reads 55.8% of 1,609.44 x 646.38 um, and a settings
+copy with a 20 um margin fails on the rows.  The other checks of CC1 gave:
+flat timing +0.256 ns setup and +0.011 ns hold with the top's own paths
+(+0.584 and +0.040 ns on the copies' paths), the worst port at 53.0% on the
+top's side at the slow corner and 66.6% in scan shift; current density at
+0.191 (partition) and 0.522 (top) of the 70% bar, on Metal1; decap 3.20% and
+spares 2.24% at the partition (131.2 um at most from a flop), spares 2.85% at
+the top with all eight types in each of 76 groups (134.3 um); the partition's
+fill at 33.97% on Metal2 and 35.07% on Metal3 in the sparsest window; scan
+shift of 7,342 bits with no mismatch; the reset X check at both levels on RTL
+and netlists with the column count of 4; and the BIST fault runs.
+
+D5.  The floorplan script stops on a die outside 1.8 to 2.2:1, seen with a
+copy of the settings with a 300 um strip::
+
+    top_floorplan: die 3799.68 x 1674.54 um is 2.269:1, outside 1.8 to 2.2
+
+and the top's floorplan check fails the final DEF when the range in a copy
+of the settings is narrowed to 1.8 to 2.0 ("FAIL outline ratio 2.08 is
+outside (1.8, 2.0)"), while it passes with the committed range.
+
+D1 mutant (CB3).  In a scratch copy of the derivative's tree with the reset
+of ``reading`` taken out of pass 2, ``reset_pass2`` at 4 columns fails in
+our simulator, on the partition's assertion "cost and gain results out of
+step" in all four copies, while ``reset_core`` and ``workload`` pass.  So the
+reset of the new phase lands in the last slot's pass 2 and the RTL's
+assertion sees the fault.
+
+Surviving mutants
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw
+     - Mutant
+     - Why it survives
+   * - top and partition, main
+     - ``pass2_cost.sv:45``, ``reading`` never reset (``u_scorer_2`` at the
+       top)
+     - a core reset in pass 2 leaves pass 2 running for the rest of its 16
+       beats, and its cost goes to a local best with no slot started, which
+       gives no ``score_valid``; the next block comes hundreds of cycles
+       later, so nothing reaches the ports.  Sign-off's mutant runs build
+       the bench without assertions, so the RTL's "cost and gain results out
+       of step" assertion, which catches it in our simulator (CB3), does not
+       run there.  Running sign-off's own mutant build with
+       ``+signoff_mutant=6 +test=reset_pass2`` passes.  Release 1.2's R6 has
+       the same survivor at the partition.
+   * - partition, main
+     - ``gain_divider.sv:33``, ``start`` inverted in the capture of
+       ``cross_low``
+     - the mutant loads the product in every cycle but the start, and the
+       divider reads it once, in the cycle after the start.  The divider now
+       starts 8 cycles after the pass-1 sums, which hold through those
+       cycles, so the product loaded the cycle before the start is the same
+   * - partition, main
+     - ``reset_sync.sv:24`` (test_mode stuck at 1 at the bypass) and
+       ``sram_256x64.sv:21`` (``~write`` stuck at 1)
+     - as in release 1.2 (runs/bench.rst)
+   * - partition, control
+     - ``pass1_accumulator.sv:102`` (``sums_valid`` never reset) and
+       ``reset_sync.sv:12`` (``stage1`` stuck at 1)
+     - as in release 1.2
+   * - top, main
+     - ``march_bist.sv:78`` (field BIST address bit 0 inverted) and
+       ``ring_slave.sv:331`` (``frame_toggle_seen`` stuck at 0)
+     - as in release 1.2
+
