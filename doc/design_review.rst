@@ -449,7 +449,7 @@ One reviewer read the requirements, the derivative's plan and the project at
 release 2.0 (specification, RTL, bench, model, runs and the locked limits),
 and worked cases through them.  Five faults (D1 to D5) were fixed in the plan
 before it was handed on.  R37 to R40 are the cases that the derivative's
-trial and closure met.
+trial and closure met, and R41 the check that its layout broke.
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +475,11 @@ trial and closure met.
        ``pixel_burst`` sweep runs from 7 cycles below the latency to 9 above
      - ``reset_pass2`` and ``pixel_burst`` at both column counts (CB2);
        the reset moved just outside the window, to 29 or 38 cycles at 8
-       columns and 37 or 54 at 4, makes ``reset_pass2`` fail
+       columns and 37 or 54 at 4, makes ``reset_pass2`` fail; with the
+       reset of pass 2's ``reading`` taken out, ``reset_pass2`` fails at 4
+       columns on the partition's own assertion (CB3), though sign-off's
+       mutant runs, which leave assertions out, keep it as a survivor
+       (runs/col4.rst)
    * - D2
      - The reset X bench expects ``ID`` 0x4D450002 and writes the window 8
        to 15 and 40 to 47 cycles after ``blk_start``, which are 4-column read
@@ -485,8 +489,8 @@ trial and closure met.
      - the bench patch covers the reset X bench: ``ID`` from the column
        count, window writes outside ``B + 32k + j`` and two candidates a
        block; the derivative's make gives it ``BENCH_COLUMNS=4``
-     - the reset X check of ``make col4-checks`` on the derivative's
-       netlists, not yet run
+     - the reset X check of ``make col4-checks`` on the derivative's RTL
+       and netlists at both levels (CC1)
    * - D3
      - The specification's 4-column table gives candidate 7 as index 3
        (previous field at (bx, by)), while the model and the candidate
@@ -516,7 +520,8 @@ trial and closure met.
      - the top's floorplan, which stops on an outline outside the settings'
        ratio range of 1.8 to 2.2 and prints the lowest strip for 2.2:1, and
        the top's floorplan check, which reads the same range; the outline
-       is 2.08:1 (CT4)
+       is 2.08:1 (CT4); a 300 um strip stops the floorplan at 2.269:1, and
+       a range narrowed to 1.8 to 2.0 fails the check on the final DEF
    * - R37
      - The first bench patch observed partition 0's pins inside the top
        for the score latency and the pass-2 window, and sign-off's design
@@ -531,7 +536,7 @@ trial and closure met.
        it
      - sign-off's lock, design and bench checks at both levels with no
        fail, and all twelve runs at both column counts (CB2); the
-       partition's whole sign-off, SIGNOFF PASS in CS3
+       whole sign-off of both levels, SIGNOFF PASS in CS3 and CS4
    * - R38
      - The plan's partition shape gave a 1,860.48 x 582.12 um die, which
        makes the top 4,271 um wide and 8.3 mm2 at 2.2:1 (CP1).
@@ -548,7 +553,8 @@ trial and closure met.
      - the strap phase is derived from the pins of both lower partitions:
        6.0 um past a pitch (offset 73.92 um)
      - the floorplan's bridge search, which stops where a pin has no strap
-       of its net within 18.9 um, and sign-off's grid check
+       of its net within 18.9 um, and sign-off's grid and IR checks in CS4
+       (0.58% and 0.64% drop)
    * - R40
      - The route stage's global route ended over the derated capacity at
        the arms' feet and in the strip: 15 tracks with release 1.2's
@@ -562,3 +568,15 @@ trial and closure met.
        col4-top-route-congestion`` (0 in every region); the ECO's
        incremental global route still ends 11 tracks over on 10 edges,
        all with free tracks
+   * - R41
+     - The partition's floorplan check took the core from the rows' extent.
+       The derivative's banks fill the core's width, so no row reaches its
+       north edge, and the check read 70.2% utilization and the banks off
+       the core's edge (CC1).
+     - minor
+     - the core is the die less the margin on the site and row grid, and
+       a row outside it fails
+     - ``make col4-checks`` (55.8%), the same figures as before on release
+       1.2's and 2.0's partitions, and a settings copy with a 20 um margin,
+       which fails
+
