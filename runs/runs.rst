@@ -817,13 +817,45 @@ macros where noted.
      - 0 router
      - 76 spare groups of 8, farthest flop 134.3 um; the rebuild in
        build/col4/top gave the same figures
+   * - CS4
+     - derivative top
+     - whole sign-off of CT4's layout with CB2's bench and ``--record``
+     - +0.256
+     - 0
+     - +0.011 (fast)
+     -
+     - 0 sign-off DRC with density, LVS clean
+     - SIGNOFF PASS ``motion_estimator_col4``, 30 checks, outline goal met;
+       112.0 mW, drop 0.58% and 0.64%, 2.1484 blocks/us, mutants 90%
+   * - CC1
+     - derivative, both
+     - ``make col4-checks`` on CS3 and CS4
+     - +0.256 top's own (slow)
+     -
+     - +0.011 top's own (fast)
+     -
+     -
+     - 7 of 8 pass; the partition's floorplan check read a wrong core and
+       failed, and passed after its fix (R41); worst port 53.0% on the top's
+       side, 66.6% in scan shift
+   * - CB3
+     - derivative, bench
+     - ``reset_pass2``, ``reset_core`` and ``workload`` at 4 columns with
+       pass 2's ``reading`` left without its reset
+     -
+     -
+     -
+     -
+     -
+     - ``reset_pass2`` fails on the partition's assertion in every copy, the
+       other two pass
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
 top_route.rst (T7 to T9), top_closure.rst (T10 to T14, P8, R1, R2),
 closure.rst (T15 to T21, R3 to R5), eco1.rst (E1, R6), eco1_bench.rst (B15
 to B18, M12, M13), grade150.rst (GP1, GP2, GS1, GS2, GT1 to GT11, GB1, GB2, R7),
-col4.rst (CB1, CB2, CP1, CP2, CS1 to CS4, CT1 to CT4),
+col4.rst (CB1 to CB3, CP1, CP2, CS1 to CS4, CT1 to CT4, CC1),
 top_power.rst (G1 to G3),
 partition_fill.rst, fill_extra_rules.rst (X1 to X17), bench.rst (B1 to B14, M1
 to M11), checks.rst (C1 to C14),
