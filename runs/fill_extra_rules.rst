@@ -465,3 +465,36 @@ Sign-off's drc check passed in 616 s and 1,386 s, with the GDS and the
 database agreeing on every shape and cell.  At the top the partitions are
 black boxes, so X16 is the run that judges the partition against the extra
 rules.  Inside the kit's SRAMs no rule was checked.
+
+Release 3.0's final GDS (X18, X19)
+----------------------------------
+
+``make col4-drc-extra`` ran on the derivative's final layouts in the working
+build, made with the committed settings from commit d39b2a4's flow (runs CS3
+and CS4), while R8 was running beside it: the partition's GDS has sha256
+b95970e7 and the top's d004235d.  R8, ``make signoff`` from a clean checkout,
+wrote the same two files byte for byte (runs/col4.rst), so these runs judge
+release 3.0's GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout (GDS sha256)
+     - Rules
+     - Markers
+     - Time
+   * - X18
+     - partition (b95970e7)
+     - 862 main and extra
+     - 0
+     - 8 min 22 s
+   * - X19
+     - top (d004235d)
+     - 862 main and extra, density
+     - 0
+     - 22 min 9 s
+
+Sign-off's drc check passed in 502 s and 1,329 s, with the GDS and the
+database agreeing on every shape and cell.  The partitions are black boxes at
+the top, and no rule was checked inside the kit's SRAMs.
