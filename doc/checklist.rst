@@ -7,8 +7,9 @@ The motion estimator is judged at two levels, the partition
 (``candidate_scorer``, placed four times) and the top (``motion_estimator``).
 Every target of the specification has a row below, with its limit, the figure
 that the named run measured, and whether it passes.  A row whose figure could
-not be found reads "not measured" and stays open.  252 rows pass and 0 are open
-in all, 114 and 0 of them under `Release 2.0, the 150 MHz grade`_.
+not be found reads "not measured" and stays open.  362 rows pass and 0 are open
+in all, 114 and 0 of them under `Release 2.0, the 150 MHz grade`_, 110 and 0 of
+them under `Release 3.0, the four-column derivative`_.
 
 Runs
 ----
@@ -1910,6 +1911,864 @@ times that power the top draws 176.0 mW.
      - 0.727% (R7)
      - 0.810%
      - 1.012%
+     - 2%
+     - pass
+
+Open rows
+~~~~~~~~~
+
+None.
+
+These pending rows of the sign-off configuration carry no row of the checklist:
+
+* ``top_route_congestion``: the route stage's own global route still ends over
+  the derated capacity (on Metal2 and Metal3, every edge with free tracks): 21
+  tracks on 16 gcell edges at its end, 11 in the arms and 5 in the strip (R4
+  and R5; 12 and 9 in T18, T21 and R3), against 8 and 4 in T14; with the Metal2
+  derate at 0.5 it ended with none (T19) but the core reset's route to
+  ``u_scorer_3`` then missed setup by 1.19 ns at sign-off; the detailed route
+  is clean in every run
+* ``grade_top_route_congestion``: the 150 MHz grade's route stage ends its own
+  global route over the derated capacity at 2 gcell edges by 2 tracks, one in
+  the west arm beside the pin edge and one where the strip meets the west arm,
+  each with free tracks (GT8, GT11; release 1.2 had 11 in the arms and 5 in the
+  strip); three attempts at the cause each ended worse: a 30% density cap in
+  the arms' 40 um beside the pin edges (GT7, 15 tracks in the arms and 6 in the
+  strip), the winner select's side stages held at the arms' feet (GT9, 7 in the
+  arms and 16 in the strip), and no TopMetal1 straps in the arms' 80 um beside
+  the pin edges (GT10, none at the first global route but 3 in the arms and 4
+  in the strip after repair); the detailed route is clean
+
+Release 3.0, the four-column derivative
+---------------------------------------
+
+This part judges every target again on its own runs, against the limits of its
+own configurations.  110 rows pass and 0 are open.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - What ran
+     - Verdict
+     - Commit
+   * - R8
+     - partition
+     - whole sign-off of ``candidate_scorer_col4``
+     - SIGNOFF PASS
+     - d39b2a4
+   * - R8
+     - top
+     - whole sign-off of ``motion_estimator_col4``
+     - SIGNOFF PASS
+     - d39b2a4
+   * - C17
+     - both
+     - the project's checks (``make col4-checks``)
+     - 8 of 8 checks pass
+     - d39b2a4
+   * - X18
+     - partition
+     - DRC with the kit's extra rules (``candidate_scorer_col4_extra``)
+     - drc pass
+     - d39b2a4
+   * - X19
+     - top
+     - DRC with the kit's extra rules (``motion_estimator_col4_extra``)
+     - drc pass
+     - d39b2a4
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - setup, func, slow corner
+     - partition
+     - at least 0 ns, clk at 7.272 ns
+     - +0.594 ns
+     - R8
+     - pass
+   * - setup, func, typ corner
+     - partition
+     - at least 0 ns, clk at 7.272 ns
+     - +1.711 ns
+     - R8
+     - pass
+   * - setup, func, fast corner
+     - partition
+     - at least 0 ns, clk at 7.272 ns
+     - +2.091 ns
+     - R8
+     - pass
+   * - hold, func, fast corner
+     - partition
+     - at least 0 ns, clk at 7.272 ns
+     - +0.039 ns
+     - R8
+     - pass
+   * - setup, ``scan_shift``, slow corner
+     - partition
+     - at least 0 ns, every clock at 40 ns
+     - +8.523 ns
+     - R8
+     - pass
+   * - setup, ``scan_shift``, typ corner
+     - partition
+     - at least 0 ns, every clock at 40 ns
+     - +9.043 ns
+     - R8
+     - pass
+   * - setup, ``scan_shift``, fast corner
+     - partition
+     - at least 0 ns, every clock at 40 ns
+     - +9.328 ns
+     - R8
+     - pass
+   * - hold, ``scan_shift``, fast corner
+     - partition
+     - at least 0 ns, every clock at 40 ns
+     - +0.039 ns
+     - R8
+     - pass
+   * - setup, bist, slow corner
+     - partition
+     - at least 0 ns, clk at 7.272 ns
+     - +0.594 ns
+     - R8
+     - pass
+   * - setup, bist, typ corner
+     - partition
+     - at least 0 ns, clk at 7.272 ns
+     - +1.711 ns
+     - R8
+     - pass
+   * - setup, bist, fast corner
+     - partition
+     - at least 0 ns, clk at 7.272 ns
+     - +2.091 ns
+     - R8
+     - pass
+   * - hold, bist, fast corner
+     - partition
+     - at least 0 ns, clk at 7.272 ns
+     - +0.039 ns
+     - R8
+     - pass
+   * - setup, func, slow corner
+     - top
+     - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
+     - +0.256 ns
+     - R8
+     - pass
+   * - setup, func, typ corner
+     - top
+     - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
+     - +1.022 ns
+     - R8
+     - pass
+   * - setup, func, fast corner
+     - top
+     - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
+     - +1.461 ns
+     - R8
+     - pass
+   * - hold, func, fast corner
+     - top
+     - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
+     - +0.011 ns
+     - R8
+     - pass
+   * - setup, ``scan_shift``, slow corner
+     - top
+     - at least 0 ns, every clock at 40 ns
+     - +10.248 ns
+     - R8
+     - pass
+   * - setup, ``scan_shift``, typ corner
+     - top
+     - at least 0 ns, every clock at 40 ns
+     - +13.531 ns
+     - R8
+     - pass
+   * - setup, ``scan_shift``, fast corner
+     - top
+     - at least 0 ns, every clock at 40 ns
+     - +14.378 ns
+     - R8
+     - pass
+   * - hold, ``scan_shift``, fast corner
+     - top
+     - at least 0 ns, every clock at 40 ns
+     - +0.011 ns
+     - R8
+     - pass
+   * - setup, bist, slow corner
+     - top
+     - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
+     - +0.256 ns
+     - R8
+     - pass
+   * - setup, bist, typ corner
+     - top
+     - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
+     - +1.022 ns
+     - R8
+     - pass
+   * - setup, bist, fast corner
+     - top
+     - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
+     - +1.461 ns
+     - R8
+     - pass
+   * - hold, bist, fast corner
+     - top
+     - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
+     - +0.011 ns
+     - R8
+     - pass
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - input delays at the ports, func
+     - partition
+     - outside delay of at least ``*`` 60%
+     - holds at 3 corners
+     - R8
+     - pass
+   * - output delays at the ports, func
+     - partition
+     - outside delay of at least ``*`` 60%
+     - holds at 3 corners
+     - R8
+     - pass
+   * - input delays at the ports, ``scan_shift``
+     - partition
+     - outside delay of at least ``scan_*`` 75%, ``test_mode`` 75%, ``*`` 60%
+     - holds at 3 corners
+     - R8
+     - pass
+   * - output delays at the ports, ``scan_shift``
+     - partition
+     - outside delay of at least ``scan_*`` 75%, ``*`` 60%
+     - holds at 3 corners
+     - R8
+     - pass
+   * - input delays at the ports, bist
+     - partition
+     - outside delay of at least ``*`` 60%
+     - holds at 3 corners
+     - R8
+     - pass
+   * - output delays at the ports, bist
+     - partition
+     - outside delay of at least ``*`` 60%
+     - holds at 3 corners
+     - R8
+     - pass
+   * - input delays at the ports, func
+     - top
+     - outside delay of at least ``ref_*`` 4.73 ns from the clock pin, ``pix_*`` 3.27 ns, ``vec_*`` 3.64 ns, ``ring_in_*`` 20 ns, ``scan_*`` 10%, ``test_mode`` 10%
+     - holds at 3 corners
+     - R8
+     - pass
+   * - output delays at the ports, func
+     - top
+     - outside delay of at least ``ref_*`` 4.73 ns from the clock pin, ``pix_*`` 3.27 ns, ``vec_*`` 3.64 ns, ``ring_out_*`` 20 ns, ``scan_*`` 10%
+     - holds at 3 corners
+     - R8
+     - pass
+   * - input delays at the ports, ``scan_shift``
+     - top
+     - outside delay of at least ``ref_*`` 4.73 ns from the clock pin, ``scan_*`` 60%, ``test_mode`` 60%, ``pix_*`` 3.27 ns, ``vec_*`` 3.64 ns, ``ring_in_*`` 20 ns
+     - holds at 3 corners
+     - R8
+     - pass
+   * - output delays at the ports, ``scan_shift``
+     - top
+     - outside delay of at least ``ref_*`` 4.73 ns from the clock pin, ``scan_*`` 60%, ``pix_*`` 3.27 ns, ``vec_*`` 3.64 ns, ``ring_out_*`` 20 ns
+     - holds at 3 corners
+     - R8
+     - pass
+   * - input delays at the ports, bist
+     - top
+     - outside delay of at least ``ref_*`` 4.73 ns from the clock pin, ``pix_*`` 3.27 ns, ``vec_*`` 3.64 ns, ``ring_in_*`` 20 ns, ``scan_*`` 10%, ``test_mode`` 10%
+     - holds at 3 corners
+     - R8
+     - pass
+   * - output delays at the ports, bist
+     - top
+     - outside delay of at least ``ref_*`` 4.73 ns from the clock pin, ``pix_*`` 3.27 ns, ``vec_*`` 3.64 ns, ``ring_out_*`` 20 ns, ``scan_*`` 10%
+     - holds at 3 corners
+     - R8
+     - pass
+   * - flat timing, func, slow corner
+     - both
+     - at least 0 ns on every path of the flat design
+     - setup +0.584 ns, hold +0.144 ns on the copies' paths, +0.256 and +0.177 ns with the top's own
+     - C17
+     - pass
+   * - flat timing, func, fast corner
+     - both
+     - at least 0 ns on every path of the flat design
+     - setup +4.388 ns, hold +0.040 ns on the copies' paths, +1.461 and +0.011 ns with the top's own
+     - C17
+     - pass
+   * - flat timing, ``scan_shift``, slow corner
+     - both
+     - at least 0 ns on every path of the flat design
+     - setup +12.033 ns, hold +0.144 ns on the copies' paths, +10.248 and +0.177 ns with the top's own
+     - C17
+     - pass
+   * - flat timing, ``scan_shift``, fast corner
+     - both
+     - at least 0 ns on every path of the flat design
+     - setup +14.407 ns, hold +0.040 ns on the copies' paths, +14.958 and +0.011 ns with the top's own
+     - C17
+     - pass
+   * - flat timing, bist, slow corner
+     - both
+     - at least 0 ns on every path of the flat design
+     - setup +0.584 ns, hold +0.144 ns on the copies' paths, +0.256 and +0.177 ns with the top's own
+     - C17
+     - pass
+   * - flat timing, bist, fast corner
+     - both
+     - at least 0 ns on every path of the flat design
+     - setup +4.388 ns, hold +0.040 ns on the copies' paths, +1.461 and +0.011 ns with the top's own
+     - C17
+     - pass
+   * - partition port budgets, top side, func, slow corner
+     - both
+     - at most 60% of the period
+     - 53.0% (3.851 ns) at ``u_scorer_2/score_cost[4]``, against 60%
+     - C17
+     - pass
+   * - partition port budgets, partition side, func, slow corner
+     - both
+     - at most 40% of the period
+     - 29.5% (2.144 ns) at ``u_scorer_2/score_gain[1]``, against 40%
+     - C17
+     - pass
+   * - partition port budgets, top side, func, fast corner
+     - both
+     - at most 60% of the period
+     - 26.6% (1.935 ns) at ``u_scorer_2/score_cost[4]``, against 60%
+     - C17
+     - pass
+   * - partition port budgets, partition side, func, fast corner
+     - both
+     - at most 40% of the period
+     - 10.3% (0.746 ns) at ``u_scorer_2/win_data[58]``, against 40%
+     - C17
+     - pass
+   * - partition port budgets, top side, ``scan_shift``, slow corner
+     - both
+     - at most 60% of the period (75% on the scan pins)
+     - 66.6% (26.641 ns) at ``u_scorer_3/scan_in[0]``, against 75%
+     - C17
+     - pass
+   * - partition port budgets, partition side, ``scan_shift``, slow corner
+     - both
+     - at most 40% of the period (25% on the scan pins)
+     - 4.0% (1.587 ns) at ``u_scorer_1/scan_out[0]``, against 25%
+     - C17
+     - pass
+   * - partition port budgets, top side, ``scan_shift``, fast corner
+     - both
+     - at most 60% of the period (75% on the scan pins)
+     - 62.5% (24.988 ns) at ``u_scorer_3/scan_in[0]``, against 75%
+     - C17
+     - pass
+   * - partition port budgets, partition side, ``scan_shift``, fast corner
+     - both
+     - at most 40% of the period (25% on the scan pins)
+     - 1.6% (0.621 ns) at ``u_scorer_2/scan_in[0]``, against 25%
+     - C17
+     - pass
+   * - partition port budgets, top side, bist, slow corner
+     - both
+     - at most 60% of the period
+     - 53.0% (3.851 ns) at ``u_scorer_2/score_cost[4]``, against 60%
+     - C17
+     - pass
+   * - partition port budgets, partition side, bist, slow corner
+     - both
+     - at most 40% of the period
+     - 29.5% (2.144 ns) at ``u_scorer_2/score_gain[1]``, against 40%
+     - C17
+     - pass
+   * - partition port budgets, top side, bist, fast corner
+     - both
+     - at most 60% of the period
+     - 26.6% (1.935 ns) at ``u_scorer_2/score_cost[4]``, against 60%
+     - C17
+     - pass
+   * - partition port budgets, partition side, bist, fast corner
+     - both
+     - at most 40% of the period
+     - 10.3% (0.746 ns) at ``u_scorer_2/win_data[58]``, against 40%
+     - C17
+     - pass
+
+Rate
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - throughput (blocks/us)
+     - top
+     - at least 2.148
+     - 2.148
+     - R8
+     - pass
+   * - winner latency
+     - top
+     - at most 96 cycles from a block's first window read to its winner
+     - 81 cycles on every block, asserted in every bench run (12 of 12 pass)
+     - R8
+     - pass
+
+Size and floorplan
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - cells
+     - partition
+     - at most 36,000 (24,000 planned)
+     - 14,177 without buffers and ties (14,828 after synthesis)
+     - R8
+     - pass
+   * - cells
+     - top
+     - at most 39,000 (26,000 planned)
+     - 12,006 without buffers and ties (12,484 after synthesis)
+     - R8
+     - pass
+   * - die area (um2)
+     - partition
+     - at most 1,074,806 (implementation goal)
+     - 1,074,805
+     - R8
+     - pass
+   * - die area (um2)
+     - top
+     - at most 7,000,000
+     - 6,951,591
+     - R8
+     - pass
+   * - die area (um2)
+     - top
+     - at most 6,951,591 (implementation goal)
+     - 6,951,591
+     - R8
+     - pass
+   * - utilization
+     - partition
+     - 54%, within 3 points
+     - 55.8%
+     - C17
+     - pass
+   * - outline
+     - top
+     - near 2:1 (1.8 to 2.2)
+     - 3799.68 x 1829.52 um (2.08:1)
+     - C17
+     - pass
+   * - channels between the partitions
+     - top
+     - at most 30 um
+     - 29.82 um (arms 260.16 um, strip 453.60 um)
+     - C17
+     - pass
+   * - pin edges
+     - partition
+     - west edge, southern half
+     - 244 signal pins on their edges
+     - C17
+     - pass
+   * - pin edges
+     - top
+     - the fetch port, pixels and clock west, vectors east, ring north, test south
+     - 258 signal pins on their edges
+     - C17
+     - pass
+   * - routing layers
+     - partition
+     - signal routing up to Metal5
+     - wires on Metal2 to Metal5; 0 nets above Metal5
+     - R8
+     - pass
+   * - routing layers
+     - top
+     - signal routing up to TopMetal2
+     - wires on Metal1 to TopMetal2; 0 nets above TopMetal2
+     - R8
+     - pass
+   * - supply layers
+     - partition
+     - supply up to TopMetal1
+     - 0 nets above TopMetal1
+     - R8
+     - pass
+   * - supply pins
+     - partition
+     - supply pins on TopMetal1, fed by the top
+     - 21 VDD and 22 VSS pin shapes on TopMetal1
+     - R8
+     - pass
+   * - supply layers
+     - top
+     - supply up to TopMetal2
+     - 0 nets above TopMetal2
+     - R8
+     - pass
+   * - supply taps
+     - top
+     - 6 a rail on TopMetal2, north and south, at a sixth, a half and five sixths
+     - 6 VDD and 6 VSS on TopMetal2 at x = 633 um (0.167), 1900 um (0.500), 3166 um (0.833)
+     - R8
+     - pass
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - static drop, VDD
+     - partition
+     - at most 0.6% at the workload's power
+     - 0.063% (0.76 mV) at ``clkbuf_leaf_117_clk`` (36.551, 162.262)
+     - R8
+     - pass
+   * - static drop, VSS
+     - partition
+     - at most 0.6% at the workload's power
+     - 0.051% (0.62 mV) at ``clkbuf_leaf_266_clk`` (1036.5, 506.825)
+     - R8
+     - pass
+   * - static drop, VDD
+     - top
+     - at most 1% at the workload's power
+     - 0.577% (6.92 mV) at ``clkbuf_9_1__f_clk`` (220.757, 887.847)
+     - R8
+     - pass
+   * - static drop, VSS
+     - top
+     - at most 1% at the workload's power
+     - 0.642% (7.71 mV) at ``clkbuf_9_3__f_clk`` (223.637, 680.097)
+     - R8
+     - pass
+   * - current density
+     - partition
+     - 70% of the LEF's DC limits on every layer
+     - 0.191 of the 70% bar, Metal1 VSS at (561.88, 272.16); 0.238 at 1.25 times the power
+     - C17
+     - pass
+   * - current density
+     - top
+     - 70% of the LEF's DC limits on every layer
+     - 0.522 of the 70% bar, Metal1 VDD at (156.61, 260.82); 0.653 at 1.25 times the power
+     - C17
+     - pass
+   * - antenna
+     - partition
+     - 0 violations
+     - 0 nets break an antenna rule
+     - R8
+     - pass
+   * - antenna
+     - top
+     - 0 violations
+     - 0 nets break an antenna rule
+     - R8
+     - pass
+   * - decap
+     - partition
+     - at least 3% of the cell area
+     - 3.20% (13,047 um2 of 407,173 um2)
+     - C17
+     - pass
+   * - spare cells
+     - partition
+     - at least 2% of the instances, every flop within 150 um
+     - 2.24% (462 free cells in 21 groups, 0 in use), farthest flop 131.2 um
+     - C17
+     - pass
+   * - decap
+     - top
+     - at least 3% of the cell area
+     - 74.85% (1,459,939 um2 of 1,950,576 um2)
+     - C17
+     - pass
+   * - spare cells
+     - top
+     - at least 2% of the instances, every flop within 150 um
+     - 2.85% (608 free cells in 76 groups, 0 in use), farthest flop 134.3 um
+     - C17
+     - pass
+
+Physical verification
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - fill density
+     - partition
+     - the kit's density rules
+     - 27 of 27 rules met, closest AFil.g Activ 35.73% (>= 35.0%)
+     - C17
+     - pass
+   * - fill density
+     - top
+     - the kit's density rules
+     - every density rule of the deck in sign-off's DRC (ran 590 KLayout rules, density)
+     - R8
+     - pass
+   * - DRC on the filled GDS, main rules
+     - partition
+     - 0 violations
+     - 0 violations (ran 590 KLayout rules), density judged over the whole die in the top's run and by the project's fill check
+     - R8
+     - pass
+   * - DRC on the filled GDS, with the kit's extra rules
+     - partition
+     - 0 violations
+     - 0 violations (ran 862 KLayout rules), on the GDS of run R8
+     - X18
+     - pass
+   * - LVS on the filled GDS
+     - partition
+     - clean
+     - compared 59777 instances, 21304 nets and 246 ports
+     - R8
+     - pass
+   * - DRC on the filled GDS, main rules
+     - top
+     - 0 violations
+     - 0 violations (ran 590 KLayout rules, density)
+     - R8
+     - pass
+   * - DRC on the filled GDS, with the kit's extra rules
+     - top
+     - 0 violations
+     - 0 violations (ran 862 KLayout rules, density), on the GDS of run R8
+     - X19
+     - pass
+   * - LVS on the filled GDS
+     - top
+     - clean
+     - compared 151540 instances, 22416 nets and 260 ports
+     - R8
+     - pass
+
+Test
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - scan chains, shift simulation
+     - partition
+     - every chain shifts a pattern through unchanged
+     - 4 chains (0: 919, 1: 919, 2: 919, 3: 916), 3747 bits, 0 mismatches
+     - C17
+     - pass
+   * - scan chains, shift simulation
+     - top
+     - every chain shifts a pattern through unchanged
+     - 4 chains (16: 1522, 17: 1522, 18: 1520, 19: 338), 7342 bits, 0 mismatches
+     - C17
+     - pass
+   * - memory BIST in simulation
+     - partition
+     - the bist run passes on the final netlist
+     - passes from seed1, seed2, seed3, ones (items gatesim synth/test=bist, gatesim final/test=bist, bench run/test=bist)
+     - R8
+     - pass
+   * - memory BIST in simulation
+     - top
+     - the bist run passes on the final netlist
+     - passes from seed1, seed2, seed3, ones (items gatesim synth/test=bist, gatesim final/test=bist, bench run/test=bist)
+     - R8
+     - pass
+   * - memory BIST against an injected fault
+     - partition
+     - an injected SRAM fault sets its own ``BIST_RESULT`` bit and STATUS failed, on the final netlist
+     - transition fault in the partition 2 bank 1: STATUS 00000018, ``BIST_RESULT`` 00000040
+     - C17
+     - pass
+   * - memory BIST against an injected fault
+     - top
+     - an injected SRAM fault sets its own ``BIST_RESULT`` bit and STATUS failed, on the final netlist
+     - coupling fault in the current field row: STATUS 00000018, ``BIST_RESULT`` 00000008
+     - C17
+     - pass
+   * - reset X check
+     - partition
+     - no unknown output after reset, on the RTL and the final netlist
+     - 6 runs pass, 0 fail
+     - C17
+     - pass
+   * - reset X check
+     - top
+     - no unknown output after reset, on the RTL and the final netlist
+     - 6 runs pass, 0 fail
+     - C17
+     - pass
+
+Verification
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - coverage, lines
+     - partition
+     - at least 90%
+     - 100% (446 of 446)
+     - R8
+     - pass
+   * - coverage, branches
+     - partition
+     - at least 90%
+     - 100% (136 of 136)
+     - R8
+     - pass
+   * - mutants caught
+     - partition
+     - at least 85%
+     - 86.667% (26 of 30)
+     - R8
+     - pass
+   * - control mutants caught
+     - partition
+     - at least 70%
+     - 90% (18 of 20)
+     - R8
+     - pass
+   * - coverage, lines
+     - top
+     - at least 90%
+     - 99.687% (1274 of 1278)
+     - R8
+     - pass
+   * - coverage, branches
+     - top
+     - at least 90%
+     - 99.002% (496 of 501)
+     - R8
+     - pass
+   * - mutants caught
+     - top
+     - at least 85%
+     - 90% (27 of 30)
+     - R8
+     - pass
+   * - control mutants caught
+     - top
+     - at least 70%
+     - 100% (20 of 20)
+     - R8
+     - pass
+
+Static drop at 1.25 times the power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Static drop in a resistive grid scales linearly with the current that it
+carries, so at 1.25 times the workload's power each level's drop is 1.25 times
+the one measured at the workload.  The partition's drop is counted from its
+TopMetal1 pins and the top's from its taps to those pins, so the two add up
+along the path from a tap to a partition cell.
+
+The workload draws 20.5 mW in each partition (run R8) and 112.0 mW in the whole
+top with its four partitions (run R8), 93.4 mA a rail at 1.20 V.  At 1.25 times
+that power the top draws 140.0 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Partition
+     - Top
+     - Sum
+     - At 1.25 times
+     - Limit
+     - Result
+   * - VDD
+     - 0.063% (R8)
+     - 0.577% (R8)
+     - 0.640%
+     - 0.800%
+     - 2%
+     - pass
+   * - VSS
+     - 0.051% (R8)
+     - 0.642% (R8)
+     - 0.694%
+     - 0.867%
      - 2%
      - pass
 

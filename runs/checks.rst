@@ -969,3 +969,64 @@ of both passed on its first pass.
      - PASS at 6.667 ns: ``BIST_RESULT`` 0x08 at the top and 0x40 at the
        partition with the fault, 0 without
      - 2 s
+
+Checks of the three products in R8 (C15, C16, C17)
+--------------------------------------------------
+
+R8 is ``make signoff`` from a clean checkout of commit d39b2a4, which runs
+``make checks`` once for each product.  C15 judged release 1.2 and C16 the
+150 MHz grade on layouts equal to R6's and R7's, and each gave the figures of
+C13 and C14.  C17 judged the four-column derivative on its own layouts,
+sign-off runs and netlists, with the derivative's reset X bench at
+``BENCH_COLUMNS=4``, the spare check asking every top group for all eight
+types, and the floorplan checks holding the derivative's settings (the top's
+ratio range of 1.8 to 2.2).  Every check of the three passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - C17, the four-column derivative
+     - Time
+   * - flat timing
+     - PASS: func at the slow corner +0.584 / +0.144 ns of setup / hold on
+       the copies' paths and +0.256 / +0.177 ns with the top's own, at the
+       fast corner +4.388 / +0.040 and +1.461 / +0.011 ns.  Worst port 53.0%
+       on the top's side at the slow corner (``u_scorer_2/score_cost[4]``),
+       66.6% in scan shift (``u_scorer_3/scan_in[0]``)
+     - 31 s
+   * - current density
+     - PASS at both levels; Metal1 at 0.522 of 70% of its limit at the top
+       and 0.191 in the partition
+     - 494 s
+   * - decap and spares
+     - PASS; the partition 3.20% decap and 462 free spares (2.24%), the
+       farthest flop 131.2 um from a group; the top 74.85% decap and 608
+       spares in 76 groups (2.85%), each group with all eight types, the
+       farthest flop 134.3 um from a group
+     - 3 s
+   * - partition fill
+     - PASS on every layer the partition owns (Metal2 37.88%, Metal3 38.60%)
+     - 35 s
+   * - floorplans
+     - PASS at both levels: the partition 55.8% utilized on its core of
+       1,609.44 x 646.38 um, the top 2.08:1 with arms of 260.16 um,
+       channels of 29.82 um and a strip of 453.6 um, four chains in the
+       partition and 16 plus four at the top
+     - 6 s
+   * - scan shift
+     - PASS: 3,747 bits through the partition's 4 chains and 7,342 through
+       the top's 4 chains and the 16 partition ports, no mismatch
+     - 4 s
+   * - reset X check
+     - PASS on the derivative's RTL and final netlists of both levels, at 4
+       columns
+     - 7 s
+   * - BIST fault runs on the final netlists
+     - PASS: the injected fault shows in ``BIST_RESULT`` at both levels, and
+       not without it
+     - 3 s
+
+Before R8, the same checks on the working build (CC1, on CS3's and CS4's
+layouts, which R8 equals) had failed the partition's floorplan on a core
+taken from the rows' extent; runs/col4.rst gives the fix.

@@ -70,7 +70,10 @@ from 7 cycles below the latency to 9 above:
 All twelve runs passed at both column counts, in 8.4 s for the twelve.  With
 the reset moved just outside the window, to 29 or 38 cycles at 8 columns and
 37 or 54 at 4, ``reset_pass2`` failed, as it must.  ``signoff run --only
-lock,design,bench`` ended PARTIAL with no fail at both levels.
+lock,design,bench`` ended PARTIAL with no fail at both levels.  ``make
+col4-bench-release12`` with this patch (CB4) passed all twelve runs on
+release 1.2's RTL and cases twice, with ``BENCH_COLUMNS`` left out and given
+as 8, in 25 s.
 
 Partition
 ---------
@@ -393,3 +396,50 @@ Surviving mutants
        ``ring_slave.sv:331`` (``frame_toggle_seen`` stuck at 0)
      - as in release 1.2
 
+
+Release run (R8)
+----------------
+
+R8 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit d39b2a4 with an empty HOME, on the machine of 15 cores, in 131 minutes
+42 seconds.  It built and signed off the three products one after the other,
+each with its checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Layouts
+     - Sign-off
+     - Checks
+   * - release 1.2
+     - release 1.1 rebuilt with R5's GDS at both levels, ECO 1 applied, both
+       ECO GDS files equal to R6's
+     - SIGNOFF PASS ``candidate_scorer_eco1`` and ``motion_estimator_eco1``
+     - C15, 8 of 8
+   * - release 2.0
+     - the grade from synthesis to filled GDS, both files equal to R7's
+       (``release20-hashes``)
+     - SIGNOFF PASS ``candidate_scorer_150`` and ``motion_estimator_150``
+     - C16, 8 of 8
+   * - release 3.0
+     - the derivative from synthesis to filled GDS, partition b95970e7 and
+       top d004235d, the same files as CS3's and CS4's layouts
+     - SIGNOFF PASS ``candidate_scorer_col4`` and ``motion_estimator_col4``
+     - C17, 8 of 8
+
+Every sign-off figure of the three products equals the one already in
+runs/signoff.csv, so ``--record`` left the file unchanged: R6's and R7's for
+the released products, and CS3's and CS4's for the derivative.  C17 read the
+same figures as CC1 on every check, with the partition's floorplan check now
+passing at 55.8%.  The excerpts of the derivative's two sign-off runs are in
+runs/signoff_candidate_scorer_col4.txt and
+runs/signoff_motion_estimator_col4.txt, and the report excerpts in
+runs/reports_r8_col4/.
+
+On R8's build afterwards, ``make col4-handoff HANDOFF_RUN=R8`` gathered the
+derivative's views from its own sign-off's parasitics, with the 18 SDCs of
+the three modes at three corners, each read back within 1 ps of the mean
+clock arrival at the level's own registers (runs/handoff_manifest_r8_col4.txt,
+1 minute 29 seconds).  ``make col4-top-route-congestion`` found no overflow
+in any region.
