@@ -727,13 +727,20 @@ Timing.  The partition placed at its first outline with +0.624 ns of setup
 and +0.061 ns of hold (CP1).  Routed at its final outline, the flow read
 +0.238 ns setup, +0.139 ns hold at the slow corner and +0.038 ns at the fast
 corner (CP2), and its sign-off +0.594 ns and +0.039 ns with SIGNOFF PASS
-(CS3).  The top placed at
-+0.662 ns in the layout's constraints (CT1), and the routed top of CT4 reads
-+0.237 ns setup, at a fetch request output as in release 1.2, and +0.029 ns
-of hold at the fast corner with the flow's extraction.
+(CS3).  The top placed at +0.662 ns in the layout's constraints (CT1), and
+the routed top of CT4 reads +0.237 ns setup, at a fetch request output as in
+release 1.2, and +0.029 ns of hold at the fast corner with the flow's
+extraction.  Its sign-off read +0.256 ns of setup at the same output and
++0.011 ns of hold at a current-block SRAM's BIST address pin (CS4, and again
+in R8).
 
 Power.  On the workload a partition drew 20.5 mW at sign-off (CS3), against
 24.2 mW in release 1.2 (R6).  Candidates a second halve, but the partition's
 power does not follow them, since of the 20.5 mW the clock tree draws 4.4 mW
-and the banks 3.1 mW.  The partition's static drop was at most 0.06%, within
-its 0.6% share.
+and the banks 3.1 mW, and its registers, which the block stores and the
+reference buffer keep at release 1.2's count, 10.8 mW.  The partition's
+static drop was at most 0.06%, within its 0.6% share.  The top drew 112.0 mW
+against release 1.2's 126.6 mW, the whole saving in the partitions, with a
+static drop of 0.58% on VDD and 0.64% on VSS from the six taps a rail, within
+the 1.0% share (CS4).  The two levels' drops summed and scaled to 1.25 times
+that power give 0.80% and 0.87% against the 2% limit.
