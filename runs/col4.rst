@@ -443,3 +443,9 @@ the three modes at three corners, each read back within 1 ps of the mean
 clock arrival at the level's own registers (runs/handoff_manifest_r8_col4.txt,
 1 minute 29 seconds).  ``make col4-top-route-congestion`` found no overflow
 in any region.
+
+``make col4-release`` on R8's build applied the release bars to both levels,
+with runs/signoff.csv's rows of the derivative to compare against, and gave
+SIGNOFF PASS for ``candidate_scorer_col4`` and ``motion_estimator_col4`` in
+25 minutes (runs/release_r8_col4.txt).  The same target had passed on the
+working build before R8, on the same layouts.

@@ -849,13 +849,68 @@ macros where noted.
      -
      - ``reset_pass2`` fails on the partition's assertion in every copy, the
        other two pass
+   * - CB4
+     - derivative, bench
+     - ``make col4-bench-release12`` with CB2's patch
+     -
+     -
+     -
+     -
+     -
+     - all twelve runs pass on release 1.2's RTL and cases, with the column
+       count left out and given as 8
+   * - R8
+     - both, three products
+     - ``make signoff`` from a clean checkout of d39b2a4: release 1.2
+       rebuilt with R5's and R6's GDS, release 2.0 with R7's, the
+       derivative built at both levels; each product's sign-off and checks
+       (C15, C16, C17)
+     - as R6 and R7; derivative +0.594 partition, +0.256 top (slow)
+     - 0
+     - as R6 and R7; derivative +0.039 partition, +0.011 top (fast)
+     - derivative: 0 at the route stage
+     - 0 router, 0 sign-off DRC, LVS clean at every level
+     - SIGNOFF PASS for the ``_eco1``, ``_150`` and ``_col4``
+       configurations; the derivative's GDS equal to CS3's and CS4's
+       layouts; 132 minutes
+   * - C15, C16, C17
+     - both, three products
+     - ``make checks`` in R8 for each product
+     - derivative +0.256 top's own (slow)
+     -
+     - derivative +0.011 top's own (fast)
+     -
+     -
+     - 8 of 8 checks pass for each product; release 1.2 and 2.0 as C13 and
+       C14; the derivative as CC1, with the floorplans at 55.8%
+   * - X18, X19
+     - derivative, both
+     - the kit's extra DRC rules on the derivative's GDS (``make
+       col4-drc-extra``), the files that R8 wrote
+     -
+     -
+     -
+     -
+     - 0 markers at both levels, density at the top
+     - 8 and 22 minutes
+   * - R8 release
+     - derivative, both
+     - ``make col4-release`` and ``make col4-handoff HANDOFF_RUN=R8`` on
+       R8's build
+     -
+     -
+     -
+     -
+     -
+     - SIGNOFF PASS with the release bars at both levels; hand-off views
+       with 18 SDCs
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
 top_route.rst (T7 to T9), top_closure.rst (T10 to T14, P8, R1, R2),
 closure.rst (T15 to T21, R3 to R5), eco1.rst (E1, R6), eco1_bench.rst (B15
 to B18, M12, M13), grade150.rst (GP1, GP2, GS1, GS2, GT1 to GT11, GB1, GB2, R7),
-col4.rst (CB1 to CB3, CP1, CP2, CS1 to CS4, CT1 to CT4, CC1),
+col4.rst (CB1 to CB4, CP1, CP2, CS1 to CS4, CT1 to CT4, CC1, R8),
 top_power.rst (G1 to G3),
 partition_fill.rst, fill_extra_rules.rst (X1 to X17), bench.rst (B1 to B14, M1
 to M11), checks.rst (C1 to C14),
