@@ -134,7 +134,7 @@ global-route: $(SCORER)/global_route.odb
 
 # Fillers, detailed route, routed timing; the final database, DEF, netlist and SPEF
 $(SCORER)/route.stamp: $(SCORER)/global_route.odb FORCE
-	@$(STAMP) $@ $(SCORER)/global_route.odb flow/route.tcl flow/read_corners.tcl flow/summary.tcl \
+	@$(STAMP) $@ $(SCORER)/global_route.odb flow/route.tcl flow/power_recovery.tcl flow/read_corners.tcl flow/summary.tcl \
 	    $(LAYOUT_COMMON) --text "$(ROUTE_VIEWS) $(DONT_USE)"
 
 $(SCORER)/final.odb: $(SCORER)/route.stamp
@@ -278,8 +278,8 @@ ci-flow: $(SCORER)/placed.def $(SCORER)/equivalence.pass
 # Continuous integration: the model's own test, the bench and coverage at both
 # levels, mutants over the whole RTL, ECO 1's model test and bench, the
 # partition through placement with its proof, the early sign-off of both
-# levels' constraints, and the same for the 150 MHz grade (grade-ci) and the
-# four-column derivative (col4-ci)
+# levels' constraints, and the same for the 150 MHz grade (grade-ci), the
+# four-column derivative (col4-ci) and the low-power part (lp-ci)
 CI := build/ci
 
 ci-model: eco-source
@@ -299,7 +299,7 @@ ci-early: scorer-views $(SCORER)/placed.def build/top/synth.v
 	signoff run signoff/candidate_scorer.toml --early $(SCORER)/placed.def --out $(CI)/candidate_scorer.early
 	signoff run signoff/motion_estimator.toml --early build/top/synth.v --out $(CI)/motion_estimator.early
 
-ci: ci-model ci-function ci-flow ci-early grade-ci col4-ci
+ci: ci-model ci-function ci-flow ci-early grade-ci col4-ci lp-ci
 
 clean-scorer:
 	rm -rf $(SCORER)
@@ -315,3 +315,6 @@ include flow/eco_bench.mk
 include flow/grade.mk
 include flow/col4.mk
 include flow/col4_cases.mk
+include flow/lp.mk
+include flow/lp_identity.mk
+include flow/lp_bench.mk

@@ -62,7 +62,7 @@ source flow/bank_hold.tcl
 
 # Repair
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}[expr {[info exists hold_repair_options] ? $hold_repair_options : ""}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -184,7 +184,7 @@ stage_summary global_route_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}[expr {[info exists hold_repair_options] ? $hold_repair_options : ""}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 

@@ -21,6 +21,11 @@ detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 set antenna_count [check_antennas -report_file $build/reports/antenna.rpt]
 puts "route: $antenna_count antenna violations after detailed route"
 
+# Power recovery, where the layout asks for it
+if {[info exists power_recovery_margin]} {
+    source flow/power_recovery.tcl
+}
+
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v

@@ -372,15 +372,16 @@ estimate_parasitics -placement
 hold_pin_budgets
 repair_timing -setup -setup_margin $setup_margin
 release_pin_budgets
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin {*}[expr {[info exists hold_repair_options] ? $hold_repair_options : ""}]
 detailed_placement
 check_placement -verbose
 unset_dont_touch $branch_cells
 estimate_parasitics -placement
 
 # Scan enable tree
-# Placement repair built the buffer tree of scan_en. Its depth, size and
-# worst fanout are reported, and a fanout over the limit stops the flow.
+# Placement repair built the buffer tree of scan_en, of buffers or pairs of
+# inverters. Its depth, size and worst fanout are reported, and a fanout over
+# the limit stops the flow.
 set level [list [[$block findBTerm scan_en] getNet]]
 set depth 0
 set tree_buffers 0
@@ -396,8 +397,12 @@ while {[llength $level] > 0} {
         }
         set worst_fanout [expr {max($worst_fanout, [llength $loads])}]
         foreach iterm $loads {
-            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
                 lappend next [[[$iterm getInst] findITerm X] getNet]
+                incr tree_buffers
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend next [[[$iterm getInst] findITerm Y] getNet]
                 incr tree_buffers
             }
         }

@@ -200,7 +200,7 @@ repair_design
 hold_pin_budgets
 repair_timing -setup -setup_margin $route_setup_margin
 release_pin_budgets
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}[expr {[info exists hold_repair_options] ? $hold_repair_options : ""}]
 
 # Hold repair pads the fetch registers' outputs, which also start long paths
 # into the core, so setup is repaired once more behind it. That pass resizes
@@ -209,7 +209,7 @@ repair_timing -hold -hold_margin $route_hold_margin
 hold_pin_budgets
 repair_timing -setup -setup_margin $route_setup_margin
 release_pin_budgets
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}[expr {[info exists hold_repair_options] ? $hold_repair_options : ""}]
 detailed_placement
 check_placement -verbose
 close [open $reports/route_congestion.rpt w]
