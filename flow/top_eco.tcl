@@ -45,6 +45,25 @@ extract_corners $build/eco.spef
 puts [format "eco: before, setup %.3f ns slow, hold %.3f ns slow, %.3f ns fast" \
     [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
 
+# Power recovery, where the layout asks for it: every path with more setup
+# slack than the margin gives the rest up for smaller cells. Each cell that
+# changes size or place below loses the wires of its nets. The partition pin
+# budgets hold during recovery as during setup repair: without them a whole
+# path through a pin showed slack that the top's side alone did not have, and
+# recovery slowed that side past its 60% share (u_scorer_2/score_cost[10] at
+# 60.5% in R10).
+if {[info exists power_recovery_margin]} {
+    set recovery_cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set recovery_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    hold_pin_budgets
+    repair_timing -recover_power 100 -setup_margin $power_recovery_margin \
+        {*}[expr {[info exists eco_setup_options] ? $eco_setup_options : ""}]
+    release_pin_budgets
+    estimate_parasitics -global_routing
+}
+
 # Hold cells on paths that miss setup
 # The route stage's hold repair can leave a delay cell where no hold check
 # needs it any more, such as the 0.67 ns cell on the core reset's trunk in
@@ -108,9 +127,9 @@ puts "eco: $port_buffers input ports buffered again"
 
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 hold_pin_budgets
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin {*}[expr {[info exists eco_setup_options] ? $eco_setup_options : ""}]
 release_pin_budgets
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}[expr {[info exists hold_repair_options] ? $hold_repair_options : ""}]
 detailed_placement
 check_placement -verbose
 
@@ -128,6 +147,39 @@ foreach net [$block getNets] {
         }
         incr touched
     }
+}
+if {[info exists power_recovery_margin]} {
+    set resized 0
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $recovery_cells $name]} {
+            continue
+        }
+        set was [dict get $recovery_cells $name]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {$was eq $now} {
+            continue
+        }
+        if {[lindex $was 0] ne [lindex $now 0]} {
+            incr resized
+        } else {
+            incr moved
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr touched
+            }
+        }
+    }
+    puts "eco: power recovery resized $resized cells and moved $moved"
+    set recovery_report [open $reports/recovery.txt w]
+    puts $recovery_report "recovery_margin_ns $power_recovery_margin"
+    puts $recovery_report "recovery_cells_resized $resized"
+    puts $recovery_report "recovery_cells_moved $moved"
+    close $recovery_report
 }
 puts "eco: $touched nets to route again"
 
