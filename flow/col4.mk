@@ -4,7 +4,7 @@
 # does, with its sources, settings and build folders given on its command
 # line. Its constraints are release 1.2's, since clock, ports and budgets are.
 
-.PHONY: col4-source col4-ci col4-handoff col4-bench-release12
+.PHONY: col4-source col4-ci col4-handoff col4-bench-release12 release30-hashes
 
 COL4 := build/col4
 COL4_SOURCE := $(COL4)/src
@@ -45,8 +45,17 @@ col4_vars = SCORER=$(COL4_SCORER) SCORER_RTL="$(addprefix $(COL4_TREE)/,$(SCORER
     FAULT_DESIGN=col4/motion_estimator.json FAULT_TOP_NETLIST=$(COL4_TOP)/final.v \
     FAULT_PARTITION_NETLIST=$(COL4_SCORER)/final.v \
     SIGNOFF_BASE_TARGETS= SCORER_FINAL_TARGET=scorer-final SCORER_HANDOFF_TARGET=scorer-handoff \
-    TOP_FINAL_TARGET=top-final TOP_HANDOFF_TARGET=top-handoff
+    TOP_FINAL_TARGET="top-final release30-hashes" TOP_HANDOFF_TARGET=top-handoff
 COL4_MAKE_COMMAND = $(MAKE) --no-print-directory $(col4_vars)
+
+# Release 3.0's GDS of both levels, rebuilt by the derivative's make, must
+# match the files that R8 signed off byte for byte
+RELEASE30_SCORER_GDS_SHA256 := b95970e70d24e6f75eaf9f45a319ec0e2175ca48ba87d28379a67bbc898abc25
+RELEASE30_TOP_GDS_SHA256 := d004235dbda92ee751d48ae2e47ff3b642ee5f8901ff9f7f3e627ea01a4842b4
+
+release30-hashes:
+	echo "$(RELEASE30_SCORER_GDS_SHA256)  $(SCORER_FINAL_GDS)" | sha256sum --check
+	echo "$(RELEASE30_TOP_GDS_SHA256)  $(TOP_FINAL_GDS)" | sha256sum --check
 
 # Any target of release 1.2's flow, built for the derivative: make col4-TARGET,
 # such as col4-scorer-final, col4-top-final or col4-signoff-top

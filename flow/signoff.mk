@@ -1,6 +1,6 @@
 # Whole sign-off of both levels and the project's own checks, included by the Makefile
 
-.PHONY: signoff signoff-release12 signoff-release20 signoff-release30 signoff-product signoff-scorer signoff-top release drc-extra drc-extra-scorer drc-extra-top checks check-flat-timing check-current-density check-decap-spares \
+.PHONY: signoff signoff-release12 signoff-release20 signoff-release30 signoff-release40 signoff-lane-release12-release20 signoff-lane-release40-release30 signoff-product signoff-scorer signoff-top release drc-extra drc-extra-scorer drc-extra-top checks check-flat-timing check-current-density check-decap-spares \
     check-partition-fill check-floorplans check-cases handoff handoff-sdc
 
 # Targets of the layout and verification flows that sign-off builds on
@@ -155,21 +155,41 @@ checks:
 # From a clean checkout: the layouts that the release builds on, both levels
 # to GDS, each level's whole sign-off and then its hand-off views, then the
 # checks. The target fails at the end if any step failed. make signoff does
-# this for release 1.2, the 150 MHz grade (release 2.0) and the four-column
-# derivative (release 3.0), each in its own folders, and each product has a
-# target of its own.
+# this for release 1.2, the 150 MHz grade (release 2.0), the four-column
+# derivative (release 3.0) and the low-power part (release 4.0), each in its
+# own folders, and each product has a target of its own.
+#
+# The sources of every product and release 1.2's layouts come first, in one
+# make, since the grade's and the part's sign-offs hold their outlines to
+# release 1.2's DEF. Then two lanes run side by side, each with one product
+# at a time: release 1.2 and then 2.0, and release 4.0 and then 3.0.
 SIGNOFF_BASE_TARGETS ?=
+RELEASE12_LAYOUTS = $(SIGNOFF_BASE_TARGETS) $(SCORER_FINAL_TARGET) $(TOP_FINAL_TARGET)
 
 signoff:
+	$(MAKE) eco-source grade-source col4-source lp-source
+	$(MAKE) $(RELEASE12_LAYOUTS)
+	$(MAKE) -j2 signoff-lane-release12-release20 signoff-lane-release40-release30
+
+# Each lane runs its products with -j1, so that no step inherits the two
+# lanes' job slots: a step's targets, such as the grade's top-final and
+# release20-hashes, run in their order (R9 ran them side by side)
+signoff-lane-release12-release20:
 	failed=0; \
-	$(MAKE) signoff-release12 || failed=1; \
-	$(MAKE) signoff-release20 || failed=1; \
-	$(MAKE) signoff-release30 || failed=1; \
+	$(MAKE) -j1 signoff-release12 || failed=1; \
+	$(MAKE) -j1 signoff-release20 || failed=1; \
+	exit $$failed
+
+signoff-lane-release40-release30:
+	failed=0; \
+	$(MAKE) -j1 signoff-release40 || failed=1; \
+	$(MAKE) -j1 signoff-release30 || failed=1; \
 	exit $$failed
 
 signoff-release12: signoff-product
 signoff-release20: grade-signoff-product
 signoff-release30: col4-signoff-product
+signoff-release40: lp-signoff-product
 
 signoff-product:
 	rm -rf $(CHECKS)
