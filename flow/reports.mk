@@ -16,8 +16,10 @@ reports:
 #     SCORER_EXTRA_RUN=X9 TOP_EXTRA_RUN=X10
 # with the 150 MHz grade's runs named the same way in GRADE_SCORER_RUN,
 # GRADE_TOP_RUN, GRADE_CHECKS_RUN, GRADE_SCORER_EXTRA_RUN and GRADE_TOP_EXTRA_RUN,
-# and the four-column derivative's in COL4_SCORER_RUN, COL4_TOP_RUN,
-# COL4_CHECKS_RUN, COL4_SCORER_EXTRA_RUN and COL4_TOP_EXTRA_RUN
+# the four-column derivative's in COL4_SCORER_RUN, COL4_TOP_RUN,
+# COL4_CHECKS_RUN, COL4_SCORER_EXTRA_RUN and COL4_TOP_EXTRA_RUN, and the
+# low-power part's in LP_SCORER_RUN, LP_TOP_RUN, LP_CHECKS_RUN,
+# LP_SCORER_EXTRA_RUN and LP_TOP_EXTRA_RUN
 SCORER_RUN ?=
 TOP_RUN ?=
 CHECKS_RUN ?=
@@ -37,10 +39,16 @@ COL4_CHECKS_RUN ?=
 COL4_SCORER_EXTRA_RUN ?=
 COL4_TOP_EXTRA_RUN ?=
 COL4_CHECKLIST_COMMIT ?= $(shell git rev-parse --short HEAD)
+LP_SCORER_RUN ?=
+LP_TOP_RUN ?=
+LP_CHECKS_RUN ?=
+LP_SCORER_EXTRA_RUN ?=
+LP_TOP_EXTRA_RUN ?=
+LP_CHECKLIST_COMMIT ?= $(shell git rev-parse --short HEAD)
 CHECKLIST_DRAFT := build/checklist.rst
 
-# Release 1.2's part, then the grade's and the derivative's parts under their
-# own headings. All are written to a draft first, so that a failed run leaves
+# Release 1.2's part, then the grade's, the derivative's and the low-power
+# part's under their own headings. All are written to a draft first, so that a failed run leaves
 # the record as it was. The grade's winner select has a side stage, which
 # registers its winner four cycles after score_valid leaves the partition.
 # The derivative registers it three cycles after, as release 1.2 does, and
@@ -78,5 +86,16 @@ checklist:
 	    --package $(COL4_TREE)/rtl/candidate_scorer_pkg.sv --winner-stages 3 --latency-limit 96 \
 	    --outline-ratio 1.8 2.2 --checks-command "make col4-checks" \
 	    --commit $(COL4_CHECKLIST_COMMIT) --append --title "Release 3.0, the four-column derivative" \
+	    --out $(CHECKLIST_DRAFT)
+	$(PYTHON) scripts/checklist.py --scorer-report $(LP)/signoff_scorer/report.json \
+	    --top-report $(LP)/signoff_top/report.json --checks $(LP)/checks \
+	    --scorer-extra-report $(LP)/drc_extra_scorer/report.json --top-extra-report $(LP)/drc_extra_top/report.json \
+	    --scorer-extra-run "$(LP_SCORER_EXTRA_RUN)" --top-extra-run "$(LP_TOP_EXTRA_RUN)" \
+	    --scorer-run "$(LP_SCORER_RUN)" --top-run "$(LP_TOP_RUN)" --checks-run "$(LP_CHECKS_RUN)" \
+	    --scorer-config signoff/candidate_scorer_lp.toml --top-config signoff/motion_estimator_lp.toml \
+	    --scorer-extra-config signoff/candidate_scorer_lp_extra.toml \
+	    --top-extra-config signoff/motion_estimator_lp_extra.toml \
+	    --package $(LP_TREE)/rtl/candidate_scorer_pkg.sv --winner-stages 3 --checks-command "make lp-checks" \
+	    --commit $(LP_CHECKLIST_COMMIT) --append --title "Release 4.0, the low-power part" \
 	    --out $(CHECKLIST_DRAFT)
 	mv $(CHECKLIST_DRAFT) doc/checklist.rst
