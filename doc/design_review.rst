@@ -580,3 +580,188 @@ trial and closure met, and R41 the check that its layout broke.
        1.2's and 2.0's partitions, and a settings copy with a 20 um margin,
        which fails
 
+
+Release 4.0 (low-power part)
+----------------------------
+
+One reviewer read the requirements, the whole plan with the low-power
+section, the locked limits, sign-off's help on function, layout, levels and
+timing, and the project at release 3.0 (RTL of the ports, aligner, passes
+and BIST, the SDCs, configurations, bench runs, run records and the cell
+Liberty of the clock gate and scan flop), and worked cases through them.
+Five faults (L1 to L5) were fixed in the plan before it was handed on.  R42
+to R51 are the cases that the part's trials and its first release run met
+(runs/lowpower.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The mutant bars have no room: R6's top caught 26 of its 30 drawn
+       mutants.  A power-only enable stuck at "load" behaves as release 1.2
+       does, and new reset-cleared enable registers add "never reset"
+       mutants of the kind that already survive.
+     - serious
+     - one bench patch that only adds checks, passes on release 1.2's RTL
+       and is aimed first at release 1.2's survivors; enables from the
+       existing valid and schedule bits; the mutants of the low-power RTL
+       run before layout
+     - the bench patch's FRAME_COUNT check kills release 1.2's
+       ``frame_toggle_seen`` stuck at 0 in five runs (``make
+       lp-bench-mutants``); ``make lp-bench-release12``; sign-off's mutant
+       check on both levels before layout (LM1) and in the whole sign-offs:
+       partition 26 of 30 and 15 of 20, top 28 of 30 and 19 of 20
+   * - L2
+     - The power figure could be met by a setting: release 1.2 unchanged
+       would read about 101 to 103 mW at the slow corner, and a
+       ``macro_mw`` for the partition would move the top's figure too.
+     - serious
+     - the locked limits set ``workload``, ``mode = "func"`` and the
+       typical corner; the configurations' ``[power]`` tables hold only the
+       supply sources
+     - ``make lp-power-table-check``: ``signoff validate`` refuses a copy
+       of the top's configuration that sets the slow corner, and the
+       project's table check refuses one with a partition ``macro_mw``,
+       which sign-off itself accepts
+   * - L3
+     - Clock gates on the slimmest paths: the fetch registers (early
+       branch, +0.11 ns at the request outputs) and the winner select on the
+       far score route (+0.086 ns) would lose 0.22 to 0.36 ns to a gate.
+     - serious
+     - the fetch registers, partition pin registers, the score route's arm
+       and foot stages and the winner select stay ungated and save only by
+       held data; every other gate heads its own sub-tree, its enable from a
+       register of its own unit
+     - flat timing and the port budgets at sign-off, and the clock report
+       of each run (gated against ungated mean arrival, +0.09 to +0.15 ns)
+   * - L4
+     - The SRAM capture registers also carry the March controllers' reads
+       in ``bist``; gated on the functional read alone, the controllers
+       would compare stale words.
+     - serious
+     - their gates open on the functional read or for the whole BIST run,
+       with nothing between the macro and the register; the SRAMs' BIST
+       pins and clock are untouched
+     - the ``bist`` run at both levels, the port identity of the ``bist``
+       run, and the fault bench on the final netlists of both levels
+       (``make lp-checks``); a copy without the BIST term fails the ``bist``
+       run
+   * - L5
+     - "Identical in every mode" is false in scan shift: the part is
+       stitched afresh, so chain lengths and order change.
+     - minor
+     - identity is claimed in ``func`` and ``bist``; the integration notes
+       give the new chain lengths and say that the chip's patterns must be
+       generated again
+     - the scan shift check on the part's final netlists (``make
+       lp-checks``) and the chain table in the integration notes
+   * - R42
+     - Cutting ``test_mode`` from the partition's layout timing (LB1) left
+       the partition's reset tree 2 ns slower, since ``rst_n`` carries no
+       input delay and only ``test_mode``'s path through the bypass held
+       that tree to a budget.  The partition's view then gave ``rst_n`` a
+       setup time of 2.73 ns against release 1.1's 0.74 ns, and the top's
+       core reset route missed by up to 1.46 ns.
+     - serious
+     - the partition's layout constraints are release 1.2's, unchanged
+     - LB2 onwards: the top's core reset routes meet, and the partition's
+       view gives ``rst_n`` release 1.2's order of setup time
+   * - R43
+     - At the top, ``scan_en`` into the ring domain's scan flops (under the
+       one-core-period crossing bound, counted from a later mean arrival),
+       ``rst_n`` through the reset bypasses, and ``test_mode`` into the
+       partitions' reset bypasses missed by up to 0.21 ns at the functional
+       period (LP1, LP4), though none of these paths toggles in the mode it
+       is timed in.  Cutting ``scan_en`` left 4,986 scan-enable pins
+       unconstrained, which the flow's check refuses (LP2), and an input
+       delay from the ideal edge dropped the hold delays (LP3).
+     - serious
+     - the part's top layout SDC bounds ``scan_en`` into the ring domain by
+       one ring period and ``test_mode`` by the scan shift period, and
+       leaves the bypass inputs out at the functional period; sign-off
+       times every mode with both held by case analysis
+     - LP5 onwards: the flow's final timing meets, the flow's
+       ``check_setup`` finds no unconstrained endpoint, and sign-off's
+       ``slack`` passes in all three modes
+   * - R44
+     - From a random start (sign-off's gate-level runs, seeds 2 and 3) the
+       registers behind the new gates kept their start values, since their
+       resets act on the reset's falling edge or on a clock edge, and a
+       gated clock gave none: ``FRAME_COUNT`` read 0x5B6C where 7 was
+       expected (LS1).
+     - serious
+     - every new gate whose registers have an asynchronous reset also opens
+       in reset, as release 1.2's register-set gates do
+     - sign-off's gate-level runs of both levels from zeros, ones and three
+       random starts (LS2 onwards); the twelve runs from two-state random
+       starts in the simulator, which fail on the earlier RTL with seed 2
+   * - R45
+     - The partition's design file listed thirteen runs, and sign-off
+       allows twelve (LS1).
+     - minor
+     - the partition runs the top's twelve without the ring run, which
+       touches no partition logic, and with the flat-rule run
+     - sign-off's design check (LS2 onwards); the partition's mutants with
+       ``reset_pass2`` in the list catch pass 2's ``reading`` without reset
+       (26 of 30, against 25 with release 1.2's three runs)
+   * - R46
+     - Setup repair split the partition's ``rst_n`` between a buffer and
+       the synchronizer's first stage, which sign-off's electrical check
+       refuses (LS2).
+     - minor
+     - the power recovery stage buffers each input port again whose net
+       reaches more than one buffer, as the top's ECO does
+     - sign-off's ``port_buffers`` item (LS3)
+   * - R47
+     - With release 1.2's strip strap offset of 30 um a strap stands in the
+       gcell at each arm's inner edge, and the route stage's global route
+       ended 1 track over at the east arm's foot (LP6).
+     - minor
+     - release 3.0's remedy: the straps moved one gcell clear of both
+       arms' edges, at an offset of 23 um, inside the 21 to 33 um that the
+       lower partitions' bridges allow
+     - ``make lp-top-route-congestion`` on the final layout
+   * - R48
+     - The top now holds the candidate bus still between valid slots, so
+       two partition mutants that reload a held candidate (a candidate slot
+       gate's test enable stuck at 1, ``candidate_valid`` stuck at 1)
+       change nothing at any port.
+     - minor
+     - none in the design; no port check can reach them, and they stay
+       survivors within the bar (26 of 30)
+     - sign-off's mutant check of the partition (runs/lowpower.rst lists
+       every survivor)
+   * - R49
+     - Sign-off read the far score route into the winner select 0.155 ns
+       worse than the flow's extraction and missed by 0.070 ns (LS4 on
+       LP10).  With the ECO aiming higher and free to take buffers out, the
+       nets that it rebuilt read worse still at sign-off: 2.95 ns of slew
+       into a score route stage and the core reset route 0.013 ns short
+       (LS5 on LP12).
+     - serious
+     - the part's ECO aims 0.25 ns of setup and 0.12 ns of hold, power
+       recovery keeps 0.4 ns, and neither takes buffers out
+     - sign-off's ``slack`` and ``electrical`` checks on LP13 (LS6: +0.202
+       ns setup, +0.028 ns hold) and the whole sign-off in R9
+   * - R50
+     - The partition's power recovery took every decap cell out with the
+       fill and put back fill alone, so the release run's decap check found
+       0.00% of the cell area against 3% (R9).
+     - serious
+     - power recovery takes out only the fill cells, locks the decap cells
+       through its placement, and stops if decap falls under its share
+     - the stage's own decap figure (3.22%, LP14), the partition's DRC in
+       LS7, and ``make checks`` on the part in R10
+   * - R51
+     - ``make signoff``'s two lanes passed their job slots on to each
+       product's steps, so the grade's and the derivative's GDS hash checks
+       ran beside the top layouts that they check and failed (R9).
+     - serious
+     - each lane runs its products with ``-j1``
+     - R10

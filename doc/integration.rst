@@ -179,6 +179,65 @@ build/col4/handoff, with a manifest as for the other releases.  Its other
 figures of power, clock arrival and skew stand in the checklist under the
 derivative's configurations; the sections below give release 1.2's.
 
+Release 4.0 (low-power part)
+----------------------------
+
+Release 4.0 is release 1.2 at less power, as a drop-in part.  Its function,
+``ID`` (0x4D450002), clock, modes, resets, ports, timing budgets, outline,
+pin places and layers, and its six supply taps a rail are release 1.2's, so
+the converter chip takes it in release 1.2's place with no change to its
+floorplan, its routes to the block or its software: nothing that software
+can read tells release 4.0 from releases 1.2 and 2.0.  In ``func`` and
+``bist`` every output port matches release 1.2 in every cycle after the
+power-on reset (``make lp-identity``, over the bench's twelve runs).
+Sign-off's frozen check held the top's outline, pins and ports and the
+partition's outline, pins and ports to release 1.2's final layouts (R10).
+
+Scan is not identical.  Both levels were laid out afresh and the chains
+stitched again by placement, so the chain count, the scan ports and the
+clocks that each chain shifts on are release 1.2's, but the order of the
+flops in each chain is new, and the top's chains 16 and 17 each hold one more
+flop (the two registers that mark a field-row read a cycle later).  Release
+1.2's scan patterns fail on good release 4.0 parts: the chip's patterns must
+be generated again from release 4.0's netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Release 1.2, flops a chain
+     - Release 4.0, flops a chain
+   * - 0 to 15, four in each partition
+     - ``clk``
+     - 1,006, 1,006, 1,006 and 1,005
+     - 1,006, 1,006, 1,006 and 1,005
+   * - 16 and 17
+     - ``clk``
+     - 1,529
+     - 1,530
+   * - 18
+     - ``clk``
+     - 1,528
+     - 1,528
+   * - 19
+     - ``ring_clk``
+     - 338
+     - 338
+
+Power on the workload at the typical corner (``func``, the bench's
+``workload`` run), by level and class, against release 1.2 (R6), in mW:
+
+partition 24.20 to 13.53 mW each; top 126.65 to 77.93 mW, the top's own 29.86 to about 23.8 mW (R10 against R6; runs/power_r9_lp.rst gives the classes of R9's nearly equal layouts).
+
+At 2.8646 M blocks/s the block takes 27.2 nJ a block, against 44.2 nJ in
+release 1.2.  The static drop at the new power is 0.55% on VDD and 0.43% on VSS at the top in R9 (sign-off's ``ir``
+check, R10), and the supply taps and straps are release 1.2's.
+
+Release 4.0's hand-off views are made by ``make lp-handoff`` into
+build/lp/handoff from its own sign-off's parasitics, with a manifest as for
+the other releases.
+
 Outline and layers
 ------------------
 

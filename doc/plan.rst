@@ -744,3 +744,264 @@ against release 1.2's 126.6 mW, the whole saving in the partitions, with a
 static drop of 0.58% on VDD and 0.64% on VSS from the six taps a rail, within
 the 1.0% share (CS4).  The two levels' drops summed and scaled to 1.25 times
 that power give 0.80% and 0.87% against the 2% limit.
+
+The low-power part (release 4.0)
+--------------------------------
+
+Release 4.0 is release 1.2 at less power: the same function, clock, modes,
+ports, ``ID`` (0x4D450002), outline, pins and supply taps, so the converter
+chip takes it as a drop-in, at most 107.6 mW on the workload at 137.5 MHz
+(typical corner, ``func``) against release 1.2's 126.6 mW (R6).  Both levels
+are synthesized and laid out afresh in build/lp (``make lp-TARGET``) from a
+copy of release 1.2's sources with the part's patches (lowpower/) applied
+after ECO 1's.  rtl/ and every file that builds releases 1.1 to 3.0 keep
+their content, apart from flow steps that run only where a layout's settings
+ask for them.  The part's constraints and layout settings are files of its
+own.
+
+Baseline.  Sign-off's power of release 1.2's layouts, taken from R6's
+sign-off runs (power/instances.tsv, with the netlist for the cells that carry
+no unit in their names), summed by ``make lp-power-baseline``
+(scripts/power_breakdown.py).  Leakage is a class of its own, so the other
+classes hold internal and switching power.  A clock buffer counts with the
+unit that holds most of the registers it clocks, and a logic cell with the
+unit of the registers that its output reaches first; most of the clock
+tree's power sits in buffers shared by units (2.8 of 4.8 mW in the
+partition, 6.1 of 8.6 mW at the top), so the clock column of a unit is
+rough.  Figures in mW:
+
+.. list-table:: Release 1.2 by class (R6)
+   :header-rows: 1
+
+   * - Class
+     - Partition (each of four)
+     - Top's own
+   * - clock tree
+     - 4.770
+     - 8.602
+   * - clock gates
+     - 0.065
+     - 0.054
+   * - registers
+     - 12.999
+     - 17.502
+   * - logic
+     - 3.247
+     - 1.534
+   * - SRAMs
+     - 3.111
+     - 2.049
+   * - leakage
+     - 0.007
+     - 0.113
+   * - total
+     - 24.198
+     - 29.854 (126.648 with the four partitions)
+
+.. list-table:: Release 1.2 by unit, largest first (R6): flops, clock tree, registers, logic and SRAMs, total
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Flops
+     - Clock
+     - Registers
+     - Logic
+     - SRAMs
+     - Total
+   * - partition
+     - pass 1 (``u_pass1``)
+     - 423
+     - 1.062
+     - 2.925
+     - 1.524
+     -
+     - 5.512
+   * - partition
+     - pass 2 (``u_pass2``)
+     - 314
+     - 0.648
+     - 1.814
+     - 0.370
+     -
+     - 2.834
+   * - partition
+     - gain divider (``u_divider``)
+     - 262
+     - 0.677
+     - 1.324
+     - 0.337
+     -
+     - 2.339
+   * - partition
+     - window port (``u_window_port``)
+     - 242
+     - 0.475
+     - 1.546
+     - 0.068
+     -
+     - 2.089
+   * - partition
+     - reference buffer (``u_reference``, gated)
+     - 1,024
+     - 0.309
+     - 1.458
+     - 0.299
+     -
+     - 2.088
+   * - partition
+     - pin registers
+     - 228
+     - 0.485
+     - 1.219
+     - 0.054
+     -
+     - 1.758
+   * - partition
+     - current-block store (``u_current``, gated)
+     - 1,129
+     - 0.496
+     - 0.940
+     - 0.221
+     -
+     - 1.692
+   * - partition
+     - two window banks
+     -
+     - 0.015
+     -
+     - 0.160
+     - 3.111
+     - 3.287
+   * - partition
+     - March controller, local best, aligner
+     - 289
+     - 0.545
+     - 1.693
+     - 0.207
+     -
+     - 2.446
+   * - top
+     - window loader (mostly gated)
+     - 1,983
+     - 1.973
+     - 3.241
+     - 0.605
+     -
+     - 5.876
+   * - top
+     - broadcast pin stages (``u_shared_pin``)
+     - 640
+     - 1.793
+     - 3.559
+     - 0.200
+     -
+     - 5.552
+   * - top
+     - current-block buffer
+     - 292
+     - 0.722
+     - 1.491
+     - 0.100
+     - 2.027
+     - 4.342
+   * - top
+     - broadcast arm stages (``u_shared_arm``)
+     - 320
+     - 0.782
+     - 1.855
+     - 0.471
+     -
+     - 3.109
+   * - top
+     - score route, arm and foot
+     - 426
+     - 0.814
+     - 2.150
+     - 0.034
+     -
+     - 3.000
+   * - top
+     - candidate generator
+     - 182
+     - 0.413
+     - 0.975
+     - 0.059
+     -
+     - 1.447
+   * - top
+     - March controllers (``u_top_bist``)
+     - 186
+     - 0.306
+     - 1.098
+     - 0.002
+     -
+     - 1.406
+   * - top
+     - candidate arm and pin stages
+     - 144
+     - 0.094
+     - 0.862
+     - 0.012
+     -
+     - 0.968
+   * - top
+     - register set, winner select, field rows, vector output, block sequencer
+     - 407
+     - 0.961
+     - 2.122
+     - 0.034
+     - 0.022
+     - 3.139
+
+Where it goes.  Registers are 54% of the partition and 59% of the top's own
+power, and an ungated flop costs 4.5 to 7 uW at every edge whether it loads
+or not (the kit has no enable flop), while one behind a closed gate costs
+0.1 to 1.4 uW (the reference buffer and current-block store).  The clock
+tree follows the same registers.  So the savings rank as follows, each
+estimate from the flops of the unit, the share of the workload's cycles in
+which its data is valid, and 4.5 uW a flop:
+
+.. list-table:: Savings ranked from the baseline
+   :header-rows: 1
+
+   * - Rank
+     - Change
+     - Estimate
+   * - 1
+     - gates on the partition's pass 1, pass 2, divider, local best,
+       aligner and window-port capture, open about a third of the cycles
+       (pass 1 and the capture) or a twentieth (divider stages, local best)
+     - 4.3 mW a partition, 17 mW in all
+   * - 2
+     - the March controllers' clocks gated while they are idle, which in
+       ``func`` is always (partition and top)
+     - 0.45 mW a partition, 0.85 mW at the top
+   * - 3
+     - gates on the top's broadcast arm stages, the SRAM captures, the
+       candidate generator, the register set and the vector output
+     - 3.5 mW at the top
+   * - 4
+     - the clock tree below closed gates (partition 4.8 mW, top 8.6 mW)
+     - 1 to 2 mW a partition, 1 to 2 mW at the top
+   * - 5
+     - operands held still while not valid (pass 1's multiplier operands,
+       the broadcast and candidate buses at their source)
+     - 0.5 to 1 mW a partition, 0.3 mW at the top
+   * - 6
+     - a window bank enabled only when its word is read (a quarter of the
+       reads at no byte shift)
+     - 0.4 mW a partition
+   * - 7
+     - power recovery on the routed layouts (downsizing on paths with slack
+       to spare)
+     - 0.3 to 0.5 mW a partition
+   * - 8
+     - no repair on paths that can't toggle in the mode they are timed in
+     - small
+
+The partition pin registers, the top's partition pin stages, the score
+route's arm and foot stages, the winner select and the fetch port's
+registers stay ungated (design review L3) and save only where their data is
+held still at its source.  The SRAM capture registers open on the
+functional read or on any cycle of a BIST run (L4).

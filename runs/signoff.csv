@@ -55,6 +55,20 @@ candidate_scorer_eco1,setup_slack_ns,0.742532
 candidate_scorer_eco1,synth_cells,18117
 candidate_scorer_eco1,timed_endpoints,26100
 candidate_scorer_eco1,wire_length_um,1.33038e+06
+candidate_scorer_lp,bench_cycles_per_block,48
+candidate_scorer_lp,cell_area_um2,441698
+candidate_scorer_lp,core_area_um2,1.14948e+06
+candidate_scorer_lp,die_area_um2,1.18624e+06
+candidate_scorer_lp,excepted_endpoints,578
+candidate_scorer_lp,exceptions,6
+candidate_scorer_lp,hold_slack_ns,0.046157
+candidate_scorer_lp,max_delays_ns,47.272
+candidate_scorer_lp,period_ns,7.272
+candidate_scorer_lp,power_mw,13.5305
+candidate_scorer_lp,setup_slack_ns,0.235172
+candidate_scorer_lp,synth_cells,17231
+candidate_scorer_lp,timed_endpoints,26169
+candidate_scorer_lp,wire_length_um,1.29636e+06
 motion_estimator,bench_cycles_per_block,48
 motion_estimator,blocks_per_us,2.86458
 motion_estimator,cell_area_um2,492198
@@ -115,3 +129,18 @@ motion_estimator_eco1,setup_slack_ns,0.085639
 motion_estimator_eco1,synth_cells,12822
 motion_estimator_eco1,timed_endpoints,42630
 motion_estimator_eco1,wire_length_um,3.67084e+06
+motion_estimator_lp,bench_cycles_per_block,48
+motion_estimator_lp,blocks_per_us,2.86458
+motion_estimator_lp,cell_area_um2,488798
+motion_estimator_lp,core_area_um2,7.56746e+06
+motion_estimator_lp,die_area_um2,7.65772e+06
+motion_estimator_lp,excepted_endpoints,13398
+motion_estimator_lp,exceptions,14
+motion_estimator_lp,hold_slack_ns,0.04686
+motion_estimator_lp,max_delays_ns,97.272
+motion_estimator_lp,period_ns,7.272
+motion_estimator_lp,power_mw,77.9281
+motion_estimator_lp,setup_slack_ns,0.19612
+motion_estimator_lp,synth_cells,12935
+motion_estimator_lp,timed_endpoints,42726
+motion_estimator_lp,wire_length_um,3.72794e+06
