@@ -12,6 +12,10 @@ export SYNTH_THREADS
 LAYOUT := laypnr -threads $(LAYOUT_THREADS) -exit
 # The layout tool's own commands behind the names of the top's scripts
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
+# The layout tool's own hold repair option that adds cells only at ends that
+# still miss their margin, for layout settings that ask for the fewest hold
+# cells (the low-power part's)
+export HOLD_REPAIR_FEWEST := -hold_missed_only
 
 # Equivalence of a netlist with the RTL
 # equivalence_check FOLDER,TOP,RTL,LIBS,NETLIST,STAGES,REMOVED_OUTPUT,CLOCKS,INPUTS_HELD_LOW
