@@ -88,4 +88,4 @@ set power_recovery_margin 0.3
 # Buffer of an input port whose own buffer repair took out
 set port_buffer_cell sg13g2_buf_4
 # Hold repair adds cells only where an end misses its margin
-set hold_repair_options -hold_missed_only
+set hold_repair_options $::env(HOLD_REPAIR_FEWEST)

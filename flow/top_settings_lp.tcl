@@ -143,4 +143,4 @@ set synchronizer_first_stage {*.stage1$*}
 # read up to 0.155 ns worse (LS4).
 set power_recovery_margin 0.4
 # Hold repair adds cells only where an end misses its margin
-set hold_repair_options -hold_missed_only
+set hold_repair_options $::env(HOLD_REPAIR_FEWEST)

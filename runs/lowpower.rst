@@ -39,7 +39,7 @@ Before the RTL patch, the part's flow ran on release 1.2's RTL:
        release 1.1's)
    * - LB2
      - the partition's layout constraints are release 1.2's; hold repair
-       mends only the ends that miss (``-hold_missed_only``), at 0.03 ns
+       mends only the ends that miss, at 0.03 ns
      - +0.369 ns, hold +0.002 ns
      - +0.020 ns, hold +0.047 ns
 
@@ -370,3 +370,29 @@ lanes:
 
 R9 was stopped after 67 minutes, during the sign-offs of releases 2.0 and
 3.0.
+
+Second release run (R10)
+------------------------
+
+R10 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit 51658b7 (LP14's partition and LP15's top) with an empty HOME.  It
+took 96 minutes, against R8's 132 for three products, and gave SIGNOFF PASS
+for all eight configurations:
+
+* releases 1.2, 2.0 and 3.0: every final GDS equal to its recorded hash
+  (R5's and R6's, R7's, R8's), each product's checks 8 of 8;
+* the part: ``candidate_scorer_lp`` 13.531 mW, setup +0.235 ns, hold
+  +0.046 ns (GDS f2408446); ``motion_estimator_lp`` 77.928 mW, setup
+  +0.196 ns, hold +0.047 ns, 2.8646 blocks/us (GDS 174233d6); mutants 26
+  of 30 and 15 of 20 in the partition, 29 of 30 and 19 of 20 at the top.
+
+The part's checks passed 7 of 8.  ``check-flat-timing`` failed: the top's
+side of ``u_scorer_2/score_cost[10]`` took 60.5% of the period against the
+pin budget of 60%, in ``func`` and ``bist`` at the slow corner, and make
+signoff exited 2.  The top's ECO had run its power recovery before the
+partition pin budgets were set, so recovery judged each path through a
+partition pin as a whole, where the partition's view leaves the top's side
+more room than its 60% share, and setup repair under the budgets afterwards
+kept only to its own margin.  The ECO now holds the budgets during recovery
+as during setup repair (commit f851efa); the partition's layout does not
+change.  runs/signoff.csv keeps R10's rows.
