@@ -94,9 +94,11 @@ set antenna_margin 20
 # Our extraction read setup up to 0.09 ns better and fast hold 0.022 ns better
 # than sign-off's (runs T9 and T12), so the margins cover that gap.
 # Sign-off read the far score route 0.155 ns worse than the flow's extraction
-# (-0.070 ns against +0.085 ns, LS4 on LP10), so the ECO's setup repair aims
-# 0.25 ns above zero
-set eco_setup_margin 0.25
+# (-0.070 ns against +0.085 ns, LS4 on LP10), and the core reset route into
+# u_scorer_2 0.136 ns worse (-0.009 ns against +0.127 ns, R11), where the
+# ECO's setup repair had aimed 0.25 ns above zero. It aims at 0.4 ns, as
+# power recovery keeps.
+set eco_setup_margin 0.4
 # The ECO's setup repair and power recovery take out no buffers: at 0.25 ns
 # with buffers taken out, the rerouted nets read worse at sign-off than in
 # the flow, with 2.95 ns of slew into a score route stage and the core reset
