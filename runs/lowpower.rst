@@ -396,3 +396,37 @@ more room than its 60% share, and setup repair under the budgets afterwards
 kept only to its own margin.  The ECO now holds the budgets during recovery
 as during setup repair (commit f851efa); the partition's layout does not
 change.  runs/signoff.csv keeps R10's rows.
+
+Third release run (R11), stopped
+--------------------------------
+
+R11 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit 867287b, with the ECO's power recovery held to the partition pin
+budgets, on a new machine with the same tool versions.  CI ran beside it on
+another clean checkout of that commit and passed in 35 minutes (16 alone on
+ff6497f), the two runs sharing the cores.  Before R11 was stopped:
+
+* release 1.2: release 1.1's and ECO 1's GDS files equal to R5's and R6's
+  hashes, SIGNOFF PASS for both ``_eco1`` configurations, flat timing
+  passed;
+* the part's partition: GDS f2408446 again (the layout is R10's), SIGNOFF
+  PASS for ``candidate_scorer_lp``;
+* the part's top: new GDS 23eb7d5d.  Its ECO's recovery resized 1,357 cells
+  and moved 51, and its setup repair under the budgets ended at +0.234 ns
+  against the 0.25 ns it aims at, +0.127 ns after the ECO's route in the
+  flow's extraction.  ``motion_estimator_lp`` got SIGNOFF FAIL on slack
+  alone, 29 checks passing: the core reset route from
+  ``u_core_reset.stage2`` into ``u_scorer_2/rst_n`` missed setup by 0.009 ns
+  in ``func`` and ``bist`` at the slow corner, one endpoint, with 77.926 mW,
+  hold +0.009 ns and 2.8646 blocks/us;
+* the part's flat timing check on that layout passed: the worst top side of
+  a partition pin in ``func`` at the slow corner was 52.8% of the period
+  (``u_scorer_2/score_cost[16]``), against R10's 60.5%; the reset route's
+  setup is the slack check's, which the flat check's port budgets leave to
+  sign-off.
+
+R11 was stopped during the part's current-density check and release 1.2's
+checks, since the part's top had to be laid out again.  The ECO now aims its
+setup repair at 0.4 ns, the margin that power recovery keeps, which covers
+the 0.136 ns that sign-off read below the flow on the reset route and the
+0.155 ns of LS4 (commit 3316727).
