@@ -430,3 +430,16 @@ checks, since the part's top had to be laid out again.  The ECO now aims its
 setup repair at 0.4 ns, the margin that power recovery keeps, which covers
 the 0.136 ns that sign-off read below the flow on the reset route and the
 0.155 ns of LS4 (commit 3316727).
+
+The top laid out again (LP16, LS10)
+-----------------------------------
+
+LP16 is the part's top laid out again in R11's build, with the ECO's setup
+repair aiming at 0.4 ns and everything else as in R11.  The ECO's setup
+repair ended with the fetch port's outputs at +0.228 ns in its estimate and
+60 ends under its aim, and the flow read +0.120 ns after the ECO's route.
+Sign-off's ``slack`` and ``electrical`` alone on it (LS10) both passed:
+setup +0.137 ns and hold +0.018 ns.  The part's flat timing check, run by
+hand on LS10's netlists and parasitics with the part's configurations,
+passed, the worst top side of a partition pin in ``func`` at the slow
+corner at 54.6% (``u_scorer_2/score_cost[13]``).
