@@ -723,9 +723,11 @@ to R51 are the cases that the part's trials and its first release run met
        gcell at each arm's inner edge, and the route stage's global route
        ended 1 track over at the east arm's foot (LP6).
      - minor
-     - release 3.0's remedy: the straps moved one gcell clear of both
-       arms' edges, at an offset of 23 um, inside the 21 to 33 um that the
-       lower partitions' bridges allow
+     - release 3.0's remedy was tried: the straps moved one gcell clear of
+       both arms' edges, at an offset of 23 um, put a VSS strap into the
+       east arm and ended 1 and 3 tracks over (LP8, LP9), so release 1.2's
+       offset stays; at it the route stage ended with no overflow in LP4,
+       LP5, LP9b and LP13
      - ``make lp-top-route-congestion`` on the final layout
    * - R48
      - The top now holds the candidate bus still between valid slots, so
@@ -745,8 +747,9 @@ to R51 are the cases that the part's trials and its first release run met
        into a score route stage and the core reset route 0.013 ns short
        (LS5 on LP12).
      - serious
-     - the part's ECO aims 0.25 ns of setup and 0.12 ns of hold, power
-       recovery keeps 0.4 ns, and neither takes buffers out
+     - the part's ECO aims 0.25 ns of setup (0.4 ns since R53) and 0.12 ns
+       of hold (0.15 ns since LP15), power recovery keeps 0.4 ns, and
+       neither takes buffers out
      - sign-off's ``slack`` and ``electrical`` checks on LP13 (LS6: +0.202
        ns setup, +0.028 ns hold) and the whole sign-off in R9
    * - R50
@@ -765,3 +768,22 @@ to R51 are the cases that the part's trials and its first release run met
      - serious
      - each lane runs its products with ``-j1``
      - R10
+   * - R52
+     - The top's ECO ran power recovery before it set the partition pin
+       budgets, so recovery judged each path through a partition pin as a
+       whole, where the partition's view leaves the top's side more than
+       its 60% share, and slowed ``u_scorer_2/score_cost[10]``'s top side
+       to 60.5% of the period (R10's flat timing check).
+     - serious
+     - the ECO holds the pin budgets during recovery, as during setup
+       repair
+     - the flat timing check: 52.8% at worst in R11 and 54.6% on LP16
+       (runs/lowpower.rst)
+   * - R53
+     - With the ECO's setup repair aiming at 0.25 ns, sign-off read the
+       core reset route into ``u_scorer_2/rst_n`` 0.136 ns below the flow's
+       extraction and missed by 0.009 ns (R11).
+     - serious
+     - the ECO's setup repair aims at 0.4 ns, the margin that power
+       recovery keeps
+     - sign-off's ``slack`` on LP16 (LS10: +0.137 ns) and the release run
