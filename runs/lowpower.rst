@@ -346,6 +346,10 @@ Sign-off runs on the working build (LS1 to LS6)
 First release run (R9)
 ----------------------
 
+R9 and R10 ran on commits ae17758 and 51658b7 of a history that was not
+kept in this repository: their work landed again as commits eb1d92f to
+867287b, and R11's partition GDS repeats R10's byte for byte.
+
 R9 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
 commit ae17758 (LP9's partition and LP13's top) with an empty HOME.  Its
 first start stopped at once: the list of release 1.2's layouts was expanded
