@@ -498,3 +498,31 @@ release 3.0's GDS.
 Sign-off's drc check passed in 502 s and 1,329 s, with the GDS and the
 database agreeing on every shape and cell.  The partitions are black boxes at
 the top, and no rule was checked inside the kit's SRAMs.
+
+Release 4.0's final GDS (X20, X21)
+----------------------------------
+
+The kit's extra rules ran with sign-off's drc check alone (``signoff run``
+on the part's ``_extra`` configurations with ``--only drc -j 3``, the
+command that ``make lp-drc-extra`` runs with six jobs) on the part's final
+layouts in R11's build: the partition of R10 and R11 (GDS sha256 f2408446)
+and the top of LP16 (8b2b22c7).  R12, ``make signoff`` from a clean
+checkout, wrote the same two files byte for byte, so these runs judge
+release 4.0's GDS.  Both ran while R12 was running beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout (GDS sha256)
+     - Rules
+     - Markers
+     - Time
+   * - X20
+     - partition (f2408446)
+     - 862 main and extra
+     - 0
+     - 42 min 0 s
+
+X21, the top, had not ended when this record was written; its result is
+open.

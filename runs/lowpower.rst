@@ -447,3 +447,38 @@ setup +0.137 ns and hold +0.018 ns.  The part's flat timing check, run by
 hand on LS10's netlists and parasitics with the part's configurations,
 passed, the worst top side of a partition pin in ``func`` at the slow
 corner at 54.6% (``u_scorer_2/score_cost[13]``).
+
+Release run (R12)
+-----------------
+
+R12 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit 3316727 with an empty HOME, started at 14:07.  Both of the part's
+GDS files equal the working builds' byte for byte: the partition f2408446
+(R10, R11) and the top 8b2b22c7 (LP16), so the tool include's hold option
+reached the repair with the same arguments as the settings' own spelling.
+
+* The part: SIGNOFF PASS for ``candidate_scorer_lp`` (29 checks; 13.531
+  mW, mutants 26 of 30 and 15 of 20) and ``motion_estimator_lp`` (30
+  checks; 77.948 mW against the goal of at most 107.6 mW, setup +0.137 ns,
+  hold +0.018 ns, 2.8646 blocks/us, drop 0.446%, mutants 29 of 30 and 19
+  of 20).  The part's checks passed 8 of 8: flat timing (worst top side
+  54.6%, ``u_scorer_2/score_cost[13]``), current density, decap and spares
+  (top 640 spares in 80 groups, 2.92%, 76.07% decap; partition 528 spares,
+  2.26%), partition fill, floorplans, scan shift (7,382 bits, no mismatch),
+  reset X and the BIST faults on the final netlists.
+* Release 1.2: release 1.1's and ECO 1's GDS equal to R5's and R6's,
+  SIGNOFF PASS for ``candidate_scorer_eco1``, its checks 8 of 8.
+  ``motion_estimator_eco1`` got SIGNOFF FAIL on one item: sign-off's routing
+  check stopped on a time-out ("openroad had not finished after 30
+  minutes", tile 46), while the machine ran R12's two lanes, the extra-rule
+  DRC X21 and the part's release run beside each other (load above 20 on
+  15 cores).  The same GDS got SIGNOFF PASS in R11 earlier the same day,
+  in R10 and in R6.  A time-out is not a pass: the item stays open until a
+  run on a machine with free cores passes it.
+* Releases 2.0 and 3.0 were still running when this record was written.
+
+Beside R12, on R11's build (equal GDS): the part's partition passed the
+release bars (``signoff run --release``, SIGNOFF PASS, 30 checks), and the
+kit's extra rules found no marker on the partition (X20,
+runs/fill_extra_rules.rst); the top's release bars and extra rules (X21)
+had not ended.

@@ -131,16 +131,16 @@ motion_estimator_eco1,timed_endpoints,42630
 motion_estimator_eco1,wire_length_um,3.67084e+06
 motion_estimator_lp,bench_cycles_per_block,48
 motion_estimator_lp,blocks_per_us,2.86458
-motion_estimator_lp,cell_area_um2,488798
+motion_estimator_lp,cell_area_um2,491697
 motion_estimator_lp,core_area_um2,7.56746e+06
 motion_estimator_lp,die_area_um2,7.65772e+06
 motion_estimator_lp,excepted_endpoints,13398
 motion_estimator_lp,exceptions,14
-motion_estimator_lp,hold_slack_ns,0.04686
+motion_estimator_lp,hold_slack_ns,0.018291
 motion_estimator_lp,max_delays_ns,97.272
 motion_estimator_lp,period_ns,7.272
-motion_estimator_lp,power_mw,77.9281
-motion_estimator_lp,setup_slack_ns,0.19612
+motion_estimator_lp,power_mw,77.9483
+motion_estimator_lp,setup_slack_ns,0.13654
 motion_estimator_lp,synth_cells,12935
 motion_estimator_lp,timed_endpoints,42726
-motion_estimator_lp,wire_length_um,3.72794e+06
+motion_estimator_lp,wire_length_um,3.72884e+06
