@@ -191,7 +191,7 @@ can read tells release 4.0 from releases 1.2 and 2.0.  In ``func`` and
 ``bist`` every output port matches release 1.2 in every cycle after the
 power-on reset (``make lp-identity``, over the bench's twelve runs).
 Sign-off's frozen check held the top's outline, pins and ports and the
-partition's outline, pins and ports to release 1.2's final layouts (R10).
+partition's outline, pins and ports to release 1.2's final layouts (R12).
 
 Scan is not identical.  Both levels were laid out afresh and the chains
 stitched again by placement, so the chain count, the scan ports and the
@@ -228,11 +228,16 @@ be generated again from release 4.0's netlists.
 Power on the workload at the typical corner (``func``, the bench's
 ``workload`` run), by level and class, against release 1.2 (R6), in mW:
 
-partition 24.20 to 13.53 mW each; top 126.65 to 77.93 mW, the top's own 29.86 to about 23.8 mW (R10 against R6; runs/power_r9_lp.rst gives the classes of R9's nearly equal layouts).
+partition 24.20 to 13.53 mW each; top 126.65 to 77.95 mW (R12 against
+R6).  Of R12's top, sign-off's classes give 8.07 mW to the clock tree, 12.08
+to registers, 1.63 to logic, 0.10 of leakage and 56.17 to the blocks (the
+four partitions at 13.53 mW and the SRAMs); runs/power_r9_lp.rst gives the
+classes by unit for R9's layouts, which were laid out with the same RTL.
 
 At 2.8646 M blocks/s the block takes 27.2 nJ a block, against 44.2 nJ in
-release 1.2.  The static drop at the new power is 0.55% on VDD and 0.43% on VSS at the top in R9 (sign-off's ``ir``
-check, R10), and the supply taps and straps are release 1.2's.
+release 1.2.  The static drop at the new power is 0.45% at the top
+(sign-off's ``ir`` check, R12), and the supply taps and straps are release
+1.2's.
 
 Release 4.0's hand-off views are made by ``make lp-handoff`` into
 build/lp/handoff from its own sign-off's parasitics, with a manifest as for
