@@ -523,6 +523,12 @@ release 4.0's GDS.  Both ran while R12 was running beside them.
      - 862 main and extra
      - 0
      - 42 min 0 s
+   * - X21
+     - top (8b2b22c7)
+     - 862 main and extra, density
+     - 0
+     - 115 min 27 s
 
-X21, the top, had not ended when this record was written; its result is
-open.
+Sign-off's drc check passed in both, with the GDS and the database agreeing
+on every shape and cell.  The partitions are black boxes at the top, and no
+rule was checked inside the kit's SRAMs.

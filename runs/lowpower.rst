@@ -477,8 +477,13 @@ reached the repair with the same arguments as the settings' own spelling.
   run on a machine with free cores passes it.
 * Releases 2.0 and 3.0 were still running when this record was written.
 
-Beside R12, on R11's build (equal GDS): the part's partition passed the
-release bars (``signoff run --release``, SIGNOFF PASS, 30 checks), and the
-kit's extra rules found no marker on the partition (X20,
-runs/fill_extra_rules.rst); the top's release bars and extra rules (X21)
-had not ended.
+Beside R12, on R11's build with LP16's top (the same GDS as R12's):
+
+* the release bars (``signoff run --release -j 4``, the command of ``make
+  lp-release``): SIGNOFF PASS for the partition (30 checks, 31 min); the
+  top passed 30 checks and failed ``record`` alone, since that build's
+  runs/signoff.csv held R11's setup slack (-0.009 ns) where LP16 has
+  +0.137 ns (106 min).  R12's record, now in runs/signoff.csv, holds
+  LP16's figures; the top's release bars have not run against it;
+* the kit's extra rules found no marker on either level (X20 in 42 min,
+  X21 with density in 115 min, runs/fill_extra_rules.rst).
