@@ -487,3 +487,9 @@ Beside R12, on R11's build with LP16's top (the same GDS as R12's):
   LP16's figures; the top's release bars have not run against it;
 * the kit's extra rules found no marker on either level (X20 in 42 min,
   X21 with density in 115 min, runs/fill_extra_rules.rst).
+
+``make lp-handoff HANDOFF_RUN=R12`` then ran on R12's build in 4 min 42 s,
+from the part's own sign-off parasitics; runs/handoff_manifest_r12_lp.txt
+is its manifest, written by scripts/handoff_manifest.py.  Its header says
+"with uncommitted changes" because R12's ``--record`` had rewritten
+runs/signoff.csv in that checkout.
