@@ -1,6 +1,6 @@
 # Report excerpts and the checklist record from the whole sign-off runs: make reports, make checklist
 
-.PHONY: reports checklist
+.PHONY: reports checklist lp-checklist
 
 REPORTS := build/reports
 
@@ -47,6 +47,19 @@ LP_TOP_EXTRA_RUN ?=
 LP_CHECKLIST_COMMIT ?= $(shell git rev-parse --short HEAD)
 CHECKLIST_DRAFT := build/checklist.rst
 
+# The low-power part's rows, appended under their own heading to the draft
+LP_CHECKLIST_COMMAND = $(PYTHON) scripts/checklist.py --scorer-report $(LP)/signoff_scorer/report.json \
+    --top-report $(LP)/signoff_top/report.json --checks $(LP)/checks \
+    --scorer-extra-report $(LP)/drc_extra_scorer/report.json --top-extra-report $(LP)/drc_extra_top/report.json \
+    --scorer-extra-run "$(LP_SCORER_EXTRA_RUN)" --top-extra-run "$(LP_TOP_EXTRA_RUN)" \
+    --scorer-run "$(LP_SCORER_RUN)" --top-run "$(LP_TOP_RUN)" --checks-run "$(LP_CHECKS_RUN)" \
+    --scorer-config signoff/candidate_scorer_lp.toml --top-config signoff/motion_estimator_lp.toml \
+    --scorer-extra-config signoff/candidate_scorer_lp_extra.toml \
+    --top-extra-config signoff/motion_estimator_lp_extra.toml \
+    --package $(LP_TREE)/rtl/candidate_scorer_pkg.sv --winner-stages 3 --checks-command "make lp-checks" \
+    --commit $(LP_CHECKLIST_COMMIT) --append --title "Release 4.0, the low-power part" \
+    --out $(CHECKLIST_DRAFT)
+
 # Release 1.2's part, then the grade's, the derivative's and the low-power
 # part's under their own headings. All are written to a draft first, so that a failed run leaves
 # the record as it was. The grade's winner select has a side stage, which
@@ -87,15 +100,17 @@ checklist:
 	    --outline-ratio 1.8 2.2 --checks-command "make col4-checks" \
 	    --commit $(COL4_CHECKLIST_COMMIT) --append --title "Release 3.0, the four-column derivative" \
 	    --out $(CHECKLIST_DRAFT)
-	$(PYTHON) scripts/checklist.py --scorer-report $(LP)/signoff_scorer/report.json \
-	    --top-report $(LP)/signoff_top/report.json --checks $(LP)/checks \
-	    --scorer-extra-report $(LP)/drc_extra_scorer/report.json --top-extra-report $(LP)/drc_extra_top/report.json \
-	    --scorer-extra-run "$(LP_SCORER_EXTRA_RUN)" --top-extra-run "$(LP_TOP_EXTRA_RUN)" \
-	    --scorer-run "$(LP_SCORER_RUN)" --top-run "$(LP_TOP_RUN)" --checks-run "$(LP_CHECKS_RUN)" \
-	    --scorer-config signoff/candidate_scorer_lp.toml --top-config signoff/motion_estimator_lp.toml \
-	    --scorer-extra-config signoff/candidate_scorer_lp_extra.toml \
-	    --top-extra-config signoff/motion_estimator_lp_extra.toml \
-	    --package $(LP_TREE)/rtl/candidate_scorer_pkg.sv --winner-stages 3 --checks-command "make lp-checks" \
-	    --commit $(LP_CHECKLIST_COMMIT) --append --title "Release 4.0, the low-power part" \
-	    --out $(CHECKLIST_DRAFT)
+	$(LP_CHECKLIST_COMMAND)
+	mv $(CHECKLIST_DRAFT) doc/checklist.rst
+
+# The low-power part's rows alone, appended to the checklist as the last
+# whole make checklist wrote it, on a build that holds the part's runs but
+# not the other products' extra-rule runs.  It refuses a checklist that
+# already has the part's heading.
+lp-checklist:
+	mkdir -p $(dir $(CHECKLIST_DRAFT))
+	if grep -qx 'Release 4.0, the low-power part' doc/checklist.rst; then \
+	    echo "lp-checklist: doc/checklist.rst already holds the part's rows"; exit 1; fi
+	cp doc/checklist.rst $(CHECKLIST_DRAFT)
+	$(LP_CHECKLIST_COMMAND)
 	mv $(CHECKLIST_DRAFT) doc/checklist.rst
