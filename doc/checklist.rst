@@ -7,9 +7,10 @@ The motion estimator is judged at two levels, the partition
 (``candidate_scorer``, placed four times) and the top (``motion_estimator``).
 Every target of the specification has a row below, with its limit, the figure
 that the named run measured, and whether it passes.  A row whose figure could
-not be found reads "not measured" and stays open.  362 rows pass and 0 are open
+not be found reads "not measured" and stays open.  479 rows pass and 0 are open
 in all, 114 and 0 of them under `Release 2.0, the 150 MHz grade`_, 110 and 0 of
-them under `Release 3.0, the four-column derivative`_.
+them under `Release 3.0, the four-column derivative`_, 117 and 0 of them under
+`Release 4.0, the low-power part`_.
 
 Runs
 ----
@@ -2769,6 +2770,919 @@ that power the top draws 140.0 mW.
      - 0.642% (R8)
      - 0.694%
      - 0.867%
+     - 2%
+     - pass
+
+Open rows
+~~~~~~~~~
+
+None.
+
+These pending rows of the sign-off configuration carry no row of the checklist:
+
+* ``top_route_congestion``: the route stage's own global route still ends over
+  the derated capacity (on Metal2 and Metal3, every edge with free tracks): 21
+  tracks on 16 gcell edges at its end, 11 in the arms and 5 in the strip (R4
+  and R5; 12 and 9 in T18, T21 and R3), against 8 and 4 in T14; with the Metal2
+  derate at 0.5 it ended with none (T19) but the core reset's route to
+  ``u_scorer_3`` then missed setup by 1.19 ns at sign-off; the detailed route
+  is clean in every run
+* ``grade_top_route_congestion``: the 150 MHz grade's route stage ends its own
+  global route over the derated capacity at 2 gcell edges by 2 tracks, one in
+  the west arm beside the pin edge and one where the strip meets the west arm,
+  each with free tracks (GT8, GT11; release 1.2 had 11 in the arms and 5 in the
+  strip); three attempts at the cause each ended worse: a 30% density cap in
+  the arms' 40 um beside the pin edges (GT7, 15 tracks in the arms and 6 in the
+  strip), the winner select's side stages held at the arms' feet (GT9, 7 in the
+  arms and 16 in the strip), and no TopMetal1 straps in the arms' 80 um beside
+  the pin edges (GT10, none at the first global route but 3 in the arms and 4
+  in the strip after repair); the detailed route is clean
+
+Release 4.0, the low-power part
+-------------------------------
+
+This part judges every target again on its own runs, against the limits of its
+own configurations.  117 rows pass and 0 are open.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - What ran
+     - Verdict
+     - Commit
+   * - R13
+     - partition
+     - whole sign-off of ``candidate_scorer_lp``
+     - SIGNOFF PASS
+     - 48374f1
+   * - R13
+     - top
+     - whole sign-off of ``motion_estimator_lp``
+     - SIGNOFF PASS
+     - 48374f1
+   * - C21
+     - both
+     - the project's checks (``make lp-checks``)
+     - 8 of 8 checks pass
+     - 48374f1
+   * - X22
+     - partition
+     - DRC with the kit's extra rules (``candidate_scorer_lp_extra``)
+     - drc pass
+     - 48374f1
+   * - X23
+     - top
+     - DRC with the kit's extra rules (``motion_estimator_lp_extra``)
+     - drc pass
+     - 48374f1
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - setup, func, slow corner
+     - partition
+     - at least 0 ns, clk at 7.272 ns
+     - +0.235 ns
+     - R13
+     - pass
+   * - setup, func, typ corner
+     - partition
+     - at least 0 ns, clk at 7.272 ns
+     - +1.649 ns
+     - R13
+     - pass
+   * - setup, func, fast corner
+     - partition
+     - at least 0 ns, clk at 7.272 ns
+     - +2.061 ns
+     - R13
+     - pass
+   * - hold, func, fast corner
+     - partition
+     - at least 0 ns, clk at 7.272 ns
+     - +0.046 ns
+     - R13
+     - pass
+   * - setup, ``scan_shift``, slow corner
+     - partition
+     - at least 0 ns, every clock at 40 ns
+     - +8.526 ns
+     - R13
+     - pass
+   * - setup, ``scan_shift``, typ corner
+     - partition
+     - at least 0 ns, every clock at 40 ns
+     - +9.033 ns
+     - R13
+     - pass
+   * - setup, ``scan_shift``, fast corner
+     - partition
+     - at least 0 ns, every clock at 40 ns
+     - +9.316 ns
+     - R13
+     - pass
+   * - hold, ``scan_shift``, fast corner
+     - partition
+     - at least 0 ns, every clock at 40 ns
+     - +0.046 ns
+     - R13
+     - pass
+   * - setup, bist, slow corner
+     - partition
+     - at least 0 ns, clk at 7.272 ns
+     - +0.235 ns
+     - R13
+     - pass
+   * - setup, bist, typ corner
+     - partition
+     - at least 0 ns, clk at 7.272 ns
+     - +1.649 ns
+     - R13
+     - pass
+   * - setup, bist, fast corner
+     - partition
+     - at least 0 ns, clk at 7.272 ns
+     - +2.061 ns
+     - R13
+     - pass
+   * - hold, bist, fast corner
+     - partition
+     - at least 0 ns, clk at 7.272 ns
+     - +0.046 ns
+     - R13
+     - pass
+   * - setup, func, slow corner
+     - top
+     - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
+     - +0.137 ns
+     - R13
+     - pass
+   * - setup, func, typ corner
+     - top
+     - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
+     - +0.965 ns
+     - R13
+     - pass
+   * - setup, func, fast corner
+     - top
+     - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
+     - +1.427 ns
+     - R13
+     - pass
+   * - hold, func, fast corner
+     - top
+     - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
+     - +0.018 ns
+     - R13
+     - pass
+   * - setup, ``scan_shift``, slow corner
+     - top
+     - at least 0 ns, every clock at 40 ns
+     - +10.091 ns
+     - R13
+     - pass
+   * - setup, ``scan_shift``, typ corner
+     - top
+     - at least 0 ns, every clock at 40 ns
+     - +13.321 ns
+     - R13
+     - pass
+   * - setup, ``scan_shift``, fast corner
+     - top
+     - at least 0 ns, every clock at 40 ns
+     - +14.224 ns
+     - R13
+     - pass
+   * - hold, ``scan_shift``, fast corner
+     - top
+     - at least 0 ns, every clock at 40 ns
+     - +0.018 ns
+     - R13
+     - pass
+   * - setup, bist, slow corner
+     - top
+     - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
+     - +0.137 ns
+     - R13
+     - pass
+   * - setup, bist, typ corner
+     - top
+     - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
+     - +0.965 ns
+     - R13
+     - pass
+   * - setup, bist, fast corner
+     - top
+     - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
+     - +1.427 ns
+     - R13
+     - pass
+   * - hold, bist, fast corner
+     - top
+     - at least 0 ns, clk at 7.272 ns, ``ring_clk`` at 50 ns
+     - +0.018 ns
+     - R13
+     - pass
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - input delays at the ports, func
+     - partition
+     - outside delay of at least ``*`` 60%
+     - holds at 3 corners
+     - R13
+     - pass
+   * - output delays at the ports, func
+     - partition
+     - outside delay of at least ``*`` 60%
+     - holds at 3 corners
+     - R13
+     - pass
+   * - input delays at the ports, ``scan_shift``
+     - partition
+     - outside delay of at least ``scan_*`` 75%, ``test_mode`` 75%, ``*`` 60%
+     - holds at 3 corners
+     - R13
+     - pass
+   * - output delays at the ports, ``scan_shift``
+     - partition
+     - outside delay of at least ``scan_*`` 75%, ``*`` 60%
+     - holds at 3 corners
+     - R13
+     - pass
+   * - input delays at the ports, bist
+     - partition
+     - outside delay of at least ``*`` 60%
+     - holds at 3 corners
+     - R13
+     - pass
+   * - output delays at the ports, bist
+     - partition
+     - outside delay of at least ``*`` 60%
+     - holds at 3 corners
+     - R13
+     - pass
+   * - input delays at the ports, func
+     - top
+     - outside delay of at least ``ref_*`` 4.73 ns from the clock pin, ``pix_*`` 3.27 ns, ``vec_*`` 3.64 ns, ``ring_in_*`` 20 ns, ``scan_*`` 10%, ``test_mode`` 10%
+     - holds at 3 corners
+     - R13
+     - pass
+   * - output delays at the ports, func
+     - top
+     - outside delay of at least ``ref_*`` 4.73 ns from the clock pin, ``pix_*`` 3.27 ns, ``vec_*`` 3.64 ns, ``ring_out_*`` 20 ns, ``scan_*`` 10%
+     - holds at 3 corners
+     - R13
+     - pass
+   * - input delays at the ports, ``scan_shift``
+     - top
+     - outside delay of at least ``ref_*`` 4.73 ns from the clock pin, ``scan_*`` 60%, ``test_mode`` 60%, ``pix_*`` 3.27 ns, ``vec_*`` 3.64 ns, ``ring_in_*`` 20 ns
+     - holds at 3 corners
+     - R13
+     - pass
+   * - output delays at the ports, ``scan_shift``
+     - top
+     - outside delay of at least ``ref_*`` 4.73 ns from the clock pin, ``scan_*`` 60%, ``pix_*`` 3.27 ns, ``vec_*`` 3.64 ns, ``ring_out_*`` 20 ns
+     - holds at 3 corners
+     - R13
+     - pass
+   * - input delays at the ports, bist
+     - top
+     - outside delay of at least ``ref_*`` 4.73 ns from the clock pin, ``pix_*`` 3.27 ns, ``vec_*`` 3.64 ns, ``ring_in_*`` 20 ns, ``scan_*`` 10%, ``test_mode`` 10%
+     - holds at 3 corners
+     - R13
+     - pass
+   * - output delays at the ports, bist
+     - top
+     - outside delay of at least ``ref_*`` 4.73 ns from the clock pin, ``pix_*`` 3.27 ns, ``vec_*`` 3.64 ns, ``ring_out_*`` 20 ns, ``scan_*`` 10%
+     - holds at 3 corners
+     - R13
+     - pass
+   * - flat timing, func, slow corner
+     - both
+     - at least 0 ns on every path of the flat design
+     - setup +0.235 ns, hold +0.147 ns on the copies' paths, +0.151 and +0.228 ns with the top's own
+     - C21
+     - pass
+   * - flat timing, func, fast corner
+     - both
+     - at least 0 ns on every path of the flat design
+     - setup +4.280 ns, hold +0.046 ns on the copies' paths, +1.427 and +0.043 ns with the top's own
+     - C21
+     - pass
+   * - flat timing, ``scan_shift``, slow corner
+     - both
+     - at least 0 ns on every path of the flat design
+     - setup +11.757 ns, hold +0.147 ns on the copies' paths, +10.089 and +0.228 ns with the top's own
+     - C21
+     - pass
+   * - flat timing, ``scan_shift``, fast corner
+     - both
+     - at least 0 ns on every path of the flat design
+     - setup +14.260 ns, hold +0.046 ns on the copies' paths, +14.978 and +0.043 ns with the top's own
+     - C21
+     - pass
+   * - flat timing, bist, slow corner
+     - both
+     - at least 0 ns on every path of the flat design
+     - setup +0.235 ns, hold +0.147 ns on the copies' paths, +0.151 and +0.228 ns with the top's own
+     - C21
+     - pass
+   * - flat timing, bist, fast corner
+     - both
+     - at least 0 ns on every path of the flat design
+     - setup +4.280 ns, hold +0.046 ns on the copies' paths, +1.427 and +0.043 ns with the top's own
+     - C21
+     - pass
+   * - partition port budgets, top side, func, slow corner
+     - both
+     - at most 60% of the period
+     - 54.6% (3.974 ns) at ``u_scorer_2/score_cost[13]``, against 60%
+     - C21
+     - pass
+   * - partition port budgets, partition side, func, slow corner
+     - both
+     - at most 40% of the period
+     - 34.2% (2.490 ns) at ``u_scorer_1/bist_done``, against 40%
+     - C21
+     - pass
+   * - partition port budgets, top side, func, fast corner
+     - both
+     - at most 60% of the period
+     - 26.1% (1.897 ns) at ``u_scorer_2/score_cost[13]``, against 60%
+     - C21
+     - pass
+   * - partition port budgets, partition side, func, fast corner
+     - both
+     - at most 40% of the period
+     - 11.9% (0.863 ns) at ``u_scorer_1/bist_done``, against 40%
+     - C21
+     - pass
+   * - partition port budgets, top side, ``scan_shift``, slow corner
+     - both
+     - at most 60% of the period (75% on the scan pins)
+     - 67.3% (26.919 ns) at ``u_scorer_3/scan_in[2]``, against 75%
+     - C21
+     - pass
+   * - partition port budgets, partition side, ``scan_shift``, slow corner
+     - both
+     - at most 40% of the period (25% on the scan pins)
+     - 4.9% (1.951 ns) at ``u_scorer_1/scan_out[0]``, against 25%
+     - C21
+     - pass
+   * - partition port budgets, top side, ``scan_shift``, fast corner
+     - both
+     - at most 60% of the period (75% on the scan pins)
+     - 62.7% (25.098 ns) at ``u_scorer_3/scan_in[2]``, against 75%
+     - C21
+     - pass
+   * - partition port budgets, partition side, ``scan_shift``, fast corner
+     - both
+     - at most 40% of the period (25% on the scan pins)
+     - 1.7% (0.680 ns) at ``u_scorer_0/scan_in[2]``, against 25%
+     - C21
+     - pass
+   * - partition port budgets, top side, bist, slow corner
+     - both
+     - at most 60% of the period
+     - 54.6% (3.974 ns) at ``u_scorer_2/score_cost[13]``, against 60%
+     - C21
+     - pass
+   * - partition port budgets, partition side, bist, slow corner
+     - both
+     - at most 40% of the period
+     - 34.2% (2.490 ns) at ``u_scorer_1/bist_done``, against 40%
+     - C21
+     - pass
+   * - partition port budgets, top side, bist, fast corner
+     - both
+     - at most 60% of the period
+     - 26.1% (1.897 ns) at ``u_scorer_2/score_cost[13]``, against 60%
+     - C21
+     - pass
+   * - partition port budgets, partition side, bist, fast corner
+     - both
+     - at most 40% of the period
+     - 11.9% (0.863 ns) at ``u_scorer_1/bist_done``, against 40%
+     - C21
+     - pass
+
+Rate
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - throughput (blocks/us)
+     - top
+     - at least 2.864
+     - 2.865
+     - R13
+     - pass
+   * - throughput (blocks/us)
+     - top
+     - at least 2.864 (implementation goal)
+     - 2.865
+     - R13
+     - pass
+   * - winner latency
+     - top
+     - at most 80 cycles from a block's first window read to its winner
+     - 65 cycles on every block, asserted in every bench run (12 of 12 pass)
+     - R13
+     - pass
+
+Size and floorplan
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - cells
+     - partition
+     - at most 51,000 (34,000 planned)
+     - 16,586 without buffers and ties (17,231 after synthesis)
+     - R13
+     - pass
+   * - cells
+     - top
+     - at most 39,000 (26,000 planned)
+     - 12,312 without buffers and ties (12,935 after synthesis)
+     - R13
+     - pass
+   * - die area (um2)
+     - partition
+     - at most 1,186,300
+     - 1,186,244
+     - R13
+     - pass
+   * - die area (um2)
+     - top
+     - at most 7,657,800
+     - 7,657,719
+     - R13
+     - pass
+   * - ``power_mw``
+     - top
+     - at most 107.6
+     - 77.95
+     - R13
+     - pass
+   * - utilization
+     - partition
+     - 54%, within 3 points
+     - 54.6%
+     - C21
+     - pass
+   * - outline
+     - top
+     - near 2:1 (1.9 to 2.3)
+     - 4076.16 x 1878.66 um (2.17:1)
+     - C21
+     - pass
+   * - channels between the partitions
+     - top
+     - at most 30 um
+     - 29.82 um (arms 260.16 um, strip 480.06 um)
+     - C21
+     - pass
+   * - pin edges
+     - partition
+     - west edge, southern half
+     - 244 signal pins on their edges
+     - C21
+     - pass
+   * - pin edges
+     - top
+     - the fetch port, pixels and clock west, vectors east, ring north, test south
+     - 258 signal pins on their edges
+     - C21
+     - pass
+   * - routing layers
+     - partition
+     - signal routing up to Metal5
+     - wires on Metal2 to Metal5; 0 nets above Metal5
+     - R13
+     - pass
+   * - routing layers
+     - top
+     - signal routing up to TopMetal2
+     - wires on Metal1 to TopMetal2; 0 nets above TopMetal2
+     - R13
+     - pass
+   * - supply layers
+     - partition
+     - supply up to TopMetal1
+     - 0 nets above TopMetal1
+     - R13
+     - pass
+   * - supply pins
+     - partition
+     - supply pins on TopMetal1, fed by the top
+     - 23 VDD and 23 VSS pin shapes on TopMetal1
+     - R13
+     - pass
+   * - supply layers
+     - top
+     - supply up to TopMetal2
+     - 0 nets above TopMetal2
+     - R13
+     - pass
+   * - supply taps
+     - top
+     - 6 a rail on TopMetal2, north and south, at a sixth, a half and five sixths
+     - 6 VDD and 6 VSS on TopMetal2 at x = 679 um (0.167), 2038 um (0.500), 3397 um (0.833)
+     - R13
+     - pass
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - static drop, VDD
+     - partition
+     - at most 0.6% at the workload's power
+     - 0.118% (1.41 mV) at output4535 (10.53, 230.412)
+     - R13
+     - pass
+   * - static drop, VSS
+     - partition
+     - at most 0.6% at the workload's power
+     - 0.042% (0.51 mV) at ``clkbuf_leaf_37_clk`` (62.284, 159.137)
+     - R13
+     - pass
+   * - static drop, VDD
+     - top
+     - at most 1% at the workload's power
+     - 0.446% (5.35 mV) at ``clkbuf_5_3_0_clk`` (3839.11, 805.417)
+     - R13
+     - pass
+   * - static drop, VSS
+     - top
+     - at most 1% at the workload's power
+     - 0.426% (5.11 mV) at ``clkbuf_6_4__f_clk`` (3832.08, 808.53)
+     - R13
+     - pass
+   * - current density
+     - partition
+     - 70% of the LEF's DC limits on every layer
+     - 0.224 of the 70% bar, Metal1 VDD at (122.45, 192.04); 0.280 at 1.25 times the power
+     - C21
+     - pass
+   * - current density
+     - top
+     - 70% of the LEF's DC limits on every layer
+     - 0.479 of the 70% bar, Metal1 VSS at (68.68, 272.16); 0.598 at 1.25 times the power
+     - C21
+     - pass
+   * - antenna
+     - partition
+     - 0 violations
+     - 0 nets break an antenna rule
+     - R13
+     - pass
+   * - antenna
+     - top
+     - 0 violations
+     - 0 nets break an antenna rule
+     - R13
+     - pass
+   * - decap
+     - partition
+     - at least 3% of the cell area
+     - 3.22% (14,691 um2 of 456,389 um2)
+     - C21
+     - pass
+   * - spare cells
+     - partition
+     - at least 2% of the instances, every flop within 150 um
+     - 2.26% (528 free cells in 24 groups, 0 in use), farthest flop 130.1 um
+     - C21
+     - pass
+   * - decap
+     - top
+     - at least 3% of the cell area
+     - 76.07% (1,563,285 um2 of 2,054,982 um2)
+     - C21
+     - pass
+   * - spare cells
+     - top
+     - at least 2% of the instances, every flop within 150 um
+     - 2.92% (640 free cells in 80 groups, 0 in use), farthest flop 134.3 um
+     - C21
+     - pass
+
+Physical verification
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - fill density
+     - partition
+     - the kit's density rules
+     - 27 of 27 rules met, closest AFil.g Activ 35.52% (>= 35.0%)
+     - C21
+     - pass
+   * - fill density
+     - top
+     - the kit's density rules
+     - every density rule of the deck in sign-off's DRC (ran 590 KLayout rules, density; markers in ``build/lp/signoff_top/drc``)
+     - R13
+     - pass
+   * - DRC on the filled GDS, main rules
+     - partition
+     - 0 violations
+     - 0 violations (ran 590 KLayout rules; markers in ``build/lp/signoff_scorer/drc``), density judged over the whole die in the top's run and by the project's fill check
+     - R13
+     - pass
+   * - DRC on the filled GDS, with the kit's extra rules
+     - partition
+     - 0 violations
+     - 0 violations (ran 862 KLayout rules; markers in ``build/lp/drc_extra_scorer/drc``), on the GDS of run R13
+     - X22
+     - pass
+   * - LVS on the filled GDS
+     - partition
+     - clean
+     - compared 68447 instances, 24181 nets and 246 ports
+     - R13
+     - pass
+   * - DRC on the filled GDS, main rules
+     - top
+     - 0 violations
+     - 0 violations (ran 590 KLayout rules, density; markers in ``build/lp/signoff_top/drc``)
+     - R13
+     - pass
+   * - DRC on the filled GDS, with the kit's extra rules
+     - top
+     - 0 violations
+     - 0 violations (ran 862 KLayout rules, density; markers in ``build/lp/drc_extra_top/drc``), on the GDS of run R13
+     - X23
+     - pass
+   * - LVS on the filled GDS
+     - top
+     - clean
+     - compared 197795 instances, 23062 nets and 260 ports
+     - R13
+     - pass
+
+Test
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - scan chains, shift simulation
+     - partition
+     - every chain shifts a pattern through unchanged
+     - 4 chains (0: 1006, 1: 1006, 2: 1006, 3: 1005), 4093 bits, 0 mismatches
+     - C21
+     - pass
+   * - scan chains, shift simulation
+     - top
+     - every chain shifts a pattern through unchanged
+     - 4 chains (16: 1530, 17: 1530, 18: 1528, 19: 338), 7382 bits, 0 mismatches
+     - C21
+     - pass
+   * - memory BIST in simulation
+     - partition
+     - the bist run passes on the final netlist
+     - passes from seed1, seed2, seed3, ones (items gatesim synth/test=bist, gatesim final/test=bist, bench run/test=bist)
+     - R13
+     - pass
+   * - memory BIST in simulation
+     - top
+     - the bist run passes on the final netlist
+     - passes from seed1, seed2, seed3, ones (items gatesim synth/test=bist, gatesim final/test=bist, bench run/test=bist)
+     - R13
+     - pass
+   * - memory BIST against an injected fault
+     - partition
+     - an injected SRAM fault sets its own ``BIST_RESULT`` bit and STATUS failed, on the final netlist
+     - transition fault in the partition 2 bank 1: STATUS 00000018, ``BIST_RESULT`` 00000040
+     - C21
+     - pass
+   * - memory BIST against an injected fault
+     - top
+     - an injected SRAM fault sets its own ``BIST_RESULT`` bit and STATUS failed, on the final netlist
+     - coupling fault in the current field row: STATUS 00000018, ``BIST_RESULT`` 00000008
+     - C21
+     - pass
+   * - reset X check
+     - partition
+     - no unknown output after reset, on the RTL and the final netlist
+     - 6 runs pass, 0 fail
+     - C21
+     - pass
+   * - reset X check
+     - top
+     - no unknown output after reset, on the RTL and the final netlist
+     - 6 runs pass, 0 fail
+     - C21
+     - pass
+
+Verification
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - coverage, lines
+     - partition
+     - at least 90%
+     - 100% (423 of 423)
+     - R13
+     - pass
+   * - coverage, branches
+     - partition
+     - at least 90%
+     - 98.23% (111 of 113)
+     - R13
+     - pass
+   * - mutants caught
+     - partition
+     - at least 85%
+     - 86.667% (26 of 30)
+     - R13
+     - pass
+   * - control mutants caught
+     - partition
+     - at least 70%
+     - 85% (17 of 20)
+     - R13
+     - pass
+   * - coverage, lines
+     - top
+     - at least 90%
+     - 99.844% (1281 of 1283)
+     - R13
+     - pass
+   * - coverage, branches
+     - top
+     - at least 90%
+     - 97.576% (483 of 495)
+     - R13
+     - pass
+   * - mutants caught
+     - top
+     - at least 85%
+     - 96.667% (29 of 30)
+     - R13
+     - pass
+   * - control mutants caught
+     - top
+     - at least 70%
+     - 95% (19 of 20)
+     - R13
+     - pass
+
+Kept from the released layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - outline as released
+     - partition
+     - no change
+     - 0 changes
+     - R13
+     - pass
+   * - pins as released
+     - partition
+     - no change
+     - 0 changes
+     - R13
+     - pass
+   * - ports as released
+     - partition
+     - no change
+     - 0 changes
+     - R13
+     - pass
+   * - outline as released
+     - top
+     - no change
+     - 0 changes
+     - R13
+     - pass
+   * - pins as released
+     - top
+     - no change
+     - 0 changes
+     - R13
+     - pass
+   * - ports as released
+     - top
+     - no change
+     - 0 changes
+     - R13
+     - pass
+
+Static drop at 1.25 times the power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Static drop in a resistive grid scales linearly with the current that it
+carries, so at 1.25 times the workload's power each level's drop is 1.25 times
+the one measured at the workload.  The partition's drop is counted from its
+TopMetal1 pins and the top's from its taps to those pins, so the two add up
+along the path from a tap to a partition cell.
+
+The workload draws 13.5 mW in each partition (run R13) and 77.9 mW in the whole
+top with its four partitions (run R13), 65.0 mA a rail at 1.20 V.  At 1.25
+times that power the top draws 97.4 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Partition
+     - Top
+     - Sum
+     - At 1.25 times
+     - Limit
+     - Result
+   * - VDD
+     - 0.118% (R13)
+     - 0.446% (R13)
+     - 0.564%
+     - 0.705%
+     - 2%
+     - pass
+   * - VSS
+     - 0.042% (R13)
+     - 0.426% (R13)
+     - 0.468%
+     - 0.585%
      - 2%
      - pass
 

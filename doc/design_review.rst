@@ -787,3 +787,14 @@ to R51 are the cases that the part's trials and its first release run met
      - the ECO's setup repair aims at 0.4 ns, the margin that power
        recovery keeps
      - sign-off's ``slack`` on LP16 (LS10: +0.137 ns) and the release run
+   * - R54
+     - In R12 sign-off's routing check of release 1.2's top stopped on its
+       time-out ("openroad had not finished after 30 minutes"), with R12's
+       two lanes, the part's release run and the extra-rule DRC sharing 15
+       cores at a load above 20.
+     - minor
+     - beside ``make signoff`` only the part's partition release bars on
+       four threads; the extra-rule DRC at the lowest priority, and the
+       part's top release bars after the lanes' tops had signed off
+     - R13: the same check passed on the same GDS in 3,745 s, and all eight
+       configurations got SIGNOFF PASS

@@ -191,7 +191,8 @@ can read tells release 4.0 from releases 1.2 and 2.0.  In ``func`` and
 ``bist`` every output port matches release 1.2 in every cycle after the
 power-on reset (``make lp-identity``, over the bench's twelve runs).
 Sign-off's frozen check held the top's outline, pins and ports and the
-partition's outline, pins and ports to release 1.2's final layouts (R12).
+partition's outline, pins and ports to release 1.2's final layouts (R12, and
+R13 on the same GDS).
 
 Scan is not identical.  Both levels were laid out afresh and the chains
 stitched again by placement, so the chain count, the scan ports and the
@@ -229,19 +230,20 @@ Power on the workload at the typical corner (``func``, the bench's
 ``workload`` run), by level and class, against release 1.2 (R6), in mW:
 
 partition 24.20 to 13.53 mW each; top 126.65 to 77.95 mW (R12 against
-R6).  Of R12's top, sign-off's classes give 8.07 mW to the clock tree, 12.08
+R6; R13 read the same figures on the same GDS).  Of R12's top, sign-off's classes give 8.07 mW to the clock tree, 12.08
 to registers, 1.63 to logic, 0.10 of leakage and 56.17 to the blocks (the
 four partitions at 13.53 mW and the SRAMs); runs/power_r9_lp.rst gives the
 classes by unit for R9's layouts, which were laid out with the same RTL.
 
 At 2.8646 M blocks/s the block takes 27.2 nJ a block, against 44.2 nJ in
 release 1.2.  The static drop at the new power is 0.45% at the top
-(sign-off's ``ir`` check, R12), and the supply taps and straps are release
+(sign-off's ``ir`` check, R12 and R13), and the supply taps and straps are release
 1.2's.
 
 Release 4.0's hand-off views are made by ``make lp-handoff`` into
 build/lp/handoff from its own sign-off's parasitics, with a manifest as for
-the other releases.
+the other releases; runs/handoff_manifest_r13_lp.txt is the manifest of
+R13's views.
 
 Outline and layers
 ------------------

@@ -1030,3 +1030,63 @@ ratio range of 1.8 to 2.2).  Every check of the three passed.
 Before R8, the same checks on the working build (CC1, on CS3's and CS4's
 layouts, which R8 equals) had failed the partition's floorplan on a core
 taken from the rows' extent; runs/col4.rst gives the fix.
+
+Checks of the four products in R13 (C18 to C21)
+-----------------------------------------------
+
+R13 is ``make signoff`` from a clean checkout of commit 48374f1, which runs
+``make checks`` once for each product.  C18 judged release 1.2, C19 the
+150 MHz grade and C20 the four-column derivative, on layouts equal to R6's,
+R7's and R8's; each gave the figures of C15, C16 and C17 (the grade's worst
+port 48.3% in ``func`` and 66.7% in scan shift, the derivative's 53.0% and
+66.6%, the same decap and spare counts and scan bits).  C21 judged the
+low-power part on its own layouts, sign-off runs and netlists: the part's
+RTL with its reset X bench, its configurations' limits and partition pin
+budgets, the spare check asking every top group for all eight types, and
+the floorplan checks holding release 1.2's settings.  Every check of the
+four passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - C21, the low-power part
+     - Time
+   * - flat timing
+     - PASS: func at the slow corner +0.235 / +0.147 ns of setup / hold on
+       the copies' paths and +0.151 / +0.228 ns with the top's own, at the
+       fast corner +4.280 / +0.046 and +1.427 / +0.043 ns.  Worst port
+       54.6% on the top's side at the slow corner
+       (``u_scorer_2/score_cost[13]``), 67.3% in scan shift
+       (``u_scorer_3/scan_in[2]``)
+     - 59 s
+   * - current density
+     - PASS at both levels; Metal1 at 0.479 of 70% of its limit at the top
+       and 0.224 in the partition
+     - 1,198 s
+   * - decap and spares
+     - PASS; the partition 3.22% decap and 528 free spares (2.26%), the
+       farthest flop 130.1 um from a group; the top 76.07% decap and 640
+       spares in 80 groups (2.92%), each group with all eight types, the
+       farthest flop 134.3 um from a group
+     - 6 s
+   * - partition fill
+     - PASS on every layer the partition owns (Metal2 37.98%, Metal3 39.08%)
+     - 85 s
+   * - floorplans
+     - PASS at both levels: the partition 54.6% utilized on its core of
+       1,747.68 x 657.72 um, the top's die 4,076.16 x 1,878.66 um (2.17:1)
+       with arms of 260.16 um, channels of 29.82 um and a strip of 480.06
+       um, four chains in the partition and 16 plus four at the top
+     - 14 s
+   * - scan shift
+     - PASS: 4,093 bits through the partition's 4 chains and 7,382 through
+       the top's 4 chains and the 16 partition ports, no mismatch
+     - 6 s
+   * - reset X check
+     - PASS on the part's RTL and final netlists of both levels
+     - 12 s
+   * - BIST fault runs on the final netlists
+     - PASS: ``BIST_RESULT`` 0x08 at the top and 0x40 at the partition with
+       the fault, 0 without it and after the faults are cleared
+     - 6 s

@@ -532,3 +532,35 @@ release 4.0's GDS.  Both ran while R12 was running beside them.
 Sign-off's drc check passed in both, with the GDS and the database agreeing
 on every shape and cell.  The partitions are black boxes at the top, and no
 rule was checked inside the kit's SRAMs.
+
+Release 4.0's GDS in R13's build (X22, X23)
+-------------------------------------------
+
+The same commands as X20 and X21 (``make lp-drc-extra-scorer`` and ``make
+lp-drc-extra-top`` with ``DRC_EXTRA_CORES=3``, under ``nice -n 19``) ran on
+R13's build, on the GDS files that R13 wrote from a clean checkout (the
+partition f2408446 and the top 8b2b22c7, equal to R12's), while R13 and the
+part's release bars ran beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout (GDS sha256)
+     - Rules
+     - Markers
+     - Time
+   * - X22
+     - partition (f2408446)
+     - 862 main and extra
+     - 0
+     - 40 min 59 s
+   * - X23
+     - top (8b2b22c7)
+     - 862 main and extra, density
+     - 0
+     - 116 min 51 s
+
+Sign-off's drc check passed in both, with the GDS and the database agreeing
+on every shape and cell.  The partitions are black boxes at the top, and no
+rule was checked inside the kit's SRAMs.

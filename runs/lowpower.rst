@@ -1,5 +1,5 @@
-The low-power part: trials and closure (LB1 to LP10)
-=====================================================
+The low-power part: trials, closure and release runs (LB1 to R13)
+=================================================================
 
 The part builds release 1.2's function from a copy of release 1.2's sources
 with the part's patches (``make lp-source``), with release 1.2's scripts and
@@ -493,3 +493,100 @@ from the part's own sign-off parasitics; runs/handoff_manifest_r12_lp.txt
 is its manifest, written by scripts/handoff_manifest.py.  Its header says
 "with uncommitted changes" because R12's ``--record`` had rewritten
 runs/signoff.csv in that checkout.
+
+Release run (R13)
+-----------------
+
+R13 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit 48374f1 (the flow and sources of R12's commit 3316727, with records
+and docs after it) on a new machine of 15 cores with the same tool versions,
+started at 18:15 and ended at 21:46 (211 minutes) with exit status 0.  Beside
+it ran only the part's partition release bars (``-j 4``, from 20:05) and the
+kit's extra rules on the part's two GDS files at the lowest priority (X22,
+X23); the load stayed between 15 and 23 while both lanes laid out or signed
+off a top.  Every one of R13's GDS files equals its recorded hash: release
+1.1's and ECO 1's R5's and R6's, the grade's R7's, the derivative's R8's,
+and the part's R12's (partition f2408446, top 8b2b22c7).  ``--record``
+wrote runs/signoff.csv again with no change to any figure of the eight
+configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Result
+     - Power (mW)
+     - Setup / hold (ns)
+     - Sign-off time
+   * - ``candidate_scorer_eco1``
+     - SIGNOFF PASS, 29 checks
+     - 24.198
+     - +0.743 / +0.048
+     - 745 s
+   * - ``motion_estimator_eco1``
+     - SIGNOFF PASS, 30 checks
+     - 126.65
+     - +0.086 / +0.092
+     - 3,753 s
+   * - ``candidate_scorer_150``
+     - SIGNOFF PASS, 29 checks
+     - 26.633
+     - +0.467 / +0.026
+     - 792 s
+   * - ``motion_estimator_150``
+     - SIGNOFF PASS, 30 checks
+     - 140.78
+     - +0.089 / +0.024
+     - 3,069 s
+   * - ``candidate_scorer_col4``
+     - SIGNOFF PASS, 28 checks
+     - 20.545
+     - +0.594 / +0.039
+     - 698 s
+   * - ``motion_estimator_col4``
+     - SIGNOFF PASS, 29 checks
+     - 112.02
+     - +0.256 / +0.011
+     - 3,050 s
+   * - ``candidate_scorer_lp``
+     - SIGNOFF PASS, 29 checks; mutants 26 of 30 and 15 of 20
+     - 13.531
+     - +0.235 / +0.046
+     - 867 s
+   * - ``motion_estimator_lp``
+     - SIGNOFF PASS, 30 checks; goal at most 107.6 mW met; 2.8646
+       blocks/us; mutants 29 of 30 and 19 of 20
+     - 77.948
+     - +0.137 / +0.018
+     - 3,342 s
+
+The project's checks passed 8 of 8 for each of the four products (C18 to
+C21, runs/checks.rst).  Release 1.2's top, whose routing check had stopped
+on a time-out in R12, passed it in R13 (3,745 s for that check alone); the
+four tops' routing checks took 2,604 to 3,745 s each with two lanes running.
+R10's 96 minutes for the whole run were on a machine with nothing beside the
+run; R13's 211 minutes are on this machine, with the runs above beside it,
+and stay within a session.
+
+On R13's build after it:
+
+* the part's release bars, the two commands of ``make lp-release``
+  (``signoff run signoff/NAME_lp.toml --release``), the partition with
+  ``-j 4`` while R13 ran and the top with ``-j 8`` after its tops had
+  signed off: SIGNOFF PASS at both levels, the partition with 30 checks in
+  25 minutes and the top with 31 in 50 minutes, each ``record`` check
+  comparing R13's figures with runs/signoff.csv (runs/release_r13_lp.txt).
+  This closes the top's ``record`` item, which had failed beside R12 against
+  R11's figures;
+* the kit's extra rules: X22 (partition) and X23 (top, with density)
+  (runs/fill_extra_rules.rst);
+* ``make lp-handoff HANDOFF_RUN=R13`` in 1 min 59 s
+  (runs/handoff_manifest_r13_lp.txt, clean checkout); its files equal
+  R12's but for the six SPEF files, whose headers carry the date they were
+  written;
+* ``make lp-reports``, whose excerpts are runs/reports_r13_lp/, and
+  ``make lp-checklist``, which added the part's rows to doc/checklist.rst
+  (its other parts are R8's).
+
+runs/signoff_candidate_scorer_lp.txt and runs/signoff_motion_estimator_lp.txt
+are R13's sign-off logs of the part, with the lock line shortened.

@@ -904,6 +904,61 @@ macros where noted.
      -
      - SIGNOFF PASS with the release bars at both levels; hand-off views
        with 18 SDCs
+   * - R9 to R12
+     - low-power part, both
+     - the part's first release runs, recorded in lowpower.rst
+     - R12: part +0.235 partition, +0.137 top (slow)
+     - 0
+     - R12: part +0.046 partition, +0.018 top (fast)
+     - part: 0 at the route stage
+     - 0 router, 0 sign-off DRC, LVS clean at every level
+     - R12: SIGNOFF PASS for both ``_lp`` configurations, 77.948 mW at the
+       top; release 1.2's top routing check stopped on a time-out under
+       load, releases 2.0 and 3.0 unfinished
+   * - R13
+     - both, four products
+     - ``make signoff`` from a clean checkout of 48374f1: releases 1.2, 2.0
+       and 3.0 rebuilt with R5's to R8's GDS, the part built at both levels
+       with R12's GDS; each product's sign-off and checks (C18 to C21)
+     - as R6 to R8; part +0.235 partition, +0.137 top (slow)
+     - 0
+     - as R6 to R8; part +0.046 partition, +0.018 top (fast)
+     - part: 0 at the route stage
+     - 0 router, 0 sign-off DRC, LVS clean at every level
+     - SIGNOFF PASS for all eight configurations; the part's top 77.948 mW
+       against at most 107.6 mW; runs/signoff.csv unchanged; 211 minutes
+   * - C18 to C21
+     - both, four products
+     - ``make checks`` in R13 for each product
+     - part +0.151 top's own in the flat run (slow)
+     -
+     - part +0.043 top's own in the flat run (fast)
+     -
+     -
+     - 8 of 8 checks pass for each product; releases 1.2, 2.0 and 3.0 as
+       C15 to C17; the part's worst port 54.6%
+   * - X22, X23
+     - low-power part, both
+     - the kit's extra DRC rules on the part's GDS in R13's build (``make
+       lp-drc-extra-scorer``, ``make lp-drc-extra-top``)
+     -
+     -
+     -
+     -
+     - 0 markers at both levels, density at the top
+     - 41 and 117 minutes
+   * - R13 release
+     - low-power part, both
+     - the commands of ``make lp-release``, ``make lp-handoff
+       HANDOFF_RUN=R13`` and ``make lp-checklist`` on R13's build
+     -
+     -
+     -
+     -
+     -
+     - SIGNOFF PASS with the release bars at both levels (30 and 31
+       checks); hand-off views with their manifest; the checklist's part
+       117 rows, all passing
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
@@ -911,13 +966,18 @@ top_route.rst (T7 to T9), top_closure.rst (T10 to T14, P8, R1, R2),
 closure.rst (T15 to T21, R3 to R5), eco1.rst (E1, R6), eco1_bench.rst (B15
 to B18, M12, M13), grade150.rst (GP1, GP2, GS1, GS2, GT1 to GT11, GB1, GB2, R7),
 col4.rst (CB1 to CB4, CP1, CP2, CS1 to CS4, CT1 to CT4, CC1, R8),
+lowpower.rst (LB1 to LP16, LS1 to LS10, R9 to R13), power_r9_lp.rst,
 top_power.rst (G1 to G3),
-partition_fill.rst, fill_extra_rules.rst (X1 to X17), bench.rst (B1 to B14, M1
-to M11), checks.rst (C1 to C14),
+partition_fill.rst, fill_extra_rules.rst (X1 to X23), bench.rst (B1 to B14, M1
+to M11), checks.rst (C1 to C21),
 verification.rst (V1 to V8); reports_r3/, reports_r5/ and reports_r6/ hold
 the report excerpts of R3, R5 and R6, reports_r7_grade/ those of the
-grade in R7, handoff_manifest_r3.txt,
-handoff_manifest_r5.txt, handoff_manifest_r6.txt and
-handoff_manifest_r7_grade.txt the manifests of their hand-off views, and
-release_r3.txt, release_r5.txt, release_r6.txt and release_r7_grade.txt their
-release runs.
+grade in R7, reports_r8_col4/ those of the derivative in R8 and
+reports_r13_lp/ those of the low-power part in R13, handoff_manifest_r3.txt,
+handoff_manifest_r5.txt, handoff_manifest_r6.txt,
+handoff_manifest_r7_grade.txt, handoff_manifest_r8_col4.txt,
+handoff_manifest_r12_lp.txt and handoff_manifest_r13_lp.txt the manifests
+of their hand-off views, and release_r3.txt, release_r5.txt,
+release_r6.txt, release_r7_grade.txt, release_r8_col4.txt and
+release_r13_lp.txt their release runs; signoff_NAME.txt are the sign-off
+logs of each configuration's last recorded run.
