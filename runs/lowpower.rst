@@ -501,12 +501,14 @@ R13 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
 commit 48374f1 (the flow and sources of R12's commit 3316727, with records
 and docs after it) on a new machine of 15 cores with the same tool versions,
 started at 18:15 and ended at 21:46 (211 minutes) with exit status 0.  Beside
-it ran only the part's partition release bars (``-j 4``, from 20:05) and the
+it ran the part's partition release bars (``-j 4``, 20:05 to 20:30), the
 kit's extra rules on the part's two GDS files at the lowest priority (X22,
-X23); the load stayed between 15 and 23 while both lanes laid out or signed
-off a top.  Every one of R13's GDS files equals its recorded hash: release
-1.1's and ECO 1's R5's and R6's, the grade's R7's, the derivative's R8's,
-and the part's R12's (partition f2408446, top 8b2b22c7).  ``--record``
+X23), and, from 21:32, while R13 ran its last checks, the part's top release
+bars; the load stayed between 15 and 23 while both lanes laid out or signed
+off a top.  Release 1.1's, ECO 1's, the grade's and the derivative's GDS
+files equal R5's to R8's SHA-256, as ``make signoff`` checks them; the part's
+two files equal R12's (partition f2408446, top 8b2b22c7, by sha256sum after
+the run).  ``--record``
 wrote runs/signoff.csv again with no change to any figure of the eight
 configurations.
 
