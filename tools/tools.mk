@@ -50,6 +50,9 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --
 
 # Four-state simulation of one testbench run
 SIMULATE := poppy sim --threads 1
+# The simulator's option that leaves out the RTL's assertions, so that only
+# the bench's checks judge a run
+NO_ASSERTIONS := --no-assert
 
 # Four-state simulation of a check's own bench, on RTL or on a netlist with
 # the kit's cell models (paths and timing checks off)
