@@ -10,6 +10,8 @@ FAULT_MODEL ?= tb/sram_fault_model.sv
 FAULT_BENCH ?= tb/bist_fault_tb.sv
 FAULT_DESIGN ?= design.json
 BENCH_PERIOD ?= 7.272
+# Plusargs that a product's bench takes in every run, such as the QHD part's +qhd
+FAULT_PLUSARGS ?=
 KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
@@ -25,7 +27,7 @@ define fault_run
 	rm -rf $(FAULTS)/$(1) && mkdir -p $(FAULTS)/$(1)
 	{ echo "+define+FUNCTIONAL"; for file in $(KIT_CELL_MODELS) $(FAULT_MODEL) $(2) $(FAULT_BENCH); do echo $$file; done; } \
 	    > $(FAULTS)/$(1)/files.f
-	$(NETLIST_SIMULATE) $(call bench_run,$(FAULTS)/$(1)/files.f,bist_fault_tb,1) $(3) +period_ns=$(BENCH_PERIOD) \
+	$(NETLIST_SIMULATE) $(call bench_run,$(FAULTS)/$(1)/files.f,bist_fault_tb,1) $(3) $(FAULT_PLUSARGS) +period_ns=$(BENCH_PERIOD) \
 	    > $(FAULTS)/$(1)/sim.log 2>&1 || { tail -20 $(FAULTS)/$(1)/sim.log; exit 1; }
 	grep -E '^(fault|BIST|ERROR)' $(FAULTS)/$(1)/sim.log
 	tail -1 $(FAULTS)/$(1)/sim.log | grep -qx 'BENCH PASS' && ! grep -q '^ERROR' $(FAULTS)/$(1)/sim.log \
