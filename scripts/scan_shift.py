@@ -14,6 +14,7 @@ KIT_MODELS = [
     "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     "sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
     "sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
 ]
 PARTITION = "candidate_scorer"
 PARTITION_CHAINS = 4

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Holds a placed DEF of the top to its floorplan and scan targets: outline,
-arms, channels, partition and SRAM places, keep-outs, pin sides, layers and chains."""
+arms, channels, partition and SRAM places, keep-outs, pin sides, layers and
+chains, and where the settings ask, SRAM capture registers at their pins."""
 
 import argparse
 import fnmatch
@@ -19,6 +20,41 @@ WEST_PINS = ("pix_*", "ref_*", "clk", "rst_n", "por_n")
 EAST_PINS = ("vec_*",)
 NORTH_PINS = ("ring_*",)
 SOUTH_PINS = ("scan_*", "test_mode")
+
+
+def pin_centres(paths, masters):
+    """Centre of each pin's first rectangle, in the LEF's own coordinates, for the given masters."""
+    centres = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro, pin = (words[1] if words[1] in masters else None), None
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and words[0] == "RECT" and (macro, pin) not in centres:
+                    x1, y1, x2, y2 = (float(value) for value in words[1:5])
+                    centres[(macro, pin)] = ((x1 + x2) / 2, (y1 + y2) / 2)
+                elif macro and words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == macro:
+                        macro = None
+    return centres
+
+
+def placed_point(point, size, place, orient):
+    """A point of a cell's LEF coordinates where the cell is placed with the DEF orientation."""
+    (px, py), (w, h), (x, y) = point, size, place
+    transforms = {"N": (px, py), "FS": (px, h - py), "S": (w - px, h - py), "FN": (w - px, py)}
+    if orient not in transforms:
+        return None
+    dx, dy = transforms[orient]
+    return x + dx, y + dy
 
 
 def main():
@@ -223,6 +259,83 @@ def main():
             inverted = inverted != inverter
             net = net_of.get((owner, "CLK" if (master, "CLK") in directions else "A"))
         return None
+
+    def capture_source(register, macro, pins, depth):
+        """The macro pin that reaches a register's D input, directly or through at most depth
+        gates, such as a load enable's mux."""
+        nets = [net_of.get((register, "D"))]
+        for _ in range(depth + 1):
+            inputs = []
+            for net in nets:
+                for owner, pin in drivers.get(net, []):
+                    if owner == macro and pin in pins:
+                        return pin
+                    if owner == "PIN" or owner in boxes or classes.get(components[owner]["master"]) == "BLOCK":
+                        continue
+                    master = components[owner]["master"]
+                    if (master, "CLK") in directions:
+                        continue
+                    inputs += [net_of.get((owner, p)) for (m, p), d in directions.items()
+                               if m == master and d == "INPUT"]
+            nets = [net for net in inputs if net is not None]
+        return None
+
+    # SRAM capture registers, where the settings hold them at their macros' pins:
+    # each macro with its read pins on its north edge, facing the strip, and
+    # each register fed from one of them within capture_distance of that pin
+    if "capture_macros" in settings:
+        macro_names = settings["capture_macros"]
+        patterns = settings["capture_registers"]
+        macro_names = [macro_names] if isinstance(macro_names, str) else macro_names
+        patterns = [patterns] if isinstance(patterns, str) else patterns
+        reach = float(settings["capture_distance"])
+        masters = {components[name]["master"] for name in macro_names if name in components}
+        centres = pin_centres(args.lef, masters)
+        for macro_name, pattern in zip(macro_names, patterns):
+            macro = components.get(macro_name)
+            if macro is None or macro["place"] is None:
+                failures.append(f"capture macro {macro_name} is missing or not placed")
+                continue
+            size = sizes[macro["master"]]
+            read_pins = {pin: centre for (master, pin), centre in centres.items()
+                         if master == macro["master"] and pin.startswith(settings["capture_pin"])}
+            if not read_pins:
+                failures.append(f"{macro['master']} has no {settings['capture_pin']} pins in the LEF files")
+                continue
+            placed = {pin: placed_point(centre, size, macro["place"], macro["orient"])
+                      for pin, centre in read_pins.items()}
+            if None in placed.values():
+                failures.append(f"field row {macro_name} is oriented {macro['orient']}")
+                continue
+            mean_y = sum(y for _, y in placed.values()) / len(placed)
+            top = macro["place"][1] + size[1]
+            if abs(mean_y - top) > 1.0:
+                failures.append(f"field row {macro_name} has its pins down, {top - mean_y:.2f} um below its "
+                                f"north edge")
+            registers = [name for name in components
+                         if fnmatch.fnmatchcase(name.replace("\\", ""), pattern)]
+            if not registers:
+                failures.append(f"no capture register matches {pattern}")
+            worst = 0.0
+            for register in registers:
+                source = capture_source(register, macro_name, set(placed), int(settings["capture_depth"]))
+                if source is None:
+                    failures.append(f"no {settings['capture_pin']} pin of {macro_name} reaches capture register "
+                                    f"{register} within {settings['capture_depth']} gates")
+                    continue
+                component = components[register]
+                if component["place"] is None:
+                    failures.append(f"capture register {register} is not placed")
+                    continue
+                w, h = sizes[component["master"]]
+                x, y = component["place"][0] + w / 2, component["place"][1] + h / 2
+                pin_x, pin_y = placed[source]
+                distance = abs(x - pin_x) + abs(y - pin_y)
+                worst = max(worst, distance)
+                if distance > reach:
+                    failures.append(f"capture register {register} is {distance:.1f} um from its pin "
+                                    f"{macro_name}/{source}, over {reach}")
+            print(f"{macro_name}: {len(registers)} capture registers, the farthest {worst:.1f} um from its pin")
 
     # Top chains: one clock each, never ending on a synchronizer's first stage
     stitched = 0

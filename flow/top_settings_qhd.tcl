@@ -1,0 +1,171 @@
+# Motion estimator top layout settings of the QHD part (release 5.0), read by the layout scripts and by scripts/top_*.py
+
+# Floorplan
+set design motion_estimator
+set partition_master candidate_scorer
+set partition_order {u_scorer_0 u_scorer_1 u_scorer_2 u_scorer_3}
+set partition_orientations {R0 MY MX R180}
+set arm_width 240.0
+set channel_width 30.0
+set strip_height 480.0
+set edge_margin 20.0
+set core_margin 7.56
+set macro_halo 10.0
+set block_sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set block_srams {u_current_block_buffer.g_block_sram[0].* u_current_block_buffer.g_block_sram[1].*}
+# The 512x32 is as wide as release 2.0's 256x32 and 72.56 um taller, so the
+# field rows keep their places and leave 289 um of the strip above them
+set field_sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set field_srams {u_field_rows.u_field_previous.* u_field_rows.u_field_current.*}
+set sram_orientation MX
+set sram_gap 20.16
+set side_pin_layer Metal3
+set edge_pin_layer Metal4
+set pin_pitch_tracks 2
+
+# Routing
+set signal_layers Metal2-TopMetal2
+set max_signal_layer TopMetal2
+set supply_layers {Metal5 TopMetal1 TopMetal2}
+set strap_keepout 5.0
+set max_fanout 8
+
+# Power grid
+set rail_width 0.44
+set strap_width_metal5 1.8
+set strap_pitch_metal5 75.6
+set strap_offset_metal5 20.79
+set strap_width_topmetal1 2.2
+set strap_pitch_topmetal1 75.6
+# Puts the strip's straps within 16 um of the lower partitions' pins of their
+# net, so that short bridges join the two.
+set strap_offset_topmetal1 30.0
+set strap_width_topmetal2 10.0
+set strap_pitch_topmetal2 80.0
+set bridge_via_length 10.0
+set sram_strap_width 2.2
+set sram_strap_pitch 10.08
+set taps_per_edge 3
+
+# Placement and repair
+set place_density 0.45
+set fetch_ports ref_*
+set fetch_region_width 80.0
+set fetch_region_margin 20.0
+# The core reset's synchronizer at the middle of the strip's north edge: at
+# the west pin its route to u_scorer_3's rst_n ran 5.1 mm and held +0.03 ns
+# in the fourth run (-0.32 ns in the third, behind a hold cell)
+set reset_cells {u_core_reset.*}
+set reset_box_width 60.0
+set reset_box_height 40.0
+# Field-row capture registers
+# Each register is held in a box just above its macro's pin edge, in the
+# slice that holds its A_DOUT pin, and the floorplan check holds it within
+# capture_distance of that pin. Macros and names pair up in order. The
+# registers load under an enable, so a mux of two cells stands before D.
+set capture_macros {u_field_rows.u_field_previous.u_macro u_field_rows.u_field_current.u_macro}
+set capture_registers {u_field_rows.previous_data* u_field_rows.current_data*}
+set capture_pin A_DOUT
+set capture_depth 3
+set capture_slice_width 26.04
+set capture_box_height 15.12
+set capture_distance 50.0
+# Partition pin stages
+# The stages next to each partition's pins (the shared and candidate buses'
+# last, the scores' first) are held beside those pins, with ? for each
+# bracket. Left free in the first layout, part of u_scorer_2's candidate
+# stage sat at the candidate generator, 2.8 mm from its pins, and flat timing
+# gave that route 63.8% of the period against the top's 60%. With the input
+# stages alone held, u_scorer_0's score stage went to the winner select and
+# its wire from the pins reached 302 fF, over the limit of 300 fF.
+set pin_stage_registers {g_partition?%d?.u_shared_pin.* g_partition?%d?.u_candidate_pin.* g_partition?%d?.u_score_arm.*}
+set pin_stage_width 140.0
+set pin_stage_margin 30.0
+set pin_top_share 0.60
+set output_budget_margin 0.4
+set input_budget_margin 0.9
+set setup_margin 0.0
+# At 6.667 ns repair stopped with misses left and the core three quarters
+# empty, since it priced 1% of the period at about 1.2% of area; the top's
+# cells are a small share of its core, so period is priced higher here
+set area_per_period 20
+set hold_margin 0.0
+
+# Clock tree
+set cts_max_skew 0.15
+set branch_buffer sg13g2_buf_16
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4}
+set branch_spacing 1000.0
+set branch_layers TopMetal1-TopMetal2
+# The fetch port keeps 2.33 ns inside at 6.667 ns, so its branch reaches the
+# port registers about 0.1 ns earlier than release 1.2's. The branch is
+# padded to within 0.06 ns of this target, and the routed tree arrived
+# 0.04 ns later than the placed one. At 1.25 (1.26 routed) the paths from
+# the fetch registers into the core missed hold by 0.54 ns at global route,
+# and at 1.3 (1.39 routed) the request outputs missed setup, so the target
+# is 1.28 for about 1.32 ns (1.34 in the fourth run). In the fifth, 1.25
+# gave 1.20 to 1.21, the outputs +0.13 ns at sign-off and the hold cells of
+# the paths from the fetch registers into the core only +0.02 ns on the
+# core's own paths through them, so 1.28 it is.
+set fetch_arrival 1.28
+set fetch_hold_cells 8
+set branch_arm_inset 40.0
+set branch_tolerance 0.06
+set cts_hold_margin 0.05
+
+# Routing and sign-off cells
+set route_setup_margin 0.05
+set route_hold_margin 0.1
+# Release 3.0's and 4.0's derates. On a trial of release 2.0's RTL with the
+# 512x32 field rows, the grade's 0.65 and 0.3 left the route stage's global
+# route 14 tracks over at the feet of both arms, and these left none.
+set route_metal2_adjustment 0.4
+set route_metal3_adjustment 0.25
+set route_upper_adjustment 0.05
+set antenna_margin 20
+
+# ECO on the routed database
+# Our extraction read setup up to 0.09 ns better and fast hold 0.022 ns better
+# than sign-off's (runs T9 and T12), so the margins cover that gap.
+# At 6.667 ns the ECO's repair aims 0.15 ns above zero, since the flow's own
+# extraction reads setup up to 0.09 ns better than sign-off's
+set eco_setup_margin 0.15
+# The ECO's setup repair takes out no buffers, as release 4.0's doesn't. On
+# the trial it took out those of pix_start and pix_valid, which sign-off's
+# electrical check refused.
+set eco_setup_options -skip_buffer_removal
+# Sign-off read the hold of a current-block SRAM's BIST data pin 0.025 ns
+# worse than the flow in the sixth run (-0.016 ns against +0.009 ns), so the
+# ECO's hold repair aims higher than release 1.2's
+set eco_hold_margin 0.08
+set eco_trim_hold_cells 1
+# Hold repair adds cells only where an end misses its margin, as release
+# 4.0's does. Without it, the ECO put 0.65 ns of delay cells before the window
+# loader's line_address[23] in the fourth layout, whose hold then read
+# +0.55 ns once extracted, and sign-off read its setup at -0.041 ns.
+set hold_repair_options $::env(HOLD_REPAIR_FEWEST)
+# Buffer of an input port whose own buffer setup repair took out (GT8)
+set port_buffer_cell sg13g2_buf_4
+set eco_cap_margin 20
+set eco_slew_margin 20
+set spare_share 0.02
+# Each group holds all eight spare types. The groups are laid down 135 um
+# apart at most, which leaves 15 um of the 150 um limit for legal placement.
+set spare_every_type 1
+set spare_reach 135.0
+set spare_limit 150.0
+set spare_tie sg13g2_tielo
+set spare_tie_pin L_LO
+set spare_cells {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_and2_1}
+set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
+set decap_share 0.032
+set gap_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Scan
+set scan_chain_ports {16 17 18 19}
+set scan_chain_clocks {clk clk clk ring_clk}
+set scan_cell sg13g2_sdfrbpq_1
+set scan_row_height 40.0
+set scan_out_gate sg13g2_and2_1
+set scan_out_buffer sg13g2_buf_2
+set synchronizer_first_stage {*.stage1$*}
