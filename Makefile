@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all scorer synth floorplan place scan cts global-route route scorer-final scorer-handoff report picture early ci-flow equivalence clean-scorer FORCE \
-    ci ci-model ci-function ci-early sim
+    ci ci-model ci-function ci-early ci-qhd ci-lane-release12 ci-lane-products sim
 
 PYTHON ?= python3
 
@@ -279,7 +279,8 @@ ci-flow: $(SCORER)/placed.def $(SCORER)/equivalence.pass
 # levels, mutants over the whole RTL, ECO 1's model test and bench, the
 # partition through placement with its proof, the early sign-off of both
 # levels' constraints, and the same for the 150 MHz grade (grade-ci), the
-# four-column derivative (col4-ci) and the low-power part (lp-ci)
+# four-column derivative (col4-ci) and the low-power part (lp-ci), then the
+# QHD part's own checks (ci-qhd)
 CI := build/ci
 
 ci-model: eco-source
@@ -299,7 +300,30 @@ ci-early: scorer-views $(SCORER)/placed.def build/top/synth.v
 	signoff run signoff/candidate_scorer.toml --early $(SCORER)/placed.def --out $(CI)/candidate_scorer.early
 	signoff run signoff/motion_estimator.toml --early build/top/synth.v --out $(CI)/motion_estimator.early
 
-ci: ci-model ci-function ci-flow ci-early grade-ci col4-ci lp-ci
+# The QHD part's partition is release 2.0's: grade-ci has run its bench,
+# placement, proof and early sign-off on the same files, and built the views
+# that the part's top synthesis reads, so they are not run again here.
+QHD_CI_CHECKS := qhd-model-copies qhd-cases-check qhd-bench-release20
+
+ci-qhd: qhd-source
+	signoff run signoff/motion_estimator_qhd.toml --only lock,design,bench --out $(CI)/motion_estimator_qhd
+	$(MAKE) $(QHD_CI_CHECKS)
+	$(MAKE) grade-scorer-views qhd-top-synth
+	signoff run signoff/motion_estimator_qhd.toml --early $(QHD_TOP)/synth.v --out $(CI)/motion_estimator_qhd.early
+
+# Two lanes after the sources and the bank's Liberty copies: release 1.1's and
+# 1.2's function checks with the mutants beside the products' flows. Each lane
+# runs its targets one at a time, in their folders alone, and the grade's
+# partition views come before the part's top synthesis in the second.
+ci:
+	$(MAKE) $(PRODUCT_SOURCES)
+	$(MAKE) -j2 ci-lane-release12 ci-lane-products
+
+ci-lane-release12:
+	$(MAKE) -j1 ci-model ci-function ci-flow ci-early
+
+ci-lane-products:
+	$(MAKE) -j1 grade-ci col4-ci lp-ci ci-qhd
 
 clean-scorer:
 	rm -rf $(SCORER)
@@ -318,3 +342,5 @@ include flow/col4_cases.mk
 include flow/lp.mk
 include flow/lp_identity.mk
 include flow/lp_bench.mk
+include flow/qhd.mk
+include flow/qhd_bench.mk

@@ -19,17 +19,27 @@ $(ECO_SOURCE)/applied: $(ECO_SOURCE)/source.stamp
 eco-source: $(ECO_SOURCE)/applied
 
 # Release 1.1's layouts, rebuilt from the unchanged sources, must match its
-# signed-off GDS byte for byte before the ECO starts from them
+# signed-off GDS and netlists byte for byte before the ECO starts from them.
+# The netlists' values are those of R5's hand-off manifest, whose netlists
+# are copies of these final.v files.
 RELEASE_SCORER_GDS_SHA256 := 7fdc09596535c4a712a7ba7376944161bd6c8c76d5aa8089343bc6b4db634c3a
 RELEASE_TOP_GDS_SHA256 := 145c5a974695246ecebcddda754b7cd69955e05aebf28c9f8961a1aa0865f9fe
+RELEASE_SCORER_NETLIST_SHA256 := 1c4fa8433efc1eac812ade21b08b9fc78b7abda2f48f301a77b60833c0c60a10
+RELEASE_TOP_NETLIST_SHA256 := f6431336aee103eec8dbd44721de15be994438355d06382df413ba05490b1a15
+RELEASE11_HASHES = $(RELEASE_SCORER_GDS_SHA256) $(SCORER)/final.gds $(RELEASE_SCORER_NETLIST_SHA256) $(SCORER)/final.v \
+    $(RELEASE_TOP_GDS_SHA256) $(TOP)/final.gds $(RELEASE_TOP_NETLIST_SHA256) $(TOP)/final.v
 
 $(ECO)/base.pass: $(SCORER)/final.gds $(TOP)/final.gds
 	@mkdir -p $(ECO)
-	echo "$(RELEASE_SCORER_GDS_SHA256)  $(SCORER)/final.gds" | sha256sum --check
-	echo "$(RELEASE_TOP_GDS_SHA256)  $(TOP)/final.gds" | sha256sum --check
+	$(call sha256_check,$(RELEASE11_HASHES))
 	touch $@
 
 eco-base: $(ECO)/base.pass
+
+# The same comparison on the layouts in build/, whenever it is asked for
+.PHONY: release11-hashes release12-hashes
+release11-hashes:
+	$(call sha256_check,$(RELEASE11_HASHES))
 
 # Partition: the patch on spare cells, the changed nets routed on Metal2 to
 # Metal4, then the GDS and fill as release 1.1 made them
@@ -170,18 +180,27 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_SCORER)/final.gds scripts/merge
 
 eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/synth.v $(ECO_TOP)/timing.tsv $(ECO_TOP)/masks.txt
 
-# Release 1.2's GDS of both levels, made by the ECO stages, must match the
-# files that R6 signed off byte for byte, so that a change to an input that
-# only the ECO reads cannot alter its masks unseen
+# Release 1.2's GDS and netlists of both levels, made by the ECO stages, must
+# match the files that R6 signed off byte for byte, so that a change to an
+# input that only the ECO reads cannot alter its masks or its netlists
+# unseen. The netlists' values are those of R6's hand-off manifest, whose
+# netlists are copies of the ECO's final.v files, not of release 1.1's.
 RELEASE12_SCORER_GDS_SHA256 := 67f653cd0bb9173399dd15d9e93e11faea763a8341b41aefa8f9991d114d844d
 RELEASE12_TOP_GDS_SHA256 := 9f3909ce17147675c3d084c678066327db79af0c3883d5ad717f6fa2062e44e5
+RELEASE12_SCORER_NETLIST_SHA256 := 00b139c7934fd8f6f8d47b214639e3e7d503402ff0508ba29159c6469ac8eb44
+RELEASE12_TOP_NETLIST_SHA256 := 1fad7aa4a85904fcb1de8b6c5950c5bb230c7eee2aacb7a32bafe0c00b42acb2
+RELEASE12_HASHES = $(RELEASE12_SCORER_GDS_SHA256) $(ECO_SCORER)/final.gds \
+    $(RELEASE12_SCORER_NETLIST_SHA256) $(ECO_SCORER)/final.v \
+    $(RELEASE12_TOP_GDS_SHA256) $(ECO_TOP)/final.gds $(RELEASE12_TOP_NETLIST_SHA256) $(ECO_TOP)/final.v
 
 $(ECO)/release12.pass: $(ECO_SCORER)/final.gds $(ECO_TOP)/final.gds
-	echo "$(RELEASE12_SCORER_GDS_SHA256)  $(ECO_SCORER)/final.gds" | sha256sum --check
-	echo "$(RELEASE12_TOP_GDS_SHA256)  $(ECO_TOP)/final.gds" | sha256sum --check
+	$(call sha256_check,$(RELEASE12_HASHES))
 	touch $@
 
 eco-release12: $(ECO)/release12.pass
+
+release12-hashes:
+	$(call sha256_check,$(RELEASE12_HASHES))
 
 # Partition views for the changed top, from the parasitics that the
 # partition's own sign-off judged, so that their clock arrivals are sign-off's.

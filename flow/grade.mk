@@ -48,14 +48,28 @@ grade_vars = SCORER=$(GRADE_SCORER) SCORER_RTL="$(addprefix $(GRADE_TREE)/,$(SCO
     TOP_FINAL_TARGET="top-final release20-hashes" TOP_HANDOFF_TARGET=top-handoff GRADE_MAKE=1
 GRADE_MAKE_COMMAND = $(MAKE) --no-print-directory $(grade_vars)
 
-# Release 2.0's GDS of both levels, rebuilt by the grade's make, must match
-# the files that R7 signed off byte for byte
+# Release 2.0's GDS and netlists of both levels, rebuilt by the grade's make,
+# must match the files that R7 signed off byte for byte. The netlists' values
+# are those of R7's hand-off manifest, whose netlists are copies of these
+# final.v files. The QHD part's partition is the same files, so its make
+# checks the partition's half alone. The paths are the grade's own, so that
+# either make, or the top-level one, compares the same files.
 RELEASE20_SCORER_GDS_SHA256 := c8f0d70a4ccca35071c64db545142971fc907cc73b036280972058346daacf87
 RELEASE20_TOP_GDS_SHA256 := 5a765401081a7792130dfeaadc6e4975b3e8a7b71d99cf44181fcfe930d2b291
+RELEASE20_SCORER_NETLIST_SHA256 := e4ad7ba537ea10fc2b1bf62b432a9bbc41e3fb36ee4ff06b881062e32154d708
+RELEASE20_TOP_NETLIST_SHA256 := f48e8d991bfaa334d56f5718cc6179ab85017cfe1f3764684f02fd9e165cdec5
+
+RELEASE20_SCORER_HASHES = $(RELEASE20_SCORER_GDS_SHA256) $(GRADE_SCORER)/final.gds \
+    $(RELEASE20_SCORER_NETLIST_SHA256) $(GRADE_SCORER)/final.v
+RELEASE20_TOP_HASHES = $(RELEASE20_TOP_GDS_SHA256) $(GRADE_TOP)/final.gds \
+    $(RELEASE20_TOP_NETLIST_SHA256) $(GRADE_TOP)/final.v
+
+.PHONY: release20-scorer-hashes
+release20-scorer-hashes:
+	$(call sha256_check,$(RELEASE20_SCORER_HASHES))
 
 release20-hashes:
-	echo "$(RELEASE20_SCORER_GDS_SHA256)  $(SCORER_FINAL_GDS)" | sha256sum --check
-	echo "$(RELEASE20_TOP_GDS_SHA256)  $(TOP_FINAL_GDS)" | sha256sum --check
+	$(call sha256_check,$(RELEASE20_SCORER_HASHES) $(RELEASE20_TOP_HASHES))
 
 # Any target of release 1.2's flow, built for the grade: make grade-TARGET,
 # such as grade-scorer-final, grade-top-final or grade-signoff-top

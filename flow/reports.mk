@@ -17,9 +17,11 @@ reports:
 # with the 150 MHz grade's runs named the same way in GRADE_SCORER_RUN,
 # GRADE_TOP_RUN, GRADE_CHECKS_RUN, GRADE_SCORER_EXTRA_RUN and GRADE_TOP_EXTRA_RUN,
 # the four-column derivative's in COL4_SCORER_RUN, COL4_TOP_RUN,
-# COL4_CHECKS_RUN, COL4_SCORER_EXTRA_RUN and COL4_TOP_EXTRA_RUN, and the
+# COL4_CHECKS_RUN, COL4_SCORER_EXTRA_RUN and COL4_TOP_EXTRA_RUN, the
 # low-power part's in LP_SCORER_RUN, LP_TOP_RUN, LP_CHECKS_RUN,
-# LP_SCORER_EXTRA_RUN and LP_TOP_EXTRA_RUN
+# LP_SCORER_EXTRA_RUN and LP_TOP_EXTRA_RUN, and the QHD part's in
+# QHD_SCORER_RUN, QHD_TOP_RUN, QHD_CHECKS_RUN, QHD_SCORER_EXTRA_RUN and
+# QHD_TOP_EXTRA_RUN. A product's names are needed only when its runs are in build/.
 SCORER_RUN ?=
 TOP_RUN ?=
 CHECKS_RUN ?=
@@ -45,7 +47,16 @@ LP_CHECKS_RUN ?=
 LP_SCORER_EXTRA_RUN ?=
 LP_TOP_EXTRA_RUN ?=
 LP_CHECKLIST_COMMIT ?= $(shell git rev-parse --short HEAD)
+QHD_SCORER_RUN ?=
+QHD_TOP_RUN ?=
+QHD_CHECKS_RUN ?=
+QHD_SCORER_EXTRA_RUN ?=
+QHD_TOP_EXTRA_RUN ?=
+QHD_CHECKLIST_COMMIT ?= $(shell git rev-parse --short HEAD)
 CHECKLIST_DRAFT := build/checklist.rst
+# A product whose sign-off reports or checks are not all in build/ keeps its
+# part as doc/checklist.rst has it, and the script says so
+CHECKLIST_KEEP := --keep-from doc/checklist.rst
 
 # The low-power part's rows, appended under their own heading to the draft
 LP_CHECKLIST_COMMAND = $(PYTHON) scripts/checklist.py --scorer-report $(LP)/signoff_scorer/report.json \
@@ -60,14 +71,31 @@ LP_CHECKLIST_COMMAND = $(PYTHON) scripts/checklist.py --scorer-report $(LP)/sign
     --commit $(LP_CHECKLIST_COMMIT) --append --title "Release 4.0, the low-power part" \
     --out $(CHECKLIST_DRAFT)
 
-# Release 1.2's part, then the grade's, the derivative's and the low-power
-# part's under their own headings. All are written to a draft first, so that a failed run leaves
-# the record as it was. The grade's winner select has a side stage, which
-# registers its winner four cycles after score_valid leaves the partition.
-# The derivative registers it three cycles after, as release 1.2 does, and
-# its score latency follows from the column count in its package. Its limit
-# from the first window read to the winner is 96 cycles, and its outline
-# ratio is bounded by its floorplan settings (flow/top_settings_col4.tcl).
+# The QHD part's rows, from release 2.0's partition run and the part's own
+QHD_CHECKLIST_COMMAND = $(PYTHON) scripts/checklist.py --scorer-report $(GRADE)/signoff_scorer/report.json \
+    --top-report $(QHD)/signoff_top/report.json --checks $(QHD)/checks \
+    --scorer-extra-report $(QHD)/drc_extra_scorer/report.json --top-extra-report $(QHD)/drc_extra_top/report.json \
+    --scorer-extra-run "$(QHD_SCORER_EXTRA_RUN)" --top-extra-run "$(QHD_TOP_EXTRA_RUN)" \
+    --scorer-run "$(QHD_SCORER_RUN)" --top-run "$(QHD_TOP_RUN)" --checks-run "$(QHD_CHECKS_RUN)" \
+    --scorer-config signoff/candidate_scorer_150.toml --top-config signoff/motion_estimator_qhd.toml \
+    --scorer-extra-config signoff/candidate_scorer_150_extra.toml \
+    --top-extra-config signoff/motion_estimator_qhd_extra.toml \
+    --package $(QHD_TREE)/rtl/candidate_scorer_pkg.sv --winner-stages 4 --checks-command "make qhd-checks" \
+    --commit $(QHD_CHECKLIST_COMMIT) $(CHECKLIST_KEEP) --append --title "Release 5.0, the QHD part" \
+    --out $(CHECKLIST_DRAFT)
+
+# Release 1.2's part, then the grade's, the derivative's, the low-power
+# part's and the QHD part's under their own headings, each from its own runs
+# in build/ or else as doc/checklist.rst has it. The make signoff of a
+# release signs off that release alone, so the other products keep the rows
+# of the run that signed them off. All are written to a draft first, so that
+# a failed run leaves the record as it was. The grade's winner select has a
+# side stage, which registers its winner four cycles after score_valid leaves
+# the partition, and the QHD part keeps it. The derivative registers it three
+# cycles after, as release 1.2 does, and its score latency follows from the
+# column count in its package. Its limit from the first window read to the
+# winner is 96 cycles, and its outline ratio is bounded by its floorplan
+# settings (flow/top_settings_col4.tcl).
 checklist:
 	mkdir -p $(dir $(CHECKLIST_DRAFT))
 	$(PYTHON) scripts/checklist.py --scorer-report $(SCORER_SIGNOFF)/report.json \
@@ -77,7 +105,7 @@ checklist:
 	    --scorer-run "$(SCORER_RUN)" --top-run "$(TOP_RUN)" --checks-run "$(CHECKS_RUN)" \
 	    --scorer-config $(SCORER_CONFIG) --top-config $(TOP_CONFIG) \
 	    --scorer-extra-config $(SCORER_EXTRA_CONFIG) --top-extra-config $(TOP_EXTRA_CONFIG) $(CHECKLIST_MASKS) \
-	    --commit $(CHECKLIST_COMMIT) --out $(CHECKLIST_DRAFT)
+	    --commit $(CHECKLIST_COMMIT) $(CHECKLIST_KEEP) --out $(CHECKLIST_DRAFT)
 	$(PYTHON) scripts/checklist.py --scorer-report $(GRADE)/signoff_scorer/report.json \
 	    --top-report $(GRADE)/signoff_top/report.json --checks $(GRADE)/checks \
 	    --scorer-extra-report $(GRADE)/drc_extra_scorer/report.json --top-extra-report $(GRADE)/drc_extra_top/report.json \
@@ -87,7 +115,8 @@ checklist:
 	    --scorer-extra-config signoff/candidate_scorer_150_extra.toml \
 	    --top-extra-config signoff/motion_estimator_150_extra.toml \
 	    --package $(GRADE_TREE)/rtl/candidate_scorer_pkg.sv --winner-stages 4 --checks-command "make grade-checks" \
-	    --commit $(GRADE_CHECKLIST_COMMIT) --append --title "Release 2.0, the 150 MHz grade" --out $(CHECKLIST_DRAFT)
+	    --commit $(GRADE_CHECKLIST_COMMIT) $(CHECKLIST_KEEP) --append --title "Release 2.0, the 150 MHz grade" \
+	    --out $(CHECKLIST_DRAFT)
 	$(PYTHON) scripts/checklist.py --scorer-report $(COL4)/signoff_scorer/report.json \
 	    --top-report $(COL4)/signoff_top/report.json --checks $(COL4)/checks \
 	    --scorer-extra-report $(COL4)/drc_extra_scorer/report.json --top-extra-report $(COL4)/drc_extra_top/report.json \
@@ -98,9 +127,10 @@ checklist:
 	    --top-extra-config signoff/motion_estimator_col4_extra.toml \
 	    --package $(COL4_TREE)/rtl/candidate_scorer_pkg.sv --winner-stages 3 --latency-limit 96 \
 	    --outline-ratio 1.8 2.2 --checks-command "make col4-checks" \
-	    --commit $(COL4_CHECKLIST_COMMIT) --append --title "Release 3.0, the four-column derivative" \
+	    --commit $(COL4_CHECKLIST_COMMIT) $(CHECKLIST_KEEP) --append --title "Release 3.0, the four-column derivative" \
 	    --out $(CHECKLIST_DRAFT)
-	$(LP_CHECKLIST_COMMAND)
+	$(LP_CHECKLIST_COMMAND) $(CHECKLIST_KEEP)
+	$(QHD_CHECKLIST_COMMAND)
 	mv $(CHECKLIST_DRAFT) doc/checklist.rst
 
 # The low-power part's rows alone, appended to the checklist as the last

@@ -1,6 +1,9 @@
 # Whole sign-off of both levels and the project's own checks, included by the Makefile
 
-.PHONY: signoff signoff-release12 signoff-release20 signoff-release30 signoff-release40 signoff-lane-release12-release20 signoff-lane-release40-release30 signoff-product signoff-scorer signoff-top release drc-extra drc-extra-scorer drc-extra-top checks check-flat-timing check-current-density check-decap-spares \
+.PHONY: signoff signoff-all signoff-release12 signoff-release20 signoff-release30 signoff-release40 signoff-release50 \
+    signoff-lane-release50 signoff-lane-release20-release50-release30 signoff-lane-release12-release40 \
+    layouts-lane-release12 layouts-lane-release20 layouts-lane-release30-release40 product-layouts release-hashes \
+    signoff-product signoff-scorer signoff-scorer-passed signoff-top scorer-views-check release drc-extra drc-extra-scorer drc-extra-top checks check-flat-timing check-current-density check-decap-spares \
     check-partition-fill check-floorplans check-cases handoff handoff-sdc
 
 # Targets of the layout and verification flows that sign-off builds on
@@ -124,16 +127,27 @@ check-floorplans:
 
 PROJECT_CHECKS := check-flat-timing check-current-density check-decap-spares check-partition-fill check-floorplans
 
-# run_step NAME COMMAND...: the command's output goes to NAME.log, and a line to the summary
+# run_step NAME COMMAND...: the command's output goes to NAME.log, in the
+# folder given as the second argument or else in CHECKS, and a line to the
+# summary. Under make -n each step's commands are printed instead, and
+# nothing is written.
+dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 define step_shell
 failed=0; \
 run_step() { \
     local name=$$1; shift; local started=$$(date +%s); \
-    if "$$@" > $(CHECKS)/$$name.log 2>&1; then result=PASS; else result=FAIL; failed=1; fi; \
-    printf '%-22s %s  %4d s  %s\n' $$name $$result $$(( $$(date +%s) - started )) $(CHECKS)/$$name.log \
+    $(if $(dry_run),echo "# step $$name"; "$$@" || true; return;) \
+    if "$$@" > $(or $(2),$(CHECKS))/$$name.log 2>&1; then result=PASS; else result=FAIL; failed=1; fi; \
+    printf '%-22s %s  %4d s  %s\n' $$name $$result $$(( $$(date +%s) - started )) $(or $(2),$(CHECKS))/$$name.log \
         | tee -a $(1); \
 }
 endef
+
+# sha256_check HASH FILE HASH FILE ...: every file against the SHA-256
+# recorded for it, each reported, failing if any differs or is missing. A
+# missing value leaves a line without a hash, which --strict fails too.
+sha256_check = printf '%s  %s\n' $(1) | sha256sum --check --strict
 
 # The project's checks on the final layouts and both sign-off runs, with the
 # scan-shift and reset checks on the signed-off netlists. Every check runs
@@ -149,42 +163,18 @@ checks:
 	    TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v; \
 	run_step bist-faults $(MAKE) bist-faults FAULT_PARTITION_NETLIST=$(SCORER_SIGNOFF)/layout/final.v \
 	    FAULT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v; \
-	{ grep -h '^FAIL' $(CHECKS)/check-*.log 2>/dev/null || true; } | tee -a $(CHECKS)/checks_summary.txt; \
+	$(if $(dry_run),,{ grep -h '^FAIL' $(CHECKS)/check-*.log 2>/dev/null || true; } | tee -a $(CHECKS)/checks_summary.txt;) \
 	exit $$failed
 
-# From a clean checkout: the layouts that the release builds on, both levels
+# A product from a clean checkout: the layouts that it builds on, both levels
 # to GDS, each level's whole sign-off and then its hand-off views, then the
-# checks. The target fails at the end if any step failed. make signoff does
-# this for release 1.2, the 150 MHz grade (release 2.0), the four-column
-# derivative (release 3.0) and the low-power part (release 4.0), each in its
-# own folders, and each product has a target of its own.
-#
-# The sources of every product and release 1.2's layouts come first, in one
-# make, since the grade's and the part's sign-offs hold their outlines to
-# release 1.2's DEF. Then two lanes run side by side, each with one product
-# at a time: release 1.2 and then 2.0, and release 4.0 and then 3.0.
+# checks. The target fails at the end if any step failed. Each product runs it
+# in its own make and folders: release 1.2 at the top level, the 150 MHz grade
+# (release 2.0), the four-column derivative (release 3.0), the low-power part
+# (release 4.0) and the QHD part (release 5.0) in theirs.
 SIGNOFF_BASE_TARGETS ?=
+SCORER_SIGNOFF_TARGET ?= signoff-scorer
 RELEASE12_LAYOUTS = $(SIGNOFF_BASE_TARGETS) $(SCORER_FINAL_TARGET) $(TOP_FINAL_TARGET)
-
-signoff:
-	$(MAKE) eco-source grade-source col4-source lp-source
-	$(MAKE) $(RELEASE12_LAYOUTS)
-	$(MAKE) -j2 signoff-lane-release12-release20 signoff-lane-release40-release30
-
-# Each lane runs its products with -j1, so that no step inherits the two
-# lanes' job slots: a step's targets, such as the grade's top-final and
-# release20-hashes, run in their order (R9 ran them side by side)
-signoff-lane-release12-release20:
-	failed=0; \
-	$(MAKE) -j1 signoff-release12 || failed=1; \
-	$(MAKE) -j1 signoff-release20 || failed=1; \
-	exit $$failed
-
-signoff-lane-release40-release30:
-	failed=0; \
-	$(MAKE) -j1 signoff-release40 || failed=1; \
-	$(MAKE) -j1 signoff-release30 || failed=1; \
-	exit $$failed
 
 signoff-release12: signoff-product
 signoff-release20: grade-signoff-product
@@ -197,15 +187,130 @@ signoff-product:
 	@$(call step_shell,$(CHECKS)/summary.txt); \
 	$(if $(strip $(SIGNOFF_BASE_TARGETS)),run_step base-layouts $(MAKE) $(SIGNOFF_BASE_TARGETS);) \
 	run_step partition-layout $(MAKE) $(SCORER_FINAL_TARGET); \
-	run_step partition-signoff $(MAKE) signoff-scorer; \
+	run_step partition-signoff $(MAKE) $(SCORER_SIGNOFF_TARGET); \
 	run_step partition-views $(MAKE) $(SCORER_HANDOFF_TARGET); \
 	run_step top-layout $(MAKE) $(TOP_FINAL_TARGET); \
 	run_step top-signoff $(MAKE) signoff-top; \
 	run_step top-views $(MAKE) $(TOP_HANDOFF_TARGET); \
-	{ grep -h '^SIGNOFF' $(SCORER_SIGNOFF).log $(TOP_SIGNOFF).log 2>/dev/null || true; } \
-	    | tee -a $(CHECKS)/summary.txt; \
+	$(if $(dry_run),,{ grep -h '^SIGNOFF' $(SCORER_SIGNOFF).log $(TOP_SIGNOFF).log 2>/dev/null || true; } \
+	    | tee -a $(CHECKS)/summary.txt;) \
 	$(MAKE) checks || failed=1; \
-	cat $(CHECKS)/checks_summary.txt >> $(CHECKS)/summary.txt; \
+	$(if $(dry_run),,cat $(CHECKS)/checks_summary.txt >> $(CHECKS)/summary.txt;) \
+	exit $$failed
+
+# The verdict of the partition's last whole sign-off, for a product that
+# shares the partition's configuration and folder with the product signed off
+# just before it. The run must be younger than the GDS that it judged.
+signoff-scorer-passed:
+	test $(SCORER_SIGNOFF).log -nt $(SCORER_FINAL_GDS)
+	tail -1 $(SCORER_SIGNOFF).log | grep '^SIGNOFF PASS'
+
+# The partition's views for a top whose partition another make built
+scorer-views-check:
+	for view in $(VIEWS)/$(SCORER_TOP).lef $(foreach corner,slow typ fast,$(VIEWS)/$(SCORER_TOP)_$(corner).lib); do \
+	    test $$view -nt $(SCORER)/final.odb || { echo "FAIL $$view is missing or older than $(SCORER)/final.odb"; exit 1; }; \
+	done
+	echo "PASS the views in $(VIEWS) are younger than $(SCORER)/final.odb"
+
+# Release 5.0, the QHD part. Its partition is release 2.0's, so the grade's
+# make builds it with its views, and release 2.0's top, whose DEF the part's
+# frozen check reads. The part's own make then lays out only the top: its
+# partition steps compare the partition with R7's hashes and check the views,
+# and build nothing, and the partition's sign-off writes the grade's folder,
+# whose report the part's top names. As for releases 2.0 and 4.0, the
+# partition's frozen check reads release 1.2's layout, which make signoff
+# builds first.
+RELEASE50_SCORER_SIGNOFF ?= signoff-scorer
+release50_vars = $(or $(qhd_vars),$(error flow/qhd.mk defines no qhd_vars)) SIGNOFF_BASE_TARGETS= \
+    SCORER_FINAL_TARGET=release20-scorer-hashes SCORER_HANDOFF_TARGET=scorer-views-check \
+    SCORER_SIGNOFF_TARGET=$(RELEASE50_SCORER_SIGNOFF)
+
+signoff-release50:
+	$(MAKE) -j1 grade-scorer-final grade-scorer-handoff grade-top-final qhd-source
+	$(MAKE) --no-print-directory -j1 $(release50_vars) signoff-product
+
+# A product's layouts alone, each level to GDS with the hash comparisons that
+# its make puts at the end of the top's layout. Release 1.2's are
+# RELEASE12_LAYOUTS, since its top's ECO needs no views of the changed partition.
+product-layouts:
+	$(MAKE) $(SIGNOFF_BASE_TARGETS) $(SCORER_FINAL_TARGET) $(SCORER_HANDOFF_TARGET) $(TOP_FINAL_TARGET)
+
+# Every recorded hash against the layouts in build/
+release-hashes: release11-hashes release12-hashes release20-hashes release30-hashes release40-hashes
+
+# The release run. make signoff signs off release 5.0 in full: release 2.0's
+# partition (candidate_scorer_150), whose report the part's top reads, and the
+# part's top (motion_estimator_qhd), then the project's checks on the part.
+# Every earlier product is built again, and its final GDS and netlists must
+# equal the SHA-256 recorded at its release: R5's and R6's for release 1.2,
+# R7's, R8's and R13's. Their whole sign-off stays R13's, which judged these
+# files byte for byte, so it is not run again. make signoff-all runs it.
+#
+# The sources and the bank's Liberty copies come first, in one make. Then two
+# lanes, twice: release 1.2's layouts beside release 2.0's, since the
+# partition's sign-off holds its outline to release 1.2's layout and the
+# part's top to release 2.0's, and then the part beside the layouts of
+# releases 3.0 and 4.0. Each lane runs its steps with -j1, so that no step
+# inherits the two lanes' job slots: a step's targets, such as the grade's
+# top-final and release20-hashes, run in their order (R9 ran them side by
+# side). Every lane goes on after a failed step, so that the summary is
+# complete.
+RELEASE_HASHES := build/hashes
+KIT_COPIES = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(call BANK_LIB,$(corner)))
+PRODUCT_SOURCES = eco-source grade-source col4-source lp-source qhd-source $(KIT_COPIES)
+
+signoff:
+	$(MAKE) $(PRODUCT_SOURCES)
+	rm -rf $(RELEASE_HASHES)
+	mkdir -p $(RELEASE_HASHES)
+	failed=0; \
+	$(MAKE) -j2 layouts-lane-release12 layouts-lane-release20 || failed=1; \
+	$(MAKE) -j2 signoff-lane-release50 layouts-lane-release30-release40 || failed=1; \
+	$(if $(dry_run),,{ grep -h ': OK$$\|: FAILED' $(RELEASE_HASHES)/*.log || true; } | tee -a $(RELEASE_HASHES)/summary.txt;) \
+	exit $$failed
+
+layouts-lane-release12:
+	@$(call step_shell,$(RELEASE_HASHES)/summary.txt,$(RELEASE_HASHES)); \
+	run_step release12-layouts $(MAKE) -j1 $(RELEASE12_LAYOUTS); \
+	exit $$failed
+
+layouts-lane-release20:
+	@$(call step_shell,$(RELEASE_HASHES)/summary.txt,$(RELEASE_HASHES)); \
+	run_step release20-layouts $(MAKE) -j1 grade-product-layouts; \
+	exit $$failed
+
+signoff-lane-release50:
+	$(MAKE) -j1 signoff-release50
+
+layouts-lane-release30-release40:
+	@$(call step_shell,$(RELEASE_HASHES)/summary.txt,$(RELEASE_HASHES)); \
+	run_step release30-layouts $(MAKE) -j1 col4-product-layouts; \
+	run_step release40-layouts $(MAKE) -j1 lp-product-layouts; \
+	exit $$failed
+
+# Whole sign-off of every configuration, for a change of the flow that
+# reaches the released products. The sources and release 1.2's layouts come
+# first, in one make, since the grade's and the part's sign-offs hold their
+# outlines to release 1.2's. Then two lanes of one product at a time. The QHD
+# part follows release 2.0 in its lane and takes the verdict of the partition
+# sign-off that release 2.0's product has just made, whose configuration and
+# folder it shares.
+signoff-all:
+	$(MAKE) $(PRODUCT_SOURCES)
+	$(MAKE) $(RELEASE12_LAYOUTS)
+	$(MAKE) -j2 signoff-lane-release20-release50-release30 signoff-lane-release12-release40
+
+signoff-lane-release20-release50-release30:
+	failed=0; \
+	$(MAKE) -j1 signoff-release20 || failed=1; \
+	$(MAKE) -j1 signoff-release50 RELEASE50_SCORER_SIGNOFF=signoff-scorer-passed || failed=1; \
+	$(MAKE) -j1 signoff-release30 || failed=1; \
+	exit $$failed
+
+signoff-lane-release12-release40:
+	failed=0; \
+	$(MAKE) -j1 signoff-release12 || failed=1; \
+	$(MAKE) -j1 signoff-release40 || failed=1; \
 	exit $$failed
 
 # Each check on its own cases: it must pass the good ones and fail the bad ones,

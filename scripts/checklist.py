@@ -465,11 +465,13 @@ def flat_timing_rows(text, partition, run, pending):
 
 # Rate
 
-GOAL_NAMES = {"blocks_per_us": "throughput (blocks/us)", "die_area_um2": "die area (um2)",
+GOAL_NAMES = {"blocks_per_us": "throughput (blocks/us)", "qhd_frames_per_s": "QHD frame rate (frames/s)",
+              "die_area_um2": "die area (um2)",
               "cells_moved": "cells moved by the ECO", "cells_added": "cells added by the ECO",
               "cells_removed": "cells removed by the ECO", "cells_resized": "cells resized by the ECO",
               "nets_rerouted": "nets routed again by the ECO"}
 FROZEN_FIGURES = {"cells_moved", "cells_added", "cells_removed", "cells_resized", "nets_rerouted"}
+RATE_FIGURES = {"blocks_per_us", "qhd_frames_per_s"}
 
 
 def number(value):
@@ -1082,20 +1084,17 @@ def product(sections, runs, margin_lines, open_rows, unused_pending, underline="
     return lines
 
 
-def append(path, title, lines, totals):
-    """The document at path with a product's part added under its own heading and its counts added to the
-    opening paragraph."""
+def read_opening(path):
+    """The lines of a document that this script wrote, the index of the blank line after its opening
+    paragraph, its counts of passing and open rows, and each added part's title and counts."""
     if not path.is_file():
-        fail(f"{path} is missing, so there is no document to add {title} to")
-    text = path.read_text()
-    document = text.split("\n")
+        fail(f"{path} is missing")
+    document = path.read_text().split("\n")
     head = opening((0, 0), [])[:5]
     if document[:5] != head:
         fail(f"{path} does not begin as this script writes it")
-    if f"\n{title}\n{'-' * len(title)}\n" in text:
-        fail(f"{path} already has a part {title}")
 
-    # The opening paragraph is written again only if it reads back as this script wrote it
+    # The opening paragraph counts only if it reads back as this script wrote it
     end = document.index("", len(head))
     counts = re.search(r"(\d+) rows pass and (\d+) are open(?: in all((?:, \d+ and \d+ of them under `[^`]+`_)+))?\.$",
                        " ".join(document[len(head):end]))
@@ -1103,12 +1102,45 @@ def append(path, title, lines, totals):
         fail(f"the opening paragraph of {path} has no count of its rows")
     parts = [(part, int(passed), int(left))
              for passed, left, part in re.findall(r", (\d+) and (\d+) of them under `([^`]+)`_", counts.group(3) or "")]
-    before = (int(counts.group(1)), int(counts.group(2)))
-    if opening(before, parts) != document[:end + 1]:
+    totals = (int(counts.group(1)), int(counts.group(2)))
+    if opening(totals, parts) != document[:end + 1]:
         fail(f"the opening paragraph of {path} is not as this script writes it")
+    return document, end, totals, parts
+
+
+def append(path, title, lines, totals):
+    """The document at path with a product's part added under its own heading and its counts added to the
+    opening paragraph."""
+    document, end, before, parts = read_opening(path)
+    if any(part == title for part, _, _ in parts) or tuple(heading(title)[:2]) in zip(document, document[1:]):
+        fail(f"{path} already has a part {title}")
     after = (before[0] + totals[0], before[1] + totals[1])
     document = opening(after, parts + [(title, *totals)]) + document[end + 1:]
     return "\n".join(document) + "\n" + "\n".join(heading(title) + lines)
+
+
+def committed_part(path, title):
+    """A product's part of a document that this script wrote, as its lines below the heading and its counts.
+    The part without a title is the first product's, which the opening paragraph's counts take in less
+    those of every added part."""
+    document, end, totals, parts = read_opening(path)
+    starts = {}
+    for part, _, _ in parts:
+        found = [index for index in range(end, len(document) - 1)
+                 if [document[index], document[index + 1]] == heading(part)[:2]]
+        if len(found) != 1:
+            fail(f"{path} has {len(found)} headings {part}, where its opening paragraph names one")
+        starts[part] = found[0]
+    order = sorted(starts.values())
+    if title is None:
+        counts = (totals[0] - sum(passed for _, passed, _ in parts), totals[1] - sum(left for _, _, left in parts))
+        return document[end + 1:order[0] if order else len(document)], counts
+    if title not in starts:
+        fail(f"{path} has no part {title} to keep")
+    start = starts[title]
+    following = [index for index in order if index > start]
+    lines = document[start + 3:following[0] if following else len(document)]
+    return lines, next((passed, left) for part, passed, left in parts if part == title)
 
 
 def main():
@@ -1148,12 +1180,31 @@ def main():
                         help="add the runs' part to the document at --out under --title, and its counts to the "
                              "opening paragraph")
     parser.add_argument("--title", help="heading of the added part")
+    parser.add_argument("--keep-from", type=Path,
+                        help="a checklist that this script wrote, whose part of this product is kept as it stands "
+                             "when either sign-off report or the checks' summary is absent")
     args = parser.parse_args()
+    if args.append != bool(args.title):
+        fail("--append and --title go together")
+
+    # A product whose runs are not all in the build keeps the part that its last runs wrote
+    absent = [str(path) for path in (args.scorer_report, args.top_report, args.checks / "checks_summary.txt")
+              if not path.is_file()]
+    if absent and args.keep_from:
+        lines, totals = committed_part(args.keep_from, args.title)
+        if args.append:
+            text = append(args.out, args.title, lines, totals)
+        else:
+            text = "\n".join(opening(totals, []) + lines)
+        args.out.write_text(text)
+        missing = ", ".join(absent[:-1]) + " and " + absent[-1] if len(absent) > 1 else absent[0]
+        print(f"checklist: {args.title or 'the first part'} kept as {args.keep_from} has it ({totals[0]} rows pass, "
+              f"{totals[1]} open), since {missing} {'is' if len(absent) == 1 else 'are'} absent")
+        return
+
     for option in ("scorer_run", "top_run", "checks_run", "scorer_extra_run", "top_extra_run", "commit"):
         if not getattr(args, option).strip():
             fail(f"--{option.replace('_', '-')} is empty")
-    if args.append != bool(args.title):
-        fail("--append and --title go together")
     if args.latency_limit <= 0 or not 0 < args.outline_ratio[0] < args.outline_ratio[1]:
         fail("--latency-limit must be positive and --outline-ratio two rising positive numbers")
 
@@ -1194,10 +1245,10 @@ def main():
         ("Timing", [row for level in levels for row in timing_rows(level)]),
         ("Port budgets", [row for level in levels for row in sdc_rows(level)]
          + read_from("check-flat-timing", flat_timing_rows(flat, partition, checks_run, pending))),
-        ("Rate", goal_rows(top, {"blocks_per_us"})
+        ("Rate", goal_rows(top, RATE_FIGURES)
          + [latency_row(top, latency, args.winner_stages, args.latency_limit)]),
         ("Size and floorplan", [cells_row(level) for level in levels]
-         + [row for level in levels for row in goal_rows(level, goal_names(levels) - {"blocks_per_us"} - FROZEN_FIGURES)]
+         + [row for level in levels for row in goal_rows(level, goal_names(levels) - RATE_FIGURES - FROZEN_FIGURES)]
          + read_from("check-floorplans", floorplan_rows(floorplans, checks_run, args.outline_ratio))
          + [layer_row(level) for level in levels] + [row for level in levels for row in supply_rows(level)]),
         ("Power grid", [row for level in levels for row in ir_rows(level)]
