@@ -798,3 +798,86 @@ to R51 are the cases that the part's trials and its first release run met
        part's top release bars after the lanes' tops had signed off
      - R13: the same check passed on the same GDS in 3,745 s, and all eight
        configurations got SIGNOFF PASS
+
+Release 5.0 (QHD part)
+----------------------
+
+One reviewer read the requirements, the whole plan with the QHD section, the
+part's locked limits, sign-off's help on timing, function and levels, and the
+kit's views, datasheet model and Liberty of the 256x32 and 512x32 SRAMs, and
+worked cases through them.  Three serious and two minor faults (Q1 to Q5)
+were fixed in the plan before it was handed on.  The reviewer also
+recomputed the 1,306-cycle row budget (1,305 at 6.667 ns), the 990-cycle row
+overhead at 0.6 words a cycle, the SRAM sizes and the 289 um left in the
+strip, and the 7.02 ns derated clock-to-output, and found them right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Q1
+     - The bench's 512x32 model, as first planned, showed the complement of
+       the read word until the second edge after the read.  A register that
+       captures at that edge samples just before it, so it takes the
+       complement: every run that reads a field row, and the March test,
+       would fail on a correct design, and a copy that captures one cycle
+       early would prove nothing.
+     - serious
+     - the model shows the complement from the read edge until the first
+       edge after it, then the word until the next read or write-through;
+       an access in the idle cycle replaces the output with the complement
+       of its own word, and a write there is lost
+     - the twelve runs pass on the part; ``make qhd-model-copies``: a copy
+       that captures at the first edge and a copy that reads in the idle
+       cycle each fail all twelve runs on wrong vector words with the
+       assertions left out, and pass with the kit's model
+   * - Q2
+     - The loader's column count and its compare with ``W`` stayed at 8
+       bits.  In a 320-wide row the loader, about ten columns ahead of the
+       scored block, wraps at 255 near block 245, or a compare against
+       ``FRAME_SIZE[7:0]`` reads ``W`` as 64 and block 64 waits for its
+       window forever.
+     - serious
+     - every count and compare that holds a block column, a frame word
+       column or ``W`` is 9 bits: the block column, the loader's fetch and
+       consumer columns and their end-of-row tests, the fill count, the
+       field-row addresses and the generator's clamps
+     - the 320-wide frames of ``workload``, ``slow_fetch`` and ``clamps``
+       checked against the model to the last block of each row, with the
+       right-edge clamps at ``bx`` 318 and 319 and field-row entries above
+       255
+   * - Q3
+     - An access could start before the SRAM had finished the last one.
+       Its slow-corner clock-to-output is about the whole period and
+       neither the Liberty nor the datasheet gives a cycle time, so no
+       sign-off check sees it.  March (r0, w1) writes an address in the
+       cycle after it reads it.
+     - serious
+     - ``A_MEN`` is low for one cycle after every access in ``func`` and
+       ``bist``; the field words are fetched among the first 16 window
+       columns so that storing them (four cycles a word) overlaps the fetch
+     - the RTL's assertions (``access_gap`` in each SRAM wrapper, the
+       capture timing and gap assertions in ``field_rows``) in every bench
+       run; the bench model's idle-cycle case on a copy; ``qhd_row_cycles``
+       at sign-off
+   * - Q4
+     - The bench already has twelve runs, the most that sign-off takes, and
+       QHD cases as new runs would make fourteen or more.
+     - minor
+     - the part's design file passes ``+qhd`` to the existing runs, which
+       take their QHD content besides their 1080p content
+     - sign-off's design and bench checks on the part, with the twelve runs
+       under 40 seconds together
+   * - Q5
+     - The row figure depended on the bench's fetch round trip.  Release
+       2.0's workload fetch answers in the next cycle, which would give
+       about 52 frames a second on a fetch that the chip doesn't have.
+     - minor
+     - ``qhd_row_cycles`` is printed only by ``slow_fetch``, which checks
+       that every response came at the 40-cycle round trip
+     - the goal ``qhd_frames_per_s`` at sign-off
