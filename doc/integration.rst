@@ -245,6 +245,91 @@ build/lp/handoff from its own sign-off's parasitics, with a manifest as for
 the other releases; runs/handoff_manifest_r13_lp.txt is the manifest of
 R13's views.
 
+Release 5.0 (QHD part)
+----------------------
+
+Release 5.0 is release 2.0 for frames up to 2560 x 1440 (320 x 180 blocks)
+as well as 1080p, at up to 150 MHz.  Its partition is release 2.0's hardened
+``candidate_scorer``, the same GDS, LEF, Liberty and netlist as R7's, and
+only the top was laid out again, on release 2.0's outline with every pin at
+the same place and layer and the six supply taps of each rail at the same
+points.  Sign-off's frozen check holds the top's outline, pins and ports
+against release 2.0's final DEF, so the part fits release 2.0's chip
+floorplan.  Its clock, modes, resets, port budgets (release 2.0's shares of
+6.667 ns) and partition pin budgets are release 2.0's.
+
+Software must set it up differently for QHD, and it reads ``ID`` 0x4D450004:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 2.0
+     - Release 5.0
+   * - ``FRAME_SIZE``
+     - bits 7:0 ``W`` (1 to 240), bits 15:8 ``H`` (1 to 135)
+     - bits 7:0 ``W[7:0]``, bit 16 ``W[8]`` (``W`` 1 to 320), bits 15:8
+       ``H`` (1 to 180); QHD is 0x1B440
+   * - ``REF_STRIDE``, ``FIELD_STRIDE`` for QHD
+     -
+     - 320 and 160 words
+   * - ``ID``
+     - 0x4D450002
+     - 0x4D450004
+
+The reset value of ``FRAME_SIZE`` stays 0x87F0 (240 x 135), and bit 16 reads
+0 after reset, so software written for 1080p runs the part unchanged.  The
+field-row clear after a core reset or a BIST run takes 1,024 cycles instead of
+256, and ``pix_ready`` stays low through it.
+
+The two field rows are the kit's ``RM_IHPSG13_1P_512x32_c2_bm_bist``, 416.64 x
+191.34 um, in the middle of the south strip on the die's south edge, where
+release 2.0 has its 256x32s.  Their read at the slow corner takes more than a
+period, so a read is captured at the second edge after it and each SRAM is
+idle for one cycle after every access, in ``func`` and in BIST; the
+constraints hold a multicycle path of 2 for setup and 1 for hold from each
+field row's clock pin to its capture registers, in ``func`` and ``bist``.
+Memory BIST of a field row makes one access every other cycle over 512 words.
+``BIST_RESULT`` keeps its bits.
+
+Frame rate at 150 MHz, from the bench's ``slow_fetch`` run at the fetch
+port's 40-cycle round trip (QB1): a QHD block row takes 16,394 cycles, 320 x
+48 for its blocks and 1,034 of overhead, so a QHD frame takes 180 x 16,394 =
+2,950,920 cycles and the part runs 50.8 QHD frames a second against 50.  A
+1080p block row takes 240 x 48 = 11,520 cycles plus the same overhead, about
+12,550 cycles, or about 88 frames a second; that figure is derived from the
+QHD row's measured overhead, not measured at 1080p.  The block rate inside a
+row is release 2.0's, 3.125 blocks/us.
+
+Scan is laid out again at the top, with the same ports and clocks.  The
+partitions' chains are release 2.0's.  The top's chains are longer by the
+9-bit counts, the field rows' access spacing and the BIST addresses, and the
+chip's patterns must be generated from release 5.0's netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Release 2.0, flops a chain
+     - Release 5.0, flops a chain
+   * - 0 to 15, four in each partition
+     - ``clk``
+     - 1,006, 1,006, 1,006 and 1,005
+     - 1,006, 1,006, 1,006 and 1,005
+   * - 16 and 17
+     - ``clk``
+     - 1,569
+     - 1,610
+   * - 18
+     - ``clk``
+     - 1,569
+     - 1,608
+   * - 19
+     - ``ring_clk``
+     - 338
+     - 340
+
 Outline and layers
 ------------------
 

@@ -1005,3 +1005,60 @@ route's arm and foot stages, the winner select and the fetch port's
 registers stay ungated (design review L3) and save only where their data is
 held still at its source.  The SRAM capture registers open on the
 functional read or on any cycle of a BIST run (L4).
+
+The QHD part (release 5.0)
+--------------------------
+
+Release 5.0 is release 2.0's function for a converter that also takes 2560 x
+1440 frames at 50 frames a second: frames up to 320 x 180 blocks at 150 MHz.
+Its top is built from a copy of release 2.0's sources with the part's patches
+(qhd/), and laid out again on release 2.0's outline, pins and supply taps.
+Its partition is release 2.0's hardened ``candidate_scorer`` with the views,
+GDS and sign-off report of R7's layout, so no partition is laid out for it.
+Levels, instances, clocks, modes, resets and ports are release 2.0's, and
+``ID`` reads 0x4D450004.
+
+Width.  A QHD block row is 320 vector words, so every count and compare that
+holds a block column, a word column of the frame or ``W`` has 9 bits: the
+block column, the loader's fetch and consumer columns and their end-of-row
+tests, the field-row fill count and addresses, and the generator's clamps.
+``W[8]`` goes in ``FRAME_SIZE`` bit 16.  The partition takes ``blk_x[7:0]``
+and reads only bits 3:0, so its ports are unchanged.
+
+Field rows.  Each field row is one block row of vector words in the kit's
+512x32 (416.64 x 191.34 um).  Its clock to output at the slow corner is 6.38
+to 6.69 ns, 6.70 to 7.02 ns with the 5% derate, more than the period with the
+uncertainty and the capture register's setup, so a read is captured at the
+second edge after it.  The kit gives no cycle time, and the access takes
+about the whole period, so we keep each SRAM idle for one cycle after every
+access, in ``func`` and BIST.  The RTL asserts both rules, the bench's model
+of the SRAM gives wrong data when either is broken, and the constraints hold
+a multicycle path of 2 (setup) and 1 (hold) from each SRAM's clock pin to its
+capture registers.  Two 256x32s a row were rejected for 24% more SRAM area
+and two more BIST rows, and an early clock for the 512x32 because its read
+would then rest on the tree's skew at every corner.
+
+Rate.  At 150 MHz a QHD frame lasts 3,000,000 cycles and its blocks take
+57,600 x 48 of them, which leaves 1,305 cycles of overhead for each of the 180
+block rows.  A row's overhead is its drain (under 80 cycles), its previous
+field row (160 fetched words) and its first 16 window columns (384 words),
+about 990 cycles at 0.6 words a cycle with 24 credits and a 40-cycle round
+trip.  Storing a fetched field word takes four cycles with the idle cycles,
+640 a row, which fits inside the fetch only if the field words come among the
+window words, at most one in four cycles; fetched as a burst first they would
+cost about 1,320 cycles.  The loader therefore fetches the row's field words
+among its first 16 columns' window words, in an order that the request and
+consumer walks share, and lets the next row's requests leave once the row's
+last block has started.  The bench measures the row at the 40-cycle round
+trip, and the goal is at least 50 QHD frames a second.
+
+Floorplan.  The field rows stay in the middle of the south strip beside the
+candidate generator, on the die's south edge with their pins up.  The strip
+is 480 um high, so 289 um of logic remain above them, against 361 um in
+release 2.0.  Their capture registers are held at their pins, and the
+partitions' pin stages beside the partitions' pins.
+
+Budgets.  Uncertainty, corners, derates, port budgets and partition pin
+budgets are release 2.0's.  IR drop keeps the top's share of 1.0%, and with
+R7's partition drop summed and scaled to 1.25 times the workload it stays
+under 2%.  The top is expected about 400 cells over release 2.0's 13,414.
