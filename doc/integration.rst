@@ -301,6 +301,24 @@ port's 40-cycle round trip (QB1): a QHD block row takes 16,394 cycles, 320 x
 QHD row's measured overhead, not measured at 1080p.  The block rate inside a
 row is release 2.0's, 3.125 blocks/us.
 
+Power on the workload at the typical corner (``func``), by class, against
+release 2.0, in mW (R14; release 2.0's from a power run on R7's GDS as R14
+rebuilt it): clock tree 10.39 to 10.51, registers 19.73 to 21.22, logic 1.74
+to 2.97, SRAMs 2.23 to 3.26, clock gates and leakage 0.17 in both, and the
+four partitions 106.53 in both, for 140.78 to 144.66 mW.  The part's
+workload includes QHD frames, but each partition counts at its own sign-off
+run's 26.63 mW on release 2.0's 1080p workload, so only the top's own
+classes are measured on QHD.  At 3.1248 M blocks/s the block takes 46.3 nJ a
+block, against 45.1 nJ in release 2.0.  The static drop is 0.81% on VDD and
+0.77% on VSS at the top, and summed with the partition's and scaled to 1.25
+times the power, 1.14% and 1.07%.
+
+Release 5.0's hand-off views are made by ``make qhd-handoff`` into
+build/qhd/handoff: the top's from its own sign-off parasitics, and the
+partition's from release 2.0's partition as R14 signed it off, with
+R7's GDS, LEF, netlist and Liberty.  runs/handoff_manifest_r14_qhd.txt is
+the manifest of R14's views.
+
 Scan is laid out again at the top, with the same ports and clocks.  The
 partitions' chains are release 2.0's.  The top's chains are longer by the
 9-bit counts, the field rows' access spacing and the BIST addresses, and the

@@ -1090,3 +1090,55 @@ four passed.
      - PASS: ``BIST_RESULT`` 0x08 at the top and 0x40 at the partition with
        the fault, 0 without it and after the faults are cleared
      - 6 s
+
+Checks of the QHD part in R14 (C22)
+-----------------------------------
+
+``make signoff`` ran the project's checks on the part after both sign-offs
+(build/qhd/checks), on release 2.0's partition and the part's top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - C22, the QHD part
+     - Time
+   * - flat timing
+     - PASS: func at the slow corner +0.467 / +0.136 ns of setup / hold on
+       the copies' paths and +0.124 / +0.212 ns with the top's own, at the
+       fast corner +4.010 / +0.038 and +1.291 / +0.027 ns.  Worst port
+       46.2% on the top's side at the slow corner
+       (``u_scorer_3/scan_in[2]``), 66.0% in scan shift (the same pin)
+     - 53 s
+   * - current density
+     - PASS at both levels; Metal1 at 0.591 of 70% of its limit at the top
+       and 0.220 in the partition
+     - 1,037 s
+   * - decap and spares
+     - PASS; the partition 3.20% decap and 540 free spares (2.21%), the
+       farthest flop 125.7 um from a group; the top 74.94% decap and 672
+       spares in 84 groups (2.81%), each group with all eight types, the
+       farthest flop 149.8 um from a group against 150 um
+     - 7 s
+   * - partition fill
+     - PASS on every layer the partition owns (Metal2 37.45%, Metal3 38.51%)
+     - 102 s
+   * - floorplans
+     - PASS at both levels: the partition 55.5% utilized on its core of
+       1,747.68 x 657.72 um, the top's die 4,076.16 x 1,878.66 um (2.17:1)
+       with arms of 260.16 um, channels of 29.82 um and a strip of 480.06
+       um; each field row's 32 capture registers within 39.7 and 35.9 um of
+       their pins
+     - 18 s
+   * - scan shift
+     - PASS: 4,093 bits through the partition's 4 chains and 7,780 through
+       the top's 4 chains and the 16 partition ports, no mismatch
+     - 8 s
+   * - reset X check
+     - PASS on the part's RTL and final netlists of both levels, with ``+qhd``
+     - 17 s
+   * - BIST fault runs on the final netlists
+     - PASS: ``BIST_RESULT`` 0x08 at the top (a coupling fault at word 330
+       of the current field row) and 0x40 at the partition with the fault,
+       0 without it and after the faults are cleared
+     - 9 s

@@ -176,3 +176,108 @@ QL5 was built again in build/qhd/top with the same GDS (QS6).  On it:
 The tightest path of the part is the loader's ``line_address`` adder, which
 synthesis left with 0.006 ns and which moved by about 0.15 ns from layout to
 layout.  Hold at the fast corner, +0.027 ns, is the thinnest margin.
+
+Release run (R14)
+-----------------
+
+R14 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit 0e565ad, on 15 cores with the stages pinned at 8 threads.  It took
+121 minutes (7,249 s), exit 0.  Beside it ran the part's extra-rule DRC from
+02:25 on (X24, three cores at the lowest priority) and a power run of
+release 2.0's top for the comparison below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - release 1.1's and ECO 1's layouts, beside release 2.0's
+     - GDS and netlists of both levels equal to R5's and R6's, and to R7's
+       for release 2.0
+     - 1,145 s and 480 s
+   * - releases 3.0 and 4.0, beside the part
+     - GDS and netlists equal to R8's and R13's
+     - 559 s and 579 s
+   * - the partition's sign-off
+     - SIGNOFF PASS ``candidate_scorer_150``, 29 checks: setup +0.467 ns,
+       hold +0.026 ns, 26.6 mW, as R7
+     - 827 s
+   * - the part's top layout, synthesis to filled GDS
+     - GDS e2fe503c, the same file as QL5 (QS6)
+     - 431 s
+   * - the top's sign-off
+     - SIGNOFF PASS ``motion_estimator_qhd``, 30 checks: setup +0.124 ns,
+       hold +0.027 ns, 144.66 mW, drop 0.81% / 0.77%, coverage 99.58% /
+       98.76%, mutants 27 of 30 and 17 of 20, 3.1248 blocks/us,
+       ``qhd_frames_per_s`` 50.83, the outline, pins and ports of release
+       2.0 kept
+     - 3,567 s
+   * - checks (C22)
+     - 8 of 8 pass (runs/checks.rst)
+     - about 1,250 s
+
+build/hashes/summary.txt listed all 20 compared files as OK.  runs/signoff.csv
+gained the part's 18 figures, and the partition's rows stayed as they were.
+The summed drop of both levels at 1.25 times the workload's power is 1.14%
+on VDD and 1.07% on VSS, against 2%.  runs/signoff_motion_estimator_qhd.txt
+and runs/signoff_candidate_scorer_150_r14.txt hold both sign-off logs, and
+runs/reports_r14_qhd/ the report excerpts.
+
+Power against release 2.0.  ``signoff run signoff/motion_estimator_150.toml
+--only power`` on release 2.0's top as R14 rebuilt it gave 140.78 mW, R7's
+figure.  scripts/power_breakdown.py compared the two tops by class
+(runs/reports_r14_qhd/power_by_class.txt).  Both count each partition at the
+26.63 mW of its own sign-off run, whose workload is release 2.0's 1080p
+frames, so the partitions' share is the same figure and not a QHD
+measurement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (mW)
+     - Release 2.0 (R7's GDS)
+     - Release 5.0 (R14)
+   * - clock tree
+     - 10.385
+     - 10.511
+   * - clock gates
+     - 0.059
+     - 0.060
+   * - registers
+     - 19.725
+     - 21.218
+   * - logic
+     - 1.739
+     - 2.972
+   * - SRAMs
+     - 2.231
+     - 3.259
+   * - partitions
+     - 106.533
+     - 106.533
+   * - leakage
+     - 0.111
+     - 0.107
+   * - total
+     - 140.782
+     - 144.659
+
+The top's own power rose by 3.9 mW: registers by 1.5 mW (123 more flops and
+the QHD workload's activity), logic by 1.2 mW and the field rows by 1.0 mW.
+At 3.1248 M blocks/s that is 46.3 nJ a block against 45.1 nJ for release
+2.0.
+
+Runs on R14's build
+-------------------
+
+* X24, the kit's extra DRC rules with the main rules and density on the
+  part's top GDS (``make qhd-drc-extra-top``, three cores): ``PASS drc, 3
+  of 3`` in 4,872 s, no marker.  The partition's GDS is R7's, which X16
+  judged.
+* ``make qhd-handoff HANDOFF_RUN=R14`` wrote the views of both levels in 211
+  s (runs/handoff_manifest_r14_qhd.txt).  The manifest says "with
+  uncommitted changes" because ``--record`` had written runs/signoff.csv in
+  the checkout.  The partition's GDS, LEF, netlist, Liberty and SDC files
+  have R7's SHA-256; its SPEF files do not, and were not compared line by
+  line.

@@ -959,6 +959,59 @@ macros where noted.
      - SIGNOFF PASS with the release bars at both levels (30 and 31
        checks); hand-off views with their manifest; the checklist's part
        117 rows, all passing
+   * - QL1 to QL4
+     - QHD part, top
+     - routed, filled GDS, sign-off's slack and electrical (QS1 to QS4),
+       flat timing
+     - +0.082, -0.048, -0.009, -0.041 (slow)
+     -
+     - +0.054, -0.082, +0.063, +0.055 (fast)
+     - not recorded
+     - 0 router
+     - flat budget 63.8% (QL1), reset tree after the tree (QL2), a score
+       stage's 302 fF load (QL3), hold cells on setup paths (QL4)
+   * - QL5
+     - QHD part, top
+     - routed, filled GDS, sign-off's slack and electrical (QS5, QS6), flat
+       timing, spares, floorplan
+     - +0.124 (slow)
+     - 0
+     - +0.027 (fast)
+     - 0 at the route stage's end
+     - 0 router
+     - every check run passes; GDS e2fe503c
+   * - R14
+     - QHD part, both; five products
+     - ``make signoff`` from a clean checkout of 0e565ad: releases 1.2 to
+       4.0 rebuilt with the GDS and netlists of R5 to R8 and R13 (20 files),
+       release 2.0's partition and the part's top signed off, checks C22
+     - partition +0.467, top +0.124 (slow)
+     - 0
+     - partition +0.026, top +0.027 (fast)
+     - 0 at the route stage
+     - 0 router, 0 sign-off DRC, LVS clean at both levels
+     - SIGNOFF PASS for ``candidate_scorer_150`` and
+       ``motion_estimator_qhd``; 50.83 QHD frames a second; 144.66 mW;
+       121 minutes
+   * - C22
+     - QHD part, both
+     - ``make checks`` in R14 for the part
+     - +0.124 top's own in the flat run (slow)
+     -
+     - +0.027 top's own in the flat run (fast)
+     -
+     -
+     - 8 of 8 checks pass; worst port 46.2%, 66.0% in scan shift
+   * - X24
+     - QHD part, top
+     - the kit's extra DRC rules with density on the part's top GDS in R14's
+       build (``make qhd-drc-extra-top``)
+     -
+     -
+     -
+     -
+     - 0 markers
+     - 4,872 s
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
@@ -969,14 +1022,17 @@ col4.rst (CB1 to CB4, CP1, CP2, CS1 to CS4, CT1 to CT4, CC1, R8),
 lowpower.rst (LB1 to LP16, LS1 to LS10, R9 to R13), power_r9_lp.rst,
 top_power.rst (G1 to G3),
 partition_fill.rst, fill_extra_rules.rst (X1 to X23), bench.rst (B1 to B14, M1
-to M11), checks.rst (C1 to C21),
+to M11), checks.rst (C1 to C22), qhd.rst (QB1, QM1, QT1 to QT3, QL1 to
+QL5, QS1 to QS6, R14, X24),
 verification.rst (V1 to V8); reports_r3/, reports_r5/ and reports_r6/ hold
 the report excerpts of R3, R5 and R6, reports_r7_grade/ those of the
 grade in R7, reports_r8_col4/ those of the derivative in R8 and
-reports_r13_lp/ those of the low-power part in R13, handoff_manifest_r3.txt,
+reports_r13_lp/ those of the low-power part in R13, reports_r14_qhd/
+those of the QHD part in R14, handoff_manifest_r3.txt,
 handoff_manifest_r5.txt, handoff_manifest_r6.txt,
 handoff_manifest_r7_grade.txt, handoff_manifest_r8_col4.txt,
-handoff_manifest_r12_lp.txt and handoff_manifest_r13_lp.txt the manifests
+handoff_manifest_r12_lp.txt, handoff_manifest_r13_lp.txt and
+handoff_manifest_r14_qhd.txt the manifests
 of their hand-off views, and release_r3.txt, release_r5.txt,
 release_r6.txt, release_r7_grade.txt, release_r8_col4.txt and
 release_r13_lp.txt their release runs; signoff_NAME.txt are the sign-off

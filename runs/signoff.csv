@@ -144,3 +144,21 @@ motion_estimator_lp,setup_slack_ns,0.13654
 motion_estimator_lp,synth_cells,12935
 motion_estimator_lp,timed_endpoints,42726
 motion_estimator_lp,wire_length_um,3.72884e+06
+motion_estimator_qhd,bench_cycles_per_block,48
+motion_estimator_qhd,bench_qhd_row_cycles,16394
+motion_estimator_qhd,blocks_per_us,3.12484
+motion_estimator_qhd,cell_area_um2,531000
+motion_estimator_qhd,core_area_um2,7.56746e+06
+motion_estimator_qhd,die_area_um2,7.65772e+06
+motion_estimator_qhd,excepted_endpoints,14546
+motion_estimator_qhd,exceptions,18
+motion_estimator_qhd,hold_slack_ns,0.026709
+motion_estimator_qhd,max_delays_ns,96.667
+motion_estimator_qhd,multicycles,3
+motion_estimator_qhd,period_ns,6.667
+motion_estimator_qhd,power_mw,144.659
+motion_estimator_qhd,qhd_frames_per_s,50.8291
+motion_estimator_qhd,setup_slack_ns,0.124057
+motion_estimator_qhd,synth_cells,13790
+motion_estimator_qhd,timed_endpoints,44838
+motion_estimator_qhd,wire_length_um,3.59592e+06
