@@ -7,10 +7,11 @@ The motion estimator is judged at two levels, the partition
 (``candidate_scorer``, placed four times) and the top (``motion_estimator``).
 Every target of the specification has a row below, with its limit, the figure
 that the named run measured, and whether it passes.  A row whose figure could
-not be found reads "not measured" and stays open.  479 rows pass and 0 are open
+not be found reads "not measured" and stays open.  594 rows pass and 0 are open
 in all, 114 and 0 of them under `Release 2.0, the 150 MHz grade`_, 110 and 0 of
 them under `Release 3.0, the four-column derivative`_, 117 and 0 of them under
-`Release 4.0, the low-power part`_.
+`Release 4.0, the low-power part`_, 115 and 0 of them under `Release 5.0, the
+QHD part`_.
 
 Runs
 ----
@@ -3683,6 +3684,907 @@ times that power the top draws 97.4 mW.
      - 0.426% (R13)
      - 0.468%
      - 0.585%
+     - 2%
+     - pass
+
+Open rows
+~~~~~~~~~
+
+None.
+
+These pending rows of the sign-off configuration carry no row of the checklist:
+
+* ``top_route_congestion``: the route stage's own global route still ends over
+  the derated capacity (on Metal2 and Metal3, every edge with free tracks): 21
+  tracks on 16 gcell edges at its end, 11 in the arms and 5 in the strip (R4
+  and R5; 12 and 9 in T18, T21 and R3), against 8 and 4 in T14; with the Metal2
+  derate at 0.5 it ended with none (T19) but the core reset's route to
+  ``u_scorer_3`` then missed setup by 1.19 ns at sign-off; the detailed route
+  is clean in every run
+* ``grade_top_route_congestion``: the 150 MHz grade's route stage ends its own
+  global route over the derated capacity at 2 gcell edges by 2 tracks, one in
+  the west arm beside the pin edge and one where the strip meets the west arm,
+  each with free tracks (GT8, GT11; release 1.2 had 11 in the arms and 5 in the
+  strip); three attempts at the cause each ended worse: a 30% density cap in
+  the arms' 40 um beside the pin edges (GT7, 15 tracks in the arms and 6 in the
+  strip), the winner select's side stages held at the arms' feet (GT9, 7 in the
+  arms and 16 in the strip), and no TopMetal1 straps in the arms' 80 um beside
+  the pin edges (GT10, none at the first global route but 3 in the arms and 4
+  in the strip after repair); the detailed route is clean
+
+Release 5.0, the QHD part
+-------------------------
+
+This part judges every target again on its own runs, against the limits of its
+own configurations.  115 rows pass and 0 are open.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - What ran
+     - Verdict
+     - Commit
+   * - R14
+     - partition
+     - whole sign-off of ``candidate_scorer_150``
+     - SIGNOFF PASS
+     - 0e565ad
+   * - R14
+     - top
+     - whole sign-off of ``motion_estimator_qhd``
+     - SIGNOFF PASS
+     - 0e565ad
+   * - C22
+     - both
+     - the project's checks (``make qhd-checks``)
+     - 8 of 8 checks pass
+     - 0e565ad
+   * - X25
+     - partition
+     - DRC with the kit's extra rules (``candidate_scorer_150_extra``)
+     - drc pass
+     - 0e565ad
+   * - X24
+     - top
+     - DRC with the kit's extra rules (``motion_estimator_qhd_extra``)
+     - drc pass
+     - 0e565ad
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - setup, func, slow corner
+     - partition
+     - at least 0 ns, clk at 6.667 ns
+     - +0.467 ns
+     - R14
+     - pass
+   * - setup, func, typ corner
+     - partition
+     - at least 0 ns, clk at 6.667 ns
+     - +1.696 ns
+     - R14
+     - pass
+   * - setup, func, fast corner
+     - partition
+     - at least 0 ns, clk at 6.667 ns
+     - +1.982 ns
+     - R14
+     - pass
+   * - hold, func, fast corner
+     - partition
+     - at least 0 ns, clk at 6.667 ns
+     - +0.026 ns
+     - R14
+     - pass
+   * - setup, ``scan_shift``, slow corner
+     - partition
+     - at least 0 ns, every clock at 40 ns
+     - +8.673 ns
+     - R14
+     - pass
+   * - setup, ``scan_shift``, typ corner
+     - partition
+     - at least 0 ns, every clock at 40 ns
+     - +9.115 ns
+     - R14
+     - pass
+   * - setup, ``scan_shift``, fast corner
+     - partition
+     - at least 0 ns, every clock at 40 ns
+     - +9.355 ns
+     - R14
+     - pass
+   * - hold, ``scan_shift``, fast corner
+     - partition
+     - at least 0 ns, every clock at 40 ns
+     - +0.026 ns
+     - R14
+     - pass
+   * - setup, bist, slow corner
+     - partition
+     - at least 0 ns, clk at 6.667 ns
+     - +0.467 ns
+     - R14
+     - pass
+   * - setup, bist, typ corner
+     - partition
+     - at least 0 ns, clk at 6.667 ns
+     - +1.696 ns
+     - R14
+     - pass
+   * - setup, bist, fast corner
+     - partition
+     - at least 0 ns, clk at 6.667 ns
+     - +1.982 ns
+     - R14
+     - pass
+   * - hold, bist, fast corner
+     - partition
+     - at least 0 ns, clk at 6.667 ns
+     - +0.026 ns
+     - R14
+     - pass
+   * - setup, func, slow corner
+     - top
+     - at least 0 ns, clk at 6.667 ns, ``ring_clk`` at 50 ns
+     - +0.124 ns
+     - R14
+     - pass
+   * - setup, func, typ corner
+     - top
+     - at least 0 ns, clk at 6.667 ns, ``ring_clk`` at 50 ns
+     - +0.871 ns
+     - R14
+     - pass
+   * - setup, func, fast corner
+     - top
+     - at least 0 ns, clk at 6.667 ns, ``ring_clk`` at 50 ns
+     - +1.291 ns
+     - R14
+     - pass
+   * - hold, func, fast corner
+     - top
+     - at least 0 ns, clk at 6.667 ns, ``ring_clk`` at 50 ns
+     - +0.027 ns
+     - R14
+     - pass
+   * - setup, ``scan_shift``, slow corner
+     - top
+     - at least 0 ns, every clock at 40 ns
+     - +11.638 ns
+     - R14
+     - pass
+   * - setup, ``scan_shift``, typ corner
+     - top
+     - at least 0 ns, every clock at 40 ns
+     - +13.694 ns
+     - R14
+     - pass
+   * - setup, ``scan_shift``, fast corner
+     - top
+     - at least 0 ns, every clock at 40 ns
+     - +14.457 ns
+     - R14
+     - pass
+   * - hold, ``scan_shift``, fast corner
+     - top
+     - at least 0 ns, every clock at 40 ns
+     - +0.027 ns
+     - R14
+     - pass
+   * - setup, bist, slow corner
+     - top
+     - at least 0 ns, clk at 6.667 ns, ``ring_clk`` at 50 ns
+     - +0.124 ns
+     - R14
+     - pass
+   * - setup, bist, typ corner
+     - top
+     - at least 0 ns, clk at 6.667 ns, ``ring_clk`` at 50 ns
+     - +0.871 ns
+     - R14
+     - pass
+   * - setup, bist, fast corner
+     - top
+     - at least 0 ns, clk at 6.667 ns, ``ring_clk`` at 50 ns
+     - +1.291 ns
+     - R14
+     - pass
+   * - hold, bist, fast corner
+     - top
+     - at least 0 ns, clk at 6.667 ns, ``ring_clk`` at 50 ns
+     - +0.027 ns
+     - R14
+     - pass
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - input delays at the ports, func
+     - partition
+     - outside delay of at least ``*`` 60%
+     - holds at 3 corners
+     - R14
+     - pass
+   * - output delays at the ports, func
+     - partition
+     - outside delay of at least ``*`` 60%
+     - holds at 3 corners
+     - R14
+     - pass
+   * - input delays at the ports, ``scan_shift``
+     - partition
+     - outside delay of at least ``scan_*`` 75%, ``test_mode`` 75%, ``*`` 60%
+     - holds at 3 corners
+     - R14
+     - pass
+   * - output delays at the ports, ``scan_shift``
+     - partition
+     - outside delay of at least ``scan_*`` 75%, ``*`` 60%
+     - holds at 3 corners
+     - R14
+     - pass
+   * - input delays at the ports, bist
+     - partition
+     - outside delay of at least ``*`` 60%
+     - holds at 3 corners
+     - R14
+     - pass
+   * - output delays at the ports, bist
+     - partition
+     - outside delay of at least ``*`` 60%
+     - holds at 3 corners
+     - R14
+     - pass
+   * - input delays at the ports, func
+     - top
+     - outside delay of at least ``ref_*`` 4.333 ns from the clock pin, ``pix_*`` 3 ns, ``vec_*`` 3.333 ns, ``ring_in_*`` 20 ns, ``scan_*`` 10%, ``test_mode`` 10%
+     - holds at 3 corners
+     - R14
+     - pass
+   * - output delays at the ports, func
+     - top
+     - outside delay of at least ``ref_*`` 4.333 ns from the clock pin, ``pix_*`` 3 ns, ``vec_*`` 3.333 ns, ``ring_out_*`` 20 ns, ``scan_*`` 10%
+     - holds at 3 corners
+     - R14
+     - pass
+   * - input delays at the ports, ``scan_shift``
+     - top
+     - outside delay of at least ``ref_*`` 4.333 ns from the clock pin, ``scan_*`` 60%, ``test_mode`` 60%, ``pix_*`` 3 ns, ``vec_*`` 3.333 ns, ``ring_in_*`` 20 ns
+     - holds at 3 corners
+     - R14
+     - pass
+   * - output delays at the ports, ``scan_shift``
+     - top
+     - outside delay of at least ``ref_*`` 4.333 ns from the clock pin, ``scan_*`` 60%, ``pix_*`` 3 ns, ``vec_*`` 3.333 ns, ``ring_out_*`` 20 ns
+     - holds at 3 corners
+     - R14
+     - pass
+   * - input delays at the ports, bist
+     - top
+     - outside delay of at least ``ref_*`` 4.333 ns from the clock pin, ``pix_*`` 3 ns, ``vec_*`` 3.333 ns, ``ring_in_*`` 20 ns, ``scan_*`` 10%, ``test_mode`` 10%
+     - holds at 3 corners
+     - R14
+     - pass
+   * - output delays at the ports, bist
+     - top
+     - outside delay of at least ``ref_*`` 4.333 ns from the clock pin, ``pix_*`` 3 ns, ``vec_*`` 3.333 ns, ``ring_out_*`` 20 ns, ``scan_*`` 10%
+     - holds at 3 corners
+     - R14
+     - pass
+   * - flat timing, func, slow corner
+     - both
+     - at least 0 ns on every path of the flat design
+     - setup +0.467 ns, hold +0.136 ns on the copies' paths, +0.124 and +0.212 ns with the top's own
+     - C22
+     - pass
+   * - flat timing, func, fast corner
+     - both
+     - at least 0 ns on every path of the flat design
+     - setup +4.010 ns, hold +0.038 ns on the copies' paths, +1.291 and +0.027 ns with the top's own
+     - C22
+     - pass
+   * - flat timing, ``scan_shift``, slow corner
+     - both
+     - at least 0 ns on every path of the flat design
+     - setup +12.386 ns, hold +0.136 ns on the copies' paths, +11.636 and +0.212 ns with the top's own
+     - C22
+     - pass
+   * - flat timing, ``scan_shift``, fast corner
+     - both
+     - at least 0 ns on every path of the flat design
+     - setup +14.488 ns, hold +0.038 ns on the copies' paths, +15.034 and +0.027 ns with the top's own
+     - C22
+     - pass
+   * - flat timing, bist, slow corner
+     - both
+     - at least 0 ns on every path of the flat design
+     - setup +0.467 ns, hold +0.136 ns on the copies' paths, +0.124 and +0.212 ns with the top's own
+     - C22
+     - pass
+   * - flat timing, bist, fast corner
+     - both
+     - at least 0 ns on every path of the flat design
+     - setup +4.010 ns, hold +0.038 ns on the copies' paths, +1.291 and +0.027 ns with the top's own
+     - C22
+     - pass
+   * - partition port budgets, top side, func, slow corner
+     - both
+     - at most 60% of the period
+     - 46.2% (3.082 ns) at ``u_scorer_3/scan_in[2]``, against 60%
+     - C22
+     - pass
+   * - partition port budgets, partition side, func, slow corner
+     - both
+     - at most 40% of the period
+     - 25.0% (1.669 ns) at ``u_scorer_1/bist_fail``, against 40%
+     - C22
+     - pass
+   * - partition port budgets, top side, func, fast corner
+     - both
+     - at most 60% of the period
+     - 23.9% (1.591 ns) at ``u_scorer_3/scan_in[2]``, against 60%
+     - C22
+     - pass
+   * - partition port budgets, partition side, func, fast corner
+     - both
+     - at most 40% of the period
+     - 10.2% (0.679 ns) at ``u_scorer_0/scan_in[0]``, against 40%
+     - C22
+     - pass
+   * - partition port budgets, top side, ``scan_shift``, slow corner
+     - both
+     - at most 60% of the period (75% on the scan pins)
+     - 66.0% (26.415 ns) at ``u_scorer_3/scan_in[2]``, against 75%
+     - C22
+     - pass
+   * - partition port budgets, partition side, ``scan_shift``, slow corner
+     - both
+     - at most 40% of the period (25% on the scan pins)
+     - 3.7% (1.500 ns) at ``u_scorer_1/scan_out[3]``, against 25%
+     - C22
+     - pass
+   * - partition port budgets, top side, ``scan_shift``, fast corner
+     - both
+     - at most 60% of the period (75% on the scan pins)
+     - 62.3% (24.925 ns) at ``u_scorer_3/scan_in[2]``, against 75%
+     - C22
+     - pass
+   * - partition port budgets, partition side, ``scan_shift``, fast corner
+     - both
+     - at most 40% of the period (25% on the scan pins)
+     - 1.7% (0.679 ns) at ``u_scorer_0/scan_in[0]``, against 25%
+     - C22
+     - pass
+   * - partition port budgets, top side, bist, slow corner
+     - both
+     - at most 60% of the period
+     - 46.2% (3.082 ns) at ``u_scorer_3/scan_in[2]``, against 60%
+     - C22
+     - pass
+   * - partition port budgets, partition side, bist, slow corner
+     - both
+     - at most 40% of the period
+     - 25.0% (1.669 ns) at ``u_scorer_1/bist_fail``, against 40%
+     - C22
+     - pass
+   * - partition port budgets, top side, bist, fast corner
+     - both
+     - at most 60% of the period
+     - 23.9% (1.591 ns) at ``u_scorer_3/scan_in[2]``, against 60%
+     - C22
+     - pass
+   * - partition port budgets, partition side, bist, fast corner
+     - both
+     - at most 40% of the period
+     - 10.2% (0.679 ns) at ``u_scorer_0/scan_in[0]``, against 40%
+     - C22
+     - pass
+
+Rate
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - throughput (blocks/us)
+     - top
+     - at least 3.12
+     - 3.125
+     - R14
+     - pass
+   * - QHD frame rate (frames/s)
+     - top
+     - at least 50
+     - 50.83
+     - R14
+     - pass
+   * - throughput (blocks/us)
+     - top
+     - at least 3.12 (implementation goal)
+     - 3.125
+     - R14
+     - pass
+   * - winner latency
+     - top
+     - at most 80 cycles from a block's first window read to its winner
+     - 66 cycles on every block, asserted in every bench run (12 of 12 pass)
+     - R14
+     - pass
+
+Size and floorplan
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - cells
+     - partition
+     - at most 51,000 (34,000 planned)
+     - 17,447 without buffers and ties (18,208 after synthesis)
+     - R14
+     - pass
+   * - cells
+     - top
+     - at most 39,000 (26,000 planned)
+     - 13,203 without buffers and ties (13,790 after synthesis)
+     - R14
+     - pass
+   * - die area (um2)
+     - partition
+     - at most 1,186,300
+     - 1,186,244
+     - R14
+     - pass
+   * - die area (um2)
+     - top
+     - at most 7,657,800
+     - 7,657,719
+     - R14
+     - pass
+   * - utilization
+     - partition
+     - 54%, within 3 points
+     - 55.5%
+     - C22
+     - pass
+   * - outline
+     - top
+     - near 2:1 (1.9 to 2.3)
+     - 4076.16 x 1878.66 um (2.17:1)
+     - C22
+     - pass
+   * - channels between the partitions
+     - top
+     - at most 30 um
+     - 29.82 um (arms 260.16 um, strip 480.06 um)
+     - C22
+     - pass
+   * - pin edges
+     - partition
+     - west edge, southern half
+     - 244 signal pins on their edges
+     - C22
+     - pass
+   * - pin edges
+     - top
+     - the fetch port, pixels and clock west, vectors east, ring north, test south
+     - 258 signal pins on their edges
+     - C22
+     - pass
+   * - routing layers
+     - partition
+     - signal routing up to Metal5
+     - wires on Metal2 to Metal5; 0 nets above Metal5
+     - R14
+     - pass
+   * - routing layers
+     - top
+     - signal routing up to TopMetal2
+     - wires on Metal1 to TopMetal2; 0 nets above TopMetal2
+     - R14
+     - pass
+   * - supply layers
+     - partition
+     - supply up to TopMetal1
+     - 0 nets above TopMetal1
+     - R14
+     - pass
+   * - supply pins
+     - partition
+     - supply pins on TopMetal1, fed by the top
+     - 23 VDD and 23 VSS pin shapes on TopMetal1
+     - R14
+     - pass
+   * - supply layers
+     - top
+     - supply up to TopMetal2
+     - 0 nets above TopMetal2
+     - R14
+     - pass
+   * - supply taps
+     - top
+     - 6 a rail on TopMetal2, north and south, at a sixth, a half and five sixths
+     - 6 VDD and 6 VSS on TopMetal2 at x = 679 um (0.167), 2038 um (0.500), 3397 um (0.833)
+     - R14
+     - pass
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - static drop, VDD
+     - partition
+     - at most 0.6% at the workload's power
+     - 0.103% (1.24 mV) at ``clkbuf_leaf_118_clk`` (25.511, 283.777)
+     - R14
+     - pass
+   * - static drop, VSS
+     - partition
+     - at most 0.6% at the workload's power
+     - 0.082% (0.99 mV) at ``clkbuf_14_12_0_clk`` (1098.48, 423.749)
+     - R14
+     - pass
+   * - static drop, VDD
+     - top
+     - at most 1% at the workload's power
+     - 0.811% (9.73 mV) at ``clkbuf_leaf_340_clk`` (3831.32, 782.007)
+     - R14
+     - pass
+   * - static drop, VSS
+     - top
+     - at most 1% at the workload's power
+     - 0.771% (9.25 mV) at ``clkbuf_leaf_340_clk`` (3831.32, 778.982)
+     - R14
+     - pass
+   * - current density
+     - partition
+     - 70% of the LEF's DC limits on every layer
+     - 0.220 of the 70% bar, Metal1 VSS at (1022.89, 422.76); 0.275 at 1.25 times the power
+     - C22
+     - pass
+   * - current density
+     - top
+     - 70% of the LEF's DC limits on every layer
+     - 0.591 of the 70% bar, Metal1 VDD at (190.74, 509.96); 0.739 at 1.25 times the power
+     - C22
+     - pass
+   * - antenna
+     - partition
+     - 0 violations
+     - 0 nets break an antenna rule
+     - R14
+     - pass
+   * - antenna
+     - top
+     - 0 violations
+     - 0 nets break an antenna rule
+     - R14
+     - pass
+   * - decap
+     - partition
+     - at least 3% of the cell area
+     - 3.20% (14,920 um2 of 465,967 um2)
+     - C22
+     - pass
+   * - spare cells
+     - partition
+     - at least 2% of the instances, every flop within 150 um
+     - 2.21% (540 free cells in 27 groups, 0 in use), farthest flop 125.7 um
+     - C22
+     - pass
+   * - decap
+     - top
+     - at least 3% of the cell area
+     - 74.94% (1,588,110 um2 of 2,119,110 um2)
+     - C22
+     - pass
+   * - spare cells
+     - top
+     - at least 2% of the instances, every flop within 150 um
+     - 2.81% (672 free cells in 84 groups, 0 in use), farthest flop 149.8 um
+     - C22
+     - pass
+
+Physical verification
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - fill density
+     - partition
+     - the kit's density rules
+     - 27 of 27 rules met, closest AFil.g Activ 35.74% (>= 35.0%)
+     - C22
+     - pass
+   * - fill density
+     - top
+     - the kit's density rules
+     - every density rule of the deck in sign-off's DRC (ran 590 KLayout rules, density)
+     - R14
+     - pass
+   * - DRC on the filled GDS, main rules
+     - partition
+     - 0 violations
+     - 0 violations (ran 590 KLayout rules), density judged over the whole die in the top's run and by the project's fill check
+     - R14
+     - pass
+   * - DRC on the filled GDS, with the kit's extra rules
+     - partition
+     - 0 violations
+     - 0 violations (ran 862 KLayout rules), on the GDS of run R14
+     - X25
+     - pass
+   * - LVS on the filled GDS
+     - partition
+     - clean
+     - compared 68641 instances, 25262 nets and 246 ports
+     - R14
+     - pass
+   * - DRC on the filled GDS, main rules
+     - top
+     - 0 violations
+     - 0 violations (ran 590 KLayout rules, density)
+     - R14
+     - pass
+   * - DRC on the filled GDS, with the kit's extra rules
+     - top
+     - 0 violations
+     - 0 violations (ran 862 KLayout rules, density), on the GDS of run R14
+     - X24
+     - pass
+   * - LVS on the filled GDS
+     - top
+     - clean
+     - compared 166843 instances, 25058 nets and 260 ports
+     - R14
+     - pass
+
+Test
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - scan chains, shift simulation
+     - partition
+     - every chain shifts a pattern through unchanged
+     - 4 chains (0: 1006, 1: 1006, 2: 1006, 3: 1005), 4093 bits, 0 mismatches
+     - C22
+     - pass
+   * - scan chains, shift simulation
+     - top
+     - every chain shifts a pattern through unchanged
+     - 4 chains (16: 1610, 17: 1610, 18: 1608, 19: 340), 7780 bits, 0 mismatches
+     - C22
+     - pass
+   * - memory BIST in simulation
+     - partition
+     - the bist run passes on the final netlist
+     - passes from seed1, seed2, seed3, ones (items gatesim synth/test=bist, gatesim final/test=bist, bench run/test=bist)
+     - R14
+     - pass
+   * - memory BIST in simulation
+     - top
+     - the bist run passes on the final netlist
+     - passes from seed1, seed2, seed3, ones (items gatesim synth/test=bist,qhd, gatesim final/test=bist,qhd, bench run/test=bist,qhd)
+     - R14
+     - pass
+   * - memory BIST against an injected fault
+     - partition
+     - an injected SRAM fault sets its own ``BIST_RESULT`` bit and STATUS failed, on the final netlist
+     - transition fault in the partition 2 bank 1: STATUS 00000018, ``BIST_RESULT`` 00000040
+     - C22
+     - pass
+   * - memory BIST against an injected fault
+     - top
+     - an injected SRAM fault sets its own ``BIST_RESULT`` bit and STATUS failed, on the final netlist
+     - coupling fault in the current field row: STATUS 00000018, ``BIST_RESULT`` 00000008
+     - C22
+     - pass
+   * - reset X check
+     - partition
+     - no unknown output after reset, on the RTL and the final netlist
+     - 6 runs pass, 0 fail
+     - C22
+     - pass
+   * - reset X check
+     - top
+     - no unknown output after reset, on the RTL and the final netlist
+     - 6 runs pass, 0 fail
+     - C22
+     - pass
+
+Verification
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - coverage, lines
+     - partition
+     - at least 90%
+     - 100% (429 of 429)
+     - R14
+     - pass
+   * - coverage, branches
+     - partition
+     - at least 90%
+     - 100% (132 of 132)
+     - R14
+     - pass
+   * - mutants caught
+     - partition
+     - at least 85%
+     - 90% (27 of 30)
+     - R14
+     - pass
+   * - control mutants caught
+     - partition
+     - at least 70%
+     - 90% (18 of 20)
+     - R14
+     - pass
+   * - coverage, lines
+     - top
+     - at least 90%
+     - 99.579% (1418 of 1424)
+     - R14
+     - pass
+   * - coverage, branches
+     - top
+     - at least 90%
+     - 98.763% (559 of 566)
+     - R14
+     - pass
+   * - mutants caught
+     - top
+     - at least 85%
+     - 90% (27 of 30)
+     - R14
+     - pass
+   * - control mutants caught
+     - top
+     - at least 70%
+     - 85% (17 of 20)
+     - R14
+     - pass
+
+Kept from the released layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Level
+     - Limit
+     - Figure
+     - Run
+     - Result
+   * - outline as released
+     - partition
+     - no change
+     - 0 changes
+     - R14
+     - pass
+   * - outline as released
+     - top
+     - no change
+     - 0 changes
+     - R14
+     - pass
+   * - pins as released
+     - top
+     - no change
+     - 0 changes
+     - R14
+     - pass
+   * - ports as released
+     - top
+     - no change
+     - 0 changes
+     - R14
+     - pass
+
+Static drop at 1.25 times the power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Static drop in a resistive grid scales linearly with the current that it
+carries, so at 1.25 times the workload's power each level's drop is 1.25 times
+the one measured at the workload.  The partition's drop is counted from its
+TopMetal1 pins and the top's from its taps to those pins, so the two add up
+along the path from a tap to a partition cell.
+
+The workload draws 26.6 mW in each partition (run R14) and 144.7 mW in the
+whole top with its four partitions (run R14), 120.5 mA a rail at 1.20 V.  At
+1.25 times that power the top draws 180.8 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Partition
+     - Top
+     - Sum
+     - At 1.25 times
+     - Limit
+     - Result
+   * - VDD
+     - 0.103% (R14)
+     - 0.811% (R14)
+     - 0.914%
+     - 1.142%
+     - 2%
+     - pass
+   * - VSS
+     - 0.082% (R14)
+     - 0.771% (R14)
+     - 0.853%
+     - 1.066%
      - 2%
      - pass
 

@@ -281,3 +281,13 @@ Runs on R14's build
   the checkout.  The partition's GDS, LEF, netlist, Liberty and SDC files
   have R7's SHA-256; its SPEF files do not, and were not compared line by
   line.
+* X25, the kit's extra DRC rules with the main rules on the partition's GDS
+  (R7's file) in R14's build (``make qhd-drc-extra-scorer``, three cores):
+  ``PASS drc, 3 of 3`` in 1,866 s, no marker.  The checklist reads its
+  report for the part's partition rows.
+* ``make checklist`` on R14's build wrote the part's 115 rows from R14, C22,
+  X24 and X25, all passing, and kept the other products' parts as committed,
+  since their runs are not in R14's build.  Its first pass left the top's
+  row "memory BIST in simulation" open, because the script looked for a run
+  named ``test=bist`` and the part's is ``test=bist,qhd``; the script now
+  takes a run's plusargs after its name.

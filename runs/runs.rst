@@ -1012,6 +1012,16 @@ macros where noted.
      -
      - 0 markers
      - 4,872 s
+   * - X25
+     - QHD part, partition
+     - the kit's extra DRC rules on release 2.0's partition GDS in R14's
+       build (``make qhd-drc-extra-scorer``)
+     -
+     -
+     -
+     -
+     - 0 markers
+     - 1,866 s
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
@@ -1023,7 +1033,7 @@ lowpower.rst (LB1 to LP16, LS1 to LS10, R9 to R13), power_r9_lp.rst,
 top_power.rst (G1 to G3),
 partition_fill.rst, fill_extra_rules.rst (X1 to X23), bench.rst (B1 to B14, M1
 to M11), checks.rst (C1 to C22), qhd.rst (QB1, QM1, QT1 to QT3, QL1 to
-QL5, QS1 to QS6, R14, X24),
+QL5, QS1 to QS6, R14, X24, X25),
 verification.rst (V1 to V8); reports_r3/, reports_r5/ and reports_r6/ hold
 the report excerpts of R3, R5 and R6, reports_r7_grade/ those of the
 grade in R7, reports_r8_col4/ those of the derivative in R8 and

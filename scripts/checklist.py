@@ -890,14 +890,22 @@ def fault_rows(text, run):
     return rows
 
 
+# A run is named after its plusargs, so the bist run of a product whose
+# design file adds a plusarg (the QHD part's +qhd) is test=bist,qhd
+def is_bist_run(name):
+    return re.search(r"(^|/)test=bist(,|$)", name) is not None
+
+
 def bist_row(level):
     named = [f"{check_name} {entry['name']}" for check_name in ("gatesim", "bench")
-             for entry in check(level, check_name)["items"] if entry["name"].endswith("test=bist")]
+             for entry in check(level, check_name)["items"] if is_bist_run(entry["name"])]
+    final = [entry["name"] for entry in check(level, "gatesim")["items"]
+             if entry["name"].startswith("final/") and is_bist_run(entry["name"])]
     row = items_row(level, "memory BIST in simulation", "the bist run passes on the final netlist",
-                    "gatesim", "final/test=bist",
+                    "gatesim", final[0] if len(final) == 1 else "final/test=bist",
                     lambda entries: f"{clean(entries[0]['text'])} (items {', '.join(named)})")
     others = [entry for check_name in ("gatesim", "bench") for entry in check(level, check_name)["items"]
-              if entry["name"].endswith("test=bist") and entry["status"] != "pass"]
+              if is_bist_run(entry["name"]) and entry["status"] != "pass"]
     if others:
         row.passed = False
         row.reason = "; ".join(f"{entry['name']}: {clean(entry['text'])}" for entry in others)
