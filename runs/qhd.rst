@@ -291,3 +291,7 @@ Runs on R14's build
   row "memory BIST in simulation" open, because the script looked for a run
   named ``test=bist`` and the part's is ``test=bist,qhd``; the script now
   takes a run's plusargs after its name.
+* ``make qhd-release SIGNOFF_CORES=6``, the release bars of both levels, beside
+  CI and X24 and X25: SIGNOFF PASS ``candidate_scorer_150`` (30 checks) and
+  ``motion_estimator_qhd`` (31 checks, ``record`` comparing the 20 figures
+  that R14 recorded), in 4,858 s (runs/release_r14_qhd.txt).

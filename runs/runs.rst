@@ -1012,6 +1012,18 @@ macros where noted.
      -
      - 0 markers
      - 4,872 s
+   * - R14 release
+     - QHD part, both
+     - the commands of ``make qhd-release``, ``make qhd-handoff
+       HANDOFF_RUN=R14`` and ``make checklist`` on R14's build
+     -
+     -
+     -
+     -
+     -
+     - SIGNOFF PASS with the release bars at both levels (30 and 31
+       checks); hand-off views with their manifest; the checklist's part
+       115 rows, all passing
    * - X25
      - QHD part, partition
      - the kit's extra DRC rules on release 2.0's partition GDS in R14's
@@ -1045,5 +1057,5 @@ handoff_manifest_r12_lp.txt, handoff_manifest_r13_lp.txt and
 handoff_manifest_r14_qhd.txt the manifests
 of their hand-off views, and release_r3.txt, release_r5.txt,
 release_r6.txt, release_r7_grade.txt, release_r8_col4.txt and
-release_r13_lp.txt their release runs; signoff_NAME.txt are the sign-off
+release_r13_lp.txt and release_r14_qhd.txt their release runs; signoff_NAME.txt are the sign-off
 logs of each configuration's last recorded run.
