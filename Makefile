@@ -344,3 +344,4 @@ include flow/lp_identity.mk
 include flow/lp_bench.mk
 include flow/qhd.mk
 include flow/qhd_bench.mk
+include flow/reset_bench.mk
