@@ -1,0 +1,246 @@
+diff -ruN a/rtl/response_buffer.sv b/rtl/response_buffer.sv
+--- a/rtl/response_buffer.sv
++++ b/rtl/response_buffer.sv
+@@ -2,6 +2,7 @@
+ module response_buffer (
+     input  logic        clk,
+     input  logic        rst_n,
++    input  logic        clear,
+     input  logic        scan_en,
+ 
+     input  logic        push,
+@@ -22,6 +23,10 @@
+             write_pointer <= 5'd0;
+             read_pointer <= 5'd0;
+             count <= 5'd0;
++        end else if (clear) begin
++            write_pointer <= 5'd0;
++            read_pointer <= 5'd0;
++            count <= 5'd0;
+         end else begin
+             if (push) begin
+                 write_pointer <= (write_pointer == 5'(DEPTH - 1)) ? 5'd0 : write_pointer + 5'd1;
+@@ -59,7 +64,9 @@
+         assign entry[i] = word;
+     end
+ 
+-    assign head_valid = (count != 5'd0);
++    // The head is withheld while the buffer is cleared, since a core reset can leave it
++    // with a torn count until then
++    assign head_valid = (count != 5'd0) && !clear;
+     assign head_data = entry[read_pointer];
+ 
+ endmodule
+diff -ruN a/rtl/ring_slave.sv b/rtl/ring_slave.sv
+--- a/rtl/ring_slave.sv
++++ b/rtl/ring_slave.sv
+@@ -1,8 +1,10 @@
+ // Register ring node 1 on ring_clk. Frames pass with one cycle of delay, a read replaces
+ // bytes 2 to 5 with the value taken as byte 1 arrives, and a write lands as byte 5
+-// arrives. COMMIT copies the register set into the held copy, which the core reads and
+-// which stays unchanged while the commit is pending. Core status comes in through
+-// synchronizers, and the BIST result and frame count are captured under them.
++// arrives. A frame begins only where ring_in_frame rises, so the tail of a frame that
++// began in a ring reset is neither parsed nor passed on. COMMIT copies the register set
++// into the held copy, which the core reads and which stays unchanged while the commit is
++// pending. Core status comes in through synchronizers, and the BIST result and frame
++// count through samples that must agree twice in a row.
+ module ring_slave (
+     input  logic        ring_clk,
+     input  logic        rst_n,
+@@ -159,6 +161,21 @@
+         endcase
+     end
+ 
++    // ring_in_frame one cycle back. Only the power-on reset clears it, so that a ring
++    // reset that ends inside a frame does not make its tail look like a frame start.
++    logic frame_previous;
++    logic frame_open;
++
++    always_ff @(posedge ring_clk or negedge power_on_rst_n) begin
++        if (!power_on_rst_n) begin
++            frame_previous <= 1'b0;
++        end else begin
++            frame_previous <= ring_in_frame;
++        end
++    end
++
++    assign frame_open = ring_in_frame && (!frame_previous || ring_out_frame);
++
+     always_ff @(posedge ring_clk or negedge rst_n) begin
+         if (!rst_n) begin
+             byte_index <= 3'd0;
+@@ -171,9 +188,9 @@
+             ring_out_data <= 8'd0;
+             ring_out_frame <= 1'b0;
+         end else begin
+-            ring_out_frame <= ring_in_frame;
++            ring_out_frame <= frame_open;
+             ring_out_data <= ring_in_data;
+-            if (!ring_in_frame) begin
++            if (!frame_open) begin
+                 byte_index <= 3'd0;
+             end else begin
+                 if (byte_index != 3'd6) begin
+@@ -321,27 +338,63 @@
+         end
+     end
+ 
+-    // Status one stage behind the synchronizers, so that BIST_RESULT and FRAME_COUNT are
+-    // captured no later than the status bits that vouch for them. The core changes its
+-    // frame count only in the cycle in which its busy bit falls, and flips its toggle in
+-    // the same cycle, and its BIST result only while done is low. Frames can follow each
+-    // other too closely for the synchronized busy bit to fall, so the count is also
+-    // loaded once the toggle's change has come through, a whole frame before it can
+-    // change again.
++    // Core count and result, sampled in every ring cycle
++    // A core reset clears both at once, at any point of a ring cycle, so one sample can
++    // mix old and cleared bits. The ring's copies load only from two samples in a row
++    // that agree. Only the power-on reset clears the samples, so they agree again at
++    // once after a ring reset.
++    logic [15:0] count_sample;
++    logic [15:0] count_previous;
++    logic [7:0]  result_sample;
++    logic [7:0]  result_previous;
++    logic        count_steady;
++    logic        result_steady;
++
++    always_ff @(posedge ring_clk or negedge power_on_rst_n) begin
++        if (!power_on_rst_n) begin
++            count_sample <= 16'd0;
++            count_previous <= 16'd0;
++            result_sample <= 8'd0;
++            result_previous <= 8'd0;
++        end else begin
++            count_sample <= core_frame_count;
++            count_previous <= count_sample;
++            result_sample <= core_bist_result;
++            result_previous <= result_sample;
++        end
++    end
++
++    assign count_steady = count_sample == count_previous;
++    assign result_steady = result_sample == result_previous;
++
++    // Status one stage behind the synchronizers
++    // The count is loaded while the core is idle and once the toggle's change has come
++    // through, because frames can follow each other too closely for the synchronized busy
++    // bit to fall. The toggle counts as seen only when the count is loaded. The result is
++    // loaded once after each change of the synchronized done bit, and STATUS shows done
++    // only from that load on, so BIST_RESULT never changes while it shows done.
++    logic count_wanted;
++    logic result_done;
++
++    assign count_wanted = !frame_busy_sync || (frame_toggle_sync != frame_toggle_seen);
++
+     always_ff @(posedge ring_clk or negedge rst_n) begin
+         if (!rst_n) begin
+             status_bits <= 4'd0;
+             bist_result <= 8'd0;
++            result_done <= 1'b0;
+             frame_count <= 16'd0;
+             frame_toggle_seen <= 1'b0;
+         end else begin
+-            status_bits <= {bist_failed_sync, bist_done_sync, bist_running_sync, frame_busy_sync};
+-            frame_toggle_seen <= frame_toggle_sync;
+-            if (bist_done_sync) begin
+-                bist_result <= core_bist_result;
++            status_bits <= {bist_failed_sync, bist_done_sync && (result_done || result_steady),
++                            bist_running_sync, frame_busy_sync};
++            if ((result_done != bist_done_sync) && result_steady) begin
++                bist_result <= result_previous;
++                result_done <= bist_done_sync;
+             end
+-            if (!frame_busy_sync || frame_toggle_sync != frame_toggle_seen) begin
+-                frame_count <= core_frame_count;
++            if (count_wanted && count_steady) begin
++                frame_count <= count_previous;
++                frame_toggle_seen <= frame_toggle_sync;
+             end
+         end
+     end
+diff -ruN a/rtl/window_loader.sv b/rtl/window_loader.sv
+--- a/rtl/window_loader.sv
++++ b/rtl/window_loader.sv
+@@ -95,16 +95,36 @@
+         response_data <= ref_rsp_data;
+     end
+ 
+-    logic draining;
++    // Request side
++    // Everything that the request queue loads from (draining, the request walk and the
++    // response buffer's count) changes only on a clock edge: the power-on reset clears it,
++    // and the core reset only through fetch_enable. The walk also takes frame_start and
++    // finished_rows through registers of its own, because the core reset clears their
++    // sources at any point of a cycle.
++    logic       draining;
++    logic       start_seen;
++    logic [7:0] rows_seen;
+ 
+-    always_ff @(posedge clk or negedge rst_n) begin
+-        if (!rst_n) begin
++    always_ff @(posedge clk or negedge power_on_rst_n) begin
++        if (!power_on_rst_n) begin
++            draining <= 1'b1;
++        end else if (!fetch_enable) begin
+             draining <= 1'b1;
+         end else if ((outstanding == 5'd0) && !taken) begin
+             draining <= 1'b0;
+         end
+     end
+ 
++    always_ff @(posedge clk or negedge power_on_rst_n) begin
++        if (!power_on_rst_n) begin
++            start_seen <= 1'b0;
++            rows_seen <= 8'd0;
++        end else begin
++            start_seen <= frame_start;
++            rows_seen <= finished_rows;
++        end
++    end
++
+     // Response buffer
+     logic        buffer_pop;
+     logic        head_valid;
+@@ -113,7 +133,8 @@
+ 
+     response_buffer u_response_buffer (
+         .clk        (clk),
+-        .rst_n      (rst_n),
++        .rst_n      (power_on_rst_n),
++        .clear      (!fetch_enable),
+         .scan_en    (scan_en),
+         .push       (response_valid && !draining),
+         .push_data  (response_data),
+@@ -192,8 +213,8 @@
+     assign request_addr = (request_state == FIELD) ? field_row_base + {17'd0, request_word}
+                                                    : line_address;
+ 
+-    always_ff @(posedge clk or negedge rst_n) begin
+-        if (!rst_n) begin
++    always_ff @(posedge clk or negedge power_on_rst_n) begin
++        if (!power_on_rst_n) begin
+             request_state <= IDLE;
+             request_row <= 8'd0;
+             request_word <= 7'd0;
+@@ -203,8 +224,10 @@
+             field_row_base <= 24'd0;
+             column_address <= 24'd0;
+             line_address <= 24'd0;
+-        end else if (frame_start) begin
++        end else if (start_seen) begin
+             request_state <= SETUP;
++        end else if (!fetch_enable) begin
++            request_state <= IDLE;
+         end else begin
+             case (request_state)
+                 SETUP: begin
+@@ -248,7 +271,7 @@
+                     end
+                 end
+                 ROW_WAIT: begin
+-                    if (finished_rows != request_row) begin
++                    if (rows_seen != request_row) begin
+                         if (request_row == frame_height - 8'd1) begin
+                             request_state <= IDLE;
+                         end else begin
