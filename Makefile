@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all scorer synth floorplan place scan cts global-route route scorer-final scorer-handoff report picture early ci-flow equivalence clean-scorer FORCE \
-    ci ci-model ci-function ci-early ci-qhd ci-lane-release12 ci-lane-products sim
+    ci ci-model ci-function ci-early ci-qhd ci-resets ci-lane-release12 ci-lane-products sim
 
 PYTHON ?= python3
 
@@ -320,10 +320,16 @@ ci:
 	$(MAKE) -j2 ci-lane-release12 ci-lane-products
 
 ci-lane-release12:
-	$(MAKE) -j1 ci-model ci-function ci-flow ci-early
+	$(MAKE) -j1 ci-model ci-function ci-flow ci-early ci-resets
 
 ci-lane-products:
 	$(MAKE) -j1 grade-ci col4-ci lp-ci ci-qhd
+
+# Every product's top against ring and core resets: the reset crossing bench,
+# and the reset-domain crossing listing with its failing case
+ci-resets:
+	$(MAKE) reset-bench
+	$(MAKE) reset-crossings-case reset-crossings
 
 clean-scorer:
 	rm -rf $(SCORER)
@@ -345,3 +351,4 @@ include flow/lp_bench.mk
 include flow/qhd.mk
 include flow/qhd_bench.mk
 include flow/reset_bench.mk
+include flow/reset_crossings.mk

@@ -125,5 +125,5 @@ eco-cases-check: $(ECO_SOURCE)/applied
 	cp $(ECO_CASES)/tree/tests/cases/power_on/make_case.py $(ECO_CASES)/generated/tests/cases/power_on/
 	$(PYTHON) $(ECO_CASES)/generated/model/make_cases.py --out $(ECO_CASES)/generated/tests/cases > /dev/null
 	$(PYTHON) $(ECO_CASES)/generated/tests/cases/power_on/make_case.py > /dev/null
-	diff -r -x checks -x eco -x col4 -x identity -x lp_mutants -x __pycache__ $(ECO_CASES)/tree/tests/cases $(ECO_CASES)/generated/tests/cases
+	diff -r -x checks -x eco -x col4 -x identity -x lp_mutants -x reset_crossings -x __pycache__ $(ECO_CASES)/tree/tests/cases $(ECO_CASES)/generated/tests/cases
 	echo "PASS the patched tree's cases match their generators"

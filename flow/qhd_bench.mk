@@ -115,7 +115,7 @@ qhd-bench: $(QHD_SOURCE)/applied
 # released cases are release 2.0's, and a patch of the part may change a
 # case's generator script alone.
 QHD_CASES_WORK := $(QHD_BENCH_WORK)/cases
-QHD_RELEASED_CASES := -x checks -x eco -x col4 -x identity -x lp_mutants -x lp_power -x qhd -x qhd_copies -x __pycache__
+QHD_RELEASED_CASES := -x checks -x eco -x col4 -x identity -x lp_mutants -x lp_power -x qhd -x qhd_copies -x reset_crossings -x __pycache__
 
 qhd-cases-check: $(QHD_SOURCE)/applied $(GRADE_SOURCE)/applied
 	@locked=$$($(call col4_locked,$(QHD_PATCHES))) || exit 1; \
