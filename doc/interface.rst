@@ -12,8 +12,9 @@ enough to verify the block from its pins.
 
 All core ports are sampled and driven on the rising edge of ``clk``.  Ring
 ports use ``ring_clk``.  A transfer on a valid/ready port happens in a cycle in
-which both are high.  Every output named "registered" below comes straight
-from a flip-flop.
+which both are high.  Once offered, a vector word or a fetch request stays
+unchanged on its port until it is taken.  Only a reset withdraws them.  Every
+output named "registered" below comes straight from a flip-flop.
 
 Top ports
 ---------
@@ -182,9 +183,10 @@ dropped whole and the core starts with the next one.
 
 * After a reset, and after the last beat of a frame, the input waits for a frame
   start.  While it waits, ``pix_ready`` is high only when the core is idle (the
-  previous frame's last vector word has left and no BIST runs).  Beats without
-  ``pix_start`` are taken and dropped.  The beat with ``pix_start`` starts the
-  frame.  In that same cycle the core takes a pending register commit.
+  previous frame's last vector word has left and no BIST runs), and it rises
+  within three cycles of the core becoming idle.  Beats without ``pix_start``
+  are taken and dropped.  The beat with ``pix_start`` starts the frame.  In
+  that same cycle the core takes a pending register commit.
 * Inside a frame every beat is stored.  ``pix_start`` on a later beat of the
   frame is stored as data and ignored.
 * The current-block buffer holds 64 blocks.  ``pix_ready`` is low while it is
@@ -207,12 +209,12 @@ and ``ref_req_ready`` are both high.  Every request gets exactly one response,
 one cycle after the request was taken.  Responses have no backpressure.
 
 ``ref_req_valid`` and ``ref_req_addr`` change only on a rising edge of
-``clk``, in functional use and across a core reset alike.  A core reset reaches
-the request registers through a two-stage synchronizer, so ``ref_req_valid``
-falls at the second or third rising edge after ``rst_n`` falls.  Up to then the
-port can still offer requests that were queued before the reset.  A request
-taken at any edge, the last ones included, is counted as outstanding, and its
-response is dropped (see Resets).
+``clk``, also across a core reset.  ``por_n`` clears them at once.  A core
+reset reaches the request registers through a two-stage synchronizer, so
+``ref_req_valid`` falls at the second or third rising edge after ``rst_n``
+falls.  Up to then the port can still offer requests that were queued before
+the reset.  A request taken at any edge, the last ones included, is counted as
+outstanding, and its response is dropped (see Resets).
 
 The estimator keeps requests outstanding plus words held in its response buffer
 at 24 or fewer, so it never needs to refuse a response.  The full block rate
@@ -272,9 +274,10 @@ Register ring
 -------------
 
 The ring carries frames of bytes from node to node on ``ring_clk``.  A frame is
-six bytes in consecutive cycles with ``ring_in_frame`` high.  The estimator is
-node 1.  It passes every byte on with one cycle of delay, changed only as
-follows.
+six bytes in consecutive cycles with ``ring_in_frame`` high.  A frame begins
+where ``ring_in_frame`` rises.  ``ring_out_data`` is free while
+``ring_out_frame`` is low.  The estimator is node 1.  It passes every byte on
+with one cycle of delay, changed only as follows.
 
 .. list-table::
    :header-rows: 1
@@ -292,9 +295,14 @@ A frame is for this node when ``node`` is 1, ``op`` is 1 or 2 and ``ack`` is 0.
 The node then sets ``ack`` in byte 0 as it passes.  For a read, bytes 2 to 5
 leave with the register's value, read in the cycle in which byte 1 arrives.  A
 write takes effect when byte 5 arrives.  A frame that ends before byte 5 writes
-nothing.  Bytes after the sixth pass unchanged.  An address with no register
-reads 0 and ignores writes.  Every frame that is not for this node passes
-unchanged.
+nothing.  Bytes after the sixth pass unchanged.  Every frame that is not for
+this node passes unchanged.  The rest of a frame that began while the ring was
+in reset is neither acted on nor passed on, and ``ring_out_frame`` stays low
+until ``ring_in_frame`` has been low.
+
+An address that the table does not list, such as 0x01 to 0x03 inside a
+register's word, reads 0 and ignores writes.  Bits outside a register's fields
+read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -367,20 +375,29 @@ unchanged.
 and then sets ``COMMIT``.  The ring side then holds a copy of the set, and the
 commit stays pending until the core takes that copy at the next frame start.
 Writes made while a commit is pending change the ring registers but not the
-held copy.  Writing ``COMMIT`` again while pending has no effect.  A frame that
-starts with no commit pending runs on the set that the core took last.  A
-frame start that falls between two ring writes therefore never sees half a set.
+held copy.  Writing ``COMMIT`` while ``STATUS`` bit 0 reads 1 has no effect.  A
+frame that starts with no commit pending runs on the set that the core took
+last.  A frame start that falls between two ring writes therefore never sees
+half a set.
 For example, software commits set A during frame 10 and, before frame 11
 starts, writes the reference base of set B.  Frame 11 still runs wholly on set
 A.  ``STATUS`` bit 0 shows the pending commit and clears once the core has
 taken the copy, so software waits for it before it commits set B.
 
-Status bits and ``BIST_RESULT`` are passed from the core through synchronizers,
-so they lag the core by up to three ring cycles.  ``BIST_RESULT`` is stable
-whenever ``STATUS`` shows BIST done.  ``FRAME_COUNT`` follows the core's count
-within four ring cycles of a frame's end, also when the next frame starts at
-once.  A ring reset alone clears the ring's copy, and while a frame runs the
-copy is loaded again only at the frame's end or, if the count is odd, at once.
+A ``COMMIT`` reaches the core one ring cycle and up to three core cycles after
+byte 5 of its write, and a BIST start up to three core cycles after byte 5.  A
+``COMMIT`` whose byte 5 arrives one ring cycle after ``STATUS`` bit 0 clears
+takes one ring cycle more.  A frame start or a change of idle within that time
+may fall on either side.  Status bits and ``BIST_RESULT`` are passed from the
+core through synchronizers, so they lag the core by up to three ring cycles.
+``BIST_RESULT`` is stable whenever ``STATUS`` shows BIST done.
+
+A frame ends when its last vector word is taken.  At the next clock edge the
+core clears its busy bit (``STATUS`` bit 1) and counts the frame.
+``FRAME_COUNT`` follows the core's count within four ring cycles of a frame's
+end, also when the next frame starts at once.  A ring reset alone clears the
+ring's copy, and the copy is loaded again only at the frame's end or, if the
+count is odd or no frame runs, at once.
 
 Block scoring
 -------------
@@ -568,10 +585,13 @@ data that the frame's later blocks use.
 Writing ``BIST_START`` while the core is idle runs a March C- test of every
 SRAM through its BIST port at the core clock: the four top SRAMs and the two
 window banks of each partition.  At any other time the start is refused and
-sets ``STATUS`` bit 8.  From the start until one cycle after the SRAMs' BIST
+sets ``STATUS`` bit 8.  A start written while the core is in reset is refused
+when the reset ends.  From the start until one cycle after the SRAMs' BIST
 enable falls, and through the field-row clear that follows, the core is busy:
 ``pix_ready`` and ``ref_req_valid`` are low and no block starts.  A pixel beat
-offered in that time waits.  The results go to ``BIST_RESULT`` and ``STATUS``.
+offered in that time waits.  The results go to ``BIST_RESULT`` and ``STATUS``,
+where bit 2 falls and bit 3 rises when the March test ends, before the
+field-row clear.
 
 Shared resources
 ----------------

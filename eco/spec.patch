@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -307,7 +307,7 @@
+@@ -315,7 +315,7 @@
     * - 0x00
       - ``ID``
       - R
@@ -9,7 +9,7 @@
       - constant
     * - 0x04
       - ``CONTROL``
-@@ -408,10 +408,10 @@
+@@ -425,10 +425,10 @@
     * - denominator
       - ``d = 64 * sum r*r - (sum r)^2``
     * - gain
@@ -22,7 +22,7 @@
         then limited to -256 to 255
  
  The winner has the lowest cost, and the lowest candidate index among equal
-@@ -699,7 +699,7 @@
+@@ -719,7 +719,7 @@
  
  Release 1.2 is ECO 1 on release 1.1.  It changes the flat limit of the gain
  and offset fit (Block scoring) and the value of ``ID`` (Register ring), and
