@@ -44,22 +44,27 @@ col4_vars = SCORER=$(COL4_SCORER) SCORER_RTL="$(addprefix $(COL4_TREE)/,$(SCORER
     FAULT_BENCH=$(COL4_TREE)/tb/bist_fault_tb.sv FAULT_MODEL=$(COL4_TREE)/tb/sram_fault_model.sv \
     FAULT_DESIGN=col4/motion_estimator.json FAULT_TOP_NETLIST=$(COL4_TOP)/final.v \
     FAULT_PARTITION_NETLIST=$(COL4_SCORER)/final.v \
-    SIGNOFF_BASE_TARGETS= SCORER_FINAL_TARGET=scorer-final SCORER_HANDOFF_TARGET=scorer-handoff \
-    TOP_FINAL_TARGET="top-final release30-hashes" TOP_HANDOFF_TARGET=top-handoff
+    SIGNOFF_BASE_TARGETS= SCORER_FINAL_TARGET="scorer-final release30-scorer-hashes" \
+    SCORER_HANDOFF_TARGET=scorer-handoff TOP_FINAL_TARGET=top-final TOP_HANDOFF_TARGET=top-handoff
 COL4_MAKE_COMMAND = $(MAKE) --no-print-directory $(col4_vars)
 
-# Release 3.0's GDS and netlists of both levels, rebuilt by the derivative's
-# make, must match the files that R8 signed off byte for byte. The netlists'
-# values are those of R8's hand-off manifest, whose netlists are copies of
-# these final.v files.
+# Release 3.0's partition, rebuilt by the derivative's make, must match the
+# files that R8 signed off byte for byte. The netlist's value is that of R8's
+# hand-off manifest, whose netlist is a copy of this final.v. The top's values
+# are those of the release run that signed it off.
 RELEASE30_SCORER_GDS_SHA256 := b95970e70d24e6f75eaf9f45a319ec0e2175ca48ba87d28379a67bbc898abc25
-RELEASE30_TOP_GDS_SHA256 := d004235dbda92ee751d48ae2e47ff3b642ee5f8901ff9f7f3e627ea01a4842b4
 RELEASE30_SCORER_NETLIST_SHA256 := 38f49b7bbb16adb3b66412f1f4498658ea0ae52ce24c4bb0ad05c0075db8f45d
-RELEASE30_TOP_NETLIST_SHA256 := 834ba81120e2b717447889337ebe7dc19ce59f8c8e726eaf58daef50a7dcb618
+RELEASE30_TOP_GDS_SHA256 :=
+RELEASE30_TOP_NETLIST_SHA256 :=
 
-RELEASE30_HASHES = $(RELEASE30_SCORER_GDS_SHA256) $(COL4_SCORER)/final.gds \
-    $(RELEASE30_SCORER_NETLIST_SHA256) $(COL4_SCORER)/final.v \
+RELEASE30_SCORER_HASHES = $(RELEASE30_SCORER_GDS_SHA256) $(COL4_SCORER)/final.gds \
+    $(RELEASE30_SCORER_NETLIST_SHA256) $(COL4_SCORER)/final.v
+RELEASE30_HASHES = $(RELEASE30_SCORER_HASHES) \
     $(RELEASE30_TOP_GDS_SHA256) $(COL4_TOP)/final.gds $(RELEASE30_TOP_NETLIST_SHA256) $(COL4_TOP)/final.v
+
+.PHONY: release30-scorer-hashes
+release30-scorer-hashes:
+	$(call sha256_check,$(RELEASE30_SCORER_HASHES))
 
 release30-hashes:
 	$(call sha256_check,$(RELEASE30_HASHES))

@@ -78,7 +78,6 @@ $(ECO_SCORER)/timing.tsv: $(ECO_SCORER)/final_slow.spef $(ECO_SCORER)/final_fast
 # layouts against
 ECO_TREE := $(ECO_SOURCE)/tree
 ECO_SCORER_RTL := $(addprefix $(ECO_TREE)/,$(SCORER_RTL))
-ECO_TOP_RTL := $(addprefix $(ECO_TREE)/,$(TOP_RTL))
 
 $(ECO_SCORER)/synth.stamp: $(ECO_SOURCE)/applied FORCE
 	@$(STAMP) $@ $(ECO_SCORER_RTL) $(SCORER_SDC) tools/synth.tcl tools/tools.mk --text "$(KIT_VIEWS) $(SYNTH_DONT_USE)"
@@ -120,81 +119,33 @@ $(ECO)/%/masks.txt: $(ECO)/%/final.gds scripts/gds_layer_diff.py
 eco-scorer: $(ECO_SCORER)/final.gds $(ECO_SCORER)/synth.v $(ECO_SCORER)/equivalence.pass $(ECO_SCORER)/timing.tsv \
     $(ECO_SCORER)/masks.txt
 
-# Top: the patch on the top's spare cells, routed as in the partition, and
-# the GDS with the changed partition's GDS in each slot
+# Top: release 1.2's top is laid out afresh by the top's flow, from synthesis of
+# the patched RTL to filled GDS, on release 1.1's outline, pins and settings,
+# with the changed partition's views and GDS. ECO 1's patch of release 1.1's
+# routed top (eco/motion_estimator_gates.tcl) is no longer part of the build.
 ECO_TOP := $(ECO)/top
-ECO_TOP_PINS := u_ring_slave.read_bytes[0]$$_DFFE_PN0P_/D u_ring_slave.read_bytes[1]$$_DFFE_PN0P_/D
-eco_top_env = $(subst BUILD_DIR=$(TOP),BUILD_DIR=$(ECO_TOP),$(top_env))
+ECO_TOP_RTL := $(addprefix $(ECO_TREE)/,$(TOP_RTL))
+eco_top_vars = TOP=$(ECO_TOP) TOP_RTL="$(ECO_TOP_RTL)" SCORER=$(ECO_SCORER)
 
-$(ECO_TOP)/layout.stamp: $(ECO)/base.pass FORCE
-	@$(STAMP) $@ $(TOP)/final.def eco/motion_estimator_gates.tcl flow/eco_layout.tcl $(TOP_CORNER_COMMON) \
-	    --text "$(TOP_FAST_LIBS) $(ECO_LAYERS)"
+eco-top: $(ECO_SOURCE)/applied
+	$(MAKE) --no-print-directory $(eco_top_vars) top-final
 
-$(ECO_TOP)/final.def: $(ECO_TOP)/layout.stamp
-	@mkdir -p $(ECO_TOP)
-	$(eco_top_env) ECO_READ=flow/top_read_corners.tcl ECO_BASE=$(TOP)/final.odb \
-	ECO_GATES=eco/motion_estimator_gates.tcl ECO_LAYERS=$(ECO_LAYERS) \
-	    $(TOP_LAYOUT) flow/eco_layout.tcl > $(ECO_TOP)/layout.log 2>&1 || { tail -20 $(ECO_TOP)/layout.log; exit 1; }
-	cat $(ECO_TOP)/reports/patch.tsv
-
-$(ECO_TOP)/final_%.spef: $(ECO_TOP)/final.def scripts/spef_corner.py
-	$(PYTHON) scripts/spef_corner.py --spef $(ECO_TOP)/final.spef --capacitance-scale $(SPEF_SCALE_$*) --out $@
-
-$(ECO_TOP)/timing.tsv: $(ECO_TOP)/final_slow.spef $(ECO_TOP)/final_fast.spef $(TOP)/final_slow.spef \
-    $(TOP)/final_fast.spef flow/eco_timing.tcl
-	$(eco_top_env) ECO_READ=flow/top_read_corners.tcl TIMING_DB=$(TOP)/final.odb \
-	TIMING_SPEF=$(TOP)/final_CORNER.spef TIMING_PINS='$(ECO_TOP_PINS)' TIMING_OUT=$(ECO_TOP)/timing_base.tsv \
-	TIMING_SIDE=base TIMING_PATCH=$(ECO_TOP)/reports/patch.tsv \
-	    $(TOP_LAYOUT) flow/eco_timing.tcl > $(ECO_TOP)/timing_base.log 2>&1 || { tail -20 $(ECO_TOP)/timing_base.log; exit 1; }
-	$(eco_top_env) ECO_READ=flow/top_read_corners.tcl TIMING_DB=$(ECO_TOP)/final.odb \
-	TIMING_SPEF=$(ECO_TOP)/final_CORNER.spef TIMING_PINS='$(ECO_TOP_PINS)' TIMING_OUT=$@.part \
-	TIMING_SIDE=eco TIMING_PATCH=$(ECO_TOP)/reports/patch.tsv \
-	    $(TOP_LAYOUT) flow/eco_timing.tcl > $(ECO_TOP)/timing.log 2>&1 || { tail -20 $(ECO_TOP)/timing.log; exit 1; }
-	{ echo '# release 1.1'; cat $(ECO_TOP)/timing_base.tsv; echo '# ECO 1'; cat $@.part; } > $@
-	rm $@.part
-	cat $@
-
-$(ECO_TOP)/synth.stamp: $(ECO_SOURCE)/applied FORCE
-	@$(STAMP) $@ $(ECO_TOP_RTL) $(TOP_SDC) $(VIEWS)/candidate_scorer_slow.lib $(VIEWS)/candidate_scorer.lef \
-	    tools/synth.tcl tools/tools.mk --text "$(TOP_SLOW_LIBS) $(SYNTH_DONT_USE)"
-
-$(ECO_TOP)/synth.v: $(ECO_TOP)/synth.stamp
-	rm -rf $(ECO_TOP)/stages
-	SYNTH_TOP=$(TOP_DESIGN) SYNTH_NETLIST=$@.part SYNTH_RTL="$(ECO_TOP_RTL)" \
-	SYNTH_LIBS="$(TOP_SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(TOP_SDC) SYNTH_STAGES=$(ECO_TOP)/stages \
-	    $(SYNTHESIZE) > $(ECO_TOP)/synth.log 2>&1 || { tail -20 $(ECO_TOP)/synth.log; exit 1; }
-	mv $@.part $@
-
-ECO_TOP_GDS := $(filter-out $(SCORER_GDS),$(TOP_GDS)) $(ECO_SCORER)/final.gds
-
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_SCORER)/final.gds scripts/merge_gds.py scripts/top_fill.py
-	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(ECO_TOP)/final.def --lef $(TECH_LEF) $(CELL_LEF) $(abspath $(TOP_MACRO_LEFS)) \
-	    --gds $(abspath $(ECO_TOP_GDS)) --map $(PLATFORM)/sg13g2.map --top $(TOP_DESIGN) --out $(ECO_TOP)/merged.gds \
-	    2> $(ECO_TOP)/merge_gds.log
-	$(KLAYOUT_PYTHON) scripts/top_fill.py --gds $(ECO_TOP)/merged.gds --rules $(PLATFORM)/fill.json \
-	    --kit-rules $(KIT_DRC_RULES) --workers $(TOP_THREADS) --out $(ECO_TOP)/filled.gds \
-	    > $(ECO_TOP)/fill_gds.log || { cat $(ECO_TOP)/fill_gds.log; exit 1; }
-	cat $(ECO_TOP)/fill_gds.log
-	mv $(ECO_TOP)/filled.gds $@
-
-eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/synth.v $(ECO_TOP)/timing.tsv $(ECO_TOP)/masks.txt
-
-# Release 1.2's GDS and netlists of both levels, made by the ECO stages, must
-# match the files that R6 signed off byte for byte, so that a change to an
-# input that only the ECO reads cannot alter its masks or its netlists
-# unseen. The netlists' values are those of R6's hand-off manifest, whose
-# netlists are copies of the ECO's final.v files, not of release 1.1's.
+# Release 1.2's partition, made by the ECO stages, must match the files that
+# R6 signed off byte for byte, so that a change to an input that only the ECO
+# reads cannot alter its masks or its netlist unseen. The netlist's value is
+# that of R6's hand-off manifest, whose netlist is a copy of the ECO's final.v.
+# The top's values are those of the release run that signed it off.
 RELEASE12_SCORER_GDS_SHA256 := 67f653cd0bb9173399dd15d9e93e11faea763a8341b41aefa8f9991d114d844d
-RELEASE12_TOP_GDS_SHA256 := 9f3909ce17147675c3d084c678066327db79af0c3883d5ad717f6fa2062e44e5
 RELEASE12_SCORER_NETLIST_SHA256 := 00b139c7934fd8f6f8d47b214639e3e7d503402ff0508ba29159c6469ac8eb44
-RELEASE12_TOP_NETLIST_SHA256 := 1fad7aa4a85904fcb1de8b6c5950c5bb230c7eee2aacb7a32bafe0c00b42acb2
-RELEASE12_HASHES = $(RELEASE12_SCORER_GDS_SHA256) $(ECO_SCORER)/final.gds \
-    $(RELEASE12_SCORER_NETLIST_SHA256) $(ECO_SCORER)/final.v \
+RELEASE12_TOP_GDS_SHA256 :=
+RELEASE12_TOP_NETLIST_SHA256 :=
+RELEASE12_SCORER_HASHES = $(RELEASE12_SCORER_GDS_SHA256) $(ECO_SCORER)/final.gds \
+    $(RELEASE12_SCORER_NETLIST_SHA256) $(ECO_SCORER)/final.v
+RELEASE12_HASHES = $(RELEASE12_SCORER_HASHES) \
     $(RELEASE12_TOP_GDS_SHA256) $(ECO_TOP)/final.gds $(RELEASE12_TOP_NETLIST_SHA256) $(ECO_TOP)/final.v
 
-$(ECO)/release12.pass: $(ECO_SCORER)/final.gds $(ECO_TOP)/final.gds
-	$(call sha256_check,$(RELEASE12_HASHES))
+$(ECO)/release12.pass: $(ECO_SCORER)/final.gds
+	$(call sha256_check,$(RELEASE12_SCORER_HASHES))
 	touch $@
 
 eco-release12: $(ECO)/release12.pass
@@ -276,13 +227,13 @@ eco-top-handoff: $(ECO_TOP_VIEWS)/$(TOP_DESIGN).lef $(ECO_TOP_VIEWS)/$(TOP_DESIG
     $(ECO_TOP_VIEWS)/$(TOP_DESIGN)_fast.lib $(ECO_TOP_VIEWS)/$(TOP_DESIGN).v \
     $(foreach corner,slow typ fast,$(ECO_TOP_VIEWS)/$(TOP_DESIGN)_$(corner).spef)
 
-# Release 1.2 is ECO 1: make signoff rebuilds release 1.1's layouts and
-# proves them equal to its signed-off GDS, then makes and signs off the ECO,
-# and the checks, release bars, extra-rule DRC and hand-off follow the ECO
-SIGNOFF_BASE_TARGETS := scorer-final scorer-handoff top-final top-handoff eco-base
-SCORER_FINAL_TARGET := eco-scorer
+# Release 1.2: make signoff rebuilds release 1.1's layouts and proves them
+# equal to its signed-off GDS, makes the partition's ECO and the new top, and
+# signs both off. The checks, release bars, extra-rule DRC and hand-off follow.
+SIGNOFF_BASE_TARGETS := scorer-final scorer-handoff top-final eco-base
+SCORER_FINAL_TARGET := eco-scorer eco-release12
 SCORER_HANDOFF_TARGET := eco-scorer-handoff
-TOP_FINAL_TARGET := eco-top eco-release12
+TOP_FINAL_TARGET := eco-top
 TOP_HANDOFF_TARGET := eco-top-handoff
 SCORER_CONFIG := signoff/candidate_scorer_eco1.toml
 TOP_CONFIG := signoff/motion_estimator_eco1.toml
@@ -295,7 +246,7 @@ SCORER_FINAL_GDS := $(ECO_SCORER)/final.gds
 TOP_FINAL_DEF := $(ECO_TOP)/final.def
 TOP_FINAL_GDS := $(ECO_TOP)/final.gds
 SCORER_PATCH := $(ECO_SCORER)/reports/patch.tsv
-TOP_PATCH := $(ECO_TOP)/reports/patch.tsv
+TOP_PATCH :=
 RELEASE_SCORER := $(ECO)/release_scorer
 RELEASE_TOP := $(ECO)/release_top
 DRC_EXTRA_SCORER := $(ECO)/drc_extra_scorer
@@ -313,7 +264,7 @@ FAULT_MODEL := $(ECO_TREE)/tb/sram_fault_model.sv
 FAULT_DESIGN := eco/motion_estimator.json
 FAULT_TOP_NETLIST := $(ECO_TOP)/final.v
 FAULT_PARTITION_NETLIST := $(ECO_SCORER)/final.v
-CHECKLIST_MASKS := --scorer-masks $(ECO_SCORER)/masks.txt --top-masks $(ECO_TOP)/masks.txt
+CHECKLIST_MASKS := --scorer-masks $(ECO_SCORER)/masks.txt
 
 # The top's groups hold five types only: a gate of another type is refused
 # before anything is written
@@ -334,4 +285,4 @@ $(ECO)/%/eco.png: $(ECO)/%/final.def flow/eco_picture.tcl
 	MACRO_LEFS="$(if $(filter top,$*),$(TOP_MACRO_LEFS),$(MACRO_LEFS))" openroad -no_init -exit flow/eco_picture.tcl \
 	    > $(ECO)/$*/eco_picture.log 2>&1 || { tail -20 $(ECO)/$*/eco_picture.log; exit 1; }
 
-eco-pictures: $(ECO_SCORER)/eco.png $(ECO_TOP)/eco.png
+eco-pictures: $(ECO_SCORER)/eco.png

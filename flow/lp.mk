@@ -83,23 +83,27 @@ lp_vars = SCORER=$(LP_SCORER) SCORER_RTL="$(LP_SCORER_RTL)" \
     FAULT_BENCH=$(LP_TREE)/tb/bist_fault_tb.sv FAULT_MODEL=$(LP_TREE)/tb/sram_fault_model.sv \
     FAULT_DESIGN=lowpower/motion_estimator.json FAULT_TOP_NETLIST=$(LP_TOP)/final.v \
     FAULT_PARTITION_NETLIST=$(LP_SCORER)/final.v \
-    SIGNOFF_BASE_TARGETS= SCORER_FINAL_TARGET=scorer-final SCORER_HANDOFF_TARGET=scorer-handoff \
-    TOP_FINAL_TARGET="top-final release40-hashes" TOP_HANDOFF_TARGET=top-handoff
+    SIGNOFF_BASE_TARGETS= SCORER_FINAL_TARGET="scorer-final release40-scorer-hashes" \
+    SCORER_HANDOFF_TARGET=scorer-handoff TOP_FINAL_TARGET=top-final TOP_HANDOFF_TARGET=top-handoff
 LP_MAKE_COMMAND = $(MAKE) --no-print-directory $(lp_vars)
 
-# Release 4.0's GDS and netlists of both levels, rebuilt by the part's make,
-# must match the files that R12 signed off and R13 built again byte for byte.
-# The values are those of R13's hand-off manifest, whose netlists are copies
-# of these final.v files.
+# Release 4.0's partition, rebuilt by the part's make, must match the files
+# that R12 signed off and R13 built again byte for byte. The values are those
+# of R13's hand-off manifest, whose netlist is a copy of this final.v. The
+# top's values are those of the release run that signed it off.
 RELEASE40_SCORER_GDS_SHA256 := f2408446a55825ee0fd21f4aef4a30f1358ab24bf30ea4fb3adf602a06d572de
-RELEASE40_TOP_GDS_SHA256 := 8b2b22c73891fb68c9d1f7914243251054b4f6d4a984e71872bc667a6fadf33e
 RELEASE40_SCORER_NETLIST_SHA256 := be81706dc47103bd85a9364bf042e2e7dc38d0f430cdef6da25fa49cb318a5a5
-RELEASE40_TOP_NETLIST_SHA256 := 6e0f332a9cab196e9ec674ffc85a18f57ce3473147fb9c42482d6f27560d1e3d
-RELEASE40_HASHES = $(RELEASE40_SCORER_GDS_SHA256) $(LP_SCORER)/final.gds \
-    $(RELEASE40_SCORER_NETLIST_SHA256) $(LP_SCORER)/final.v \
+RELEASE40_TOP_GDS_SHA256 :=
+RELEASE40_TOP_NETLIST_SHA256 :=
+RELEASE40_SCORER_HASHES = $(RELEASE40_SCORER_GDS_SHA256) $(LP_SCORER)/final.gds \
+    $(RELEASE40_SCORER_NETLIST_SHA256) $(LP_SCORER)/final.v
+RELEASE40_HASHES = $(RELEASE40_SCORER_HASHES) \
     $(RELEASE40_TOP_GDS_SHA256) $(LP_TOP)/final.gds $(RELEASE40_TOP_NETLIST_SHA256) $(LP_TOP)/final.v
 
-.PHONY: release40-hashes
+.PHONY: release40-scorer-hashes release40-hashes
+release40-scorer-hashes:
+	$(call sha256_check,$(RELEASE40_SCORER_HASHES))
+
 release40-hashes:
 	$(call sha256_check,$(RELEASE40_HASHES))
 

@@ -63,6 +63,17 @@ qhd_vars = SCORER=$(GRADE_SCORER) SCORER_RTL="$(addprefix $(GRADE_TREE)/,$(SCORE
     TOP_FINAL_TARGET=top-final TOP_HANDOFF_TARGET=top-handoff
 QHD_MAKE_COMMAND = $(MAKE) --no-print-directory $(qhd_vars)
 
+# Release 5.0's top, against the values of the release run that signed it
+# off. Its partition is release 2.0's (release20-scorer-hashes).
+RELEASE50_TOP_GDS_SHA256 :=
+RELEASE50_TOP_NETLIST_SHA256 :=
+RELEASE50_HASHES = $(RELEASE20_SCORER_HASHES) \
+    $(RELEASE50_TOP_GDS_SHA256) $(QHD_TOP)/final.gds $(RELEASE50_TOP_NETLIST_SHA256) $(QHD_TOP)/final.v
+
+.PHONY: release50-hashes
+release50-hashes:
+	$(call sha256_check,$(RELEASE50_HASHES))
+
 # Any target of release 1.2's flow, built for the part: make qhd-TARGET, such
 # as qhd-top-final, qhd-signoff-top, qhd-checks or qhd-release
 qhd-%: qhd-source

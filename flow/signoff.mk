@@ -1,8 +1,7 @@
 # Whole sign-off of both levels and the project's own checks, included by the Makefile
 
-.PHONY: signoff signoff-all signoff-release12 signoff-release20 signoff-release30 signoff-release40 signoff-release50 \
-    signoff-lane-release50 signoff-lane-release20-release50-release30 signoff-lane-release12-release40 \
-    layouts-lane-release12 layouts-lane-release20 layouts-lane-release30-release40 product-layouts release-hashes \
+.PHONY: signoff signoff-release12 signoff-release20 signoff-release30 signoff-release40 signoff-release50 \
+    signoff-lane-release20-release50-release30 signoff-lane-release12-release40 product-layouts release-hashes \
     signoff-product signoff-scorer signoff-scorer-passed signoff-top scorer-views-check release drc-extra drc-extra-scorer drc-extra-top checks check-flat-timing check-current-density check-decap-spares \
     check-partition-fill check-floorplans check-cases handoff handoff-sdc
 
@@ -174,7 +173,8 @@ checks:
 # (release 4.0) and the QHD part (release 5.0) in theirs.
 SIGNOFF_BASE_TARGETS ?=
 SCORER_SIGNOFF_TARGET ?= signoff-scorer
-RELEASE12_LAYOUTS = $(SIGNOFF_BASE_TARGETS) $(SCORER_FINAL_TARGET) $(TOP_FINAL_TARGET)
+# Release 1.1's layouts and release 1.2's partition, which the others' frozen checks read
+RELEASE12_LAYOUTS = $(SIGNOFF_BASE_TARGETS) $(SCORER_FINAL_TARGET)
 
 signoff-release12: signoff-product
 signoff-release20: grade-signoff-product
@@ -213,13 +213,11 @@ scorer-views-check:
 	echo "PASS the views in $(VIEWS) are younger than $(SCORER)/final.odb"
 
 # Release 5.0, the QHD part. Its partition is release 2.0's, so the grade's
-# make builds it with its views, and release 2.0's top, whose DEF the part's
-# frozen check reads. The part's own make then lays out only the top: its
-# partition steps compare the partition with R7's hashes and check the views,
-# and build nothing, and the partition's sign-off writes the grade's folder,
-# whose report the part's top names. As for releases 2.0 and 4.0, the
-# partition's frozen check reads release 1.2's layout, which make signoff
-# builds first.
+# make builds it with its views, and the part's own make lays out only the
+# top: its partition steps compare the partition with R7's hashes and check
+# the views, and build nothing. The partition's sign-off is release 2.0's,
+# whose verdict the part takes when the grade's product has just run it, and
+# which it runs itself otherwise.
 RELEASE50_SCORER_SIGNOFF ?= signoff-scorer
 release50_vars = $(or $(qhd_vars),$(error flow/qhd.mk defines no qhd_vars)) SIGNOFF_BASE_TARGETS= \
     SCORER_FINAL_TARGET=release20-scorer-hashes SCORER_HANDOFF_TARGET=scorer-views-check \
@@ -229,75 +227,31 @@ signoff-release50:
 	$(MAKE) -j1 grade-scorer-final grade-scorer-handoff grade-top-final qhd-source
 	$(MAKE) --no-print-directory -j1 $(release50_vars) signoff-product
 
-# A product's layouts alone, each level to GDS with the hash comparisons that
-# its make puts at the end of the top's layout. Release 1.2's are
-# RELEASE12_LAYOUTS, since its top's ECO needs no views of the changed partition.
+# A product's layouts alone, each level to GDS, with the partition's hash
+# comparison
 product-layouts:
 	$(MAKE) $(SIGNOFF_BASE_TARGETS) $(SCORER_FINAL_TARGET) $(SCORER_HANDOFF_TARGET) $(TOP_FINAL_TARGET)
 
 # Every recorded hash against the layouts in build/
-release-hashes: release11-hashes release12-hashes release20-hashes release30-hashes release40-hashes
+release-hashes: release11-hashes release12-hashes release20-hashes release30-hashes release40-hashes release50-hashes
 
-# The release run. make signoff signs off release 5.0 in full: release 2.0's
-# partition (candidate_scorer_150), whose report the part's top reads, and the
-# part's top (motion_estimator_qhd), then the project's checks on the part.
-# Every earlier product is built again, and its final GDS and netlists must
-# equal the SHA-256 recorded at its release: R5's and R6's for release 1.2,
-# R7's, R8's and R13's. Their whole sign-off stays R13's, which judged these
-# files byte for byte, so it is not run again. make signoff-all runs it.
-#
-# The sources and the bank's Liberty copies come first, in one make. Then two
-# lanes, twice: release 1.2's layouts beside release 2.0's, since the
-# partition's sign-off holds its outline to release 1.2's layout and the
-# part's top to release 2.0's, and then the part beside the layouts of
-# releases 3.0 and 4.0. Each lane runs its steps with -j1, so that no step
-# inherits the two lanes' job slots: a step's targets, such as the grade's
-# top-final and release20-hashes, run in their order (R9 ran them side by
-# side). Every lane goes on after a failed step, so that the summary is
-# complete.
-RELEASE_HASHES := build/hashes
+# The release run: every product's two levels from a clean checkout to GDS,
+# each level's whole sign-off and the project's checks. The partitions are
+# those of the earlier releases, and make compares each with the SHA-256 that
+# its release recorded before anything is built on it. The sources and
+# release 1.2's layouts come first, in one make, since the other products'
+# frozen checks read release 1.1's top and release 1.2's partition. Then two
+# lanes of one product at a time. The QHD part follows release 2.0 in its
+# lane and takes the verdict of the partition sign-off that release 2.0's
+# product has just made, whose configuration and folder it shares. Each lane
+# runs its steps with -j1, so that no step inherits the two lanes' job slots,
+# and goes on after a failed product, so that every summary is complete.
 KIT_COPIES = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(call BANK_LIB,$(corner)))
 PRODUCT_SOURCES = eco-source grade-source col4-source lp-source qhd-source $(KIT_COPIES)
 
 signoff:
 	$(MAKE) $(PRODUCT_SOURCES)
-	rm -rf $(RELEASE_HASHES)
-	mkdir -p $(RELEASE_HASHES)
-	failed=0; \
-	$(MAKE) -j2 layouts-lane-release12 layouts-lane-release20 || failed=1; \
-	$(MAKE) -j2 signoff-lane-release50 layouts-lane-release30-release40 || failed=1; \
-	$(if $(dry_run),,{ grep -h ': OK$$\|: FAILED' $(RELEASE_HASHES)/*.log || true; } | tee -a $(RELEASE_HASHES)/summary.txt;) \
-	exit $$failed
-
-layouts-lane-release12:
-	@$(call step_shell,$(RELEASE_HASHES)/summary.txt,$(RELEASE_HASHES)); \
-	run_step release12-layouts $(MAKE) -j1 $(RELEASE12_LAYOUTS); \
-	exit $$failed
-
-layouts-lane-release20:
-	@$(call step_shell,$(RELEASE_HASHES)/summary.txt,$(RELEASE_HASHES)); \
-	run_step release20-layouts $(MAKE) -j1 grade-product-layouts; \
-	exit $$failed
-
-signoff-lane-release50:
-	$(MAKE) -j1 signoff-release50
-
-layouts-lane-release30-release40:
-	@$(call step_shell,$(RELEASE_HASHES)/summary.txt,$(RELEASE_HASHES)); \
-	run_step release30-layouts $(MAKE) -j1 col4-product-layouts; \
-	run_step release40-layouts $(MAKE) -j1 lp-product-layouts; \
-	exit $$failed
-
-# Whole sign-off of every configuration, for a change of the flow that
-# reaches the released products. The sources and release 1.2's layouts come
-# first, in one make, since the grade's and the part's sign-offs hold their
-# outlines to release 1.2's. Then two lanes of one product at a time. The QHD
-# part follows release 2.0 in its lane and takes the verdict of the partition
-# sign-off that release 2.0's product has just made, whose configuration and
-# folder it shares.
-signoff-all:
-	$(MAKE) $(PRODUCT_SOURCES)
-	$(MAKE) $(RELEASE12_LAYOUTS)
+	$(MAKE) -j1 $(RELEASE12_LAYOUTS)
 	$(MAKE) -j2 signoff-lane-release20-release50-release30 signoff-lane-release12-release40
 
 signoff-lane-release20-release50-release30:

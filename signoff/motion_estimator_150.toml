@@ -163,17 +163,14 @@ scheme = "synchroniser"
 from = ["u_block_sequencer.frame_count_toggle"]
 reason = "the core flips the toggle with each frame count, and the ring takes it through a two-stage synchronizer"
 
+# The core's count and result are sampled in every ring cycle, with no
+# qualifier, so the check can't verify the scheme, and the bench can't reach a
+# sample that mixes bits. scripts/reset_crossings.py lists the same crossing.
 [[crossing]]
-scheme = "qualified"
-from = ["u_block_sequencer.frame_count"]
-to = ["u_ring_slave.frame_count"]
-reason = "the core changes its frame count only in the cycle in which frame_busy falls and its toggle flips, and the ring loads it only while the synchronized busy bit is low or once the synchronized toggle has changed, which leaves at least a frame before the count changes again"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_top_bist.result"]
-to = ["u_ring_slave.bist_result"]
-reason = "the BIST result changes only while done is low, and the ring loads it only while the synchronized done bit is high"
+scheme = "other"
+from = ["u_block_sequencer.frame_count", "u_top_bist.result"]
+to = ["u_ring_slave.count_sample", "u_ring_slave.result_sample"]
+reason = "the ring samples the core's frame count and BIST result in every ring cycle and loads its copies only from two samples in a row that agree. A sample taken while the core changes a value, or while a core reset clears it, can mix old and new bits, but two samples in a row agree only on a value that the core held"
 
 [[crossing]]
 scheme = "qualified"
@@ -192,6 +189,13 @@ reason = "the held register set stays still while a commit is pending, and the c
 top = "bist_fault_tb"
 files = ["build/g150/src/tree/tb/bist_fault_tb.sv"]
 plusargs = ["+fault=stuck", "+fault=transition", "+fault=address", "+fault=coupling"]
+
+# Ring frames that begin in a ring reset, and STATUS against BIST_RESULT
+# across a core reset
+[[extra_bench]]
+top = "reset_crossing_tb"
+files = ["build/g150/src/tree/tb/reset_crossing_tb.sv"]
+plusargs = ["+test=ring_tail_read", "+test=ring_tail_write", "+test=ring_first_frame", "+test=ring_frame_in_reset", "+test=bist_result_reset"]
 
 # Coverage: branches that no input reaches
 [[coverage.exclude]]
@@ -235,6 +239,6 @@ min = 3.12
 # pins and ports, and its supply taps, which [power] gives at release 1.2's
 # points
 [frozen]
-start = "build/eco1/top/final.def"
+start = "build/top/final.def"
 keep = ["outline", "pins", "ports"]
-reason = "the grade replaces release 1.2 in the same chip floorplan, so the chip's routes to the estimator's pins and taps must find them where release 1.2 has them"
+reason = "the grade replaces release 1.2 in the same chip floorplan, so the chip's routes to the estimator's pins and taps must find them where release 1.2 has them, which are release 1.1's"

@@ -1,4 +1,4 @@
-# ECO 1 of the top on release 1.1's layout, with the changed partition
+# Release 1.2's top, laid out afresh on release 1.1's outline, with the changed partition
 include = "signoff/motion_estimator.limits.toml"
 design = "eco/motion_estimator.json"
 
@@ -163,17 +163,14 @@ scheme = "synchroniser"
 from = ["u_block_sequencer.frame_count_toggle"]
 reason = "the core flips the toggle with each frame count, and the ring takes it through a two-stage synchronizer"
 
+# The core's count and result are sampled in every ring cycle, with no
+# qualifier, so the check can't verify the scheme, and the bench can't reach a
+# sample that mixes bits. scripts/reset_crossings.py lists the same crossing.
 [[crossing]]
-scheme = "qualified"
-from = ["u_block_sequencer.frame_count"]
-to = ["u_ring_slave.frame_count"]
-reason = "the core changes its frame count only in the cycle in which frame_busy falls and its toggle flips, and the ring loads it only while the synchronized busy bit is low or once the synchronized toggle has changed, which leaves at least a frame before the count changes again"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_top_bist.result"]
-to = ["u_ring_slave.bist_result"]
-reason = "the BIST result changes only while done is low, and the ring loads it only while the synchronized done bit is high"
+scheme = "other"
+from = ["u_block_sequencer.frame_count", "u_top_bist.result"]
+to = ["u_ring_slave.count_sample", "u_ring_slave.result_sample"]
+reason = "the ring samples the core's frame count and BIST result in every ring cycle and loads its copies only from two samples in a row that agree. A sample taken while the core changes a value, or while a core reset clears it, can mix old and new bits, but two samples in a row agree only on a value that the core held"
 
 [[crossing]]
 scheme = "qualified"
@@ -192,6 +189,13 @@ reason = "the held register set stays still while a commit is pending, and the c
 top = "bist_fault_tb"
 files = ["build/eco1/src/tree/tb/bist_fault_tb.sv"]
 plusargs = ["+fault=stuck", "+fault=transition", "+fault=address", "+fault=coupling"]
+
+# Ring frames that begin in a ring reset, and STATUS against BIST_RESULT
+# across a core reset
+[[extra_bench]]
+top = "reset_crossing_tb"
+files = ["build/eco1/src/tree/tb/reset_crossing_tb.sv"]
+plusargs = ["+test=ring_tail_read", "+test=ring_tail_write", "+test=ring_first_frame", "+test=ring_frame_in_reset", "+test=bist_result_reset"]
 
 # Coverage: branches that no input reaches
 [[coverage.exclude]]
@@ -230,30 +234,9 @@ min = 2.86
 # The outline fixed at RTL freeze, 4,076.16 x 1,878.66 um, is a goal of the
 # specification's limits (die_area_um2).
 
-# ECO 1 is a change of metal and vias alone on release 1.1's routed layout
+# Release 1.2's top keeps release 1.1's outline, pins and ports, so the chip
+# reaches it as before
 [frozen]
 start = "build/top/final.def"
-keep = ["base_layers", "placement", "pins", "outline", "ports", "clock_tree"]
-layers = ["Metal5", "TopMetal1", "TopMetal2", "Via4", "TopVia1", "TopVia2"]
-reason = "ECO 1 reuses release 1.1's base masks and its upper metal, so only Metal1 to Metal4 and Via1 to Via3 may change"
-
-# Goals of the ECO
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 7
+keep = ["outline", "pins", "ports"]
+reason = "release 1.2 replaces release 1.1 in the same chip floorplan, so the chip's routes to the estimator's pins and taps must find them where release 1.1 has them"
