@@ -125,7 +125,8 @@ eco-scorer: $(ECO_SCORER)/final.gds $(ECO_SCORER)/synth.v $(ECO_SCORER)/equivale
 # routed top (eco/motion_estimator_gates.tcl) is no longer part of the build.
 ECO_TOP := $(ECO)/top
 ECO_TOP_RTL := $(addprefix $(ECO_TREE)/,$(TOP_RTL))
-eco_top_vars = TOP=$(ECO_TOP) TOP_RTL="$(ECO_TOP_RTL)" SCORER=$(ECO_SCORER)
+ECO_TOP_SETTINGS := flow/top_settings_eco1.tcl
+eco_top_vars = TOP=$(ECO_TOP) TOP_RTL="$(ECO_TOP_RTL)" SCORER=$(ECO_SCORER) TOP_SETTINGS=$(ECO_TOP_SETTINGS)
 
 eco-top: $(ECO_SOURCE)/applied
 	$(MAKE) --no-print-directory $(eco_top_vars) top-final
@@ -247,6 +248,9 @@ TOP_FINAL_DEF := $(ECO_TOP)/final.def
 TOP_FINAL_GDS := $(ECO_TOP)/final.gds
 SCORER_PATCH := $(ECO_SCORER)/reports/patch.tsv
 TOP_PATCH :=
+# The top-level make's checks judge release 1.2, whose top has settings of its
+# own. A product's make gives its own TOP_SETTINGS on its command line.
+CHECK_TOP_SETTINGS = $(if $(filter flow/top_settings.tcl,$(TOP_SETTINGS)),$(ECO_TOP_SETTINGS),$(TOP_SETTINGS))
 RELEASE_SCORER := $(ECO)/release_scorer
 RELEASE_TOP := $(ECO)/release_top
 DRC_EXTRA_SCORER := $(ECO)/drc_extra_scorer

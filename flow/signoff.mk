@@ -87,7 +87,7 @@ flat_libs = $(call corner_libs,$(1)) $(FIELD_VIEWS)/lib/$(FIELD)_$(sram_corner_$
 
 check-flat-timing:
 	$(PYTHON) scripts/check_flat_timing.py --tool "$(FLAT_TIMING)" --jobs $(FLAT_JOBS) \
-	    --config $(TOP_CONFIG) --partition-config $(SCORER_CONFIG) --settings $(TOP_SETTINGS) \
+	    --config $(TOP_CONFIG) --partition-config $(SCORER_CONFIG) --settings $(CHECK_TOP_SETTINGS) \
 	    --top-netlist $(TOP_SIGNOFF)/layout/final.v --partition-netlist $(SCORER_SIGNOFF)/layout/final.v \
 	    --top-parasitics $(TOP_SIGNOFF)/parasitics --partition-parasitics $(SCORER_SIGNOFF)/parasitics \
 	    --corner slow $(cell_corner_slow) "$(call flat_libs,slow)" \
@@ -109,7 +109,7 @@ check-decap-spares:
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(if $(SCORER_PATCH),--patch $(SCORER_PATCH)) || status=1; \
 	$(PYTHON) scripts/check_decap_spares.py --level top --def $(TOP_FINAL_DEF) \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) $(if $(TOP_PATCH),--patch $(TOP_PATCH)) \
-	    $(if $(TOP_SPARE_EVERY_TYPE),--every-type $(TOP_SETTINGS)) || status=1; \
+	    $(if $(TOP_SPARE_EVERY_TYPE),--every-type $(CHECK_TOP_SETTINGS)) || status=1; \
 	exit $$status
 
 check-partition-fill:
@@ -120,7 +120,7 @@ check-floorplans:
 	status=0; \
 	$(PYTHON) scripts/check_floorplan.py --settings $(SCORER_SETTINGS) --def $(SCORER_FINAL_DEF) \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) || status=1; \
-	$(PYTHON) scripts/top_check_floorplan.py --settings $(TOP_SETTINGS) --def $(TOP_FINAL_DEF) \
+	$(PYTHON) scripts/top_check_floorplan.py --settings $(CHECK_TOP_SETTINGS) --def $(TOP_FINAL_DEF) \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) || status=1; \
 	exit $$status
 

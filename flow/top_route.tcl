@@ -97,13 +97,37 @@ set per_group [expr {int(ceil(double($spare_total) / [llength $sites]))}]
 if {[info exists spare_every_type] && $spare_every_type} {
     set per_group [expr {max($per_group, [llength $spare_cells])}]
 }
+# A group laid down inside a partition's pin stage box would be legalized out
+# of it, as far as the box is wide, so a layout with such boxes may ask for the
+# group to join the box instead.
+proc pin_stage_group {block site} {
+    foreach region [$block getRegions] {
+        if {![string match pin_stage_* [$region getName]]} {
+            continue
+        }
+        foreach box [$region getBoundaries] {
+            if {[lindex $site 0] >= [$box xMin] && [lindex $site 0] <= [$box xMax]
+                && [lindex $site 1] >= [$box yMin] && [lindex $site 1] <= [$box yMax]} {
+                return [$block findGroup [$region getName]]
+            }
+        }
+    }
+    return NULL
+}
+
 set spares {}
 set group 0
+set joined 0
 foreach site $sites {
     incr group
+    set box_group NULL
+    if {[info exists spare_in_pin_stage_boxes] && $spare_in_pin_stage_boxes} {
+        set box_group [pin_stage_group $block $site]
+    }
     set tie [add_cell $block $spare_tie spare_${group}_tie $site]
     set tied [odb::dbNet_create $block spare_${group}_low]
     [$tie findITerm [lindex $spare_tie_pin 0]] connect $tied
+    set members [list $tie]
     for {set index 0} {$index < $per_group} {incr index} {
         set master [lindex $spare_cells [expr {$index % [llength $spare_cells]}]]
         set cell [add_cell $block $master spare_${group}_$index $site]
@@ -113,8 +137,18 @@ foreach site $sites {
             }
         }
         lappend spares [$cell getName]
+        lappend members $cell
     }
     lappend spares [$tie getName]
+    if {$box_group ne "NULL"} {
+        foreach cell $members {
+            $box_group addInst $cell
+        }
+        incr joined
+    }
+}
+if {$joined > 0} {
+    puts "route: $joined spare groups joined the pin stage boxes that they lie in"
 }
 global_connect
 detailed_placement

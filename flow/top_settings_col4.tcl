@@ -97,8 +97,12 @@ set antenna_margin 20
 
 # ECO on the routed database
 # Our extraction read setup up to 0.09 ns better and fast hold 0.022 ns better
-# than sign-off's (runs T9 and T12), so the margins cover that gap.
-set eco_setup_margin 0.1
+# than sign-off's (runs T9 and T12), so the margins cover that gap. The
+# setup repair aims at 0.4 ns, as the low-power part's does: on the top
+# with the ring slave's sample registers, 0.1 ns at the ECO's estimate left
+# a score route from partition 2 to the winner select 0.173 ns short once
+# routed (+0.140 ns estimated), with a 0.24 pF wire on the stage's output.
+set eco_setup_margin 0.4
 # Sign-off read hold up to 0.025 ns worse than the flow on release 2.0's
 # layouts, so the ECO's hold repair aims at 0.08 ns
 set eco_hold_margin 0.08

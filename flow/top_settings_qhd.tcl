@@ -151,7 +151,11 @@ set eco_slew_margin 20
 set spare_share 0.02
 # Each group holds all eight spare types. The groups are laid down 135 um
 # apart at most, which leaves 15 um of the 150 um limit for legal placement.
+# A group laid down in a pin stage box joins the box, since legal placement
+# would otherwise move it out past the box's far side, up to 161 um from the
+# stage registers on the near side.
 set spare_every_type 1
+set spare_in_pin_stage_boxes 1
 set spare_reach 135.0
 set spare_limit 150.0
 set spare_tie sg13g2_tielo
