@@ -65,7 +65,7 @@ top_env = BUILD_DIR=$(TOP) FLOW_SDC=$(TOP_SDC) TOP_SETTINGS=$(TOP_SETTINGS) TOP_
     TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
     SCORER_SLOW_LIB=$(VIEWS)/candidate_scorer_slow.lib SCORER_FAST_LIB=$(VIEWS)/candidate_scorer_fast.lib \
     EXTRACTION_RULES=$(PLATFORM)/rcx_patterns.rules PYTHON=$(PYTHON) SPEF_SCALE_SLOW=$(SPEF_SCALE_slow) \
-    SPEF_SCALE_FAST=$(SPEF_SCALE_fast)
+    SPEF_SCALE_FAST=$(SPEF_SCALE_fast) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF)
 
 $(TOP)/floorplan.stamp: $(TOP)/synth.v FORCE
 	@$(STAMP) $@ $(TOP)/synth.v $(VIEWS)/candidate_scorer.lef scripts/top_floorplan.py \
@@ -174,7 +174,7 @@ top-route-congestion: $(TOP)/route.odb $(TOP)/placed.def scripts/top_congestion.
 
 # ECO on the routed database: load limits and the last timing misses
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	@$(STAMP) $@ $(TOP)/route.odb flow/top_eco.tcl flow/top_extract.tcl scripts/spef_corner.py $(TOP_CORNER_COMMON) \
+	@$(STAMP) $@ $(TOP)/route.odb flow/top_eco.tcl flow/top_extract.tcl flow/extract_def.tcl scripts/spef_corner.py $(TOP_CORNER_COMMON) \
 	    --text "$(TOP_FAST_LIBS) $(DONT_USE) $(SPEF_SCALE_slow) $(SPEF_SCALE_fast)"
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
@@ -186,7 +186,7 @@ top-eco: $(TOP)/eco.odb
 
 # Final database, DEF, netlist and routed timing
 $(TOP)/final.stamp: $(TOP)/eco.odb FORCE
-	@$(STAMP) $@ $(TOP)/eco.odb flow/top_final.tcl flow/top_extract.tcl scripts/spef_corner.py $(TOP_CORNER_COMMON) \
+	@$(STAMP) $@ $(TOP)/eco.odb flow/top_final.tcl flow/top_extract.tcl flow/extract_def.tcl scripts/spef_corner.py $(TOP_CORNER_COMMON) \
 	    --text "$(TOP_FAST_LIBS) $(SPEF_SCALE_slow) $(SPEF_SCALE_fast)"
 
 $(TOP)/final.def: $(TOP)/final.stamp

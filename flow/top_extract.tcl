@@ -2,9 +2,22 @@
 # Sign-off times the slow corner with the extracted capacitance at 1.12 of
 # nominal and the fast corner at 0.88, and the nominal extraction alone left
 # long top-side wires 0.2 ns or more better in the flow than at sign-off.
+#
+# Our own extraction read the top's clock trunks with less resistance than
+# sign-off's (497 against 822 ohm on one trunk net of release 4.0's top), and
+# hold 0.12 ns and setup 0.2 ns better at sign-off's worst ends. A layout that
+# sets extract_from_def extracts as sign-off does instead: the routed DEF in
+# the open tools, whose SPEF both corners then read.
 proc extract_corners {spef} {
-    extract_wires $::env(EXTRACTION_RULES)
-    write_spef $spef
+    if {[info exists ::extract_from_def] && $::extract_from_def} {
+        set def [file rootname $spef].def
+        write_def $def
+        exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -no_init -no_splash -threads 4 -exit \
+            flow/extract_def.tcl > [file rootname $spef]_extract.log 2>@1
+    } else {
+        extract_wires $::env(EXTRACTION_RULES)
+        write_spef $spef
+    }
     foreach corner {slow fast} {
         set copy [file rootname $spef]_$corner.spef
         exec $::env(PYTHON) scripts/spef_corner.py --spef $spef --capacitance-scale $::env(SPEF_SCALE_[string toupper $corner]) \

@@ -84,6 +84,9 @@ set route_upper_adjustment 0.05
 set antenna_margin 20
 
 # ECO on the routed database
+# Sign-off's extraction: ours left the reset route into a pin stage 0.011 ns
+# short at sign-off's flat timing (RL7)
+set extract_from_def 1
 # Our extraction read setup up to 0.09 ns better and fast hold 0.022 ns better
 # than sign-off's (runs T9 and T12), so the margins cover that gap.
 # The ECO's setup repair aims at 0.4 ns and takes out no buffers, as the

@@ -91,6 +91,9 @@ set route_upper_adjustment 0.05
 set antenna_margin 20
 
 # ECO on the routed database
+# Sign-off's extraction: ours left the core reset route into u_scorer_2 0.091
+# ns short and a response buffer hold end 0.025 ns short at sign-off (RL8)
+set extract_from_def 1
 # Our extraction read setup up to 0.09 ns better and fast hold 0.022 ns better
 # than sign-off's (runs T9 and T12), so the margins cover that gap.
 # Sign-off read the far score route 0.155 ns worse than the flow's extraction
