@@ -1,7 +1,7 @@
 # Whole sign-off of both levels and the project's own checks, included by the Makefile
 
 .PHONY: signoff signoff-release12 signoff-release20 signoff-release30 signoff-release40 signoff-release50 \
-    signoff-lane-release20-release50-release30 signoff-lane-release12-release40 product-layouts release-hashes \
+    signoff-lane-release20-release50 signoff-lane-release12-release40 signoff-lane-release30 product-layouts release-hashes \
     signoff-product signoff-scorer signoff-scorer-passed signoff-top scorer-views-check release drc-extra drc-extra-scorer drc-extra-top checks check-flat-timing check-current-density check-decap-spares \
     check-partition-fill check-floorplans check-cases handoff handoff-sdc
 
@@ -240,25 +240,29 @@ release-hashes: release11-hashes release12-hashes release20-hashes release30-has
 # those of the earlier releases, and make compares each with the SHA-256 that
 # its release recorded before anything is built on it. The sources and
 # release 1.2's layouts come first, in one make, since the other products'
-# frozen checks read release 1.1's top and release 1.2's partition. Then two
-# lanes of one product at a time. The QHD part follows release 2.0 in its
-# lane and takes the verdict of the partition sign-off that release 2.0's
-# product has just made, whose configuration and folder it shares. Each lane
-# runs its steps with -j1, so that no step inherits the two lanes' job slots,
-# and goes on after a failed product, so that every summary is complete.
+# frozen checks read release 1.1's top and release 1.2's partition. Then
+# three lanes of one product at a time: release 2.0 and then the QHD part,
+# release 1.2 and then 4.0, and release 3.0. The QHD part takes the verdict of
+# the partition sign-off that release 2.0's product has just made, whose
+# configuration and folder it shares. Five top sign-offs side by side ran out
+# of memory on 48 GB. Each lane runs its steps with -j1, so that no step
+# inherits the lanes' job slots, and goes on after a failed product, so that
+# every summary is complete.
 KIT_COPIES = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(call BANK_LIB,$(corner)))
 PRODUCT_SOURCES = eco-source grade-source col4-source lp-source qhd-source $(KIT_COPIES)
+SIGNOFF_LANES := signoff-lane-release20-release50 signoff-lane-release12-release40 signoff-lane-release30
 
+# Three sign-off runs side by side share the cores
+signoff: SIGNOFF_CORES := 5
 signoff:
 	$(MAKE) $(PRODUCT_SOURCES)
 	$(MAKE) -j1 $(RELEASE12_LAYOUTS)
-	$(MAKE) -j2 signoff-lane-release20-release50-release30 signoff-lane-release12-release40
+	$(MAKE) -j3 $(SIGNOFF_LANES) SIGNOFF_CORES=$(SIGNOFF_CORES)
 
-signoff-lane-release20-release50-release30:
+signoff-lane-release20-release50:
 	failed=0; \
 	$(MAKE) -j1 signoff-release20 || failed=1; \
 	$(MAKE) -j1 signoff-release50 RELEASE50_SCORER_SIGNOFF=signoff-scorer-passed || failed=1; \
-	$(MAKE) -j1 signoff-release30 || failed=1; \
 	exit $$failed
 
 signoff-lane-release12-release40:
@@ -266,6 +270,9 @@ signoff-lane-release12-release40:
 	$(MAKE) -j1 signoff-release12 || failed=1; \
 	$(MAKE) -j1 signoff-release40 || failed=1; \
 	exit $$failed
+
+signoff-lane-release30:
+	$(MAKE) -j1 signoff-release30
 
 # Each check on its own cases: it must pass the good ones and fail the bad ones,
 # for the reason the case was made for. The current and flat-timing cases need
