@@ -126,7 +126,8 @@ eco-scorer: $(ECO_SCORER)/final.gds $(ECO_SCORER)/synth.v $(ECO_SCORER)/equivale
 ECO_TOP := $(ECO)/top
 ECO_TOP_RTL := $(addprefix $(ECO_TREE)/,$(TOP_RTL))
 ECO_TOP_SETTINGS := flow/top_settings_eco1.tcl
-eco_top_vars = TOP=$(ECO_TOP) TOP_RTL="$(ECO_TOP_RTL)" SCORER=$(ECO_SCORER) TOP_SETTINGS=$(ECO_TOP_SETTINGS)
+eco_top_vars = TOP=$(ECO_TOP) TOP_RTL="$(ECO_TOP_RTL)" SCORER=$(ECO_SCORER) TOP_SETTINGS=$(ECO_TOP_SETTINGS) \
+    TOP_SDC=constraints/motion_estimator_eco1.sdc
 
 eco-top: $(ECO_SOURCE)/applied
 	$(MAKE) --no-print-directory $(eco_top_vars) top-final

@@ -42,6 +42,7 @@ remove_fillers
 global_route -start_incremental
 
 extract_corners $build/eco.spef
+reread_constraints
 puts [format "eco: before, setup %.3f ns slow, hold %.3f ns slow, %.3f ns fast" \
     [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
 
@@ -225,6 +226,7 @@ global_connect
 check_placement
 
 extract_corners $build/eco.spef
+reread_constraints
 puts [format "eco: after, setup %.3f ns slow, hold %.3f ns slow, %.3f ns fast" \
     [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
 

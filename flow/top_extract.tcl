@@ -25,3 +25,17 @@ proc extract_corners {spef} {
         read_spef -corner $corner $copy
     }
 }
+
+# The SDC's port delays count from the register nearest the mean clock
+# arrival, which it picks when it is read. Read before extraction, it picked
+# a register of release 4.0's top whose clock came later than the one that
+# sign-off picks, and two scan input ports missed hold by 0.04 ns at sign-off
+# where the flow read them as met. A layout that sets
+# constraints_after_extraction reads the SDC again on the extracted wires.
+proc reread_constraints {} {
+    if {[info exists ::constraints_after_extraction] && $::constraints_after_extraction} {
+        read_constraints $::env(FLOW_SDC)
+        uplevel #0 source flow/top_scan_paths.tcl
+        set_propagated_clock [all_clocks]
+    }
+}

@@ -24,6 +24,7 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 extract_corners $build/final.spef
+reread_constraints
 set summary [open $reports/final.txt w]
 foreach corner {slow fast} {
     puts $summary [format "%s setup_slack_ns %.3f setup_tns_ns %.3f hold_slack_ns %.3f hold_tns_ns %.3f" $corner \

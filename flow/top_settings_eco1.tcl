@@ -84,9 +84,6 @@ set route_upper_adjustment 0.05
 set antenna_margin 20
 
 # ECO on the routed database
-# Sign-off's extraction: ours left the reset route into a pin stage 0.011 ns
-# short at sign-off's flat timing (RL7)
-set extract_from_def 1
 # Our extraction read setup up to 0.09 ns better and fast hold 0.022 ns better
 # than sign-off's (runs T9 and T12), so the margins cover that gap.
 # The ECO's setup repair aims at 0.4 ns and takes out no buffers, as the
@@ -94,7 +91,11 @@ set extract_from_def 1
 # routes up to 0.155 ns worse than the flow's extraction
 set eco_setup_margin 0.4
 set eco_setup_options -skip_buffer_removal
-set eco_hold_margin 0.05
+# The ECO's hold repair aims at 0.1 ns (RL10)
+set eco_hold_margin 0.1
+# Buffer of an input port whose own buffer setup repair took out, as in
+# release 4.0 (RL10)
+set port_buffer_cell sg13g2_buf_4
 set eco_cap_margin 20
 set eco_slew_margin 20
 set spare_share 0.02

@@ -94,6 +94,9 @@ set antenna_margin 20
 # Sign-off's extraction: ours left the core reset route into u_scorer_2 0.091
 # ns short and a response buffer hold end 0.025 ns short at sign-off (RL8)
 set extract_from_def 1
+# Port delays from the register that sign-off picks: two scan input ports
+# missed hold by 0.04 ns at sign-off where the flow read them as met (RL11)
+set constraints_after_extraction 1
 # Our extraction read setup up to 0.09 ns better and fast hold 0.022 ns better
 # than sign-off's (runs T9 and T12), so the margins cover that gap.
 # Sign-off read the far score route 0.155 ns worse than the flow's extraction
