@@ -120,7 +120,8 @@ eco-scorer: $(ECO_SCORER)/final.gds $(ECO_SCORER)/synth.v $(ECO_SCORER)/equivale
     $(ECO_SCORER)/masks.txt
 
 # Top: release 1.2's top is laid out afresh by the top's flow, from synthesis of
-# the patched RTL to filled GDS, on release 1.1's outline, pins and settings,
+# the patched RTL to filled GDS, on release 1.1's outline and pins with its own
+# constraints and settings,
 # with the changed partition's views and GDS. ECO 1's patch of release 1.1's
 # routed top (eco/motion_estimator_gates.tcl) is no longer part of the build.
 ECO_TOP := $(ECO)/top
@@ -132,15 +133,19 @@ eco_top_vars = TOP=$(ECO_TOP) TOP_RTL="$(ECO_TOP_RTL)" SCORER=$(ECO_SCORER) TOP_
 eco-top: $(ECO_SOURCE)/applied
 	$(MAKE) --no-print-directory $(eco_top_vars) top-final
 
+# Each corner's copy of the top's own extraction, which the hand-off's SDCs read
+$(ECO_TOP)/final_%.spef: $(ECO_TOP)/final.def scripts/spef_corner.py
+	$(PYTHON) scripts/spef_corner.py --spef $(ECO_TOP)/final.spef --capacitance-scale $(SPEF_SCALE_$*) --out $@
+
 # Release 1.2's partition, made by the ECO stages, must match the files that
 # R6 signed off byte for byte, so that a change to an input that only the ECO
 # reads cannot alter its masks or its netlist unseen. The netlist's value is
 # that of R6's hand-off manifest, whose netlist is a copy of the ECO's final.v.
-# The top's values are those of the release run that signed it off.
+# The top's values are those of run R15, which signed it off.
 RELEASE12_SCORER_GDS_SHA256 := 67f653cd0bb9173399dd15d9e93e11faea763a8341b41aefa8f9991d114d844d
 RELEASE12_SCORER_NETLIST_SHA256 := 00b139c7934fd8f6f8d47b214639e3e7d503402ff0508ba29159c6469ac8eb44
-RELEASE12_TOP_GDS_SHA256 :=
-RELEASE12_TOP_NETLIST_SHA256 :=
+RELEASE12_TOP_GDS_SHA256 := feb2a9b78285b3661f1399e81097d6d89312eec7738079e319c74f98766db997
+RELEASE12_TOP_NETLIST_SHA256 := f586386bccfaae80d0a35c223e2e414ed616512806ff5bddbab6d260be9db889
 RELEASE12_SCORER_HASHES = $(RELEASE12_SCORER_GDS_SHA256) $(ECO_SCORER)/final.gds \
     $(RELEASE12_SCORER_NETLIST_SHA256) $(ECO_SCORER)/final.v
 RELEASE12_HASHES = $(RELEASE12_SCORER_HASHES) \
