@@ -12,27 +12,31 @@ the north edge and the test pins on the south edge.  The chip grid feeds the
 block on TopMetal2.  The ports, registers and behaviour are specified in the
 interface document (Motion estimator interfaces), and these notes give what the
 chip team needs to place and join the block.  Each figure names the run that
-made it, as listed in Runs.  Pin and supply positions are those of the layout
-of run R5, the top's signed-off layout of release 1.1, which release 1.2
-keeps.
+made it, as listed in Runs.  Pin and supply positions are those of release
+1.1's signed-off top (run R5).  Release 1.2's own top keeps them, and
+sign-off's frozen check holds its outline, pins and ports against release
+1.1's final DEF (run R15).
 
 Release 1.2 (ECO 1)
 -------------------
 
-Release 1.2 is ECO 1, a change of function made on release 1.1's layout with
-metal and vias alone.  A block is flat when ``d < 16384`` instead of ``d <
-4096``, and ``ID`` reads 0x4D450002 instead of 0x4D450001.  Software tells the
-parts apart by ``ID``, and the chip team by the GDS digests of the hand-off
-manifest.  Every cell, pin, port, the clock trees and the supply grid are
-release 1.1's, so the outline, pins, clocks, resets, scan chains and power
-figures below hold for both releases.
+Release 1.2 changes the function of release 1.1.  A block is flat when ``d <
+16384`` instead of ``d < 4096``, and ``ID`` reads 0x4D450002 instead of
+0x4D450001.  Software tells the parts apart by ``ID``, and the chip team by the
+GDS digests of the hand-off manifest.
 
-Only Metal1 to Metal4 and Via1 to Via3 differ from release 1.1's GDS, and
-the base layers, Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2 are
-unchanged, so a chip on release 1.1's base masks takes release 1.2 with those
-seven masks made again.  The partition alone changes Metal2 to Metal4 and Via1
-to Via3, and the top's own change adds Metal1.  runs/eco1.rst gives the
-patch, the nets and the comparison.
+The partition is ECO 1 on release 1.1's partition, made with metal and vias
+alone.  Its cells, pins, clock tree and grid are release 1.1's, and only
+Metal2 to Metal4 and Via1 to Via3 differ from release 1.1's partition GDS (run
+R6).  runs/eco1.rst gives the patch, the nets and the comparison.
+
+The top is a layout of its own, made from synthesis of release 1.2's RTL, so
+its cells, clock trees, scan chains and wiring are new.  It keeps release
+1.1's outline, every pin at the same place and layer, and the six supply taps
+of each rail at the same points, so the chip's floorplan, pin routes and grid
+serve either release.  Its placement differs from release 1.1's, so a chip
+that moves to release 1.2 needs new base and metal masks over the block, and
+not only the partition's seven.  The figures below are release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -42,10 +46,10 @@ patch, the nets and the comparison.
      - Release 1.2 GDS (SHA-256)
    * - ``candidate_scorer``
      - 7fdc0959...
-     - 67f653cd...
+     - 67f653cd... (R6)
    * - ``motion_estimator``
      - 145c5a97...
-     - 9f3909ce...
+     - feb2a9b7... (R15)
 
 Release 2.0 (150 MHz grade)
 ---------------------------
@@ -57,18 +61,20 @@ were laid out afresh, but the top keeps release 1.2's outline, every pin at
 the same place and layer, and the six supply taps of each rail at the same
 points, so the grade is a drop-in part: the chip's floorplan, pin routes and
 grid serve either release.  The partition keeps its outline too.  Sign-off's
-frozen check holds outline, pins and ports against release 1.2's final DEF
-at both levels.
+frozen check holds the top's outline, pins and ports against release 1.1's
+final DEF, whose places release 1.2 keeps, and the partition's outline
+against release 1.2's (run R15).
 
 Both releases read ``ID`` 0x4D450002, so software cannot tell them apart and
 need not.  The chip team tells them apart by their hand-off: release 2.0's
 views are made by ``make grade-handoff`` into a folder of their own
 (build/g150/handoff), with a manifest that names the run, the commit and the
 SHA-256 of every file, and the GDS digests differ from release 1.2's: the
-partition's is c8f0d70a... and the top's 5a765401... in run R7.  The cell names are the same
-(``motion_estimator`` and ``candidate_scorer``), so the chip's netlist
-instantiates either.  A chip clocked above 137.5 MHz must take release 2.0's
-views and constraints, whose port delays are the shares of 6.667 ns below.
+partition's is c8f0d70a... (run R7) and the top's 82e0394a... (run R15).  The
+cell names are the same (``motion_estimator`` and ``candidate_scorer``), so
+the chip's netlist instantiates either.  A chip clocked above 137.5 MHz must
+take release 2.0's views and constraints, whose port delays are the shares of
+6.667 ns below.
 
 .. list-table::
    :header-rows: 1
@@ -164,15 +170,16 @@ width from the die's south edge.
      - 1,787.56 (north) and 27.56 (south)
 
 On the same workload (the bench's ``workload`` run of the same case, made
-again for 4 columns) the top draws 112.0 mW at the typical corner, of which
-each partition takes 20.5 mW, against 126.6 mW and 24.2 mW in release 1.2
-(runs CS4 and CS3 against R6).  The saving is all in the partitions, 15%
-each: their datapath switches less, but most of a partition's power is in its
-registers and clock tree (10.8 and 4.4 mW), and the block stores and the
-reference buffer keep their size at 4 columns.  The top's own cells and SRAMs
-draw 29.9 mW in both releases.  The static drop at that power is 0.58% on ``VDD``
-and 0.64% on ``VSS`` at the top and 0.063% and 0.051% in a partition (CS4,
-CS3), within the 1.0% and 0.6% shares.
+again for 4 columns) the top draws 111.2 mW at the typical corner, of which
+each partition takes 20.5 mW, against 126.4 mW and 24.2 mW in release 1.2
+(the tops in run R15, the partitions in CS3 and R6).  The saving is almost all
+in the partitions, 15% each: their datapath switches less, but most of a
+partition's power is in its registers and clock tree (10.8 and 4.4 mW), and
+the block stores and the reference buffer keep their size at 4 columns.  The
+top's own cells and SRAMs draw 29.1 mW, against 29.7 mW in release 1.2.  The
+static drop at that power is 0.57% on ``VDD`` and 0.62% on ``VSS`` at the top
+(R15) and 0.063% and 0.051% in a partition (CS3), within the 1.0% and 0.6%
+shares.
 
 Release 3.0's hand-off views are made by ``make col4-handoff`` into
 build/col4/handoff, with a manifest as for the other releases.  Its other
@@ -190,9 +197,9 @@ floorplan, its routes to the block or its software: nothing that software
 can read tells release 4.0 from releases 1.2 and 2.0.  In ``func`` and
 ``bist`` every output port matches release 1.2 in every cycle after the
 power-on reset (``make lp-identity``, over the bench's twelve runs).
-Sign-off's frozen check held the top's outline, pins and ports and the
-partition's outline, pins and ports to release 1.2's final layouts (R12, and
-R13 on the same GDS).
+Sign-off's frozen check holds the top's outline, pins and ports against
+release 1.1's final DEF, whose places release 1.2 keeps, and the partition's
+outline, pins and ports against release 1.2's (run R15).
 
 Scan is not identical.  Both levels were laid out afresh and the chains
 stitched again by placement, so the chain count, the scan ports and the
@@ -215,35 +222,35 @@ be generated again from release 4.0's netlists.
      - 1,006, 1,006, 1,006 and 1,005
    * - 16 and 17
      - ``clk``
-     - 1,529
-     - 1,530
+     - 1,532
+     - 1,533
    * - 18
      - ``clk``
-     - 1,528
-     - 1,528
+     - 1,531
+     - 1,531
    * - 19
      - ``ring_clk``
-     - 338
-     - 338
+     - 388
+     - 388
+
+The chain lengths are those of the scan checks of run R15 (C23 and C26).
 
 Power on the workload at the typical corner (``func``, the bench's
-``workload`` run), by level and class, against release 1.2 (R6), in mW:
+``workload`` run), against release 1.2, in mW: partition 24.20 to 13.53 each
+(R6 against R13), top 126.41 to 77.82 (both R15).  Of release 4.0's top,
+sign-off's classes give 7.86 mW to the clock tree, 12.15 to registers, 1.67 to
+logic, 0.11 of leakage and 56.14 to the blocks (the four partitions at the
+13.52 mW of their own R15 run, and the SRAMs).  runs/power_r9_lp.rst gives
+the classes by unit for R9's layouts.
 
-partition 24.20 to 13.53 mW each; top 126.65 to 77.95 mW (R12 against
-R6; R13 read the same figures on the same GDS).  Of R12's top, sign-off's classes give 8.07 mW to the clock tree, 12.08
-to registers, 1.63 to logic, 0.10 of leakage and 56.17 to the blocks (the
-four partitions at 13.53 mW and the SRAMs); runs/power_r9_lp.rst gives the
-classes by unit for R9's layouts, which were laid out with the same RTL.
-
-At 2.8646 M blocks/s the block takes 27.2 nJ a block, against 44.2 nJ in
-release 1.2.  The static drop at the new power is 0.45% at the top
-(sign-off's ``ir`` check, R12 and R13), and the supply taps and straps are release
+At 2.8646 M blocks/s the block takes 27.2 nJ a block, against 44.1 nJ in
+release 1.2.  The static drop at the new power is 0.49% at the top
+(sign-off's ``ir`` check, R15), and the supply taps and straps are release
 1.2's.
 
 Release 4.0's hand-off views are made by ``make lp-handoff`` into
 build/lp/handoff from its own sign-off's parasitics, with a manifest as for
-the other releases; runs/handoff_manifest_r13_lp.txt is the manifest of
-R13's views.
+the other releases.
 
 Release 5.0 (QHD part)
 ----------------------
@@ -254,9 +261,9 @@ as well as 1080p, at up to 150 MHz.  Its partition is release 2.0's hardened
 only the top was laid out again, on release 2.0's outline with every pin at
 the same place and layer and the six supply taps of each rail at the same
 points.  Sign-off's frozen check holds the top's outline, pins and ports
-against release 2.0's final DEF, so the part fits release 2.0's chip
-floorplan.  Its clock, modes, resets, port budgets (release 2.0's shares of
-6.667 ns) and partition pin budgets are release 2.0's.
+against release 2.0's final DEF (run R15), so the part fits release 2.0's
+chip floorplan.  Its clock, modes, resets, port budgets (release 2.0's shares
+of 6.667 ns) and partition pin budgets are release 2.0's.
 
 Software must set it up differently for QHD, and it reads ``ID`` 0x4D450004:
 
@@ -302,22 +309,20 @@ QHD row's measured overhead, not measured at 1080p.  The block rate inside a
 row is release 2.0's, 3.125 blocks/us.
 
 Power on the workload at the typical corner (``func``), by class, against
-release 2.0, in mW (R14; release 2.0's from a power run on R7's GDS as R14
-rebuilt it): clock tree 10.39 to 10.51, registers 19.73 to 21.22, logic 1.74
-to 2.97, SRAMs 2.23 to 3.26, clock gates and leakage 0.17 in both, and the
-four partitions 106.53 in both, for 140.78 to 144.66 mW.  The part's
-workload includes QHD frames, but each partition counts at its own sign-off
-run's 26.63 mW on release 2.0's 1080p workload, so only the top's own
-classes are measured on QHD.  At 3.1248 M blocks/s the block takes 46.3 nJ a
-block, against 45.1 nJ in release 2.0.  The static drop is 0.81% on VDD and
-0.77% on VSS at the top, and summed with the partition's and scaled to 1.25
-times the power, 1.14% and 1.07%.
+release 2.0, in mW (both R15): clock tree 9.70 to 10.41, registers 19.78 to
+21.33, logic 1.74 to 2.96, SRAMs 2.23 to 3.26, clock gates and leakage 0.17
+in both, and the four partitions 106.48 in both, for 140.09 to 144.60 mW.
+The part's workload includes QHD frames, but each partition counts at its
+own sign-off run's 26.62 mW on release 2.0's 1080p workload, so only the
+top's own classes are measured on QHD.  At 3.1248 M blocks/s the block takes
+46.3 nJ a block, against 44.8 nJ in release 2.0.  The static drop is 0.92% on
+VDD and 0.80% on VSS at the top, and summed with the partition's and scaled to
+1.25 times the power, 1.28% and 1.10%.
 
 Release 5.0's hand-off views are made by ``make qhd-handoff`` into
 build/qhd/handoff: the top's from its own sign-off parasitics, and the
-partition's from release 2.0's partition as R14 signed it off, with
-R7's GDS, LEF, netlist and Liberty.  runs/handoff_manifest_r14_qhd.txt is
-the manifest of R14's views.
+partition's from release 2.0's partition as release 2.0's sign-off judged it,
+with R7's GDS, LEF, netlist and Liberty.
 
 Scan is laid out again at the top, with the same ports and clocks.  The
 partitions' chains are release 2.0's.  The top's chains are longer by the
@@ -337,22 +342,24 @@ chip's patterns must be generated from release 5.0's netlists:
      - 1,006, 1,006, 1,006 and 1,005
    * - 16 and 17
      - ``clk``
-     - 1,569
-     - 1,610
+     - 1,572
+     - 1,613
    * - 18
      - ``clk``
-     - 1,569
-     - 1,608
+     - 1,572
+     - 1,611
    * - 19
      - ``ring_clk``
-     - 338
-     - 340
+     - 388
+     - 390
+
+The chain lengths are those of the scan checks of run R15 (C24 and C27).
 
 Outline and layers
 ------------------
 
 The block takes every metal of the kit.  Its signals are routed on Metal2 to
-TopMetal2, and the routed layout also holds 48 mm of Metal1 wire (run R5).
+TopMetal2, and the routed layout also holds 44 mm of Metal1 wire (run R15).
 Its grid has Metal1 rails and straps on Metal5, TopMetal1 and TopMetal2.  The
 abstract obstructs all seven layers over the whole outline, so no chip wire may
 cross the block.  Signal pins are 0.72 x 0.2 um shapes at the die edge, on
@@ -363,7 +370,7 @@ two tracks apart.  The supply pins are the TopMetal2 straps of the block's grid
 Ports and timing budgets
 ------------------------
 
-The block was signed off with the budgets below outside its pins, which the
+The block is signed off with the budgets below outside its pins, which the
 chip's logic must keep.  An input budget is the latest time, after the clock
 edge it counts from, at which the input may arrive at the pin, and an output
 budget is the time that the chip's logic needs after the pin.  In the
@@ -443,12 +450,12 @@ arbiter sits across the die, so the fetch port keeps 65% of the period outside
 and counts it from the ``clk`` pin.  Inside the block its registers hang on an
 early branch of the clock tree beside the west pins.  The other budgets count
 from the mean clock arrival at the block's port registers, which at the slow
-corner is 3.796 ns after the edge at the ``clk`` pin and 1.148 ns after the
-edge at the ``ring_clk`` pin (run R5).  For example, ``pix_data`` may reach
+corner is 4.196 ns after the edge at the ``clk`` pin and 1.125 ns after the
+edge at the ``ring_clk`` pin (run R15).  For example, ``pix_data`` may reach
 its pin up to 3.27 ns after the clock reaches the block's pixel registers, that
-is up to 7.07 ns after the edge at the ``clk`` pin at the slow corner.  The
-port registers of each clock lie within 0.158 ns of their mean arrival
-(``port_skew_ns``, run R5).  The mean arrival differs from corner to corner
+is up to 7.47 ns after the edge at the ``clk`` pin at the slow corner.  The
+port registers of each clock lie within 0.097 ns of their mean arrival
+(``port_skew_ns``, run R15).  The mean arrival differs from corner to corner
 (see Clocks), so the hand-off gives each mode's SDC for each corner (see
 Constraints for each corner).
 
@@ -462,7 +469,7 @@ route of 3.9 mm inside the block.
 The Liberty views of the hand-off (see Hand-off views) give the setup, hold
 and output arcs at the pins for each corner, with the block's own clock tree
 inside them, and they are the views to time the chip with.  The budgets above
-say what the block was signed off against.
+say what the block is signed off against.
 
 Pins
 ----
@@ -553,15 +560,15 @@ Clocks
    * - Clock
      - Pin
      - Period
-     - Insertion to the registers, slow / typ / fast (R5)
+     - Insertion to the registers, slow / typ / fast (R15)
    * - ``clk``
      - west edge, Metal3, y = 299.04
      - 7.272 ns (137.5 MHz), 40 ns in scan shift
-     - 3.796 / 2.405 / 1.617 ns
+     - 4.196 / 2.642 / 1.766 ns
    * - ``ring_clk``
      - north edge, Metal4, x = 131.04
      - 50 ns (20 MHz), 40 ns in scan shift
-     - 1.148 / 0.731 / 0.496 ns
+     - 1.125 / 0.720 / 0.493 ns
 
 The insertion figures are the mean arrival at the registers.  The two clocks
 are asynchronous to each other, and every crossing between them inside the
@@ -569,7 +576,7 @@ block is a four-phase handshake through two-stage synchronizers, so the chip
 need not relate them.  In scan shift the tester drives both through the same
 pins at 40 ns (25 MHz).  The block builds its own tree from each pin, so the
 chip delivers one clock net to each pin.  Clock slew at the registers is
-67.8 ps at the typical corner (run R5).
+66.3 ps at the typical corner (run R15).
 
 Resets
 ------
@@ -623,15 +630,15 @@ top's buffers to the partitions, port ``4p + c`` to chain ``c`` of
    * - 16, 17, 18
      - the top's own
      - ``clk``
-     - 1,529, 1,529, 1,528
+     - 1,532, 1,532, 1,531
    * - 19
      - the top's own
      - ``ring_clk``
-     - 338
+     - 388
 
-The lengths are those of run R5.  The longest chain takes 1,529
-shifts, 61.2 us at 40 ns.  No chain mixes clocks or ends on a synchronizer's
-first stage.
+The lengths are those of the scan check of run R15 (C23).  The longest chain
+takes 1,532 shifts, 61.3 us at 40 ns.  No chain mixes clocks or ends on a
+synchronizer's first stage.
 
 To shift, hold ``test_mode`` and ``scan_en`` high and all three resets high,
 and run both clocks at 40 ns.  Each ``scan_out`` passes through an AND with
@@ -719,19 +726,19 @@ the rails as ideal supplies.
      - 679.0, 2,038.0, 3,397.0
      - 1,787.56 (north) and 27.56 (south)
 
-The workload draws 126.6 mW at the typical corner, 105.5 mA a rail, of which
-each partition takes 24.2 mW (run R5).  The static drop limit of 2%
+The workload draws 126.4 mW at the typical corner, 105.3 mA a rail (run R15),
+of which each partition takes 24.2 mW (run R6).  The static drop limit of 2%
 holds at 1.25 times that power and is shared between the levels inside the
 block, from the taps on, so the chip grid's own drop up to the taps is not
 part of it and must be budgeted by the chip.  At the workload the drop is
-0.686% on ``VDD`` and 0.641% on ``VSS`` from the taps to the partitions' pins
-and the top's cells, and at most 0.071% inside a partition (run R5).
-A connection that feeds the straps elsewhere, for example only at their west
-and east ends, is not covered by these figures.  On the two top layers the
-current density peaks at the taps, with 1.02 mA/um on TopMetal2 beside the
-north ``VSS`` tap at x = 679 and 0.66 mA a cut in the TopVia2 cuts of the
-south-west ``VSS`` tap (run R5).  Both are under a tenth of 70% of
-the LEF's DC limits.
+0.692% on ``VDD`` and 0.627% on ``VSS`` from the taps to the partitions' pins
+and the top's cells (run R15), and at most 0.071% inside a partition (run
+R6).  A connection that feeds the straps elsewhere, for example only at their
+west and east ends, is not covered by these figures.  On the two top layers
+the current density peaks at the taps, with 1.02 mA/um on TopMetal2 beside
+the north ``VSS`` tap at x = 679 and 0.66 mA a cut in the TopVia2 cuts of the
+south-west ``VSS`` tap (run R15).  Both are under a tenth of 70% of the LEF's
+DC limits.
 
 Hand-off views
 --------------
@@ -817,9 +824,9 @@ the same naming and rule.
 ``make handoff`` reads every SDC back into the open timer (OpenSTA) with the
 hand-off netlist, SPEF and Liberty of its corner.  It fails if the timer
 gives any warning or error while reading, or if a reference pin lies more than
-5 ps from the mean arrival of its clock.  In run R6 (``make handoff
-HANDOFF_RUN=R6``, release 1.2) every file read cleanly, and every reference
-lay within 0.3 ps of the mean.  The means with the hand-off views were:
+5 ps from the mean arrival of its clock.  In run R15 (``make handoff
+HANDOFF_RUN=R15``, release 1.2) every file read cleanly, and every reference
+lay within 0.4 ps of the mean.  The means with the hand-off views were:
 
 .. list-table::
    :header-rows: 1
@@ -829,13 +836,13 @@ lay within 0.3 ps of the mean.  The means with the hand-off views were:
      - Typical
      - Fast
    * - ``clk``, estimator
-     - 3.796 ns
-     - 2.405 ns
-     - 1.617 ns
+     - 4.196 ns
+     - 2.642 ns
+     - 1.766 ns
    * - ``ring_clk``, estimator
-     - 1.148 ns
-     - 0.731 ns
-     - 0.496 ns
+     - 1.125 ns
+     - 0.720 ns
+     - 0.493 ns
    * - ``clk``, partition
      - 2.043 ns
      - 1.277 ns
@@ -843,12 +850,10 @@ lay within 0.3 ps of the mean.  The means with the hand-off views were:
 
 Release 1.2's SPEF, Liberty and SDCs of both levels come from the parasitics
 that each level's own sign-off judged, so these means are the sign-off runs'
-own, as the Clocks table gives them for the estimator.  Release 1.1's views
-came from the layout flow's extraction, whose mean ``clk`` arrival was 2 ps
-(slow) to 70 ps (fast) earlier at the estimator (3.794, 2.361 and 1.548 ns in
-run R5), and 23 to 36 ps earlier at the partition (2.020, 1.243 and 0.809 ns).
-A chip team that kept release 1.1's views would see the hold slack of the
-block's inputs up to 70 ps better than it is at the fast corner, and should
-add that margin.  Release 1.1's
-views keep that recipe, because release 1.1's top is built with them and
-must stay byte for byte as released.
+own, as the Clocks table gives them for the estimator.  Release 1.1's
+partition views came from the layout flow's extraction, whose mean ``clk``
+arrival was 23 to 36 ps earlier (2.020, 1.243 and 0.809 ns in run R5), and
+release 1.1's top views describe a different layout from release 1.2's top.
+A chip team must therefore take release 1.2's views of both levels.  Release
+1.1's views keep their recipe, because release 1.1's top is built with them
+and must stay byte for byte as released.

@@ -1035,6 +1035,112 @@ macros where noted.
      - 0 markers
      - 1,866 s
 
+   * - RB1
+     - every product, top
+     - the reset crossing testbench's five tests before and after the mends
+       (``make reset-bench``, in both simulators)
+     -
+     -
+     -
+     -
+     -
+     - 15 of 25 runs fail before the mends, 25 of 25 pass after
+   * - RD1
+     - every product, top
+     - the reset crossing listing (``make reset-crossings``)
+     -
+     -
+     -
+     -
+     -
+     - release 1.2 before the mends: 14 crossings taken by no entry; after:
+       none on any product, 37 accepted as open
+   * - RL1 to RL11
+     - every product, top
+     - new tops on the mended RTL, routed, filled GDS; closure against
+       sign-off (runs/resets.rst)
+     - see runs/resets.rst
+     -
+     -
+     -
+     - 0 router
+     - the kept layouts are RL10 (release 1.2), RL6 (release 3.0), RL11
+       (release 4.0) and RL9 (release 5.0), with release 2.0's own settings
+   * - R15
+     - release 1.2, top
+     - whole sign-off with ``--record`` on the working build
+     - +0.153 (slow)
+     - 0
+     - +0.001 (fast)
+     -
+     - 0 router, 0 sign-off DRC, LVS clean
+     - SIGNOFF PASS ``motion_estimator_eco1``; 126.41 mW; GDS feb2a9b7
+   * - R15
+     - release 2.0, top
+     - whole sign-off with ``--record`` on the working build
+     - +0.072 (slow)
+     - 0
+     - +0.009 (fast)
+     -
+     - 0 router, 0 sign-off DRC, LVS clean
+     - SIGNOFF PASS ``motion_estimator_150``; 140.09 mW; GDS 82e0394a
+   * - R15
+     - release 3.0, top
+     - whole sign-off with ``--record`` on the working build
+     - +0.164 (slow)
+     - 0
+     - +0.020 (fast)
+     -
+     - 0 router, 0 sign-off DRC, LVS clean
+     - SIGNOFF PASS ``motion_estimator_col4``; 111.20 mW; GDS 35f698f1
+   * - R15
+     - release 4.0, top
+     - whole sign-off with ``--record`` on the working build
+     - +0.138 (slow)
+     - 0
+     - +0.043 (fast)
+     -
+     - 0 router, 0 sign-off DRC, LVS clean
+     - SIGNOFF PASS ``motion_estimator_lp``; 77.82 mW; GDS 340cf69f
+   * - R15
+     - release 5.0, top
+     - whole sign-off with ``--record`` on the working build
+     - +0.044 (slow)
+     - 0
+     - +0.043 (fast)
+     -
+     - 0 router, 0 sign-off DRC, LVS clean
+     - SIGNOFF PASS ``motion_estimator_qhd``; 144.60 mW; GDS b70ce196
+   * - R15
+     - every product, partition
+     - whole sign-off with ``--record`` of the four partitions, rebuilt byte
+       for byte as R6, R7, R8 and R13
+     - their releases' figures
+     - 0
+     - their releases' figures
+     -
+     - 0 router, 0 sign-off DRC, LVS clean
+     - SIGNOFF PASS for all four
+   * - C23 to C27
+     - every product, both
+     - the project's checks after R15's sign-offs
+     -
+     -
+     -
+     -
+     -
+     - 8 of 8 pass on every product (runs/checks.rst)
+   * - X26 to X30
+     - every product, partition
+     - the kit's extra DRC rules on the five partition GDS files in R15's
+       build (``drc-extra-scorer`` of each product)
+     -
+     -
+     -
+     -
+     - 0 markers
+     - 43 to 77 minutes each
+
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
 top_route.rst (T7 to T9), top_closure.rst (T10 to T14, P8, R1, R2),
@@ -1044,7 +1150,7 @@ col4.rst (CB1 to CB4, CP1, CP2, CS1 to CS4, CT1 to CT4, CC1, R8),
 lowpower.rst (LB1 to LP16, LS1 to LS10, R9 to R13), power_r9_lp.rst,
 top_power.rst (G1 to G3),
 partition_fill.rst, fill_extra_rules.rst (X1 to X23), bench.rst (B1 to B14, M1
-to M11), checks.rst (C1 to C22), qhd.rst (QB1, QM1, QT1 to QT3, QL1 to
+to M11), checks.rst (C1 to C27), resets.rst (RB1, RD1, RL1 to RL11, R15), qhd.rst (QB1, QM1, QT1 to QT3, QL1 to
 QL5, QS1 to QS6, R14, X24, X25),
 verification.rst (V1 to V8); reports_r3/, reports_r5/ and reports_r6/ hold
 the report excerpts of R3, R5 and R6, reports_r7_grade/ those of the
@@ -1054,7 +1160,7 @@ those of the QHD part in R14, handoff_manifest_r3.txt,
 handoff_manifest_r5.txt, handoff_manifest_r6.txt,
 handoff_manifest_r7_grade.txt, handoff_manifest_r8_col4.txt,
 handoff_manifest_r12_lp.txt, handoff_manifest_r13_lp.txt and
-handoff_manifest_r14_qhd.txt the manifests
+handoff_manifest_r14_qhd.txt and handoff_manifest_r15*.txt the manifests
 of their hand-off views, and release_r3.txt, release_r5.txt,
 release_r6.txt, release_r7_grade.txt, release_r8_col4.txt and
 release_r13_lp.txt and release_r14_qhd.txt their release runs; signoff_NAME.txt are the sign-off
