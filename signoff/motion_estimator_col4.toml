@@ -190,12 +190,12 @@ top = "bist_fault_tb"
 files = ["build/col4/src/tree/tb/bist_fault_tb.sv"]
 plusargs = ["+fault=stuck", "+fault=transition", "+fault=address", "+fault=coupling"]
 
-# Ring frames that begin in a ring reset, and STATUS against BIST_RESULT
-# across a core reset
+# Ring frames that begin in a ring or power-on reset, and STATUS against
+# BIST_RESULT across a core reset
 [[extra_bench]]
 top = "reset_crossing_tb"
 files = ["build/col4/src/tree/tb/reset_crossing_tb.sv"]
-plusargs = ["+test=ring_tail_read", "+test=ring_tail_write", "+test=ring_first_frame", "+test=ring_frame_in_reset", "+test=bist_result_reset"]
+plusargs = ["+test=ring_tail_read", "+test=ring_tail_write", "+test=ring_first_frame", "+test=ring_frame_in_reset", "+test=bist_result_reset", "+test=por_tail_read", "+test=por_tail_write", "+test=por_first_frame"]
 
 # Coverage: branches that no input reaches
 [[coverage.exclude]]

@@ -1,4 +1,4 @@
-// Ring frames across a ring reset, and BIST_RESULT against STATUS across a core reset
+// Ring frames across a ring or power-on reset, and BIST_RESULT against STATUS across a core reset
 `timescale 1ns/1ps
 
 module reset_crossing_tb;
@@ -133,6 +133,8 @@ module reset_crossing_tb;
       ring_returned.push_back(ring_out_data);
     if (!ring_rst_n && por_n && ring_out_frame !== 1'b0)
       report_error($sformatf("ring_out_frame %b while ring_rst_n is low", ring_out_frame));
+    if (!por_n && ring_rst_n && ring_out_frame !== 1'b0)
+      report_error($sformatf("ring_out_frame %b while por_n is low", ring_out_frame));
   end
 
   // ring master
@@ -242,6 +244,54 @@ module reset_crossing_tb;
                     name, first_out, returned.size(), bytes_text(returned)));
   endtask
 
+  // power-on reset crossings
+  task automatic por_fall();
+    @(posedge ring_clk);
+    #12.0;
+    por_n = 1'b0;
+    rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  // Sends a frame while por_n and rst_n are low, ring_rst_n staying high, and
+  // raises both so that byte first_out is the first byte that the node
+  // samples out of reset. por_n reaches the node through the same two stages
+  // as ring_rst_n, so both pins rise on the timing of frame_across_reset:
+  // half a ring cycle after the edge that drives byte first_out - 2, which is
+  // half a cycle before byte first_out - 2 is sampled. The core's field-row
+  // clear is waited out before the tail bytes that came back are returned.
+  task automatic frame_across_por(logic [7:0] sent [$], int first_out, output logic [7:0] returned [$]);
+    if (por_n !== 1'b0 || rst_n !== 1'b0)
+      report_error("frame_across_por called out of power-on reset");
+    ring_returned.delete();
+    fork
+      begin
+        repeat (2) @(posedge ring_clk);
+        drive_frame(sent);
+      end
+      begin
+        repeat (first_out + 1) @(posedge ring_clk);
+        #(RING_HALF_PERIOD);
+        por_n = 1'b1;
+        rst_n = 1'b1;
+      end
+    join
+    repeat (2) @(posedge ring_clk);
+    returned = ring_returned;
+    repeat (CLEAR_WAIT) @(posedge clk);
+  endtask
+
+  task automatic frame_begun_in_por(string name, logic [7:0] sent [$], int first_out);
+    logic [7:0] returned [$];
+    por_fall();
+    frame_across_por(sent, first_out, returned);
+    $display("%s, byte %0d first out of por_n: sent%s, returned%s", name, first_out, bytes_text(sent),
+             bytes_text(returned));
+    check(returned.size() == 0,
+          $sformatf("%s began in por_n, byte %0d first out of reset: %0d tail bytes left with ring_out_frame high:%s",
+                    name, first_out, returned.size(), bytes_text(returned)));
+  endtask
+
   // REF_STRIDE reads, with its reset value taken from the product itself
   logic [31:0] stride_reset;
 
@@ -336,6 +386,57 @@ module reset_crossing_tb;
     check(returned.size() == 0, $sformatf("write ending at the last edge of ring reset returned%s",
                                           bytes_text(returned)));
     expect_stride(stride_reset, "after a write ending at the last edge of ring reset");
+  endtask
+
+  // 2a: node 3's write of test 1a across por_n instead of ring_rst_n. Byte 2
+  // goes first, so that the read of ID that it starts heads the log.
+  task automatic test_por_tail_read();
+    logic [7:0] sent [$] = '{8'h23, 8'h10, 8'h41, 8'h00, 8'h5A, 8'hA5};
+    int first_out [5] = '{2, 1, 3, 4, 5};
+    power_on();
+    read_stride_reset();
+    foreach (first_out[i]) begin
+      frame_begun_in_por("node 3 write", sent, first_out[i]);
+      expect_stride(stride_reset, "after the frame");
+    end
+  endtask
+
+  // 2b: node 3's ten-byte frame of test 1b sent across por_n
+  task automatic test_por_tail_write();
+    logic [7:0] sent [$] = '{8'h03, 8'h00, 8'h21, 8'h14, 8'h34, 8'h12, 8'h00, 8'h00, 8'h55, 8'h55};
+    power_on();
+    read_stride_reset();
+    frame_begun_in_por("node 3 ten-byte frame", sent, 2);
+    expect_stride(stride_reset, "after a frame that began in por_n");
+  endtask
+
+  // 2c: frames whose byte 0 is the first byte out of por_n are taken, and
+  // por_n returns REF_STRIDE to its reset value
+  task automatic test_por_first_frame();
+    logic [7:0] sent [$];
+    logic [7:0] expected [$];
+    logic [7:0] returned [$];
+    logic [31:0] value;
+    power_on();
+    read_stride_reset();
+    value = (stride_reset == 32'h0000_4321) ? 32'h0000_1234 : 32'h0000_4321;
+
+    por_fall();
+    frame_bytes(8'h21, ADDR_REF_STRIDE, value, sent);
+    frame_across_por(sent, 0, returned);
+    expected = sent;
+    expected[0] = 8'hA1;
+    check(returned == expected, $sformatf("write in the first cycle out of por_n: sent%s, returned%s",
+                                          bytes_text(sent), bytes_text(returned)));
+    expect_stride(value, "after a write in the first cycle out of por_n");
+
+    por_fall();
+    frame_bytes(8'h41, ADDR_REF_STRIDE, 32'h0, sent);
+    frame_across_por(sent, 0, returned);
+    check_read(ADDR_REF_STRIDE, returned);
+    check(read_data(returned) === stride_reset,
+          $sformatf("read in the first cycle out of por_n returned%s, expected REF_STRIDE %08h",
+                    bytes_text(returned), stride_reset));
   endtask
 
   // BIST against a core reset
@@ -454,6 +555,9 @@ module reset_crossing_tb;
       "ring_first_frame": test_ring_first_frame();
       "ring_frame_in_reset": test_ring_frame_in_reset();
       "bist_result_reset": test_bist_result_reset();
+      "por_tail_read": test_por_tail_read();
+      "por_tail_write": test_por_tail_write();
+      "por_first_frame": test_por_first_frame();
       default: report_error($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
