@@ -34,35 +34,60 @@ diff -ruN a/rtl/response_buffer.sv b/rtl/response_buffer.sv
 diff -ruN a/rtl/ring_slave.sv b/rtl/ring_slave.sv
 --- a/rtl/ring_slave.sv
 +++ b/rtl/ring_slave.sv
-@@ -1,8 +1,10 @@
+@@ -1,8 +1,12 @@
  // Register ring node 1 on ring_clk. Frames pass with one cycle of delay, a read replaces
  // bytes 2 to 5 with the value taken as byte 1 arrives, and a write lands as byte 5
 -// arrives. COMMIT copies the register set into the held copy, which the core reads and
 -// which stays unchanged while the commit is pending. Core status comes in through
 -// synchronizers, and the BIST result and frame count are captured under them.
 +// arrives. A frame begins only where ring_in_frame rises, so the tail of a frame that
-+// began in a ring reset is neither parsed nor passed on. COMMIT copies the register set
++// began in any reset is neither parsed nor passed on. COMMIT copies the register set
 +// into the held copy, which the core reads and which stays unchanged while the commit is
-+// pending. Core status comes in through synchronizers, and the BIST result and frame
-+// count through samples that must agree twice in a row.
++// pending. The register set, the held copy's load and the pending commit see the ring
++// reset only through a synchronizer, so none of them changes between clock edges. Core
++// status comes in through synchronizers, and the BIST result and frame count through
++// samples that must agree twice in a row.
  module ring_slave (
      input  logic        ring_clk,
      input  logic        rst_n,
-@@ -159,6 +161,21 @@
+@@ -49,6 +53,24 @@
+     localparam logic [7:0] ADDRESS_BIST_RESULT = 8'h24;
+     localparam logic [7:0] ADDRESS_FRAME_COUNT = 8'h28;
+ 
++    // Reset values of the register set and its held copy
++    localparam logic [15:0] FRAME_SIZE_RESET = 16'h87F0;
++    localparam logic [15:0] REF_STRIDE_RESET = 16'd240;
++    localparam logic [15:0] FIELD_STRIDE_RESET = 16'd120;
++    localparam logic [7:0]  COST_WEIGHTS_RESET = 8'h81;
++
++    // Ring reset as a level on ring_clk edges
++    // It falls at the second or third edge after the ring reset and rises two
++    // edges after it.
++    logic ring_enable;
++
++    bit_sync u_ring_enable_sync (
++        .clk   (ring_clk),
++        .rst_n (power_on_rst_n),
++        .d     (rst_n),
++        .q     (ring_enable)
++    );
++
+     // Synchronizers from the core
+     logic commit_acknowledge_sync;
+     logic bist_acknowledge_sync;
+@@ -159,6 +181,19 @@
          endcase
      end
  
-+    // ring_in_frame one cycle back. Only the power-on reset clears it, so that a ring
-+    // reset that ends inside a frame does not make its tail look like a frame start.
++    // ring_in_frame one cycle back
++    // It has no reset, so that after any reset it holds ring_in_frame of the
++    // last cycle in reset, and the tail of a frame that began then is no frame
++    // start.
 +    logic frame_previous;
 +    logic frame_open;
 +
-+    always_ff @(posedge ring_clk or negedge power_on_rst_n) begin
-+        if (!power_on_rst_n) begin
-+            frame_previous <= 1'b0;
-+        end else begin
-+            frame_previous <= ring_in_frame;
-+        end
++    always_ff @(posedge ring_clk) begin
++        frame_previous <= ring_in_frame;
 +    end
 +
 +    assign frame_open = ring_in_frame && (!frame_previous || ring_out_frame);
@@ -70,7 +95,7 @@ diff -ruN a/rtl/ring_slave.sv b/rtl/ring_slave.sv
      always_ff @(posedge ring_clk or negedge rst_n) begin
          if (!rst_n) begin
              byte_index <= 3'd0;
-@@ -171,9 +188,9 @@
+@@ -171,9 +206,9 @@
              ring_out_data <= 8'd0;
              ring_out_frame <= 1'b0;
          end else begin
@@ -82,7 +107,122 @@ diff -ruN a/rtl/ring_slave.sv b/rtl/ring_slave.sv
                  byte_index <= 3'd0;
              end else begin
                  if (byte_index != 3'd6) begin
-@@ -321,27 +338,63 @@
+@@ -213,23 +248,31 @@
+     assign set_write = write_now && (address >= ADDRESS_FRAME_SIZE)
+                        && (address <= ADDRESS_COST_WEIGHTS);
+ 
+-    // The gate also opens in reset, so that the reset value is applied on a
+-    // clock edge too and not only on the reset's own falling edge
++    // The ring reset returns the set to its reset values at a clock edge,
++    // through ring_enable, so that a held-copy load never meets a set that is
++    // changing between edges.
+     clock_gate u_set_gate (
+         .clk         (ring_clk),
+-        .enable      (set_write || !rst_n),
++        .enable      (set_write || !ring_enable),
+         .test_enable (scan_en),
+         .gated_clk   (set_clk)
+     );
+ 
+-    always_ff @(posedge set_clk or negedge rst_n) begin
+-        if (!rst_n) begin
+-            frame_size <= 16'h87F0;
++    always_ff @(posedge set_clk or negedge power_on_rst_n) begin
++        if (!power_on_rst_n) begin
++            frame_size <= FRAME_SIZE_RESET;
++            ref_base <= 24'd0;
++            ref_stride <= REF_STRIDE_RESET;
++            field_base <= 24'd0;
++            field_stride <= FIELD_STRIDE_RESET;
++            cost_weights <= COST_WEIGHTS_RESET;
++        end else if (!ring_enable) begin
++            frame_size <= FRAME_SIZE_RESET;
+             ref_base <= 24'd0;
+-            ref_stride <= 16'd240;
++            ref_stride <= REF_STRIDE_RESET;
+             field_base <= 24'd0;
+-            field_stride <= 16'd120;
+-            cost_weights <= 8'h81;
++            field_stride <= FIELD_STRIDE_RESET;
++            cost_weights <= COST_WEIGHTS_RESET;
+         end else if (set_write) begin
+             case (address)
+                 ADDRESS_FRAME_SIZE: frame_size <= write_value[15:0];
+@@ -247,12 +290,25 @@
+     // Commit: the held copy is loaded once and kept while the commit is pending. Only the
+     // power-on reset clears it, because a frame start just after a ring reset may still
+     // take it.
+-    logic commit_write;
++    // The load enable comes only from registers that change on ring_clk edges alone, so
++    // that a ring reset cannot pulse it. commit_armed is taken with byte 4, from byte 2's
++    // bit 0 (write_bytes[8] then), and stands for a COMMIT write in byte 5. commit_pending
++    // sees the ring reset through ring_enable, so a commit that is pending blocks the load
++    // until the edge that clears it.
++    logic commit_armed;
+     logic held_load;
+     logic held_clk;
+ 
+-    assign commit_write = write_now && (address == ADDRESS_CONTROL) && write_value[0];
+-    assign held_load = commit_write && !commit_pending;
++    always_ff @(posedge ring_clk or negedge power_on_rst_n) begin
++        if (!power_on_rst_n) begin
++            commit_armed <= 1'b0;
++        end else begin
++            commit_armed <= frame_open && for_node && write_frame && (byte_index == 3'd4)
++                            && (address == ADDRESS_CONTROL) && write_bytes[8];
++        end
++    end
++
++    assign held_load = ring_in_frame && commit_armed && !commit_pending && ring_enable;
+ 
+     clock_gate u_held_gate (
+         .clk         (ring_clk),
+@@ -263,12 +319,12 @@
+ 
+     always_ff @(posedge held_clk or negedge power_on_rst_n) begin
+         if (!power_on_rst_n) begin
+-            held_frame_size <= 16'h87F0;
++            held_frame_size <= FRAME_SIZE_RESET;
+             held_ref_base <= 24'd0;
+-            held_ref_stride <= 16'd240;
++            held_ref_stride <= REF_STRIDE_RESET;
+             held_field_base <= 24'd0;
+-            held_field_stride <= 16'd120;
+-            held_cost_weights <= 8'h81;
++            held_field_stride <= FIELD_STRIDE_RESET;
++            held_cost_weights <= COST_WEIGHTS_RESET;
+         end else if (held_load) begin
+             held_frame_size <= frame_size;
+             held_ref_base <= ref_base;
+@@ -279,14 +335,24 @@
+         end
+     end
+ 
+-    always_ff @(posedge ring_clk or negedge rst_n) begin
+-        if (!rst_n) begin
++    // The ring reset clears the request at once and the pending bit through
++    // ring_enable
++    always_ff @(posedge ring_clk or negedge power_on_rst_n) begin
++        if (!power_on_rst_n) begin
++            commit_pending <= 1'b0;
++        end else if (!ring_enable) begin
+             commit_pending <= 1'b0;
+-            commit_request <= 1'b0;
+         end else if (held_load) begin
+             commit_pending <= 1'b1;
+         end else if (commit_request && commit_acknowledge_sync) begin
+             commit_pending <= 1'b0;
++        end
++    end
++
++    always_ff @(posedge ring_clk or negedge rst_n) begin
++        if (!rst_n) begin
++            commit_request <= 1'b0;
++        end else if (commit_request && commit_acknowledge_sync) begin
+             commit_request <= 1'b0;
+         end else if (commit_pending && !commit_acknowledge_sync) begin
+             commit_request <= 1'b1;
+@@ -321,27 +387,63 @@
          end
      end
  
