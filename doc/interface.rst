@@ -212,8 +212,8 @@ one cycle after the request was taken.  Responses have no backpressure.
 ``clk``, also across a core reset.  ``por_n`` clears them at once.  A core
 reset reaches the request registers through a two-stage synchronizer, so
 ``ref_req_valid`` falls at the second or third rising edge after ``rst_n``
-falls.  Up to then the port can still offer requests that were queued before
-the reset.  A request taken at any edge, the last ones included, is counted as
+falls.  Up to then the port can still offer requests for the running frame,
+also ones queued after ``rst_n`` fell.  A request taken at any edge, the last ones included, is counted as
 outstanding, and its response is dropped (see Resets).
 
 The estimator keeps requests outstanding plus words held in its response buffer
