@@ -97,6 +97,10 @@ set route_upper_adjustment 0.05
 set antenna_margin 20
 
 # ECO on the routed database
+# Sign-off's extraction: ours read the request walk's path from frame_height
+# as met, and sign-off read it 0.104 ns short (R16), as on release 5.0's top
+# on the same outline (RL9)
+set extract_from_def 1
 # Our extraction read setup up to 0.09 ns better and fast hold 0.022 ns better
 # than sign-off's (runs T9 and T12), so the margins cover that gap.
 # At 6.667 ns the ECO's repair aims 0.15 ns above zero, since the flow's own
