@@ -96,6 +96,10 @@ set route_upper_adjustment 0.05
 set antenna_margin 20
 
 # ECO on the routed database
+# Sign-off's extraction: ours left a partition 2 candidate pin 0.031 ns short
+# of hold and a rebuffer at 326 fF against the 300 fF limit at sign-off (R16),
+# both read as met in the flow
+set extract_from_def 1
 # Our extraction read setup up to 0.09 ns better and fast hold 0.022 ns better
 # than sign-off's (runs T9 and T12), so the margins cover that gap. The
 # setup repair aims at 0.4 ns, as the low-power part's does: on the top
