@@ -30,6 +30,7 @@ COL4_TOP := $(COL4)/top
 col4_vars = SCORER=$(COL4_SCORER) SCORER_RTL="$(addprefix $(COL4_TREE)/,$(SCORER_RTL))" \
     SCORER_SETTINGS=flow/candidate_scorer_col4.tcl \
     TOP=$(COL4_TOP) TOP_RTL="$(addprefix $(COL4_TREE)/,$(TOP_RTL))" TOP_SETTINGS=flow/top_settings_col4.tcl \
+    TOP_SDC=constraints/motion_estimator_col4_layout.sdc TOP_SDC_STEM=constraints/motion_estimator \
     SCORER_CONFIG=signoff/candidate_scorer_col4.toml TOP_CONFIG=signoff/motion_estimator_col4.toml \
     SCORER_EXTRA_CONFIG=signoff/candidate_scorer_col4_extra.toml TOP_EXTRA_CONFIG=signoff/motion_estimator_col4_extra.toml \
     SCORER_SIGNOFF=$(COL4)/signoff_scorer TOP_SIGNOFF=$(COL4)/signoff_top \
