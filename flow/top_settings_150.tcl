@@ -56,6 +56,15 @@ set fetch_region_margin 20.0
 set reset_cells {u_core_reset.*}
 set reset_box_width 60.0
 set reset_box_height 40.0
+# Partition pin stages
+# The stages next to each partition's pins (the shared and candidate buses'
+# last, the scores' first) are held beside those pins, with ? for each
+# bracket, as the QHD part's are on the same outline. Left free in R16,
+# u_scorer_2's candidate stage gave its route to cand_dy[1] 62.9% of the
+# period in flat timing, against the top's 60%.
+set pin_stage_registers {g_partition?%d?.u_shared_pin.* g_partition?%d?.u_candidate_pin.* g_partition?%d?.u_score_arm.*}
+set pin_stage_width 140.0
+set pin_stage_margin 30.0
 set pin_top_share 0.60
 set output_budget_margin 0.4
 set input_budget_margin 0.9
@@ -102,15 +111,23 @@ set antenna_margin 20
 # on the same outline (RL9)
 set extract_from_def 1
 # Our extraction read setup up to 0.09 ns better and fast hold 0.022 ns better
-# than sign-off's (runs T9 and T12), so the margins cover that gap.
-# At 6.667 ns the ECO's repair aims 0.15 ns above zero, since the flow's own
-# extraction reads setup up to 0.09 ns better than sign-off's
+# than sign-off's (runs T9 and T12). At 6.667 ns the ECO's repair aims 0.15 ns
+# above zero. On sign-off's extraction, aims of 0.4 ns and 0.15 ns left the
+# same two field BIST ends short as these (R16's fourth and fifth layouts of
+# release 2.0), with 888 more hold cells.
 set eco_setup_margin 0.15
+# The ECO's setup repair takes out no buffers, as the QHD part's doesn't
+set eco_setup_options -skip_buffer_removal
 # Sign-off read the hold of a current-block SRAM's BIST data pin 0.025 ns
 # worse than the flow in the sixth run (-0.016 ns against +0.009 ns), so the
 # ECO's hold repair aims higher than release 1.2's
 set eco_hold_margin 0.08
 set eco_trim_hold_cells 1
+# Hold repair adds cells only where an end misses its margin, as the QHD
+# part's does. Without it, on sign-off's extraction, the ECO put delay cells
+# on the fetch response bits into the response buffer, whose setup then read
+# 0.96 ns short (R16's third layout of release 2.0).
+set hold_repair_options $::env(HOLD_REPAIR_FEWEST)
 # Buffer of an input port whose own buffer setup repair took out (GT8)
 set port_buffer_cell sg13g2_buf_4
 set eco_cap_margin 20
@@ -119,6 +136,8 @@ set spare_share 0.02
 # Each group holds all eight spare types. The groups are laid down 135 um
 # apart at most, which leaves 15 um of the 150 um limit for legal placement.
 set spare_every_type 1
+# A group laid down in a pin stage box joins the box, as in the QHD part
+set spare_in_pin_stage_boxes 1
 set spare_reach 135.0
 set spare_limit 150.0
 set spare_tie sg13g2_tielo

@@ -119,6 +119,11 @@ set eco_setup_options -skip_buffer_removal
 # ns at sign-off).
 set eco_hold_margin 0.15
 set eco_trim_hold_cells 1
+# Hold repair adds cells only where an end misses its margin, as the QHD
+# part's does. Without it, the ECO's last hold repair put in 1,293 cells, and
+# a path from frame_width into the candidate generator stayed 0.143 ns short
+# of setup (R16).
+set hold_repair_options $::env(HOLD_REPAIR_FEWEST)
 # Buffer of an input port whose own buffer setup repair took out (GT8)
 set port_buffer_cell sg13g2_buf_4
 set eco_cap_margin 20
