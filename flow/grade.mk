@@ -30,6 +30,7 @@ grade_vars = SCORER=$(GRADE_SCORER) SCORER_RTL="$(addprefix $(GRADE_TREE)/,$(SCO
     SCORER_SDC=constraints/candidate_scorer_150.sdc SCORER_SETTINGS=flow/candidate_scorer_150.tcl \
     TOP=$(GRADE_TOP) TOP_RTL="$(addprefix $(GRADE_TREE)/,$(TOP_RTL))" \
     TOP_SDC=constraints/motion_estimator_150_layout.sdc TOP_SDC_STEM=constraints/motion_estimator_150 TOP_SETTINGS=flow/top_settings_150.tcl \
+    TOP_ECO_ROUNDS=2 \
     SCORER_CONFIG=signoff/candidate_scorer_150.toml TOP_CONFIG=signoff/motion_estimator_150.toml \
     SCORER_EXTRA_CONFIG=signoff/candidate_scorer_150_extra.toml TOP_EXTRA_CONFIG=signoff/motion_estimator_150_extra.toml \
     SCORER_SIGNOFF=$(GRADE)/signoff_scorer TOP_SIGNOFF=$(GRADE)/signoff_top \

@@ -69,6 +69,7 @@ lp_vars = SCORER=$(LP_SCORER) SCORER_RTL="$(LP_SCORER_RTL)" \
     SCORER_SDC=constraints/candidate_scorer_lp.sdc SCORER_SETTINGS=flow/candidate_scorer_lp.tcl \
     TOP=$(LP_TOP) TOP_RTL="$(LP_TOP_RTL)" \
     TOP_SDC=constraints/motion_estimator_lp.sdc TOP_SDC_STEM=constraints/motion_estimator_lp TOP_SETTINGS=flow/top_settings_lp.tcl \
+    TOP_ECO_ROUNDS=2 \
     SCORER_CONFIG=signoff/candidate_scorer_lp.toml TOP_CONFIG=signoff/motion_estimator_lp.toml \
     SCORER_EXTRA_CONFIG=signoff/candidate_scorer_lp_extra.toml TOP_EXTRA_CONFIG=signoff/motion_estimator_lp_extra.toml \
     SCORER_SIGNOFF=$(LP)/signoff_scorer TOP_SIGNOFF=$(LP)/signoff_top \

@@ -47,7 +47,7 @@ qhd_vars = SCORER=$(GRADE_SCORER) SCORER_RTL="$(addprefix $(GRADE_TREE)/,$(SCORE
     SCORER_FINAL_GDS=$(GRADE_SCORER)/final.gds SCORER_PATCH= \
     TOP=$(QHD_TOP) TOP_RTL="$(QHD_TOP_RTL)" FIELD=$(QHD_FIELD) \
     TOP_SDC=constraints/motion_estimator_qhd_layout.sdc TOP_SDC_STEM=constraints/motion_estimator_qhd \
-    TOP_SETTINGS=flow/top_settings_qhd.tcl \
+    TOP_SETTINGS=flow/top_settings_qhd.tcl TOP_ECO_ROUNDS=2 \
     TOP_CONFIG=signoff/motion_estimator_qhd.toml TOP_EXTRA_CONFIG=signoff/motion_estimator_qhd_extra.toml \
     TOP_SIGNOFF=$(QHD_TOP_SIGNOFF) TOP_FINAL_DEF=$(QHD_TOP)/final.def TOP_FINAL_GDS=$(QHD_TOP)/final.gds TOP_PATCH= \
     CHECKS=$(QHD_CHECKS) RELEASE_SCORER=$(QHD)/release_scorer RELEASE_TOP=$(QHD)/release_top \

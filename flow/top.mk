@@ -184,13 +184,27 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 
 top-eco: $(TOP)/eco.odb
 
+# A second ECO round on the first one's database, for a layout whose make
+# sets TOP_ECO_ROUNDS = 2: the misses that the first round's routing leaves
+TOP_ECO_ROUNDS ?= 1
+TOP_ECO_LAST = $(TOP)/$(if $(filter 2,$(TOP_ECO_ROUNDS)),eco2,eco).odb
+
+$(TOP)/eco2.stamp: $(TOP)/eco.odb FORCE
+	@$(STAMP) $@ $(TOP)/eco.odb flow/top_eco.tcl flow/top_extract.tcl flow/extract_def.tcl scripts/spef_corner.py $(TOP_CORNER_COMMON) \
+	    --text "$(TOP_FAST_LIBS) $(DONT_USE) $(SPEF_SCALE_slow) $(SPEF_SCALE_fast)"
+
+$(TOP)/eco2.odb: $(TOP)/eco2.stamp
+	ECO_INPUT=$(TOP)/eco.odb ECO_NAME=eco2 $(top_env) $(TOP_LAYOUT) flow/top_eco.tcl > $(TOP)/eco2.log 2>&1 \
+	    || { tail -20 $(TOP)/eco2.log; exit 1; }
+	cat $(TOP)/reports/eco2.txt
+
 # Final database, DEF, netlist and routed timing
-$(TOP)/final.stamp: $(TOP)/eco.odb FORCE
-	@$(STAMP) $@ $(TOP)/eco.odb flow/top_final.tcl flow/top_extract.tcl flow/extract_def.tcl scripts/spef_corner.py $(TOP_CORNER_COMMON) \
+$(TOP)/final.stamp: $(TOP_ECO_LAST) FORCE
+	@$(STAMP) $@ $(TOP_ECO_LAST) flow/top_final.tcl flow/top_extract.tcl flow/extract_def.tcl scripts/spef_corner.py $(TOP_CORNER_COMMON) \
 	    --text "$(TOP_FAST_LIBS) $(SPEF_SCALE_slow) $(SPEF_SCALE_fast)"
 
 $(TOP)/final.def: $(TOP)/final.stamp
-	$(top_env) $(TOP_LAYOUT) flow/top_final.tcl > $(TOP)/final.log 2>&1 \
+	FINAL_INPUT=$(TOP_ECO_LAST) $(top_env) $(TOP_LAYOUT) flow/top_final.tcl > $(TOP)/final.log 2>&1 \
 	    || { tail -20 $(TOP)/final.log; exit 1; }
 	cat $(TOP)/reports/final.txt
 

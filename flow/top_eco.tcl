@@ -3,7 +3,14 @@
 # repairs change are routed again.
 
 source flow/top_read_corners.tcl
-read_db $build/route.odb
+
+# A second round, where the layout asks for one, starts from the first
+# round's database and writes its own files. It recovers no power.
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+read_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build/route.odb"}]
+if {$eco_name ne "eco"} {
+    unset -nocomplain power_recovery_margin
+}
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 source flow/top_scan_paths.tcl
@@ -41,7 +48,7 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-extract_corners $build/eco.spef
+extract_corners $build/$eco_name.spef
 reread_constraints
 puts [format "eco: before, setup %.3f ns slow, hold %.3f ns slow, %.3f ns fast" \
     [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
@@ -216,7 +223,7 @@ if {[llength $obstructions] == 0} {
 }
 global_route -end_incremental
 
-detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer Metal1 \
+detailed_route -output_drc $reports/${eco_name}_drc.rpt -bottom_routing_layer Metal1 \
     -top_routing_layer $max_signal_layer -verbose 1
 foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
@@ -225,19 +232,19 @@ filler_placement $gap_fill_cells
 global_connect
 check_placement
 
-extract_corners $build/eco.spef
+extract_corners $build/$eco_name.spef
 reread_constraints
 puts [format "eco: after, setup %.3f ns slow, hold %.3f ns slow, %.3f ns fast" \
     [worst_slack -max -scene slow] [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
 
 set drc_count [llength [regexp -all -inline -line {^violation type} \
-    [read [set handle [open $reports/eco_drc.rpt]]]]]
+    [read [set handle [open $reports/${eco_name}_drc.rpt]]]]]
 close $handle
-set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
-set report [open $reports/eco.txt w]
+set antenna_count [check_antennas -report_file $reports/${eco_name}_antenna.rpt]
+set report [open $reports/$eco_name.txt w]
 puts $report "eco_nets $touched"
 puts $report "router_violations $drc_count"
 puts $report "antenna_violations $antenna_count"
 close $report
 
-write_db $build/eco.odb
+write_db $build/$eco_name.odb

@@ -1,7 +1,7 @@
 # Final database, DEF and netlist of the routed top, with its routed timing
 
 source flow/top_read_corners.tcl
-read_db $build/eco.odb
+read_db $::env(FINAL_INPUT)
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 source flow/top_scan_paths.tcl
