@@ -52,11 +52,11 @@ COL4_MAKE_COMMAND = $(MAKE) --no-print-directory $(col4_vars)
 # Release 3.0's partition, rebuilt by the derivative's make, must match the
 # files that R8 signed off byte for byte. The netlist's value is that of R8's
 # hand-off manifest, whose netlist is a copy of this final.v. The top's values
-# are those of run R15, which signed it off.
+# are those of run R17, which signed it off.
 RELEASE30_SCORER_GDS_SHA256 := b95970e70d24e6f75eaf9f45a319ec0e2175ca48ba87d28379a67bbc898abc25
 RELEASE30_SCORER_NETLIST_SHA256 := 38f49b7bbb16adb3b66412f1f4498658ea0ae52ce24c4bb0ad05c0075db8f45d
-RELEASE30_TOP_GDS_SHA256 := 35f698f1de8d59ae079fa574a12ef0ea95198f60512a557c9f7ca5da9d24649f
-RELEASE30_TOP_NETLIST_SHA256 := 8bf5fca7831b5a762999fad1915c60b46a33bf9b3fbe923939c57733e15353c3
+RELEASE30_TOP_GDS_SHA256 := c36d39c996b7b3b9a5031cb07173d88513d7d187fafcefef19e0850c071f8375
+RELEASE30_TOP_NETLIST_SHA256 := 7a6bfd48624028b90c824044e7c5d7f32beb040e12b3f06bd9694837f9c35298
 RELEASE30_SCORER_HASHES = $(RELEASE30_SCORER_GDS_SHA256) $(COL4_SCORER)/final.gds \
     $(RELEASE30_SCORER_NETLIST_SHA256) $(COL4_SCORER)/final.v
 RELEASE30_HASHES = $(RELEASE30_SCORER_HASHES) \

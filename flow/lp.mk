@@ -91,11 +91,11 @@ LP_MAKE_COMMAND = $(MAKE) --no-print-directory $(lp_vars)
 # Release 4.0's partition, rebuilt by the part's make, must match the files
 # that R12 signed off and R13 built again byte for byte. The values are those
 # of R13's hand-off manifest, whose netlist is a copy of this final.v. The
-# top's values are those of run R15, which signed it off.
+# top's values are those of run R17, which signed it off.
 RELEASE40_SCORER_GDS_SHA256 := f2408446a55825ee0fd21f4aef4a30f1358ab24bf30ea4fb3adf602a06d572de
 RELEASE40_SCORER_NETLIST_SHA256 := be81706dc47103bd85a9364bf042e2e7dc38d0f430cdef6da25fa49cb318a5a5
-RELEASE40_TOP_GDS_SHA256 := 340cf69f0cd4cff957943d8c6a8c0bdce925772871ae3fbf1949c4d354f497f9
-RELEASE40_TOP_NETLIST_SHA256 := 964c4314ecb60a1c6ccae765fa114880272924c5c9e927660fb0f1544dbecafc
+RELEASE40_TOP_GDS_SHA256 := 6c8587bc341a5047123f52fdbc56dbaf0eb1e095bf18dd29e664f21323c4d0f9
+RELEASE40_TOP_NETLIST_SHA256 := 788ade2d5683fbb477808a67bec57b92b96fe59a7f4a7dd697f4616944447f9e
 RELEASE40_SCORER_HASHES = $(RELEASE40_SCORER_GDS_SHA256) $(LP_SCORER)/final.gds \
     $(RELEASE40_SCORER_NETLIST_SHA256) $(LP_SCORER)/final.v
 RELEASE40_HASHES = $(RELEASE40_SCORER_HASHES) \

@@ -63,10 +63,10 @@ qhd_vars = SCORER=$(GRADE_SCORER) SCORER_RTL="$(addprefix $(GRADE_TREE)/,$(SCORE
     TOP_FINAL_TARGET=top-final TOP_HANDOFF_TARGET=top-handoff
 QHD_MAKE_COMMAND = $(MAKE) --no-print-directory $(qhd_vars)
 
-# Release 5.0's top, against the values of run R15, which signed it
+# Release 5.0's top, against the values of run R17, which signed it
 # off. Its partition is release 2.0's (release20-scorer-hashes).
-RELEASE50_TOP_GDS_SHA256 := b70ce196ffaef1a3a24635ef94737a5b66667048b6b65f36a878f81cab17cb96
-RELEASE50_TOP_NETLIST_SHA256 := 3ef4408b495aacded5690b0308b718f4dc1cf9d1d68835a56a387a4c15c13e38
+RELEASE50_TOP_GDS_SHA256 := 2e963a78411798c064039335264b0faba5dece8484392fb04e54a633703dbb82
+RELEASE50_TOP_NETLIST_SHA256 := b072ed7d73675a43298f46181e87eb38634a718edc20e257cbae0095d549da40
 RELEASE50_HASHES = $(RELEASE20_SCORER_HASHES) \
     $(RELEASE50_TOP_GDS_SHA256) $(QHD_TOP)/final.gds $(RELEASE50_TOP_NETLIST_SHA256) $(QHD_TOP)/final.v
 
