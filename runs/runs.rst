@@ -1140,6 +1140,69 @@ macros where noted.
      -
      - 0 markers
      - 43 to 77 minutes each
+   * - RB2
+     - every product, top
+     - the reset crossing testbench with ``por_tail_read``, ``por_tail_write`` and ``por_first_frame`` (``make reset-bench``, in both simulators)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10 of 40 runs fail on commit 3d0b2be's RTL, 40 of 40 pass on cdcdd17's (runs/ring_resets.rst)
+   * - RD2
+     - every product, top
+     - the reset crossing listing on the held copy's load
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3d0b2be's RTL without the open entry: 36 pairs into ``held_*`` taken by no entry; cdcdd17's: none on any product, one entry open
+   * - R16
+     - every product, both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 3e7d0ec
+     - +0.212 release 1.2 top (slow)
+     - 0
+     - +0.111 release 1.2 top (fast)
+     - 
+     - 0 router, 0 sign-off DRC, LVS clean on release 1.2
+     - SIGNOFF PASS for every partition and release 1.2's top; the other four tops failed by 0.03 to 0.51 ns (runs/ring_resets.rst)
+   * - RL12 to RL18
+     - releases 2.0 to 5.0, top
+     - closure of R16's failed tops: sign-off's extraction, layout SDCs, pin stage boxes, hold repair at missed ends, a second ECO round
+     - see runs/ring_resets.rst
+     - 
+     - 
+     - 
+     - 0 router
+     - kept: RL16 (release 3.0) and RL18 (releases 2.0, 4.0, 5.0)
+   * - R17
+     - releases 2.0 to 5.0, both
+     - each product's ``make signoff-releaseNN SIGNOFF_FLAGS=--record`` in a build begun empty from a clean checkout
+     - +0.124, +0.215, +0.198, +0.099 (slow)
+     - 0
+     - +0.077, +0.121, +0.150, +0.079 (fast)
+     - 
+     - 0 router, 0 sign-off DRC, LVS clean
+     - SIGNOFF PASS for every partition and top; 140.87, 111.51, 77.95 and 144.37 mW
+   * - C28 to C32
+     - every product, both
+     - ``make checks`` in R16 (release 1.2) and R17
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8 of 8 pass on every product (runs/checks.rst)
+   * - X31
+     - release 1.2, top
+     - the kit's extra DRC rules on R16's top GDS (``make drc-extra-top``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS, 0 markers
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
@@ -1150,7 +1213,7 @@ col4.rst (CB1 to CB4, CP1, CP2, CS1 to CS4, CT1 to CT4, CC1, R8),
 lowpower.rst (LB1 to LP16, LS1 to LS10, R9 to R13), power_r9_lp.rst,
 top_power.rst (G1 to G3),
 partition_fill.rst, fill_extra_rules.rst (X1 to X23), bench.rst (B1 to B14, M1
-to M11), checks.rst (C1 to C27), resets.rst (RB1, RD1, RL1 to RL11, R15), qhd.rst (QB1, QM1, QT1 to QT3, QL1 to
+to M11), checks.rst (C1 to C32), resets.rst (RB1, RD1, RL1 to RL11, R15), ring_resets.rst (RB2, RD2, R16, RL12 to RL18, R17), qhd.rst (QB1, QM1, QT1 to QT3, QL1 to
 QL5, QS1 to QS6, R14, X24, X25),
 verification.rst (V1 to V8); reports_r3/, reports_r5/ and reports_r6/ hold
 the report excerpts of R3, R5 and R6, reports_r7_grade/ those of the
