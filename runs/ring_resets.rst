@@ -289,7 +289,12 @@ Sign-off's ``lock`` check read N/A in R16's sign-offs of release 1.2's two
 levels and of release 2.0's partition, whose verdict the QHD part took,
 because R16's checkout had no copy of the locked files beside it.  ``signoff
 lock`` on the repository passed (59 files).  runs/signoff.csv holds every
-configuration's R16 or R17 figures.
+configuration's R16 or R17 figures.  Hand-off views: ``make handoff
+HANDOFF_RUN=R16``, and ``grade-handoff``, ``col4-handoff``, ``lp-handoff`` and
+``qhd-handoff`` with ``HANDOFF_RUN=R17`` (runs/handoff_manifest_r16.txt and
+runs/handoff_manifest_r17_*.txt), whose GDS digests are the recorded ones.
+The manifests say "with uncommitted changes" because the runs' checkouts
+held the runs/signoff.csv that ``--record`` had written.
 
 Not done or not finished:
 
@@ -299,8 +304,8 @@ Not done or not finished:
 * The kit's extra DRC rules passed on release 1.2's top GDS (X31, no
   marker, 32 minutes).  On release 3.0's top the kernel killed the largest
   deck when the memory ran out (2 of 3 items passed), and a second run was
-  started.  The runs on releases 4.0 and 5.0 were stopped to free memory,
-  and release 2.0's had not ended when these records were written.  The
+  started.  The kernel killed the same deck on release 2.0's top at the same
+  time, and the runs on releases 4.0 and 5.0 were stopped to free memory.  The
   partition GDS files, unchanged, passed them in R15's build (X26 to X30).
 * The static drop at 1.25 times the workload's power is summed in
   doc/checklist.rst, section Static drop at 1.25 times the power, for every
