@@ -7,8 +7,8 @@ The motion estimator is judged at two levels, the partition
 (``candidate_scorer``, placed four times) and the top (``motion_estimator``).
 Every target of the specification has a row below, with its limit, the figure
 that the named run measured, and whether it passes.  A row whose figure could
-not be found reads "not measured" and stays open.  574 rows pass and 9 are open
-in all, 112 and 2 of them under `Release 2.0, the 150 MHz grade`_, 108 and 2 of
+not be found reads "not measured" and stays open.  575 rows pass and 8 are open
+in all, 112 and 2 of them under `Release 2.0, the 150 MHz grade`_, 109 and 1 of
 them under `Release 3.0, the four-column derivative`_, 115 and 2 of them under
 `Release 4.0, the low-power part`_, 113 and 2 of them under `Release 5.0, the
 QHD part`_.
@@ -28,27 +28,27 @@ Runs
      - partition
      - whole sign-off of ``candidate_scorer_eco1``
      - SIGNOFF PASS
-     - cf9c8d5
+     - f8daca4
    * - R16
      - top
      - whole sign-off of ``motion_estimator_eco1``
      - SIGNOFF PASS
-     - cf9c8d5
+     - f8daca4
    * - C28
      - both
      - the project's checks (``make checks``)
      - 8 of 8 checks pass
-     - cf9c8d5
+     - f8daca4
    * - X26
      - partition
      - DRC with the kit's extra rules (``candidate_scorer_eco1_extra``)
      - not read: ``build/eco1/drc_extra_scorer/report.json`` is missing
-     - cf9c8d5
+     - f8daca4
    * - X31
      - top
      - DRC with the kit's extra rules (``motion_estimator_eco1_extra``)
      - drc pass
-     - cf9c8d5
+     - f8daca4
 
 Timing
 ------
@@ -1011,27 +1011,27 @@ Runs
      - partition
      - whole sign-off of ``candidate_scorer_150``
      - SIGNOFF PASS
-     - cf9c8d5
+     - f8daca4
    * - R17
      - top
      - whole sign-off of ``motion_estimator_150``
      - SIGNOFF PASS
-     - cf9c8d5
+     - f8daca4
    * - C29
      - both
      - the project's checks (``make grade-checks``)
      - 8 of 8 checks pass
-     - cf9c8d5
+     - f8daca4
    * - X27
      - partition
      - DRC with the kit's extra rules (``candidate_scorer_150_extra``)
      - not read: ``build/g150/drc_extra_scorer/report.json`` is missing
-     - cf9c8d5
+     - f8daca4
    * - X32
      - top
      - DRC with the kit's extra rules (``motion_estimator_150_extra``)
-     - not read: ``build/g150/drc_extra_top/report.json`` is missing
-     - cf9c8d5
+     - drc error
+     - f8daca4
 
 Timing
 ~~~~~~
@@ -1877,7 +1877,7 @@ Open rows
    * - DRC on the filled GDS, with the kit's extra rules
      - top
      - X32
-     - ``build/g150/drc_extra_top/report.json`` is missing
+     - klayout exited with -9: Warning: ... further warnings of this kind are not shown
 
 These pending rows of the sign-off configuration carry no row of the checklist:
 
@@ -1903,7 +1903,7 @@ Release 3.0, the four-column derivative
 ---------------------------------------
 
 This part judges every target again on its own runs, against the limits of its
-own configurations.  108 rows pass and 2 are open.
+own configurations.  109 rows pass and 1 are open.
 
 Runs
 ~~~~
@@ -1920,27 +1920,27 @@ Runs
      - partition
      - whole sign-off of ``candidate_scorer_col4``
      - SIGNOFF PASS
-     - cf9c8d5
+     - f8daca4
    * - R17
      - top
      - whole sign-off of ``motion_estimator_col4``
      - SIGNOFF PASS
-     - cf9c8d5
+     - f8daca4
    * - C30
      - both
      - the project's checks (``make col4-checks``)
      - 8 of 8 checks pass
-     - cf9c8d5
+     - f8daca4
    * - X28
      - partition
      - DRC with the kit's extra rules (``candidate_scorer_col4_extra``)
      - not read: ``build/col4/drc_extra_scorer/report.json`` is missing
-     - cf9c8d5
+     - f8daca4
    * - X33
      - top
      - DRC with the kit's extra rules (``motion_estimator_col4_extra``)
-     - not read: ``build/col4/drc_extra_top/report.json`` is missing
-     - cf9c8d5
+     - drc pass
+     - f8daca4
 
 Timing
 ~~~~~~
@@ -2562,9 +2562,9 @@ Physical verification
    * - DRC on the filled GDS, with the kit's extra rules
      - top
      - 0 violations
-     - not measured
+     - 0 violations (ran 862 KLayout rules, density), on the GDS of run R17
      - X33
-     - open
+     - pass
    * - LVS on the filled GDS
      - top
      - clean
@@ -2746,10 +2746,6 @@ Open rows
      - partition
      - X28
      - ``build/col4/drc_extra_scorer/report.json`` is missing
-   * - DRC on the filled GDS, with the kit's extra rules
-     - top
-     - X33
-     - ``build/col4/drc_extra_top/report.json`` is missing
 
 These pending rows of the sign-off configuration carry no row of the checklist:
 
@@ -2792,27 +2788,27 @@ Runs
      - partition
      - whole sign-off of ``candidate_scorer_lp``
      - SIGNOFF PASS
-     - cf9c8d5
+     - f8daca4
    * - R17
      - top
      - whole sign-off of ``motion_estimator_lp``
      - SIGNOFF PASS
-     - cf9c8d5
+     - f8daca4
    * - C31
      - both
      - the project's checks (``make lp-checks``)
      - 8 of 8 checks pass
-     - cf9c8d5
+     - f8daca4
    * - X29
      - partition
      - DRC with the kit's extra rules (``candidate_scorer_lp_extra``)
      - not read: ``build/lp/drc_extra_scorer/report.json`` is missing
-     - cf9c8d5
+     - f8daca4
    * - X34
      - top
      - DRC with the kit's extra rules (``motion_estimator_lp_extra``)
      - not read: ``build/lp/drc_extra_top/report.json`` is missing
-     - cf9c8d5
+     - f8daca4
 
 Timing
 ~~~~~~
@@ -3719,27 +3715,27 @@ Runs
      - partition
      - whole sign-off of ``candidate_scorer_150``
      - SIGNOFF PASS
-     - cf9c8d5
+     - f8daca4
    * - R17
      - top
      - whole sign-off of ``motion_estimator_qhd``
      - SIGNOFF PASS
-     - cf9c8d5
+     - f8daca4
    * - C32
      - both
      - the project's checks (``make qhd-checks``)
      - 8 of 8 checks pass
-     - cf9c8d5
+     - f8daca4
    * - X30
      - partition
      - DRC with the kit's extra rules (``candidate_scorer_150_extra``)
      - not read: ``build/qhd/drc_extra_scorer/report.json`` is missing
-     - cf9c8d5
+     - f8daca4
    * - X35
      - top
      - DRC with the kit's extra rules (``motion_estimator_qhd_extra``)
      - not read: ``build/qhd/drc_extra_top/report.json`` is missing
-     - cf9c8d5
+     - f8daca4
 
 Timing
 ~~~~~~

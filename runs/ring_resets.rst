@@ -303,9 +303,10 @@ Not done or not finished:
   out beside four extra-rule DRC runs, and release 3.0's was then stopped.
 * The kit's extra DRC rules passed on release 1.2's top GDS (X31, no
   marker, 32 minutes).  On release 3.0's top the kernel killed the largest
-  deck when the memory ran out (2 of 3 items passed), and a second run was
-  started.  The kernel killed the same deck on release 2.0's top at the same
-  time, and the runs on releases 4.0 and 5.0 were stopped to free memory.  The
+  deck when the memory ran out (2 of 3 items passed), and a second run alone
+  passed (X33, no marker, 24 minutes).  The kernel killed the same deck on
+  release 2.0's top at the same time, and the runs on releases 4.0 and 5.0
+  were stopped to free memory.  The
   partition GDS files, unchanged, passed them in R15's build (X26 to X30).
 * The static drop at 1.25 times the workload's power is summed in
   doc/checklist.rst, section Static drop at 1.25 times the power, for every

@@ -1203,6 +1203,15 @@ macros where noted.
      - 
      - 
      - PASS, 0 markers
+   * - X33
+     - release 3.0, top
+     - the kit's extra DRC rules on R17's top GDS (``make col4-drc-extra-top``), run alone after a first run whose largest deck the kernel killed
+     -
+     -
+     -
+     -
+     -
+     - PASS, 0 markers
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
