@@ -7,7 +7,7 @@
 RESET_BENCH ?= build/reset_bench
 RESET_BENCH_FILE ?= tb/reset_crossing_tb.sv
 RESET_BENCH_WITH ?= simulator
-RESET_BENCH_TESTS := ring_tail_read ring_tail_write ring_first_frame ring_frame_in_reset bist_result_reset por_tail_read por_tail_write por_first_frame
+RESET_BENCH_TESTS := ring_tail_read ring_tail_write ring_first_frame ring_frame_in_reset bist_result_reset por_tail_read por_tail_write por_first_frame ring_short_pending ring_short_commit ring_long_pending ring_long_commit
 RESET_BENCH_PRODUCTS := eco1 g150 col4 lp qhd
 
 # Each product's design file, patched sources and tree

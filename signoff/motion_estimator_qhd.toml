@@ -205,7 +205,7 @@ plusargs = ["+qhd +fault=stuck", "+qhd +fault=transition", "+qhd +fault=address"
 [[extra_bench]]
 top = "reset_crossing_tb"
 files = ["build/qhd/src/tree/tb/reset_crossing_tb.sv"]
-plusargs = ["+test=ring_tail_read", "+test=ring_tail_write", "+test=ring_first_frame", "+test=ring_frame_in_reset", "+test=bist_result_reset", "+test=por_tail_read", "+test=por_tail_write", "+test=por_first_frame"]
+plusargs = ["+test=ring_tail_read", "+test=ring_tail_write", "+test=ring_first_frame", "+test=ring_frame_in_reset", "+test=bist_result_reset", "+test=por_tail_read", "+test=por_tail_write", "+test=por_first_frame", "+test=ring_short_pending", "+test=ring_short_commit", "+test=ring_long_pending", "+test=ring_long_commit"]
 
 # Coverage: branches that no input reaches
 [[coverage.exclude]]

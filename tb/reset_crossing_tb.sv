@@ -1,4 +1,4 @@
-// Ring frames across a ring or power-on reset, and BIST_RESULT against STATUS across a core reset
+// Ring frames and commits across a ring or power-on reset, and BIST_RESULT against STATUS across a core reset
 `timescale 1ns/1ps
 
 module reset_crossing_tb;
@@ -50,24 +50,37 @@ module reset_crossing_tb;
   logic ring_in_frame = 1'b0;
   logic [7:0] ring_out_data;
   logic ring_out_frame;
+  logic pix_valid = 1'b0;
+  logic pix_ready;
+  logic pix_start = 1'b0;
+  logic [63:0] pix_data = '0;
+  logic ref_req_valid;
+  logic ref_req_ready = 1'b0;
+  logic [23:0] ref_req_addr;
+  logic ref_rsp_valid = 1'b0;
+  logic [63:0] ref_rsp_data = '0;
+  logic vec_valid;
+  logic vec_ready = 1'b0;
+  logic vec_start;
+  logic [31:0] vec_data;
 
   motion_estimator dut (
     .clk(clk),
     .rst_n(rst_n),
     .por_n(por_n),
-    .pix_valid(1'b0),
-    .pix_ready(),
-    .pix_start(1'b0),
-    .pix_data(64'h0),
-    .ref_req_valid(),
-    .ref_req_ready(1'b0),
-    .ref_req_addr(),
-    .ref_rsp_valid(1'b0),
-    .ref_rsp_data(64'h0),
-    .vec_valid(),
-    .vec_ready(1'b0),
-    .vec_start(),
-    .vec_data(),
+    .pix_valid(pix_valid),
+    .pix_ready(pix_ready),
+    .pix_start(pix_start),
+    .pix_data(pix_data),
+    .ref_req_valid(ref_req_valid),
+    .ref_req_ready(ref_req_ready),
+    .ref_req_addr(ref_req_addr),
+    .ref_rsp_valid(ref_rsp_valid),
+    .ref_rsp_data(ref_rsp_data),
+    .vec_valid(vec_valid),
+    .vec_ready(vec_ready),
+    .vec_start(vec_start),
+    .vec_data(vec_data),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .ring_in_data(ring_in_data),
@@ -518,6 +531,228 @@ module reset_crossing_tb;
                         offset, status[offset], result[offset], FAULT_RESULT));
   endtask
 
+  // frame-buffer arbiter and vector sink
+  // Every request taken is answered with a zero word FETCH_LATENCY edges
+  // later, in order. Requests are logged from the last clear_requests().
+  localparam int FETCH_LATENCY = 6;
+
+  logic [23:0] requests [$];
+  longint response_due [$];
+  int vectors_taken = 0;
+
+  task automatic clear_requests();
+    requests.delete();
+    vectors_taken = 0;
+  endtask
+
+  initial begin
+    longint edges;
+    bit request_taken;
+    bit vector_taken;
+    logic [23:0] address;
+    edges = 0;
+    forever begin
+      @(posedge clk);
+      edges++;
+      request_taken = ref_req_valid === 1'b1 && ref_req_ready === 1'b1;
+      vector_taken = vec_valid === 1'b1 && vec_ready === 1'b1;
+      address = ref_req_addr;
+      #(DRIVE_DELAY);
+      if (request_taken) begin
+        requests.push_back(address);
+        response_due.push_back(edges + longint'(FETCH_LATENCY));
+      end
+      if (vector_taken)
+        vectors_taken++;
+      ref_rsp_valid = 1'b0;
+      if (response_due.size() > 0 && response_due[0] <= edges) begin
+        void'(response_due.pop_front());
+        ref_rsp_valid = 1'b1;
+      end
+    end
+  end
+
+  // register sets
+  localparam logic [7:0] ADDR_FRAME_SIZE = 8'h0C;
+  localparam logic [7:0] ADDR_REF_BASE = 8'h10;
+  localparam logic [7:0] ADDR_FIELD_BASE = 8'h18;
+  localparam logic [7:0] ADDR_FIELD_STRIDE = 8'h1C;
+  localparam logic [7:0] ADDR_COST_WEIGHTS = 8'h20;
+
+  typedef struct packed {
+    logic [31:0] frame_size;
+    logic [23:0] ref_base;
+    logic [15:0] ref_stride;
+    logic [23:0] field_base;
+    logic [15:0] field_stride;
+    logic [15:0] cost_weights;
+  } register_set;
+
+  // Set B leaves FRAME_SIZE as set A wrote it, so both describe 2 x 1 blocks.
+  localparam register_set SET_A = '{32'h0102, 24'h71BE8D, 16'h29, 24'h3B69B1, 16'h12, 16'h0801};
+  localparam register_set SET_B = '{32'h0102, 24'h927373, 16'h14, 24'hA27373, 16'h09, 16'h080A};
+
+  task automatic write_set(register_set set, bit with_frame_size);
+    if (with_frame_size)
+      ring_write(ADDR_FRAME_SIZE, set.frame_size);
+    ring_write(ADDR_REF_BASE, 32'(set.ref_base));
+    ring_write(ADDR_REF_STRIDE, 32'(set.ref_stride));
+    ring_write(ADDR_FIELD_BASE, 32'(set.field_base));
+    ring_write(ADDR_FIELD_STRIDE, 32'(set.field_stride));
+    ring_write(ADDR_COST_WEIGHTS, 32'(set.cost_weights));
+  endtask
+
+  // Names the word of the frame that set fetches at address, or returns ""
+  function automatic string set_word(register_set set, logic [23:0] address);
+    int width = int'(set.frame_size[7:0]);
+    int height = int'(set.frame_size[15:8]);
+    for (int by = 0; by < height; by++)
+      for (int j = 0; j < (width + 1) / 2; j++)
+        if (address == 24'(int'(set.field_base) + by * int'(set.field_stride) + j))
+          return $sformatf("FIELD_BASE + %0d * FIELD_STRIDE + %0d", by, j);
+    for (int y = 0; y < 8 * height; y++)
+      for (int x = 0; x < width; x++)
+        if (address == 24'(int'(set.ref_base) + y * int'(set.ref_stride) + x))
+          return $sformatf("REF_BASE + %0d * REF_STRIDE + %0d", y, x);
+    return "";
+  endfunction
+
+  function automatic string word_text(logic [23:0] address);
+    string word_a = set_word(SET_A, address);
+    string word_b = set_word(SET_B, address);
+    if (word_a != "")
+      return $sformatf("%06h (set A's %s)", address, word_a);
+    if (word_b != "")
+      return $sformatf("%06h (set B's %s)", address, word_b);
+    return $sformatf("%06h (neither set's)", address);
+  endfunction
+
+  task automatic expect_commit(logic expected, string when);
+    logic [31:0] status;
+    ring_read(ADDR_STATUS, status);
+    check(status[0] === expected, $sformatf("STATUS %08h %s, expected bit 0 (commit pending) %b", status, when,
+                                            expected));
+  endtask
+
+  // frames
+  localparam int FRAME_WAIT = 4000;
+
+  task automatic send_beats(int beats);
+    int waited = 0;
+    bit taken;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    for (int beat = 0; beat < beats; beat++) begin
+      pix_valid = 1'b1;
+      pix_start = (beat == 0);
+      pix_data = {8{8'(16 * beat + 8)}};
+      do begin
+        @(posedge clk);
+        taken = pix_ready === 1'b1;
+        waited++;
+      end while (!taken && waited < FRAME_WAIT);
+      #(DRIVE_DELAY);
+      if (!taken) begin
+        report_error($sformatf("pixel beat %0d of %0d not taken in %0d cycles", beat, beats, FRAME_WAIT));
+        break;
+      end
+    end
+    pix_valid = 1'b0;
+    pix_start = 1'b0;
+    pix_data = '0;
+  endtask
+
+  // Runs one frame of set A's size to its last vector word. The order of
+  // requests is free to the design, so the first request may be any word of
+  // set A, and so may every later one.
+  task automatic frame_on_set_a(string name);
+    int width = int'(SET_A.frame_size[7:0]);
+    int height = int'(SET_A.frame_size[15:8]);
+    int waited = 0;
+    int strays = 0;
+    logic [23:0] first_stray;
+    clear_requests();
+    send_beats(8 * width * height);
+    while (vectors_taken < width * height && waited < FRAME_WAIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (FETCH_LATENCY + 2) @(posedge clk);
+
+    $display("%s: %0d vector words, %0d fetch requests, first %s", name, vectors_taken, requests.size(),
+             (requests.size() > 0) ? word_text(requests[0]) : "none");
+    check(vectors_taken == width * height,
+          $sformatf("%s: %0d vector words in %0d cycles, expected %0d", name, vectors_taken, FRAME_WAIT,
+                    width * height));
+    check(requests.size() > 0 && set_word(SET_A, requests[0]) != "",
+          $sformatf("%s: first fetch request %s, expected a word of set A", name,
+                    (requests.size() > 0) ? word_text(requests[0]) : "none"));
+    foreach (requests[i])
+      if (set_word(SET_A, requests[i]) == "") begin
+        if (strays == 0)
+          first_stray = requests[i];
+        strays++;
+      end
+    check(strays == 0, $sformatf("%s: %0d of %0d fetch requests outside set A, the first %s", name, strays,
+                                 requests.size(), (strays > 0) ? word_text(first_stray) : "none"));
+  endtask
+
+  // Power-on, set A taken by a frame, then set B written without a commit
+  task automatic set_a_running();
+    power_on();
+    ref_req_ready = 1'b1;
+    vec_ready = 1'b1;
+    write_set(SET_A, 1'b1);
+    ring_write(ADDR_CONTROL, 32'h1);
+    expect_commit(1'b1, "after set A's COMMIT");
+    frame_on_set_a("frame that takes set A");
+    expect_commit(1'b0, "after the frame that took set A");
+    write_set(SET_B, 1'b0);
+  endtask
+
+  // ring reset against a commit
+  // The pulse falls 20.8 ns after a ring edge. A width of 23.3 ns ends it
+  // 5.9 ns before the next edge, 73.3 ns one edge later.
+  task automatic pending_commit_across_reset(realtime width);
+    set_a_running();
+    ring_write(ADDR_CONTROL, 32'h1);
+    expect_commit(1'b1, "after set B's COMMIT");
+
+    @(posedge ring_clk);
+    #20.8;
+    ring_rst_n = 1'b0;
+    #(width);
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+
+    expect_commit(1'b0, $sformatf("after a ring reset of %0.1f ns", width));
+    frame_on_set_a($sformatf("frame after a ring reset of %0.1f ns", width));
+  endtask
+
+  // A COMMIT write whose ring reset falls 18 ns after the edge that samples
+  // byte 4 and lasts width
+  task automatic commit_cut_by_reset(realtime width);
+    logic [7:0] sent [$];
+    set_a_running();
+    expect_commit(1'b0, "before the COMMIT of set B");
+
+    frame_bytes(8'h21, ADDR_CONTROL, 32'h1, sent);
+    fork
+      drive_frame(sent);
+      begin
+        repeat (6) @(posedge ring_clk);
+        #18.0;
+        ring_rst_n = 1'b0;
+        #(width);
+        ring_rst_n = 1'b1;
+      end
+    join
+    repeat (4) @(posedge ring_clk);
+
+    expect_commit(1'b0, $sformatf("after a COMMIT cut by a ring reset of %0.1f ns", width));
+    frame_on_set_a($sformatf("frame after a COMMIT cut by a ring reset of %0.1f ns", width));
+  endtask
+
   // watchdog
   initial begin
     longint limit;
@@ -558,6 +793,10 @@ module reset_crossing_tb;
       "por_tail_read": test_por_tail_read();
       "por_tail_write": test_por_tail_write();
       "por_first_frame": test_por_first_frame();
+      "ring_short_pending": pending_commit_across_reset(23.3);
+      "ring_long_pending": pending_commit_across_reset(73.3);
+      "ring_short_commit": commit_cut_by_reset(12.3);
+      "ring_long_commit": commit_cut_by_reset(62.3);
       default: report_error($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
