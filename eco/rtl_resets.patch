@@ -194,7 +194,7 @@ diff -ruN a/rtl/ring_slave.sv b/rtl/ring_slave.sv
          end else if (held_load) begin
              held_frame_size <= frame_size;
              held_ref_base <= ref_base;
-@@ -279,14 +335,24 @@
+@@ -279,16 +335,41 @@
          end
      end
  
@@ -215,14 +215,32 @@ diff -ruN a/rtl/ring_slave.sv b/rtl/ring_slave.sv
 +        end
 +    end
 +
++    // A ring reset shorter than a ring cycle releases the request an edge or
++    // two before ring_enable clears commit_pending, and a COMMIT cut in byte 5
++    // can still set it. The ring reset therefore also clears request_allowed,
++    // which returns only once commit_pending has been seen clear, so neither
++    // commit is requested, whichever edge each synchronizer takes the reset at.
++    logic request_allowed;
++
++    always_ff @(posedge ring_clk or negedge rst_n) begin
++        if (!rst_n) begin
++            request_allowed <= 1'b0;
++        end else if (!commit_pending) begin
++            request_allowed <= 1'b1;
++        end
++    end
++
 +    always_ff @(posedge ring_clk or negedge rst_n) begin
 +        if (!rst_n) begin
 +            commit_request <= 1'b0;
 +        end else if (commit_request && commit_acknowledge_sync) begin
              commit_request <= 1'b0;
-         end else if (commit_pending && !commit_acknowledge_sync) begin
+-        end else if (commit_pending && !commit_acknowledge_sync) begin
++        end else if (commit_pending && request_allowed && !commit_acknowledge_sync) begin
              commit_request <= 1'b1;
-@@ -321,27 +387,63 @@
+         end
+     end
+@@ -321,27 +402,63 @@
          end
      end
  
