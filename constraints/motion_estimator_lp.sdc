@@ -20,6 +20,15 @@ set_max_delay $ring_period -ignore_clock_latency -from [get_ports scan_en] -to [
 # up to 0.07 ns (LP4), as release 3.0's first tops did (CT1 to CT3).
 set_max_delay 40.0 -from [get_ports test_mode]
 
+# Each partition passes scan_en to its scan outputs through a gate, so paths
+# run from scan_en through the partitions to scan_out. scan_en is static in
+# every mode, so sign-off never times them, but at the functional period they
+# missed by 0.34 ns after routing (RL19), and both ECO rounds spent their
+# repairs on them. Sign-off then found a field row's address 0.06 ns short of
+# hold and the winner word 0.013 ns short of setup. The layout bounds them by
+# the shift period, as for test_mode.
+set_max_delay 40.0 -from [get_ports scan_en] -to $core_scan_outputs
+
 # The reset synchronizers' bypass passes a reset pin straight to the flops
 # only in scan shift, whose period is 40 ns. At the functional period these
 # paths don't exist (test_mode is 0), so the layout doesn't time them there;

@@ -72,6 +72,11 @@ if {[info exists power_recovery_margin]} {
     estimate_parasitics -global_routing
 }
 
+# A layout can price period higher for the repairs that follow power recovery
+if {[info exists eco_area_per_period]} {
+    price_period $eco_area_per_period
+}
+
 # Hold cells on paths that miss setup
 # The route stage's hold repair can leave a delay cell where no hold check
 # needs it any more, such as the 0.67 ns cell on the core reset's trunk in

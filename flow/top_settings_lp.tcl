@@ -111,6 +111,12 @@ set eco_setup_margin 0.4
 # route to u_scorer_2 0.013 ns short (LS5 on LP12); without, sign-off's slack
 # and electrical checks passed (LP13)
 set eco_setup_options -skip_buffer_removal
+# The ECO's setup repair after power recovery prices period as the 150 MHz
+# grade does. At the tool's default price (1% of the period for 2.4% of area)
+# the second round stopped with the winner word 0.012 ns short, on a path
+# with a buf_2 driving 264 fF and an o21ai_1 at 1.17 ns of slew, and with
+# free room in the core of three times its cells' area (RL20).
+set eco_area_per_period 20
 # The ECO's hold repair aims higher than release 1.2's 0.05 ns. With only the
 # missing ends mended, the 150 MHz grade's 0.08 ns at the ECO's estimate left
 # +0.020 ns in the flow's extraction (LP11) and +0.004 ns at sign-off (LS4,
