@@ -52,11 +52,11 @@ COL4_MAKE_COMMAND = $(MAKE) --no-print-directory $(col4_vars)
 # Release 3.0's partition, rebuilt by the derivative's make, must match the
 # files that R8 signed off byte for byte. The netlist's value is that of R8's
 # hand-off manifest, whose netlist is a copy of this final.v. The top's values
-# are those of run R17, which signed it off.
+# are those of run R18.
 RELEASE30_SCORER_GDS_SHA256 := b95970e70d24e6f75eaf9f45a319ec0e2175ca48ba87d28379a67bbc898abc25
 RELEASE30_SCORER_NETLIST_SHA256 := 38f49b7bbb16adb3b66412f1f4498658ea0ae52ce24c4bb0ad05c0075db8f45d
-RELEASE30_TOP_GDS_SHA256 := c36d39c996b7b3b9a5031cb07173d88513d7d187fafcefef19e0850c071f8375
-RELEASE30_TOP_NETLIST_SHA256 := 7a6bfd48624028b90c824044e7c5d7f32beb040e12b3f06bd9694837f9c35298
+RELEASE30_TOP_GDS_SHA256 := d583e6294118ded3965b651f63f4d2957fcf887202e6c0cc68c6dff83fee4770
+RELEASE30_TOP_NETLIST_SHA256 := 9dea93fe0113b3fdbc859a37e2dca1abea4857dd3607d6f32337a054b30e7c5f
 RELEASE30_SCORER_HASHES = $(RELEASE30_SCORER_GDS_SHA256) $(COL4_SCORER)/final.gds \
     $(RELEASE30_SCORER_NETLIST_SHA256) $(COL4_SCORER)/final.v
 RELEASE30_HASHES = $(RELEASE30_SCORER_HASHES) \

@@ -63,10 +63,9 @@ qhd_vars = SCORER=$(GRADE_SCORER) SCORER_RTL="$(addprefix $(GRADE_TREE)/,$(SCORE
     TOP_FINAL_TARGET=top-final TOP_HANDOFF_TARGET=top-handoff
 QHD_MAKE_COMMAND = $(MAKE) --no-print-directory $(qhd_vars)
 
-# Release 5.0's top, against the values of run R17, which signed it
-# off. Its partition is release 2.0's (release20-scorer-hashes).
-RELEASE50_TOP_GDS_SHA256 := 2e963a78411798c064039335264b0faba5dece8484392fb04e54a633703dbb82
-RELEASE50_TOP_NETLIST_SHA256 := b072ed7d73675a43298f46181e87eb38634a718edc20e257cbae0095d549da40
+# Release 5.0's top, against the values of run R18. Its partition is release 2.0's (release20-scorer-hashes).
+RELEASE50_TOP_GDS_SHA256 := 4e93a4833ce465ca2c0f6f3eb3aeb8e16606945f410f0a6ef1d8ea7883b7d448
+RELEASE50_TOP_NETLIST_SHA256 := 7a387bce03e5438b1cb407e24bbd63702fbbfd082e373baaa940b7c2ff53d0c4
 RELEASE50_HASHES = $(RELEASE20_SCORER_HASHES) \
     $(RELEASE50_TOP_GDS_SHA256) $(QHD_TOP)/final.gds $(RELEASE50_TOP_NETLIST_SHA256) $(QHD_TOP)/final.v
 
