@@ -15,7 +15,7 @@ chip team needs to place and join the block.  Each figure names the run that
 made it, as listed in Runs.  Pin and supply positions are those of release
 1.1's signed-off top (run R5).  Release 1.2's own top keeps them, and
 sign-off's frozen check holds its outline, pins and ports against release
-1.1's final DEF (run R16).
+1.1's final DEF (run R18).
 
 Release 1.2 (ECO 1)
 -------------------
@@ -49,7 +49,7 @@ not only the partition's seven.  The figures below are release 1.2's.
      - 67f653cd... (R6)
    * - ``motion_estimator``
      - 145c5a97...
-     - f94e7054... (R16)
+     - 7faf053a... (R18)
 
 Release 2.0 (150 MHz grade)
 ---------------------------
@@ -63,14 +63,14 @@ points, so the grade is a drop-in part: the chip's floorplan, pin routes and
 grid serve either release.  The partition keeps its outline too.  Sign-off's
 frozen check holds the top's outline, pins and ports against release 1.1's
 final DEF, whose places release 1.2 keeps, and the partition's outline
-against release 1.2's (run R17).
+against release 1.2's (run R18).
 
 Both releases read ``ID`` 0x4D450002, so software cannot tell them apart and
 need not.  The chip team tells them apart by their hand-off: release 2.0's
 views are made by ``make grade-handoff`` into a folder of their own
 (build/g150/handoff), with a manifest that names the run, the commit and the
 SHA-256 of every file, and the GDS digests differ from release 1.2's: the
-partition's is c8f0d70a... (run R7) and the top's f51837ee... (run R17).  The
+partition's is c8f0d70a... (run R7) and the top's cd5ed62c... (run R18).  The
 cell names are the same (``motion_estimator`` and ``candidate_scorer``), so
 the chip's netlist instantiates either.  A chip clocked above 137.5 MHz must
 take release 2.0's views and constraints, whose port delays are the shares of
@@ -98,7 +98,9 @@ take release 2.0's views and constraints, whose port delays are the shares of
 Release 2.0 offers each vector word one cycle later than release 1.2
 (interface document, section Releases).  Its figures of power, drop, clock
 arrival and skew are its own and stand in the checklist under the grade's
-configurations; the sections below give release 1.2's.
+configurations; the sections below give release 1.2's.  Note that release
+2.0's top is not signed off.  In run R18 it failed sign-off's static drop
+check alone, with 1.08% on ``VDD`` against the 1% limit.
 
 Release 3.0 (four-column derivative)
 ------------------------------------
@@ -179,10 +181,10 @@ chip's patterns must be generated from release 3.0's netlists.
      - 1,523
    * - 19
      - ``ring_clk``
-     - 391
-     - 391
+     - 392
+     - 392
 
-The chain lengths are those of the scan checks of runs R16 and R17.
+The chain lengths are those of the scan checks of run R18 (C33 and C35).
 
 .. list-table::
    :header-rows: 1
@@ -201,15 +203,15 @@ The chain lengths are those of the scan checks of runs R16 and R17.
      - 1,787.56 (north) and 27.56 (south)
 
 On the same workload (the bench's ``workload`` run of the same case, made
-again for 4 columns) the top draws 111.5 mW at the typical corner, of which
-each partition takes 20.5 mW, against 127.2 mW and 24.2 mW in release 1.2
-(the tops in runs R17 and R16, the partitions in CS3 and R6).  The saving is
+again for 4 columns) the top draws 111.4 mW at the typical corner, of which
+each partition takes 20.5 mW, against 126.7 mW and 24.2 mW in release 1.2
+(the tops in run R18, the partitions in CS3 and R6).  The saving is
 almost all in the partitions, 15% each: their datapath switches less, but
 most of a partition's power is in its registers and clock tree (10.8 and
 4.4 mW), and the block stores and the reference buffer keep their size at 4
-columns.  The top's own cells and SRAMs draw 29.4 mW, against 30.4 mW in
-release 1.2.  The static drop at that power is 0.56% on ``VDD`` and 0.61% on
-``VSS`` at the top (R17) and 0.063% and 0.051% in a partition (CS3), within
+columns.  The top's own cells and SRAMs draw 29.2 mW, against 29.9 mW in
+release 1.2.  The static drop at that power is 0.57% on ``VDD`` and 0.62% on
+``VSS`` at the top (R18) and 0.063% and 0.051% in a partition (CS3), within
 the 1.0% and 0.6% shares.
 
 Release 3.0's hand-off views are made by ``make col4-handoff`` into
@@ -230,7 +232,7 @@ can read tells release 4.0 from releases 1.2 and 2.0.  In ``func`` and
 power-on reset (``make lp-identity``, over the bench's twelve runs).
 Sign-off's frozen check holds the top's outline, pins and ports against
 release 1.1's final DEF, whose places release 1.2 keeps, and the partition's
-outline, pins and ports against release 1.2's (run R17).
+outline, pins and ports against release 1.2's (run R18).
 
 Scan is not identical.  Both levels were laid out afresh and the chains
 stitched again by placement, so the chain count, the scan ports and the
@@ -261,22 +263,22 @@ be generated again from release 4.0's netlists.
      - 1,531
    * - 19
      - ``ring_clk``
-     - 391
-     - 391
+     - 392
+     - 392
 
-The chain lengths are those of the scan checks of runs R16 and R17.
+The chain lengths are those of the scan checks of run R18 (C33 and C36).
 
 Power on the workload at the typical corner (``func``, the bench's
 ``workload`` run), against release 1.2, in mW: partition 24.20 to 13.53 each
-(R6 against R13), top 127.20 to 77.95 (R16 against R17).  Of release 4.0's
-top, sign-off's classes give 7.99 mW to the clock tree, 12.16 to registers,
+(R6 against R13), top 126.66 to 77.94 (both R18).  Of release 4.0's
+top, sign-off's classes give 7.96 mW to the clock tree, 12.18 to registers,
 1.66 to logic, 0.10 of leakage and 56.14 to the blocks (the four partitions at
-the 13.52 mW of their own R17 run, and the SRAMs).  runs/power_r9_lp.rst gives
+the 13.52 mW of their own R18 run, and the SRAMs).  runs/power_r9_lp.rst gives
 the classes by unit for R9's layouts.
 
-At 2.8646 M blocks/s the block takes 27.2 nJ a block, against 44.4 nJ in
-release 1.2.  The static drop at the new power is 0.52% at the top
-(sign-off's ``ir`` check, R17), and the supply taps and straps are release
+At 2.8646 M blocks/s the block takes 27.2 nJ a block, against 44.2 nJ in
+release 1.2.  The static drop at the new power is 0.42% at the top
+(sign-off's ``ir`` check, R18), and the supply taps and straps are release
 1.2's.
 
 Release 4.0's hand-off views are made by ``make lp-handoff`` into
@@ -292,7 +294,7 @@ as well as 1080p, at up to 150 MHz.  Its partition is release 2.0's hardened
 only the top was laid out again, on release 2.0's outline with every pin at
 the same place and layer and the six supply taps of each rail at the same
 points.  Sign-off's frozen check holds the top's outline, pins and ports
-against release 2.0's final DEF (run R17), so the part fits release 2.0's
+against release 2.0's final DEF (run R18), so the part fits release 2.0's
 chip floorplan.  Its clock, modes, resets, port budgets (release 2.0's shares
 of 6.667 ns) and partition pin budgets are release 2.0's.
 
@@ -340,15 +342,17 @@ QHD row's measured overhead, not measured at 1080p.  The block rate inside a
 row is release 2.0's, 3.125 blocks/us.
 
 Power on the workload at the typical corner (``func``), by class, against
-release 2.0, in mW (both R17): clock tree 10.48 to 10.27, registers 19.68 to
-21.36, logic 1.83 to 2.83, SRAMs 2.23 to 3.26, clock gates and leakage 0.17
-in both, and the four partitions 106.48 in both, for 140.87 to 144.37 mW.
+release 2.0, in mW (both R18): clock tree 11.00 to 10.51, registers 19.65 to
+21.21, logic 1.88 to 2.91, SRAMs 2.23 to 3.26, clock gates and leakage 0.17
+in both, and the four partitions 106.48 in both, for 141.41 to 144.53 mW.
 The part's workload includes QHD frames, but each partition counts at its
 own sign-off run's 26.62 mW on release 2.0's 1080p workload, so only the
 top's own classes are measured on QHD.  At 3.1248 M blocks/s the block takes
-46.2 nJ a block, against 45.1 nJ in release 2.0.  The static drop is 0.94% on
-VDD and 0.79% on VSS at the top (run R17), and summed with the partition's and
-scaled to 1.25 times the power, 1.30% and 1.10%.
+46.3 nJ a block, against 45.3 nJ in release 2.0.  The static drop is 1.05% on
+VDD and 0.82% on VSS at the top (run R18), and summed with the partition's and
+scaled to 1.25 times the power, 1.30% and 1.10%.  The top's 1.05% on VDD is
+over sign-off's 1% limit, so in R18 the top failed the static drop check
+alone and is not signed off.
 
 Release 5.0's hand-off views are made by ``make qhd-handoff`` into
 build/qhd/handoff: the top's from its own sign-off parasitics, and the
@@ -381,16 +385,16 @@ chip's patterns must be generated from release 5.0's netlists:
      - 1,611
    * - 19
      - ``ring_clk``
-     - 391
-     - 393
+     - 392
+     - 394
 
-The chain lengths are those of the scan checks of run R17.
+The chain lengths are those of the scan checks of run R18 (C34 and C37).
 
 Outline and layers
 ------------------
 
 The block takes every metal of the kit.  Its signals are routed on Metal2 to
-TopMetal2, and the routed layout also holds 53 mm of Metal1 wire (run R16).
+TopMetal2, and the routed layout also holds 49 mm of Metal1 wire (run R18).
 Its grid has Metal1 rails and straps on Metal5, TopMetal1 and TopMetal2.  The
 abstract obstructs all seven layers over the whole outline, so no chip wire may
 cross the block.  Signal pins are 0.72 x 0.2 um shapes at the die edge, on
@@ -481,12 +485,12 @@ arbiter sits across the die, so the fetch port keeps 65% of the period outside
 and counts it from the ``clk`` pin.  Inside the block its registers hang on an
 early branch of the clock tree beside the west pins.  The other budgets count
 from the mean clock arrival at the block's port registers, which at the slow
-corner is 3.926 ns after the edge at the ``clk`` pin and 1.195 ns after the
-edge at the ``ring_clk`` pin (run R16).  For example, ``pix_data`` may reach
+corner is 3.904 ns after the edge at the ``clk`` pin and 1.137 ns after the
+edge at the ``ring_clk`` pin (run R18).  For example, ``pix_data`` may reach
 its pin up to 3.27 ns after the clock reaches the block's pixel registers, that
-is up to 7.20 ns after the edge at the ``clk`` pin at the slow corner.  The
-port registers of each clock lie within 0.194 ns of their mean arrival
-(``port_skew_ns``, run R16).  The mean arrival differs from corner to corner
+is up to 7.17 ns after the edge at the ``clk`` pin at the slow corner.  The
+port registers of each clock lie within 0.083 ns of their mean arrival
+(``port_skew_ns``, run R18).  The mean arrival differs from corner to corner
 (see Clocks), so the hand-off gives each mode's SDC for each corner (see
 Constraints for each corner).
 
@@ -591,15 +595,15 @@ Clocks
    * - Clock
      - Pin
      - Period
-     - Insertion to the registers, slow / typ / fast (R16)
+     - Insertion to the registers, slow / typ / fast (R18)
    * - ``clk``
      - west edge, Metal3, y = 299.04
      - 7.272 ns (137.5 MHz), 40 ns in scan shift
-     - 3.926 / 2.499 / 1.691 ns
+     - 3.904 / 2.460 / 1.648 ns
    * - ``ring_clk``
      - north edge, Metal4, x = 131.04
      - 50 ns (20 MHz), 40 ns in scan shift
-     - 1.195 / 0.752 / 0.507 ns
+     - 1.137 / 0.711 / 0.473 ns
 
 The insertion figures are the mean arrival at the registers.  The two clocks
 are asynchronous to each other, and every crossing between them inside the
@@ -607,7 +611,7 @@ block is a four-phase handshake through two-stage synchronizers, so the chip
 need not relate them.  In scan shift the tester drives both through the same
 pins at 40 ns (25 MHz).  The block builds its own tree from each pin, so the
 chip delivers one clock net to each pin.  Clock slew at the registers is
-58.6 ps at the typical corner (run R16).
+57.9 ps at the typical corner (run R18).
 
 Resets
 ------
@@ -665,9 +669,9 @@ top's buffers to the partitions, port ``4p + c`` to chain ``c`` of
    * - 19
      - the top's own
      - ``ring_clk``
-     - 391
+     - 392
 
-The lengths are those of the scan check of run R16.  The longest chain
+The lengths are those of the scan check of run R18 (C33).  The longest chain
 takes 1,532 shifts, 61.3 us at 40 ns.  No chain mixes clocks or ends on a
 synchronizer's first stage.
 
@@ -757,19 +761,19 @@ the rails as ideal supplies.
      - 679.0, 2,038.0, 3,397.0
      - 1,787.56 (north) and 27.56 (south)
 
-The workload draws 127.2 mW at the typical corner, 106.0 mA a rail (run R16),
+The workload draws 126.7 mW at the typical corner, 105.6 mA a rail (run R18),
 of which each partition takes 24.2 mW (run R6).  The static drop limit of 2%
 holds at 1.25 times that power and is shared between the levels inside the
 block, from the taps on, so the chip grid's own drop up to the taps is not
 part of it and must be budgeted by the chip.  At the workload the drop is
-0.705% on ``VDD`` and 0.679% on ``VSS`` from the taps to the partitions' pins
-and the top's cells (run R16), and at most 0.071% inside a partition (run
+0.714% on ``VDD`` and 0.625% on ``VSS`` from the taps to the partitions' pins
+and the top's cells (run R18), and at most 0.071% inside a partition (run
 R6).  A connection that feeds the straps elsewhere, for example only at their
 west and east ends, is not covered by these figures.  On the two top layers
 the current density peaks at the taps, with 1.02 mA/um on TopMetal2 beside
-the north ``VSS`` tap at x = 679 and 0.67 mA a cut in the TopVia2 cuts of the
-south-west ``VSS`` tap (run R16).  Both are under a tenth of 70% of the LEF's
-DC limits.
+the north ``VSS`` tap at x = 679 and 0.66 mA a cut in the TopVia2 cuts of the
+south-west ``VSS`` tap (check C33, run R18).  Both are under a tenth of 70% of
+the LEF's DC limits.
 
 Hand-off views
 --------------
@@ -855,11 +859,10 @@ the same naming and rule.
 ``make handoff`` reads every SDC back into the open timer (OpenSTA) with the
 hand-off netlist, SPEF and Liberty of its corner.  It fails if the timer
 gives any warning or error while reading, or if a reference pin lies more than
-5 ps from the mean arrival of its clock.  In run R15 (``make handoff
-HANDOFF_RUN=R15``, on release 1.2's earlier top) every file read cleanly, and
-every reference lay within 0.4 ps of the mean.  The SDCs of run R16's top have
-not been read back in this way.  The mean arrivals in run R16's sign-off of
-both levels are:
+5 ps from the mean arrival of its clock.  In run R18 (``make handoff
+HANDOFF_RUN=R18``, on release 1.2's top) every file read cleanly, and every
+reference lay within 0.2 ps of the mean.  The mean arrivals in run R18's
+sign-off of both levels are:
 
 .. list-table::
    :header-rows: 1
@@ -869,13 +872,13 @@ both levels are:
      - Typical
      - Fast
    * - ``clk``, estimator
-     - 3.926 ns
-     - 2.499 ns
-     - 1.691 ns
+     - 3.904 ns
+     - 2.460 ns
+     - 1.648 ns
    * - ``ring_clk``, estimator
-     - 1.195 ns
-     - 0.752 ns
-     - 0.507 ns
+     - 1.137 ns
+     - 0.711 ns
+     - 0.473 ns
    * - ``clk``, partition
      - 2.043 ns
      - 1.277 ns

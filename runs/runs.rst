@@ -1212,7 +1212,43 @@ macros where noted.
      -
      -
      - PASS, 0 markers
-
+   * - RB3
+     - every product, top
+     - the reset crossing testbench with ``ring_short_pending``, ``ring_short_commit``, ``ring_long_pending`` and ``ring_long_commit`` (``make reset-bench``, in both simulators)
+     -
+     -
+     -
+     -
+     -
+     - 50 of 60 runs pass on commit bee1181's RTL (both short tests fail on all five), 60 of 60 on e45443b's (runs/short_ring_reset.rst)
+   * - RL19 to RL21
+     - every product, top
+     - every top laid out from synthesis of the mended RTL, judged by sign-off's slack and electrical checks; release 4.0's ``scan_en`` bound and ECO pricing
+     - +0.080, +0.059, +0.178, +0.183, +0.167 (slow)
+     - 0
+     - +0.027, +0.081, +0.126, +0.144, +0.081 (fast)
+     -
+     - 0 router
+     - kept: RL19 (releases 1.2, 2.0, 3.0, 5.0) and RL21 (release 4.0)
+   * - R18
+     - every product, both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 57a2b2e, 138 minutes
+     - +0.080, +0.059, +0.178, +0.183, +0.167 (slow)
+     - 0
+     - +0.027, +0.081, +0.126, +0.144, +0.081 (fast)
+     -
+     - 0 router, 0 sign-off DRC, LVS clean
+     - SIGNOFF PASS for every partition and the tops of releases 1.2, 3.0 and 4.0; the tops of releases 2.0 and 5.0 failed the static drop alone, 1.08% and 1.05% of VDD against 1% (runs/short_ring_reset.rst)
+   * - C33 to C37
+     - every product, both
+     - ``make checks`` in R18
+     -
+     -
+     -
+     -
+     -
+     - 8 of 8 pass on every product (runs/checks.rst)
+EXTRA_ROWS
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
 top_route.rst (T7 to T9), top_closure.rst (T10 to T14, P8, R1, R2),
@@ -1222,7 +1258,7 @@ col4.rst (CB1 to CB4, CP1, CP2, CS1 to CS4, CT1 to CT4, CC1, R8),
 lowpower.rst (LB1 to LP16, LS1 to LS10, R9 to R13), power_r9_lp.rst,
 top_power.rst (G1 to G3),
 partition_fill.rst, fill_extra_rules.rst (X1 to X23), bench.rst (B1 to B14, M1
-to M11), checks.rst (C1 to C32), resets.rst (RB1, RD1, RL1 to RL11, R15), ring_resets.rst (RB2, RD2, R16, RL12 to RL18, R17), qhd.rst (QB1, QM1, QT1 to QT3, QL1 to
+to M11), checks.rst (C1 to C37), resets.rst (RB1, RD1, RL1 to RL11, R15), ring_resets.rst (RB2, RD2, R16, RL12 to RL18, R17), short_ring_reset.rst (RB3, RL19 to RL21, R18, X34 to X38), qhd.rst (QB1, QM1, QT1 to QT3, QL1 to
 QL5, QS1 to QS6, R14, X24, X25),
 verification.rst (V1 to V8); reports_r3/, reports_r5/ and reports_r6/ hold
 the report excerpts of R3, R5 and R6, reports_r7_grade/ those of the
