@@ -1248,7 +1248,24 @@ macros where noted.
      -
      -
      - 8 of 8 pass on every product (runs/checks.rst)
-EXTRA_ROWS
+   * - X34
+     - release 1.2, top
+     - the kit's extra DRC rules on R18's top GDS (7faf053a), in another build that holds the same file (``make drc-extra-top``)
+     -
+     -
+     -
+     -
+     -
+     - PASS, 0 markers, 29 minutes
+   * - X35
+     - release 2.0, top
+     - the kit's extra DRC rules on R18's top GDS in R18's build (``make grade-drc-extra-top``)
+     -
+     -
+     -
+     -
+     -
+     - PASS, 0 markers, 41 minutes
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
 top_route.rst (T7 to T9), top_closure.rst (T10 to T14, P8, R1, R2),
