@@ -1266,6 +1266,7 @@ macros where noted.
      -
      -
      - PASS, 0 markers, 41 minutes
+
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
 top_route.rst (T7 to T9), top_closure.rst (T10 to T14, P8, R1, R2),

@@ -1,5 +1,5 @@
-A ring reset shorter than a ring cycle and the pending commit (RB3, RL19 to RL21, R18)
-=====================================================================================
+A ring reset shorter than a ring cycle and the pending commit (RB3, RL19 to RL21, R18, X34 to X38)
+==================================================================================================
 
 The commit mend of runs/ring_resets.rst (commit cdcdd17) made the held
 copy's clock gate and load depend only on registers that change on
