@@ -350,7 +350,7 @@ own sign-off run's 26.62 mW on release 2.0's 1080p workload, so only the
 top's own classes are measured on QHD.  At 3.1248 M blocks/s the block takes
 46.3 nJ a block, against 45.3 nJ in release 2.0.  The static drop is 1.05% on
 VDD and 0.82% on VSS at the top (run R18), and summed with the partition's and
-scaled to 1.25 times the power, 1.30% and 1.10%.  The top's 1.05% on VDD is
+scaled to 1.25 times the power, 1.44% and 1.12%.  The top's 1.05% on VDD is
 over sign-off's 1% limit, so in R18 the top failed the static drop check
 alone and is not signed off.
 

@@ -214,4 +214,4 @@ are those of R15 to R17 on every product, and no mutant of
 ``request_allowed`` survives.  runs/signoff.csv holds R18's figures, as
 ``--record`` wrote them (commit 6ba1b06), and the hand-off views were made
 from that commit with ``HANDOFF_RUN=R18`` (runs/handoff_manifest_r18*.txt),
-each SDC read back within 0.2 ps of its mean clock arrival.
+each SDC read back within 0.4 ps of its mean clock arrival.
