@@ -1266,6 +1266,24 @@ macros where noted.
      -
      -
      - PASS, 0 markers, 41 minutes
+   * - X36
+     - release 4.0, top
+     - the kit's extra DRC rules on R18's top GDS in R18's build (``make lp-drc-extra-top``)
+     -
+     -
+     -
+     -
+     -
+     - PASS, 0 markers, 61 minutes beside other runs
+   * - R18 release bars
+     - releases 1.2 and 3.0, top
+     - sign-off with ``--release`` on R18's tops, against R18's runs/signoff.csv
+     - +0.080, +0.178 (slow)
+     - 0
+     - +0.027, +0.126 (fast)
+     -
+     - 0 sign-off DRC, LVS clean
+     - SIGNOFF PASS (32 and 31 checks, the record check among them)
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),

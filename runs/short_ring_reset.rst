@@ -215,3 +215,41 @@ are those of R15 to R17 on every product, and no mutant of
 ``--record`` wrote them (commit 6ba1b06), and the hand-off views were made
 from that commit with ``HANDOFF_RUN=R18`` (runs/handoff_manifest_r18*.txt),
 each SDC read back within 0.4 ps of its mean clock arrival.
+
+Extra DRC rules and release bars (X34 to X38)
+---------------------------------------------
+
+The kit's extra DRC rules ran on R18's top GDS files after the run, at most
+two at a time beside other runs, since four at once had run the machine out
+of memory before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Top
+     - Result
+   * - X34
+     - release 1.2, in another build on the same GDS (7faf053a)
+     - PASS, 0 markers, 29 minutes
+   * - X35
+     - release 2.0
+     - PASS, 0 markers, 41 minutes
+   * - X36
+     - release 4.0
+     - PASS, 0 markers, 61 minutes
+   * - X37
+     - release 5.0
+     - not ended when this was written
+   * - X38
+     - release 3.0
+     - not ended when this was written
+
+A first start of X35 in the other build failed at once, because the
+extra-rule configuration reads the partition's sign-off report, which that
+build did not hold for release 2.0, and a first start of X36 there was
+stopped to keep memory for R18.  Both ran again in R18's build.  The partitions' extra-rule runs stay those of R15 (X26 to
+X30).  The release bars passed on the tops of releases 1.2 (32 checks) and
+3.0 (31 checks), in 46 and 41 minutes, with the record check comparing
+R18's runs/signoff.csv.  They were not run on the tops of releases 2.0 and
+5.0, which fail the static drop, nor on the partitions.
