@@ -1275,15 +1275,33 @@ macros where noted.
      -
      -
      - PASS, 0 markers, 61 minutes beside other runs
+   * - X37
+     - release 5.0, top
+     - the kit's extra DRC rules on R18's top GDS in R18's build (``make qhd-drc-extra-top``)
+     -
+     -
+     -
+     -
+     -
+     - PASS, 0 markers, 41 minutes
+   * - X38
+     - release 3.0, top
+     - the kit's extra DRC rules on R18's top GDS in R18's build (``make col4-drc-extra-top``)
+     -
+     -
+     -
+     -
+     -
+     - PASS, 0 markers, 40 minutes
    * - R18 release bars
-     - releases 1.2 and 3.0, top
+     - releases 1.2, 3.0 and 4.0, top
      - sign-off with ``--release`` on R18's tops, against R18's runs/signoff.csv
-     - +0.080, +0.178 (slow)
+     - +0.080, +0.178, +0.183 (slow)
      - 0
-     - +0.027, +0.126 (fast)
+     - +0.027, +0.126, +0.144 (fast)
      -
      - 0 sign-off DRC, LVS clean
-     - SIGNOFF PASS (32 and 31 checks, the record check among them)
+     - SIGNOFF PASS (32, 31 and 32 checks, the record check among them)
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),

@@ -240,16 +240,16 @@ of memory before:
      - PASS, 0 markers, 61 minutes
    * - X37
      - release 5.0
-     - not ended when this was written
+     - PASS, 0 markers, 41 minutes
    * - X38
      - release 3.0
-     - not ended when this was written
+     - PASS, 0 markers, 40 minutes
 
 A first start of X35 in the other build failed at once, because the
 extra-rule configuration reads the partition's sign-off report, which that
 build did not hold for release 2.0, and a first start of X36 there was
 stopped to keep memory for R18.  Both ran again in R18's build.  The partitions' extra-rule runs stay those of R15 (X26 to
-X30).  The release bars passed on the tops of releases 1.2 (32 checks) and
-3.0 (31 checks), in 46 and 41 minutes, with the record check comparing
+X30).  The release bars passed on the tops of releases 1.2 (32 checks), 3.0 (31
+checks) and 4.0 (32 checks), in 46, 41 and 34 minutes, with the record check comparing
 R18's runs/signoff.csv.  They were not run on the tops of releases 2.0 and
 5.0, which fail the static drop, nor on the partitions.
