@@ -280,7 +280,8 @@ ci-flow: $(SCORER)/placed.def $(SCORER)/equivalence.pass
 # partition through placement with its proof, the early sign-off of both
 # levels' constraints, and the same for the 150 MHz grade (grade-ci), the
 # four-column derivative (col4-ci) and the low-power part (lp-ci), then the
-# QHD part's own checks (ci-qhd)
+# QHD part's own checks (ci-qhd), and the antenna check of the final GDS on
+# its two cases (antenna-gds-cases)
 CI := build/ci
 
 ci-model: eco-source
@@ -320,7 +321,7 @@ ci:
 	$(MAKE) -j2 ci-lane-release12 ci-lane-products
 
 ci-lane-release12:
-	$(MAKE) -j1 ci-model ci-function ci-flow ci-early ci-resets
+	$(MAKE) -j1 ci-model ci-function ci-flow ci-early ci-resets antenna-gds-cases
 
 ci-lane-products:
 	$(MAKE) -j1 grade-ci col4-ci lp-ci ci-qhd
@@ -352,3 +353,4 @@ include flow/qhd.mk
 include flow/qhd_bench.mk
 include flow/reset_bench.mk
 include flow/reset_crossings.mk
+include flow/antenna.mk
