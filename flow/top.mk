@@ -1,6 +1,6 @@
 # Top level of the motion estimator, included by the Makefile
 
-.PHONY: scorer-views top top-synth top-floorplan top-place top-scan top-report top-picture top-early \
+.PHONY: scorer-views top top-antenna top-synth top-floorplan top-place top-scan top-report top-picture top-early \
     top-modes top-congestion top-cts top-route top-route-congestion top-eco top-final top-quick top-handoff
 
 TOP := build/top
@@ -198,13 +198,28 @@ $(TOP)/eco2.odb: $(TOP)/eco2.stamp
 	    || { tail -20 $(TOP)/eco2.log; exit 1; }
 	cat $(TOP)/reports/eco2.txt
 
+# Antennas on the last round's routes, for a layout whose settings give
+# antenna_route_margin; release 1.1's top, which gives none, passes its last
+# round's database on unchanged
+$(TOP)/antenna.stamp: $(TOP_ECO_LAST) FORCE
+	@$(STAMP) $@ $(TOP_ECO_LAST) flow/top_antenna.tcl flow/antenna_repair.tcl $(TOP_CORNER_COMMON)
+
+$(TOP)/antenna.odb: $(TOP)/antenna.stamp
+	if grep -q '^set antenna_route_margin ' $(TOP_SETTINGS); then \
+	    ANTENNA_INPUT=$(TOP_ECO_LAST) $(top_env) $(TOP_LAYOUT) flow/top_antenna.tcl > $(TOP)/antenna.log 2>&1 \
+	        || { tail -20 $(TOP)/antenna.log; exit 1; }; \
+	    cat $(TOP)/reports/antenna.txt; \
+	else cp $(TOP_ECO_LAST) $@; fi
+
+top-antenna: $(TOP)/antenna.odb
+
 # Final database, DEF, netlist and routed timing
-$(TOP)/final.stamp: $(TOP_ECO_LAST) FORCE
-	@$(STAMP) $@ $(TOP_ECO_LAST) flow/top_final.tcl flow/top_extract.tcl flow/extract_def.tcl scripts/spef_corner.py $(TOP_CORNER_COMMON) \
+$(TOP)/final.stamp: $(TOP)/antenna.odb FORCE
+	@$(STAMP) $@ $(TOP)/antenna.odb flow/top_final.tcl flow/top_extract.tcl flow/extract_def.tcl scripts/spef_corner.py $(TOP_CORNER_COMMON) \
 	    --text "$(TOP_FAST_LIBS) $(SPEF_SCALE_slow) $(SPEF_SCALE_fast)"
 
 $(TOP)/final.def: $(TOP)/final.stamp
-	FINAL_INPUT=$(TOP_ECO_LAST) $(top_env) $(TOP_LAYOUT) flow/top_final.tcl > $(TOP)/final.log 2>&1 \
+	FINAL_INPUT=$(TOP)/antenna.odb $(top_env) $(TOP_LAYOUT) flow/top_final.tcl > $(TOP)/final.log 2>&1 \
 	    || { tail -20 $(TOP)/final.log; exit 1; }
 	cat $(TOP)/reports/final.txt
 

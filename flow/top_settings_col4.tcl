@@ -94,6 +94,11 @@ set route_metal2_adjustment 0.4
 set route_metal3_adjustment 0.25
 set route_upper_adjustment 0.05
 set antenna_margin 20
+# The antenna stage after the last ECO round (flow/top_antenna.tcl): diodes
+# at the SRAMs' inputs and at the gates that hardened blocks drive, and the
+# margin of its repair of the detailed routes, in percent
+set macro_antennas 1
+set antenna_route_margin 45
 
 # ECO on the routed database
 # Sign-off's extraction: ours left a partition 2 candidate pin 0.031 ns short

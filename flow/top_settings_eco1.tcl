@@ -82,6 +82,11 @@ set route_metal2_adjustment 0.65
 set route_metal3_adjustment 0.3
 set route_upper_adjustment 0.05
 set antenna_margin 20
+# The antenna stage after the last ECO round (flow/top_antenna.tcl): diodes
+# at the SRAMs' inputs and at the gates that hardened blocks drive, and the
+# margin of its repair of the detailed routes, in percent
+set macro_antennas 1
+set antenna_route_margin 45
 
 # ECO on the routed database
 # Our extraction read setup up to 0.09 ns better and fast hold 0.022 ns better
