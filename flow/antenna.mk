@@ -40,18 +40,33 @@ $(ANTENNA_DECK): $(KIT_ANTENNA_DECK) flow/antenna.mk
 
 # The deck on one GDS (folder, GDS, top cell), and the check of its report
 # (folder, GDS, top cell, level, DEF, LEFs)
-antenna_deck = rm -rf $(1) && mkdir -p $(1) && klayout -b -r $(abspath $(ANTENNA_DECK)) -rd input=$(abspath $(2)) \
+antenna_deck = mkdir -p $(1) && rm -f $(1)/antenna.lyrdb $(1)/antenna.log $(1)/summary.txt && \
+    klayout -b -r $(abspath $(ANTENNA_DECK)) -rd input=$(abspath $(2)) \
     -rd topcell=$(3) -rd report=$(abspath $(1))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(1)/antenna.log 2>&1 \
     || { tail -20 $(1)/antenna.log; exit 1; }
 antenna_check = $(PYTHON) scripts/check_antenna_gds.py --report $(1)/antenna.lyrdb --log $(1)/antenna.log --gds $(2) \
     --level $(4) --top $(3) --report-share $(ANTENNA_REPORT_SHARE) $(if $(5),--def $(5) --lef $(6)) --out $(1)/summary.txt
 
-antenna-gds-scorer: $(ANTENNA_DECK)
+# A level's deck runs again only when its GDS or the deck's copy changes;
+# the check reads the report every time
+$(ANTENNA_SCORER)/deck.stamp: FORCE | $(ANTENNA_DECK)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(SCORER_FINAL_GDS) $(ANTENNA_DECK)
+
+$(ANTENNA_SCORER)/antenna.lyrdb: $(ANTENNA_SCORER)/deck.stamp
 	$(call antenna_deck,$(ANTENNA_SCORER),$(SCORER_FINAL_GDS),$(SCORER_TOP))
+
+antenna-gds-scorer: $(ANTENNA_SCORER)/antenna.lyrdb
 	$(call antenna_check,$(ANTENNA_SCORER),$(SCORER_FINAL_GDS),$(SCORER_TOP),partition,$(SCORER_FINAL_DEF),$(CELL_LEF) $(MACRO_LEFS))
 
-antenna-gds-top: $(ANTENNA_DECK)
+$(ANTENNA_TOP)/deck.stamp: FORCE | $(ANTENNA_DECK)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(TOP_FINAL_GDS) $(ANTENNA_DECK)
+
+$(ANTENNA_TOP)/antenna.lyrdb: $(ANTENNA_TOP)/deck.stamp
 	$(call antenna_deck,$(ANTENNA_TOP),$(TOP_FINAL_GDS),$(TOP_DESIGN))
+
+antenna-gds-top: $(ANTENNA_TOP)/antenna.lyrdb
 	$(call antenna_check,$(ANTENNA_TOP),$(TOP_FINAL_GDS),$(TOP_DESIGN),top,$(TOP_FINAL_DEF),$(CELL_LEF) $(TOP_MACRO_LEFS))
 
 # Both levels side by side; each fails on its own

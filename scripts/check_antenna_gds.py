@@ -173,6 +173,23 @@ def main():
         name = instance_at(placed, box) if placed and where[0] == args.top else f"cell {where[0]}"
         lines.append(f"worst gate under the limit: {rule} {ratio:.1f} of {limit:.0f} at "
                      f"({box[0]:.2f}, {box[1]:.2f}), {name}")
+        # The same gates by the cell that holds them, and in the top cell by instance, a gate
+        # with several gate shapes counted once, at its worst
+        for cell in sorted({where[0] for where in near}):
+            shapes = {where: entry for where, entry in near.items() if where[0] == cell}
+            if placed and cell == args.top:
+                gates = {}
+                for where, entry in shapes.items():
+                    name = instance_at(placed, entry[4])
+                    if name not in gates or entry[1] / entry[2] > gates[name][1] / gates[name][2]:
+                        gates[name] = entry
+                lines.append(f"in cell {cell}: {len(gates)} instances from {args.report_share:.0%} of the limit up")
+                for name, entry in sorted(gates.items(), key=lambda kv: -kv[1][1] / kv[1][2])[:10]:
+                    lines.append(f"  {entry[0]} {entry[1]:.1f} of {entry[2]:.0f}, {name}")
+            else:
+                worst = max(shapes.values(), key=lambda entry: entry[1] / entry[2])
+                lines.append(f"in cell {cell}: {len(shapes)} gate shapes from {args.report_share:.0%} of the limit "
+                             f"up, the worst {worst[0]} {worst[1]:.1f} of {worst[2]:.0f}")
     for where, (rule, ratio, limit, count, box) in sorted(faults.items(), key=lambda kv: -(kv[1][1] or 1e9)):
         figure = f"{ratio:.1f} of {limit:.0f}" if ratio is not None else "marker"
         name = instance_at(placed, box) if placed and where[0] == args.top else f"cell {where[0]}"
