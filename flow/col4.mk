@@ -52,11 +52,11 @@ COL4_MAKE_COMMAND = $(MAKE) --no-print-directory $(col4_vars)
 # Release 3.0's partition, rebuilt by the derivative's make, must match the
 # files that R8 signed off byte for byte. The netlist's value is that of R8's
 # hand-off manifest, whose netlist is a copy of this final.v. The top's values
-# are those of run R18.
+# are those of run R19.
 RELEASE30_SCORER_GDS_SHA256 := b95970e70d24e6f75eaf9f45a319ec0e2175ca48ba87d28379a67bbc898abc25
 RELEASE30_SCORER_NETLIST_SHA256 := 38f49b7bbb16adb3b66412f1f4498658ea0ae52ce24c4bb0ad05c0075db8f45d
-RELEASE30_TOP_GDS_SHA256 := d583e6294118ded3965b651f63f4d2957fcf887202e6c0cc68c6dff83fee4770
-RELEASE30_TOP_NETLIST_SHA256 := 9dea93fe0113b3fdbc859a37e2dca1abea4857dd3607d6f32337a054b30e7c5f
+RELEASE30_TOP_GDS_SHA256 := 05b5f04d65457d2c119df4ec2ebbea6487e09f41d914833c2be15c8c67efbfa4
+RELEASE30_TOP_NETLIST_SHA256 := d2fb2e60a5aae825acc831415e97c36d45c813bdb51139fedd7bd587ffd9097d
 RELEASE30_SCORER_HASHES = $(RELEASE30_SCORER_GDS_SHA256) $(COL4_SCORER)/final.gds \
     $(RELEASE30_SCORER_NETLIST_SHA256) $(COL4_SCORER)/final.v
 RELEASE30_HASHES = $(RELEASE30_SCORER_HASHES) \

@@ -141,11 +141,11 @@ $(ECO_TOP)/final_%.spef: $(ECO_TOP)/final.def scripts/spef_corner.py
 # R6 signed off byte for byte, so that a change to an input that only the ECO
 # reads cannot alter its masks or its netlist unseen. The netlist's value is
 # that of R6's hand-off manifest, whose netlist is a copy of the ECO's final.v.
-# The top's values are those of run R18.
+# The top's values are those of run R19.
 RELEASE12_SCORER_GDS_SHA256 := 67f653cd0bb9173399dd15d9e93e11faea763a8341b41aefa8f9991d114d844d
 RELEASE12_SCORER_NETLIST_SHA256 := 00b139c7934fd8f6f8d47b214639e3e7d503402ff0508ba29159c6469ac8eb44
-RELEASE12_TOP_GDS_SHA256 := 7faf053a72fc34bea37c05c935374c12a8b0585523918072f2db3500f7a9dcb1
-RELEASE12_TOP_NETLIST_SHA256 := c12797852f25afcb723b0f9f96ce013a1f989117064cb4d40fa7d9d03a23da7f
+RELEASE12_TOP_GDS_SHA256 := 626af9f76431d86339c9d61ee5953c6724e64d7c83627f53216a6925b537ac3d
+RELEASE12_TOP_NETLIST_SHA256 := bbad4b67cf3e08d8e6b1deed20f6255f2e815f984b01a9811e12e6ebe73b60fa
 RELEASE12_SCORER_HASHES = $(RELEASE12_SCORER_GDS_SHA256) $(ECO_SCORER)/final.gds \
     $(RELEASE12_SCORER_NETLIST_SHA256) $(ECO_SCORER)/final.v
 RELEASE12_HASHES = $(RELEASE12_SCORER_HASHES) \

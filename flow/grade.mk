@@ -52,13 +52,13 @@ GRADE_MAKE_COMMAND = $(MAKE) --no-print-directory $(grade_vars)
 # Release 2.0's partition, rebuilt by the grade's make, must match the files
 # that R7 signed off byte for byte. The netlist's value is that of R7's
 # hand-off manifest, whose netlist is a copy of this final.v. The QHD part's
-# partition is the same files. The top's values are those of run R18. The
+# partition is the same files. The top's values are those of run R19. The
 # paths are the grade's own, so that either make, or
 # the top-level one, compares the same files.
 RELEASE20_SCORER_GDS_SHA256 := c8f0d70a4ccca35071c64db545142971fc907cc73b036280972058346daacf87
 RELEASE20_SCORER_NETLIST_SHA256 := e4ad7ba537ea10fc2b1bf62b432a9bbc41e3fb36ee4ff06b881062e32154d708
-RELEASE20_TOP_GDS_SHA256 := cd5ed62c7272ec4a0665cf3e277aac5d914af1a1105f643f618cd4974f552db4
-RELEASE20_TOP_NETLIST_SHA256 := f660bc4e7b1a67b45aaf5fbfbb300ce40a63fbf8a9b8677badee67899db2bf72
+RELEASE20_TOP_GDS_SHA256 := aa9d7daf90f18c7b2446f67a92ac12b899d6af3947d4d2b6289642884d6cae14
+RELEASE20_TOP_NETLIST_SHA256 := 31e32c5b0e9c7d9f509ba4c9cdf499781ba6bc8607d527be5f2380d085828096
 RELEASE20_SCORER_HASHES = $(RELEASE20_SCORER_GDS_SHA256) $(GRADE_SCORER)/final.gds \
     $(RELEASE20_SCORER_NETLIST_SHA256) $(GRADE_SCORER)/final.v
 RELEASE20_TOP_HASHES = $(RELEASE20_TOP_GDS_SHA256) $(GRADE_TOP)/final.gds \

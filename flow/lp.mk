@@ -91,11 +91,11 @@ LP_MAKE_COMMAND = $(MAKE) --no-print-directory $(lp_vars)
 # Release 4.0's partition, rebuilt by the part's make, must match the files
 # that R12 signed off and R13 built again byte for byte. The values are those
 # of R13's hand-off manifest, whose netlist is a copy of this final.v. The
-# top's values are those of run R18.
+# top's values are those of run R19.
 RELEASE40_SCORER_GDS_SHA256 := f2408446a55825ee0fd21f4aef4a30f1358ab24bf30ea4fb3adf602a06d572de
 RELEASE40_SCORER_NETLIST_SHA256 := be81706dc47103bd85a9364bf042e2e7dc38d0f430cdef6da25fa49cb318a5a5
-RELEASE40_TOP_GDS_SHA256 := 57025024a865521d6927ce363046372a2657ac40711dae20fdd9b16bc8748494
-RELEASE40_TOP_NETLIST_SHA256 := 569385dc026ff17ce60f06f36bab5894b154556558858ad7bd8d179159ebe954
+RELEASE40_TOP_GDS_SHA256 := 963facc5e4f37f496a56ddd90b71166d65d67487f58f70fb3149840203b0b198
+RELEASE40_TOP_NETLIST_SHA256 := 2d6a596b9d01b5023594cb4204feb080aac4a9898a61bdd4e165d968bd0371f3
 RELEASE40_SCORER_HASHES = $(RELEASE40_SCORER_GDS_SHA256) $(LP_SCORER)/final.gds \
     $(RELEASE40_SCORER_NETLIST_SHA256) $(LP_SCORER)/final.v
 RELEASE40_HASHES = $(RELEASE40_SCORER_HASHES) \

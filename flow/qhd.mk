@@ -63,9 +63,9 @@ qhd_vars = SCORER=$(GRADE_SCORER) SCORER_RTL="$(addprefix $(GRADE_TREE)/,$(SCORE
     TOP_FINAL_TARGET=top-final TOP_HANDOFF_TARGET=top-handoff
 QHD_MAKE_COMMAND = $(MAKE) --no-print-directory $(qhd_vars)
 
-# Release 5.0's top, against the values of run R18. Its partition is release 2.0's (release20-scorer-hashes).
-RELEASE50_TOP_GDS_SHA256 := 4e93a4833ce465ca2c0f6f3eb3aeb8e16606945f410f0a6ef1d8ea7883b7d448
-RELEASE50_TOP_NETLIST_SHA256 := 7a387bce03e5438b1cb407e24bbd63702fbbfd082e373baaa940b7c2ff53d0c4
+# Release 5.0's top, against the values of run R19. Its partition is release 2.0's (release20-scorer-hashes).
+RELEASE50_TOP_GDS_SHA256 := 5bbd6985746b57a5c0cf73dc886c59ddd1e53fd38835c88942d136da96d091c9
+RELEASE50_TOP_NETLIST_SHA256 := fc95a3a375393cf581f20cad334a551bfd536395384a8e4b23fd69cb0f648756
 RELEASE50_HASHES = $(RELEASE20_SCORER_HASHES) \
     $(RELEASE50_TOP_GDS_SHA256) $(QHD_TOP)/final.gds $(RELEASE50_TOP_NETLIST_SHA256) $(QHD_TOP)/final.v
 
