@@ -12,10 +12,12 @@ the north edge and the test pins on the south edge.  The chip grid feeds the
 block on TopMetal2.  The ports, registers and behaviour are specified in the
 interface document (Motion estimator interfaces), and these notes give what the
 chip team needs to place and join the block.  Each figure names the run that
-made it, as listed in Runs.  Pin and supply positions are those of release
-1.1's signed-off top (run R5).  Release 1.2's own top keeps them, and
-sign-off's frozen check holds its outline, pins and ports against release
-1.1's final DEF (run R18).
+made it, as listed in Runs.  The tops of run R19 are those of run R18 with
+the antenna stage added after their last ECO round (antenna diodes and metal
+bridges, runs/antennas.rst), and a figure named R18 is of R18's layouts.
+Pin and supply positions are those of release 1.1's signed-off top (run
+R5).  Release 1.2's own top keeps them, and sign-off's frozen check holds
+its outline, pins and ports against release 1.1's final DEF (run R19).
 
 Release 1.2 (ECO 1)
 -------------------
@@ -49,7 +51,7 @@ not only the partition's seven.  The figures below are release 1.2's.
      - 67f653cd... (R6)
    * - ``motion_estimator``
      - 145c5a97...
-     - 7faf053a... (R18)
+     - 626af9f7... (R19)
 
 Release 2.0 (150 MHz grade)
 ---------------------------
@@ -63,14 +65,14 @@ points, so the grade is a drop-in part: the chip's floorplan, pin routes and
 grid serve either release.  The partition keeps its outline too.  Sign-off's
 frozen check holds the top's outline, pins and ports against release 1.1's
 final DEF, whose places release 1.2 keeps, and the partition's outline
-against release 1.2's (run R18).
+against release 1.2's (run R19).
 
 Both releases read ``ID`` 0x4D450002, so software cannot tell them apart and
 need not.  The chip team tells them apart by their hand-off: release 2.0's
 views are made by ``make grade-handoff`` into a folder of their own
 (build/g150/handoff), with a manifest that names the run, the commit and the
 SHA-256 of every file, and the GDS digests differ from release 1.2's: the
-partition's is c8f0d70a... (run R7) and the top's cd5ed62c... (run R18).  The
+partition's is c8f0d70a... (run R7) and the top's aa9d7daf... (run R19).  The
 cell names are the same (``motion_estimator`` and ``candidate_scorer``), so
 the chip's netlist instantiates either.  A chip clocked above 137.5 MHz must
 take release 2.0's views and constraints, whose port delays are the shares of
@@ -99,8 +101,8 @@ Release 2.0 offers each vector word one cycle later than release 1.2
 (interface document, section Releases).  Its figures of power, drop, clock
 arrival and skew are its own and stand in the checklist under the grade's
 configurations; the sections below give release 1.2's.  Note that release
-2.0's top is not signed off.  In run R18 it failed sign-off's static drop
-check alone, with 1.08% on ``VDD`` against the 1% limit.
+2.0's top is not signed off.  In runs R18 and R19 it failed sign-off's
+static drop check alone, with 1.08% on ``VDD`` against the 1% limit.
 
 Release 3.0 (four-column derivative)
 ------------------------------------
@@ -232,7 +234,7 @@ can read tells release 4.0 from releases 1.2 and 2.0.  In ``func`` and
 power-on reset (``make lp-identity``, over the bench's twelve runs).
 Sign-off's frozen check holds the top's outline, pins and ports against
 release 1.1's final DEF, whose places release 1.2 keeps, and the partition's
-outline, pins and ports against release 1.2's (run R18).
+outline, pins and ports against release 1.2's (run R19).
 
 Scan is not identical.  Both levels were laid out afresh and the chains
 stitched again by placement, so the chain count, the scan ports and the
@@ -294,7 +296,7 @@ as well as 1080p, at up to 150 MHz.  Its partition is release 2.0's hardened
 only the top was laid out again, on release 2.0's outline with every pin at
 the same place and layer and the six supply taps of each rail at the same
 points.  Sign-off's frozen check holds the top's outline, pins and ports
-against release 2.0's final DEF (run R18), so the part fits release 2.0's
+against release 2.0's final DEF (run R19), so the part fits release 2.0's
 chip floorplan.  Its clock, modes, resets, port budgets (release 2.0's shares
 of 6.667 ns) and partition pin budgets are release 2.0's.
 
@@ -349,10 +351,10 @@ The part's workload includes QHD frames, but each partition counts at its
 own sign-off run's 26.62 mW on release 2.0's 1080p workload, so only the
 top's own classes are measured on QHD.  At 3.1248 M blocks/s the block takes
 46.3 nJ a block, against 45.3 nJ in release 2.0.  The static drop is 1.05% on
-VDD and 0.82% on VSS at the top (run R18), and summed with the partition's and
-scaled to 1.25 times the power, 1.44% and 1.12%.  The top's 1.05% on VDD is
-over sign-off's 1% limit, so in R18 the top failed the static drop check
-alone and is not signed off.
+VDD and 0.82% on VSS at the top (run R18; 1.05% and 0.80% in R19), and
+summed with the partition's and scaled to 1.25 times the power, 1.44% and
+1.12% (R18).  The top's 1.05% on VDD is over sign-off's 1% limit, so in R18
+and R19 the top failed the static drop check alone and is not signed off.
 
 Release 5.0's hand-off views are made by ``make qhd-handoff`` into
 build/qhd/handoff: the top's from its own sign-off parasitics, and the
@@ -401,6 +403,19 @@ cross the block.  Signal pins are 0.72 x 0.2 um shapes at the die edge, on
 Metal3 on the west and east edges and on Metal4 on the north and south edges,
 two tracks apart.  The supply pins are the TopMetal2 straps of the block's grid
 (see Power).
+
+Antennas
+--------
+
+Every input of an SRAM in the top has an antenna diode (``sg13g2_antennanp``)
+just outside its pin, every gate of the top that an SRAM or a partition
+drives has one beside it, and every partition input has one inside the
+partition beside its pin.  A chip wire never joins the block's nets, so the
+chip's own antenna check needs nothing from the block.  The block's final
+GDS, read with the wires and gates inside its SRAMs and partitions and with
+a driver or diode counted only from the metal layer that joins it, holds no
+gate at the kit's antenna limits (``make antenna-gds``, runs/antennas.rst,
+figures in the table of the README).
 
 Ports and timing budgets
 ------------------------

@@ -1302,6 +1302,87 @@ macros where noted.
      -
      - 0 sign-off DRC, LVS clean
      - SIGNOFF PASS (32, 31 and 32 checks, the record check among them)
+   * - AN1
+     - release 4.0, top
+     - the reported stricter antenna deck on R18's top GDS (57025024), rebuilt here byte for byte
+     -
+     -
+     -
+     -
+     -
+     - no marker, 28 minutes, 4.2 GB; the reported gate reads 193.9 of 200, not 239 (runs/antennas.rst)
+   * - AN2
+     - release 4.0, top
+     - ``make lp-antenna-gds-top`` on the same GDS, gates listed from 75% of the limit
+     -
+     -
+     -
+     -
+     -
+     - PASS, no gate at a limit; 607 from 150 up, the worst 199.8
+   * - AN3
+     - every partition
+     - ``make antenna-gds-scorer`` and each product's on the released partition GDS files
+     -
+     -
+     -
+     -
+     -
+     - PASS on all four; the worst 199.7 (1.2), 199.5 (2.0, 5.0), 195.8 (3.0), 195.8 (4.0)
+   * - AN4
+     - the check
+     - ``make antenna-gds-cases``: a gate on 60 um2 of Metal1 without and with a diode
+     -
+     -
+     -
+     -
+     -
+     - FAIL (461.5 of 200) and PASS, as they must; in CI
+   * - RL22 to RL27
+     - every product, top
+     - antenna diodes at the SRAMs' inputs and the gates that hardened blocks drive, and a repair of the detailed routes: before the global route, in the ECO rounds or after them (RL27); RL23 changed the partitions
+     - +0.097, +0.058, +0.178, +0.183, +0.164 (RL27, slow)
+     - 0
+     - +0.081, +0.081, +0.126, +0.147, +0.081 (RL27, fast)
+     -
+     - 0 router
+     - kept: RL27, the antenna stage after the last ECO round; the others lost 0.2 to 2.9 ns or hold (runs/antennas.rst)
+   * - AN5 to AN9
+     - every product, top
+     - ``make antenna-gds-top`` and each product's on RL27's top GDS files, which R19 rebuilt byte for byte
+     -
+     -
+     -
+     -
+     -
+     - PASS on all five; the tops' own gates from 150 up: 3, 2, 3, 16 and 4, the worst 196.4 (release 4.0)
+   * - R19
+     - every product, both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of b057648, 153 minutes; the tops with the antenna stage
+     - +0.079, +0.059, +0.178, +0.183, +0.167 (slow)
+     - 0
+     - +0.026, +0.081, +0.126, +0.147, +0.081 (fast)
+     -
+     - 0 router, 0 sign-off DRC, LVS clean
+     - SIGNOFF PASS for every partition and the tops of releases 1.2, 3.0 and 4.0; the tops of releases 2.0 and 5.0 open on the static drop alone, 1.08% and 1.05% of VDD against 1% (runs/antennas.rst)
+   * - C38 to C42
+     - every product, both
+     - ``make checks`` in R19
+     -
+     -
+     -
+     -
+     -
+     - 8 of 8 pass on every product (runs/checks.rst)
+   * - X39 to X42
+     - releases 1.2, 3.0, 4.0 and 2.0, top
+     - the kit's extra DRC rules on R19's top GDS in R19's build (``make drc-extra-top`` and each product's)
+     -
+     -
+     -
+     -
+     -
+     - X39 PASS, 0 markers, 42 minutes; X40 to X42 started, not finished when this record was written
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
@@ -1312,7 +1393,7 @@ col4.rst (CB1 to CB4, CP1, CP2, CS1 to CS4, CT1 to CT4, CC1, R8),
 lowpower.rst (LB1 to LP16, LS1 to LS10, R9 to R13), power_r9_lp.rst,
 top_power.rst (G1 to G3),
 partition_fill.rst, fill_extra_rules.rst (X1 to X23), bench.rst (B1 to B14, M1
-to M11), checks.rst (C1 to C37), resets.rst (RB1, RD1, RL1 to RL11, R15), ring_resets.rst (RB2, RD2, R16, RL12 to RL18, R17), short_ring_reset.rst (RB3, RL19 to RL21, R18, X34 to X38), qhd.rst (QB1, QM1, QT1 to QT3, QL1 to
+to M11), checks.rst (C1 to C42), resets.rst (RB1, RD1, RL1 to RL11, R15), ring_resets.rst (RB2, RD2, R16, RL12 to RL18, R17), short_ring_reset.rst (RB3, RL19 to RL21, R18, X34 to X38), antennas.rst (AN1 to AN9, RL22 to RL27, R19, X39 to X42), qhd.rst (QB1, QM1, QT1 to QT3, QL1 to
 QL5, QS1 to QS6, R14, X24, X25),
 verification.rst (V1 to V8); reports_r3/, reports_r5/ and reports_r6/ hold
 the report excerpts of R3, R5 and R6, reports_r7_grade/ those of the
