@@ -114,7 +114,8 @@ The check on the tops (AN5 to AN9)
 ----------------------------------
 
 ``make antenna-gds-top`` and each product's, on RL27's top GDS files, each
-36 to 42 minutes beside other runs.  R19 rebuilt every one of them byte for
+36 to 42 minutes beside other runs; runs/antenna_r19.txt holds the check's
+summaries of these and of AN3.  R19 rebuilt every one of them byte for
 byte (same SHA-256).  Gates are counted from 150 (75% of the limit) up; the
 partitions' gates are the released partitions' own (AN3).
 
