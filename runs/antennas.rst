@@ -226,7 +226,7 @@ DRC rules ran on R19's tops of releases 1.2 (X39), 3.0 (X40), 4.0 (X41) and
      - started, not finished when this record was written
    * - X42
      - release 2.0
-     - started, not finished when this record was written
+     - PASS, no marker, 40 minutes
 
 Release 5.0's R19 top did not run them.  The release bars were not run on
 R19's tops, and doc/checklist.rst was not written again from R19's runs.
