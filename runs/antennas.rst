@@ -223,7 +223,7 @@ DRC rules ran on R19's tops of releases 1.2 (X39), 3.0 (X40), 4.0 (X41) and
      - PASS, no marker, 41 minutes
    * - X41
      - release 4.0
-     - started, not finished when this record was written
+     - PASS, no marker, 48 minutes
    * - X42
      - release 2.0
      - PASS, no marker, 40 minutes

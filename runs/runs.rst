@@ -1382,7 +1382,7 @@ macros where noted.
      -
      -
      -
-     - X39, X40 and X42 PASS, 0 markers, 42, 41 and 40 minutes; X41 started, not finished when this record was written
+     - PASS on all four, 0 markers, 42, 41, 48 and 40 minutes beside other runs
 
 Records: partition_placement.rst (S1, P1, S2, P2), partition_route.rst (P3 to
 P6), top_placement.rst (T1 to T6), top_congestion.rst (T5 to T7),
