@@ -6,10 +6,12 @@ The motion estimator finds one motion vector, a gain and an offset for every
 converter.  It runs recursive block matching: for each block the top proposes
 twelve candidate vectors from the winners around it and from the previous
 frame, four identical partitions score three candidates each against their own
-copy of the search window, and the top keeps the cheapest.  The cost is robust
-to fades and flashes because both the SAD and the census are taken after the
-block means are removed.  The design is in IHP SG13G2 and runs at 137.5 MHz
-(7.272 ns) at the slow corner (1.08 V, 125 C).
+copy of the search window, and the top keeps the cheapest.  Removing the
+block means makes the SAD and the census insensitive to a change of offset
+between the frames, and the census to a change of gain as well; the SAD grows
+with a change of gain, so a gain step, such as a flash's end, can move a
+block's winner on smooth texture by a pixel or two.  The design is in IHP
+SG13G2 and runs at 137.5 MHz (7.272 ns) at the slow corner (1.08 V, 125 C).
 
 The ports, registers and arithmetic are specified in the interface document
 (Motion estimator interfaces).  This page is the plan behind them: units,
